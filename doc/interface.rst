@@ -1,0 +1,362 @@
+Interface
+=========
+
+Cordillera-VDEC (``vdec_top``) takes soft symbols on a 64-bit stream at the
+west edge, decodes four channels in four engines, and returns decoded bits on
+a 32-bit stream at the east edge. An AHB-Lite slave in the fabric clock domain
+holds the configuration, the puncture programs and the microcode. This page
+gives everything that is visible at the ports and registers. The algorithm and
+the exact schedule are in :doc:`specification`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 900 MHz (1.111 ns). Clocks the data path, the FIFOs and the
+       four engines.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``core_clk``.
+   * - ``fabric_clk``
+     - in
+     - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``core_clk``. Clocks
+       the AHB-Lite slave and its registers.
+   * - ``fabric_rst_n``
+     - in
+     - Fabric reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer on ``fabric_clk``.
+
+Every other input is sampled on the rising edge of its clock, and every output
+is driven by a flip-flop. No path runs combinationally from an input port to
+an output port.
+
+Symbol input (west edge, ``core_clk``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sym_valid``
+     - in
+     - A beat is offered.
+   * - ``sym_ready``
+     - out
+     - The block takes a beat at a rising edge where ``sym_valid`` and
+       ``sym_ready`` are both 1. Driven by a flip-flop.
+   * - ``sym_data[63:0]``
+     - in
+     - Sixteen soft values of 4 bits, the first in bits 3:0, the second in
+       bits 7:4, and so on.
+   * - ``sym_chan[1:0]``
+     - in
+     - Channel of the beat, which is also the engine that decodes it.
+   * - ``sym_first``
+     - in
+     - The beat is the first of a frame.
+   * - ``sym_last``
+     - in
+     - The beat is the last of a frame.
+   * - ``sym_count[4:0]``
+     - in
+     - Number of soft values in a beat that has ``sym_last`` set, 1 to 16
+       (0 is taken as 16). Every other beat carries 16 values, and its
+       ``sym_count`` is ignored.
+
+A soft value is an unsigned 4-bit number: 0 is the most confident 0 and 15 the
+most confident 1. A frame is one or more beats of one channel, the first with
+``sym_first`` and the last with ``sym_last`` (a frame of one beat has both).
+Beats of different channels may be interleaved in any order.
+
+A beat is taken and discarded, and the channel's ``PROTOCOL`` event is raised,
+when its channel is not enabled, when it has ``sym_first`` set while the
+channel has a frame open, or when it has ``sym_first`` clear while the channel
+has no frame open.
+
+Each channel has a FIFO of 128 beats and can hold at most four frame ends in
+it. A beat whose channel FIFO has no room holds the bus: ``sym_ready`` falls
+for every channel until that FIFO has room (head-of-line blocking). While the
+core domain is in reset ``sym_ready`` is 0.
+
+Decoded output (east edge, ``core_clk``)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``dec_valid``
+     - out
+     - A word is offered. Driven by a flip-flop.
+   * - ``dec_ready``
+     - in
+     - The receiver takes the word at a rising edge where ``dec_valid`` and
+       ``dec_ready`` are both 1. A word stays unchanged while ``dec_ready`` is
+       0.
+   * - ``dec_data[31:0]``
+     - out
+     - Decoded bits in step order from bit 0. Bits at and above
+       ``dec_count`` are 0.
+   * - ``dec_chan[1:0]``
+     - out
+     - Channel of the word.
+   * - ``dec_count[5:0]``
+     - out
+     - Number of decoded bits in the word, 1 to 32.
+   * - ``dec_last``
+     - out
+     - The word holds the last decoded bit of a frame.
+
+A frame delivers one decoded bit for each step that its engine ran for it,
+including the code's tail steps, so a terminated frame ends with six zero
+bits whatever its constraint length. The words of one channel leave in step
+order. The split of a frame's bits into words follows the 32-step slots of the
+survivor memory's blocks (see :doc:`specification`), so a frame's first and
+last words, and the words next to a block boundary of the frame, can be
+shorter than 32 bits. While the core domain is in reset ``dec_valid`` is 0.
+
+AHB-Lite slave (north edge, ``fabric_clk``)
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hsel``
+     - in
+     - Slave select.
+   * - ``haddr[11:0]``
+     - in
+     - Byte address.
+   * - ``htrans[1:0]``
+     - in
+     - NONSEQ and SEQ start a transfer; IDLE and BUSY do not.
+   * - ``hwrite``
+     - in
+     - 1 for a write.
+   * - ``hsize[2:0]``
+     - in
+     - Only 32-bit transfers (2) are accepted.
+   * - ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``
+     - in
+     - Ignored. Each beat of a burst is a transfer of its own.
+   * - ``hwdata[31:0]``
+     - in
+     - Write data, in the data phase.
+   * - ``hready``
+     - in
+     - The previous transfer on the bus has ended.
+   * - ``hrdata[31:0]``
+     - out
+     - Read data, valid in the last cycle of the data phase.
+   * - ``hreadyout``
+     - out
+     - 0 inserts a wait state.
+   * - ``hresp``
+     - out
+     - 1 for ERROR, given in two cycles as AHB-Lite requires.
+   * - ``irq``
+     - out
+     - Level interrupt: any bit set in both ``IRQ_STATUS`` and
+       ``IRQ_ENABLE``.
+
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. It ends
+with ERROR when its ``hsize`` is not 2, when ``haddr[1:0]`` is not 0, or when
+its address is not in the register map. Fabric registers answer with no wait
+state. Core registers are reached through a request and acknowledge handshake
+across the clock domains, one transfer at a time, and answer after about ten
+fabric cycles of wait states. A core register transfer ends with ERROR when
+the core-reset flag (``STATUS.CORE_RESET``) is set at its start or rises
+before it ends. A write to a read-only register is ignored and ends OKAY.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - Shift enable of every chain, and test enable of every clock gate.
+   * - ``scan_mode``
+     - in
+     - 1 in test: bypasses the reset synchronizers.
+   * - ``scan_in[18:0]``
+     - in
+     - Chain inputs.
+   * - ``scan_out[18:0]``
+     - out
+     - Chain outputs.
+
+Chains 4e to 4e+3 run inside engine e, chains 16 and 17 through the core flops
+of the top, and chain 18 through the fabric flops. Both scan ports are held at
+0 in functional use.
+
+Register map
+------------
+
+Fabric registers, reset by ``fabric_rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x56444543
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - [0] ``CORE_RESET``: the core domain is in reset, or left it less than
+       two fabric cycles ago.
+   * - 0x008
+     - ``IRQ_STATUS``
+     - RW1C
+     - [3:0] ``FRAME_DONE``: the last word of a frame of channel c has left.
+       [7:4] ``PROTOCOL``: a beat of channel c was discarded. Writing 1
+       clears a bit.
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - [7:0] enables of the ``IRQ_STATUS`` bits.
+
+Core registers, through the handshake, for channel c = 0 to 3. Those marked
+"cleared" are reset by ``core_rst_n``; the others hold their values through a
+core reset and are unknown after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x100 + 0x40c
+     - ``CHAN_CFG``
+     - RW
+     - cleared
+     - [0] ``ENABLE``. [1] ``TERMINATED``: frames start in state zero and end
+       in state zero. [4:2] ``K``, 5 to 7 (others act as 7). [7:5] ``N``,
+       values for each step, 2 to 4 (others act as 4).
+   * - 0x104 + 0x40c
+     - ``PUNCT_SEGS``
+     - RW
+     - cleared
+     - [2:0] number of segments of the puncture program, 1 to 5 (0 acts as 1,
+       above 5 as 5).
+   * - 0x108 + 0x40c + 8i
+     - ``SEG_PATTERN`` i
+     - RW
+     - held
+     - Pattern of segment i (i = 0 to 4). Bit 4j + k is 1 when output k of
+       step j of the period is sent, and 0 when it is punctured.
+   * - 0x10C + 0x40c + 8i
+     - ``SEG_CTRL`` i
+     - RW
+     - held
+     - [15:0] ``LENGTH`` in steps (0: to the end of the frame). [18:16]
+       ``PERIOD`` in steps, minus one.
+   * - 0x130 + 0x40c
+     - ``FRAMES_IN``
+     - RO
+     - cleared
+     - [15:0] frames started on the channel, modulo 65,536.
+   * - 0x134 + 0x40c
+     - ``FRAMES_OUT``
+     - RO
+     - cleared
+     - [15:0] frames whose last word has left, modulo 65,536.
+   * - 0x138 + 0x40c
+     - ``CHAN_STATUS``
+     - RO
+     - cleared
+     - [0] ``FRAME_OPEN``: a frame has started and its last beat has not
+       arrived. [1] ``ENGINE_IDLE``: the engine holds no step of any frame.
+       [2] ``FIFO_EMPTY``.
+   * - 0x800 + 0x40c + 4w
+     - ``MICROCODE`` w
+     - RW
+     - held
+     - Branch labels of states 4w to 4w+3 of engine c (w = 0 to 15). Byte b
+       holds state s = 4w + b: [3:0] the label of the branch from state
+       2s mod 64, [7:4] that of the branch from state 2s mod 64 + 1.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to ``CHAN_CFG``, a puncture register or the microcode of a
+       channel that holds a frame
+     - The new value is used from some step of that frame on, and the frame's
+       decoded bits are undefined. Every later frame is decoded with the new
+       value. The channel never stalls because of it. Write these registers
+       while ``CHAN_STATUS`` shows no open frame and an idle engine.
+   * - Clearing ``ENABLE`` while a frame is open
+     - Beats that arrive after the write are discarded as ``PROTOCOL``. Beats
+       already in the FIFO are decoded.
+   * - Beat for a channel whose FIFO has no room
+     - The beat waits on the bus, and no beat of any channel is taken until
+       that FIFO has room.
+   * - ``dec_ready`` held at 0
+     - The word waits. Engines stall once their output buffers are full, the
+       FIFOs then fill, and ``sym_ready`` falls. No word and no beat is lost.
+   * - Two engines offer words in one cycle
+     - The word that has waited longer leaves first; between words that have
+       waited equally long, the channels take turns.
+   * - New frame on a channel while its last frame is still in the engine
+     - The new frame starts at the step after the last one, with no gap, as
+       long as its first beat reaches the engine before the engine runs out
+       of steps (see :doc:`specification`, Frames and padding).
+   * - Core reset while a core register transfer is in flight
+     - The transfer ends with ERROR. A write may or may not have taken effect.
+   * - Fabric reset while a core register transfer is in flight
+     - The transfer is abandoned. The core side drops the request; a write
+       may or may not have taken effect.
+   * - Core register transfer in the first fabric cycles after a core reset
+       ends
+     - ERROR while ``STATUS.CORE_RESET`` is still 1 (two fabric cycles),
+       then served normally.
+   * - Beat in the first cycle after a core reset ends
+     - Not taken, because ``sym_ready`` is 0 in that cycle. Once taken, it is
+       discarded as ``PROTOCOL``, because the reset cleared ``ENABLE``.
+   * - AHB transfer in the first cycle after a fabric reset ends
+     - Served normally.
+
+Reset of one domain alone
+-------------------------
+
+A core reset clears the FIFOs, the depuncturers, the engines, the output
+merger, ``CHAN_CFG``, ``PUNCT_SEGS`` and the counters, and sets
+``STATUS.CORE_RESET`` at once. Beats and words in flight are lost. The
+puncture patterns and lengths and the microcode are held. The fabric
+registers are not affected.
+
+A fabric reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE`` and abandons a
+transfer in flight. Decoding goes on, and events that arrive during the reset
+are lost.

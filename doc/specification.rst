@@ -1,0 +1,341 @@
+Specification
+=============
+
+Cordillera-VDEC is a programmable Viterbi decoder with four engines. Each
+engine decodes one channel of a rate 1/n convolutional code (n = 2 to 4,
+constraint length K = 5 to 7, any generators) at one trellis step per core
+cycle, so the block delivers four decoded bits per cycle, 3.6 Gbit/s at
+900 MHz. It serves the CCSDS and DVB-S streams, IEEE 802.11 BCC and DAB at
+rate 1/4. The ports and registers are in :doc:`interface`.
+
+The top level (``vdec_top``) holds the AHB-Lite register block, the input
+stage and parser, one soft-symbol FIFO and one depuncturer per channel, the
+output merger and the four engines ``u_engine0`` to ``u_engine3``. Each engine
+(``vdec_engine``) holds a branch metric unit, an array of ``TRELLIS_CELLS``
+trellis cells, the survivor memory with its traceback pointers, and the
+bit-reversal buffer.
+
+Code and trellis
+----------------
+
+The decoder works on a 64-state trellis for every K. The encoder state before
+step t is s_t = (u_{t-1}, ..., u_{t-6}) with u_{t-1} in bit 5 and u_{t-6} in
+bit 0. Step t takes input bit u_t and moves to
+
+    s_{t+1} = (u_t << 5) | (s_t >> 1).
+
+The two predecessors of state s are p0 = (2s) mod 64 and p1 = p0 + 1, and the
+input bit of a branch into s is bit 5 of s. The encoder register of a branch
+from p into s is r = (bit5(s) << 6) | p, so bit 6 of r is the newest input and
+bit 0 the oldest. Output j of the branch is the parity of g_j & r, inverted
+where the code inverts that output. A generator is written in the usual octal
+form with its most significant tap on the newest input; a generator of K < 7
+bits is shifted left by 7 - K, so that the taps on the 7 - K oldest bits are
+zero and the code runs unchanged on the 64-state trellis.
+
+The branch label of a branch is the 4-bit word of its expected outputs, output
+j in bit j. The microcode of an engine is the label of both branches into each
+of the 64 states (``MICROCODE`` in :doc:`interface`). Software computes it
+from the generators. Label bits j >= n are never used, because the
+depuncturer erases those values.
+
+Branch metrics
+--------------
+
+A step carries four soft values v_0 to v_3 (4 bits, unsigned) and four erase
+flags. The metric of label L is
+
+    BM(L) = sum over j of (erased_j ? 0 : (bit_j(L) ? 15 - v_j : v_j)),
+
+a 6-bit number from 0 to 60. All 16 metrics are computed for every step.
+
+Add, compare, select
+--------------------
+
+Path metrics are 10-bit numbers, PM(s), and all arithmetic on them is modulo
+1,024. For each state s, with labels L0 and L1 of its branches from p0 and p1:
+
+    A = PM(p0) + BM(L0),  B = PM(p1) + BM(L1)
+
+    d(s) = 1 if (B - A) mod 1024 >= 512, else 0
+
+    PM'(s) = d(s) ? B : A
+
+so a tie keeps the branch from p0. The decision word of the step holds d(s)
+in bit s.
+
+The first step of a frame does not read the path metric registers. It uses
+start metrics instead: for a terminated frame (``CHAN_CFG.TERMINATED``) 0 for
+state 0 and 128 for every other state, and for an unterminated frame 0 for all
+states. The modulo compare stays exact because the spread of the metrics is
+at most 128 + 60t for the first steps t and at most 6 x 60 = 360 after six
+steps, so two candidates never differ by more than 488.
+
+With 16 cells, cell i computes states 2i, 2i + 1, 2i + 32 and 2i + 33 from
+predecessors 4i to 4i + 3, which it holds (two radix-2 butterflies). The new
+metrics go over the shuffle-exchange links to the cells that hold those states
+for the next step. The array is free to arrange registers in any way that
+gives the same decision words and metrics.
+
+Blocks and the survivor memory
+------------------------------
+
+Steps are numbered from 0 after a core reset, counting every step the engine
+takes, frames and padding alike. A block is B consecutive steps, B = 256 with
+16 cells. Block b holds steps bB to bB + B - 1, and block period P is the time
+in which block P is written.
+
+The survivor memory keeps the decision words of the last four blocks, 1,024
+steps, on eight single-port ``fakeram7_128x64`` macros (memory map below). In
+block period P three things happen, one memory access each per step:
+
+* the writer writes the decision word of each step of block P as it comes;
+* the merge pointer traces block P-1 from its last step down to its first,
+  starting from state 0;
+* the decode pointer traces block P-3 from its last step down to its first,
+  starting from the state that the merge pointer reached at the end of block
+  period P-1 (the state before the first step of block P-2). Block P-2 waits.
+
+A pointer that holds the state s_{t+1} after step t reads the decision word
+D_t and steps back to
+
+    s_t = ((2 s_{t+1}) mod 64) | bit_{s_{t+1}}(D_t).
+
+The decoded bit of step t is bit 5 of s_{t+1}. When step t is the last step of
+a frame, a pointer replaces s_{t+1} by 0 before it uses D_t, so the last step
+of every frame decodes from state 0. This makes back-to-back frames
+independent: a frame's bits never depend on the steps after its last step.
+
+Each pointer reads in the same cycle as the writer writes, on a different
+macro. The macro output goes through an 8:1 bank select into a 64-bit register,
+and the state loop picks the bit of the current state from that register in
+the next cycle. A read is issued two cycles before its word is used. The
+decode pointer issues its first read in the cycle after the merge pointer's
+last read of the period, and it starts from the merge pointer's state register
+in the cycle where it uses its first word.
+
+Memory map
+~~~~~~~~~~
+
+Step t is stored in macro m(t) at address a(t):
+
+    m(t) = 2 x ((t / 256) mod 4) + (((t / 128) mod 2) XOR ((t / 1024) mod 2))
+
+    a(t) = t mod 128
+
+Blocks rotate over four macro pairs, and the half of the pair that holds a
+block's first 128 steps alternates on each pass through the rotation. The
+three blocks in use in a period always sit on three different pairs. The last
+read of the decode pointer in a macro comes 128 steps before the first write
+to that macro, so no word is overwritten before its decode read. The survivor
+memory asserts, in simulation, that no macro is read and written in one cycle
+and that no word is written before its decode read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps (t mod 2048)
+     - Macro
+   * - 0-127, 128-255
+     - 0, 1
+   * - 256-383, 384-511
+     - 2, 3
+   * - 512-639, 640-767
+     - 4, 5
+   * - 768-895, 896-1023
+     - 6, 7
+   * - 1024-1151, 1152-1279
+     - 1, 0
+   * - 1280-1407, 1408-1535
+     - 3, 2
+   * - 1536-1663, 1664-1791
+     - 5, 4
+   * - 1792-1919, 1920-2047
+     - 7, 6
+
+Eight-cell build
+~~~~~~~~~~~~~~~~
+
+With ``TRELLIS_CELLS`` = 8 each cell holds eight states and an engine takes
+one step every two cycles, computing half of the states in each cycle. The
+block length is then B = 128 steps, so a block period is still 256 cycles and
+the latency in cycles is unchanged. Step t is then stored in macro
+2 x ((t / 128) mod 4) + (((t / 64) mod 2) XOR ((t / 512) mod 2)) at address
+t mod 64, and half of each macro is unused. Output slots stay 32 steps long,
+so a block with one frame leaves as four words. Throughput halves.
+
+Frames and padding
+------------------
+
+A frame's first step (``step_first``) starts the path metrics afresh and a
+frame's last step (``step_last``) is marked for the pointers. The engine
+records each frame's first and last step numbers beside the survivor memory
+(up to 16 marks in flight) and stops taking steps while it has no room for
+another mark. A step that belongs to no frame is padding.
+
+When a frame's last step has been taken and the next step is not ready, the
+engine takes a padding step in every cycle, with all four values erased, until
+the next frame's first step is ready or until it has taken the last step of the
+block period in which the decode pointer traces the frame's last step. It then
+stops with its step number at a block boundary. So a frame that follows an
+idle engine starts on a block boundary, and a frame whose first step is ready
+when the previous frame ends follows it with no padding. A frame whose first
+step arrives while the engine pads starts at the next step. Within a frame, a
+cycle without a ready step stalls the engine and takes no step.
+
+Padding steps run through the trellis like other steps. Their decoded bits are
+dropped.
+
+Output words
+------------
+
+The decode pointer produces a block's B bits last step first into one of two
+bit-reversal buffers, and the completed block leaves as words, in step order,
+at the start of the next block period while the other buffer fills.
+
+The words of a block are formed from its 32-step slots (steps bB + 32q to
+bB + 32q + 31). Within a slot, each maximal run of consecutive steps of one
+frame gives one word: bit i is the decoded bit of the run's i-th step, the
+count is the run's length, bits above the count are 0, and the word is the
+frame's last when the run ends with the frame's last step. Padding steps give
+no word. A block with one frame therefore leaves as eight words of 32 bits.
+
+The engine takes no step of a new block period while the output buffer that
+this period will fill still holds words that have not left, so back-pressure
+stalls the engine at most once a block period and loses nothing.
+
+Output merger
+-------------
+
+The merger takes one word per cycle from the four engines and registers it at
+the east pins. It serves the word that has waited longest at its inputs, and
+between words that have waited equally long it takes the channels in turn,
+starting after the last channel served. A block's first word, which carries
+its longest-waiting bit, therefore waits at most three cycles.
+
+Depuncturer and puncture programs
+---------------------------------
+
+Each channel's depuncturer reads soft values from its FIFO in order and builds
+steps of four values with erase flags. It runs a puncture program of up to
+five segments (``PUNCT_SEGS``, ``SEG_PATTERN`` i, ``SEG_CTRL`` i), restarted at
+segment 0 and period step 0 by each frame's first beat.
+
+For step j of the period in segment i, output k (k < N) takes the next value of
+the frame when bit 4j + k of the segment's pattern is 1, and is erased when it
+is 0. Outputs k >= N are always erased. The period step wraps after
+``PERIOD`` + 1 steps. A segment ends after ``LENGTH`` steps and the next
+segment starts at its period step 0; a length of 0, and the last segment of the
+program, last until the end of the frame.
+
+The frame's last step is the one that takes its last value. Outputs of that
+step still waiting for a value are erased. For a terminated frame with K < 7
+the depuncturer then appends 7 - K steps with every value erased, and the last
+of them carries ``step_last``, so that the 64-state trellis ends in state 0.
+The code's own tail steps and the appended steps are decoded like the rest and
+their bits (all 0) are delivered.
+
+.. list-table:: Puncture programs of the standards
+   :header-rows: 1
+
+   * - Code
+     - Segments
+   * - CCSDS and DVB-S, rate 1/2, 2/3, 3/4, 5/6, 7/8
+     - One segment, period 1, 2, 3, 5 or 7 steps, length 0
+   * - IEEE 802.11, rate 1/2, 2/3, 3/4
+     - One segment, period 1, 2 or 3, length 0
+   * - DAB, protection profile with two puncturing vectors
+     - Segment 0: the first vector, period 8, length 32 L1. Segment 1: the
+       second vector, period 8, length 32 L2. Segment 2: the tail vector,
+       period 6, length 6
+   * - DAB fast information channel
+     - The same, with its two vectors (PI 16 and PI 15) and the tail vector
+
+Input stage and FIFOs
+---------------------
+
+Beats are registered at the west pins behind a two-entry skid buffer, so
+``sym_ready`` comes from a flip-flop. The parser checks each beat against its
+channel's state (see :doc:`interface`) and passes it to that channel's write
+buffer. Each FIFO is one ``fakeram7_256x32`` macro: a beat is two words, so the
+FIFO holds 128 beats. The macro is single-port, and its controller alternates
+write and read slots, with a two-word write buffer and a two-word read
+prefetch. When the FIFO is empty the read prefetch is loaded straight from the
+write buffer, so a beat paced at the line rate does not wait for a macro write
+and read. The count of a frame's last beat is kept in a queue of four frame
+ends beside the macro.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` drives the data path. ``fabric_clk`` drives only the AHB-Lite
+slave and its registers. The two domains meet in the register block only:
+
+* configuration, microcode and status use a four-phase request and
+  acknowledge handshake with data held stable while the request is up;
+* events (frame done, protocol) cross as toggles into two-stage
+  synchronizers;
+* the core-reset flag is asserted in the fabric domain as soon as
+  ``core_rst_n`` falls and released through two ``fabric_clk`` flops; the
+  fabric-reset flag is carried into the core domain in the same way, and the
+  core side drops the request of a transfer whose fabric half was reset.
+
+Functional flops have synchronous resets, because the kit's scan flops have no
+asynchronous reset. The only asynchronous flops are the reset synchronizers,
+which ``scan_mode`` bypasses and which stay off the scan chains. Clock gates
+are the kit's ICG cells behind ``vdec_clock_gate``, with the test enable on
+``scan_en``.
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - Synchronous reset, active low, from the top's synchronizer.
+   * - ``step_valid``, ``step_ready``
+     - in, out
+     - Step handshake. ``step_ready`` comes from a flop.
+   * - ``step_sym[15:0]``
+     - in
+     - Four soft values, value k in bits 4k+3:4k.
+   * - ``step_erase[3:0]``
+     - in
+     - Erase flag of each value.
+   * - ``step_first``, ``step_last``
+     - in
+     - First and last step of a frame.
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - Word handshake. ``out_valid`` comes from a flop.
+   * - ``out_data[31:0]``, ``out_count[5:0]``, ``out_last``
+     - out
+     - Word, as ``dec_data``, ``dec_count`` and ``dec_last``.
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[4:0]``, ``cfg_wdata[31:0]``
+     - in
+     - Register access, one cycle. Addresses 0 to 15 are the microcode words,
+       16 is ``CHAN_CFG`` (only ``TERMINATED`` is kept).
+   * - ``cfg_rdata[31:0]``
+     - out
+     - Read data, from a flop, in the cycle after a read.
+   * - ``stat_frame_done``
+     - out
+     - One-cycle pulse when a word with ``out_last`` leaves.
+   * - ``stat_idle``
+     - out
+     - The engine holds no step of any frame.
+   * - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - Scan. ``scan_out`` is tied to 0 in the RTL and driven by the chains
+       after stitching.
+
+Every engine input is registered at the engine edge and every output comes
+from a flop, because the spine adds a register stage on the top's side.

@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 54000                  # ceiling: twice the engine estimate of 27,000
+
+[limits]
+ir_drop_pct = 0.6              # the engine's share of the 2% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 1.6
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
