@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was checked against the requirements before design work began, by
+working concrete cases through it: area and pins against the floorplan, timing
+budgets across the partition edge and the corners, the clock and power plans,
+and the decoder's own hazards. Each finding below has a failing case that was
+worked out step by step, and the plan was corrected before the RTL was
+written. The last column names the test or run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A rate 7/8 stream carries 14 steps per 16-value beat, so a block's
+       first step can sit at beat position 13 and is written 13 cycles after
+       its beat. With a fixed pipeline of 1,048 cycles the latency reached
+       1,061, before input-bus and merger arbitration (up to 3 cycles each).
+     - high
+     - Budget rows for beat position, bus arbitration and merger
+       arbitration; the fixed pipeline cut to at most 14 cycles by the FIFO
+       bypass and the oldest-word-first merger. Total 1,057 of 1,060.
+     - Bench runs ``workload`` and ``r1_worst`` (``max_latency_cycles``)
+   * - R2
+     - An 802.11 frame of 12,096 steps ends 64 steps into a block. With
+       frames started only on block boundaries the next frame waited 192
+       cycles, a 24-step SIGNAL frame wasted 232, and the FIFOs filled after
+       a few packets.
+     - high
+     - Frames start at any step. Each frame's last step is marked beside the
+       survivor memory and a pointer that crosses the mark restarts from
+       state 0. After the last frame the engine pads until that frame has
+       left.
+     - Bench run ``frames`` (back-to-back and short frames, latency per
+       frame)
+   * - R3
+     - DAB protection level 1-A at 64 kbit/s uses PI 24, then PI 23 on the
+       last three groups and a tail vector. With one pattern per channel the
+       frame expects 6,168 values against the 6,144 sent, and every value
+       from step 1,447 on lands in the wrong place.
+     - high
+     - A puncture program of up to five segments per channel (pattern,
+       period, length), restarted by each frame's first beat.
+     - Bench run ``dab`` (protection level 1-A and FIC frames)
+   * - R4
+     - The decode pointer traced block P-2 from the state that the merge of
+       P-1 reached. That merge ends at the oldest end of P-1, so P-2 would be
+       traced from the wrong end and decoding would not be bit-exact.
+     - high
+     - In period P the decode pointer traces block P-3 from the state that
+       the merge of P-2 reached in period P-1; block P-2 waits.
+     - Every bench run, bit-exact against the model
+   * - R5
+     - Block P+1 is written into the macro pair of block P-3. The decode
+       pointer reads the oldest word of P-3 in the last cycle of period P and
+       the writer writes the same address in the first cycle of P+1, so with
+       a pipelined read the word is overwritten before it is read.
+     - medium
+     - The macro that holds a block's first half alternates on each pass
+       through the rotation, which leaves 128 cycles between the last read
+       and the first write of a macro.
+     - Survivor-memory assertions, on in every bench run
+   * - R6
+     - With eight cells a step takes two cycles, so four blocks of 256 steps
+       take 2,048 cycles and the latency is about 2,080 cycles.
+     - medium
+     - With eight cells the block is 128 steps, so the latency in cycles is
+       unchanged and the throughput halves.
+     - Eight-cell run (``make bench-eight-cell``), outside the sign-off
+       bench
+   * - R7
+     - ``core_rst_n`` is held low for 1 us while a microcode word is being
+       written. The fabric half waits for an acknowledge that never comes,
+       then ends OKAY into a freshly reset engine.
+     - medium
+     - A core-reset flag synchronized into the fabric domain ends core
+       transfers with ERROR and abandons one in flight; a fabric-reset flag
+       in the core domain drops a request whose fabric half was reset.
+     - Bench run ``resets``
+
+Refinements of the specification
+--------------------------------
+
+The specification refines the plan in several places (frame marks, padding,
+output word slots, the parser's rules, the FIFO's frame-end queue). These
+refinements were checked in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - A channel fed with one-beat frames at the full bus rate fills its
+       four-entry frame-end queue after four beats, and then holds the bus
+       for every channel.
+     - low
+     - None. Short frames are throttled by the engine's 16 frame marks in
+       any case, and a held bus is the stated head-of-line behaviour. The
+       limit is stated in the interface.
+     - Bench run ``frames``
+   * - R9
+     - A frame whose first beat arrives while its engine pads starts at the
+       next step, so where its blocks begin, and with noise some of its
+       decoded bits, depend on the arrival cycle. A model that assumes
+       back-to-back frames then disagrees with the RTL.
+     - low
+     - None in the design: both results are correct decodings. The bench
+       offers each channel's frames back to back or after the engine has
+       stopped, and the specification states the rule.
+     - Every bench run, bit-exact against the model
+
+Budgets that close
+------------------
+
+The same pass recomputed the budgets that needed no change: add, compare and
+select at the slow corner with low-Vt cells, scan flops and 5% derate at about
+0.84 ns of 1.081 ns; the traceback read through the bank select at about
+0.47 ns; the state loop at about 0.35 ns; the path-metric spread of at most
+360 and the compare span of 420 against the 512 that 10 bits allow; an engine
+of 163 x 79 um at 53% with 4,000 um2 of cells and 2,890 um2 of macros; scan
+chains of about 800 flops. Whether the 0.6% IR-drop share holds inside an
+engine depends on the strap pitch and is settled by the sign-off run.
