@@ -170,8 +170,10 @@ Frames and padding
 A frame's first step (``step_first``) starts the path metrics afresh and a
 frame's last step (``step_last``) is marked for the pointers. The engine
 records each frame's first and last step numbers beside the survivor memory
-(up to 16 marks in flight) and stops taking steps while it has no room for
-another mark. A step that belongs to no frame is padding.
+(up to 16 marks in flight). A mark is freed when the decode pointer has
+passed it. A frame's first step is taken only when the store has room for both
+of the frame's marks; until then the engine takes padding steps, which move the
+pointers on and free marks. A step that belongs to no frame is padding.
 
 When a frame's last step has been taken and the next step is not ready, the
 engine takes a padding step in every cycle, with all four values erased, until

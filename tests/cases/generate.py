@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import codes
+from model.vdec_model import (
+    HEADER, END_MARK, VALUES_PER_BEAT, Beat, ChannelConfig, Step, block_length, channel_address,
+    CHAN_CFG, chan_cfg_word, encode, encode_word, frame_bits, labels_from_code, puncture,
+    register_writes, run_engine, segment_schedule, soft_values,
+)
+
+LEAD = 3
+UNCHECKED_TAIL = 40
+
+
+@dataclass
+class Channel:
+    code: codes.Code
+    program: codes.Program
+    terminated: bool
+    frames: list
+    sigma: float
+    start: int = 0
+    all_at_once: bool = False
+    config: ChannelConfig = None
+
+    def __post_init__(self):
+        self.config = ChannelConfig(
+            enable=True,
+            terminated=self.terminated,
+            constraint_length=self.code.constraint_length,
+            outputs=self.code.outputs,
+            program=self.program,
+            labels=labels_from_code(self.code),
+        )
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    channels: dict
+    cells: int = 16
+    cycles_per_step: int = 1
+
+
+def random_bits(rng, count):
+    return [rng.randint(0, 1) for _ in range(count)]
+
+
+def terminated_frame(rng, code, data):
+    return random_bits(rng, data) + [0] * (code.constraint_length - 1)
+
+
+def wlan_frame(rng, data):
+    # SIGNAL holds 18 bits and its tail, then DATA and its tail
+    return random_bits(rng, 18) + [0] * 6 + random_bits(rng, data) + [0] * 6
+
+
+def stream(rng, *lengths):
+    return [random_bits(rng, n) for n in lengths]
+
+
+def frames_of(rng, code, lengths):
+    return [terminated_frame(rng, code, n) for n in lengths]
+
+
+# case list
+
+def build_cases():
+    cases = []
+    rng = random.Random(2026)
+
+    half = codes.single_segment(codes.STREAM_PUNCTURING["1/2"])
+    third = codes.single_segment(("1", "1", "1"))
+
+    def rate(name):
+        return codes.single_segment(codes.STREAM_PUNCTURING[name])
+
+    cases.append(Case("workload", 1, {
+        0: Channel(codes.CCSDS_HALF, half, False, stream(rng, 3500), 3.0),
+        1: Channel(codes.DVBS, rate("7/8"), False, stream(rng, 3500), 2.0),
+        2: Channel(codes.WLAN, codes.wlan_program("3/4"), True,
+                   [wlan_frame(rng, n) for n in (810, 1218, 402, 906)], 2.4),
+        3: Channel(codes.DAB, codes.DAB_1A_64, True,
+                   frames_of(rng, codes.DAB, [codes.DAB_1A_64_STEPS] * 2), 3.6),
+    }))
+
+    cases.append(Case("standards_a", 2, {
+        0: Channel(codes.CCSDS, rate("2/3"), False, stream(rng, 1500), 2.6, start=0),
+        1: Channel(codes.DVBS, rate("3/4"), False, stream(rng, 1500), 2.4, start=3),
+        2: Channel(codes.CCSDS, rate("5/6"), False, stream(rng, 1500), 2.1, start=7),
+        3: Channel(codes.WLAN, codes.wlan_program("2/3"), True,
+                   [wlan_frame(rng, n) for n in (402, 693, 291)], 2.6, start=11),
+    }))
+
+    wlan_half = codes.single_segment(codes.WLAN_PUNCTURING["1/2"])
+    wlan_pairs = []
+    for data in (400, 306, 498, 138):
+        wlan_pairs.append(random_bits(rng, 18) + [0] * 6)
+        wlan_pairs.append(random_bits(rng, data) + [0] * 6)
+    cases.append(Case("standards_b", 3, {
+        0: Channel(codes.K5, half, True, frames_of(rng, codes.K5, (300, 500, 200, 400)), 3.0),
+        1: Channel(codes.K6, third, True, frames_of(rng, codes.K6, (350, 450, 250, 400)), 3.3, start=2),
+        2: Channel(codes.DAB, codes.DAB_FIC, True,
+                   frames_of(rng, codes.DAB, [codes.DAB_FIC_STEPS] * 2), 3.2, start=4),
+        3: Channel(codes.WLAN, wlan_half, True, wlan_pairs, 3.0, start=6),
+    }))
+
+    cases.append(Case("dab", 4, {
+        0: Channel(codes.DAB, codes.DAB_1A_64, True,
+                   frames_of(rng, codes.DAB, [codes.DAB_1A_64_STEPS] * 2), 3.6, start=0),
+        1: Channel(codes.DAB, codes.DAB_1A_64, True,
+                   frames_of(rng, codes.DAB, [codes.DAB_1A_64_STEPS] * 2), 3.6, start=2),
+        2: Channel(codes.DAB, codes.DAB_FIC, True,
+                   frames_of(rng, codes.DAB, [codes.DAB_FIC_STEPS] * 3), 3.2, start=4),
+        3: Channel(codes.DAB, codes.DAB_FIC, True,
+                   frames_of(rng, codes.DAB, [codes.DAB_FIC_STEPS] * 3), 3.2, start=6),
+    }))
+
+    # A 5-step frame ahead of the 7/8 stream puts the first steps of blocks
+    # 1 and 8 at position 13 of their beats. All engines start together, so
+    # their blocks end in the same cycle.
+    cases.append(Case("r1_worst", 5, {
+        0: Channel(codes.CCSDS, rate("7/8"), False, stream(rng, 5, 2150), 2.0),
+        1: Channel(codes.CCSDS_HALF, half, False, stream(rng, 2155), 3.0),
+        2: Channel(codes.DVBS, half, False, stream(rng, 2155), 3.0),
+        3: Channel(codes.WLAN, wlan_half, False, stream(rng, 2155), 3.0),
+    }))
+
+    # Channel 0 has exactly 16 frames, which fills the mark store and never
+    # asks for a 17th mark.
+    cases.append(Case("frames", 6, {
+        0: Channel(codes.CCSDS_HALF, half, False,
+                   stream(rng, 1, 3, 8, 5, 2, 8, 4, 6, 8, 3, 7, 5, 8, 2, 6, 8), 3.0),
+        1: Channel(codes.WLAN, codes.wlan_program("3/4"), True,
+                   [wlan_frame(rng, n) for n in (48, 96, 30, 150, 60)], 2.4, start=4),
+        2: Channel(codes.K5, half, True, frames_of(rng, codes.K5, (1, 2, 5, 3, 10, 1, 20, 4)), 3.0, start=8),
+        3: Channel(codes.K6, third, True, frames_of(rng, codes.K6, (3, 12, 40, 7, 25, 2, 60)), 3.3, start=12),
+    }))
+
+    # Channel 0 offers every beat at once and fills its FIFO, so the other
+    # channels wait behind it. They carry one frame each, so their stalls
+    # change no step numbers.
+    cases.append(Case("fifo_full", 7, {
+        0: Channel(codes.CCSDS_HALF, half, False, stream(rng, 2400), 3.0, all_at_once=True),
+        1: Channel(codes.WLAN, codes.wlan_program("3/4"), True, [wlan_frame(rng, 576)], 2.4),
+        2: Channel(codes.K5, half, True, frames_of(rng, codes.K5, (596,)), 3.0),
+        3: Channel(codes.DAB, codes.DAB_FIC, True, frames_of(rng, codes.DAB, [codes.DAB_FIC_STEPS]), 3.2),
+    }))
+
+    dab_short = codes.Program((codes.Segment(codes.pattern_from_vector(codes.dab_vector(24))[0], 8, 0),))
+    cases.append(Case("post_reset", 8, {
+        0: Channel(codes.WLAN, wlan_half, True, [wlan_frame(rng, 42)], 3.0),
+        1: Channel(codes.K5, half, True, frames_of(rng, codes.K5, (40,)), 3.0),
+        2: Channel(codes.K6, third, True, frames_of(rng, codes.K6, (30,)), 3.3),
+        3: Channel(codes.DAB, dab_short, True, frames_of(rng, codes.DAB, (50,)), 3.6),
+    }))
+
+    cases.append(Case("eight_cell", 9, {
+        0: Channel(codes.CCSDS_HALF, half, False, stream(rng, 700), 3.0),
+        1: Channel(codes.WLAN, codes.wlan_program("3/4"), True,
+                   [wlan_frame(rng, n) for n in (198, 300)], 2.4, start=2),
+    }, cells=8, cycles_per_step=2))
+
+    return cases
+
+
+# one channel's frames as steps and beats
+
+@dataclass
+class ChannelTraffic:
+    steps: list
+    beats: list
+    sent: list
+    values: list
+    info: list
+
+
+def channel_traffic(channel, rng):
+    config = channel.config
+    code = channel.code
+    state = 0 if channel.terminated else rng.randrange(64)
+    traffic = ChannelTraffic([], [], [], [], [])
+    channel_steps = 0
+    for number, bits in enumerate(channel.frames):
+        if channel.terminated:
+            state = 0
+        outputs, state = encode(bits, code, state)
+        if channel.terminated:
+            assert state >> (7 - code.constraint_length) == 0
+        sent = puncture(outputs, channel.program)
+        values = soft_values(sent, channel.sigma, rng)
+        traffic.sent.extend(sent)
+        traffic.values.extend(values)
+
+        # beats and the step that holds each beat's first value
+        first_beat = len(traffic.beats)
+        value_step = []
+        frame_steps = []
+        position = 0
+        schedule = segment_schedule(channel.program, len(outputs))
+        for j, (pattern, period_step) in enumerate(schedule):
+            step_values = [0, 0, 0, 0]
+            erase = [1, 1, 1, 1]
+            for k in range(config.outputs):
+                if (pattern >> (4 * period_step + k)) & 1:
+                    step_values[k] = values[position]
+                    erase[k] = 0
+                    value_step.append(j)
+                    position += 1
+            assert any(e == 0 for e in erase), "a step sends no value"
+            beat = first_beat + (position - 1) // VALUES_PER_BEAT
+            frame_steps.append(Step(tuple(step_values), tuple(erase), frame=number, beat=beat))
+        assert position == len(values)
+        last_beat = first_beat + (len(values) - 1) // VALUES_PER_BEAT
+        for _ in range(config.appended_steps):
+            frame_steps.append(Step((0, 0, 0, 0), (1, 1, 1, 1), frame=number, beat=last_beat))
+        frame_steps[0].first = True
+        frame_steps[-1].last = True
+
+        for b in range(0, len(values), VALUES_PER_BEAT):
+            chunk = values[b:b + VALUES_PER_BEAT]
+            data = 0
+            for i, v in enumerate(chunk):
+                data |= v << (4 * i)
+            last = b + VALUES_PER_BEAT >= len(values)
+            traffic.beats.append((channel_steps + value_step[b], Beat(0, 0, b == 0, last, len(chunk), data)))
+
+        traffic.steps.append(frame_steps)
+        traffic.info.append(bits + [0] * config.appended_steps)
+        channel_steps += len(frame_steps)
+    return traffic
+
+
+def order_beats(case, traffic):
+    # earliest(beat) = max(0, start + steps before the beat - lead); the bus
+    # order follows it, and channel 0 of fifo_full offers one beat a cycle
+    keyed = []
+    for c, channel in case.channels.items():
+        for i, (steps_before, beat) in enumerate(traffic[c].beats):
+            beat.channel = c
+            if channel.all_at_once:
+                beat.earliest = 0
+                key = i
+            else:
+                beat.earliest = max(0, channel.start + case.cycles_per_step * steps_before - LEAD)
+                key = beat.earliest
+            keyed.append((key, c, i, beat))
+    keyed.sort(key=lambda item: item[:3])
+    index = {(c, i): n for n, (_, c, i, _) in enumerate(keyed)}
+    return [item[3] for item in keyed], index
+
+
+def hex_lines(words, digits):
+    return "\n".join(f"{w:0{digits}x}" for w in words)
+
+
+def write_case(case, folder):
+    traffic = {}
+    for c, channel in case.channels.items():
+        traffic[c] = channel_traffic(channel, random.Random(case.seed * 16 + c))
+    beats, index = order_beats(case, traffic)
+    block = block_length(case.cells)
+
+    # registers
+    writes = []
+    for c, channel in case.channels.items():
+        writes.extend(register_writes(c, channel.config))
+    for c, channel in case.channels.items():
+        writes.append((channel_address(c, CHAN_CFG), chan_cfg_word(channel.config)))
+
+    # expected words from the encoder's own steps
+    words = []
+    summary = []
+    errors = 0
+    raw = 0
+    for c, channel in case.channels.items():
+        t = traffic[c]
+        for frame_steps in t.steps:
+            for step in frame_steps:
+                step.beat = index[(c, step.beat)]
+        result = run_engine(t.steps, channel.config.labels, channel.terminated, block, c)
+        words.extend(result.words)
+        decoded = frame_bits(result)
+        for bits, info in zip(decoded, t.info):
+            assert len(bits) == len(info)
+            # an unterminated frame ends in a forced state 0, so its last
+            # bits are left out of the error count
+            checked = len(info) if channel.terminated else max(0, len(info) - UNCHECKED_TAIL)
+            errors += sum(a != b for a, b in zip(bits[:checked], info[:checked]))
+        raw += sum((v >= 8) != b for v, b in zip(t.values, t.sent))
+        summary.append(sum(len(s) for s in t.steps))
+    words.sort(key=lambda w: (w.first_step // block, w.channel, w.first_step))
+
+    folder.mkdir(parents=True, exist_ok=True)
+    regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
+    beat_words = [b.encode() for b in beats] + [END_MARK << 96]
+    expect_words = [encode_word(w) for w in words] + [END_MARK << 96]
+    (folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
+    (folder / "beats.hex").write_text(f"{HEADER}\n{hex_lines(beat_words, 32)}\n")
+    (folder / "expect.hex").write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
+
+    steps = "/".join(str(s) for s in summary)
+    last_cycle = max(b.earliest for b in beats)
+    print(f"{case.name}: steps {steps}, {len(words)} words, {len(beats)} beats, "
+          f"last earliest {last_cycle}, raw errors {raw}, decoded errors {errors}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write (default all)")
+    parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
+    args = parser.parse_args()
+    cases = build_cases()
+    known = [c.name for c in cases]
+    for name in args.names:
+        if name not in known:
+            parser.error(f"unknown case {name}")
+    for case in cases:
+        if not args.names or case.name in args.names:
+            write_case(case, Path(args.out) / case.name)
+
+
+if __name__ == "__main__":
+    main()
