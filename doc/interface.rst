@@ -86,7 +86,8 @@ has no frame open.
 Each channel has a FIFO of 128 beats and can hold at most four frame ends in
 it. A beat whose channel FIFO has no room holds the bus: ``sym_ready`` falls
 for every channel until that FIFO has room (head-of-line blocking). While the
-core domain is in reset ``sym_ready`` is 0.
+core domain is in reset, from the first ``core_clk`` edge after
+``core_rst_n`` falls, ``sym_ready`` is 0.
 
 Decoded output (east edge, ``core_clk``)
 ----------------------------------------
@@ -319,7 +320,9 @@ Requests that meet
        while ``CHAN_STATUS`` shows no open frame and an idle engine.
    * - Clearing ``ENABLE`` while a frame is open
      - Beats that arrive after the write are discarded as ``PROTOCOL``. Beats
-       already in the FIFO are decoded.
+       already in the FIFO are decoded. The frame stays open until its
+       remaining beats arrive after ``ENABLE`` is set again, or until a core
+       reset.
    * - Beat for a channel whose FIFO has no room
      - The beat waits on the bus, and no beat of any channel is taken until
        that FIFO has room.

@@ -261,11 +261,15 @@ Beats are registered at the west pins behind a two-entry skid buffer, so
 channel's state (see :doc:`interface`) and passes it to that channel's write
 buffer. Each FIFO is one ``fakeram7_256x32`` macro: a beat is two words, so the
 FIFO holds 128 beats. The macro is single-port, and its controller alternates
-write and read slots, with a two-word write buffer and a two-word read
-prefetch. When the FIFO is empty the read prefetch is loaded straight from the
+write and read slots; a slot that its owner does not use goes to the other
+side. Behind the write buffer of two words, the read side holds a window of two
+words for the depuncturer and one word for the macro's read data, because a
+rate 1/4 step can straddle two words and strict alternation would otherwise
+miss a step. When the FIFO is empty the read window is loaded straight from the
 write buffer, so a beat paced at the line rate does not wait for a macro write
-and read. The count of a frame's last beat is kept in a queue of four frame
-ends beside the macro.
+and read. A last beat of eight values or fewer takes one FIFO word. The count
+of a frame's last beat is kept in a queue of four frame ends beside the macro;
+an entry is freed when the frame's last word enters the read window.
 
 Clocks, resets and test
 -----------------------
@@ -341,3 +345,52 @@ Engine ports
 
 Every engine input is registered at the engine edge and every output comes
 from a flop, because the spine adds a register stage on the top's side.
+
+Throughput and latency
+----------------------
+
+Each engine takes one step per cycle, so four engines deliver 4 bits per
+cycle, 3.6 Gbit/s at 900 MHz. The sustained workload of the bench runs all
+four channels at once on long frames, one standard each, at the line rate and
+with ``dec_ready`` held at 1, and measures ``bits_per_cycle`` over whole block
+periods in steady state and ``max_latency_cycles``: the largest number of
+cycles from the acceptance of the beat that carries a step's last soft value
+to the acceptance of the word that carries its decoded bit.
+
+The latency is set by the survivor memory. A block's first step leaves in the
+block's first word, four block periods (1,024 cycles) after it was written,
+and the pipeline adds a fixed number of cycles. Three waits come on top, none
+of which the pipeline can remove:
+
+* at rate 7/8 a beat carries 14 steps, taken one per cycle, so a block's first
+  step can be written up to 13 cycles after the beat that brought it;
+* a beat can wait up to 3 cycles behind other channels' beats on the shared
+  input bus, and the FIFO keeps that slack;
+* a block's first word can wait up to 3 cycles in the merger.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Survivor buffering
+     - 1,024
+   * - Input side: pin register, parser, FIFO bypass, depuncturer, spine,
+       engine input, branch metrics, metric select, add-compare-select
+       (decision word written)
+     - at most 8
+   * - Traceback read pipeline
+     - 3
+   * - Output side: reversal buffer, spine, merger, pin register
+     - at most 3
+   * - Position of a block's first step in its beat, rate 7/8
+     - up to 13
+   * - Input bus arbitration
+     - up to 3
+   * - Merger arbitration
+     - up to 3
+   * - Total
+     - 1,057 of the 1,060 allowed
+
+The spine register sits on the input side for the east engines and on the
+output side for the west engines, so every engine has exactly one.

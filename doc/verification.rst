@@ -1,0 +1,302 @@
+Verification
+============
+
+The top-level testbench ``vdec_tb`` checks ``vdec_top`` at its ports against
+the reference model. It was written from :doc:`interface` and
+:doc:`specification`, not from the RTL. Each run loads one test case that
+the model generated, programs the registers over AHB-Lite, offers the case's
+beats on the ``sym_`` bus and compares every word on the ``dec_`` bus with the
+model's. It also measures latency and throughput, and checks the register
+block, the events and the resets directly. Runs pass only on a final
+``BENCH PASS`` line. Every mismatch raises ``$error`` after a single
+``BENCH FAIL`` line.
+
+The bench instantiates the design once as ``dut`` with no parameter override,
+does not reach inside it, uses no DPI and writes no file, so the same runs
+serve sign-off on the RTL, on both netlists and for mutants. Each engine is
+tested where it stands: the engine's own sign-off uses this bench with the
+instance ``dut.u_engine0``, and all four copies see traffic in every run.
+
+Testbench structure
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/vdec_tb.sv``
+     - Clocks, resets, the design, the runs and the end-of-run analysis.
+   * - ``tb/vdec_tb_source.sv``
+     - ``sym_`` driver: beats in file order, each no earlier than its
+       earliest cycle, held while ``sym_ready`` is 0. Records when each beat
+       was taken and every cycle in which the bus was held.
+   * - ``tb/vdec_tb_sink.sv``
+     - ``dec_`` monitor: compares each word with the next expected word of
+       its channel, checks that a word stays unchanged while ``dec_ready`` is
+       0, and drives ``dec_ready`` (always 1, or random in the back-pressure
+       run).
+   * - ``tb/vdec_tb_ahb.sv``
+     - AHB-Lite master: single transfers with wait states, the two-cycle
+       ERROR response, and abandonment when ``fabric_rst_n`` falls.
+   * - ``tb/vdec_tb_pkg.sv``
+     - Register map, bounds, the microcode of a code computed from its
+       generators, and the failure counter.
+
+``core_clk`` runs at the period given by ``+period_ns`` (1.111 ns when it is
+absent). ``fabric_clk`` runs at 2.222 ns from an offset of 0.377 ns, so its
+edges keep no fixed relation to the core edges. The bench drives and samples
+every port on the falling edge of the port's clock, which keeps it free of
+races in zero-delay netlist simulation. A handshake counts in the core cycle
+of the rising edge that completes it.
+
+Each run starts with both resets asserted, releases the fabric reset and then
+the core reset, and waits until ``STATUS.CORE_RESET`` reads 0. From then on
+``sym_ready``, ``dec_valid``, ``hreadyout``, ``hresp`` and ``irq`` must never
+be unknown. A watchdog fails the run when no beat, word or AHB transfer has
+completed for 6,000 core cycles, or after 150,000 core cycles in all
+(``+max_cycles=N`` changes the second limit).
+
+Test cases
+----------
+
+A case is a folder ``tests/cases/NAME/`` with three files that
+``tests/cases/generate.py`` writes from the reference model. Each holds hex
+words separated by white space, starts with a comment line, and ends with a
+marker whose field [127:96] (or first word, for ``regs.hex``) is
+``FFFFFFFF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entry
+     - Fields
+   * - ``regs.hex``
+     - two 32-bit words
+     - AHB byte address, then data. Written in order before any beat, with
+       ``CHAN_CFG`` last.
+   * - ``beats.hex``
+     - one 128-bit word per beat
+     - [127:96] earliest core cycle, counted from the first cycle after the
+       register writes. [75:74] ``sym_chan``, [73] ``sym_first``, [72]
+       ``sym_last``, [68:64] ``sym_count``, [63:0] ``sym_data``.
+   * - ``expect.hex``
+     - one 128-bit word per output word
+     - [127:96] line of the beat that carries the last soft value of the
+       word's first step (for steps that the depuncturer appends, the frame's
+       last beat). [75:74] channel, [72] last, [69:64] count, [31:0] data.
+
+Beat i + 1 is offered only after beat i was taken. The earliest cycles pace
+each channel at one step per cycle with a lead of 3 cycles, so traffic that
+the design keeps up with never fills a FIFO. The words of one channel must
+leave in file order. The interleaving between channels is free. The model
+numbers steps from 0 after each core reset, so a case is replayed only after
+a core reset or after its channel's engine has gone idle.
+
+What every case run checks
+--------------------------
+
+* Each word equals the expected word of its channel in data, count and last.
+  ``dec_count`` is 1 to 32 and the data bits at and above it are 0. A word
+  beyond the expected ones fails, and so does any word in the 300 cycles
+  after the last one.
+* Latency. For each word, the cycles from the taking of its beat (field
+  [127:96] of ``expect.hex``) to the taking of the word. The largest value of
+  a frame is held to the 1,060 cycles of the requirements.
+* After the case: ``FRAMES_IN`` and ``FRAMES_OUT`` of each channel equal the
+  frames of the case, ``CHAN_STATUS`` shows an idle engine, an empty FIFO and
+  no open frame, and ``IRQ_STATUS`` has ``FRAME_DONE`` set exactly for the
+  channels that carried frames and no ``PROTOCOL`` event.
+
+A frame is exempt from the latency bound when the bus was held for 16 cycles
+or more during its life, or when its channel had eight or more frames in
+flight at some time in that life, because a full FIFO or a full 16-mark store
+stalls a channel by design. A frame's life runs from the taking of its first
+beat to the taking of its last word. Holds of a few cycles are input-bus
+arbitration, which the latency budget includes. Exempt frames are counted and
+printed. The ``workload``, ``r1_worst`` and ``eight_cell`` runs allow no
+exempt frame.
+
+Throughput
+~~~~~~~~~~
+
+The ``workload`` run prints ``FIGURE bits_per_cycle`` over a window of whole
+256-cycle block periods. The window opens in the quiet half of a block period
+once every channel has delivered its first word, and closes before the first
+channel's last word. Bits are counted from ``dec_count`` of the words taken in
+the window. Because both ends fall where no word leaves, the figure is exact
+for a design that delivers 256 bits per engine and block period. It must be
+at least 4.0. The run also prints ``FIGURE max_latency_cycles`` over all words
+and ``FIGURE cycles``, the core cycles from the start of traffic to the last
+word, and its activity is the one that sign-off uses for power.
+
+Runs
+----
+
+The runs are the ``plusargs`` entries of ``design.json``. A run uses the case
+of its own name unless ``+case=NAME`` names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - CCSDS 1/2, DVB-S 7/8, 802.11 (SIGNAL and DATA at 3/4 in one frame)
+       and DAB 1/4 frames on the four channels at the line rate. Bit-exact,
+       latency of every word, bits per cycle, no exempt frame.
+     - R1, R2, R3, R4, R5
+   * - ``+test=standards_a``
+     - CCSDS 2/3 and 5/6, DVB-S 3/4, 802.11 rate 2/3 frames. Bit-exact,
+       latency.
+     - R4
+   * - ``+test=standards_b``
+     - K = 5 and K = 6 codes with appended tail steps, DAB fast information
+       channel, 802.11 SIGNAL and DATA frames back to back. Bit-exact,
+       latency.
+     - R2, R3, R4
+   * - ``+test=dab``
+     - DAB protection level 1-A and fast information channel frames, two
+       channels each, back to back. Bit-exact, latency.
+     - R3
+   * - ``+test=r1_worst``
+     - A rate 7/8 block start at beat position 13 while the other three
+       engines finish blocks in the same cycle. Bit-exact, latency of every
+       word, no exempt frame.
+     - R1
+   * - ``+test=frames``
+     - One-beat frames, frames of a few steps, SIGNAL and DATA pairs, enough
+       short frames to fill the mark store. Bit-exact, latency of every frame
+       that is not exempt.
+     - R2
+   * - ``+test=fifo_full``
+     - Channel 0 beats all offered at once between paced beats of the other
+       channels. The bus must be held while channel 0's FIFO is full: taken
+       beats less the most that one step per cycle can have read must reach
+       120 of the 128 beats at a hold. Bit-exact, so nothing is lost.
+     - Head-of-line blocking
+   * - ``+test=backpressure +case=standards_a``
+     - ``dec_ready`` random in short stretches, with rare stalls of 200 to
+       600 cycles that fill the output buffers and back up the FIFOs. Words
+       unchanged while held, bit-exact.
+     - Back-pressure
+   * - ``+test=resets +case=post_reset``
+     - See Resets below.
+     - R7
+   * - ``+test=ahb``
+     - See Register block below.
+     - Register map
+
+Resets
+~~~~~~
+
+The ``resets`` run programs the ``post_reset`` case (one short terminated
+frame per channel) and goes through these steps:
+
+#. A beat outside any frame raises ``PROTOCOL`` of channel 0, and
+   ``IRQ_ENABLE`` is set to 0xFF.
+#. Traffic starts with a core register read in flight. After two wait states
+   ``fabric_rst_n`` falls for six fabric cycles, and the read must be cut.
+   When it rises, an ``ID`` read is on the bus in the first fabric cycle and
+   must be served normally. ``IRQ_ENABLE`` and the ``PROTOCOL`` events must
+   read 0, ``CHAN_CFG`` must be unchanged, the bus must never be held, and the
+   case must decode bit-exact.
+#. The case is replayed twice, and a ``core_rst_n`` pulse hits each replay:
+   first while beats arrive, then while the first words leave. Each time a
+   ``MICROCODE`` write of the value it already holds is in flight, and must
+   end with ERROR.
+#. During each core reset ``sym_ready`` and ``dec_valid`` must stay 0 from the
+   first rising edge on, ``STATUS.CORE_RESET`` must read 1, and a core
+   register read must end with ERROR. A beat for channel 2 waits on the bus
+   through the reset.
+#. When ``core_rst_n`` rises, ``sym_ready`` must be 0 and a core register read
+   on the bus in the first fabric cycle must end with ERROR.
+   ``STATUS.CORE_RESET`` must then clear. The waiting beat must be taken and
+   discarded as ``PROTOCOL`` of channel 2, because the reset cleared
+   ``ENABLE``.
+#. ``CHAN_CFG``, ``PUNCT_SEGS``, ``FRAMES_IN``, ``FRAMES_OUT`` and
+   ``CHAN_STATUS`` must read as reset. The puncture patterns, segment
+   controls and microcode must read as programmed.
+#. The case is programmed again and must decode bit-exact within the latency
+   bound.
+
+Register block
+~~~~~~~~~~~~~~
+
+The ``ahb`` run checks the following:
+
+* ``ID`` and ``STATUS`` values. Fabric registers answer with no wait state,
+  and core registers with at least one.
+* ``IRQ_ENABLE`` read back. Writes to ``ID``, ``STATUS``, ``FRAMES_IN`` and
+  ``CHAN_STATUS`` end OKAY and change nothing.
+* A two-cycle ERROR for ``hsize`` other than 2, for ``haddr[1:0]`` other than
+  0 (fabric, core and microcode addresses), and for unmapped addresses, read
+  and write. Refused writes change nothing.
+* IDLE and BUSY transfers and transfers without ``hsel`` change nothing. A SEQ
+  transfer is served.
+* Every core register and microcode word of all four channels is written with
+  a distinct value and then read back, with ``CHAN_CFG`` and ``PUNCT_SEGS``
+  held to legal field values.
+* ``PROTOCOL`` events from a beat on a disabled channel, a second first beat
+  and a beat outside a frame. ``IRQ_STATUS`` bits clear on writing 1 and not
+  on writing 0, and ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+* ``FRAMES_IN``, ``CHAN_STATUS.FRAME_OPEN``, and a frame of 32 zero values
+  closed by a beat with ``sym_count`` of 0 (read as 16). It must decode as 16
+  zero bits in one frame, with microcode that the bench computes from the
+  generators 133 and 171, and must raise ``FRAME_DONE``, ``FRAMES_OUT`` and
+  ``irq``.
+
+Eight-cell build
+----------------
+
+The eight-cell run lies outside sign-off, which does not allow a parameter
+override. The bench built with the define ``VDEC_EIGHT_CELL`` instantiates
+``vdec_top`` with ``TRELLIS_CELLS`` = 8. Run with ``+test=eight_cell``, it
+decodes the ``eight_cell`` case (two channels at half the line rate) and
+holds its latency, printed as ``max latency``, to the same 1,060 cycles (R6).
+
+Results
+-------
+
+.. list-table:: RTL runs in Verilator 5.046, core period 1.111 ns
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``workload``
+     - pass
+     - 4.000 bits per cycle, max latency 1,054 cycles
+   * - ``standards_a``
+     - pass
+     - max latency 1,051
+   * - ``standards_b``
+     - pass
+     - max latency 1,047
+   * - ``dab``
+     - pass
+     - max latency 1,045
+   * - ``r1_worst``
+     - pass
+     - max latency 1,054
+   * - ``frames``
+     - pass
+     - max latency 1,048, 12 frames held to the bound, 24 exempt
+   * - ``fifo_full``
+     - pass
+     - held at a fill of at least 132 beats
+   * - ``backpressure``
+     - pass
+     - max latency 1,382 (not bounded)
+   * - ``resets``
+     - fail
+     - The ``ID`` read in the first fabric cycle after the fabric reset ends
+       OKAY with 0 in ``hrdata``
+   * - ``ahb``
+     - pass
+     -
+
+All ten runs together take about 3 seconds of simulation.
