@@ -169,11 +169,13 @@ Frames and padding
 
 A frame's first step (``step_first``) starts the path metrics afresh and a
 frame's last step (``step_last``) is marked for the pointers. The engine
-records each frame's first and last step numbers beside the survivor memory
-(up to 16 marks in flight). A mark is freed when the decode pointer has
-passed it. A frame's first step is taken only when the store has room for both
-of the frame's marks; until then the engine takes padding steps, which move the
-pointers on and free marks. A step that belongs to no frame is padding.
+records each frame's first and last step numbers beside the survivor memory,
+one entry per frame, up to 16 frames in flight. An entry is freed when the
+engine takes the last step of the block period in which the decode pointer
+traces the frame's last step. A frame's first step waits for a free entry, and
+meanwhile the engine takes padding steps, which move the pointers on and free
+entries. Frames shorter than about 64 steps are therefore limited to 16 in
+four blocks. A step that belongs to no frame is padding.
 
 When a frame's last step has been taken and the next step is not ready, the
 engine takes a padding step in every cycle, with all four values erased, until
@@ -331,10 +333,7 @@ Engine ports
        16 is ``CHAN_CFG`` (only ``TERMINATED`` is kept).
    * - ``cfg_rdata[31:0]``
      - out
-     - Read data, from a flop, in the cycle after a read.
-   * - ``stat_frame_done``
-     - out
-     - One-cycle pulse when a word with ``out_last`` leaves.
+     - Read data, from a flop, in the second cycle after a read.
    * - ``stat_idle``
      - out
      - The engine holds no step of any frame.
@@ -343,8 +342,10 @@ Engine ports
      - Scan. ``scan_out`` is tied to 0 in the RTL and driven by the chains
        after stitching.
 
-Every engine input is registered at the engine edge and every output comes
-from a flop, because the spine adds a register stage on the top's side.
+Every engine input is registered at the engine edge, except ``out_ready``,
+which only selects the output register, and every output comes from a flop,
+because the spine adds a register stage on the top's side. Read data appears
+in the second cycle after ``cfg_valid`` and is held until the next read.
 
 Throughput and latency
 ----------------------

@@ -1,0 +1,60 @@
+module vdec_traceback (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  input  logic        read_valid,
+  input  logic [63:0] merge_word,
+  input  logic [63:0] decode_word,
+  input  logic        merge_last,
+  input  logic        decode_first,
+  input  logic        decode_last,
+  input  logic        decode_top_frame,
+  input  logic        block_start,
+
+  output logic [1:0]  code
+);
+
+  logic [5:0] merge_state;
+  logic [5:0] merge_from;
+  logic       merge_bit;
+  logic [5:0] decode_state;
+  logic [5:0] decode_from;
+  logic       decode_bit;
+  logic       frame_below;
+  logic       frame_step;
+
+  // a frame's last step is traced from state zero
+  assign merge_from = merge_last || block_start ? 6'd0 : merge_state;
+  assign merge_bit = merge_word[merge_from];
+
+  // the decode pointer starts from the merge state in the cycle it uses its first word
+  assign decode_from = decode_last ? 6'd0 : block_start ? merge_state : decode_state;
+  assign decode_bit = decode_word[decode_from];
+
+  // state loops
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      merge_state <= '0;
+      decode_state <= '0;
+    end else if (read_valid) begin
+      merge_state <= {merge_from[4:0], merge_bit};
+      decode_state <= {decode_from[4:0], decode_bit};
+    end
+  end
+
+  // frame steps, walking down from the block's last step
+  assign frame_step = block_start ? decode_top_frame : decode_last || frame_below;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      frame_below <= 1'b0;
+    end else if (read_valid) begin
+      frame_below <= frame_step && !decode_first;
+    end
+  end
+
+  // Codes: 00 padding, 01 last step of a frame, 1x other frame step and its
+  // bit. A frame's last step always decodes to 0, so its code needs no bit.
+  assign code = !frame_step ? 2'b00 : decode_last ? 2'b01 : {1'b1, decode_from[5]};
+
+endmodule
