@@ -1,0 +1,167 @@
+module vdec_ahb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_active,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic        htrans_active,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic        irq,
+  input  logic [7:0]  event_pulse,
+  output logic        request,
+  output logic [11:0] held_address,
+  output logic        held_write,
+  output logic [31:0] held_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5644_4543;
+
+  logic        acknowledge_sync;
+  logic        accept;
+  logic        fabric_target;
+  logic        channel_target;
+  logic        microcode_target;
+  logic        core_target;
+  logic        address_valid;
+  logic        fabric_write;
+  logic [1:0]  fabric_write_index;
+  logic        write_status;
+  logic        write_enable;
+  logic [7:0]  irq_status;
+  logic [7:0]  irq_status_next;
+  logic [7:0]  irq_enable;
+  logic [7:0]  irq_enable_next;
+  logic [31:0] fabric_read;
+  logic        core_busy;
+  logic        start_refused;
+  logic        waiting;
+  logic        complete;
+
+  // acknowledge from the core half
+  vdec_sync_bit u_acknowledge_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  // address decode
+  assign accept = hsel && hready && htrans_active && hreadyout;
+  assign fabric_target = (haddr[11:4] == 8'h00);
+  assign channel_target = (haddr[11:8] == 4'h1) && (haddr[5:2] != 4'hf);
+  assign microcode_target = (haddr[11:8] == 4'h8);
+  assign core_target = channel_target || microcode_target;
+  assign address_valid = (hsize == 3'd2) && (haddr[1:0] == 2'b00) && (fabric_target || core_target);
+
+  // fabric registers
+  // Reads take the value after this edge, so that a read right behind a
+  // write or an event sees it.
+  assign write_status = fabric_write && (fabric_write_index == 2'd2);
+  assign write_enable = fabric_write && (fabric_write_index == 2'd3);
+  assign irq_status_next = (irq_status & ~(write_status ? hwdata[7:0] : 8'h00)) | event_pulse;
+  assign irq_enable_next = write_enable ? hwdata[7:0] : irq_enable;
+
+  always_comb begin
+    case (haddr[3:2])
+      2'd0:    fabric_read = ID_VALUE;
+      2'd1:    fabric_read = {31'd0, !core_active};
+      2'd2:    fabric_read = {24'd0, irq_status_next};
+      default: fabric_read = {24'd0, irq_enable_next};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fabric_write <= 1'b0;
+      fabric_write_index <= 2'd0;
+      irq_status <= 8'd0;
+      irq_enable <= 8'd0;
+      irq <= 1'b0;
+    end else begin
+      fabric_write <= accept && address_valid && fabric_target && hwrite;
+      fabric_write_index <= haddr[3:2];
+      irq_status <= irq_status_next;
+      irq_enable <= irq_enable_next;
+      irq <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  // core transfer
+  // The core-reset flag falls at any time and can reach these flops a cycle
+  // apart. Such a mismatch delays the response by one cycle at most, and
+  // never breaks the two ERROR cycles.
+  assign waiting = core_busy && !hreadyout && !hresp;
+  assign complete = waiting && request && acknowledge_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_busy <= 1'b0;
+      start_refused <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      core_busy <= (accept && address_valid && core_target) || waiting;
+      start_refused <= accept ? !core_active : (waiting && start_refused);
+      request <= waiting && !start_refused && core_active && !acknowledge_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_address <= 12'd0;
+      held_write <= 1'b0;
+    end else if (accept && address_valid && core_target) begin
+      held_address <= haddr;
+      held_write <= hwrite;
+    end
+  end
+
+  // write data, taken before the request rises
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held_wdata <= 32'd0;
+    else if (waiting && !request)
+      held_wdata <= hwdata;
+  end
+
+  // response
+  // A refused core transfer shows one wait state before its two ERROR
+  // cycles, because the flag is sampled by start_refused alone at the
+  // address phase.
+  // hreadyout is held low in reset and rises one cycle after it, so a master
+  // that leaves reset first waits instead of having its transfer dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hreadyout <= 1'b0;
+      hresp <= 1'b0;
+    end else if (hresp && !hreadyout) begin
+      hreadyout <= 1'b1;
+    end else if (waiting) begin
+      hreadyout <= complete && core_active;
+      hresp <= !complete && (start_refused || !core_active);
+    end else if (accept) begin
+      hreadyout <= address_valid && fabric_target;
+      hresp <= !address_valid;
+    end else begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hrdata <= 32'd0;
+    else if (accept && address_valid && fabric_target && !hwrite)
+      hrdata <= fabric_read;
+    else if (complete && !held_write)
+      hrdata <= response_data;
+  end
+
+endmodule
