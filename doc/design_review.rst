@@ -119,6 +119,16 @@ refinements were checked in the same way.
        offers each channel's frames back to back or after the engine has
        stopped, and the specification states the rule.
      - Every bench run, bit-exact against the model
+   * - R10
+     - ``fabric_rst_n`` rises and the master starts a transfer in the next
+       cycle, while the slave is still held by its reset synchronizer. With
+       ``hreadyout`` high, as AHB-Lite asks during reset, the transfer is
+       dropped and ends OKAY with no effect.
+     - medium
+     - ``hreadyout`` is 0 during the fabric reset and its synchronizer
+       release, so the transfer waits. This departs from the AHB-Lite rule
+       that ``HREADYOUT`` is high in reset; the integration notes say so.
+     - Bench run ``resets``
 
 Budgets that close
 ------------------

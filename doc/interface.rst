@@ -349,7 +349,10 @@ Requests that meet
      - Not taken, because ``sym_ready`` is 0 in that cycle. Once taken, it is
        discarded as ``PROTOCOL``, because the reset cleared ``ENABLE``.
    * - AHB transfer in the first cycle after a fabric reset ends
-     - Served normally.
+     - ``hreadyout`` stays 0 while the fabric domain is in reset and until
+       the release has passed its two-stage synchronizer, so the transfer
+       waits and is then served normally. It is taken at the fourth
+       ``fabric_clk`` edge after ``fabric_rst_n`` rises.
 
 Reset of one domain alone
 -------------------------

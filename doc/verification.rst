@@ -261,7 +261,7 @@ holds its latency, printed as ``max latency``, to the same 1,060 cycles (R6).
 Results
 -------
 
-.. list-table:: RTL runs in Verilator 5.046, core period 1.111 ns
+.. list-table:: RTL runs at a core period of 1.111 ns
    :header-rows: 1
 
    * - Run
@@ -293,10 +293,16 @@ Results
      - max latency 1,382 (not bounded)
    * - ``resets``
      - fail
-     - The ``ID`` read in the first fabric cycle after the fabric reset ends
-       OKAY with 0 in ``hrdata``
+     - the ``ID`` read in the first fabric cycle after the fabric reset
+       ends OKAY with 0 in ``hrdata``
    * - ``ahb``
      - pass
      -
+   * - ``eight_cell``
+     - pass
+     - max latency 1,056
 
-All ten runs together take about 3 seconds of simulation.
+Verilator 5.046 and the four-state simulator named in ``tools/README.rst``
+give the same results. The ten sign-off runs take about 3 seconds together in
+Verilator. The ``resets`` failure stands in ``signoff/pending`` until the
+register block is mended.
