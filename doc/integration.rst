@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+Cordillera-VDEC is delivered as one hard block, ``vdec_top``, which contains
+four copies of the hardened engine partition ``vdec_engine``. ``make`` builds
+every view from the repository and the installed tools; this page states what
+the chip needs to know to place, connect, time and program the block.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where make writes it
+   * - Netlist after synthesis
+     - ``build/vdec_engine/synth.v``, ``build/vdec_top/synth.v``
+   * - Placed database and DEF, per stage
+     - ``build/LEVEL/STAGE.odb`` and ``.def`` (floorplan, scan, grid, global,
+       repair, placed)
+   * - Engine abstract and timing view
+     - ``build/vdec_engine/vdec_engine.lef``,
+       ``build/vdec_engine/vdec_engine_slow.lib``
+   * - Constraints
+     - ``constraints/vdec_top.sdc`` and ``constraints/vdec_engine.sdc``, one
+       file per level; the mode comes from ``VDEC_MODE`` (``func`` or
+       ``shift``)
+
+The routed views (GDS, SPEF, final netlist, Liberty of the top) follow the
+first routed run and are not built yet.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.111 ns) and ``fabric_clk`` (2.222 ns) are asynchronous. The
+core clock enters at the middle of the north edge and the fabric clock in its
+north-west part. Both resets are asynchronous inputs, synchronized inside the
+block; each must stay low for at least one cycle of the slower clock.
+
+``hreadyout`` is 0 while the fabric domain is in reset and for two fabric
+cycles after ``fabric_rst_n`` rises, so a transfer started in those cycles
+waits. This departs from the AHB-Lite rule that ``HREADYOUT`` is high during
+reset, and a bus that checks the rule must allow for it.
+
+An event raised in the last few core cycles before a core reset can be lost,
+because both halves of the event crossing are cleared while either domain is
+in reset.
+
+Programming
+-----------
+
+A channel is set up while it is disabled: the puncture program
+(``PUNCT_SEGS``, ``SEG_PATTERN`` and ``SEG_CTRL``), then the microcode, then
+``CHAN_CFG`` with ``ENABLE`` set. The microcode holds the expected outputs of
+both branches into each of the 64 states, computed from the generators as
+:doc:`specification` describes (``model/vdec_model.py``,
+``labels_from_code`` and ``microcode_words``, does it). Change a channel's
+registers only while ``CHAN_STATUS`` shows no open frame and an idle engine.
+
+Frames
+------
+
+* A terminated frame (``TERMINATED`` = 1) starts and ends in state 0, and its
+  last six decoded bits are the tail, 0.
+* An unterminated frame starts with all states equal. Its last step is still
+  decoded from state 0, so its last 30 or so bits are not reliable; a
+  continuous stream is best sent as one long frame.
+* An IEEE 802.11 SIGNAL field and the DATA that follows can be one frame with
+  a two-segment program (rate 1/2 for 24 steps, then the DATA rate), or two
+  frames when both use rate 1/2.
+* A frame whose first beat arrives while its engine pads starts at the next
+  step; decoding is correct, but where its blocks begin depends on the arrival
+  cycle.
+
+Physical
+--------
+
+The outline, pin edges, layers and power grid follow the floorplan in the
+plan: a rectangle of about 2.2:1, long west to east; ``sym_`` pins on the west
+edge, ``dec_`` pins on the east edge, AHB-Lite, ``irq``, scan, clocks and
+resets on the north edge. Signals use M1 to M7, and M8 and M9 carry power
+only. The static IR-drop budget of 2% per rail is shared as 1.4% at the top
+and 0.6% inside an engine.

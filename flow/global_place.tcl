@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage grid
+run_hook global_place
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# chains follow the first placement, then the cells settle around them
+source $flow_dir/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_stage global
+save_stage global

@@ -1,0 +1,79 @@
+# cells
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+set macro_masters {fakeram7_256x32}
+set engine_master vdec_engine
+
+# floorplan
+set core_margin 1.08
+set east_strip 10.0
+set channel 12.0
+set spine 12.0
+set fifo_pair_channel 5.4
+set fifo_row_gap 16.2
+set west_strip_clearance 2.7
+
+# macros
+set macro_halo 1.08
+set engines {
+  u_engine0 north west R0
+  u_engine1 south west MX
+  u_engine2 north east R0
+  u_engine3 south east MX
+}
+set fifo_orientations {
+  north {MY R0}
+  south {R180 MX}
+}
+
+# pins
+set pin_hor_layers {M4}
+set pin_ver_layers {M5}
+set pin_spine_reach 30.0
+set pin_groups {
+  {sym_*}                                     left   fifo_gap
+  {dec_*}                                     right  spine
+  {fabric_clk fabric_rst_n h* irq}            top    west_strip
+  {core_clk core_rst_n scan_*}                top    channel
+}
+
+# taps
+set tap_distance 25
+
+# power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 2.16
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m7_strap_width 0.544
+set m7_strap_spacing 0.128
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_spacing 1.0
+set m8_strap_pitch 25.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.0
+set m9_strap_pitch 25.0
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# scan
+set scan_chains {
+  {scan_in[16] scan_out[16] core_clk}
+  {scan_in[17] scan_out[17] core_clk}
+  {scan_in[18] scan_out[18] fabric_clk}
+}
+set scan_enable scan_en
+set scan_chain_limit 2000
+set scan_band 5.4
+set sync_first_stage {*first_stage*}
+
+# placement
+set min_layer M2
+set max_layer M7
+set place_density 0.55

@@ -1,0 +1,99 @@
+source [file join [file dirname [info script]] common.tcl]
+
+if {![info exists ::env(NETLIST)]} {
+  error "NETLIST is not set"
+}
+read_physical
+read_timing_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+run_hook load
+run_hook floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set engine [$db findMaster $engine_master]
+set engine_width [microns [$engine getWidth]]
+set engine_height [microns [$engine getHeight]]
+set fifos {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] >= 0} {
+    lappend fifos [$inst getName]
+    set fifo_width [microns [[$inst getMaster] getWidth]]
+    set fifo_height [microns [[$inst getMaster] getHeight]]
+  }
+}
+set fifos [lsort -dictionary $fifos]
+if {[llength $fifos] != 4} {
+  error "expected 4 FIFO macros, found [llength $fifos]"
+}
+
+# The west strip holds the FIFO pair with its channel. Engine columns
+# start on a common multiple of the site and of the M5 pitch, so that the
+# engines' pins land on the top's tracks.
+set site_width 0.054
+set row_height 0.27
+set column_grid 0.432
+set west_strip [expr {2 * $fifo_width + $fifo_pair_channel + $west_strip_clearance}]
+set west_x [expr {ceil(($core_margin + $west_strip) / $column_grid) * $column_grid}]
+set east_x [expr {floor(($west_x + $engine_width + $channel) / $column_grid) * $column_grid}]
+set die_width [expr {ceil(($east_x + $engine_width + $east_strip + $core_margin) / $column_grid) * $column_grid}]
+set south_y $core_margin
+set north_y [expr {$south_y + $engine_height + floor($spine / $row_height) * $row_height}]
+set die_height [expr {$north_y + $engine_height + $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit/openRoad/make_tracks.tcl
+
+set summary [open $out_dir/floorplan.txt w]
+puts $summary [format "die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $summary [format "west strip %.2f um, channel %.2f um, spine %.2f um, east strip %.2f um" \
+  [expr {$west_x - $core_margin}] [expr {$east_x - $west_x - $engine_width}] \
+  [expr {$north_y - $south_y - $engine_height}] [expr {$die_width - $core_margin - $east_x - $engine_width}]]
+
+# engines, the south row mirrored so that every pin edge faces the spine
+foreach {name row column orient} $engines {
+  set x [set ${column}_x]
+  set y [set ${row}_y]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set outline [[$block findInst $name] getBBox]
+  puts $summary "engine $name $orient at [microns [$outline xMin]] [microns [$outline yMin]]"
+}
+
+# FIFO macros of the north engines above the spine, of the south engines below
+set spine_middle [expr {$south_y + $engine_height + ($north_y - $south_y - $engine_height) / 2}]
+set fifo_y(north) [expr {$spine_middle + $fifo_row_gap / 2}]
+set fifo_y(south) [expr {$spine_middle - $fifo_row_gap / 2 - $fifo_height}]
+set track 0.048
+foreach name $fifos {row column} {north 0 south 0 north 1 south 1} {
+  set x [expr {$core_margin + $column * ($fifo_width + $fifo_pair_channel)}]
+  set x [expr {ceil($x / $site_width) * $site_width}]
+  set y [expr {round($fifo_y($row) / $track) * $track}]
+  set orient [lindex [dict get $fifo_orientations $row] $column]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set outline [[$block findInst $name] getBBox]
+  puts $summary "fifo $name $orient at [microns [$outline xMin]] [microns [$outline yMin]]"
+  set fifo_bottom($row) [microns [$outline yMin]]
+  set fifo_top($row) [microns [$outline yMax]]
+}
+close $summary
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins by interface, clear of the macros' keep-outs
+set spans [dict create \
+  west_strip [list $core_margin [expr {$west_x - $macro_halo}]] \
+  channel [list [expr {$west_x + $engine_width + $macro_halo}] [expr {$east_x - $macro_halo}]] \
+  fifo_gap [list [expr {$fifo_top(south) + $macro_halo}] [expr {$fifo_bottom(north) - $macro_halo}]] \
+  spine [list [expr {$south_y + $engine_height - $pin_spine_reach}] [expr {$north_y + $pin_spine_reach}]]]
+constrain_pins $pin_groups $spans
+
+# cells need a first position to order the pins in their regions
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+report_design_area
+save_stage floorplan
