@@ -337,8 +337,8 @@ Engine ports
    * - ``stat_idle``
      - out
      - The engine holds no step of any frame.
-   * - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - in, in, in, out
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
      - Scan. ``scan_out`` is tied to 0 in the RTL and driven by the chains
        after stitching.
 

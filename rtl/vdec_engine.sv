@@ -26,7 +26,6 @@ module vdec_engine #(
   output logic        stat_idle,
 
   input  logic        scan_en,
-  input  logic        scan_mode,
   input  logic [3:0]  scan_in,
   output logic [3:0]  scan_out
 );
@@ -34,6 +33,7 @@ module vdec_engine #(
   localparam int BLOCK_BITS = TRELLIS_CELLS == 8 ? 7 : 8;
   localparam int STEP_WIDTH = 22;
 
+  logic                       reset_n;
   logic                       entry_valid;
   logic [STEP_WIDTH-1:0]      entry;
   logic [1:0]                 queue_count;
@@ -97,8 +97,13 @@ module vdec_engine #(
   logic                       output_idle;
 
   // input register
+  // reset register at the edge
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= step_valid && step_ready;
@@ -120,7 +125,7 @@ module vdec_engine #(
   assign queue_place = queue_count - 2'(queue_pop);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       queue_count <= '0;
     end else begin
       queue_count <= queue_place + 2'(queue_push);
@@ -140,7 +145,7 @@ module vdec_engine #(
   // Ready assumes that nothing leaves the queue, which keeps the step
   // acceptance off its path. Three entries still pass one step per cycle.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       step_ready <= 1'b0;
     end else begin
       step_ready <= (3'(queue_count) + 3'(entry_valid) + 3'(step_valid && step_ready)) <= 3'd2;
@@ -168,7 +173,7 @@ module vdec_engine #(
   assign frames_after = frames - released;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       step_count <= '0;
       in_frame <= 1'b0;
       frames <= '0;
@@ -197,7 +202,7 @@ module vdec_engine #(
   // with eight cells a step takes two cycles
   if (TRELLIS_CELLS == 8) begin : half_rate
     always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
+      if (!reset_n) begin
         cadence_hold <= 1'b0;
       end else begin
         cadence_hold <= take;
@@ -209,7 +214,7 @@ module vdec_engine #(
 
   // steps between acceptance and the survivor memory
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_flight <= '0;
     end else begin
       in_flight <= in_flight + 3'(take) - 3'(dec_valid);
@@ -218,7 +223,7 @@ module vdec_engine #(
 
   // configuration
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_valid_reg <= 1'b0;
     end else begin
       cfg_valid_reg <= cfg_valid;
@@ -241,7 +246,7 @@ module vdec_engine #(
   assign mcode_write = cfg_valid_reg && cfg_write_reg && !cfg_addr_reg[4];
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       terminated <= 1'b0;
     end else if (cfg_valid_reg && cfg_write_reg && cfg_addr_reg == 5'd16) begin
       terminated <= cfg_wdata_reg[1];
@@ -249,7 +254,7 @@ module vdec_engine #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_rdata <= '0;
     end else if (cfg_valid_reg && !cfg_write_reg) begin
       if (!cfg_addr_reg[4]) begin
@@ -267,7 +272,7 @@ module vdec_engine #(
     .TRELLIS_CELLS(TRELLIS_CELLS)
   ) u_trellis_array (
     .core_clk   (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (take),
     .in_sym     (take_step ? head_sym : 16'd0),
@@ -292,7 +297,7 @@ module vdec_engine #(
     .BLOCK_BITS(BLOCK_BITS)
   ) u_survivor_memory (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .write_valid     (dec_valid),
     .write_word      (dec_word),
@@ -314,7 +319,7 @@ module vdec_engine #(
 
   vdec_traceback u_traceback (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .read_valid      (read_valid),
     .merge_word      (merge_word),
     .decode_word     (decode_word),
@@ -331,7 +336,7 @@ module vdec_engine #(
     .BLOCK_BITS(BLOCK_BITS)
   ) u_reversal_buffer (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .code_valid    (read_valid),
     .code          (code),
@@ -348,7 +353,7 @@ module vdec_engine #(
 
   // status
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stat_idle <= 1'b1;
     end else begin
       stat_idle <= !entry_valid && queue_count == 2'd0 && !in_frame && frames == '0 && in_flight == '0
@@ -359,7 +364,7 @@ module vdec_engine #(
   // chains are stitched after synthesis
   assign scan_out = '0;
 
-  queue_room: assert property (@(posedge core_clk) disable iff (!rst_n)
+  queue_room: assert property (@(posedge core_clk) disable iff (!reset_n)
     queue_push |-> queue_place != 2'd3);
 
 endmodule

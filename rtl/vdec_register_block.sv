@@ -18,7 +18,6 @@ module vdec_register_block (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_mode,
-  input  logic        scan_en,
   output logic        core_rst_sync_n,
   output logic        creg_valid,
   output logic        creg_write,

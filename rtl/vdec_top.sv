@@ -1,6 +1,4 @@
-module vdec_top #(
-  parameter int TRELLIS_CELLS = 16
-) (
+module vdec_top (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        fabric_clk,
@@ -74,7 +72,6 @@ module vdec_top #(
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .scan_mode       (scan_mode),
-    .scan_en         (scan_en),
     .core_rst_sync_n (rst_n),
     .creg_valid      (creg_valid),
     .creg_write      (creg_write),
@@ -313,9 +310,7 @@ module vdec_top #(
   assign path_idle[3] = depuncturer_idle[3] && !east_step_valid[3];
 
   // engines: 0 north-west, 1 south-west, 2 north-east, 3 south-east
-  vdec_engine #(
-    .TRELLIS_CELLS(TRELLIS_CELLS)
-  ) u_engine0 (
+  vdec_engine u_engine0 (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .step_valid     (step_valid[0]),
@@ -336,14 +331,11 @@ module vdec_top #(
     .cfg_rdata      (engine_cfg_rdata[0]),
     .stat_idle      (engine_stat_idle[0]),
     .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0])
   );
 
-  vdec_engine #(
-    .TRELLIS_CELLS(TRELLIS_CELLS)
-  ) u_engine1 (
+  vdec_engine u_engine1 (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .step_valid     (step_valid[1]),
@@ -364,14 +356,11 @@ module vdec_top #(
     .cfg_rdata      (engine_cfg_rdata[1]),
     .stat_idle      (engine_stat_idle[1]),
     .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4])
   );
 
-  vdec_engine #(
-    .TRELLIS_CELLS(TRELLIS_CELLS)
-  ) u_engine2 (
+  vdec_engine u_engine2 (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .step_valid     (east_step_valid[2]),
@@ -392,14 +381,11 @@ module vdec_top #(
     .cfg_rdata      (engine_cfg_rdata[2]),
     .stat_idle      (engine_stat_idle[2]),
     .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8])
   );
 
-  vdec_engine #(
-    .TRELLIS_CELLS(TRELLIS_CELLS)
-  ) u_engine3 (
+  vdec_engine u_engine3 (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .step_valid     (east_step_valid[3]),
@@ -420,7 +406,6 @@ module vdec_top #(
     .cfg_rdata      (engine_cfg_rdata[3]),
     .stat_idle      (engine_stat_idle[3]),
     .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12])
   );
