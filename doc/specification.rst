@@ -395,3 +395,82 @@ of which the pipeline can remove:
 
 The spine register sits on the input side for the east engines and on the
 output side for the west engines, so every engine has exactly one.
+
+Floorplan
+---------
+
+The block is a rectangle long west to east, following the data flow: symbols
+enter at the west edge, pass through the FIFOs in a west strip, are decoded in
+a 2 x 2 array of engines, and leave through the merger in an east strip.
+
+.. list-table:: Top level
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip, 24.8 um
+     - Input registers and parser; the four ``fakeram7_256x32`` FIFO macros
+       as two columns of two; the depuncturers; the register block in the
+       north-west corner under the AHB-Lite pins
+   * - Engines
+     - ``u_engine0`` north-west and ``u_engine2`` north-east unmirrored,
+       ``u_engine1`` south-west and ``u_engine3`` south-east mirrored about
+       the x axis, so that every engine's pins face the spine
+   * - Spine, 11.9 um
+     - The horizontal channel between the engine rows: the east engines'
+       step inputs and the west engines' words, each with one register stage,
+       and the configuration bus
+   * - Channel, 11.8 um
+     - The vertical channel between the engine columns, carrying the core
+       clock trunk from the north edge down to the spine
+   * - East strip, 10.3 um
+     - Output merger and the output pin registers
+
+The engine's outline is derived from its synthesized netlist: cell area, the
+growth of the scan flops, about five hold buffers on each SRAM input, 12%
+growth to routing, the macros and the taps, at 53% utilization of the core,
+on a shape that makes the top 2.2 times as wide as it is tall. For the first
+synthesis (:doc:`../runs/first_placement`) this gives an engine of 183.06 x
+88.02 um and a block of 415.15 x 190.08 um (aspect 2.18). The outline is
+fixed at RTL freeze.
+
+Inside an engine the flow again runs west to east along the spine edge: the
+step input and the branch metric unit at the west end, the trellis array in
+the west half, kept compact so that the shuffle-exchange links stay short,
+and the eight survivor macros in the east half as two rows of four. Each row
+holds two facing pairs, one macro of each mirrored, so that a pair's pin edges
+share an 8.6 um channel with its write drivers and bank select. Traceback and
+the reversal buffer sit between the macros and the output pins at the east
+end. Macros are placed unrotated or mirrored only, because their pins are on
+M4.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Engines route on M1 to M6 and the top on M1 to M7; M8 and M9 carry power only.
+An engine's grid has M1 rails and M5 and M6 straps, M5 straps crossing the
+macros' M4 supply pins, and its supply pins on M6. The top's grid has M7 straps
+across the engines, joined to their M6 pins, then M8 and M9, fed from the
+SoC's bumps at the M9 straps with one feed point for each rail every 50 um.
+The 2% static IR-drop budget is shared as 1.4% at the top and 0.6% inside an
+engine, with 1.6 mW for each 128x64 macro and 1.4 mW for each 256x32 macro.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the middle of the north edge and its trunk runs down
+the vertical channel to the spine, where it branches east and west to the four
+engines' clock pins, which sit in the middle of each engine's spine edge. Each
+engine balances its own tree; the top's tree is balanced against the clock
+latency of the engine's timing view. The fabric clock reaches only the
+register block in the north-west corner.
+
+Scan
+~~~~
+
+Scan is full. Each engine has four chains of about 1,180 flops, and the top
+two core chains of about 1,860 and one fabric chain of 123, stitched by
+location after global placement. No chain crosses a clock domain or a
+partition edge, none ends on a synchronizer's first stage, and none is longer
+than 2,000 flops. The scan flops of ASAP7 have only an inverted output, so the
+chains invert.
