@@ -11,9 +11,10 @@ block, the events and the resets directly. Runs pass only on a final
 ``BENCH PASS`` line. Every mismatch raises ``$error`` after a single
 ``BENCH FAIL`` line.
 
-The bench instantiates the design once as ``dut`` with no parameter override,
-does not reach inside it, uses no DPI and writes no file, so the same runs
-serve sign-off on the RTL, on both netlists and for mutants. Each engine is
+Apart from the eight-cell build, the bench instantiates the design once as
+``dut`` with no parameter override and does not reach inside it. It uses no
+DPI and writes no file, so the same runs serve sign-off on the RTL, on both
+netlists and for mutants. Each engine is
 tested where it stands: the engine's own sign-off uses this bench with the
 instance ``dut.u_engine0``, and all four copies see traffic in every run.
 
@@ -44,8 +45,10 @@ Testbench structure
        generators, and the failure counter.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (1.111 ns when it is
-absent). ``fabric_clk`` runs at 2.222 ns from an offset of 0.377 ns, so its
-edges keep no fixed relation to the core edges. The bench drives and samples
+absent). ``fabric_clk`` runs at 2.222 ns and starts 0.377 ns late. At the
+bench's resolution of 1 ps the core half period rounds to 0.556 ns, so the two
+clocks drift slowly against each other, as asynchronous clocks do. The bench
+drives and samples
 every port on the falling edge of the port's clock, which keeps it free of
 races in zero-delay netlist simulation. A handshake counts in the core cycle
 of the rising edge that completes it.
@@ -87,7 +90,8 @@ marker whose field [127:96] (or first word, for ``regs.hex``) is
        word's first step (for steps that the depuncturer appends, the frame's
        last beat). [75:74] channel, [72] last, [69:64] count, [31:0] data.
 
-Beat i + 1 is offered only after beat i was taken. The earliest cycles pace
+The bench reads the cases from ``tests/cases``, or from the folder that
+``+cases=DIR`` names. Beat i + 1 is offered only after beat i was taken. The earliest cycles pace
 each channel at one step per cycle with a lead of 3 cycles, so traffic that
 the design keeps up with never fills a FIFO. The words of one channel must
 leave in file order. The interleaving between channels is free. The model
@@ -116,7 +120,10 @@ stalls a channel by design. A frame's life runs from the taking of its first
 beat to the taking of its last word. Holds of a few cycles are input-bus
 arbitration, which the latency budget includes. Exempt frames are counted and
 printed. The ``workload``, ``r1_worst`` and ``eight_cell`` runs allow no
-exempt frame.
+exempt frame. Every run offers a channel's frames back to back or after its
+engine has stopped, as the cases' earliest cycles ensure, because a frame that
+meets a padding engine may start at a step that the model does not assume
+(R9).
 
 Throughput
 ~~~~~~~~~~
@@ -171,7 +178,7 @@ of its own name unless ``+case=NAME`` names another.
      - One-beat frames, frames of a few steps, SIGNAL and DATA pairs, enough
        short frames to fill the mark store. Bit-exact, latency of every frame
        that is not exempt.
-     - R2
+     - R2, R8
    * - ``+test=fifo_full``
      - Channel 0 beats all offered at once between paced beats of the other
        channels. The bus must be held while channel 0's FIFO is full: taken
@@ -185,10 +192,21 @@ of its own name unless ``+case=NAME`` names another.
      - Back-pressure
    * - ``+test=resets +case=post_reset``
      - See Resets below.
-     - R7
+     - R7, R10
    * - ``+test=ahb``
      - See Register block below.
      - Register map
+   * - ``+test=noise``
+     - Four frames of 240 steps of random soft values on each channel, the
+       channels' beats taking turns on the bus: K = 7 at rate 1/4 with four
+       different generators on channels 0 and 2, so that all 16 labels
+       occur, K = 7 at rate 1/2 on channel 1, and K = 6 at rate 1/3 with its
+       appended step on channel 3. The bench decodes each frame itself from
+       the equations of the specification (branch metrics, modulo
+       add-compare-select from the start metrics, traceback from state 0)
+       and compares every bit. Pure noise lets every branch metric and
+       every compare decide some of the bits.
+     - R4
 
 Resets
 ~~~~~~
@@ -248,15 +266,22 @@ The ``ahb`` run checks the following:
   zero bits in one frame, with microcode that the bench computes from the
   generators 133 and 171, and must raise ``FRAME_DONE``, ``FRAMES_OUT`` and
   ``irq``.
+* With ``scan_mode`` at 1 the reset synchronizers are bypassed. An ``ID``
+  read in the first fabric cycle after a fabric reset must be served, the
+  reset must clear ``IRQ_ENABLE``, a core register must read back what was
+  written, and ``sym_ready`` must rise sooner after a core reset than with
+  ``scan_mode`` at 0.
 
 Eight-cell build
 ----------------
 
 The eight-cell run lies outside sign-off, which does not allow a parameter
-override. The bench built with the define ``VDEC_EIGHT_CELL`` instantiates
-``vdec_top`` with ``TRELLIS_CELLS`` = 8. Run with ``+test=eight_cell``, it
-decodes the ``eight_cell`` case (two channels at half the line rate) and
-holds its latency, printed as ``max latency``, to the same 1,060 cycles (R6).
+override. Built with the define ``VDEC_EIGHT_CELL``, the bench sets
+``TRELLIS_CELLS`` of the four engines to 8. With ``+test=eight_cell`` it decodes
+the ``eight_cell`` case (two channels at half the line rate) bit-exact and
+holds every frame to the same 1,060 cycles (R6). ``make bench-eight-cell``
+builds and runs it in the four-state simulator. Verilator cannot build it,
+because it takes no ``defparam`` on an instance two levels down.
 
 Results
 -------
@@ -292,17 +317,55 @@ Results
      - pass
      - max latency 1,382 (not bounded)
    * - ``resets``
-     - fail
-     - the ``ID`` read in the first fabric cycle after the fabric reset
-       ends OKAY with 0 in ``hrdata``
+     - pass
+     - 
    * - ``ahb``
      - pass
      -
+   * - ``noise``
+     - pass
+     - 3,844 bits, all equal to the bench's own decoding
    * - ``eight_cell``
      - pass
      - max latency 1,056
 
 Verilator 5.046 and the four-state simulator named in ``tools/README.rst``
-give the same results. The ten sign-off runs take about 3 seconds together in
-Verilator. The ``resets`` failure stands in ``signoff/pending`` until the
-register block is mended.
+give the same results. The eleven sign-off runs take about 4 seconds together
+in Verilator. The eight-cell run was made in the four-state simulator only.
+
+Mutants
+~~~~~~~
+
+On ``vdec_top`` the runs catch 27 of the 30 mutants drawn over all modules
+and 18 of the 20 drawn in control logic, against bars of 26 and 14. These
+mutants survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Why no run catches it
+   * - Output merger: the last channel served is never updated
+     - Only the order between channels changes, which the bench leaves
+       free. Which words have waited equally long is not visible at the
+       ports.
+   * - AHB-Lite slave: the held write data loads in every cycle but the
+       first wait state
+     - Write data must stay stable through the wait states, so a master
+       that keeps to AHB-Lite cannot show the difference.
+   * - Channel 0 FIFO: the macro is enabled on idle cycles instead of read
+       cycles
+     - The macro model drives an unknown word after a cycle without a read.
+       The four-state simulator turns that into wrong bits and catches the
+       mutant in ``fifo_full``. The two-state runs of sign-off do not.
+   * - Channel 2 depuncturer: the inverted reload of the step mask
+     - Not analysed yet.
+   * - Channel 3 FIFO: the write buffer always loads as if on the direct
+       path
+     - Not analysed yet.
+
+On ``vdec_engine``, tested where it stands, the runs catch 27 of 30 and 17 of
+20. Among its survivors are the engine's admission of a step when the mark
+store holds 16 frames, and a frame mark compare bit, which suggests that no
+case fills the 16-mark store.

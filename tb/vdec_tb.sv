@@ -1,0 +1,1110 @@
+module vdec_tb;
+  import vdec_tb_pkg::*;
+
+  localparam int MAX_REG_WORDS = 8192;
+  localparam int MAX_CYCLES = 262144;
+  localparam int STALL_LIMIT = 6000;
+  localparam int TAIL_CYCLES = 300;
+  localparam int LONG_HOLD = 16;
+  localparam int FIFO_BEATS = 128;
+  localparam int NOISE_STEPS = 240;
+  localparam int NOISE_FRAMES = 4;
+  localparam logic [11:0] UNMAPPED [8] = '{12'h010, 12'h0FC, 12'h13C, 12'h1FC, 12'h200, 12'h7FC, 12'h900, 12'hFFC};
+
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic core_rst_n = 0;
+  logic fabric_rst_n = 0;
+  int cycle = 0;
+
+  logic        sym_valid;
+  logic        sym_ready;
+  logic [63:0] sym_data;
+  logic [1:0]  sym_chan;
+  logic        sym_first;
+  logic        sym_last;
+  logic [4:0]  sym_count;
+  logic        dec_valid;
+  logic        dec_ready;
+  logic [31:0] dec_data;
+  logic [1:0]  dec_chan;
+  logic        dec_last;
+  logic [5:0]  dec_count;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic        hmastlock;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+  logic [18:0] scan_out;
+  logic        scan_mode = 0;
+
+  string test_name = "workload";
+  string case_name = "";
+  string cases_dir = "tests/cases";
+  real period_ns = 1.111;
+
+  // core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // fabric clock, started away from any core edge
+  initial begin
+    #0.377;
+    forever #1.111 fabric_clk = ~fabric_clk;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+`ifdef VDEC_EIGHT_CELL
+  // eight-cell build, outside sign-off
+  defparam dut.u_engine0.TRELLIS_CELLS = 8;
+  defparam dut.u_engine1.TRELLIS_CELLS = 8;
+  defparam dut.u_engine2.TRELLIS_CELLS = 8;
+  defparam dut.u_engine3.TRELLIS_CELLS = 8;
+`endif
+
+  vdec_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .sym_valid    (sym_valid),
+    .sym_ready    (sym_ready),
+    .sym_data     (sym_data),
+    .sym_chan     (sym_chan),
+    .sym_first    (sym_first),
+    .sym_last     (sym_last),
+    .sym_count    (sym_count),
+    .dec_valid    (dec_valid),
+    .dec_ready    (dec_ready),
+    .dec_data     (dec_data),
+    .dec_chan     (dec_chan),
+    .dec_last     (dec_last),
+    .dec_count    (dec_count),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hmastlock    (hmastlock),
+    .hwdata       (hwdata),
+    .hready       (hreadyout),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .irq          (irq),
+    .scan_en      (1'b0),
+    .scan_mode    (scan_mode),
+    .scan_in      (19'd0),
+    .scan_out     (scan_out)
+  );
+
+  vdec_tb_ahb u_ahb (
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (hburst),
+    .hprot        (hprot),
+    .hmastlock    (hmastlock),
+    .hwdata       (hwdata),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp)
+  );
+
+  vdec_tb_source #(.MAX_CYCLES(MAX_CYCLES)) u_source (
+    .core_clk  (core_clk),
+    .cycle     (cycle),
+    .sym_ready (sym_ready),
+    .sym_valid (sym_valid),
+    .sym_data  (sym_data),
+    .sym_chan  (sym_chan),
+    .sym_first (sym_first),
+    .sym_last  (sym_last),
+    .sym_count (sym_count)
+  );
+
+  vdec_tb_sink u_sink (
+    .core_clk  (core_clk),
+    .cycle     (cycle),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .dec_data  (dec_data),
+    .dec_chan  (dec_chan),
+    .dec_last  (dec_last),
+    .dec_count (dec_count)
+  );
+
+  // outputs known once reset has acted
+  bit outputs_settled = 0;
+
+  always @(negedge core_clk) begin
+    if (outputs_settled && core_rst_n) begin
+      if ($isunknown(sym_ready))
+        fail("sym_ready unknown");
+      if ($isunknown(dec_valid))
+        fail("dec_valid unknown");
+      if (dec_valid === 1'b1 && $isunknown({dec_data, dec_chan, dec_last, dec_count}))
+        fail("dec_ fields unknown while dec_valid is 1");
+    end
+  end
+
+  always @(negedge fabric_clk) begin
+    if (outputs_settled && fabric_rst_n && $isunknown({hreadyout, hresp, irq}))
+      fail("hreadyout, hresp or irq unknown");
+  end
+
+  // both streams idle while the core domain is in reset
+  bit core_reset_watch = 0;
+
+  always @(negedge core_clk) begin
+    if (core_reset_watch) begin
+      if (sym_ready !== 1'b0)
+        fail($sformatf("sym_ready is not 0 during a core reset (cycle %0d)", cycle));
+      if (dec_valid !== 1'b0)
+        fail($sformatf("dec_valid is not 0 during a core reset (cycle %0d)", cycle));
+    end
+  end
+
+  // watchdog
+  int max_cycles = 150000;
+  int progress_cycle = 0;
+  int progress_mark = 0;
+
+  always @(negedge core_clk) begin
+    if (u_source.next + u_sink.taken + u_ahb.transfers != progress_mark) begin
+      progress_mark = u_source.next + u_sink.taken + u_ahb.transfers;
+      progress_cycle = cycle;
+    end
+    if (cycle - progress_cycle > STALL_LIMIT) begin
+      fail($sformatf("watchdog: nothing moved for %0d cycles (beats taken %0d of %0d, words left %0d, sym_valid %b, sym_ready %b, sym_chan %0d)",
+                     STALL_LIMIT, u_source.next, u_source.total, u_sink.outstanding(), sym_valid, sym_ready, sym_chan));
+      finish_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("%0d mismatches", errors);
+    $finish;
+  endtask
+
+  // case register writes
+  logic [31:0] reg_words [MAX_REG_WORDS];
+  int reg_pairs = 0;
+  logic [31:0] shadow [1024];
+  bit shadow_valid [1024];
+
+  task automatic load_case(string name);
+    string path;
+    path = {cases_dir, "/", name, "/"};
+    for (int i = 0; i < MAX_REG_WORDS; i++)
+      reg_words[i] = 32'hFFFF_FFFF;
+    $readmemh({path, "regs.hex"}, reg_words);
+    reg_pairs = 0;
+    while (2 * reg_pairs + 1 < MAX_REG_WORDS && reg_words[2 * reg_pairs] !== 32'hFFFF_FFFF)
+      reg_pairs++;
+    if (reg_pairs == 0)
+      fail({path, "regs.hex: no register writes"});
+    u_source.load({path, "beats.hex"});
+    u_sink.load({path, "expect.hex"});
+  endtask
+
+  task automatic program_case();
+    logic [11:0] address;
+    for (int i = 0; i < 1024; i++)
+      shadow_valid[i] = 0;
+    for (int i = 0; i < reg_pairs; i++) begin
+      address = reg_words[2 * i][11:0];
+      u_ahb.write(address, reg_words[2 * i + 1]);
+      shadow[address[11:2]] = reg_words[2 * i + 1];
+      shadow_valid[address[11:2]] = 1;
+    end
+  endtask
+
+  // reset and bring-up
+  task automatic power_on_reset();
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    repeat (8) @(negedge fabric_clk);
+    fabric_rst_n = 1;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1;
+    wait_core_ready();
+    outputs_settled = 1;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    for (int i = 0; i < 20; i++) begin
+      u_ahb.read(ADDR_STATUS, status);
+      if (status[0] === 1'b0)
+        return;
+    end
+    fail("STATUS.CORE_RESET stays set after the core reset ended");
+  endtask
+
+  // case traffic to the last word
+  int traffic_start = 0;
+
+  task automatic run_traffic();
+    @(negedge core_clk);
+    traffic_start = cycle + 1;
+    u_sink.start();
+    u_source.start(traffic_start);
+    while (!(u_source.done() && u_sink.all_received()))
+      @(negedge core_clk);
+    repeat (TAIL_CYCLES) @(negedge core_clk);
+  endtask
+
+  // counters and events after a case
+  task automatic check_drained(bit check_events);
+    int frames_in [CHANNELS];
+    int frames_out [CHANNELS];
+    logic [127:0] entry;
+    logic [31:0] events;
+    for (int c = 0; c < CHANNELS; c++) begin
+      frames_in[c] = 0;
+      frames_out[c] = 0;
+    end
+    for (int i = 0; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      if (entry[73])
+        frames_in[entry[75:74]]++;
+    end
+    for (int i = 0; i < u_sink.total; i++) begin
+      entry = u_sink.words[i];
+      if (entry[72])
+        frames_out[entry[75:74]]++;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_ahb.read_check(chan_reg(c, FRAMES_IN), frames_in[c], 32'hFFFF, $sformatf("FRAMES_IN %0d", c));
+      u_ahb.read_check(chan_reg(c, FRAMES_OUT), frames_out[c], 32'hFFFF, $sformatf("FRAMES_OUT %0d", c));
+      u_ahb.read_check(chan_reg(c, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7,
+                       $sformatf("CHAN_STATUS %0d after the case", c));
+    end
+    if (check_events) begin
+      for (int c = 0; c < CHANNELS; c++)
+        events[c] = frames_out[c] > 0;
+      events[31:4] = '0;
+      u_ahb.read_check(ADDR_IRQ_STATUS, events, 32'hFF, "IRQ_STATUS after the case");
+    end
+  endtask
+
+  // latency per word and frame
+  int max_latency = 0;
+  int longest_hold = 0;
+  int frames_checked = 0;
+  int frames_exempt = 0;
+
+  task automatic check_latency(bit enforce, bit allow_exempt);
+    int frame_start [CHANNELS][1024];
+    int frame_end [CHANNELS][1024];
+    int frame_latency [CHANNELS][1024];
+    int frame_count [CHANNELS];
+    int starts [CHANNELS];
+    int channel_max [CHANNELS];
+    logic [127:0] entry;
+    int beat;
+    int latency;
+    int frame;
+    int concurrent;
+    bit exempt;
+    int run;
+    int held;
+
+    max_latency = 0;
+    longest_hold = 0;
+    frames_checked = 0;
+    frames_exempt = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      frame_count[c] = 0;
+      starts[c] = 0;
+      channel_max[c] = 0;
+    end
+    for (int i = 0; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      if (entry[73] && starts[entry[75:74]] < 1024) begin
+        frame_start[entry[75:74]][starts[entry[75:74]]] = u_source.accept_cycle[i];
+        starts[entry[75:74]]++;
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      frame = 0;
+      frame_latency[c][0] = 0;
+      for (int k = 0; k < u_sink.expected[c] && frame < 1024; k++) begin
+        entry = u_sink.words[u_sink.order[c][k]];
+        beat = int'(entry[127:96]);
+        if (beat >= u_source.total || u_source.accept_cycle[beat] < 0) begin
+          fail($sformatf("channel %0d word %0d: its beat %0d was never taken", c, k, beat));
+          continue;
+        end
+        latency = u_sink.word_cycle[c][k] - u_source.accept_cycle[beat];
+        if (latency > frame_latency[c][frame])
+          frame_latency[c][frame] = latency;
+        if (latency > channel_max[c])
+          channel_max[c] = latency;
+        if (latency > max_latency)
+          max_latency = latency;
+        if (entry[72]) begin
+          frame_end[c][frame] = u_sink.word_cycle[c][k];
+          frame++;
+          if (frame < 1024)
+            frame_latency[c][frame] = 0;
+        end
+      end
+      frame_count[c] = frame;
+      if (frame_count[c] != starts[c])
+        fail($sformatf("channel %0d: %0d frames started but %0d ended in the case", c, starts[c], frame_count[c]));
+    end
+
+    // A frame is exempt from the bound when the bus was held for 16 cycles
+    // or more, or its channel had eight or more frames in flight, during its
+    // life, because a full FIFO or mark store may then stall it by design.
+    // Holds of a few cycles are bus arbitration, which the bound includes.
+    run = 0;
+    for (int t = 0; t < MAX_CYCLES; t++) begin
+      run = u_source.held[t] ? run + 1 : 0;
+      if (run > longest_hold)
+        longest_hold = run;
+    end
+    $display("bus: %0d cycles held, longest hold %0d cycles", u_source.held_cycles, longest_hold);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int f = 0; f < frame_count[c] && f < starts[c]; f++) begin
+        held = 0;
+        for (int t = frame_start[c][f]; t <= frame_end[c][f] && t < MAX_CYCLES; t++)
+          held += int'(u_source.held[t]);
+        exempt = held >= LONG_HOLD;
+        for (int g = 0; g < frame_count[c] && !exempt; g++) begin
+          if (frame_start[c][g] < frame_start[c][f] || frame_start[c][g] > frame_end[c][f])
+            continue;
+          concurrent = 0;
+          for (int h = 0; h < frame_count[c]; h++)
+            if (frame_start[c][h] <= frame_start[c][g] && frame_end[c][h] >= frame_start[c][g])
+              concurrent++;
+          if (concurrent >= 8)
+            exempt = 1;
+        end
+        if (exempt) begin
+          frames_exempt++;
+        end else begin
+          frames_checked++;
+          if (enforce && frame_latency[c][f] > BOUND_LATENCY)
+            fail($sformatf("channel %0d frame %0d: latency %0d cycles, bound %0d", c, f, frame_latency[c][f],
+                           BOUND_LATENCY));
+        end
+      end
+      $display("channel %0d: %0d words, %0d frames, max latency %0d cycles", c, u_sink.expected[c],
+               frame_count[c], channel_max[c]);
+    end
+    $display("latency: max %0d cycles, %0d frames held to %0d cycles, %0d exempt", max_latency,
+             frames_checked, BOUND_LATENCY, frames_exempt);
+    if (enforce && !allow_exempt && frames_exempt > 0)
+      fail($sformatf("%0d frames were stalled by the bus or the mark store in paced traffic", frames_exempt));
+  endtask
+
+  // steady-state throughput
+  function automatic bit quiet(int when);
+    for (int i = 0; i < u_sink.taken; i++)
+      if (u_sink.taken_cycle[i] >= when - 4 && u_sink.taken_cycle[i] <= when + 4)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic measure_throughput();
+    int first_all;
+    int last_any;
+    int window_start;
+    int periods;
+    int bits;
+    real bits_per_cycle;
+    first_all = 0;
+    last_any = MAX_CYCLES;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (u_sink.expected[c] == 0) begin
+        fail($sformatf("workload: channel %0d carries no traffic", c));
+        return;
+      end
+      if (u_sink.word_cycle[c][0] > first_all)
+        first_all = u_sink.word_cycle[c][0];
+      if (u_sink.word_cycle[c][u_sink.expected[c] - 1] < last_any)
+        last_any = u_sink.word_cycle[c][u_sink.expected[c] - 1];
+    end
+    last_any -= 64;
+    window_start = first_all + BLOCK_CYCLES / 2;
+    periods = (last_any - window_start) / BLOCK_CYCLES;
+    if (periods < 4) begin
+      fail($sformatf("workload: steady state of %0d block periods is too short to measure", periods));
+      return;
+    end
+    for (int offset = 0; offset < BLOCK_CYCLES; offset++) begin
+      if (quiet(first_all + offset) && quiet(first_all + offset + periods * BLOCK_CYCLES)
+          && first_all + offset + periods * BLOCK_CYCLES <= last_any) begin
+        window_start = first_all + offset;
+        break;
+      end
+    end
+    bits = 0;
+    for (int i = 0; i < u_sink.taken; i++)
+      if (u_sink.taken_cycle[i] >= window_start && u_sink.taken_cycle[i] < window_start + periods * BLOCK_CYCLES)
+        bits += u_sink.taken_count[i];
+    bits_per_cycle = real'(bits) / real'(periods * BLOCK_CYCLES);
+    $display("steady state: cycles %0d to %0d after traffic start, %0d bits", window_start - traffic_start,
+             window_start + periods * BLOCK_CYCLES - traffic_start, bits);
+    $display("FIGURE bits_per_cycle %0.3f", bits_per_cycle);
+    if (bits_per_cycle < 4.0)
+      fail($sformatf("workload: %0.3f bits per cycle, below 4.0", bits_per_cycle));
+  endtask
+
+  // one whole case
+  task automatic test_case(string name, bit enforce_latency, bit allow_exempt);
+    load_case(name);
+    program_case();
+    run_traffic();
+    check_latency(enforce_latency, allow_exempt);
+    check_drained(1);
+  endtask
+
+  task automatic test_workload();
+    test_case(case_name, 1, 0);
+    measure_throughput();
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("FIGURE cycles %0d", u_sink.last_taken_cycle - traffic_start);
+  endtask
+
+  // head-of-line blocking on a full FIFO
+  task automatic test_fifo_full();
+    int beats;
+    int steps;
+    int first_taken;
+    int taken;
+    int fill;
+    int most;
+    logic [127:0] entry;
+    test_case(case_name, 0, 1);
+
+    // Channel 0's FIFO fill is bounded from below by the beats taken less
+    // the most that one step per cycle can have read.
+    beats = 0;
+    steps = 0;
+    first_taken = -1;
+    for (int i = 0; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      if (entry[75:74] == 0) begin
+        beats++;
+        if (first_taken < 0)
+          first_taken = u_source.accept_cycle[i];
+      end
+    end
+    for (int k = 0; k < u_sink.expected[0]; k++)
+      steps += int'(u_sink.words[u_sink.order[0][k]][69:64]);
+    if (beats == 0 || steps == 0) begin
+      fail("fifo_full: channel 0 carries no traffic");
+      return;
+    end
+    most = -1000;
+    taken = 0;
+    for (int i = 0; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      if (entry[75:74] != 0)
+        continue;
+      taken++;
+      fill = taken - ((u_source.accept_cycle[i] - first_taken) * beats) / steps;
+      if (u_source.accept_cycle[i] + 1 < MAX_CYCLES && u_source.held[u_source.accept_cycle[i] + 1] && fill > most)
+        most = fill;
+    end
+    $display("fifo_full: %0d cycles held, channel 0 held at a fill of at least %0d beats", u_source.held_cycles, most);
+    if (most < FIFO_BEATS - 8)
+      fail($sformatf("fifo_full: the bus was never held with channel 0 FIFO full (fill %0d of %0d)", most,
+                     FIFO_BEATS));
+  endtask
+
+  task automatic test_backpressure();
+    u_sink.random_ready = 1;
+    test_case(case_name, 0, 1);
+    u_sink.random_ready = 0;
+  endtask
+
+  localparam int NOISE_BEATS = NOISE_FRAMES * NOISE_STEPS * 4 / 16;
+  bit noise_expected [CHANNELS][NOISE_FRAMES * (NOISE_STEPS + 1)];
+  int noise_bits [CHANNELS];
+  logic [127:0] noise_beats [CHANNELS][NOISE_BEATS];
+  int noise_beat_count [CHANNELS];
+
+  // Random soft values on every channel, decoded here from the equations of
+  // the specification, so that every branch metric and compare matters.
+  // Channels 0 and 2 carry K = 7 at rate 1/4 with four different generators,
+  // so that all 16 labels occur, channel 1 K = 7 at rate 1/2, and channel 3
+  // K = 6 at rate 1/3 with its appended step.
+  task automatic test_noise();
+    logic [6:0] generators [4];
+    logic [3:0] labels [64][2];
+    logic [3:0] values [NOISE_STEPS * 4];
+    logic [63:0] decisions [NOISE_STEPS + 1];
+    int metric [64];
+    int updated [64];
+    int branch [16];
+    int outputs;
+    int length;
+    int steps;
+    int a;
+    int b;
+    int state;
+    int beat;
+    int taken [CHANNELS];
+    bit more;
+    int mismatches;
+
+    u_sink.collecting = 1;
+    u_sink.clear_collected();
+    for (int c = 0; c < CHANNELS; c++) begin
+      case (c)
+        1: begin
+          length = 7;
+          outputs = 2;
+          generators = '{7'o133, 7'o171, 7'o0, 7'o0};
+        end
+        2: begin
+          length = 7;
+          outputs = 4;
+          generators = '{7'o171, 7'o165, 7'o133, 7'o145};
+        end
+        3: begin
+          length = 6;
+          outputs = 3;
+          generators = '{7'o53 << 1, 7'o75 << 1, 7'o67 << 1, 7'o0};
+        end
+        default: begin
+          length = 7;
+          outputs = 4;
+          generators = '{7'o133, 7'o171, 7'o145, 7'o165};
+        end
+      endcase
+      steps = NOISE_STEPS;
+      for (int s = 0; s < 64; s++) begin
+        labels[s][0] = branch_label(s, (2 * s) % 64, generators, outputs);
+        labels[s][1] = branch_label(s, (2 * s) % 64 + 1, generators, outputs);
+      end
+      for (int w = 0; w < 16; w++)
+        u_ahb.write(microcode(c, w), microcode_word(w, generators, outputs));
+      u_ahb.write(chan_reg(c, PUNCT_SEGS), 32'd1);
+      u_ahb.write(seg_pattern(c, 0), (32'h1 << outputs) - 1);
+      u_ahb.write(seg_ctrl(c, 0), 32'h0);
+      u_ahb.write(chan_reg(c, CHAN_CFG), 32'h1 | 32'h2 | (32'(length) << 2) | (32'(outputs) << 5));
+
+      noise_beat_count[c] = 0;
+      noise_bits[c] = 0;
+      for (int f = 0; f < NOISE_FRAMES; f++) begin
+        for (int i = 0; i < steps * outputs; i++)
+          values[i] = 4'($urandom_range(15));
+        for (int k = 0; k < steps * outputs / 16; k++) begin
+          beat = noise_beat_count[c] + k;
+          noise_beats[c][beat] = '0;
+          noise_beats[c][beat][75:74] = 2'(c);
+          noise_beats[c][beat][73] = k == 0;
+          noise_beats[c][beat][72] = k == steps * outputs / 16 - 1;
+          for (int v = 0; v < 16; v++)
+            noise_beats[c][beat][4 * v +: 4] = values[16 * k + v];
+        end
+        noise_beat_count[c] += steps * outputs / 16;
+
+        // add, compare, select from the start metrics of a terminated frame,
+        // over the frame and the erased steps appended for K < 7
+        for (int s = 0; s < 64; s++)
+          metric[s] = s == 0 ? 0 : 128;
+        for (int t = 0; t < steps + 7 - length; t++) begin
+          for (int label = 0; label < 16; label++) begin
+            branch[label] = 0;
+            for (int j = 0; j < outputs && t < steps; j++)
+              branch[label] += label[j] ? 15 - int'(values[outputs * t + j]) : int'(values[outputs * t + j]);
+          end
+          for (int s = 0; s < 64; s++) begin
+            a = (metric[(2 * s) % 64] + branch[labels[s][0]]) % 1024;
+            b = (metric[(2 * s) % 64 + 1] + branch[labels[s][1]]) % 1024;
+            decisions[t][s] = (b - a + 1024) % 1024 >= 512;
+            updated[s] = decisions[t][s] ? b : a;
+          end
+          metric = updated;
+        end
+
+        // trace back from state 0 after the last step
+        state = 0;
+        for (int t = steps + 7 - length - 1; t >= 0; t--) begin
+          noise_expected[c][noise_bits[c] + t] = state[5];
+          state = ((2 * state) % 64) | int'(decisions[t][state]);
+        end
+        noise_bits[c] += steps + 7 - length;
+      end
+    end
+
+    // channels take turns on the bus
+    u_source.total = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      taken[c] = 0;
+    more = 1;
+    while (more) begin
+      more = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (taken[c] < noise_beat_count[c]) begin
+          u_source.beats[u_source.total] = noise_beats[c][taken[c]];
+          u_source.total++;
+          taken[c]++;
+          more = 1;
+        end
+      end
+    end
+    @(negedge core_clk);
+    u_source.start(cycle + 1);
+
+    for (int i = 0; i < 8000 && !all_collected(); i++)
+      @(negedge core_clk);
+    repeat (TAIL_CYCLES) @(negedge core_clk);
+    for (int c = 0; c < CHANNELS; c++) begin
+      mismatches = 0;
+      for (int t = 0; t < noise_bits[c] && t < u_sink.collected_bits[c]; t++)
+        mismatches += int'(u_sink.collected_stream[c][t] != noise_expected[c][t]);
+      $display("channel %0d: %0d decoded bits, %0d of them 1, %0d differ from the bench's own decoding", c,
+               u_sink.collected_bits[c], u_sink.collected_ones[c], mismatches);
+      if (u_sink.collected_bits[c] != noise_bits[c] || mismatches != 0 || u_sink.collected_lasts[c] != NOISE_FRAMES)
+        fail($sformatf("channel %0d: %0d bits with %0d wrong in %0d frames, expected %0d bits in %0d frames",
+                       c, u_sink.collected_bits[c], mismatches, u_sink.collected_lasts[c], noise_bits[c],
+                       NOISE_FRAMES));
+    end
+    u_sink.collecting = 0;
+  endtask
+
+  function automatic bit all_collected();
+    for (int c = 0; c < CHANNELS; c++)
+      if (u_sink.collected_lasts[c] < NOISE_FRAMES)
+        return 0;
+    return 1;
+  endfunction
+
+  // register block, events and protocol checks
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] pattern;
+    logic [6:0] generators [4];
+    int synchronized;
+    int bypassed;
+
+    // fabric registers, no wait state
+    u_ahb.read_check(ADDR_ID, ID_VALUE, '1, "ID");
+    if (u_ahb.waits != 0)
+      fail($sformatf("ID read took %0d wait states", u_ahb.waits));
+    u_ahb.read_check(ADDR_STATUS, 32'h0, 32'h1, "STATUS after reset");
+    u_ahb.read_check(ADDR_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after reset");
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after reset");
+    if (irq !== 1'b0)
+      fail("irq set after reset");
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'h0000_005A);
+    if (u_ahb.waits != 0)
+      fail($sformatf("IRQ_ENABLE write took %0d wait states", u_ahb.waits));
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h5A, 32'hFF, "IRQ_ENABLE read back");
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'h0000_00A5);
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'hA5, 32'hFF, "IRQ_ENABLE read back");
+
+    // read-only fabric registers ignore writes
+    u_ahb.write(ADDR_ID, 32'h0);
+    u_ahb.read_check(ADDR_ID, ID_VALUE, '1, "ID after a write");
+    u_ahb.write(ADDR_STATUS, 32'hFFFF_FFFF);
+    u_ahb.read_check(ADDR_STATUS, 32'h0, 32'h1, "STATUS after a write");
+
+    // ERROR cases leave the registers alone
+    u_ahb.expect_error(1, ADDR_IRQ_ENABLE, 3'd0, "byte write");
+    u_ahb.expect_error(1, ADDR_IRQ_ENABLE, 3'd1, "halfword write");
+    u_ahb.expect_error(1, ADDR_IRQ_ENABLE, 3'd3, "doubleword write");
+    u_ahb.expect_error(0, ADDR_ID, 3'd1, "halfword read");
+    u_ahb.expect_error(1, ADDR_IRQ_ENABLE + 12'd1, HSIZE_WORD, "unaligned write");
+    u_ahb.expect_error(1, ADDR_IRQ_ENABLE + 12'd2, HSIZE_WORD, "unaligned write");
+    u_ahb.expect_error(0, ADDR_ID + 12'd3, HSIZE_WORD, "unaligned read");
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'hA5, 32'hFF, "IRQ_ENABLE after refused writes");
+    u_ahb.expect_error(1, chan_reg(0, CHAN_CFG), 3'd1, "halfword core write");
+    u_ahb.expect_error(0, chan_reg(2, PUNCT_SEGS) + 12'd2, HSIZE_WORD, "unaligned core read");
+    u_ahb.expect_error(1, microcode(3, 15) + 12'd1, HSIZE_WORD, "unaligned microcode write");
+    foreach (UNMAPPED[i]) begin
+      u_ahb.expect_error(0, UNMAPPED[i], HSIZE_WORD, "unmapped read");
+      u_ahb.expect_error(1, UNMAPPED[i], HSIZE_WORD, "unmapped write");
+    end
+
+    // only NONSEQ and SEQ with hsel start a transfer
+    u_ahb.transfer(1, ADDR_IRQ_ENABLE, 32'h0000_0011, HSIZE_WORD, HTRANS_IDLE);
+    u_ahb.transfer(1, ADDR_IRQ_ENABLE, 32'h0000_0022, HSIZE_WORD, HTRANS_BUSY);
+    u_ahb.transfer(1, ADDR_IRQ_ENABLE, 32'h0000_0033, HSIZE_WORD, HTRANS_NONSEQ, 0);
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'hA5, 32'hFF, "IRQ_ENABLE after transfers that were not taken");
+    u_ahb.transfer(1, ADDR_IRQ_ENABLE, 32'h0000_0044, HSIZE_WORD, HTRANS_SEQ);
+    if (u_ahb.error || u_ahb.abandoned)
+      fail("SEQ write to IRQ_ENABLE refused");
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h44, 32'hFF, "IRQ_ENABLE after a SEQ write");
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // core registers: write everything, then read it all back
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_ahb.write(chan_reg(c, CHAN_CFG), core_pattern(c, 0));
+      if (u_ahb.waits == 0)
+        fail("core register write with no wait state");
+      u_ahb.write(chan_reg(c, PUNCT_SEGS), core_pattern(c, 1));
+      for (int i = 0; i < 5; i++) begin
+        u_ahb.write(seg_pattern(c, i), core_pattern(c, 2 + 2 * i));
+        u_ahb.write(seg_ctrl(c, i), core_pattern(c, 3 + 2 * i));
+      end
+      for (int w = 0; w < 16; w++)
+        u_ahb.write(microcode(c, w), core_pattern(c, 16 + w));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_ahb.read_check(chan_reg(c, CHAN_CFG), core_pattern(c, 0), rw_mask(chan_reg(c, CHAN_CFG)), "CHAN_CFG");
+      if (u_ahb.waits == 0)
+        fail("core register read with no wait state");
+      u_ahb.read_check(chan_reg(c, PUNCT_SEGS), core_pattern(c, 1), rw_mask(chan_reg(c, PUNCT_SEGS)), "PUNCT_SEGS");
+      for (int i = 0; i < 5; i++) begin
+        u_ahb.read_check(seg_pattern(c, i), core_pattern(c, 2 + 2 * i), '1, $sformatf("SEG_PATTERN %0d", i));
+        u_ahb.read_check(seg_ctrl(c, i), core_pattern(c, 3 + 2 * i), rw_mask(seg_ctrl(c, i)),
+                         $sformatf("SEG_CTRL %0d", i));
+      end
+      for (int w = 0; w < 16; w++)
+        u_ahb.read_check(microcode(c, w), core_pattern(c, 16 + w), '1, $sformatf("MICROCODE %0d of channel %0d", w, c));
+      u_ahb.read_check(chan_reg(c, FRAMES_IN), 0, 32'hFFFF, "FRAMES_IN after reset");
+      u_ahb.read_check(chan_reg(c, FRAMES_OUT), 0, 32'hFFFF, "FRAMES_OUT after reset");
+      u_ahb.read_check(chan_reg(c, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7, "CHAN_STATUS idle");
+      u_ahb.write(chan_reg(c, FRAMES_IN), 32'h0000_1234);
+      u_ahb.write(chan_reg(c, CHAN_STATUS), 32'h0000_0001);
+      u_ahb.read_check(chan_reg(c, FRAMES_IN), 0, 32'hFFFF, "FRAMES_IN after a write");
+      u_ahb.read_check(chan_reg(c, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7,
+                       "CHAN_STATUS after a write");
+      u_ahb.write(chan_reg(c, CHAN_CFG), 32'h0);
+    end
+
+    // a beat for a disabled channel is a PROTOCOL event
+    u_sink.collecting = 1;
+    u_sink.clear_collected();
+    send_extra(2'd2, 1, 1, 5'd4, 64'h0);
+    wait_events(32'h40, 32'hFF, "beat on a disabled channel");
+    if (irq !== 1'b0)
+      fail("irq set with IRQ_ENABLE clear");
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'h0000_0040);
+    repeat (3) @(negedge fabric_clk);
+    if (irq !== 1'b1)
+      fail("irq not set for an enabled PROTOCOL event");
+    u_ahb.write(ADDR_IRQ_STATUS, 32'h0000_00BF);
+    u_ahb.read_check(ADDR_IRQ_STATUS, 32'h40, 32'hFF, "IRQ_STATUS after writing 0 to a set bit");
+    u_ahb.write(ADDR_IRQ_STATUS, 32'h0000_0040);
+    u_ahb.read_check(ADDR_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after clearing");
+    repeat (3) @(negedge fabric_clk);
+    if (irq !== 1'b0)
+      fail("irq still set after its event was cleared");
+
+    // channel 1: K = 7 (133, 171), rate 1/2, terminated
+    generators[0] = 7'o133;
+    generators[1] = 7'o171;
+    generators[2] = 7'o0;
+    generators[3] = 7'o0;
+    for (int w = 0; w < 16; w++)
+      u_ahb.write(microcode(1, w), microcode_word(w, generators, 2));
+    u_ahb.write(chan_reg(1, PUNCT_SEGS), 32'd1);
+    u_ahb.write(seg_pattern(1, 0), 32'h0000_0003);
+    u_ahb.write(seg_ctrl(1, 0), 32'h0);
+    u_ahb.write(chan_reg(1, CHAN_CFG), 32'h1 | 32'h2 | (32'd7 << 2) | (32'd2 << 5));
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'h0000_0022);
+
+    // protocol errors on channel 1
+    send_extra(2'd1, 1, 0, 5'd0, 64'h0);
+    u_ahb.read_check(chan_reg(1, CHAN_STATUS), STATUS_FRAME_OPEN, 32'h1, "CHAN_STATUS with a frame open");
+    u_ahb.read_check(chan_reg(1, FRAMES_IN), 1, 32'hFFFF, "FRAMES_IN after a first beat");
+    send_extra(2'd1, 1, 0, 5'd0, 64'h0);
+    wait_events(32'h20, 32'hFF, "second first beat");
+    u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
+    send_extra(2'd1, 0, 1, 5'd0, 64'h0);
+    u_ahb.read_check(chan_reg(1, CHAN_STATUS), 32'h0, 32'h1, "CHAN_STATUS after the last beat");
+    u_ahb.read_check(ADDR_IRQ_STATUS, 32'h0, 32'hF0, "IRQ_STATUS after a good last beat");
+    send_extra(2'd1, 0, 0, 5'd0, 64'h0);
+    wait_events(32'h20, 32'hFF, "beat outside a frame");
+    u_ahb.read_check(chan_reg(1, FRAMES_IN), 1, 32'hFFFF, "FRAMES_IN after discarded beats");
+    if (irq !== 1'b1)
+      fail("irq not set for an enabled PROTOCOL event of channel 1");
+    u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
+
+    // 32 values of 0 decode as 16 steps of 0
+    for (int i = 0; i < 1600 && u_sink.collected_lasts[1] == 0; i++)
+      @(negedge core_clk);
+    repeat (TAIL_CYCLES) @(negedge core_clk);
+    if (u_sink.collected_lasts[1] != 1 || u_sink.collected_bits[1] != 16 || u_sink.collected_ones[1] != 0
+        || u_sink.collected_after_last[1])
+      fail($sformatf("channel 1: %0d words, %0d bits, %0d ones, %0d last, expected 16 bits of 0 and one last word",
+                     u_sink.collected_words[1], u_sink.collected_bits[1], u_sink.collected_ones[1],
+                     u_sink.collected_lasts[1]));
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != 1 && u_sink.collected_words[c] != 0)
+        fail($sformatf("channel %0d: %0d words from no frame", c, u_sink.collected_words[c]));
+    u_ahb.read_check(ADDR_IRQ_STATUS, 32'h02, 32'hFF, "IRQ_STATUS after the frame left");
+    if (irq !== 1'b1)
+      fail("irq not set for an enabled FRAME_DONE event");
+    u_ahb.read_check(chan_reg(1, FRAMES_OUT), 1, 32'hFFFF, "FRAMES_OUT after the frame left");
+    u_ahb.read_check(chan_reg(1, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7,
+                     "CHAN_STATUS after the frame left");
+    u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
+    u_ahb.read_check(ADDR_IRQ_STATUS, 32'h0, 32'hFF, "IRQ_STATUS after clearing all");
+    u_sink.collecting = 0;
+
+    // test mode bypasses the reset synchronizers
+    scan_mode = 1;
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'h0000_003C);
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h3C, 32'hFF, "IRQ_ENABLE in test mode");
+    @(negedge fabric_clk);
+    fabric_rst_n = 0;
+    repeat (3) @(negedge fabric_clk);
+    fabric_rst_n = 1;
+    u_ahb.transfer(0, ADDR_ID, '0, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
+    if (u_ahb.error || u_ahb.abandoned || u_ahb.read_data !== ID_VALUE)
+      fail($sformatf("ID read right after a fabric reset in test mode: %s, 0x%08h", u_ahb.error ? "ERROR" : "OKAY",
+                     u_ahb.read_data));
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after a fabric reset in test mode");
+    u_ahb.write(seg_pattern(3, 4), 32'h0F1E_2D3C);
+    u_ahb.read_check(seg_pattern(3, 4), 32'h0F1E_2D3C, '1, "core register in test mode");
+    scan_mode = 0;
+    core_reset_pulse(synchronized);
+    scan_mode = 1;
+    core_reset_pulse(bypassed);
+    scan_mode = 0;
+    wait_core_ready();
+    $display("sym_ready rose %0d cycles after a core reset, %0d in test mode", synchronized, bypassed);
+    if (bypassed >= synchronized)
+      fail($sformatf("sym_ready rose %0d cycles after a core reset in test mode and %0d in functional mode",
+                     bypassed, synchronized));
+  endtask
+
+  // cycles from the end of a core reset until sym_ready rises
+  task automatic core_reset_pulse(output int cycles);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1;
+    cycles = 0;
+    while (sym_ready !== 1'b1 && cycles < 50) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (sym_ready !== 1'b1)
+      fail("sym_ready stays 0 after a core reset");
+  endtask
+
+  // K, N and the segment count stay legal, so that they read back as written.
+  function automatic logic [31:0] core_pattern(int channel, int index);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (channel * 32 + index + 1);
+    value = value ^ (value >> 13);
+    case (index)
+      0: return {24'h0, 3'(2 + (channel % 3)), 3'(5 + (channel % 3)), value[1:0]};
+      1: return 32'(1 + (channel + 2) % 5);
+      default: return value;
+    endcase
+  endfunction
+
+  task automatic send_extra(input logic [1:0] channel, input bit first, input bit last,
+                            input logic [4:0] count, input logic [63:0] data);
+    u_source.offer_extra(channel, first, last, count, data);
+    for (int i = 0; i < 200 && !u_source.extra_taken; i++)
+      @(negedge core_clk);
+    if (!u_source.extra_taken)
+      fail($sformatf("a beat of channel %0d was not taken", channel));
+    repeat (16) @(negedge core_clk);
+  endtask
+
+  task automatic wait_events(input logic [31:0] events, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < 20; i++) begin
+      u_ahb.read(ADDR_IRQ_STATUS, data);
+      if ((data & events) == events)
+        break;
+    end
+    if ((data & mask) !== events)
+      fail($sformatf("%s: IRQ_STATUS 0x%02h, expected 0x%02h under mask 0x%02h", what, data[7:0], events[7:0],
+                     mask[7:0]));
+  endtask
+
+  // resets in mid-traffic
+  task automatic test_resets();
+    int first_word;
+    int trigger;
+    load_case(case_name);
+    program_case();
+
+    // state for the fabric reset to clear
+    send_extra(2'd0, 0, 0, 5'd0, 64'h0);
+    wait_events(32'h10, 32'hF0, "beat outside a frame before the fabric reset");
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'hFF);
+
+    // fabric reset with a core read in flight
+    fork
+      run_traffic();
+      begin
+        @(negedge core_clk);
+        u_ahb.transfer(0, chan_reg(0, CHAN_STATUS), '0);
+        if (!u_ahb.abandoned)
+          fail("the core register read was not cut by the fabric reset");
+      end
+      begin
+        while (!(u_ahb.in_data_phase && u_ahb.waits >= 2))
+          @(negedge fabric_clk);
+        fabric_rst_n = 0;
+        repeat (6) @(negedge fabric_clk);
+        fabric_rst_n = 1;
+        u_ahb.transfer(0, ADDR_ID, '0, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
+        if (u_ahb.error || u_ahb.abandoned || u_ahb.read_data !== ID_VALUE)
+          fail($sformatf("ID read in the first cycle after the fabric reset: %s, 0x%08h",
+                         u_ahb.error ? "ERROR" : "OKAY", u_ahb.read_data));
+        u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after the fabric reset");
+        u_ahb.read_check(ADDR_IRQ_STATUS, 32'h0, 32'hF0, "PROTOCOL events after the fabric reset");
+        u_ahb.read_check(chan_reg(0, CHAN_CFG), shadow_value(chan_reg(0, CHAN_CFG)), 32'hFF,
+                         "CHAN_CFG after the fabric reset");
+      end
+    join
+    check_latency(1, 1);
+    check_drained(0);
+    if (u_source.held_cycles != 0)
+      fail($sformatf("the bus was held for %0d cycles around the fabric reset", u_source.held_cycles));
+    $display("fabric reset: decoding went on bit-exact");
+    first_word = MAX_CYCLES;
+    for (int c = 0; c < CHANNELS; c++)
+      if (u_sink.expected[c] > 0 && u_sink.word_cycle[c][0] - traffic_start < first_word)
+        first_word = u_sink.word_cycle[c][0] - traffic_start;
+
+    // core reset with a microcode write in flight
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0)
+        program_case();
+      @(negedge core_clk);
+      traffic_start = cycle + 1;
+      u_sink.start();
+      u_source.start(traffic_start);
+      trigger = traffic_start + (pass == 0 ? 8 : first_word - 4);
+      fork
+        begin
+          while (cycle < trigger)
+            @(negedge core_clk);
+          u_ahb.transfer(1, microcode(0, 0), shadow_value(microcode(0, 0)));
+          if (u_ahb.abandoned || !u_ahb.error)
+            fail("microcode write in flight during a core reset did not end with ERROR");
+        end
+        begin
+          while (!(u_ahb.in_data_phase && u_ahb.waits >= 2))
+            @(negedge fabric_clk);
+          $display("core reset at cycle %0d of the case: %0d beats and %0d words had passed", cycle - traffic_start,
+                   u_source.next, u_sink.taken);
+          core_reset_phase();
+        end
+      join
+    end
+
+    // the model numbers steps from 0 again after the core reset
+    program_case();
+    run_traffic();
+    check_latency(1, 1);
+    check_drained(0);
+    $display("core reset: case decoded bit-exact after reprogramming");
+  endtask
+
+  function automatic logic [31:0] shadow_value(logic [11:0] address);
+    return shadow_valid[address[11:2]] ? shadow[address[11:2]] : 32'h0;
+  endfunction
+
+  task automatic core_reset_phase();
+    logic [31:0] data;
+    logic [11:0] address;
+    core_rst_n = 0;
+    u_source.abandon();
+    @(posedge core_clk);
+    core_reset_watch = 1;
+    u_sink.checking = 0;
+
+    // a beat waits on the bus through the reset
+    u_source.offer_extra(2'd2, 1, 1, 5'd4, 64'h0);
+    repeat (4) @(negedge fabric_clk);
+    u_ahb.read_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS during a core reset");
+    u_ahb.expect_error(0, chan_reg(1, FRAMES_IN), HSIZE_WORD, "core register read during a core reset");
+    repeat (30) @(negedge core_clk);
+
+    // first cycle after the reset
+    @(negedge fabric_clk);
+    core_reset_watch = 0;
+    core_rst_n = 1;
+    if (sym_ready !== 1'b0)
+      fail("sym_ready is 1 in the first cycle after a core reset");
+    u_ahb.transfer(0, chan_reg(0, CHAN_CFG), '0, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
+    if (u_ahb.abandoned || !u_ahb.error)
+      fail("core register read in the first fabric cycle after a core reset did not end with ERROR");
+    wait_core_ready();
+    for (int i = 0; i < 200 && !u_source.extra_taken; i++)
+      @(negedge core_clk);
+    if (!u_source.extra_taken)
+      fail("beat offered through a core reset was never taken");
+    repeat (16) @(negedge core_clk);
+    wait_events(32'h40, 32'hF0, "beat taken after a core reset");
+
+    // cleared and held registers
+    for (int c = 0; c < CHANNELS; c++) begin
+      u_ahb.read_check(chan_reg(c, CHAN_CFG), 0, 32'hFF, "CHAN_CFG after a core reset");
+      u_ahb.read_check(chan_reg(c, PUNCT_SEGS), 0, 32'h7, "PUNCT_SEGS after a core reset");
+      u_ahb.read_check(chan_reg(c, FRAMES_IN), 0, 32'hFFFF, "FRAMES_IN after a core reset");
+      u_ahb.read_check(chan_reg(c, FRAMES_OUT), 0, 32'hFFFF, "FRAMES_OUT after a core reset");
+      u_ahb.read_check(chan_reg(c, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7,
+                       "CHAN_STATUS after a core reset");
+    end
+    for (int i = 0; i < 1024; i++) begin
+      address = 12'(i << 2);
+      if (shadow_valid[i] && !is_cleared_reg(address) && is_core_reg(address))
+        u_ahb.read_check(address, shadow[i], rw_mask(address), "held register after a core reset");
+    end
+    u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
+  endtask
+
+  // test selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    $display("test %s, case %s, core period %0.3f ns", test_name, case_name, period_ns);
+
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "standards_a", "standards_b", "dab", "frames", "r1_worst", "eight_cell":
+        test_case(case_name, 1, test_name != "r1_worst" && test_name != "eight_cell");
+      "fifo_full": test_fifo_full();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "noise": test_noise();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
