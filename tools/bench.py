@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--define", action="append", default=[], help="a macro for the bench, as NAME or NAME=VALUE")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of a run in place of the bench's own")
     args = parser.parse_args()
 
     description = json.loads(Path(args.design).read_text())
@@ -38,11 +40,13 @@ def main():
 
     period = description["clocks"][0]["period_ns"]
     failed = []
-    runs = bench.get("plusargs") or [""]
+    runs = args.run or bench.get("plusargs") or [""]
     for number, plusargs in enumerate(runs):
         name = plusargs.replace("+", "").replace(" ", ",") or "default"
         command = [args.sim, "sim", "-f", str(file_list), "--top", bench["top"], "--seed", str(args.seed),
                    "--threads", str(args.threads), "--timescale", bench.get("timescale", "1ns/1ps")]
+        for define in args.define:
+            command += ["-D", define]
         command += plusargs.split() + [f"+period_ns={period}"]
         log = out / f"run{number}.log"
         with open(log, "w") as output:
