@@ -1,0 +1,276 @@
+Own checks
+==========
+
+The sign-off command judges each level on its own. Four checks of the
+project cover what it leaves out: timing across the two levels, a shift
+through every scan chain, a four-state simulation of reset, and the targets
+of the requirements that it does not measure. Each prints one ``PASS`` or
+``FAIL`` line and fails when an input is missing or cannot be read. A target
+that is missed goes into ``signoff/pending`` under the key that the check
+prints, which has no colon because the item belongs to the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Script
+     - Key in ``signoff/pending``
+   * - ``flat-timing``
+     - ``flow/flat_timing.tcl`` (and ``flow/flat_parasitics.tcl`` before
+       routing)
+     - ``flat-timing``
+   * - ``scan-shift``
+     - ``flow/scan_shift.py`` with ``tb/vdec_scan_tb.sv``
+     - ``scan-shift``
+   * - ``reset-check``
+     - ``flow/reset_check.py`` with ``tb/vdec_reset_tb.sv``
+     - ``reset-check``
+   * - ``check-targets``
+     - ``flow/check_targets.py``
+     - ``targets-*``, one key per target
+   * - ``own-checks``
+     - all four
+     -
+
+Layouts
+-------
+
+``OWN_STAGE`` selects the layouts that the checks read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OWN_STAGE``
+     - Netlists
+     - Parasitics
+     - DEF
+   * - ``final`` (default)
+     - ``build/LEVEL/final.v``
+     - ``build/LEVEL/final.spef``, both corners
+     - ``build/LEVEL/final.def``
+   * - ``signoff``
+     - ``build/signoff/LEVEL/layout/final.v``
+     - ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``
+     - ``build/signoff/LEVEL/layout/final.def``
+   * - ``placed``
+     - ``build/own/flat/LEVEL/placed.v``
+     - placement estimates, ``build/own/flat/LEVEL/slow.spef``
+     - ``build/LEVEL/placed.def``
+
+Before routing, ``flow/flat_parasitics.tcl`` writes the placed netlist of a
+level without its taps and estimates the parasitics of every net from the
+placement. The estimate is made without the constraints, because nets held
+constant by a case analysis would otherwise be left out. The slow and fast
+corners share the estimate, because ASAP7 has a single RC set. Clocks are
+ideal at this stage, and hold figures mean little before the clock tree is
+built.
+
+Flat timing
+-----------
+
+The engine netlist is linked into the four instances ``u_engine0`` to
+``u_engine3`` of the top netlist, and each copy gets the engine's parasitics
+by ``read_spef -path``. The top's constraints (``constraints/vdec_top.sdc``)
+are read once for each of the four runs: ``func`` and ``shift`` at the slow
+and fast corners, one session each. Clocks are propagated on routed layouts.
+The port budgets then count from the mean clock arrival at the top's
+registers, as at the top's sign-off, where the engines are timing views. The
+engine registers are kept out of that mean, because they would move every
+port budget of the top.
+
+A run fails on any of the following:
+
+* negative setup or hold slack;
+* a driver with loads whose net has no parasitics (tie cells aside);
+* an unclocked register or an untimed endpoint (``check_setup``), inputs
+  that the design leaves unconnected aside;
+* a cell without a timing view other than taps, fillers and decaps.
+
+The unclocked check guards shift mode, in which ``scan_en`` holds the test
+enable of every clock gate at 1. A timer that passes no clock edge through
+such a gate would leave the gated registers untimed without an error.
+
+Each run writes ``build/own/flat/MODE.CORNER.txt`` with its figures and the
+five worst paths of each group for setup and hold.
+
+Scan shift
+----------
+
+The testbench ``vdec_scan_tb`` holds ``scan_en`` and ``scan_mode`` at 1, runs
+both clocks at 10 ns and drives a random bit into each of the 19 chains in
+every cycle. ``scan_in`` changes and ``scan_out`` is sampled on the falling
+edge. Once a chain has shifted for its length, the next 256 bits at
+``scan_out`` must equal the bits shifted in exactly that many cycles earlier.
+Every flop drives the next one from its ``QN`` pin, so a chain of odd length
+returns its input inverted. The simulation is four-state and starts with
+every flop unknown. A broken or short chain therefore shows as unknown or
+wrong bits. On a miss the bench reports the delay and polarity at which the chain
+does return the pattern.
+
+The top and engine netlists are simulated together, and the engine chains
+are shifted from the top's ports. Chain lengths come from
+``build/vdec_engine/scan_chains.txt`` (chains 4e to 4e+3 of engine e) and
+``build/vdec_top/scan_chains.txt`` (chains 16 to 18).
+
+The kit models only its RVT cells. The LVT and SLVT models are the RVT ones
+renamed at run time under ``build/own/scan/cells``. The clock gate and the
+SRAMs use the models in ``sim/`` (``ICGx1_ASAP7_75t_L.sv`` for the gate).
+
+Reset simulation
+----------------
+
+The testbench ``vdec_reset_tb`` simulates the RTL of ``vdec_top`` in four
+states with the simulator of ``tools/tools.mk``. Both resets start unknown
+and fall at time 0, so the synchronizers see a falling edge as at power-up.
+From the first rising edge of each clock, ``sym_ready`` and ``dec_valid`` are
+sampled on every falling edge of ``core_clk`` and ``hreadyout``, ``hresp``
+and ``irq`` on every falling edge of ``fabric_clk``. A single unknown sample
+fails the run. The engines' ``step_ready`` and ``out_valid`` are seen only
+through these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+   * - Power-up
+     - Both resets low, ``fabric_rst_n`` released after 8 fabric cycles and
+       ``core_rst_n`` 4 core cycles later
+   * - Traffic
+     - A read of ``ID``, a read of ``CHAN_STATUS`` 0 and a first beat on a
+       disabled channel
+   * - Core reset alone
+     - ``core_rst_n`` low for 4 core cycles, then a read of ``CHAN_STATUS`` 0
+   * - Fabric reset alone
+     - ``fabric_rst_n`` low for 3 fabric cycles, then a read of ``ID`` and a
+       beat
+
+A transfer or beat that is not taken within 200 cycles also fails the run.
+
+Targets
+-------
+
+``flow/check_targets.py`` reads the DEF of each level, the kit's LEF files
+and the engine's abstract, and the ``report.json`` of each level's sign-off
+run. A target that cannot be checked counts as missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Target
+     - Measured as
+   * - ``targets-engine-utilization``
+     - 53% within 1 point
+     - Cells, taps and macros over the engine core (the rows), fill and
+       decaps left out
+   * - ``targets-channel-width``
+     - At most 12 um
+     - Gaps between the engine outlines, both columns and both rows
+   * - ``targets-outline-aspect``
+     - 2.0 to 2.4
+     - Die width over height of the top
+   * - ``targets-pin-edges``
+     - ``sym_`` west, ``dec_`` east, AHB-Lite, ``irq``, scan, clocks and
+       resets north
+     - Nearest die edge of each signal pin of the top
+   * - ``targets-slvt-share``
+     - At most 28% at each level
+     - SLVT cells over all standard cells, taps and fill left out
+   * - ``targets-cell-count``
+     - At most 1.5 times 27,000 (engine), 13,000 (top) and 121,000 (top and
+       four engines)
+     - Standard cells, taps, fill and macros left out
+   * - ``targets-ir-drop``
+     - At most 2% per rail
+     - Sum of the two levels' ``ir_drop_pct``, the worst rail of each
+
+Because each level reports its worst rail, the sum bounds the drop of every
+rail across the two levels.
+
+Tests of the checks
+-------------------
+
+Each check has a bad case in ``tests/cases`` and a make target that expects
+the failure and the reason for it. ``make own-negative`` runs all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Case
+     - Expected failure
+   * - ``flat-timing-negative``
+     - ``flat_timing_uncertainty``: the top's constraints with 830 ps of
+       setup uncertainty on ``core_clk``
+     - Negative setup slack in ``func`` at the slow corner
+   * - ``scan-shift-negative``
+     - ``scan_length_off_by_one``: chain 5 taken as one flop longer and
+       chain 17 one shorter than built
+     - Both chains fail, and the bench finds their true lengths
+   * - ``reset-check-negative``
+     - ``reset_core_skipped``: power-up without a core reset
+     - ``sym_ready`` unknown
+   * - ``check-targets-negative``
+     - ``targets_miss``: a small engine and top layout with two sign-off
+       reports
+     - Six of the seven targets missed (all but the cell counts)
+
+Results
+-------
+
+The checks were run on the first routed layouts of both levels
+(``OWN_STAGE`` = ``final``), with the flow's extraction for both corners.
+No full sign-off run existed, so the IR drop could not be checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - Flat timing, ``func`` slow
+     - pass
+     - setup WNS 44.1 ps, hold WNS 26.7 ps
+   * - Flat timing, ``func`` fast
+     - pass
+     - setup WNS 231.6 ps, hold WNS 10.2 ps
+   * - Flat timing, ``shift`` slow
+     - fail
+     - setup WNS -127.0 ps, TNS -2,811 ps, about 70 endpoints in the top's
+       register block
+   * - Flat timing, ``shift`` fast
+     - pass
+     - setup WNS 445.8 ps, hold WNS 10.2 ps
+   * - Scan shift
+     - pass
+     - 19 chains: 1,177 or 1,178 flops in the engines, 1,858, 1,858 and 123
+       at the top
+   * - Reset simulation
+     - pass
+     - 327 core and 163 fabric samples, none unknown
+   * - Engine utilization
+     - miss
+     - 49.8% routed
+   * - Channels, outline, pin edges
+     - pass
+     - channels 11.77 um and 11.88 um, 415.15 x 190.08 um (2.18:1), 257 pins
+   * - SLVT share
+     - pass
+     - engine 1.6%, top 11.4%
+   * - Cell counts
+     - miss
+     - engine 33,402 (1.24), top 29,556 (2.27), total 163,164 (1.35)
+   * - IR drop
+     - not run
+     - no sign-off report with ``ir_drop_pct``
+
+The worst shift-mode misses start at ``fabric_rst_n``. With ``scan_mode`` at
+1 the reset synchronizers are bypassed, and the reset port drives the
+synchronous resets of the whole register block. The one-period bound that the
+constraints put on the reset ports then covers that tree. These paths lie
+within the top, where its sign-off sees them too.
+
+Before the clock tree, on the placed databases with ideal clocks, the flat
+runs passed setup in both modes and missed hold by 3.9 ps at the fast corner
+on the FIFO write data, which hold repair after the clock tree later fixed.

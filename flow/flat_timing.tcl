@@ -1,0 +1,219 @@
+foreach name {KIT_DIR SDC VDEC_MODE CORNER FLAT_CLOCKS FLAT_REPORT
+              FLAT_TOP_NETLIST FLAT_ENGINE_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_SPEF} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+foreach name {SDC FLAT_TOP_NETLIST FLAT_ENGINE_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_SPEF} {
+  if {![file readable $::env($name)]} {
+    error "$name: $::env($name) cannot be read"
+  }
+}
+set mode $::env(VDEC_MODE)
+set corner $::env(CORNER)
+set report $::env(FLAT_REPORT)
+file mkdir [file dirname $report]
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+
+# cell and macro views of the corner
+# the engine is linked from its netlist, so its abstract view is not read
+set kit $::env(KIT_DIR)
+set tag [dict get {slow SS fast FF typical TT} $corner]
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                 OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                 SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+  }
+}
+foreach macro {fakeram7_128x64 fakeram7_256x32} {
+  read_liberty $kit/lib/NLDM/$macro.lib
+}
+
+# both levels, linked flat
+read_verilog $::env(FLAT_ENGINE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design vdec_top
+
+# a routed netlist also holds taps, fillers and decaps, which have no timing
+# view, so they link as empty boxes. any other cell without a view fails
+set physical {TAPCELL_* FILLER* DECAP*}
+set boxes 0
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  set master [get_property $cell ref_name]
+  if {[get_lib_cells -quiet */$master] ne ""} {
+    continue
+  }
+  set known 0
+  foreach pattern $physical {
+    if {[string match $pattern $master]} {
+      set known 1
+    }
+  }
+  if {!$known} {
+    error "[get_full_name $cell] ($master) has no timing view"
+  }
+  incr boxes
+}
+set engines [lsort [lmap cell [get_cells -filter "ref_name == vdec_engine" *] {get_full_name $cell}]]
+if {$engines ne {u_engine0 u_engine1 u_engine2 u_engine3}} {
+  error "expected the engines u_engine0 to u_engine3, found '$engines'"
+}
+
+# parasitics
+read_spef $::env(FLAT_TOP_SPEF)
+foreach engine $engines {
+  read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
+}
+
+# constraints
+# after the clock tree the port budgets count from the mean arrival at the
+# registers, as at sign-off
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+} elseif {$::env(FLAT_CLOCKS) ne "ideal"} {
+  error "FLAT_CLOCKS is '$::env(FLAT_CLOCKS)', expected ideal or propagated"
+}
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as at sign-off of the top, where the engines are timing views.
+# Flat, the engines' registers would join that mean and move every port
+# budget, so they are kept out of all_registers while the constraints are read.
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  set registers {}
+  foreach object [all_registers_flat {*}$args] {
+    if {![string match u_engine* [get_full_name $object]]} {
+      lappend registers $object
+    }
+  }
+  return $registers
+}
+read_sdc $::env(SDC)
+rename all_registers {}
+rename all_registers_flat all_registers
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# a driver with loads and no parasitics would be timed as a bare pin load,
+# except a tie cell, whose net is constant
+set annotation [file rootname $report].annotation.txt
+report_parasitic_annotation -report_unannotated > $annotation
+set missing {}
+set channel [open $annotation]
+foreach line [split [read $channel] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name] || [string match {\[*} $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    error "$annotation: cannot read '$line'"
+  }
+  if {[get_cells -quiet -of_objects $pin -filter "ref_name =~ TIE*"] ne ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+               [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] > 0} {
+    lappend missing $name
+  }
+}
+close $channel
+
+# slack
+proc figure {command} {
+  with_output_to_variable text $command
+  set value [lindex [split [string trim $text] \n] end end]
+  if {![string is double -strict $value]} {
+    error "cannot read a figure from '$command': $text"
+  }
+  return $value
+}
+set setup_wns [figure {report_worst_slack -max -digits 1}]
+set setup_tns [figure {report_tns -max -digits 1}]
+set hold_wns [figure {report_worst_slack -min -digits 1}]
+set hold_tns [figure {report_tns -min -digits 1}]
+
+set channel [open $report w]
+puts $channel "flat timing of vdec_top with u_engine0 to u_engine3, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS)"
+puts $channel "netlists $::env(FLAT_TOP_NETLIST) $::env(FLAT_ENGINE_NETLIST)"
+puts $channel "parasitics $::env(FLAT_TOP_SPEF) $::env(FLAT_ENGINE_SPEF)"
+puts $channel "setup wns $setup_wns tns $setup_tns"
+puts $channel "hold wns $hold_wns tns $hold_tns"
+puts $channel "cells without a timing view (taps and fill) $boxes"
+puts $channel "drivers with loads and no parasitics [llength $missing]"
+foreach name [lrange $missing 0 19] {
+  puts $channel "  $name"
+}
+close $channel
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+
+# unclocked registers and untimed endpoints
+# a timer that takes no clock through a clock gate with its test enable held
+# at 1 leaves the gated registers of shift mode untimed, and this catches it.
+# An input that the design leaves unconnected (hprot, hburst) is listed as an
+# unconstrained endpoint once the clock tree is built, but has no path.
+set gaps [file rootname $report].gaps.txt
+check_setup -verbose -no_clock -unconstrained_endpoints > $gaps
+set warnings 0
+set names 0
+set gap_count 0
+set channel [open $gaps]
+foreach line [split [read $channel] \n] {
+  if {[string match Warning:* $line]} {
+    incr warnings
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  incr names
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} {
+      continue
+    }
+  }
+  incr gap_count
+}
+close $channel
+if {$warnings > 0 && $names == 0} {
+  set gap_count $warnings
+}
+
+# verdict
+set faults {}
+if {$setup_wns < 0} {
+  lappend faults "setup"
+}
+if {$hold_wns < 0} {
+  lappend faults "hold"
+}
+if {$gap_count > 0} {
+  lappend faults "$gap_count constraint gaps in [file tail $gaps]"
+}
+if {[llength $missing] > 0} {
+  lappend faults "[llength $missing] drivers without parasitics"
+}
+set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
+set line "flat timing $mode $corner: $verdict setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps"
+if {[llength $faults]} {
+  append line " ([join $faults {, }])"
+}
+puts $line
+if {$verdict eq "FAIL"} {
+  exit 1
+}
