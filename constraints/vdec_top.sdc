@@ -30,6 +30,11 @@ set scan_value [expr {$mode eq "shift" ? 1 : 0}]
 set_case_analysis $scan_value [get_ports scan_en]
 # scan_mode is 1 in test only, where it bypasses the reset synchronizers
 set_case_analysis $scan_value [get_ports scan_mode]
+if {$mode eq "shift"} {
+    # the tester holds both resets inactive while the chains shift; with the
+    # synchronizers bypassed a reset pin would otherwise drive its whole tree
+    set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
