@@ -13,6 +13,7 @@ SLOT = 32
 BLOCK_16_CELLS = 256
 BLOCK_8_CELLS = 128
 CHANNELS = 4
+MARK_ENTRIES = 16
 VALUES_PER_BEAT = 16
 END_MARK = 0xFFFFFFFF
 
@@ -309,20 +310,33 @@ def padding_step():
     return Step((0, 0, 0, 0), (1, 1, 1, 1))
 
 
-def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None):
+def mark_release(last, block=BLOCK_16_CELLS):
+    # the step whose taking frees the mark of a frame that ends at step last:
+    # the last step of the period in which the decode pointer traces it
+    return (last // block + 4) * block - 1
+
+
+def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MARK_ENTRIES):
     # frames follow each other with no padding unless padding_before says
-    # otherwise; after the last frame the engine pads to the end of the
-    # block period in which the decode pointer traces its last step
+    # otherwise, or the mark store is full; after the last frame the engine
+    # pads to the end of the block period in which the decode pointer traces
+    # its last step
     steps = []
+    releases = []
     for i, frame_steps in enumerate(frames):
         gap = padding_before[i] if padding_before else 0
         steps.extend(padding_step() for _ in range(gap))
+
+        # a first step waits for a free mark while the engine pads
+        while sum(release >= len(steps) for release in releases) >= entries:
+            steps.append(padding_step())
+
         steps.extend(replace(step, frame=i) for step in frame_steps)
+        releases.append(mark_release(len(steps) - 1, block))
     if not steps:
         return steps
     last = max(i for i, s in enumerate(steps) if s.last)
-    end = (last // block + 4) * block
-    steps.extend(padding_step() for _ in range(end - len(steps)))
+    steps.extend(padding_step() for _ in range(mark_release(last, block) + 1 - len(steps)))
     return steps
 
 

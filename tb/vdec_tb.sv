@@ -9,6 +9,7 @@ module vdec_tb;
   localparam int FIFO_BEATS = 128;
   localparam int NOISE_STEPS = 240;
   localparam int NOISE_FRAMES = 4;
+  localparam int NOISE_SHORT = 20;
   localparam logic [11:0] UNMAPPED [8] = '{12'h010, 12'h0FC, 12'h13C, 12'h1FC, 12'h200, 12'h7FC, 12'h900, 12'hFFC};
 
   logic core_clk = 0;
@@ -256,6 +257,7 @@ module vdec_tb;
     core_rst_n = 1;
     wait_core_ready();
     outputs_settled = 1;
+    u_sink.armed = 1;
   endtask
 
   task automatic wait_core_ready();
@@ -550,32 +552,62 @@ module vdec_tb;
     u_sink.random_ready = 0;
   endtask
 
-  localparam int NOISE_BEATS = NOISE_FRAMES * NOISE_STEPS * 4 / 16;
-  bit noise_expected [CHANNELS][NOISE_FRAMES * (NOISE_STEPS + 1)];
+  localparam int NOISE_BEATS = NOISE_FRAMES * NOISE_STEPS * 4 / 16 + NOISE_SHORT * 3;
+  bit noise_expected [CHANNELS][(NOISE_FRAMES + NOISE_SHORT) * (NOISE_STEPS + 1)];
   int noise_bits [CHANNELS];
   logic [127:0] noise_beats [CHANNELS][NOISE_BEATS];
   int noise_beat_count [CHANNELS];
+
+  // mask of step t of a frame under a puncture program
+  function automatic logic [3:0] program_mask(int t, int segments, logic [31:0] patterns [5], int periods [5],
+                                              int lengths [5], int outputs);
+    int segment;
+    int step;
+    segment = 0;
+    step = t;
+    while (segment < segments - 1 && lengths[segment] != 0 && step >= lengths[segment]) begin
+      step -= lengths[segment];
+      segment++;
+    end
+    return patterns[segment][4 * (step % periods[segment]) +: 4] & 4'((1 << outputs) - 1);
+  endfunction
 
   // Random soft values on every channel, decoded here from the equations of
   // the specification, so that every branch metric and compare matters.
   // Channels 0 and 2 carry K = 7 at rate 1/4 with four different generators,
   // so that all 16 labels occur, channel 1 K = 7 at rate 1/2, and channel 3
-  // K = 6 at rate 1/3 with its appended step.
+  // K = 6 at rate 1/3 with its appended step. Each channel runs its own
+  // puncture program, and the beats come in random bursts and gaps, so that
+  // the FIFOs fill and drain and the depuncturers stall within frames. Short
+  // frames after the long ones fill every engine's mark store.
   task automatic test_noise();
     logic [6:0] generators [4];
+    logic [31:0] patterns [5];
+    int periods [5];
+    int lengths [5];
+    int segments_written;
+    int segments;
     logic [3:0] labels [64][2];
+    logic [3:0] masks [NOISE_STEPS];
     logic [3:0] values [NOISE_STEPS * 4];
     logic [63:0] decisions [NOISE_STEPS + 1];
+    logic [127:0] entry;
     int metric [64];
     int updated [64];
     int branch [16];
     int outputs;
     int length;
     int steps;
+    int sent;
+    int used;
+    int beats;
     int a;
     int b;
     int state;
     int beat;
+    int earliest;
+    int channel;
+    int burst;
     int taken [CHANNELS];
     bit more;
     int mismatches;
@@ -583,65 +615,106 @@ module vdec_tb;
     u_sink.collecting = 1;
     u_sink.clear_collected();
     for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < 5; i++) begin
+        patterns[i] = 32'h0;
+        periods[i] = 1;
+        lengths[i] = 0;
+      end
+
+      // codes and puncture programs; PUNCT_SEGS of 6 acts as 5 and of 0 as
+      // 1, and channel 3 sends no value on its fourth output although its
+      // patterns ask for one
       case (c)
         1: begin
           length = 7;
           outputs = 2;
           generators = '{7'o133, 7'o171, 7'o0, 7'o0};
+          segments_written = 1;
+          patterns[0] = 32'h0000_0213;
+          periods[0] = 3;
         end
         2: begin
           length = 7;
           outputs = 4;
           generators = '{7'o171, 7'o165, 7'o133, 7'o145};
+          segments_written = 2;
+          patterns[0] = 32'h0000_DB7F;
+          periods[0] = 4;
+          lengths[0] = 30;
+          patterns[1] = 32'h0000_0C3E;
+          periods[1] = 3;
         end
         3: begin
           length = 6;
           outputs = 3;
           generators = '{7'o53 << 1, 7'o75 << 1, 7'o67 << 1, 7'o0};
+          segments_written = 0;
+          patterns[0] = 32'h0000_00BF;
+          periods[0] = 2;
         end
         default: begin
           length = 7;
           outputs = 4;
           generators = '{7'o133, 7'o171, 7'o145, 7'o165};
+          segments_written = 6;
+          patterns = '{32'h0000_000F, 32'h0000_00E7, 32'h0000_06DB, 32'h0000_0009, 32'h0000_005F};
+          periods = '{1, 2, 3, 1, 2};
+          lengths = '{7, 9, 11, 5, 13};
         end
       endcase
-      steps = NOISE_STEPS;
+      segments = segments_written == 0 ? 1 : segments_written > 5 ? 5 : segments_written;
       for (int s = 0; s < 64; s++) begin
         labels[s][0] = branch_label(s, (2 * s) % 64, generators, outputs);
         labels[s][1] = branch_label(s, (2 * s) % 64 + 1, generators, outputs);
       end
       for (int w = 0; w < 16; w++)
         u_ahb.write(microcode(c, w), microcode_word(w, generators, outputs));
-      u_ahb.write(chan_reg(c, PUNCT_SEGS), 32'd1);
-      u_ahb.write(seg_pattern(c, 0), (32'h1 << outputs) - 1);
-      u_ahb.write(seg_ctrl(c, 0), 32'h0);
+      u_ahb.write(chan_reg(c, PUNCT_SEGS), 32'(segments_written));
+      for (int i = 0; i < 5; i++) begin
+        u_ahb.write(seg_pattern(c, i), patterns[i]);
+        u_ahb.write(seg_ctrl(c, i), 32'(lengths[i]) | (32'(periods[i] - 1) << 16));
+      end
       u_ahb.write(chan_reg(c, CHAN_CFG), 32'h1 | 32'h2 | (32'(length) << 2) | (32'(outputs) << 5));
 
       noise_beat_count[c] = 0;
       noise_bits[c] = 0;
-      for (int f = 0; f < NOISE_FRAMES; f++) begin
-        for (int i = 0; i < steps * outputs; i++)
+      for (int f = 0; f < NOISE_FRAMES + NOISE_SHORT; f++) begin
+        // frame lengths differ, so that frames end at every place of a period
+        steps = f < NOISE_FRAMES ? NOISE_STEPS - 7 * f - 3 * c : $urandom_range(12, 3);
+        sent = 0;
+        for (int t = 0; t < steps; t++) begin
+          masks[t] = program_mask(t, segments, patterns, periods, lengths, outputs);
+          sent += $countones(masks[t]);
+        end
+        for (int i = 0; i < sent; i++)
           values[i] = 4'($urandom_range(15));
-        for (int k = 0; k < steps * outputs / 16; k++) begin
+        beats = (sent + 15) / 16;
+        for (int k = 0; k < beats; k++) begin
           beat = noise_beat_count[c] + k;
           noise_beats[c][beat] = '0;
           noise_beats[c][beat][75:74] = 2'(c);
           noise_beats[c][beat][73] = k == 0;
-          noise_beats[c][beat][72] = k == steps * outputs / 16 - 1;
-          for (int v = 0; v < 16; v++)
+          noise_beats[c][beat][72] = k == beats - 1;
+          noise_beats[c][beat][68:64] = k == beats - 1 ? 5'(sent % 16) : 5'd0;
+          for (int v = 0; v < 16 && 16 * k + v < sent; v++)
             noise_beats[c][beat][4 * v +: 4] = values[16 * k + v];
         end
-        noise_beat_count[c] += steps * outputs / 16;
+        noise_beat_count[c] += beats;
 
         // add, compare, select from the start metrics of a terminated frame,
         // over the frame and the erased steps appended for K < 7
         for (int s = 0; s < 64; s++)
           metric[s] = s == 0 ? 0 : 128;
+        used = 0;
         for (int t = 0; t < steps + 7 - length; t++) begin
-          for (int label = 0; label < 16; label++) begin
+          for (int label = 0; label < 16; label++)
             branch[label] = 0;
-            for (int j = 0; j < outputs && t < steps; j++)
-              branch[label] += label[j] ? 15 - int'(values[outputs * t + j]) : int'(values[outputs * t + j]);
+          for (int j = 0; j < outputs && t < steps; j++) begin
+            if (masks[t][j]) begin
+              for (int label = 0; label < 16; label++)
+                branch[label] += label[j] ? 15 - int'(values[used]) : int'(values[used]);
+              used++;
+            end
           end
           for (int s = 0; s < 64; s++) begin
             a = (metric[(2 * s) % 64] + branch[labels[s][0]]) % 1024;
@@ -662,45 +735,54 @@ module vdec_tb;
       end
     end
 
-    // channels take turns on the bus
+    // bursts of one to four beats of a random channel, a few idle cycles apart
     u_source.total = 0;
     for (int c = 0; c < CHANNELS; c++)
       taken[c] = 0;
+    earliest = 0;
     more = 1;
     while (more) begin
-      more = 0;
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (taken[c] < noise_beat_count[c]) begin
-          u_source.beats[u_source.total] = noise_beats[c][taken[c]];
-          u_source.total++;
-          taken[c]++;
-          more = 1;
-        end
+      channel = $urandom_range(CHANNELS - 1);
+      burst = $urandom_range(4, 1);
+      for (int k = 0; k < burst && taken[channel] < noise_beat_count[channel]; k++) begin
+        entry = noise_beats[channel][taken[channel]];
+        entry[127:96] = 32'(earliest);
+        u_source.beats[u_source.total] = entry;
+        u_source.total++;
+        taken[channel]++;
       end
+      earliest += $urandom_range(8);
+      more = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        if (taken[c] < noise_beat_count[c])
+          more = 1;
     end
     @(negedge core_clk);
     u_source.start(cycle + 1);
 
-    for (int i = 0; i < 8000 && !all_collected(); i++)
+    for (int i = 0; i < 12000 && !all_collected(); i++)
       @(negedge core_clk);
     repeat (TAIL_CYCLES) @(negedge core_clk);
+    $display("noise: %0d beats over %0d cycles, bus held for %0d cycles", u_source.total, earliest,
+             u_source.held_cycles);
     for (int c = 0; c < CHANNELS; c++) begin
       mismatches = 0;
       for (int t = 0; t < noise_bits[c] && t < u_sink.collected_bits[c]; t++)
         mismatches += int'(u_sink.collected_stream[c][t] != noise_expected[c][t]);
       $display("channel %0d: %0d decoded bits, %0d of them 1, %0d differ from the bench's own decoding", c,
                u_sink.collected_bits[c], u_sink.collected_ones[c], mismatches);
-      if (u_sink.collected_bits[c] != noise_bits[c] || mismatches != 0 || u_sink.collected_lasts[c] != NOISE_FRAMES)
+      if (u_sink.collected_bits[c] != noise_bits[c] || mismatches != 0
+          || u_sink.collected_lasts[c] != NOISE_FRAMES + NOISE_SHORT)
         fail($sformatf("channel %0d: %0d bits with %0d wrong in %0d frames, expected %0d bits in %0d frames",
                        c, u_sink.collected_bits[c], mismatches, u_sink.collected_lasts[c], noise_bits[c],
-                       NOISE_FRAMES));
+                       NOISE_FRAMES + NOISE_SHORT));
     end
     u_sink.collecting = 0;
   endtask
 
   function automatic bit all_collected();
     for (int c = 0; c < CHANNELS; c++)
-      if (u_sink.collected_lasts[c] < NOISE_FRAMES)
+      if (u_sink.collected_lasts[c] < NOISE_FRAMES + NOISE_SHORT)
         return 0;
     return 1;
   endfunction

@@ -38,6 +38,9 @@ module vdec_tb_sink
   bit collected_after_last [CHANNELS];
   bit collected_stream [CHANNELS][MAX_STREAM_BITS];
 
+  // words count only once the first reset has acted
+  bit armed = 0;
+
   bit random_ready = 0;
   int ready_left = 0;
   bit stalled = 0;
@@ -173,18 +176,20 @@ module vdec_tb_sink
   endfunction
 
   always @(negedge core_clk) begin
-    if (stalled && (dec_valid !== 1'b1 || {dec_chan, dec_last, dec_count, dec_data} !== stalled_word))
-      fail($sformatf("output word changed while dec_ready was 0 (cycle %0d)", cycle));
-    stalled = 0;
+    if (armed) begin
+      if (stalled && (dec_valid !== 1'b1 || {dec_chan, dec_last, dec_count, dec_data} !== stalled_word))
+        fail($sformatf("output word changed while dec_ready was 0 (cycle %0d)", cycle));
+      stalled = 0;
 
-    next_ready();
+      next_ready();
 
-    if (dec_valid === 1'b1) begin
-      if (dec_ready) begin
-        take_word(cycle + 1);
-      end else begin
-        stalled = 1;
-        stalled_word = {dec_chan, dec_last, dec_count, dec_data};
+      if (dec_valid === 1'b1) begin
+        if (dec_ready) begin
+          take_word(cycle + 1);
+        end else begin
+          stalled = 1;
+          stalled_word = {dec_chan, dec_last, dec_count, dec_data};
+        end
       end
     end
   end

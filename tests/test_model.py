@@ -13,7 +13,8 @@ from model.vdec_model import (
     Beat, ChannelConfig, HALF_MODULUS, STATES, TERMINATED_START, add_compare_select, branch_metrics,
     check_case, configs_from_writes, decode_case, depuncture, encode, frame_bits, labels_from_code,
     labels_from_microcode, merger_order, metric_spread, microcode_words, pointer_schedule, puncture,
-    read_beats, read_regs, register_writes, run_engine, split_frames, start_metrics, survivor_location,
+    read_beats, read_regs, register_writes, run_engine, schedule_steps, split_frames, start_metrics, Step,
+    survivor_location,
 )
 
 CASES = ROOT / "tests" / "cases"
@@ -331,11 +332,28 @@ def test_r1_worst_block_start_late_in_beat():
 
 
 def test_frames_fill_the_mark_store():
-    results = decoded_case("frames")
-    frames = {r.step.frame for r in results[0].records if r.step.frame >= 0}
-    assert len(frames) == 16
-    assert all(len({r.step.frame for r in results[c].records if r.step.frame >= 0}) <= 16
-               for c in results)
+    records = decoded_case("frames")[0].records
+    firsts = [r.number for r in records if r.step.first]
+    lasts = [r.number for r in records if r.step.last]
+    assert len(firsts) > 16
+
+    # the 17th frame waits for the marks of block 0, freed after step 1023
+    assert max(lasts[:16]) < 256 and firsts[16] == 1024
+    waits = [i for i in range(1, len(firsts)) if firsts[i] != lasts[i - 1] + 1]
+    assert len(waits) > 1
+
+    # frames that end a few steps into a block
+    crossing = [last % 256 for first, last in zip(firsts, lasts) if first // 256 != last // 256]
+    assert len(crossing) >= 12 and max(crossing) < 12
+
+
+def test_mark_store_holds_sixteen_frames():
+    step = Step((0, 0, 0, 0), (0, 0, 0, 0), first=True, last=True)
+    steps = schedule_steps([[step] for _ in range(18)])
+    firsts = [i for i, s in enumerate(steps) if s.first]
+    assert firsts == list(range(16)) + [1024, 1025]
+    assert len(steps) == 2048
+    assert all(s.frame < 0 for s in steps[16:1024])
 
 
 def test_check_catches_a_wrong_word():

@@ -71,6 +71,20 @@ def frames_of(rng, code, lengths):
     return [terminated_frame(rng, code, n) for n in lengths]
 
 
+def crossing_lengths(rng, blocks, shorts, block=256):
+    # from a block boundary on: in each block a few short frames, then one
+    # that ends 1 to 12 steps into the next block
+    lengths = []
+    overhang = 0
+    for b in range(blocks):
+        short = [rng.randint(2, 10) for _ in range(shorts[b % len(shorts)])]
+        reach = rng.randint(1, 12)
+        lengths.extend(short)
+        lengths.append(block - overhang - sum(short) + reach)
+        overhang = reach
+    return lengths
+
+
 # case list
 
 def build_cases():
@@ -134,11 +148,21 @@ def build_cases():
         3: Channel(codes.WLAN, wlan_half, False, stream(rng, 2155), 3.0),
     }))
 
-    # Channel 0 has exactly 16 frames, which fills the mark store and never
-    # asks for a 17th mark.
+    # Channel 0 fills the mark store with 16 frames in block 0, so its 17th
+    # frame waits until all 16 marks are freed after step 1023. Frames that
+    # cross each later block boundary by a few steps make the merge pointer's
+    # marks decide the decode pointer's start state, and a last run of short
+    # frames waits for marks that are freed a few at a time. It starts once
+    # the other channels have sent their beats, because its full FIFO holds
+    # the bus. Frames after the first wait have two steps or more, since the
+    # backed-up FIFO reads a word only every other cycle and a one-step frame
+    # takes a word.
+    marks_rng = random.Random(62)
+    marks = crossing_lengths(marks_rng, 16, (3, 2, 1, 0)) + [marks_rng.randint(2, 6) for _ in range(24)]
     cases.append(Case("frames", 6, {
         0: Channel(codes.CCSDS_HALF, half, False,
-                   stream(rng, 1, 3, 8, 5, 2, 8, 4, 6, 8, 3, 7, 5, 8, 2, 6, 8), 3.0),
+                   stream(rng, 1, 3, 8, 5, 2, 8, 4, 6, 8, 3, 7, 5, 8, 2, 6, 8) + stream(marks_rng, *marks),
+                   3.0, start=700),
         1: Channel(codes.WLAN, codes.wlan_program("3/4"), True,
                    [wlan_frame(rng, n) for n in (48, 96, 30, 150, 60)], 2.4, start=4),
         2: Channel(codes.K5, half, True, frames_of(rng, codes.K5, (1, 2, 5, 3, 10, 1, 20, 4)), 3.0, start=8),
