@@ -364,7 +364,17 @@ module vdec_engine #(
   // chains are stitched after synthesis
   assign scan_out = '0;
 
-  queue_room: assert property (@(posedge core_clk) disable iff (!reset_n)
+  // checked from the first reset on, since a netlist simulation starts from
+  // random states; only the assertion reads this flag
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_room: assert property (@(posedge core_clk) disable iff (!reset_n || !reset_seen)
     queue_push |-> queue_place != 2'd3);
 
 endmodule

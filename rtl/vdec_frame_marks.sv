@@ -115,8 +115,18 @@ module vdec_frame_marks #(
   assign decode_first = |decode_first_hit;
   assign decode_last = |decode_last_hit;
 
+  // checked from the first reset on, since a netlist simulation starts from
+  // random states; only the assertion reads this flag
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the step control admits no more frames than there are entries
-  mark_room: assert property (@(posedge core_clk) disable iff (!rst_n)
+  mark_room: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     write_valid && write_first |-> !(&entry_busy));
 
 endmodule

@@ -252,8 +252,18 @@ module vdec_reversal_buffer #(
 
   assign idle = buffer_busy == '0 && !run_valid && !skid_valid && !out_valid;
 
+  // checked from the first reset on, since a netlist simulation starts from
+  // random states; only the assertion reads this flag
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the decode pointer never fills a buffer that still holds words
-  fill_free: assert property (@(posedge core_clk) disable iff (!rst_n)
+  fill_free: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     block_done |-> !buffer_busy[fill_select]);
 
 endmodule

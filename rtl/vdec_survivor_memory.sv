@@ -214,7 +214,17 @@ module vdec_survivor_memory #(
   assign busy = issue_valid || read_valid;
 
   // hazards
-  single_access: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // The checks start at the first reset, since a netlist simulation starts
+  // from random states. Only the assertions read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_access: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     write_valid |-> write_macro != merge_macro && write_macro != decode_macro && merge_macro != decode_macro);
 
   // Words written and not yet read by the decode pointer. Only the
@@ -230,7 +240,7 @@ module vdec_survivor_memory #(
     end
   end
 
-  decode_before_write: assert property (@(posedge core_clk) disable iff (!rst_n)
+  decode_before_write: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     write_valid |-> !unread[write_macro][write_address]);
 
 endmodule

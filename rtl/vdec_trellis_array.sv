@@ -82,7 +82,17 @@ module vdec_trellis_array #(
 
     assign select_enable = {bm_repeat, bm_valid};
 
-    step_spacing: assert property (@(posedge core_clk) disable iff (!rst_n) in_valid |=> !in_valid)
+    // checked from the first reset on, since a netlist simulation starts from
+    // random states; only the assertion reads this flag
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    step_spacing: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) in_valid |=> !in_valid)
       else $error("a step follows the previous one in the next cycle");
   end else begin : one_phase
     assign select_enable = bm_valid;
