@@ -40,7 +40,7 @@ fi
 endef
 
 help:
-	@echo "make kit | synth-engine synth-top | floorplan pdn place | equiv-engine | bench | test | signoff-early | signoff"
+	@echo "make kit | synth-engine synth-top | floorplan pdn place | final-engine views-engine gds-engine final-top gds-top | equiv-engine | bench | test | signoff-early | signoff"
 
 # kit
 PLATFORM_FILES := $(shell find -L $(PLATFORM) -type f 2>/dev/null | sort)
@@ -95,13 +95,16 @@ size-top: size-vdec_top
 # place and route
 # each stage reads the database of the one before it from build/LEVEL and
 # saves its own there, as odb and DEF
-STAGES := floorplan scan grid global repair placed
+STAGES := floorplan scan grid global repair placed cts route final
 INPUT_floorplan := synth.v
 INPUT_scan := floorplan.odb
 INPUT_grid := scan.odb
 INPUT_global := grid.odb
 INPUT_repair := global.odb
 INPUT_placed := repair.odb
+INPUT_cts := placed.odb
+INPUT_route := cts.odb
+INPUT_final := route.odb
 SCRIPTS_floorplan_vdec_engine := flow/engine_floorplan.tcl
 SCRIPTS_floorplan_vdec_top := flow/top_floorplan.tcl
 SCRIPTS_scan := flow/scan_swap.tcl
@@ -110,15 +113,20 @@ SCRIPTS_grid_vdec_top := flow/top_grid.tcl
 SCRIPTS_global := flow/global_place.tcl flow/scan_stitch.tcl
 SCRIPTS_repair := flow/repair.tcl
 SCRIPTS_placed := flow/detail_place.tcl
-PNR_COMMON = flow/common.tcl flow/settings/$(1).tcl $(SDC_$(1)) $(KIT_MANIFEST)
+SCRIPTS_cts := flow/clock_tree.tcl
+SCRIPTS_route := flow/route.tcl
+SCRIPTS_final := flow/finish.tcl
+PNR_COMMON = flow/common.tcl flow/settings/$(1).tcl $(SDC_$(1)) $(KIT_MANIFEST) $(wildcard tools/hooks/*.tcl)
 scripts = $(or $(SCRIPTS_$(2)_$(1)),$(SCRIPTS_$(2)))
 
-ENGINE_VIEWS := $(B)/vdec_engine/vdec_engine.lef $(B)/vdec_engine/vdec_engine_slow.lib
+CORNERS := slow typical fast
+ENGINE_VIEWS := $(B)/vdec_engine/vdec_engine.lef $(foreach corner,$(CORNERS),$(B)/vdec_engine/vdec_engine_$(corner).lib)
 VIEWS_vdec_top := $(ENGINE_VIEWS)
 
 pnr_env = DESIGN=$(1) OUT_DIR=$(B)/$(1) NETLIST=$(B)/$(1)/synth.v SDC=$(SDC_$(1)) VDEC_MODE=func CORNER=slow \
   $(if $(PNR_HOOKS),PNR_HOOKS=$(PNR_HOOKS)) \
-  $(if $(VIEWS_$(1)),ENGINE_LEF=$(word 1,$(VIEWS_$(1))) ENGINE_LIB=$(word 2,$(VIEWS_$(1))))
+  $(if $(VIEWS_$(1)),ENGINE_LEF=$(word 1,$(VIEWS_$(1))) ENGINE_LIB_SLOW=$(word 2,$(VIEWS_$(1))) \
+    ENGINE_LIB_TYPICAL=$(word 3,$(VIEWS_$(1))) ENGINE_LIB_FAST=$(word 4,$(VIEWS_$(1))))
 
 define pnr_stage
 $(B)/$(1)/$(2).stamp: FORCE | $(B)/$(1)/$(INPUT_$(2)) $(VIEWS_$(1))
@@ -131,17 +139,47 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call pnr_stage,$(level),$(stage)))))
 
-$(B)/vdec_engine/abstract.stamp: FORCE | $(B)/vdec_engine/placed.odb
-	$(call stamp,$(B)/vdec_engine/placed.odb flow/abstract.tcl $(call PNR_COMMON,vdec_engine),$(PNR_VERSION))
+# views of the routed engine for the top, one session a corner, because with
+# several corners loaded every view takes the slow corner's delays
+$(B)/vdec_engine/views.stamp: FORCE | $(B)/vdec_engine/final.odb
+	$(call stamp,$(B)/vdec_engine/final.odb $(B)/vdec_engine/final.spef flow/views.tcl $(call PNR_COMMON,vdec_engine),$(PNR_VERSION))
 
-$(ENGINE_VIEWS) &: $(B)/vdec_engine/abstract.stamp
-	@echo "abstract of vdec_engine"
-	@$(call pnr_env,vdec_engine) $(PNR_RUN) -log $(B)/vdec_engine/abstract.log flow/abstract.tcl > /dev/null \
-	  || { tail -n 40 $(B)/vdec_engine/abstract.log; exit 1; }
+$(B)/vdec_engine/vdec_engine_%.lib: $(B)/vdec_engine/views.stamp
+	@echo "$* view of vdec_engine"
+	@$(call pnr_env,vdec_engine) CORNER=$* $(PNR_RUN) -log $(B)/vdec_engine/views_$*.log flow/views.tcl > /dev/null \
+	  || { tail -n 40 $(B)/vdec_engine/views_$*.log; exit 1; }
+
+$(B)/vdec_engine/vdec_engine.lef: $(B)/vdec_engine/vdec_engine_slow.lib
+	@test -f $@
+
+# GDS
+# cells stay instances of the kit's layouts, the engines instances of the
+# engine's own GDS, and the SRAMs, which have no layout, empty cells
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_vdec_engine = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_128x64.lef
+GDS_LEFS_vdec_top = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_256x32.lef $(B)/vdec_engine/vdec_engine.lef
+GDS_CELLS_vdec_engine = $(KIT_GDS)
+GDS_CELLS_vdec_top = $(KIT_GDS) $(B)/vdec_engine/final.gds
+
+define gds_stream
+$(B)/$(1)/gds.stamp: FORCE | $(B)/$(1)/final.odb $(GDS_CELLS_$(1)) $(GDS_LEFS_$(1))
+	$$(call stamp,$(B)/$(1)/final.def $(GDS_CELLS_$(1)) $(GDS_LEFS_$(1)) flow/gds.py)
+
+$(B)/$(1)/final.gds: $(B)/$(1)/gds.stamp
+	@echo "GDS of $(1)"
+	@python3 flow/gds.py --def $(B)/$(1)/final.def --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $$(abspath $(GDS_LEFS_$(1))) --gds $(GDS_CELLS_$(1)) --allow-empty 'fakeram7_' --out $$@ \
+	  > $(B)/$(1)/gds.log 2>&1 || { tail -n 20 $(B)/$(1)/gds.log; exit 1; }
+	@tail -n 1 $(B)/$(1)/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_stream,$(level))))
 
 $(foreach stage,$(STAGES),$(eval $(stage)-engine: $(B)/vdec_engine/$(stage).odb))
 $(foreach stage,$(STAGES),$(eval $(stage)-top: $(B)/vdec_top/$(stage).odb))
-abstract-engine: $(ENGINE_VIEWS)
+views-engine: $(ENGINE_VIEWS)
+gds-engine: $(B)/vdec_engine/final.gds
+gds-top: $(B)/vdec_top/final.gds
 floorplan: floorplan-engine
 pdn: grid-engine
 place: placed-engine
@@ -176,8 +214,20 @@ BENCH_DESIGN ?= design.json
 bench:
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(B)/bench --models $(MODELS)
 
+# the eight-cell build of the engines, outside sign-off, which can override
+# no parameter: the bench sets it by defparam
+bench-eight-cell:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(B)/bench_eight_cell --models $(MODELS) \
+	  --define VDEC_EIGHT_CELL --run "+test=eight_cell"
+
 signoff-bench-%:
 	signoff run -j $(THREADS) signoff/$*.toml --only lock,design,bench --out $(B)/signoff/$*.bench
+
+signoff-coverage-%:
+	signoff run -j $(THREADS) signoff/$*.toml --only coverage --out $(B)/signoff/$*.coverage
+
+signoff-mutants-%:
+	signoff run -j $(THREADS) signoff/$*.toml --only mutants --out $(B)/signoff/$*.mutants
 
 # sign-off
 # the early run judges constraints and taps, the engine's on the DEF of its
@@ -192,11 +242,15 @@ signoff-early-top: $(B)/vdec_top/synth.v
 
 signoff-early: signoff-early-engine signoff-early-top
 
-# until routing and the top's layout exist, this builds what there is and
-# sign-off fails at the rest
-signoff: $(B)/vdec_engine/placed.odb $(ENGINE_VIEWS) $(B)/vdec_top/synth.v
-	signoff run -j $(THREADS) signoff/vdec_engine.toml
-	signoff run -j $(THREADS) signoff/vdec_top.toml
+# every level from its netlist to GDS, then one whole sign-off at a time,
+# the engine first, since the top's check of levels reads its run
+# and the project's own checks, every one run whatever the others gave
+signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds
+	@status=0; \
+	signoff run -j $(THREADS) signoff/vdec_engine.toml --out $(B)/signoff/vdec_engine || status=1; \
+	signoff run -j $(THREADS) signoff/vdec_top.toml --out $(B)/signoff/vdec_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # gates on bad cases
 size-negative: $(B)/vdec_engine/synth.v
@@ -220,9 +274,10 @@ negative: kit-check-negative size-negative check-stage-negative equiv-negative
 # every gate runs, whatever the ones before it did, and the last line counts them
 FLOORPLAN_CHECK ?= flow/check_floorplan.py
 TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vdec_top \
+  signoff-coverage-vdec_engine signoff-coverage-vdec_top signoff-mutants-vdec_engine signoff-mutants-vdec_top \
   bench synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
-  signoff-early-engine signoff-early-top floorplan-check
+  signoff-early-engine signoff-early-top floorplan-check reset-check reset-check-negative check-targets-negative
 
 floorplan-check: $(B)/vdec_engine/$(CI_STAGE).odb
 	python3 $(FLOORPLAN_CHECK) --def $(B)/vdec_engine/$(CI_STAGE).def --settings flow/settings/vdec_engine.tcl --kit $(KIT_DIR)
@@ -246,6 +301,131 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(B)/$(level)) $(B)/kit $(B)/bench $(B)/signoff
 
 .PHONY: help kit kit-check kit-check-negative synth-engine synth-top size-engine size-top $(foreach level,$(LEVELS),size-$(level)) \
-  $(foreach stage,$(STAGES),$(stage)-engine $(stage)-top) abstract-engine floorplan pdn place equiv-engine \
-  bench signoff-early signoff-early-engine signoff-early-top signoff floorplan-check test clean \
+  $(foreach stage,$(STAGES),$(stage)-engine $(stage)-top) views-engine gds-engine gds-top floorplan pdn place equiv-engine \
+  bench bench-eight-cell signoff-early signoff-early-engine signoff-early-top signoff floorplan-check test clean \
   size-negative check-stage-negative equiv-negative negative
+
+# own checks
+# flat timing, scan shift, reset simulation and the targets that sign-off
+# does not measure. OWN_STAGE picks the layouts: final (the flow's routed
+# netlists and extraction), signoff (sign-off's export and extraction) or
+# placed (placement estimates with ideal clocks, before routing)
+OWN := $(B)/own
+OWN_STAGE ?= final
+OWN_CORNERS := slow fast
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
+
+own_netlist_final = $(B)/$(1)/final.v
+own_netlist_signoff = $(B)/signoff/$(1)/layout/final.v
+own_netlist_placed = $(OWN)/flat/$(1)/placed.v
+own_spef_final = $(B)/$(1)/final.spef
+own_spef_signoff = $(B)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+own_spef_placed = $(OWN)/flat/$(1)/$(2).spef
+own_def_final = $(B)/$(1)/final.def
+own_def_signoff = $(B)/signoff/$(1)/layout/final.def
+own_def_placed = $(B)/$(1)/placed.def
+own_netlist = $(call own_netlist_$(OWN_STAGE),$(1))
+own_spef = $(call own_spef_$(OWN_STAGE),$(1),$(2))
+own_def = $(call own_def_$(OWN_STAGE),$(1))
+OWN_CLOCKS = $(if $(filter placed,$(OWN_STAGE)),ideal,propagated)
+
+# a bad case from tests/cases must fail, and for the reason that it was made for
+define own_expect_failure
+@mkdir -p $(OWN)/negative
+@if $(1) > $(OWN)/negative/$@.log 2>&1; then \
+  cat $(OWN)/negative/$@.log; echo "$@: $(2) was not caught"; exit 1; \
+elif grep -q -- '$(3)' $(OWN)/negative/$@.log; then \
+  grep -- '$(3)' $(OWN)/negative/$@.log | head -n 3; echo "$@: $(2) was caught"; \
+else \
+  tail -n 5 $(OWN)/negative/$@.log; echo "$@: $(2) failed for another reason"; exit 1; \
+fi
+endef
+
+# placement estimates
+define own_estimate
+$(OWN)/flat/$(1)/placed.v $(OWN)/flat/$(1)/slow.spef $(OWN)/flat/$(1)/fast.spef &: $(B)/$(1)/placed.odb
+	@mkdir -p $(OWN)/flat/$(1)
+	@KIT_DIR=$(KIT_DIR) LEVEL_DIR=$(B)/$(1) STAGE=placed FLAT_DIR=$(OWN)/flat/$(1) \
+	  $(PNR_RUN) -log $(OWN)/flat/$(1)/parasitics.log flow/flat_parasitics.tcl > /dev/null \
+	  || { tail -n 20 $(OWN)/flat/$(1)/parasitics.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call own_estimate,$(level))))
+
+# flat timing
+# one session for each mode and corner, with the engine netlist linked into
+# each of the four instances
+flat_run = VDEC_MODE=$(1) CORNER=$(2) SDC=$(3) FLAT_CLOCKS=$(OWN_CLOCKS) FLAT_REPORT=$(4)/$(1).$(2).txt \
+  FLAT_TOP_NETLIST=$(call own_netlist,vdec_top) FLAT_ENGINE_NETLIST=$(call own_netlist,vdec_engine) \
+  FLAT_TOP_SPEF=$(call own_spef,vdec_top,$(2)) FLAT_ENGINE_SPEF=$(call own_spef,vdec_engine,$(2)) KIT_DIR=$(KIT_DIR) \
+  $(PNR_RUN) -log $(4)/$(1).$(2).log flow/flat_timing.tcl > /dev/null
+
+define flat_case
+if $(call flat_run,$(1),$(2),$(SDC_vdec_top),$(OWN)/flat); then passed=$$((passed + 1)); fi; \
+grep -h "^flat timing $(1) $(2):" $(OWN)/flat/$(1).$(2).log \
+  || { tail -n 3 $(OWN)/flat/$(1).$(2).log; echo "flat timing $(1) $(2): FAIL, no result"; };
+endef
+
+flat-timing: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+	@mkdir -p $(OWN)/flat
+	@passed=0; \
+	$(foreach mode,func shift,$(foreach corner,$(OWN_CORNERS),$(call flat_case,$(mode),$(corner)))) \
+	if [ $$passed -eq 4 ]; then echo "flat timing PASS: 4 of 4 mode and corner runs ($(OWN_STAGE))"; \
+	else echo "flat timing FAIL: $$passed of 4 mode and corner runs pass ($(OWN_STAGE))"; exit 1; fi
+
+flat-timing-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+	@mkdir -p $(OWN)/negative/flat
+	$(call own_expect_failure,$(call flat_run,func,slow,tests/cases/flat_timing_uncertainty/vdec_top.sdc,$(OWN)/negative/flat) \
+	  || { cat $(OWN)/negative/flat/func.slow.log; false; },setup misses across the levels,FAIL setup WNS -)
+
+# scan shift
+SCAN_SHIFT = python3 flow/scan_shift.py --top-netlist $(call own_netlist,vdec_top) --engine-netlist $(call own_netlist,vdec_engine) \
+  --top-chains $(B)/vdec_top/scan_chains.txt --engine-chains $(B)/vdec_engine/scan_chains.txt \
+  --kit-cells $(KIT_DIR)/verilog/stdcell --models $(MODELS) --run "$(SIM_RUN)"
+
+scan-shift: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+	$(SCAN_SHIFT) --out $(OWN)/scan
+
+scan-shift-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+	$(call own_expect_failure,$(SCAN_SHIFT) --out $(OWN)/negative/scan \
+	  --adjust tests/cases/scan_length_off_by_one/adjust.txt,chain lengths one flop off,scan shift FAIL: 2 of 19 chains)
+
+# reset simulation
+RESET_CHECK = python3 flow/reset_check.py --design $(BENCH_DESIGN) --models $(MODELS) --run "$(SIM_RUN)"
+
+reset-check:
+	$(RESET_CHECK) --out $(OWN)/reset
+
+reset-check-negative:
+	$(call own_expect_failure,$(RESET_CHECK) --out $(OWN)/negative/reset \
+	  --plusargs tests/cases/reset_core_skipped/plusargs.txt,a power-up without core reset,sym_ready unknown)
+
+# targets
+OWN_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
+
+check-targets:
+	python3 flow/check_targets.py --engine-def $(call own_def,vdec_engine) --top-def $(call own_def,vdec_top) \
+	  --lef $(OWN_LEFS) $(B)/vdec_engine/vdec_engine.lef \
+	  --engine-report $(B)/signoff/vdec_engine/report.json --top-report $(B)/signoff/vdec_top/report.json
+
+check-targets-negative:
+	$(call own_expect_failure,python3 flow/check_targets.py --pending /dev/null \
+	  --engine-def tests/cases/targets_miss/vdec_engine.def --top-def tests/cases/targets_miss/vdec_top.def \
+	  --lef $(OWN_LEFS) tests/cases/targets_miss/vdec_engine.lef \
+	  --engine-report tests/cases/targets_miss/engine_report.json \
+	  --top-report tests/cases/targets_miss/top_report.json,a layout that misses six targets,targets FAIL: 6 of 7 missed)
+
+# every check runs, whatever the ones before it gave
+OWN_CHECKS := flat-timing scan-shift reset-check check-targets
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
+	echo "own checks PASS: $(OWN_CHECKS)"
+
+own-negative: flat-timing-negative scan-shift-negative reset-check-negative check-targets-negative
+
+.PHONY: flat-timing flat-timing-negative scan-shift scan-shift-negative reset-check reset-check-negative \
+  check-targets check-targets-negative own-checks own-negative

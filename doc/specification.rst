@@ -432,7 +432,7 @@ growth to routing, the macros and the taps, at 53% utilization of the core,
 on a shape that makes the top 2.2 times as wide as it is tall. For the first
 synthesis (:doc:`../runs/first_placement`) this gives an engine of 183.06 x
 88.02 um and a block of 415.15 x 190.08 um (aspect 2.18). The outline is
-fixed at RTL freeze.
+fixed at RTL freeze (below).
 
 Inside an engine the flow again runs west to east along the spine edge: the
 step input and the branch metric unit at the west end, the trellis array in
@@ -474,3 +474,41 @@ location after global placement. No chain crosses a clock domain or a
 partition edge, none ends on a synchronizer's first stage, and none is longer
 than 2,000 flops. The scan flops of ASAP7 have only an inverted output, so the
 chains invert.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that guards the assertions from the first
+reset on, after the first full pass of both levels to GDS and sign-off. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+The first pass placed the engine on the first-cut outline, which allowed 12%
+growth of the cell area from synthesis to routing. The routed engine
+(engine sign-off, :doc:`../runs/engine_signoff`) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Placed cells, without taps and fill
+     - 4,797
+   * - Taps
+     - 61
+   * - Survivor macros
+     - 2,889
+   * - Total
+     - 7,748
+   * - Core of the first pass, 180.90 x 85.86 um
+     - 15,532 (49.9%)
+
+The growth from the synthesized netlist with its scan flops and hold
+buffers (4,680 um2) to the routed cells was 2.5%, not 12%. At 53% the same
+cells need a core of 7,748 / 0.53 = 14,619 um2. Keeping the engine's shape
+tied to the top's aspect of 2.2 (core width = 2.2 x core height - 7.99 um,
+from the strips and channels of the top) gives a core of 175.4 x 83.4 um and,
+with the 1.08 um margin, an engine of 177.5 x 85.5 um. The top is then
+404.1 x 185.1 um (aspect 2.18), with the same strips, spine and channel.
+These outlines are the frozen ones; the floorplan script reaches them with a
+routing growth of 1.03, which the next pass adopts.

@@ -14,7 +14,7 @@ source $flow_dir/settings/$design.tcl
 
 # the top reads the placed engine's abstract
 if {[info exists engine_master]} {
-  foreach name {ENGINE_LEF ENGINE_LIB} {
+  foreach name {ENGINE_LEF ENGINE_LIB_SLOW ENGINE_LIB_FAST ENGINE_LIB_TYPICAL} {
     if {![info exists ::env($name)]} {
       error "$name is not set"
     }
@@ -47,22 +47,45 @@ if {[info exists ::env(CORNER)]} {
 }
 
 # The first Liberty file sets the time unit, so the cells (ps) go ahead of
-# the memories (ns).
-proc read_timing_views {} {
-  global kit macro_masters corner
+# the memories (ns). The memories have a typical view only, which serves
+# every corner.
+proc liberty_files {corner} {
+  global kit macro_masters
   set tag [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
   foreach vt {LVT SLVT RVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
                    SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      read_liberty $kit/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+      lappend files $kit/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
     }
   }
   foreach master $macro_masters {
-    read_liberty $kit/lib/NLDM/$master.lib
+    lappend files $kit/lib/NLDM/$master.lib
   }
   if {[info exists ::engine_master]} {
-    read_liberty $::env(ENGINE_LIB)
+    set name ENGINE_LIB_[string toupper $corner]
+    if {![info exists ::env($name)]} {
+      error "$name is not set"
+    }
+    lappend files $::env($name)
+  }
+  return $files
+}
+
+proc read_timing_views {} {
+  foreach file [liberty_files $::corner] {
+    read_liberty $file
+  }
+}
+
+# both corners in one session, for the repairs after the clock tree
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -76,13 +99,40 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
   global out_dir min_layer max_layer
   read_db $out_dir/$stage.odb
-  read_timing_views
+  if {$corners eq ""} {
+    read_timing_views
+  } else {
+    read_corner_views $corners
+  }
+  # behind the tree the port budgets follow the clock arrivals
+  if {$stage in {cts route final}} {
+    set ::clock_tree_built 1
+  }
   read_constraints
-  set_routing_layers -signal $min_layer-$max_layer
+  if {$stage in {cts route final}} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+    memory_hold_margin
+    set_routing_layers -signal $min_layer-$::signal_top_layer -clock $::clock_min_layer-$::signal_top_layer
+  } else {
+    set_routing_layers -signal $min_layer-$max_layer
+  }
   run_hook load
+}
+
+# The memories' views are typical only and their inputs need about 50 ps of
+# hold at every corner, so their clock pins get more hold margin than the
+# registers. This serves the repairs only and is not part of the SDC.
+proc memory_hold_margin {} {
+  global macro_masters macro_clock_pin macro_hold_margin
+  foreach master $macro_masters {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+      set_clock_uncertainty -hold [expr {8 + $macro_hold_margin}] [get_pins -of_objects $cell -filter "name == $macro_clock_pin"]
+    }
+  }
 }
 
 proc save_stage {stage} {
@@ -111,6 +161,7 @@ proc report_stage {stage} {
   report_design_area > $report
   report_worst_slack -max >> $report
   report_tns >> $report
+  report_worst_slack -min >> $report
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

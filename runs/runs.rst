@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Slack is setup at the slow
 corner (SS, 0.63 V, 100 C) with 5% derate, 10% on the SRAM views and 30 ps
 uncertainty; before the clock tree it is taken with ideal clocks, and hold is
-not judged. A dash marks a figure that the stage reached does not give.
+not judged. From the clock tree on, clocks are propagated, and hold is the
+worst over the slow and fast corners. A dash marks a figure that the stage
+reached does not give.
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +45,124 @@ not judged. A dash marks a figure that the stage reached does not give.
      - -
      - 17,369 cells; die 415.15 x 190.08 um, aspect 2.18
      - :doc:`first_placement`
+   * - 3
+     - work tree after 48c018e
+     - vdec_engine
+     - final, GDS; signals M2 to M6
+     - +78.6
+     - 0
+     - +12.4
+     - none
+     - 0
+     - die 183.06 x 88.02 um
+     - :doc:`first_route`
+   * - 4
+     - work tree after 48c018e
+     - vdec_top
+     - global route failed at the spine
+     - -
+     - -
+     - -
+     - 143% at the spine
+     - -
+     - die 415.15 x 190.08 um
+     - :doc:`first_route`
+   * - 5
+     - work tree after 48c018e
+     - vdec_engine
+     - global route failed, signals held to M5
+     - -164.4 (global route)
+     - -
+     - -
+     - 154% beside the SRAMs
+     - -
+     - -
+     - :doc:`first_route`
+   * - 6
+     - work tree after 48c018e
+     - vdec_engine
+     - final, GDS, views; M6 band for the top
+     - +91.2
+     - 0
+     - +12.6
+     - none
+     - 0
+     - 50% utilization
+     - :doc:`first_route`
+   * - 7
+     - work tree after 48c018e
+     - vdec_top
+     - final, GDS, against run 6
+     - +45.8
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 90% with engines
+     - :doc:`first_route`
+   * - 8
+     - work tree after 48c018e
+     - vdec_engine
+     - final, GDS, views; SRAM clocks on ungated leaves
+     - +104.9
+     - 0
+     - +12.6
+     - none
+     - 0
+     - 33,474 placed cells, 49.9%
+     - :doc:`first_route`
+   * - 9
+     - work tree after 48c018e
+     - vdec_top
+     - final, GDS, against run 8
+     - +20.7
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 90% with engines
+     - :doc:`first_route`
+   * - 10
+     - work tree after 48c018e
+     - vdec_engine
+     - sign-off of run 6: 19 passed, 9 failed
+     - +91.7
+     - 0
+     - +12.5
+     - none
+     - 0
+     - -
+     - :doc:`engine_signoff`
+   * - 11
+     - work tree after 48c018e
+     - vdec_engine
+     - sign-off of run 8: 26 passed, gatesim and record failed
+     - +104.9
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 33,474 placed cells, 49.9%
+     - :doc:`engine_signoff`
+   * - 12
+     - work tree after 48c018e
+     - vdec_top
+     - sign-off of run 9, stopped after gatesim: structure, crossings, electrical, sdc, power, ir, gatesim failed
+     - -
+     - -
+     - -
+     - none
+     - 0
+     - -
+     - :doc:`top_signoff`
+   * - 13
+     - work tree after 48c018e
+     - vdec_top
+     - sign-off after port buffers, crossings and port entries: lock, power, ir, gatesim failed
+     - +46.0
+     - 0
+     - +8.8
+     - none
+     - 0
+     - 90% with engines
+     - :doc:`top_signoff`

@@ -1,6 +1,24 @@
 include = "signoff/vdec_engine.limits.toml"
 design = "designs/vdec_engine.json"
 
+# engine ports against the top's spine register, as shares of the period:
+# 60% outside on the spine interface, 50% on the scan ports
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "mean"
+
 [files]
 synth = "build/vdec_engine/synth.v"
 def = "build/vdec_engine/final.def"
@@ -25,3 +43,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "simulation model of the kit's SRAM macro, not design logic"
+
+[[coverage.exclude]]
+module = "vdec_engine"
+text = ["cfg_addr_reg == 5'd16"]
+reason = "the top reads only microcode words from an engine and answers CHAN_CFG reads from its own register"

@@ -77,3 +77,28 @@ set sync_first_stage {*first_stage*}
 set min_layer M2
 set max_layer M7
 set place_density 0.55
+
+# clock tree
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set macro_clock_pin clk
+set repair_corners {slow fast}
+set hold_margin 10
+set macro_hold_margin 25
+# no slew margin at the top, where even 3% had the repair on global routes
+# buffer 6,000 nets and lose over 100 ps on the configuration read-back
+set slew_margin 0
+
+# routing
+set clock_min_layer M4
+set signal_top_layer M7
+set global_route_adjustments {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# plain fillers only, because decap cells added after routing can break
+# spacing to the wires, in each Vt, since a gap takes its neighbours' implant
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
