@@ -166,3 +166,36 @@ reached does not give.
      - 0
      - 90% with engines
      - :doc:`top_signoff`
+   * - 14
+     - 0d9e029
+     - vdec_engine
+     - whole sign-off of run 8 with ``--record``: SIGNOFF PASS
+     - +104.9
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 33,474 placed cells, 49.9%
+     - :doc:`engine_signoff_pass`
+   * - 15
+     - 0d9e029
+     - vdec_top
+     - netlist simulations alone on the layout of run 9: 22 of 22 pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`engine_signoff_pass`
+   * - 16
+     - fc43e1d
+     - vdec_top with four engines
+     - flat timing of runs 8 and 9, both modes, slow and fast
+     - +6.3
+     - 0
+     - +10.3
+     - -
+     - -
+     - -
+     - :doc:`../doc/own_checks`
