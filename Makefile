@@ -152,6 +152,20 @@ $(B)/vdec_engine/vdec_engine_%.lib: $(B)/vdec_engine/views.stamp
 $(B)/vdec_engine/vdec_engine.lef: $(B)/vdec_engine/vdec_engine_slow.lib
 	@test -f $@
 
+# the top's views for the chip, made the same way
+TOP_VIEWS := $(B)/vdec_top/vdec_top.lef $(foreach corner,$(CORNERS),$(B)/vdec_top/vdec_top_$(corner).lib)
+
+$(B)/vdec_top/views.stamp: FORCE | $(B)/vdec_top/final.odb
+	$(call stamp,$(B)/vdec_top/final.odb $(B)/vdec_top/final.spef $(ENGINE_VIEWS) flow/views.tcl $(call PNR_COMMON,vdec_top),$(PNR_VERSION))
+
+$(B)/vdec_top/vdec_top_%.lib: $(B)/vdec_top/views.stamp
+	@echo "$* view of vdec_top"
+	@$(call pnr_env,vdec_top) CORNER=$* $(PNR_RUN) -log $(B)/vdec_top/views_$*.log flow/views.tcl > /dev/null \
+	  || { tail -n 40 $(B)/vdec_top/views_$*.log; exit 1; }
+
+$(B)/vdec_top/vdec_top.lef: $(B)/vdec_top/vdec_top_slow.lib
+	@test -f $@
+
 # GDS
 # cells stay instances of the kit's layouts, the engines instances of the
 # engine's own GDS, and the SRAMs, which have no layout, empty cells
@@ -178,6 +192,7 @@ $(foreach level,$(LEVELS),$(eval $(call gds_stream,$(level))))
 $(foreach stage,$(STAGES),$(eval $(stage)-engine: $(B)/vdec_engine/$(stage).odb))
 $(foreach stage,$(STAGES),$(eval $(stage)-top: $(B)/vdec_top/$(stage).odb))
 views-engine: $(ENGINE_VIEWS)
+views-top: $(TOP_VIEWS)
 gds-engine: $(B)/vdec_engine/final.gds
 gds-top: $(B)/vdec_top/final.gds
 floorplan: floorplan-engine
@@ -301,7 +316,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(B)/$(level)) $(B)/kit $(B)/bench $(B)/signoff
 
 .PHONY: help kit kit-check kit-check-negative synth-engine synth-top size-engine size-top $(foreach level,$(LEVELS),size-$(level)) \
-  $(foreach stage,$(STAGES),$(stage)-engine $(stage)-top) views-engine gds-engine gds-top floorplan pdn place equiv-engine \
+  $(foreach stage,$(STAGES),$(stage)-engine $(stage)-top) views-engine views-top gds-engine gds-top floorplan pdn place equiv-engine \
   bench bench-eight-cell signoff-early signoff-early-engine signoff-early-top signoff floorplan-check test clean \
   size-negative check-stage-negative equiv-negative negative
 

@@ -14,21 +14,30 @@ Views
 
    * - View
      - Where make writes it
-   * - Netlist after synthesis
-     - ``build/vdec_engine/synth.v``, ``build/vdec_top/synth.v``
-   * - Placed database and DEF, per stage
-     - ``build/LEVEL/STAGE.odb`` and ``.def`` (floorplan, scan, grid, global,
-       repair, placed)
-   * - Engine abstract and timing view
-     - ``build/vdec_engine/vdec_engine.lef``,
-       ``build/vdec_engine/vdec_engine_slow.lib``
+   * - GDS, the top merged with the engine's
+     - ``build/vdec_engine/final.gds``, ``build/vdec_top/final.gds``
+       (``make gds-engine gds-top``)
+   * - Abstract (LEF)
+     - ``build/vdec_engine/vdec_engine.lef``, ``build/vdec_top/vdec_top.lef``
+   * - Timing views, slow, typical and fast, each written in a session of its
+       own from constraints without driving cells
+     - ``build/LEVEL/LEVEL_CORNER.lib`` (``make views-engine views-top``)
+   * - Routed netlist and parasitics
+     - ``build/LEVEL/final.v``, ``build/LEVEL/final.spef``
+   * - Routed database and DEF, and those of every earlier stage
+     - ``build/LEVEL/STAGE.odb`` and ``.def``
    * - Constraints
      - ``constraints/vdec_top.sdc`` and ``constraints/vdec_engine.sdc``, one
-       file per level; the mode comes from ``VDEC_MODE`` (``func`` or
-       ``shift``)
+       file per level; the mode comes from ``VDEC_MODE`` or
+       ``SIGNOFF_MODE`` (``func`` or ``shift``)
+   * - Memory map of the survivor memory
+     - :doc:`specification`, Memory map
+   * - Kit set-up (run-time ASAP7 platform without the withdrawn 256x64
+       macro)
+     - ``flow/kit_setup.py``, ``make kit``
 
-The routed views (GDS, SPEF, final netlist, Liberty of the top) follow the
-first routed run and are not built yet.
+The Liberty of the SRAM macros is typical only; timing through them carries a
+10% derate and its figures are estimates.
 
 Clocks and resets
 -----------------
@@ -76,9 +85,15 @@ Frames
 Physical
 --------
 
-The outline, pin edges, layers and power grid follow the floorplan in the
-plan: a rectangle of about 2.2:1, long west to east; ``sym_`` pins on the west
+The block is 415.15 x 190.08 um (aspect 2.18) in the first routed pass; the
+outline frozen at RTL freeze for the next pass is 404.1 x 185.1 um (see
+:doc:`specification`, RTL freeze). It is a rectangle long west to east; ``sym_`` pins on the west
 edge, ``dec_`` pins on the east edge, AHB-Lite, ``irq``, scan, clocks and
 resets on the north edge. Signals use M1 to M7, and M8 and M9 carry power
 only. The static IR-drop budget of 2% per rail is shared as 1.4% at the top
 and 0.6% inside an engine.
+
+The top's grid is fed at M9 straps from the bumps, one feed point for each
+rail every 50 um. With the engines at 41.4 mW each (their own sign-off) the
+top's drop still exceeds its 1.4% share (see ``runs/top_grid.rst``); the
+bump map or the share between the levels must be settled with the chip.

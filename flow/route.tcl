@@ -34,10 +34,10 @@ report_stage groute
 save_stage groute
 
 # Detailed routing starts only with timing nearly met. The repairs on the
-# routed wires have mended up to 40 ps, so a miss of 5% of the period is
-# the most that goes on.
+# routed wires have mended up to 71 ps at the top, so a miss of 7% of the
+# period is the most that goes on.
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set limit [expr {-0.05 * [get_property [get_clocks core_clk] period]}]
+set limit [expr {-0.07 * [get_property [get_clocks core_clk] period]}]
 if {$worst < $limit} {
   error "setup slack [format %.1f $worst] ps on global routes, under [format %.1f $limit] ps"
 }

@@ -19,9 +19,9 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
-  -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 2}]
+  -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
-  -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 2}]
+  -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

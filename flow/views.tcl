@@ -20,6 +20,8 @@ report_worst_slack -min
 write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}
+if {$corner eq "slow" && [info exists top_band_layer]} {
 
   # the band along the pin edge comes out of the blockage of its layer
   set file [open $out_dir/$design.lef]

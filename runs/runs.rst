@@ -199,3 +199,25 @@ reached does not give.
      - -
      - -
      - :doc:`../doc/own_checks`
+   * - 17
+     - 0d9e029
+     - vdec_top
+     - lock and levels alone, against run 14: pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`engine_signoff_pass`
+   * - 18
+     - work tree after 2a18c09
+     - vdec_top
+     - M8 and M9 straps every 6.25 um; power and IR drop alone, then route with the gate at 7%
+     - +5.1 (router)
+     - 0
+     - +13.1 (router)
+     - none
+     - 0
+     - IR drop 1.61% VDD, 1.83% VSS
+     - :doc:`top_grid`

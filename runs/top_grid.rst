@@ -17,8 +17,8 @@ Cause
 -----
 
 The grid has no missing strap or join on either rail. Each south engine has
-272 vias from the M7 straps to its M6 pins on each rail, each north engine
-323, and both nets pass the connectivity check. The two faults are in M8 and
+272 via arrays from the M7 straps to its M6 pins on each rail, each north
+engine 323, and both nets pass the connectivity check. The two faults are in M8 and
 M9, which the check reads at 0.4 ohm a square.
 
 * VSS is fed through lengths of M9. The bumps feed each rail at five points
@@ -58,13 +58,13 @@ Results
      - After
    * - Drop on VDD
      - 3.83% (26.8 mV)
-     - AFTER_VDD
+     - 1.61% (11.2 mV)
    * - Drop on VSS
      - 7.39% (51.7 mV)
-     - AFTER_VSS
+     - 1.83% (12.8 mV)
    * - Power
      - 187.2 mW
-     - AFTER_POWER
+     - 187.2 mW
    * - VDD, M8 straps and M9 straps
      - 7 and 16
      - 30 and 65
@@ -72,14 +72,34 @@ Results
      - 9 and 17
      - 30 and 66
 
-RUN_LINES
+::
+
+  FAIL  ir           0 of 2 items passed, 534 s
+        fail drop/VDD: 1.6063 % (at most 1.4), 11.2 mV at u_engine3 (312.282, 44.436)
+        fail drop/VSS: 1.8267 % (at most 1.4), 12.8 mV at u_engine3 (312.282, 44.82)
+  figures: power_mw=187.18
+
+The drop fell by a factor of 2.4 on VDD and 4.0 on VSS, and the two rails now
+differ by 1.6 mV, but both are still over the top's share. The worst points
+are still the four engines, at 10.2 to 11.2 mV on VDD and 12.2 to 12.8 mV on
+VSS, almost alike. The top's own cells read at most 4.6 mV on VDD and 9.0 mV
+on VSS, the worst in the west strip, which holds a VDD bump column
+(x = 16.18 um) while its nearest VSS column lies beyond it (x = 38.58 um).
+Most of what remains is the spread of the engines' current through the M8
+and M9 mesh between bumps.
+M9 cannot be made denser or wider without leaving the feed points, which fit
+a 1.6 um strap exactly. M8 can take 2.0 um straps at the same pitch (about
+20% less resistance on that layer), which alone will not bring VSS under
+1.4%. Closing the rest needs a change to the bump map of the sign-off
+configuration or to the split of the 2% between the levels in the locked
+limits.
 
 What was not run
 ----------------
 
 The layout after the fix was built from the same sources into a folder of
-its own, engine included (the engine's DEF, LEF and timing views came out identical
-to those of run 13). Its top failed the setup gate before detailed routing
+its own, engine included. The engine's DEF, LEF and timing views came out
+identical to those that run 13 read. Its top failed the setup gate before detailed routing
 by 10 ps (-65.9 ps on global routes against -55.6 ps), a path in the
 register block that the grid does not touch. For this measurement only, the
 gate was made a warning and the layout was routed and finished (setup
@@ -90,4 +110,10 @@ Sign-off's drc, routing, grid and lvs checks were not run on the new grid.
 The straps keep the widths, spacing and via cut pitches that passed drc in
 run 13, but there are four times as many of them. Current density was not
 judged. The engines count 41.4 mW each, set in the copy of the limits,
-because the engine's own sign-off report was being rebuilt at the time.
+because the engine's own sign-off report was not present at the time (two
+earlier tries that counted the engines at 0 mW were stopped). The power
+check itself failed only on the row ``vdec_top:power`` of
+``signoff/pending``, which no longer fails now that power runs.
+
+The comment above the M8 and M9 settings was reworded after this build. The
+values are the ones that were measured.

@@ -13,15 +13,16 @@ the top (`vdec_top`, four 256x32 FIFO SRAMs).
 
 ![The routed top with its four engines](runs/vdec_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS and have been
-through a whole sign-off run; the open items are listed below and in
+**Status: not signed off.** The engine partition is signed off
+(`SIGNOFF PASS`, run 14). The top is routed to GDS and has been through a
+whole sign-off run, with the open items listed below and in
 `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs and the commits they were
 made at are in [runs/runs.rst](runs/runs.rst). Layout figures are from the
-first routed pass (engine run 11, top run 13), bench figures from sign-off's
+first routed pass (engine runs 11 and 14, top run 13), bench figures from sign-off's
 bench at commit `0d9e029`.
 
 | Target | Required | Measured | Run |
@@ -32,7 +33,7 @@ bench at commit `0d9e029`.
 | Latency, input pins to output pins | <= 1,060 cycles | 1,054 | bench `workload`, `r1_worst` |
 | Decoded bits | bit-exact to the model, every standard | 11 runs pass | bench |
 | Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | setup +6.3 ps, hold +10.3 ps (func); shift +854.7 / +10.3 ps | own check `flat-timing`, run 16 |
-| Static IR drop | 0.6% engine + 1.4% top, 2% in all | 0.26% (engine); top 3.83% VDD, 7.39% VSS (**miss**) | sign-off run 11; top: power and IR run alone, see below |
+| Static IR drop | 0.6% engine + 1.4% top, 2% in all | 0.26% (engine); top 1.61% VDD, 1.83% VSS (**miss**) | sign-off run 14; top: power and IR run alone, run 18 |
 | SLVT share | <= 28% of cells | 1.6% (engine), 11.4% (top) | own check `check-targets` on the routed layouts |
 | Engine utilization | 53% | 49.9% (**miss**, outline derived again at RTL freeze) | sign-off run 11 |
 | Outline | about 2.2:1, channels <= 12 um | 415.15 x 190.08 um (2.18:1), channels 11.77 and 11.88 um; engine 183.06 x 88.02 um | own check `check-targets` |
@@ -45,20 +46,23 @@ bench at commit `0d9e029`.
 Every item below stands in `signoff/pending` with its figure and cause.
 
 - **Top static IR drop.** Run alone without the locked line described next,
-  power and IR drop give 3.83% on VDD and 7.39% on VSS against the top's share
-  of 1.4%, worst in the south engines. The grid above M6 (M7 straps over the
-  engines and their joins to the engines' M6 pins, M8 and M9) carries 165 mW
-  of engine power and has to be sized again.
+  power and IR drop gave 3.83% on VDD and 7.39% on VSS against the top's share
+  of 1.4% on the first grid. M8 and M9 straps every 6.25 um, centred on the
+  bump rows, bring it to 1.61% and 1.83% (run 18, `runs/top_grid.rst`); the
+  rest is the engines' 165 mW spreading through M8 and M9 between bumps, and
+  needs the bump map or the split of the 2% settled with the chip. The
+  top's layout with this grid routes with +5.1 ps of setup by the router's
+  own extraction; sign-off's drc has not been run on it.
 - **Top power and IR checks do not run.** The locked limits of the top give a
   power for `fakeram7_128x64`, which sits inside the engines and not in the
   top's layout, and the sign-off command refuses a power for a macro that the
   layout does not hold. The line belongs in the engine's limits only, where it
   already is.
-- **Top levels and record.** The top's last whole sign-off run (run 13)
-  predates the fix of the engine's assertions for random start states; its
-  netlist simulations pass since (run 15, gatesim alone). `levels` and
-  `record` follow a new whole run of the top against the engine's passing
-  run.
+- **Top record.** The top's last whole sign-off run (run 13) predates the
+  fix of the engine's assertions for random start states; its netlist
+  simulations (run 15) and its check of the engine's level (run 17) pass
+  alone since. The recorded figures follow a whole run once power and IR
+  drop run at the top.
 - **Engine utilization.** 49.9% on the routed engine against 53%, because the
   first-cut outline allowed 12% growth to routing where 2.5% came. The
   outline that 53% gives (engine 177.5 x 85.5 um, top 404.1 x 185.1 um) is
