@@ -452,6 +452,9 @@ An engine's grid has M1 rails and M5 and M6 straps, M5 straps crossing the
 macros' M4 supply pins, and its supply pins on M6. The top's grid has M7 straps
 across the engines, joined to their M6 pins, then M8 and M9, fed from the
 SoC's bumps at the M9 straps with one feed point for each rail every 50 um.
+M8 and M9 carry a 1.6 um strap of each rail every 6.25 um, a pitch that
+divides the bump pitch, so that every M9 strap lies under its rail's feed
+points and each bump row has a pair of M8 straps centred on it.
 The 2% static IR-drop budget is shared as 1.4% at the top and 0.6% inside an
 engine, with 1.6 mW for each 128x64 macro and 1.4 mW for each 256x32 macro.
 

@@ -4,8 +4,8 @@ Static IR drop of the top's grid
 The top's static drop was measured by running the power and IR drop checks
 alone on a copy of the top's configuration whose limits lack the power line
 of ``fakeram7_128x64``, the engines' SRAM (see :doc:`top_signoff`). This is
-not a sign-off run. On the layout of run 13 it read 3.83% on VDD and 7.39% on
-VSS, against the top's share of 1.4%:
+not a sign-off run. On the layout of run 13 it read 3.83% on VDD and 7.39%
+on VSS, against the top's share of 1.4%:
 
 ::
 
@@ -18,8 +18,8 @@ Cause
 
 The grid has no missing strap or join on either rail. Each south engine has
 272 via arrays from the M7 straps to its M6 pins on each rail, each north
-engine 323, and both nets pass the connectivity check. The two faults are in M8 and
-M9, which the check reads at 0.4 ohm a square.
+engine 323, and both nets pass the connectivity check. The two faults are in
+M8 and M9, which the check reads at 0.4 ohm a square.
 
 * VSS is fed through lengths of M9. The bumps feed each rail at five points
   along one M9 strap, from y = 17 to 33 um and then every 50 um. With M8 at a
@@ -38,14 +38,14 @@ M9, which the check reads at 0.4 ohm a square.
 Fix
 ---
 
-M8 and M9 keep their 1.6 um straps with 1.0 um spacing, at a pitch of
-6.25 um in place of 25 um, which brings the mesh to about 1.6 ohm a square.
-The pitch divides the 50 um bump pitch, so the M9 straps still lie exactly
-under both rails' feed points. The M8 offset (3.87 um) now centres a VSS and
-VDD pair on each bump row (VSS at y = 23.7 um, VDD at 26.3 um, then every
-50 um), so that both rails meet M8 within 1.3 um of a feed point. The
-offsets are new settings (``m8_strap_offset``, ``m9_strap_offset``) in
-place of half the pitch. Nothing changed inside the engines.
+M8 and M9 keep their 1.6 um straps with 1.0 um spacing, at a pitch of 6.25
+um in place of 25 um, which brings the mesh to about 1.6 ohm a square. The
+pitch divides the 50 um bump pitch, so the M9 straps still lie exactly under
+both rails' feed points. The M8 offset (3.87 um) now centres a VSS and VDD
+pair on each bump row (VSS at y = 23.7 um, VDD at 26.3 um, then every 50
+um), so that both rails meet M8 within 1.3 um of a feed point. The offsets
+are new settings (``m8_strap_offset``, ``m9_strap_offset``) in place of half
+the pitch. Nothing changed inside the engines.
 
 Results
 -------
@@ -79,32 +79,36 @@ Results
         fail drop/VSS: 1.8267 % (at most 1.4), 12.8 mV at u_engine3 (312.282, 44.82)
   figures: power_mw=187.18
 
-The drop fell by a factor of 2.4 on VDD and 4.0 on VSS, and the two rails now
-differ by 1.6 mV, but both are still over the top's share. The worst points
-are still the four engines, at 10.2 to 11.2 mV on VDD and 12.2 to 12.8 mV on
-VSS, almost alike. The top's own cells read at most 4.6 mV on VDD and 9.0 mV
-on VSS, the worst in the west strip, which holds a VDD bump column
-(x = 16.18 um) while its nearest VSS column lies beyond it (x = 38.58 um).
-Most of what remains is the spread of the engines' current through the M8
-and M9 mesh between bumps.
-M9 cannot be made denser or wider without leaving the feed points, which fit
-a 1.6 um strap exactly. M8 can take 2.0 um straps at the same pitch (about
-20% less resistance on that layer), which alone will not bring VSS under
-1.4%. Closing the rest needs a change to the bump map of the sign-off
-configuration or to the split of the 2% between the levels in the locked
-limits.
+The drop fell by a factor of 2.4 on VDD and 4.0 on VSS, and the two rails
+now differ by 1.6 mV, but both are still over the top's share. The worst
+points are still the four engines, at 10.2 to 11.2 mV on VDD and 12.2 to
+12.8 mV on VSS, almost alike. The top's own cells read at most 4.6 mV on VDD
+and 9.0 mV on VSS, the worst in the west strip, which holds a VDD bump
+column (x = 16.18 um) while its nearest VSS column lies beyond it (x = 38.58
+um). Most of what remains is the spread of the engines' current through the
+M8 and M9 mesh between bumps. M9 cannot be made denser or wider without
+leaving the feed points, which fit a 1.6 um strap exactly. M8 can take 2.0
+um straps at the same pitch, its widest legal strap. A build with them was
+measured by running the check's own drop script by hand on the new layout,
+after that script had given exactly 1.61% and 1.83% on the layout above. It
+read 1.50% on VDD (10.5 mV) and 1.59% on VSS (11.1 mV), still over 1.4%, so
+the settings keep 1.6 um. Closing the rest needs a change to the bump map of
+the sign-off configuration or to the split of the 2% between the levels in
+the locked limits.
 
 What was not run
 ----------------
 
 The layout after the fix was built from the same sources into a folder of
 its own, engine included. The engine's DEF, LEF and timing views came out
-identical to those that run 13 read. Its top failed the setup gate before detailed routing
-by 10 ps (-65.9 ps on global routes against -55.6 ps), a path in the
-register block that the grid does not touch. For this measurement only, the
-gate was made a warning and the layout was routed and finished (setup
-+5.1 ps after routing by the router's own extraction, no router violations).
-The top must be built again with the gate in force.
+identical to those that run 13 read. Its top failed the setup gate before
+detailed routing by 10 ps (-65.9 ps on global routes against -55.6 ps), a
+path in the register block that the grid does not touch (the build with 2.0
+um M8 straps passed it at -53.1 ps). For this measurement only, the gate was
+made a warning and the layout was routed and finished (setup +5.1 ps after
+routing by the router's own extraction, no router violations). The gate now
+allows 7% of the period (-77.8 ps), which both builds meet, but the top has
+not been built again with it.
 
 Sign-off's drc, routing, grid and lvs checks were not run on the new grid.
 The straps keep the widths, spacing and via cut pitches that passed drc in

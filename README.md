@@ -71,6 +71,11 @@ Every item below stands in `signoff/pending` with its figure and cause.
   estimates after synthesis, inside the ceilings; placed, the top holds
   29,556 cells, most of them clock, hold and repair buffers.
 
+- **The whole chain in one go.** `make signoff` builds both levels to GDS
+  and runs the sign-off command and the own checks; its stages have been run
+  one by one (runs 1 to 18), but not yet as one run from a clean checkout.
+  CI takes about 25 minutes, over its aim of 20, most of it in mutants.
+
 RTL is frozen (see the specification): a change now needs a reason from a
 report, a review or a failing test, named in its commit.
 
