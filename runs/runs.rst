@@ -221,3 +221,14 @@ reached does not give.
      - 0
      - IR drop 1.61% VDD, 1.83% VSS
      - :doc:`top_grid`
+   * - 19
+     - 8dca478
+     - vdec_top
+     - layout of run 18 rebuilt with the gate in force; sign-off placement, grid, routing, macros, electrical, slack, lvs and clocks alone: all pass
+     - +30.6
+     - 0
+     - +12.9
+     - none
+     - 0
+     - 90% with engines
+     - :doc:`top_grid`

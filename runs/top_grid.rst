@@ -121,3 +121,23 @@ check itself failed only on the row ``vdec_top:power`` of
 
 The comment above the M8 and M9 settings was reworded after this build. The
 values are the ones that were measured.
+
+Run 19
+------
+
+The top was then built again from the committed sources, with the gate before
+detailed routing at 7% of the period, and the layout checks of sign-off were
+run on it alone (not drc):
+
+::
+
+  PASS  placement    4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        39 of 39 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  clocks       16 of 16 items passed
+
+Setup slack is +30.6 ps at the slow corner and hold +12.9 ps at the fast one.

@@ -22,13 +22,14 @@ whole sign-off run, with the open items listed below and in
 
 Each figure names the run that made it; the runs and the commits they were
 made at are in [runs/runs.rst](runs/runs.rst). Layout figures are from the
-first routed pass (engine runs 11 and 14, top run 13), bench figures from sign-off's
-bench at commit `0d9e029`.
+engine's passing run 14 and the top's run 19 on the current grid (run 13 was
+the whole run on the first grid), bench figures from sign-off's bench at
+commit `0d9e029`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +104.9 ps (engine), +46.0 ps (top) | sign-off runs 11 and 13 |
-| Hold, fast corner | >= 0 | +12.5 ps (engine), +8.8 ps (top) | sign-off runs 11 and 13 |
+| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +104.9 ps (engine), +30.6 ps (top) | sign-off runs 14 and 19 |
+| Hold, fast corner | >= 0 | +12.5 ps (engine), +12.9 ps (top) | sign-off runs 14 and 19 |
 | Throughput, sustained workload | 4 bits per cycle | 4.000 | bench `workload` |
 | Latency, input pins to output pins | <= 1,060 cycles | 1,054 | bench `workload`, `r1_worst` |
 | Decoded bits | bit-exact to the model, every standard | 11 runs pass | bench |
@@ -51,8 +52,9 @@ Every item below stands in `signoff/pending` with its figure and cause.
   bump rows, bring it to 1.61% and 1.83% (run 18, `runs/top_grid.rst`); the
   rest is the engines' 165 mW spreading through M8 and M9 between bumps, and
   needs the bump map or the split of the 2% settled with the chip. The
-  top's layout with this grid routes with +5.1 ps of setup by the router's
-  own extraction; sign-off's drc has not been run on it.
+  top's layout with this grid passes sign-off's placement, grid, routing,
+  macros, electrical, slack, lvs and clocks (run 19); its drc has not been
+  run.
 - **Top power and IR checks do not run.** The locked limits of the top give a
   power for `fakeram7_128x64`, which sits inside the engines and not in the
   top's layout, and the sign-off command refuses a power for a macro that the
