@@ -233,7 +233,7 @@ bench:
 # no parameter: the bench sets it by defparam
 bench-eight-cell:
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(B)/bench_eight_cell --models $(MODELS) \
-	  --define VDEC_EIGHT_CELL --run "+test=eight_cell"
+	  --define VDEC_EIGHT_CELL --run "+test=eight_cell" --run "+test=eight_cell +case=eight_cell_worst"
 
 signoff-bench-%:
 	signoff run -j $(THREADS) signoff/$*.toml --only lock,design,bench --out $(B)/signoff/$*.bench
@@ -292,7 +292,8 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
   signoff-coverage-vdec_engine signoff-coverage-vdec_top signoff-mutants-vdec_engine signoff-mutants-vdec_top \
   bench synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
-  signoff-early-engine signoff-early-top floorplan-check reset-check reset-check-negative check-targets-negative
+  signoff-early-engine signoff-early-top floorplan-check reset-check reset-check-negative \
+  reset-structure-synth reset-structure-negative check-targets-negative
 
 floorplan-check: $(B)/vdec_engine/$(CI_STAGE).odb
 	python3 $(FLOORPLAN_CHECK) --def $(B)/vdec_engine/$(CI_STAGE).def --settings flow/settings/vdec_engine.tcl --kit $(KIT_DIR)
@@ -415,6 +416,17 @@ reset-check-negative:
 	$(call own_expect_failure,$(RESET_CHECK) --out $(OWN)/negative/reset \
 	  --plusargs tests/cases/reset_core_skipped/plusargs.txt,a power-up without core reset,sym_ready unknown)
 
+# reset structure
+# the synthesized netlist in CI, the layout's netlist with the own checks
+reset-structure-synth: $(B)/vdec_top/synth.v
+	python3 flow/reset_structure.py --netlist $<
+
+reset-structure: $(call own_netlist,vdec_top)
+	python3 flow/reset_structure.py --netlist $<
+
+reset-structure-negative:
+	$(call expect_failure,python3 flow/reset_structure.py --netlist tests/cases/reset_async_fanout/netlist.v,a capture flop that reaches synchronous logic)
+
 # targets
 OWN_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
@@ -432,7 +444,7 @@ check-targets-negative:
 	  --top-report tests/cases/targets_miss/top_report.json,a layout that misses six targets,targets FAIL: 6 of 7 missed)
 
 # every check runs, whatever the ones before it gave
-OWN_CHECKS := flat-timing scan-shift reset-check check-targets
+OWN_CHECKS := flat-timing scan-shift reset-check reset-structure check-targets
 
 own-checks:
 	@failed=""; \
@@ -440,7 +452,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS: $(OWN_CHECKS)"
 
-own-negative: flat-timing-negative scan-shift-negative reset-check-negative check-targets-negative
+own-negative: flat-timing-negative scan-shift-negative reset-check-negative reset-structure-negative check-targets-negative
 
 .PHONY: flat-timing flat-timing-negative scan-shift scan-shift-negative reset-check reset-check-negative \
+  reset-structure-synth reset-structure reset-structure-negative \
   check-targets check-targets-negative own-checks own-negative

@@ -76,6 +76,7 @@
       "+test=standards_b",
       "+test=dab",
       "+test=r1_worst",
+      "+test=unterminated",
       "+test=frames",
       "+test=fifo_full",
       "+test=backpressure +case=standards_a",

@@ -70,8 +70,8 @@ written. The last column names the test or run that covers the finding.
      - With eight cells a step takes two cycles, so four blocks of 256 steps
        take 2,048 cycles and the latency is about 2,080 cycles.
      - medium
-     - With eight cells the block is 128 steps, so the latency in cycles is
-       unchanged and the throughput halves.
+     - With eight cells the block is 128 steps and the throughput halves.
+       The latency this gave still missed the bound at rate 7/8 (R14).
      - Eight-cell run (``make bench-eight-cell``), outside the sign-off
        bench
    * - R7
@@ -129,6 +129,80 @@ refinements were checked in the same way.
        release, so the transfer waits. This departs from the AHB-Lite rule
        that ``HREADYOUT`` is high in reset; the integration notes say so.
      - Bench run ``resets``
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, after the first full pass,
+gave the cases below. Each was turned into a test or check and run on the
+design as it stood; the last column names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - ``core_rst_n`` falls just before a ``fabric_clk`` edge while a
+       microcode write waits. The core-reset flag fell asynchronously into
+       the AHB state, ``hreadyout`` and ``hresp`` flops, so some could see it
+       at that edge and others one edge later, and a flop could go
+       metastable, with nothing to recover the slave. The fabric-reset flag
+       into the core and both synchronizer outputs reached synchronous logic
+       in the same way.
+     - medium
+     - Each reset synchronizer keeps one capture flop for the asynchronous
+       assertion and passes both edges through two flops of the receiving
+       clock before any logic reads it. A domain enters reset at the third
+       edge of its clock after the pin falls.
+     - Netlist check ``reset-structure`` (fails on the old synchronizer);
+       bench run ``resets`` with the new edge counts
+   * - R12
+     - An unterminated frame ends in state 45 and the next frame of the
+       channel follows at once. Every frame's last step loads state 0 into
+       the pointers, so the last bits of an unterminated frame were decoded
+       from state 0 and were wrong even without noise; a model test had
+       left out the last 40 bits of such frames and hid it.
+     - high
+     - The depuncturer appends six erased steps to an unterminated frame, as
+       it appends 7 - K to a terminated one. State 0 after them carries the
+       smallest end metric, so the traceback reaches the frame's best end
+       state whatever follows. Their bits (0) are delivered, and the line
+       rate counts them.
+     - Bench run ``unterminated`` (the same frames with gaps of 0 to 1,400
+       cycles); model tests ``test_high_snr_every_standard`` on every bit
+       and ``test_unterminated_frame_decodes_from_its_end_state``
+   * - R13
+     - A master addresses a write to the slave while ``fabric_rst_n`` is low,
+       or in the cycles before the release has passed the synchronizer, and
+       another slave drives ``hready`` high. The bus completes the address
+       phase, the slave in reset misses it, and the data phase ended OKAY
+       after the release, with the write lost. A reset falling inside a data
+       phase ended the same way. R10 held ``hreadyout`` low but could not
+       prevent either.
+     - medium
+     - Two flops outside the functional reset follow ``hready`` and record a
+       data phase that the reset strands. After the reset it ends with the
+       two-cycle ERROR response. A transfer is now taken on ``hready``
+       alone, so one in the first cycle after the release is served.
+     - Bench run ``resets``, with a bus model in which another slave drives
+       ``hready`` outside this slave's data phases
+   * - R14
+     - With eight cells a rate 7/8 beat of 14 steps takes 28 cycles, so a
+       block's first step that is last in its beat waits 26 cycles and the
+       latency reaches 1,070 cycles against 1,060.
+     - medium
+     - With eight cells one read pointer, using the second cycle of each
+       step, merges block P-1 from state 0 and then decodes block P-2 from
+       the state it reached, so the latency is three block periods and the
+       budget 815 cycles. The decoded bits are unchanged, and the 16-cell
+       netlist is identical.
+     - Eight-cell run ``eight_cell_worst`` (block starts at beat position
+       13 while the other engines end blocks), 812 cycles; 1,067 before
 
 Budgets that close
 ------------------

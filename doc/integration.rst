@@ -45,12 +45,18 @@ Clocks and resets
 ``core_clk`` (1.111 ns) and ``fabric_clk`` (2.222 ns) are asynchronous. The
 core clock enters at the middle of the north edge and the fabric clock in its
 north-west part. Both resets are asynchronous inputs, synchronized inside the
-block; each must stay low for at least one cycle of the slower clock.
+block; each must stay low for at least one cycle of the slower clock. A
+domain enters reset at the third edge of its own clock after its pin falls
+and leaves it at the fourth edge after the pin rises, so a reset takes effect
+only while its clock runs.
 
-``hreadyout`` is 0 while the fabric domain is in reset and for two fabric
-cycles after ``fabric_rst_n`` rises, so a transfer started in those cycles
-waits. This departs from the AHB-Lite rule that ``HREADYOUT`` is high during
-reset, and a bus that checks the rule must allow for it.
+``hreadyout`` is 0 while the fabric domain is in reset, up to the fourth
+fabric edge after ``fabric_rst_n`` rises. A transfer that the bus starts to
+this slave in that time, or whose data phase the reset interrupts, waits and
+ends with ERROR after the reset. This departs from the AHB-Lite rule that
+``HREADYOUT`` is high during reset, and a bus that checks the rule must allow
+for it. A bus whose own reset is ``fabric_rst_n`` never sees the difference,
+because no transfer reaches the slave while the master is in reset.
 
 An event raised in the last few core cycles before a core reset can be lost,
 because both halves of the event crossing are cleared while either domain is

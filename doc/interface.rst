@@ -23,16 +23,18 @@ Clocks and resets
        four engines.
    * - ``core_rst_n``
      - in
-     - Core reset, active low, asserted asynchronously, released through a
-       two-stage synchronizer on ``core_clk``.
+     - Core reset, active low, asynchronous. The core domain enters reset at
+       the third ``core_clk`` edge after the fall and leaves it at the fourth
+       edge after the rise (see Reset of one domain alone).
    * - ``fabric_clk``
      - in
      - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``core_clk``. Clocks
        the AHB-Lite slave and its registers.
    * - ``fabric_rst_n``
      - in
-     - Fabric reset, active low, asserted asynchronously, released through a
-       two-stage synchronizer on ``fabric_clk``.
+     - Fabric reset, active low, asynchronous. The fabric domain enters reset
+       at the third ``fabric_clk`` edge after the fall and leaves it at the
+       fourth edge after the rise.
 
 Every other input is sampled on the rising edge of its clock, and every output
 is driven by a flip-flop. No path runs combinationally from an input port to
@@ -86,8 +88,7 @@ has no frame open.
 Each channel has a FIFO of 128 beats and can hold at most four frame ends in
 it. A beat whose channel FIFO has no room holds the bus: ``sym_ready`` falls
 for every channel until that FIFO has room (head-of-line blocking). While the
-core domain is in reset, from the first ``core_clk`` edge after
-``core_rst_n`` falls, ``sym_ready`` is 0.
+core domain is in reset ``sym_ready`` is 0.
 
 Decoded output (east edge, ``core_clk``)
 ----------------------------------------
@@ -121,8 +122,12 @@ Decoded output (east edge, ``core_clk``)
      - The word holds the last decoded bit of a frame.
 
 A frame delivers one decoded bit for each step that its engine ran for it,
-including the code's tail steps, so a terminated frame ends with six zero
-bits whatever its constraint length. The words of one channel leave in step
+including the code's tail steps and the erased steps appended to it, so every
+frame ends with six zero bits whatever its constraint length. For an
+unterminated frame these are six appended steps, which let its last bits be
+decoded from its best end state (see :doc:`specification`, Depuncturer and
+puncture programs); they take six engine cycles, which the line rate of the
+channel must allow. The words of one channel leave in step
 order. The split of a frame's bits into words follows the 32-step slots of the
 survivor memory's blocks (see :doc:`specification`), so a frame's first and
 last words, and the words next to a block boundary of the frame, can be
@@ -175,8 +180,12 @@ AHB-Lite slave (north edge, ``fabric_clk``)
      - Level interrupt: any bit set in both ``IRQ_STATUS`` and
        ``IRQ_ENABLE``.
 
-A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. It ends
-with ERROR when its ``hsize`` is not 2, when ``haddr[1:0]`` is not 0, or when
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. While
+the fabric domain is in reset ``hreadyout`` is 0. A transfer whose address
+phase the bus completes while the fabric domain is in reset, or whose data
+phase is open when the reset begins, waits and ends with ERROR once the
+reset has ended, so no transfer is answered OKAY without having been served.
+A transfer ends with ERROR when its ``hsize`` is not 2, when ``haddr[1:0]`` is not 0, or when
 its address is not in the register map. Fabric registers answer with no wait
 state. Core registers are reached through a request and acknowledge handshake
 across the clock domains, one transfer at a time, and answer after about ten
@@ -229,8 +238,9 @@ Fabric registers, reset by ``fabric_rst_n``:
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ``CORE_RESET``: the core domain is in reset, or left it less than
-       two fabric cycles ago.
+     - [0] ``CORE_RESET``: the core-reset flag. It is set from the third
+       ``fabric_clk`` edge after ``core_rst_n`` falls to the fourth after it
+       rises.
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
@@ -337,32 +347,52 @@ Requests that meet
        long as its first beat reaches the engine before the engine runs out
        of steps (see :doc:`specification`, Frames and padding).
    * - Core reset while a core register transfer is in flight
-     - The transfer ends with ERROR. A write may or may not have taken effect.
+     - The transfer ends with ERROR when the core-reset flag is set before
+       its acknowledge has crossed into the fabric domain, and a write may
+       or may not have taken effect. An acknowledge that crossed first ends
+       it OKAY, and the write took effect before the reset (the reset then
+       clears a register marked "cleared").
    * - Fabric reset while a core register transfer is in flight
-     - The transfer is abandoned. The core side drops the request; a write
-       may or may not have taken effect.
+     - The data phase waits while the fabric domain is in reset and ends with
+       ERROR after it. The core side drops the request; a write may or may
+       not have taken effect.
+   * - AHB transfer whose address phase the bus completes while the fabric
+       domain is in reset
+     - ``hreadyout`` is 0, so the data phase waits. It ends with ERROR once
+       the reset has ended (a wait state, then the two ERROR cycles), and a
+       write has no effect.
    * - Core register transfer in the first fabric cycles after a core reset
        ends
-     - ERROR while ``STATUS.CORE_RESET`` is still 1 (two fabric cycles),
-       then served normally.
+     - ERROR while ``STATUS.CORE_RESET`` is still 1 (until the fourth
+       ``fabric_clk`` edge after ``core_rst_n`` rises), then served
+       normally.
    * - Beat in the first cycle after a core reset ends
      - Not taken, because ``sym_ready`` is 0 in that cycle. Once taken, it is
        discarded as ``PROTOCOL``, because the reset cleared ``ENABLE``.
    * - AHB transfer in the first cycle after a fabric reset ends
-     - ``hreadyout`` stays 0 while the fabric domain is in reset and until
-       the release has passed its two-stage synchronizer, so the transfer
-       waits and is then served normally. It is taken at the fourth
-       ``fabric_clk`` edge after ``fabric_rst_n`` rises.
+     - An address phase that the bus completes at the fourth ``fabric_clk``
+       edge after ``fabric_rst_n`` rises, or later, is served normally. One
+       completed at an earlier edge falls in the reset and ends with ERROR.
 
 Reset of one domain alone
 -------------------------
 
+A reset pin is asserted asynchronously, but each domain enters and leaves
+reset on edges of its own clock. A core reset takes effect at the third
+``core_clk`` edge after ``core_rst_n`` falls (the fourth when the fall is
+close to an edge). Beats taken up to that edge and words not yet taken are
+lost, and from it on ``sym_ready`` and ``dec_valid`` are 0 until the domain
+leaves reset, at the fourth ``core_clk`` edge after ``core_rst_n`` rises (the
+fifth when the rise is close to an edge). The fabric domain enters and leaves
+reset in the same way on ``fabric_clk``, and each domain's reset flag follows
+the other domain's pin by the same edge counts of its own clock.
+
 A core reset clears the FIFOs, the depuncturers, the engines, the output
 merger, ``CHAN_CFG``, ``PUNCT_SEGS`` and the counters, and sets
-``STATUS.CORE_RESET`` at once. Beats and words in flight are lost. The
+``STATUS.CORE_RESET``. Beats and words in flight are lost. The
 puncture patterns and lengths and the microcode are held. The fabric
 registers are not affected.
 
 A fabric reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE`` and abandons a
-transfer in flight. Decoding goes on, and events that arrive during the reset
+transfer in flight, which ends with ERROR after the reset. Decoding goes on, and events that arrive during the reset
 are lost.

@@ -1,10 +1,11 @@
 Own checks
 ==========
 
-The sign-off command judges each level on its own. Four checks of the
+The sign-off command judges each level on its own. Five checks of the
 project cover what it leaves out: timing across the two levels, a shift
-through every scan chain, a four-state simulation of reset, and the targets
-of the requirements that it does not measure. Each prints one ``PASS`` or
+through every scan chain, a four-state simulation of reset, the structure of
+the reset synchronizers, and the targets of the requirements that it does not
+measure. Each prints one ``PASS`` or
 ``FAIL`` line and fails when an input is missing or cannot be read. A target
 that is missed goes into ``signoff/pending`` under the key that the check
 prints, which has no colon because the item belongs to the project.
@@ -25,11 +26,14 @@ prints, which has no colon because the item belongs to the project.
    * - ``reset-check``
      - ``flow/reset_check.py`` with ``tb/vdec_reset_tb.sv``
      - ``reset-check``
+   * - ``reset-structure``
+     - ``flow/reset_structure.py``
+     - ``reset-structure``
    * - ``check-targets``
      - ``flow/check_targets.py``
      - ``targets-*``, one key per target
    * - ``own-checks``
-     - all four
+     - all five
      -
 
 Layouts
@@ -116,15 +120,32 @@ The kit models only its RVT cells. The LVT and SLVT models are the RVT ones
 renamed at run time under ``build/own/scan/cells``. The clock gate and the
 SRAMs use the models in ``sim/`` (``ICGx1_ASAP7_75t_L.sv`` for the gate).
 
+Reset structure
+---------------
+
+An asynchronously cleared flop can fall inside a setup window, and RTL
+simulation cannot show what the logic behind it then does.
+``flow/reset_structure.py`` reads the top's gate-level netlist, finds every
+flop with an asynchronous clear or set, and follows its output through
+buffers and inverters. Each such flop must reach exactly one load, the data
+pin of a flop on its own clock net. The check fails when it reads no cell or
+finds no asynchronous flop. CI runs it on the synthesized netlist
+(``reset-structure-synth``) and the own checks on the layout's netlist. The
+negative case ``tests/cases/reset_async_fanout`` is a synchronizer whose
+capture flop reaches a reset gate, as in the register block before the
+second review (R11 in :doc:`design_review`), and ``reset-structure-negative``
+must see it refused.
+
 Reset simulation
 ----------------
 
 The testbench ``vdec_reset_tb`` simulates the RTL of ``vdec_top`` in four
 states with the simulator of ``tools/tools.mk``. Both resets start unknown
 and fall at time 0, so the synchronizers see a falling edge as at power-up.
-From the first rising edge of each clock, ``sym_ready`` and ``dec_valid`` are
-sampled on every falling edge of ``core_clk`` and ``hreadyout``, ``hresp``
-and ``irq`` on every falling edge of ``fabric_clk``. A single unknown sample
+A domain enters reset at the third rising edge of its clock. From that edge
+on, ``sym_ready`` and ``dec_valid`` are sampled on every falling edge of
+``core_clk`` and ``hreadyout``, ``hresp`` and ``irq`` on every falling edge of
+``fabric_clk``. A single unknown sample
 fails the run. The engines' ``step_ready`` and ``out_valid`` are seen only
 through these ports.
 

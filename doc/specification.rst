@@ -157,12 +157,107 @@ Eight-cell build
 ~~~~~~~~~~~~~~~~
 
 With ``TRELLIS_CELLS`` = 8 each cell holds eight states and an engine takes
-one step every two cycles, computing half of the states in each cycle. The
-block length is then B = 128 steps, so a block period is still 256 cycles and
-the latency in cycles is unchanged. Step t is then stored in macro
+one step every two cycles, computing half of the states in each cycle, so
+throughput halves. The block length is B = 128 steps and a block period is
+still 256 cycles. Step t is stored in macro
 2 x ((t / 128) mod 4) + (((t / 64) mod 2) XOR ((t / 512) mod 2)) at address
 t mod 64, and half of each macro is unused. Output slots stay 32 steps long,
-so a block with one frame leaves as four words. Throughput halves.
+so a block with one frame leaves as four words.
+
+The traceback uses the second cycle of each step. Each write issues two
+reads, one in its own cycle and one in the next, and a single pointer reads
+one step per cycle down two blocks in each block period. Write i of period P
+is followed by the reads of steps PB - 1 - 2i and PB - 2 - 2i:
+
+* the first B reads of the period are the merge of block P-1, which starts
+  from state 0 at its last step;
+* the next B reads go on down block P-2 as its decode, from the state that
+  the merge reached, and their bits go to the reversal buffer.
+
+The state rule at a frame's last step is the same as at full rate. Every
+block is still decoded from the merge of the block after it, so the decoded
+bits are those of the full-rate schedule with B = 128, and only their timing
+changes. The decode of block b ends with the read after the last write of
+period b + 2, and its words leave at the start of period b + 3. A write and a
+read in one cycle lie in different blocks, on different macro pairs, and the
+last decode read of a word comes at least 321 cycles before the word is
+written again. The survivor memory asserts, in simulation, that writes are at
+least two cycles apart, that a write and a read never meet on one macro and
+that no word is written before its decode read.
+
+The marks of a frame whose last step lies in block b are freed at the end of
+period b + 3, as at full rate, although its decode has ended a period
+earlier. The mark store and the padding of an idle engine therefore follow
+the same rules in both builds.
+
+Latency is three block periods (768 cycles) of buffering plus the pipeline
+and the waits of the full-rate budget, with two changes. The second select
+cycle of the array adds one cycle on the input side, and a rate 7/8 beat
+takes 28 cycles, so a block's first step can be written up to 26 cycles after
+its beat.
+
+.. list-table:: Latency budget with eight cells
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Survivor buffering
+     - 768
+   * - Input side, with the second select cycle
+     - at most 9
+   * - Traceback read pipeline
+     - 3
+   * - Output side
+     - at most 3
+   * - Position of a block's first step in its beat, rate 7/8
+     - up to 26
+   * - Input bus arbitration
+     - up to 3
+   * - Merger arbitration
+     - up to 3
+   * - Total
+     - 815 of the 1,060 allowed
+
+By the same budget the full-rate schedule needed 1,024 cycles of buffering
+and 1,070 cycles in all. Shorter blocks would also meet the bound, but the
+merge depth is at least B steps, and at rate 7/8 a shorter merge costs
+decoding gain. The reference model (``run_engine``) gave the bit error rates
+below for the CCSDS K = 7 code on 998,400 bits per point. The soft values
+have an amplitude of 6 and Gaussian noise of deviation sigma on the 4-bit
+scale, and Eb/N0 = 36 / (2 R sigma^2) for code rate R.
+
+.. list-table:: Bit error rate against block length
+   :header-rows: 1
+
+   * - Rate, Eb/N0
+     - B = 64
+     - B = 96
+     - B = 128
+     - B = 256
+   * - 7/8, 5.90 dB
+     - 1.8e-3
+     - 5.4e-5
+     - 3.0e-5
+     - 3.0e-5
+   * - 7/8, 5.35 dB
+     - 4.7e-3
+     - 4.0e-4
+     - 1.6e-4
+     - 1.0e-4
+   * - 7/8, 4.83 dB
+     - 8.5e-3
+     - 1.3e-3
+     - 6.3e-4
+     - 5.7e-4
+   * - 1/2, 3.52 dB
+     - 1.08e-4
+     - 1.07e-4
+     - 1.07e-4
+     - 1.07e-4
+
+Near a bit error rate of 1e-4 at rate 7/8, blocks of 96 steps lose about
+0.4 dB against 256 and blocks of 64 more than 1 dB, while 128 loses about
+0.14 dB. At rate 1/2 the block length makes no difference.
 
 Frames and padding
 ------------------
@@ -233,11 +328,23 @@ segment starts at its period step 0; a length of 0, and the last segment of the
 program, last until the end of the frame.
 
 The frame's last step is the one that takes its last value. Outputs of that
-step still waiting for a value are erased. For a terminated frame with K < 7
-the depuncturer then appends 7 - K steps with every value erased, and the last
-of them carries ``step_last``, so that the 64-state trellis ends in state 0.
+step still waiting for a value are erased. The depuncturer then appends steps
+with every value erased, and the last of them carries ``step_last``:
+
+* 7 - K steps for a terminated frame, so that the 64-state trellis ends in
+  state 0;
+* six steps for an unterminated frame. The pointers load state 0 at a frame's
+  last step, and after six erased steps the path metric of state 0 is the
+  smallest metric of the frame's end states, so the traceback from state 0
+  reaches the frame's best end state (the lowest such state on a tie, by the
+  tie rule of add-compare-select) and the frame's last bits are decoded from
+  it.
+
 The code's own tail steps and the appended steps are decoded like the rest and
-their bits (all 0) are delivered.
+their bits are delivered. They are all 0, because state 0 at the end of six
+steps means that the six inputs were 0. Every frame therefore ends with six
+zero bits. The appended steps take engine cycles like any other step, so the
+line rate of a channel counts them.
 
 .. list-table:: Puncture programs of the standards
    :header-rows: 1
@@ -283,15 +390,31 @@ slave and its registers. The two domains meet in the register block only:
   acknowledge handshake with data held stable while the request is up;
 * events (frame done, protocol) cross as toggles into two-stage
   synchronizers;
-* the core-reset flag is asserted in the fabric domain as soon as
-  ``core_rst_n`` falls and released through two ``fabric_clk`` flops; the
-  fabric-reset flag is carried into the core domain in the same way, and the
-  core side drops the request of a transfer whose fabric half was reset.
+* the core-reset flag is carried into the fabric domain by a reset
+  synchronizer on ``fabric_clk``, and the fabric-reset flag into the core
+  domain by one on ``core_clk``; the core side drops the request of a
+  transfer whose fabric half was reset.
 
 Functional flops have synchronous resets, because the kit's scan flops have no
-asynchronous reset. The only asynchronous flops are the reset synchronizers,
-which ``scan_mode`` bypasses and which stay off the scan chains. Clock gates
-are the kit's ICG cells behind ``vdec_clock_gate``, with the test enable on
+asynchronous reset. Each reset synchronizer (``vdec_reset_sync``) has one
+capture flop, cleared asynchronously by the reset pin, followed by two plain
+flops of the receiving clock. The capture flop can fall at any point of a
+cycle, so no synchronous logic reads it. Both edges of a reset pass the two
+plain flops, so every flop of a domain sees its reset, and its release, at
+the same edge:
+
+* a domain enters reset at the third rising edge of its clock after its reset
+  pin falls, or at the fourth when the fall comes within a flop's setup window
+  of the first edge;
+* it leaves reset at the fourth rising edge after the pin rises (the fifth
+  when the rise comes within the capture flop's recovery window): that is the
+  first edge at which its flops take new values;
+* a reset flag follows its pin by the same number of edges of the other
+  clock.
+
+The capture flops are the only asynchronous flops. ``scan_mode`` bypasses the
+synchronizers, and the capture flops stay off the scan chains. Clock gates are
+the kit's ICG cells behind ``vdec_clock_gate``, with the test enable on
 ``scan_en``.
 
 Engine ports

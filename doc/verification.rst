@@ -38,8 +38,9 @@ Testbench structure
        0, and drives ``dec_ready`` (always 1, or random in the back-pressure
        run).
    * - ``tb/vdec_tb_ahb.sv``
-     - AHB-Lite master: single transfers with wait states, the two-cycle
-       ERROR response, and abandonment when ``fabric_rst_n`` falls.
+     - AHB-Lite master and interconnect: single transfers with wait states
+       and the two-cycle ERROR response. Records the fabric edges at which
+       each address phase and data phase completed.
    * - ``tb/vdec_tb_pkg.sv``
      - Register map, bounds, the microcode of a code computed from its
        generators, and the failure counter.
@@ -53,8 +54,16 @@ every port on the falling edge of the port's clock, which keeps it free of
 races in zero-delay netlist simulation. A handshake counts in the core cycle
 of the rising edge that completes it.
 
+The interconnect gives the design's ``hready`` the design's own ``hreadyout``
+only while the design owns the data phase, that is, after an address phase
+with ``hsel`` at 1, and 1 otherwise, as when another slave or the default
+slave answers. ``fabric_rst_n`` resets the slave alone, not the bus, so the
+bus completes address phases to the slave while it is in reset and the master
+never waits for a reset to end. Every run uses this bus.
+
 Each run starts with both resets asserted, releases the fabric reset and then
-the core reset, and waits until ``STATUS.CORE_RESET`` reads 0. From then on
+the core reset, lets four fabric cycles pass so that the fabric domain has left
+reset, and waits until ``STATUS.CORE_RESET`` reads 0. From then on
 ``sym_ready``, ``dec_valid``, ``hreadyout``, ``hresp`` and ``irq`` must never
 be unknown. A watchdog fails the run when no beat, word or AHB transfer has
 completed for 6,000 core cycles, or after 150,000 core cycles in all
@@ -98,6 +107,17 @@ leave in file order. The interleaving between channels is free. The model
 numbers steps from 0 after each core reset, so a case is replayed only after
 a core reset or after its channel's engine has gone idle.
 
+The model and the cases are tested by ``tests/test_model.py`` (pytest).
+``test_cases_match_model`` and ``test_generator_is_repeatable`` hold the
+committed cases to the model and to the generator, and
+``test_high_snr_every_standard`` decodes two frames of every standard at high
+signal-to-noise ratio and compares every bit, the appended ones included.
+``test_unterminated_frame_decodes_from_its_end_state`` (R12) encodes an
+unterminated frame whose last six data bits leave the encoder in state 45,
+with CCSDS 1/2, DVB-S 7/8 and K = 5 at rate 3/4, and follows it by a second
+frame at once or after 7, 40 or 300 padding steps. Without noise, both frames
+must decode to their data bits followed by six zero bits.
+
 What every case run checks
 --------------------------
 
@@ -119,11 +139,12 @@ flight at some time in that life, because a full FIFO or a full 16-mark store
 stalls a channel by design. A frame's life runs from the taking of its first
 beat to the taking of its last word. Holds of a few cycles are input-bus
 arbitration, which the latency budget includes. Exempt frames are counted and
-printed. The ``workload``, ``r1_worst`` and ``eight_cell`` runs allow no
-exempt frame. Every run offers a channel's frames back to back or after its
-engine has stopped, as the cases' earliest cycles ensure, because a frame that
-meets a padding engine may start at a step that the model does not assume
-(R9).
+printed. The ``workload``, ``r1_worst``, ``unterminated`` and ``eight_cell``
+runs allow no exempt frame. Every case is offered with a channel's frames back
+to back or after its engine has stopped, as the cases' earliest cycles ensure,
+because a frame that meets a padding engine may start at a step that the
+model does not assume (R9). The second half of the ``unterminated`` run meets
+padding engines on purpose and therefore compares bits, not words.
 
 The model also takes the padding that a full mark store forces. The entry of
 a frame whose last step lies in block b is freed when the engine takes step
@@ -185,6 +206,17 @@ of its own name unless ``+case=NAME`` names another.
        engines finish blocks in the same cycle. Bit-exact, latency of every
        word, no exempt frame.
      - R1
+   * - ``+test=unterminated``
+     - Unterminated frames that end in states other than 0 (45 on every
+       channel, and 63, 1, 32, 17, 62, 5, 33 and 40), each followed at once
+       by the next frame of its channel: CCSDS 1/2, DVB-S 7/8, K = 5 at rate
+       3/4 and 802.11 at 2/3, one per channel.
+       Bit-exact with the six appended zero bits, latency of every word, no
+       exempt frame. The beats are then offered again with 8, 13, 90 and
+       1,400 cycles (channels 0 to 3) before every later frame, so that the
+       engines pad or stop between frames. Each channel's bit stream and
+       frame count must equal the case's.
+     - R12
    * - ``+test=frames``
      - One-beat frames, frames of a few steps and SIGNAL and DATA pairs on
        channels 1 to 3. Channel 0 starts once their beats are in and puts 16
@@ -208,7 +240,7 @@ of its own name unless ``+case=NAME`` names another.
      - Back-pressure
    * - ``+test=resets +case=post_reset``
      - See Resets below.
-     - R7, R10
+     - R7, R10, R11, R13
    * - ``+test=ahb``
      - See Register block below.
      - Register map
@@ -233,33 +265,72 @@ of its own name unless ``+case=NAME`` names another.
 Resets
 ~~~~~~
 
+The bench drives each reset pin on a falling edge and moves the change on by
+0.1 ns while it lies within 50 ps of a rising edge of either clock. It books
+each change as the number of rising edges of each clock before it, so the
+edge counts of :doc:`interface` apply exactly and the later edge allowed for
+a change close to an edge never arises. In test mode the bookings are
+dropped. With them, every run that pulses a reset checks the following at
+each falling edge:
+
+* ``sym_ready`` and ``dec_valid`` are 0 from the third ``core_clk`` edge after
+  ``core_rst_n`` falls to the third after it rises. A ``sym_ready`` that was 1
+  at the fall is still 1 after the first and second edges, because the domain
+  is still running. After the fourth edge after the rise ``sym_ready`` is 1,
+  because the skid buffer is empty when the domain leaves reset.
+* ``hreadyout`` is 0 from the third ``fabric_clk`` edge after
+  ``fabric_rst_n`` falls to the third after it rises.
+
+A transfer that a fabric reset strands must end with the two-cycle ERROR
+response at the sixth to eighth fabric edge after ``fabric_rst_n`` rises:
+the domain leaves reset at the fourth, and the response takes two cycles.
+
 The ``resets`` run programs the ``post_reset`` case (one short terminated
 frame per channel) and goes through these steps:
 
 #. A beat outside any frame raises ``PROTOCOL`` of channel 0, and
    ``IRQ_ENABLE`` is set to 0xFF.
 #. Traffic starts with a core register read in flight. After two wait states
-   ``fabric_rst_n`` falls for six fabric cycles, and the read must be cut.
-   When it rises, an ``ID`` read is on the bus in the first fabric cycle and
-   must be served normally. ``IRQ_ENABLE`` and the ``PROTOCOL`` events must
-   read 0, ``CHAN_CFG`` must be unchanged, the bus must never be held, and the
-   case must decode bit-exact.
-#. The case is replayed twice, and a ``core_rst_n`` pulse hits each replay:
-   first while beats arrive, then while the first words leave. Each time a
-   ``MICROCODE`` write of the value it already holds is in flight, and must
-   end with ERROR.
-#. During each core reset ``sym_ready`` and ``dec_valid`` must stay 0 from the
-   first rising edge on, ``STATUS.CORE_RESET`` must read 1, and a core
-   register read must end with ERROR. A beat for channel 2 waits on the bus
-   through the reset.
-#. When ``core_rst_n`` rises, ``sym_ready`` must be 0 and a core register read
-   on the bus in the first fabric cycle must end with ERROR.
-   ``STATUS.CORE_RESET`` must then clear. The waiting beat must be taken and
-   discarded as ``PROTOCOL`` of channel 2, because the reset cleared
-   ``ENABLE``.
+   ``fabric_rst_n`` falls for six fabric cycles. The read must wait and end
+   with ERROR after the reset. A second fabric reset then finds the bus idle,
+   and an ``ID`` read whose address phase completes at the fourth fabric edge
+   after the rise must be served normally. ``IRQ_ENABLE`` and the
+   ``PROTOCOL`` events must read 0, ``CHAN_CFG`` must be unchanged, the bus
+   must never be held, and the case must decode bit-exact.
+#. ``IRQ_ENABLE`` is set to 0xA5. The case is replayed twice, and a
+   ``core_rst_n`` pulse hits each replay: first while beats arrive, then while
+   the first words leave. Each time a ``MICROCODE`` write of a new value is
+   in flight. It may end with ERROR, and the word then reads either value,
+   or OKAY, and the word must then read the new value.
+#. Words taken up to the third core edge after the fall must match the case.
+   During each core reset ``STATUS.CORE_RESET`` must read 1 and a core
+   register read must end with ERROR. A beat for channel 2 is offered once the
+   domain is in reset and waits on the bus.
+#. A core register read whose address phase completes at the third fabric
+   edge after ``core_rst_n`` rises must end with ERROR (first replay), and
+   one at the fourth must be served normally and read ``CHAN_CFG`` as 0
+   (second replay). ``STATUS.CORE_RESET`` must then clear. The waiting beat
+   must be taken at the fifth core edge after the rise and discarded as
+   ``PROTOCOL`` of channel 2, because the reset cleared ``ENABLE``.
 #. ``CHAN_CFG``, ``PUNCT_SEGS``, ``FRAMES_IN``, ``FRAMES_OUT`` and
    ``CHAN_STATUS`` must read as reset. The puncture patterns, segment
-   controls and microcode must read as programmed.
+   controls and microcode must read as programmed, and ``IRQ_ENABLE`` must
+   still read 0xA5.
+#. With no traffic, transfers whose address phase the bus completes while the
+   fabric domain is in reset: a write to ``SEG_PATTERN`` 4 of channel 3 at the
+   fourth fabric edge after the fall, a write to ``IRQ_ENABLE`` at the second
+   edge after the rise and an ``ID`` read at the third. Each must end with
+   ERROR after the reset. The pattern must read unchanged and ``IRQ_ENABLE``
+   must read 0, its reset value. An ``IRQ_ENABLE`` write at the fourth edge
+   after the rise must be served and read back.
+#. A fabric reset falls after two wait states of a ``MICROCODE`` write, which
+   must end with ERROR after the reset. The word may read either value.
+#. ``STATUS`` reads at fabric edges 2 and 3 after ``core_rst_n`` falls must
+   give ``CORE_RESET`` 0 and 1, and at edges 3 and 4 after it rises 1 and 0.
+#. A core reset falls after 1 to 16 wait states of a ``MICROCODE`` write,
+   each time with a new value. A write that ends OKAY must have taken effect,
+   and among the writes still in flight at the fall at least one must end
+   with ERROR and one OKAY, so that both outcomes of the rule are seen.
 #. The case is programmed again and must decode bit-exact within the latency
    bound.
 
@@ -329,20 +400,23 @@ Results
    * - ``r1_worst``
      - pass
      - max latency 1,054
+   * - ``unterminated``
+     - pass
+     - max latency 1,051; 2,380 bits again with gaps, all equal
    * - ``frames``
      - pass
-     - 11 frames held to the bound, 89 exempt, max latency 2,009 (an
+     - 11 frames held to the bound, 89 exempt, max latency 1,967 (an
        exempt frame of channel 0)
    * - ``fifo_full``
      - pass
-     - held at a fill of at least 132 beats
+     - held at a fill of at least 133 beats
    * - ``backpressure``
      - pass
-     - max latency 1,382 in Verilator and 1,361 in the four-state
+     - max latency 2,606 in Verilator and 1,624 in the four-state
        simulator (not bounded)
    * - ``resets``
      - pass
-     - 
+     - 5 of the core resets in a microcode write ended with ERROR, 2 OKAY
    * - ``ahb``
      - pass
      -
@@ -351,12 +425,13 @@ Results
      - about 4,200 bits, all equal to the bench's own decoding
    * - ``eight_cell``
      - pass
-     - max latency 1,056
+     - max latency 801 (four-state simulator)
 
 Verilator 5.046 and the four-state simulator named in ``tools/README.rst``
 give the same results, apart from the random draws of the ``backpressure``
-and ``noise`` runs. The eleven sign-off runs take about 3.5 seconds together
-in Verilator. The eight-cell run was made in the four-state simulator only.
+and ``noise`` runs. Sign-off's bench group, with its Verilator build, takes
+about 100 seconds for the twelve runs, which is the most that it allows. The
+eight-cell run was made in the four-state simulator only.
 
 Mutants
 ~~~~~~~
@@ -364,6 +439,11 @@ Mutants
 Mutants inside ``fakeram7_128x64`` and ``fakeram7_256x32`` are left out of
 the draw (``[[mutants.keep]]`` at both levels), because these are the
 simulation models of the kit's SRAM macros and not design logic.
+
+The mutant figures below were measured before the six appended steps of
+unterminated frames, the three-flop reset synchronizers and the stranded
+transfers of the AHB-Lite slave, and before the ``unterminated`` run and
+the reset edge checks. They have not been measured again since.
 
 .. list-table:: Mutants caught, against bars of 26 of 30 and 14 of 20
    :header-rows: 1
@@ -430,8 +510,8 @@ together, with each module's instances counted as one.
      - Lines
      - Branches
    * - ``vdec_top``
-     - 99.8% (921 of 923)
-     - 99.5% (407 of 409)
+     - 99.8% (951 of 953)
+     - 99.5% (424 of 426)
    * - ``vdec_engine``, tested where it stands
      - 99.5% (372 of 374)
      - 98.7% (152 of 154)
@@ -442,6 +522,8 @@ and answers ``CHAN_CFG`` from its own register. The branches left are the
 reversal buffer passing on a word in a cycle in which it does not emit, and
 the ``else`` of the survivor memory's word registers, which are clocked only
 while their enable is set, so that only a raised ``scan_en`` reaches it.
+The top's figures come from sign-off's coverage group on the RTL with the
+twelve runs. The engine's predate the changes named under Mutants.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

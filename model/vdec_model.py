@@ -9,6 +9,7 @@ STATES = 64
 METRIC_MODULUS = 1024
 HALF_MODULUS = 512
 TERMINATED_START = 128
+UNTERMINATED_FLUSH = 6
 SLOT = 32
 BLOCK_16_CELLS = 256
 BLOCK_8_CELLS = 128
@@ -145,7 +146,9 @@ class ChannelConfig:
 
     @property
     def appended_steps(self):
-        return 7 - self.constraint_length if self.terminated else 0
+        # an unterminated frame gets six erased steps, so that the traceback
+        # from state 0 at its end reaches its best end state
+        return 7 - self.constraint_length if self.terminated else UNTERMINATED_FLUSH
 
 
 def chan_cfg_word(config):
@@ -372,10 +375,16 @@ class PeriodRecord:
     decode_start: int
 
 
+def decode_lag(block):
+    # blocks between the one written and the one decoded in a period; with
+    # eight cells one pointer traces block P-1 and then block P-2 in period P
+    return 2 if block == BLOCK_8_CELLS else 3
+
+
 def decode_blocks(records, block=BLOCK_16_CELLS):
     # in period P the merge pointer traces block P-1 from state 0 and the
-    # decode pointer traces block P-3 from the state the merge of block P-2
-    # reached
+    # decode pointer traces block P-3 (P-2 with eight cells) from the state
+    # that the merge of the block above it reached
     decisions = [r.decision for r in records]
     marks = [r.step.last for r in records]
     blocks = len(records) // block
@@ -389,7 +398,7 @@ def decode_blocks(records, block=BLOCK_16_CELLS):
             top = (merged_block + 1) * block - 1
             merge_state, _ = traceback(decisions, marks, top, merged_block * block, 0)
             merged[merged_block] = merge_state
-        decoded_block = period - 3
+        decoded_block = period - decode_lag(block)
         decode_start = None
         if decoded_block >= 0:
             decode_start = merged[decoded_block + 1]
@@ -487,8 +496,8 @@ def survivor_location(step, block=BLOCK_16_CELLS):
 
 
 def pointer_schedule(period, block=BLOCK_16_CELLS):
-    # per step slot of a period: the step written, read by the merge pointer
-    # and read by the decode pointer (None when there is none)
+    # sixteen cells, per step slot of a period: the step written, read by the
+    # merge pointer and read by the decode pointer (None when there is none)
     slots = []
     for i in range(block):
         write = period * block + i
@@ -496,6 +505,21 @@ def pointer_schedule(period, block=BLOCK_16_CELLS):
         decode = (period - 2) * block - 1 - i
         slots.append((write, merge if merge >= 0 else None, decode if decode >= 0 else None))
     return slots
+
+
+def sweep_schedule(period, block=BLOCK_8_CELLS):
+    # eight cells, per cycle of a period: the step written (every other
+    # cycle), the step read and the pointer that reads it. Write i is followed
+    # by reads 2i and 2i + 1 down from the last step of block P-1, which the
+    # merge pointer takes down to block P-1's first step and the decode
+    # pointer on down block P-2 (None when there is no such step)
+    cycles = []
+    for read in range(2 * block):
+        write = period * block + read // 2 if read % 2 == 0 else None
+        step = period * block - 1 - read
+        pointer = "merge" if read < block else "decode"
+        cycles.append((write, step if step >= 0 else None, pointer))
+    return cycles
 
 
 # output merger
@@ -695,14 +719,14 @@ def main(argv=None):
     parser.add_argument("--channel", type=int, default=0)
     parser.add_argument("--out", default="build/model/trace.txt")
     parser.add_argument("--cells", type=int, choices=(8, 16), default=None,
-                        help="trellis cells of the build (default 16, 8 for eight_cell)")
+                        help="trellis cells of the build (default 16, 8 for the eight_cell cases)")
     args = parser.parse_args(argv)
     if not args.check and not args.trace:
         parser.error("give --check or --trace")
 
     if args.trace:
         folder = case_folder(args.trace)
-        cells = args.cells or (8 if folder.name == "eight_cell" else 16)
+        cells = args.cells or (8 if folder.name.startswith("eight_cell") else 16)
         Path(args.out).parent.mkdir(parents=True, exist_ok=True)
         count = write_trace(folder, cells, args.channel, args.out)
         print(f"{folder.name}: {count} steps of channel {args.channel} in {args.out}")
@@ -718,7 +742,7 @@ def main(argv=None):
     failed = 0
     for name in names:
         folder = case_folder(name)
-        cells = args.cells or (8 if folder.name == "eight_cell" else 16)
+        cells = args.cells or (8 if folder.name.startswith("eight_cell") else 16)
         try:
             errors, total, discarded = check_case(folder, cells)
         except (OSError, ValueError) as error:

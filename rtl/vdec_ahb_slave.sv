@@ -44,6 +44,9 @@ module vdec_ahb_slave (
   logic        start_refused;
   logic        waiting;
   logic        complete;
+  logic        data_phase;
+  logic        data_phase_next;
+  logic        stranded;
 
   // acknowledge from the core half
   vdec_sync_bit u_acknowledge_sync (
@@ -54,7 +57,7 @@ module vdec_ahb_slave (
   );
 
   // address decode
-  assign accept = hsel && hready && htrans_active && hreadyout;
+  assign accept = hsel && hready && htrans_active;
   assign fabric_target = (haddr[11:4] == 8'h00);
   assign channel_target = (haddr[11:8] == 4'h1) && (haddr[5:2] != 4'hf);
   assign microcode_target = (haddr[11:8] == 4'h8);
@@ -94,10 +97,22 @@ module vdec_ahb_slave (
     end
   end
 
+  // transfers that a reset strands
+  // The bus completes address phases while this slave is in reset, and a
+  // reset can fall inside a data phase. These flops have no reset, so that
+  // such a data phase is still known when the reset ends and can be answered
+  // with ERROR.
+  assign data_phase_next = hready ? (hsel && htrans_active) : data_phase;
+
+  always_ff @(posedge clk) begin
+    data_phase <= data_phase_next;
+    if (!rst_n)
+      stranded <= data_phase_next;
+    else if (hresp && !hreadyout)
+      stranded <= 1'b0;
+  end
+
   // core transfer
-  // The core-reset flag falls at any time and can reach these flops a cycle
-  // apart. Such a mismatch delays the response by one cycle at most, and
-  // never breaks the two ERROR cycles.
   assign waiting = core_busy && !hreadyout && !hresp;
   assign complete = waiting && request && acknowledge_sync;
 
@@ -135,14 +150,16 @@ module vdec_ahb_slave (
   // A refused core transfer shows one wait state before its two ERROR
   // cycles, because the flag is sampled by start_refused alone at the
   // address phase.
-  // hreadyout is held low in reset and rises one cycle after it, so a master
-  // that leaves reset first waits instead of having its transfer dropped.
+  // hreadyout is held low in reset, so a transfer taken by the bus during the
+  // reset waits for its ERROR response.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hreadyout <= 1'b0;
       hresp <= 1'b0;
     end else if (hresp && !hreadyout) begin
       hreadyout <= 1'b1;
+    end else if (stranded) begin
+      hresp <= 1'b1;
     end else if (waiting) begin
       hreadyout <= complete && core_active;
       hresp <= !complete && (start_refused || !core_active);

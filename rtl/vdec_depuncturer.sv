@@ -27,7 +27,7 @@ module vdec_depuncturer (
 
   // channel settings
   logic [3:0] output_mask;
-  logic [1:0] appended_steps;
+  logic [2:0] appended_steps;
   logic [2:0] segment_final;
 
   always_comb begin
@@ -36,12 +36,15 @@ module vdec_depuncturer (
       3'd3:    output_mask = 4'b0111;
       default: output_mask = 4'b1111;
     endcase
-    appended_steps = 2'd0;
+    // An unterminated frame gets six erased steps, so that the pointers,
+    // which load state 0 at a frame's last step, trace back into its best
+    // end state.
+    appended_steps = 3'd6;
     if (terminated) begin
       case (constraint_length)
-        3'd5:    appended_steps = 2'd2;
-        3'd6:    appended_steps = 2'd1;
-        default: appended_steps = 2'd0;
+        3'd5:    appended_steps = 3'd2;
+        3'd6:    appended_steps = 3'd1;
+        default: appended_steps = 3'd0;
       endcase
     end
     if (punct_segs == 3'd0) begin
@@ -80,7 +83,7 @@ module vdec_depuncturer (
   logic [1:0]  prefix2;
   logic [1:0]  prefix3;
   logic [2:0]  value_total;
-  logic [1:0]  append_left;
+  logic [2:0]  append_left;
   logic [2:0]  position;
 
   // next program position, for a step that leaves the frame open
@@ -154,7 +157,7 @@ module vdec_depuncturer (
     end
   end
 
-  assign appending     = append_left != 2'd0;
+  assign appending     = append_left != 3'd0;
   assign reach         = {1'b0, position} + {1'b0, value_total};
   assign end_in_first  = window_valid[0] && window_last[0];
   assign end_in_second = window_valid[1] && window_last[1] && !end_in_first;
@@ -204,7 +207,7 @@ module vdec_depuncturer (
   logic [8:0]  reload_counts;
 
   assign advance    = take && !appending && !frame_ends;
-  assign frame_done = take && (appending ? (append_left == 2'd1) : (frame_ends && appended_steps == 2'd0));
+  assign frame_done = take && (appending ? (append_left == 3'd1) : (frame_ends && appended_steps == 3'd0));
 
   // outside a frame segment 0 is reloaded every cycle, so register writes between frames take effect
   assign reload = !advance && (frame_start || appending || (take && frame_ends));
@@ -218,7 +221,7 @@ module vdec_depuncturer (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       frame_start <= 1'b1;
-      append_left <= 2'd0;
+      append_left <= 3'd0;
       position    <= 3'd0;
     end else begin
       if (take && !appending) begin
@@ -228,7 +231,7 @@ module vdec_depuncturer (
       if (take && !appending && frame_ends) begin
         append_left <= appended_steps;
       end else if (take && appending) begin
-        append_left <= append_left - 2'd1;
+        append_left <= append_left - 3'd1;
       end
 
       if (frame_done) begin
@@ -274,7 +277,7 @@ module vdec_depuncturer (
   logic        next_last;
 
   assign next_first = frame_start && !appending;
-  assign next_last  = appending ? (append_left == 2'd1) : (frame_ends && appended_steps == 2'd0);
+  assign next_last  = appending ? (append_left == 3'd1) : (frame_ends && appended_steps == 3'd0);
 
   vdec_spine_step u_output_stage (
     .core_clk (core_clk),

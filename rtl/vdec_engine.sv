@@ -31,6 +31,7 @@ module vdec_engine #(
 );
 
   localparam int BLOCK_BITS = TRELLIS_CELLS == 8 ? 7 : 8;
+  localparam int STEP_CYCLES = TRELLIS_CELLS == 8 ? 2 : 1;
   localparam int STEP_WIDTH = 22;
 
   logic                       reset_n;
@@ -81,7 +82,8 @@ module vdec_engine #(
   logic                       dec_last;
   logic                       dec_padding;
 
-  logic                       read_valid;
+  logic                       merge_valid;
+  logic                       decode_valid;
   logic [63:0]                merge_word;
   logic [63:0]                decode_word;
   logic                       merge_last;
@@ -294,7 +296,8 @@ module vdec_engine #(
 
   // survivor memory and traceback
   vdec_survivor_memory #(
-    .BLOCK_BITS(BLOCK_BITS)
+    .BLOCK_BITS (BLOCK_BITS),
+    .STEP_CYCLES(STEP_CYCLES)
   ) u_survivor_memory (
     .core_clk        (core_clk),
     .rst_n           (reset_n),
@@ -304,7 +307,8 @@ module vdec_engine #(
     .write_first     (dec_first),
     .write_last      (dec_last),
     .write_padding   (dec_padding),
-    .read_valid      (read_valid),
+    .merge_valid     (merge_valid),
+    .decode_valid    (decode_valid),
     .merge_word      (merge_word),
     .decode_word     (decode_word),
     .merge_last      (merge_last),
@@ -320,7 +324,8 @@ module vdec_engine #(
   vdec_traceback u_traceback (
     .core_clk        (core_clk),
     .rst_n           (reset_n),
-    .read_valid      (read_valid),
+    .merge_valid     (merge_valid),
+    .decode_valid    (decode_valid),
     .merge_word      (merge_word),
     .decode_word     (decode_word),
     .merge_last      (merge_last),
@@ -338,7 +343,7 @@ module vdec_engine #(
     .core_clk      (core_clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
-    .code_valid    (read_valid),
+    .code_valid    (decode_valid),
     .code          (code),
     .code_offset   (decode_offset),
     .code_block_end(block_end),

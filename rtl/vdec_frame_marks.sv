@@ -1,5 +1,6 @@
 module vdec_frame_marks #(
-  parameter int BLOCK_BITS = 8
+  parameter int BLOCK_BITS = 8,
+  parameter int STEP_CYCLES = 1
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -39,7 +40,15 @@ module vdec_frame_marks #(
   // The decode pointer reads the first step of its block on the write of
   // the last step of the current block. Its marks are dropped on that write.
   assign block_end = &write_step[BLOCK_BITS-1:0];
-  assign release_block = decode_step[STEP_BITS-1:BLOCK_BITS];
+
+  // With two cycles per step the decode pointer traces block P-2, but the
+  // marks of block P-3 are still dropped at the end of period P, so that the
+  // step control counts frames in flight as at full rate.
+  if (STEP_CYCLES == 1) begin : lockstep_release
+    assign release_block = decode_step[STEP_BITS-1:BLOCK_BITS];
+  end else begin : sweep_release
+    assign release_block = write_step[STEP_BITS-1:BLOCK_BITS] - BLOCK_ID_BITS'(3);
+  end
 
   // lowest free entry
   always_comb begin

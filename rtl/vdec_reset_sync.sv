@@ -5,15 +5,25 @@ module vdec_reset_sync (
   output logic rst_n
 );
 
-  logic [1:0] stage;
+  logic stage;
+  logic first_stage;
+  logic second_stage;
 
+  // asynchronous capture
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n)
-      stage <= 2'b00;
+      stage <= 1'b0;
     else
-      stage <= {stage[0], 1'b1};
+      stage <= 1'b1;
   end
 
-  assign rst_n = scan_mode ? async_rst_n : stage[1];
+  // The capture flop falls at any time, so both edges pass two more flops
+  // before any synchronous logic sees them.
+  always_ff @(posedge clk) begin
+    first_stage <= stage;
+    second_stage <= first_stage;
+  end
+
+  assign rst_n = scan_mode ? async_rst_n : second_stage;
 
 endmodule

@@ -1,5 +1,6 @@
 module vdec_survivor_memory #(
-  parameter int BLOCK_BITS = 8
+  parameter int BLOCK_BITS = 8,
+  parameter int STEP_CYCLES = 1
 ) (
   input  logic                  core_clk,
   input  logic                  rst_n,
@@ -11,7 +12,8 @@ module vdec_survivor_memory #(
   input  logic                  write_last,
   input  logic                  write_padding,
 
-  output logic                  read_valid,
+  output logic                  merge_valid,
+  output logic                  decode_valid,
   output logic [63:0]           merge_word,
   output logic [63:0]           decode_word,
   output logic                  merge_last,
@@ -49,6 +51,10 @@ module vdec_survivor_memory #(
   logic                     mark_decode_first;
   logic                     mark_decode_last;
   logic                     mark_top_frame;
+  logic                     read_issue;
+  logic                     read_start;
+  logic                     read_end;
+  logic [BLOCK_BITS-1:0]    read_step_offset;
 
   logic                     issue_valid;
   logic                     word_clk;
@@ -61,6 +67,7 @@ module vdec_survivor_memory #(
   logic                     issue_block_start;
   logic                     issue_block_end;
   logic [BLOCK_BITS-1:0]    issue_offset;
+  logic                     read_valid;
 
   function automatic logic [2:0] macro_of(input logic [STEP_BITS-1:0] step);
     return {step[BLOCK_BITS+1:BLOCK_BITS], step[BLOCK_BITS-1] ^ step[BLOCK_BITS+2]};
@@ -92,41 +99,119 @@ module vdec_survivor_memory #(
     return written;
   endfunction
 
-  // Steps and macros of the next write, kept in registers so that the
-  // macro pins and the mark lookups start from flops.
+  // With two cycles per step, write i of a block period issues reads 2i and
+  // 2i + 1, counted down from the last step of the block before.
+  function automatic logic [STEP_BITS-1:0] sweep_step_of(input logic [STEP_BITS-1:0] step, input logic second);
+    return {step[STEP_BITS-1:BLOCK_BITS], BLOCK_BITS'(0)} - STEP_BITS'({step[BLOCK_BITS-1:0], second}) - 1'b1;
+  endfunction
+
   assign next_step = write_step + 1'b1;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      write_step <= '0;
-      merge_step <= read_step_of('0, 2'd1);
-      decode_step <= read_step_of('0, 2'd3);
-      write_macro <= macro_of('0);
-      merge_macro <= macro_of(read_step_of('0, 2'd1));
-      decode_macro <= macro_of(read_step_of('0, 2'd3));
-      macro_used <= macros_of('0);
-      macro_written <= written_of('0);
-    end else if (write_valid) begin
-      write_step <= next_step;
-      merge_step <= read_step_of(next_step, 2'd1);
-      decode_step <= read_step_of(next_step, 2'd3);
-      write_macro <= macro_of(next_step);
-      merge_macro <= macro_of(read_step_of(next_step, 2'd1));
-      decode_macro <= macro_of(read_step_of(next_step, 2'd3));
-      macro_used <= macros_of(next_step);
-      macro_written <= written_of(next_step);
-    end
-  end
-
   assign offset = write_step[BLOCK_BITS-1:0];
   assign read_offset = ~offset;
   assign write_address = 7'(offset[ADDRESS_BITS-1:0]);
-  assign read_address = 7'(read_offset[ADDRESS_BITS-1:0]);
+
+  // Steps and macros of the next write and reads, kept in registers so that
+  // the macro pins and the mark lookups start from flops.
+  if (STEP_CYCLES == 1) begin : lockstep
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        write_step <= '0;
+        merge_step <= read_step_of('0, 2'd1);
+        decode_step <= read_step_of('0, 2'd3);
+        write_macro <= macro_of('0);
+        merge_macro <= macro_of(read_step_of('0, 2'd1));
+        decode_macro <= macro_of(read_step_of('0, 2'd3));
+        macro_used <= macros_of('0);
+        macro_written <= written_of('0);
+      end else if (write_valid) begin
+        write_step <= next_step;
+        merge_step <= read_step_of(next_step, 2'd1);
+        decode_step <= read_step_of(next_step, 2'd3);
+        write_macro <= macro_of(next_step);
+        merge_macro <= macro_of(read_step_of(next_step, 2'd1));
+        decode_macro <= macro_of(read_step_of(next_step, 2'd3));
+        macro_used <= macros_of(next_step);
+        macro_written <= written_of(next_step);
+      end
+    end
+
+    assign read_address = 7'(read_offset[ADDRESS_BITS-1:0]);
+    assign read_issue = write_valid;
+    assign read_start = offset == '0;
+    assign read_end = &offset;
+    assign read_step_offset = read_offset;
+    assign merge_valid = read_valid;
+    assign decode_valid = read_valid;
+    assign busy = issue_valid || read_valid;
+
+    for (genvar m = 0; m < 8; m++) begin : bank_enable
+      assign macro_enable[m] = write_valid && macro_used[m];
+    end
+  end else begin : sweep
+    logic read_decode;
+    logic second_read;
+    logic issue_decode;
+    logic word_decode;
+
+    // One read pointer sweeps down two blocks in each block period, at one
+    // step per cycle: block P-1 from state 0 as the merge, then block P-2 on
+    // from the state reached as the decode, which saves a block period of
+    // latency.
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        second_read <= 1'b0;
+        write_step <= '0;
+        write_macro <= macro_of('0);
+        macro_written <= written_of('0);
+        decode_step <= sweep_step_of('0, 1'b0);
+        decode_macro <= macro_of(sweep_step_of('0, 1'b0));
+        read_decode <= 1'b0;
+      end else begin
+        second_read <= write_valid;
+        if (write_valid) begin
+          write_step <= next_step;
+          write_macro <= macro_of(next_step);
+          macro_written <= written_of(next_step);
+          decode_step <= sweep_step_of(write_step, 1'b1);
+          decode_macro <= macro_of(sweep_step_of(write_step, 1'b1));
+          read_decode <= write_step[BLOCK_BITS-1];
+        end else if (second_read) begin
+          decode_step <= sweep_step_of(write_step, 1'b0);
+          decode_macro <= macro_of(sweep_step_of(write_step, 1'b0));
+          read_decode <= write_step[BLOCK_BITS-1];
+        end
+      end
+    end
+
+    assign merge_step = decode_step;
+    assign merge_macro = decode_macro;
+    assign read_address = 7'(decode_step[ADDRESS_BITS-1:0]);
+    assign read_issue = write_valid || second_read;
+    assign read_start = &decode_step[BLOCK_BITS-1:0];
+    assign read_end = decode_step[BLOCK_BITS-1:0] == '0;
+    assign read_step_offset = decode_step[BLOCK_BITS-1:0];
+
+    always_ff @(posedge core_clk) begin
+      if (read_issue) begin
+        issue_decode <= read_decode;
+      end
+      if (issue_valid) begin
+        word_decode <= issue_decode;
+      end
+    end
+
+    assign merge_valid = read_valid && !word_decode;
+    assign decode_valid = read_valid && word_decode;
+    assign busy = second_read || issue_valid || read_valid;
+
+    for (genvar m = 0; m < 8; m++) begin : bank_enable
+      assign macro_enable[m] = (write_valid && macro_written[m]) || (read_issue && decode_macro == 3'(m));
+    end
+  end
 
   // macros
   for (genvar m = 0; m < 8; m++) begin : bank
     assign macro_write[m] = write_valid && macro_written[m];
-    assign macro_enable[m] = write_valid && macro_used[m];
     assign macro_address[m] = macro_written[m] ? write_address : read_address;
 
     vdec_sram_128x64 u_sram (
@@ -141,7 +226,8 @@ module vdec_survivor_memory #(
 
   // frame marks beside the memory
   vdec_frame_marks #(
-    .BLOCK_BITS(BLOCK_BITS)
+    .BLOCK_BITS (BLOCK_BITS),
+    .STEP_CYCLES(STEP_CYCLES)
   ) u_frame_marks (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
@@ -163,21 +249,21 @@ module vdec_survivor_memory #(
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= write_valid;
+      issue_valid <= read_issue;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (write_valid) begin
+    if (read_issue) begin
       issue_merge_macro <= merge_macro;
       issue_decode_macro <= decode_macro;
       issue_merge_last <= mark_merge_last;
       issue_decode_first <= mark_decode_first;
       issue_decode_last <= mark_decode_last;
       issue_top_frame <= mark_top_frame;
-      issue_block_start <= offset == '0;
-      issue_block_end <= &offset;
-      issue_offset <= read_offset;
+      issue_block_start <= read_start;
+      issue_block_end <= read_end;
+      issue_offset <= read_step_offset;
     end
   end
 
@@ -211,8 +297,6 @@ module vdec_survivor_memory #(
     end
   end
 
-  assign busy = issue_valid || read_valid;
-
   // hazards
   // The checks start at the first reset, since a netlist simulation starts
   // from random states. Only the assertions read this flag.
@@ -224,19 +308,40 @@ module vdec_survivor_memory #(
     end
   end
 
-  single_access: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-    write_valid |-> write_macro != merge_macro && write_macro != decode_macro && merge_macro != decode_macro);
-
   // Words written and not yet read by the decode pointer. Only the
-  // assertion below reads these flags, so synthesis removes them.
+  // assertions read these flags, so synthesis removes them.
   logic [7:0][127:0] unread;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      unread <= '0;
-    end else if (write_valid) begin
-      unread[decode_macro][read_address] <= 1'b0;
-      unread[write_macro][write_address] <= 1'b1;
+  if (STEP_CYCLES == 1) begin : lockstep_checks
+    single_access: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+      write_valid |-> write_macro != merge_macro && write_macro != decode_macro && merge_macro != decode_macro);
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        unread <= '0;
+      end else if (write_valid) begin
+        unread[decode_macro][read_address] <= 1'b0;
+        unread[write_macro][write_address] <= 1'b1;
+      end
+    end
+  end else begin : sweep_checks
+    write_spacing: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+      write_valid |=> !write_valid);
+
+    single_access: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+      write_valid |-> write_macro != decode_macro);
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        unread <= '0;
+      end else begin
+        if (read_issue && sweep.read_decode) begin
+          unread[decode_macro][read_address] <= 1'b0;
+        end
+        if (write_valid) begin
+          unread[write_macro][write_address] <= 1'b1;
+        end
+      end
     end
   end
 

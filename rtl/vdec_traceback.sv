@@ -2,7 +2,8 @@ module vdec_traceback (
   input  logic        core_clk,
   input  logic        rst_n,
 
-  input  logic        read_valid,
+  input  logic        merge_valid,
+  input  logic        decode_valid,
   input  logic [63:0] merge_word,
   input  logic [63:0] decode_word,
   input  logic        merge_last,
@@ -36,9 +37,13 @@ module vdec_traceback (
     if (!rst_n) begin
       merge_state <= '0;
       decode_state <= '0;
-    end else if (read_valid) begin
-      merge_state <= {merge_from[4:0], merge_bit};
-      decode_state <= {decode_from[4:0], decode_bit};
+    end else begin
+      if (merge_valid) begin
+        merge_state <= {merge_from[4:0], merge_bit};
+      end
+      if (decode_valid) begin
+        decode_state <= {decode_from[4:0], decode_bit};
+      end
     end
   end
 
@@ -48,7 +53,7 @@ module vdec_traceback (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       frame_below <= 1'b0;
-    end else if (read_valid) begin
+    end else if (decode_valid) begin
       frame_below <= frame_step && !decode_first;
     end
   end

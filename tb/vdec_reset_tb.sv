@@ -23,6 +23,7 @@ module vdec_reset_tb;
   wire        sym_ready;
   wire        dec_valid;
   wire [31:0] hrdata;
+  wire        hready;
   wire        hreadyout;
   wire        hresp;
   wire        irq;
@@ -54,7 +55,7 @@ module vdec_reset_tb;
     .hprot(4'd0),
     .hmastlock(1'b0),
     .hwdata(32'd0),
-    .hready(hreadyout !== 1'b0),
+    .hready(hready),
     .hrdata(hrdata),
     .hreadyout(hreadyout),
     .hresp(hresp),
@@ -75,9 +76,24 @@ module vdec_reset_tb;
     forever #1.111 fabric_clk = ~fabric_clk;
   end
 
+  // interconnect
+  // The slave's hreadyout reaches hready only while the slave owns the data
+  // phase; otherwise the default slave answers. The bus is not reset with
+  // the slave, so the owner flop starts at 0.
+  logic owner = 1'b0;
+
+  always @(posedge fabric_clk)
+    if (hready === 1'b1)
+      owner <= hsel;
+
+  assign hready = owner ? hreadyout : 1'b1;
+
   // X watch
-  // both resets are asserted at time 0, so every control output must be
-  // known from the first edge of its clock on
+  // Both resets fall at time 0 and each domain enters reset at the third
+  // rising edge of its clock, so every control output must be known from
+  // that edge on.
+  int core_edges = 0;
+  int fabric_edges = 0;
   bit core_watch = 1'b0;
   bit fabric_watch = 1'b0;
   int core_samples = 0;
@@ -85,8 +101,15 @@ module vdec_reset_tb;
   int unknown_samples = 0;
   string first_unknown = "";
 
-  always @(posedge core_clk) core_watch <= 1'b1;
-  always @(posedge fabric_clk) fabric_watch <= 1'b1;
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+    core_watch <= core_edges >= 2;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_edges <= fabric_edges + 1;
+    fabric_watch <= fabric_edges >= 2;
+  end
 
   task automatic note_unknown(string text);
     unknown_samples++;
@@ -121,11 +144,15 @@ module vdec_reset_tb;
     haddr = address;
     htrans = 2'b10;
     hsize_word = 1'b1;
+    waited = 0;
+    while (hready !== 1'b1 && waited < WAIT_LIMIT) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
     @(negedge fabric_clk);
     hsel = 1'b0;
     htrans = 2'b00;
-    waited = 0;
-    while (hreadyout !== 1'b1 && waited < WAIT_LIMIT) begin
+    while (hready !== 1'b1 && waited < WAIT_LIMIT) begin
       @(negedge fabric_clk);
       waited++;
     end
@@ -197,7 +224,7 @@ module vdec_reset_tb;
     repeat (32) @(negedge core_clk);
 
     if (unknown_samples == 0 && waits_exceeded == 0) begin
-      $display("reset X check PASS: sym_ready, dec_valid, hreadyout, hresp and irq known in %0d core and %0d fabric samples from the first edge of reset on",
+      $display("reset X check PASS: sym_ready, dec_valid, hreadyout, hresp and irq known in %0d core and %0d fabric samples from the third edge of reset on",
                core_samples, fabric_samples);
       $display("BENCH PASS");
     end else begin

@@ -11,12 +11,17 @@ module vdec_tb;
   localparam int NOISE_FRAMES = 4;
   localparam int NOISE_SHORT = 20;
   localparam logic [11:0] UNMAPPED [8] = '{12'h010, 12'h0FC, 12'h13C, 12'h1FC, 12'h200, 12'h7FC, 12'h900, 12'hFFC};
+  localparam int FRAME_GAPS [CHANNELS] = '{8, 13, 90, 1400};
+  localparam int STREAM_BITS = 4096;
+  localparam real FABRIC_PERIOD = 2.222;
+  localparam real EDGE_MARGIN = 0.05;
 
   logic core_clk = 0;
   logic fabric_clk = 0;
   logic core_rst_n = 0;
   logic fabric_rst_n = 0;
   int cycle = 0;
+  int fabric_cycle = 0;
 
   logic        sym_valid;
   logic        sym_ready;
@@ -40,6 +45,7 @@ module vdec_tb;
   logic [3:0]  hprot;
   logic        hmastlock;
   logic [31:0] hwdata;
+  logic        hready;
   logic [31:0] hrdata;
   logic        hreadyout;
   logic        hresp;
@@ -67,6 +73,9 @@ module vdec_tb;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  always @(posedge fabric_clk)
+    fabric_cycle <= fabric_cycle + 1;
 
 `ifdef VDEC_EIGHT_CELL
   // eight-cell build, outside sign-off
@@ -103,7 +112,7 @@ module vdec_tb;
     .hprot        (hprot),
     .hmastlock    (hmastlock),
     .hwdata       (hwdata),
-    .hready       (hreadyout),
+    .hready       (hready),
     .hrdata       (hrdata),
     .hreadyout    (hreadyout),
     .hresp        (hresp),
@@ -116,7 +125,7 @@ module vdec_tb;
 
   vdec_tb_ahb u_ahb (
     .fabric_clk   (fabric_clk),
-    .fabric_rst_n (fabric_rst_n),
+    .fabric_cycle (fabric_cycle),
     .hsel         (hsel),
     .haddr        (haddr),
     .htrans       (htrans),
@@ -126,6 +135,7 @@ module vdec_tb;
     .hprot        (hprot),
     .hmastlock    (hmastlock),
     .hwdata       (hwdata),
+    .hready       (hready),
     .hrdata       (hrdata),
     .hreadyout    (hreadyout),
     .hresp        (hresp)
@@ -143,7 +153,7 @@ module vdec_tb;
     .sym_count (sym_count)
   );
 
-  vdec_tb_sink u_sink (
+  vdec_tb_sink #(.MAX_STREAM_BITS(STREAM_BITS)) u_sink (
     .core_clk  (core_clk),
     .cycle     (cycle),
     .dec_valid (dec_valid),
@@ -173,17 +183,139 @@ module vdec_tb;
       fail("hreadyout, hresp or irq unknown");
   end
 
-  // both streams idle while the core domain is in reset
-  bit core_reset_watch = 0;
+  // reset pins
+  // Each change of a pin is booked as the number of rising edges of both
+  // clocks before it, so that edge k after the change is the one at which
+  // the count reaches mark + k. A change is kept clear of both clocks'
+  // rising edges, because one close to an edge may count an edge later.
+  // Marks of -1 turn the watches below off, as at power-up and in test mode.
+  real core_edge_time = 0.0;
+  real fabric_edge_time = 0.0;
+  int core_fall_edge = -1;
+  int core_rise_edge = -1;
+  int core_fall_fabric_edge = -1;
+  int core_rise_fabric_edge = -1;
+  int fabric_fall_edge = -1;
+  int fabric_rise_edge = -1;
+  bit ready_at_core_fall = 0;
 
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  always @(posedge fabric_clk)
+    fabric_edge_time = $realtime;
+
+  function automatic bit near_edge(real last, real period);
+    real since;
+    since = $realtime - last;
+    return since < EDGE_MARGIN || period - since < EDGE_MARGIN;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_edge(core_edge_time, period_ns) || near_edge(fabric_edge_time, FABRIC_PERIOD))
+      #0.1;
+  endtask
+
+  task automatic set_core_reset(bit level);
+    clear_of_edges();
+    if (scan_mode) begin
+      core_fall_edge = -1;
+      core_rise_edge = -1;
+    end else if (!level) begin
+      core_fall_edge = cycle;
+      core_fall_fabric_edge = fabric_cycle;
+      ready_at_core_fall = sym_ready === 1'b1;
+    end else begin
+      core_rise_edge = cycle;
+      core_rise_fabric_edge = fabric_cycle;
+    end
+    core_rst_n = level;
+  endtask
+
+  task automatic set_fabric_reset(bit level);
+    clear_of_edges();
+    if (scan_mode) begin
+      fabric_fall_edge = -1;
+      fabric_rise_edge = -1;
+    end else if (!level) begin
+      fabric_fall_edge = fabric_cycle;
+    end else begin
+      fabric_rise_edge = fabric_cycle;
+    end
+    fabric_rst_n = level;
+  endtask
+
+  // A domain is in reset from the third edge of its clock after its pin
+  // falls to the third after the pin rises, and runs again from the fourth.
+  function automatic bit in_reset(int edges, int fall, int rise);
+    if (fall < 0)
+      return 0;
+    if (rise > fall)
+      return edges >= fall + 3 && edges <= rise + 3;
+    return edges >= fall + 3;
+  endfunction
+
+  // core domain: idle ports in reset, running up to the third edge after the
+  // fall, and a free skid buffer from the fourth edge after the rise
   always @(negedge core_clk) begin
-    if (core_reset_watch) begin
-      if (sym_ready !== 1'b0)
-        fail($sformatf("sym_ready is not 0 during a core reset (cycle %0d)", cycle));
-      if (dec_valid !== 1'b0)
-        fail($sformatf("dec_valid is not 0 during a core reset (cycle %0d)", cycle));
+    if (!scan_mode && core_fall_edge >= 0) begin
+      if (in_reset(cycle, core_fall_edge, core_rise_edge)) begin
+        if (sym_ready !== 1'b0)
+          fail($sformatf("sym_ready is not 0 after core edge %0d of a core reset", cycle - core_fall_edge));
+        if (dec_valid !== 1'b0)
+          fail($sformatf("dec_valid is not 0 after core edge %0d of a core reset", cycle - core_fall_edge));
+      end else if (core_rise_edge < core_fall_edge && cycle > core_fall_edge) begin
+        if (ready_at_core_fall && sym_ready !== 1'b1)
+          fail($sformatf("sym_ready fell after core edge %0d of a core reset, before the domain entered reset",
+                         cycle - core_fall_edge));
+      end else if (core_rise_edge > core_fall_edge && cycle == core_rise_edge + 4) begin
+        if (sym_ready !== 1'b1)
+          fail("sym_ready is not 1 after the fourth core edge after core_rst_n rose");
+      end
     end
   end
+
+  // fabric domain: no transfer ends while it is in reset
+  always @(negedge fabric_clk) begin
+    if (!scan_mode && in_reset(fabric_cycle, fabric_fall_edge, fabric_rise_edge) && hreadyout !== 1'b0)
+      fail($sformatf("hreadyout is not 0 after fabric edge %0d of a fabric reset", fabric_cycle - fabric_fall_edge));
+  end
+
+  // The address phase of an aligned transfer started here completes at
+  // rising edge mark + count of fabric_clk, while the bus is idle.
+  task automatic before_fabric_edge(int mark, int count);
+    do
+      @(negedge fabric_clk);
+    while (fabric_cycle < mark + count - 1);
+    if (fabric_cycle != mark + count - 1)
+      fail($sformatf("bench: fabric edge %0d after the mark has passed", count));
+  endtask
+
+  task automatic probe(input bit writing, input logic [11:0] address, input logic [31:0] data, input int mark,
+                       input int count);
+    before_fabric_edge(mark, count);
+    u_ahb.transfer(writing, address, data, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
+    if (u_ahb.address_edge != mark + count)
+      fail($sformatf("bench: address phase at 0x%03h completed at edge %0d, not %0d", address,
+                     u_ahb.address_edge - mark, count));
+  endtask
+
+  // a transfer stranded by a fabric reset ends with the two ERROR cycles
+  // once the domain has left reset
+  task automatic expect_stranded(string what);
+    if (u_ahb.timed_out || !u_ahb.error)
+      fail($sformatf("%s: ended %s, expected ERROR after the reset", what,
+                     u_ahb.timed_out ? "with no response" : "OKAY"));
+    else if (u_ahb.end_edge < fabric_rise_edge + 6 || u_ahb.end_edge > fabric_rise_edge + 8)
+      fail($sformatf("%s: ERROR ended at fabric edge %0d after fabric_rst_n rose, expected 6 to 8", what,
+                     u_ahb.end_edge - fabric_rise_edge));
+  endtask
+
+  task automatic fabric_reset_pulse(int low_cycles);
+    set_fabric_reset(0);
+    repeat (low_cycles) @(negedge fabric_clk);
+    set_fabric_reset(1);
+  endtask
 
   // watchdog
   int max_cycles = 150000;
@@ -255,6 +387,10 @@ module vdec_tb;
     fabric_rst_n = 1;
     repeat (4) @(negedge core_clk);
     core_rst_n = 1;
+
+    // The bus completes address phases whatever the slave's state, so the
+    // first transfer waits until the fabric domain has left reset.
+    repeat (4) @(negedge fabric_clk);
     wait_core_ready();
     outputs_settled = 1;
     u_sink.armed = 1;
@@ -552,6 +688,77 @@ module vdec_tb;
     u_sink.random_ready = 0;
   endtask
 
+  // The case's frames back to back, word for word, then the same beats with
+  // a gap before each later frame of a channel. A frame's bits may not
+  // depend on what follows it, so the bit stream of each channel must be the
+  // same, although the words split differently.
+  task automatic test_unterminated();
+    logic [127:0] entry;
+    int frames [CHANNELS];
+    int bits;
+    int mismatches;
+    int position;
+    bit collected;
+
+    test_case(case_name, 1, 0);
+
+    // hold back the first beat of each later frame, and keep the bus order
+    for (int c = 0; c < CHANNELS; c++)
+      frames[c] = 0;
+    for (int i = 0; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      if (entry[73])
+        frames[entry[75:74]]++;
+      entry[127:96] = entry[127:96] + 32'(FRAME_GAPS[entry[75:74]] * (frames[entry[75:74]] - 1));
+      u_source.beats[i] = entry;
+    end
+    for (int i = 1; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      position = i;
+      while (position > 0 && u_source.beats[position - 1][127:96] > entry[127:96]) begin
+        u_source.beats[position] = u_source.beats[position - 1];
+        position--;
+      end
+      u_source.beats[position] = entry;
+    end
+
+    u_sink.collecting = 1;
+    u_sink.clear_collected();
+    @(negedge core_clk);
+    u_source.start(cycle + 1);
+    collected = 0;
+    for (int i = 0; i < 20000 && !collected; i++) begin
+      @(negedge core_clk);
+      collected = u_source.done();
+      for (int c = 0; c < CHANNELS; c++)
+        if (u_sink.collected_lasts[c] < frames[c])
+          collected = 0;
+    end
+    repeat (TAIL_CYCLES) @(negedge core_clk);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      bits = 0;
+      mismatches = 0;
+      for (int k = 0; k < u_sink.expected[c]; k++) begin
+        entry = u_sink.words[u_sink.order[c][k]];
+        for (int b = 0; b < int'(entry[69:64]); b++) begin
+          if (bits < u_sink.collected_bits[c] && bits < STREAM_BITS && u_sink.collected_stream[c][bits] !== entry[b])
+            mismatches++;
+          bits++;
+        end
+      end
+      $display("channel %0d with gaps of %0d cycles: %0d frames, %0d bits, %0d differ from the case", c,
+               FRAME_GAPS[c], u_sink.collected_lasts[c], u_sink.collected_bits[c], mismatches);
+      if (u_sink.collected_bits[c] != bits || mismatches != 0 || u_sink.collected_lasts[c] != frames[c])
+        fail($sformatf("channel %0d with gaps: %0d bits with %0d wrong in %0d frames, expected %0d bits in %0d frames",
+                       c, u_sink.collected_bits[c], mismatches, u_sink.collected_lasts[c], bits, frames[c]));
+      u_ahb.read_check(chan_reg(c, FRAMES_OUT), 2 * frames[c], 32'hFFFF, $sformatf("FRAMES_OUT %0d after both runs", c));
+      u_ahb.read_check(chan_reg(c, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7,
+                       $sformatf("CHAN_STATUS %0d after both runs", c));
+    end
+    u_sink.collecting = 0;
+  endtask
+
   localparam int NOISE_BEATS = NOISE_FRAMES * NOISE_STEPS * 4 / 16 + NOISE_SHORT * 3;
   bit noise_expected [CHANNELS][(NOISE_FRAMES + NOISE_SHORT) * (NOISE_STEPS + 1)];
   int noise_bits [CHANNELS];
@@ -840,7 +1047,7 @@ module vdec_tb;
     u_ahb.transfer(1, ADDR_IRQ_ENABLE, 32'h0000_0033, HSIZE_WORD, HTRANS_NONSEQ, 0);
     u_ahb.read_check(ADDR_IRQ_ENABLE, 32'hA5, 32'hFF, "IRQ_ENABLE after transfers that were not taken");
     u_ahb.transfer(1, ADDR_IRQ_ENABLE, 32'h0000_0044, HSIZE_WORD, HTRANS_SEQ);
-    if (u_ahb.error || u_ahb.abandoned)
+    if (u_ahb.error || u_ahb.timed_out)
       fail("SEQ write to IRQ_ENABLE refused");
     u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h44, 32'hFF, "IRQ_ENABLE after a SEQ write");
     u_ahb.write(ADDR_IRQ_ENABLE, 32'h0);
@@ -957,11 +1164,9 @@ module vdec_tb;
     u_ahb.write(ADDR_IRQ_ENABLE, 32'h0000_003C);
     u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h3C, 32'hFF, "IRQ_ENABLE in test mode");
     @(negedge fabric_clk);
-    fabric_rst_n = 0;
-    repeat (3) @(negedge fabric_clk);
-    fabric_rst_n = 1;
+    fabric_reset_pulse(3);
     u_ahb.transfer(0, ADDR_ID, '0, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
-    if (u_ahb.error || u_ahb.abandoned || u_ahb.read_data !== ID_VALUE)
+    if (u_ahb.error || u_ahb.timed_out || u_ahb.read_data !== ID_VALUE)
       fail($sformatf("ID read right after a fabric reset in test mode: %s, 0x%08h", u_ahb.error ? "ERROR" : "OKAY",
                      u_ahb.read_data));
     u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after a fabric reset in test mode");
@@ -982,9 +1187,9 @@ module vdec_tb;
   // cycles from the end of a core reset until sym_ready rises
   task automatic core_reset_pulse(output int cycles);
     @(negedge core_clk);
-    core_rst_n = 0;
+    set_core_reset(0);
     repeat (4) @(negedge core_clk);
-    core_rst_n = 1;
+    set_core_reset(1);
     cycles = 0;
     while (sym_ready !== 1'b1 && cycles < 50) begin
       @(negedge core_clk);
@@ -1032,6 +1237,8 @@ module vdec_tb;
   task automatic test_resets();
     int first_word;
     int trigger;
+    logic [31:0] value;
+    bit write_error;
     load_case(case_name);
     program_case();
 
@@ -1040,24 +1247,27 @@ module vdec_tb;
     wait_events(32'h10, 32'hF0, "beat outside a frame before the fabric reset");
     u_ahb.write(ADDR_IRQ_ENABLE, 32'hFF);
 
-    // fabric reset with a core read in flight
+    // Two fabric resets in mid-traffic: the first falls in the data phase
+    // of a core register read, the second finds the bus idle and is followed
+    // by an ID read at the fourth edge after it.
     fork
       run_traffic();
       begin
         @(negedge core_clk);
-        u_ahb.transfer(0, chan_reg(0, CHAN_STATUS), '0);
-        if (!u_ahb.abandoned)
-          fail("the core register read was not cut by the fabric reset");
-      end
-      begin
-        while (!(u_ahb.in_data_phase && u_ahb.waits >= 2))
-          @(negedge fabric_clk);
-        fabric_rst_n = 0;
-        repeat (6) @(negedge fabric_clk);
-        fabric_rst_n = 1;
-        u_ahb.transfer(0, ADDR_ID, '0, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
-        if (u_ahb.error || u_ahb.abandoned || u_ahb.read_data !== ID_VALUE)
-          fail($sformatf("ID read in the first cycle after the fabric reset: %s, 0x%08h",
+        fork
+          u_ahb.transfer(0, chan_reg(0, CHAN_STATUS), '0);
+          begin
+            while (!(u_ahb.in_data_phase && u_ahb.waits >= 2))
+              @(negedge fabric_clk);
+            fabric_reset_pulse(6);
+          end
+        join
+        expect_stranded("core register read in flight at a fabric reset");
+        @(negedge fabric_clk);
+        fabric_reset_pulse(6);
+        probe(0, ADDR_ID, '0, fabric_rise_edge, 4);
+        if (u_ahb.error || u_ahb.timed_out || u_ahb.read_data !== ID_VALUE)
+          fail($sformatf("ID read at the fourth fabric edge after a fabric reset: %s, 0x%08h",
                          u_ahb.error ? "ERROR" : "OKAY", u_ahb.read_data));
         u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after the fabric reset");
         u_ahb.read_check(ADDR_IRQ_STATUS, 32'h0, 32'hF0, "PROTOCOL events after the fabric reset");
@@ -1075,7 +1285,10 @@ module vdec_tb;
       if (u_sink.expected[c] > 0 && u_sink.word_cycle[c][0] - traffic_start < first_word)
         first_word = u_sink.word_cycle[c][0] - traffic_start;
 
-    // core reset with a microcode write in flight
+    // A core reset hits each of two replays, first while beats arrive and
+    // then while the first words leave, with a microcode write in flight.
+    // The write may end OKAY only if it took effect before the reset.
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'hA5);
     for (int pass = 0; pass < 2; pass++) begin
       if (pass > 0)
         program_case();
@@ -1084,23 +1297,30 @@ module vdec_tb;
       u_sink.start();
       u_source.start(traffic_start);
       trigger = traffic_start + (pass == 0 ? 8 : first_word - 4);
+      value = shadow_value(microcode(0, 0)) ^ 32'h0101_0101;
       fork
         begin
           while (cycle < trigger)
             @(negedge core_clk);
-          u_ahb.transfer(1, microcode(0, 0), shadow_value(microcode(0, 0)));
-          if (u_ahb.abandoned || !u_ahb.error)
-            fail("microcode write in flight during a core reset did not end with ERROR");
+          u_ahb.transfer(1, microcode(0, 0), value);
+          write_error = u_ahb.error;
+          if (u_ahb.timed_out)
+            fail("microcode write in flight at a core reset got no response");
         end
         begin
           while (!(u_ahb.in_data_phase && u_ahb.waits >= 2))
             @(negedge fabric_clk);
           $display("core reset at cycle %0d of the case: %0d beats and %0d words had passed", cycle - traffic_start,
                    u_source.next, u_sink.taken);
-          core_reset_phase();
+          core_reset_fall();
         end
       join
+      core_reset_rise(pass == 0 ? 3 : 4);
+      check_core_write(microcode(0, 0), value, write_error, "microcode write in flight at a core reset");
+      u_ahb.read_check(ADDR_IRQ_ENABLE, 32'hA5, 32'hFF, "IRQ_ENABLE after a core reset");
     end
+
+    test_reset_edges();
 
     // the model numbers steps from 0 again after the core reset
     program_case();
@@ -1114,36 +1334,60 @@ module vdec_tb;
     return shadow_valid[address[11:2]] ? shadow[address[11:2]] : 32'h0;
   endfunction
 
-  task automatic core_reset_phase();
+  // A held core register after a write that a core reset met: written when
+  // the write ended OKAY, either value when it ended with ERROR.
+  task automatic check_core_write(input logic [11:0] address, input logic [31:0] value, input bit write_error,
+                                  input string what);
     logic [31:0] data;
-    logic [11:0] address;
-    core_rst_n = 0;
+    u_ahb.read(address, data);
+    if (!write_error && data !== value)
+      fail($sformatf("%s: ended OKAY but 0x%03h reads 0x%08h, not the written 0x%08h", what, address, data, value));
+    if (write_error && data !== value && data !== shadow_value(address))
+      fail($sformatf("%s: 0x%03h reads 0x%08h, neither 0x%08h nor the written 0x%08h", what, address, data,
+                     shadow_value(address), value));
+    shadow[address[11:2]] = data;
+    shadow_valid[address[11:2]] = 1;
+  endtask
+
+  // The case stops at the fall. Words taken up to the third core edge are
+  // the case's own, and from then on none may leave.
+  task automatic core_reset_fall();
+    set_core_reset(0);
     u_source.abandon();
-    @(posedge core_clk);
-    core_reset_watch = 1;
+    while (cycle < core_fall_edge + 3)
+      @(negedge core_clk);
     u_sink.checking = 0;
 
     // a beat waits on the bus through the reset
     u_source.offer_extra(2'd2, 1, 1, 5'd4, 64'h0);
-    repeat (4) @(negedge fabric_clk);
+  endtask
+
+  task automatic core_reset_rise(int probe_edge);
+    logic [11:0] address;
     u_ahb.read_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS during a core reset");
     u_ahb.expect_error(0, chan_reg(1, FRAMES_IN), HSIZE_WORD, "core register read during a core reset");
     repeat (30) @(negedge core_clk);
 
-    // first cycle after the reset
+    // a core register read at the third or fourth fabric edge after the rise
     @(negedge fabric_clk);
-    core_reset_watch = 0;
-    core_rst_n = 1;
-    if (sym_ready !== 1'b0)
-      fail("sym_ready is 1 in the first cycle after a core reset");
-    u_ahb.transfer(0, chan_reg(0, CHAN_CFG), '0, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
-    if (u_ahb.abandoned || !u_ahb.error)
-      fail("core register read in the first fabric cycle after a core reset did not end with ERROR");
+    set_core_reset(1);
+    probe(0, chan_reg(0, CHAN_CFG), '0, core_rise_fabric_edge, probe_edge);
+    if (probe_edge < 4 && (u_ahb.timed_out || !u_ahb.error))
+      fail($sformatf("core register read at fabric edge %0d after core_rst_n rose ended OKAY, expected ERROR",
+                     probe_edge));
+    if (probe_edge >= 4 && (u_ahb.timed_out || u_ahb.error || u_ahb.read_data[7:0] !== 8'h0))
+      fail($sformatf("core register read at fabric edge %0d after core_rst_n rose: %s, CHAN_CFG 0x%08h", probe_edge,
+                     u_ahb.error ? "ERROR" : "OKAY", u_ahb.read_data));
     wait_core_ready();
+
+    // the beat that waited is taken at the fifth core edge and discarded
     for (int i = 0; i < 200 && !u_source.extra_taken; i++)
       @(negedge core_clk);
     if (!u_source.extra_taken)
       fail("beat offered through a core reset was never taken");
+    else if (u_source.extra_cycle != core_rise_edge + 5)
+      fail($sformatf("beat offered through a core reset taken at core edge %0d after the rise, not the fifth",
+                     u_source.extra_cycle - core_rise_edge));
     repeat (16) @(negedge core_clk);
     wait_events(32'h40, 32'hF0, "beat taken after a core reset");
 
@@ -1158,10 +1402,135 @@ module vdec_tb;
     end
     for (int i = 0; i < 1024; i++) begin
       address = 12'(i << 2);
-      if (shadow_valid[i] && !is_cleared_reg(address) && is_core_reg(address))
+      if (shadow_valid[i] && !is_cleared_reg(address) && is_core_reg(address) && address != microcode(0, 0))
         u_ahb.read_check(address, shadow[i], rw_mask(address), "held register after a core reset");
     end
     u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
+  endtask
+
+  // A STATUS read at a given fabric edge after each edge of core_rst_n.
+  task automatic core_reset_status(int fall_count, int rise_count);
+    bit flag;
+    @(negedge fabric_clk);
+    set_core_reset(0);
+    probe(0, ADDR_STATUS, '0, core_fall_fabric_edge, fall_count);
+    flag = fall_count >= 3;
+    if (u_ahb.error || u_ahb.timed_out || u_ahb.read_data[0] !== flag)
+      fail($sformatf("STATUS read at fabric edge %0d after core_rst_n fell: CORE_RESET %b, expected %b", fall_count,
+                     u_ahb.read_data[0], flag));
+    repeat (8) @(negedge fabric_clk);
+    set_core_reset(1);
+    probe(0, ADDR_STATUS, '0, core_rise_fabric_edge, rise_count);
+    flag = rise_count <= 3;
+    if (u_ahb.error || u_ahb.timed_out || u_ahb.read_data[0] !== flag)
+      fail($sformatf("STATUS read at fabric edge %0d after core_rst_n rose: CORE_RESET %b, expected %b", rise_count,
+                     u_ahb.read_data[0], flag));
+    wait_core_ready();
+  endtask
+
+  // A transfer whose address phase completes at a given fabric edge after
+  // fabric_rst_n falls (low) or rises (high), with the pin low for six
+  // fabric cycles.
+  task automatic fabric_reset_probe(input bit writing, input logic [11:0] address, input logic [31:0] data,
+                                    input bit after_rise, input int count);
+    @(negedge fabric_clk);
+    set_fabric_reset(0);
+    fork
+      begin
+        repeat (6) @(negedge fabric_clk);
+        set_fabric_reset(1);
+        if (after_rise)
+          probe(writing, address, data, fabric_rise_edge, count);
+      end
+      if (!after_rise)
+        probe(writing, address, data, fabric_fall_edge, count);
+    join
+  endtask
+
+  // exact reset edges, with no traffic
+  task automatic test_reset_edges();
+    logic [31:0] value;
+    logic [31:0] data;
+    int count;
+    int okay;
+    int refused;
+    bit write_error;
+    bit in_flight;
+
+    // transfers whose address phase the bus completes while the fabric
+    // domain is in reset wait and end with ERROR, and change nothing
+    value = ~shadow_value(seg_pattern(3, 4));
+    fabric_reset_probe(1, seg_pattern(3, 4), value, 0, 4);
+    expect_stranded("core register write with its address phase in a fabric reset");
+    u_ahb.read_check(seg_pattern(3, 4), shadow_value(seg_pattern(3, 4)), '1,
+                     "core register after a write refused in a fabric reset");
+    u_ahb.write(ADDR_IRQ_ENABLE, 32'hFF);
+    fabric_reset_probe(1, ADDR_IRQ_ENABLE, 32'h5A, 1, 2);
+    expect_stranded("IRQ_ENABLE write at the second fabric edge after the rise");
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h0, 32'hFF, "IRQ_ENABLE after a write refused in a fabric reset");
+    fabric_reset_probe(0, ADDR_ID, '0, 1, 3);
+    expect_stranded("ID read at the third fabric edge after the rise");
+
+    // the first address phase out of reset is served
+    fabric_reset_probe(1, ADDR_IRQ_ENABLE, 32'h3C, 1, 4);
+    if (u_ahb.error || u_ahb.timed_out)
+      fail("IRQ_ENABLE write at the fourth fabric edge after the rise was not served");
+    u_ahb.read_check(ADDR_IRQ_ENABLE, 32'h3C, 32'hFF, "IRQ_ENABLE written at the fourth fabric edge after the rise");
+
+    // a fabric reset inside the data phase of a core register write
+    value = shadow_value(microcode(2, 5)) ^ 32'h0F0F_0F0F;
+    fork
+      begin
+        u_ahb.transfer(1, microcode(2, 5), value);
+        expect_stranded("microcode write in flight at a fabric reset");
+      end
+      begin
+        while (!(u_ahb.in_data_phase && u_ahb.waits >= 2))
+          @(negedge fabric_clk);
+        fabric_reset_pulse(6);
+      end
+    join
+    check_core_write(microcode(2, 5), value, 1, "microcode write in flight at a fabric reset");
+
+    // STATUS.CORE_RESET from the third fabric edge after the fall to the
+    // fourth after the rise
+    core_reset_status(2, 3);
+    core_reset_status(3, 4);
+
+    // A core reset falls after 1 to 16 wait states of a microcode write.
+    // Late falls find the acknowledge across and must end OKAY.
+    okay = 0;
+    refused = 0;
+    for (int waits = 1; waits <= 16; waits++) begin
+      value = shadow_value(microcode(1, 3)) ^ (32'h0001_0001 * waits);
+      count = u_ahb.transfers;
+      in_flight = 0;
+      fork
+        begin
+          u_ahb.transfer(1, microcode(1, 3), value);
+          write_error = u_ahb.error;
+          if (u_ahb.timed_out)
+            fail("microcode write in flight at a core reset got no response");
+        end
+        begin
+          while (!(u_ahb.in_data_phase && u_ahb.waits >= waits) && u_ahb.transfers == count)
+            @(negedge fabric_clk);
+          in_flight = u_ahb.transfers == count;
+          set_core_reset(0);
+        end
+      join
+      repeat (8) @(negedge fabric_clk);
+      set_core_reset(1);
+      wait_core_ready();
+      check_core_write(microcode(1, 3), value, write_error, "microcode write in flight at a core reset");
+      if (in_flight && write_error)
+        refused++;
+      if (in_flight && !write_error)
+        okay++;
+    end
+    $display("core reset in a microcode write: %0d ended with ERROR, %0d OKAY with the word written", refused, okay);
+    if (refused == 0 || okay == 0)
+      fail("core resets in a microcode write did not give both outcomes");
   endtask
 
   // test selection
@@ -1182,6 +1551,7 @@ module vdec_tb;
       "fifo_full": test_fifo_full();
       "backpressure": test_backpressure();
       "resets": test_resets();
+      "unterminated": test_unterminated();
       "ahb": test_ahb();
       "noise": test_noise();
       default: fail($sformatf("unknown test %s", test_name));

@@ -2,7 +2,7 @@ module vdec_tb_ahb
   import vdec_tb_pkg::*;
 (
   input  logic        fabric_clk,
-  input  logic        fabric_rst_n,
+  input  int          fabric_cycle,
   output logic        hsel,
   output logic [11:0] haddr,
   output logic [1:0]  htrans,
@@ -12,6 +12,7 @@ module vdec_tb_ahb
   output logic [3:0]  hprot,
   output logic        hmastlock,
   output logic [31:0] hwdata,
+  output logic        hready,
   input  logic [31:0] hrdata,
   input  logic        hreadyout,
   input  logic        hresp
@@ -22,10 +23,25 @@ module vdec_tb_ahb
   // outcome of the last transfer
   logic [31:0] read_data = '0;
   bit error = 0;
-  bit abandoned = 0;
+  bit timed_out = 0;
   int waits = 0;
   bit in_data_phase = 0;
   int transfers = 0;
+  int address_edge = 0;
+  int end_edge = 0;
+
+  // interconnect
+  // The design's hreadyout reaches hready only while the design owns the
+  // data phase. Otherwise another slave or the default slave answers with
+  // no wait state. The bus has no reset here, because fabric_rst_n resets
+  // this slave alone.
+  logic owner = 1'b0;
+
+  always @(posedge fabric_clk)
+    if (hready === 1'b1)
+      owner <= hsel;
+
+  assign hready = owner ? hreadyout : 1'b1;
 
   initial begin
     hsel = 0;
@@ -47,14 +63,15 @@ module vdec_tb_ahb
     in_data_phase = 0;
   endtask
 
-  // One transfer, driven on falling edges. A fabric reset abandons it.
+  // One transfer, driven on falling edges. The address phase completes at
+  // the first rising edge with hready at 1, whatever the state of the slave.
   task automatic transfer(input bit writing, input logic [11:0] address, input logic [31:0] data,
                           input logic [2:0] size = HSIZE_WORD, input logic [1:0] trans = HTRANS_NONSEQ,
                           input bit select = 1, input bit aligned = 0);
     bit error_first;
     bit taken;
     error = 0;
-    abandoned = 0;
+    timed_out = 0;
     waits = 0;
     read_data = 'x;
     error_first = 0;
@@ -68,16 +85,17 @@ module vdec_tb_ahb
     hwrite = writing;
     hsize = size;
     hwdata = '0;
-    while (hreadyout !== 1'b1 || fabric_rst_n !== 1'b1) begin
+    while (hready !== 1'b1) begin
       waits++;
       if (waits > WAIT_LIMIT) begin
-        fail($sformatf("AHB: address phase at 0x%03h never accepted", address));
+        fail($sformatf("AHB: address phase at 0x%03h never completed", address));
         release_bus();
-        abandoned = 1;
+        timed_out = 1;
         return;
       end
       @(negedge fabric_clk);
     end
+    address_edge = fabric_cycle + 1;
     taken = select && trans[1];
     waits = 0;
 
@@ -90,13 +108,7 @@ module vdec_tb_ahb
       return;
     end
     in_data_phase = 1;
-    while (hreadyout !== 1'b1) begin
-      if (fabric_rst_n !== 1'b1) begin
-        abandoned = 1;
-        in_data_phase = 0;
-        hwdata = '0;
-        return;
-      end
+    while (hready !== 1'b1) begin
       if (hresp === 1'b1)
         error_first = 1;
       else if (error_first)
@@ -104,20 +116,15 @@ module vdec_tb_ahb
       waits++;
       if (waits > WAIT_LIMIT) begin
         fail($sformatf("AHB: data phase at 0x%03h never ended", address));
-        abandoned = 1;
+        timed_out = 1;
         in_data_phase = 0;
         return;
       end
       @(negedge fabric_clk);
     end
-    if (fabric_rst_n !== 1'b1) begin
-      abandoned = 1;
-      in_data_phase = 0;
-      hwdata = '0;
-      return;
-    end
 
     // the data phase ends at the next rising edge
+    end_edge = fabric_cycle + 1;
     error = hresp === 1'b1;
     if (hresp !== 1'b0 && hresp !== 1'b1)
       fail($sformatf("AHB: hresp unknown at 0x%03h", address));
@@ -136,23 +143,23 @@ module vdec_tb_ahb
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);
     transfer(1, address, data);
-    if (abandoned || error)
+    if (timed_out || error)
       fail($sformatf("AHB: write of 0x%08h to 0x%03h ended with %s", data, address,
-                     abandoned ? "no response" : "ERROR"));
+                     timed_out ? "no response" : "ERROR"));
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);
     transfer(0, address, '0);
     data = read_data;
-    if (abandoned || error)
-      fail($sformatf("AHB: read of 0x%03h ended with %s", address, abandoned ? "no response" : "ERROR"));
+    if (timed_out || error)
+      fail($sformatf("AHB: read of 0x%03h ended with %s", address, timed_out ? "no response" : "ERROR"));
   endtask
 
   task automatic read_check(input logic [11:0] address, input logic [31:0] expected,
                             input logic [31:0] mask, input string what);
     logic [31:0] data;
     read(address, data);
-    if (!abandoned && !error && (data & mask) !== (expected & mask))
+    if (!timed_out && !error && (data & mask) !== (expected & mask))
       fail($sformatf("%s: 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h",
                      what, address, data, expected, mask));
   endtask
@@ -160,9 +167,9 @@ module vdec_tb_ahb
   task automatic expect_error(input bit writing, input logic [11:0] address, input logic [2:0] size,
                               input string what);
     transfer(writing, address, 32'hA5A5_5A5A, size);
-    if (abandoned || !error)
+    if (timed_out || !error)
       fail($sformatf("%s: %s of 0x%03h with hsize %0d ended %s, expected ERROR", what,
-                     writing ? "write" : "read", address, size, abandoned ? "with no response" : "OKAY"));
+                     writing ? "write" : "read", address, size, timed_out ? "with no response" : "OKAY"));
   endtask
 
 endmodule

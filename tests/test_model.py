@@ -19,7 +19,7 @@ from model.vdec_model import (
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "frames",
-              "fifo_full", "post_reset", "eight_cell")
+              "fifo_full", "post_reset", "eight_cell", "unterminated")
 
 
 def half_rate(name):
@@ -87,8 +87,7 @@ def test_high_snr_every_standard():
             result = run_engine(frames, config.labels, terminated, block)
             for got, want in zip(frame_bits(result), expected):
                 assert len(got) == len(want), name
-                checked = len(want) if terminated else len(want) - 40
-                assert got[:checked] == want[:checked], f"{name}, block {block}"
+                assert got == want, f"{name}, block {block}"
 
 
 def test_terminated_frame_ends_in_zeros():
@@ -103,6 +102,28 @@ def test_terminated_frame_ends_in_zeros():
         assert all(s.erase == (1, 1, 1, 1) for s in steps[len(bits):])
         decoded = frame_bits(run_engine([steps], config.labels, True))[0]
         assert decoded[-6:] == [0] * 6
+
+
+def test_unterminated_frame_decodes_from_its_end_state():
+    # frame A ends in state 45, and frame B follows it at once or after a gap
+    rng = random.Random(15)
+    for code, program in ((codes.CCSDS_HALF, half_rate("1/2")), (codes.DVBS, half_rate("7/8")),
+                          (codes.K5, half_rate("3/4"))):
+        config = config_for(code, program, False)
+        first = [rng.randint(0, 1) for _ in range(94)] + [1, 0, 1, 1, 0, 1]
+        second = [rng.randint(0, 1) for _ in range(60)]
+        start = rng.randrange(STATES)
+        _, end = encode(first, code, start)
+        assert end == 45
+        steps_a = depuncture(frame_values(code, program, first, rng, 0.0, start), config)
+        steps_b = depuncture(frame_values(code, program, second, rng, 0.0, end), config)
+        assert len(steps_a) == len(first) + 6
+        assert all(s.erase == (1, 1, 1, 1) for s in steps_a[len(first):])
+        for gap in (0, 7, 40, 300):
+            result = run_engine([steps_a, steps_b], config.labels, False, padding_before=[0, gap])
+            bits_a, bits_b = frame_bits(result)
+            assert bits_a == first + [0] * 6, (code.name, gap)
+            assert bits_b == second + [0] * 6, (code.name, gap)
 
 
 def shadow_trellis(records, labels, terminated):
@@ -290,9 +311,10 @@ def test_output_words():
     config = config_for(codes.CCSDS_HALF, half_rate("1/2"), False)
     steps_a = depuncture([0] * 2 * 10, config, frame=0)
     steps_b = depuncture([0] * 2 * 100, config, frame=1)
+    assert len(steps_a) == 16 and len(steps_b) == 106
     result = run_engine([steps_a, steps_b], config.labels, False)
     assert [(w.frame, w.count, w.last) for w in result.words] == [
-        (0, 10, True), (1, 22, False), (1, 32, False), (1, 32, False), (1, 14, True)]
+        (0, 16, True), (1, 16, False), (1, 32, False), (1, 32, False), (1, 26, True)]
     assert len(result.records) == 4 * 256
 
 

@@ -12,11 +12,13 @@ from model import codes
 from model.vdec_model import (
     HEADER, END_MARK, VALUES_PER_BEAT, Beat, ChannelConfig, Step, block_length, channel_address,
     CHAN_CFG, chan_cfg_word, encode, encode_word, frame_bits, labels_from_code, puncture,
-    register_writes, run_engine, segment_schedule, soft_values,
+    register_writes, run_engine, segment_schedule, soft_values, UNTERMINATED_FLUSH,
 )
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from eight_cell_cases import eight_cell_cases
+
 LEAD = 3
-UNCHECKED_TAIL = 40
 
 
 @dataclass
@@ -71,18 +73,24 @@ def frames_of(rng, code, lengths):
     return [terminated_frame(rng, code, n) for n in lengths]
 
 
-def crossing_lengths(rng, blocks, shorts, block=256):
+def crossing_lengths(rng, blocks, shorts, appended, block=256):
     # from a block boundary on: in each block a few short frames, then one
-    # that ends 1 to 12 steps into the next block
+    # that ends 1 to 12 steps into the next block; lengths are in data bits,
+    # and each frame takes its appended steps on top
     lengths = []
     overhang = 0
     for b in range(blocks):
         short = [rng.randint(2, 10) for _ in range(shorts[b % len(shorts)])]
         reach = rng.randint(1, 12)
         lengths.extend(short)
-        lengths.append(block - overhang - sum(short) + reach)
+        lengths.append(block - overhang - sum(short) - appended * (len(short) + 1) + reach)
         overhang = reach
     return lengths
+
+
+def ending_in(rng, data, state):
+    # data bits whose last six leave the encoder in state
+    return random_bits(rng, data - 6) + [(state >> i) & 1 for i in range(6)]
 
 
 # case list
@@ -138,14 +146,14 @@ def build_cases():
                    frames_of(rng, codes.DAB, [codes.DAB_FIC_STEPS] * 3), 3.2, start=6),
     }))
 
-    # A 5-step frame ahead of the 7/8 stream puts the first steps of blocks
-    # 1 and 8 at position 13 of their beats. All engines start together, so
-    # their blocks end in the same cycle.
+    # A 13-bit frame and its six appended steps ahead of the 7/8 stream put
+    # the first steps of blocks 1 and 8 at position 13 of their beats. All
+    # engines start together, so their blocks end in the same cycle.
     cases.append(Case("r1_worst", 5, {
-        0: Channel(codes.CCSDS, rate("7/8"), False, stream(rng, 5, 2150), 2.0),
-        1: Channel(codes.CCSDS_HALF, half, False, stream(rng, 2155), 3.0),
-        2: Channel(codes.DVBS, half, False, stream(rng, 2155), 3.0),
-        3: Channel(codes.WLAN, wlan_half, False, stream(rng, 2155), 3.0),
+        0: Channel(codes.CCSDS, rate("7/8"), False, stream(rng, 13, 2150), 2.0),
+        1: Channel(codes.CCSDS_HALF, half, False, stream(rng, 2169), 3.0),
+        2: Channel(codes.DVBS, half, False, stream(rng, 2169), 3.0),
+        3: Channel(codes.WLAN, wlan_half, False, stream(rng, 2169), 3.0),
     }))
 
     # Channel 0 fills the mark store with 16 frames in block 0, so its 17th
@@ -158,7 +166,8 @@ def build_cases():
     # backed-up FIFO reads a word only every other cycle and a one-step frame
     # takes a word.
     marks_rng = random.Random(62)
-    marks = crossing_lengths(marks_rng, 16, (3, 2, 1, 0)) + [marks_rng.randint(2, 6) for _ in range(24)]
+    marks = crossing_lengths(marks_rng, 16, (3, 2, 1, 0), UNTERMINATED_FLUSH)
+    marks += [marks_rng.randint(2, 6) for _ in range(24)]
     cases.append(Case("frames", 6, {
         0: Channel(codes.CCSDS_HALF, half, False,
                    stream(rng, 1, 3, 8, 5, 2, 8, 4, 6, 8, 3, 7, 5, 8, 2, 6, 8) + stream(marks_rng, *marks),
@@ -193,6 +202,23 @@ def build_cases():
                    [wlan_frame(rng, n) for n in (198, 300)], 2.4, start=2),
     }, cells=8, cycles_per_step=2))
 
+    # Unterminated frames that end in a state other than 0, each followed at
+    # once by the next frame of its channel, so that a frame's last bits
+    # come from its best end state and not from the steps after it.
+    ends_rng = random.Random(45)
+
+    def ending(lengths, states, tail):
+        return [ending_in(ends_rng, n, s) for n, s in zip(lengths, states)] + stream(ends_rng, tail)
+
+    cases.append(Case("unterminated", 10, {
+        0: Channel(codes.CCSDS_HALF, half, False, ending((300, 41, 170), (45, 63, 1), 90), 2.0),
+        1: Channel(codes.DVBS, rate("7/8"), False, ending((250, 99, 180), (32, 45, 17), 60), 1.2, start=2),
+        2: Channel(codes.K5, rate("3/4"), False, ending((140, 220, 37), (62, 5, 45), 120), 1.4, start=4),
+        3: Channel(codes.WLAN, codes.wlan_program("2/3"), False, ending((64, 310, 128), (33, 45, 40), 75), 1.5,
+                   start=6),
+    }))
+
+    cases.extend(eight_cell_cases(Case, Channel))
     return cases
 
 
@@ -315,10 +341,7 @@ def write_case(case, folder):
         decoded = frame_bits(result)
         for bits, info in zip(decoded, t.info):
             assert len(bits) == len(info)
-            # an unterminated frame ends in a forced state 0, so its last
-            # bits are left out of the error count
-            checked = len(info) if channel.terminated else max(0, len(info) - UNCHECKED_TAIL)
-            errors += sum(a != b for a, b in zip(bits[:checked], info[:checked]))
+            errors += sum(a != b for a, b in zip(bits, info))
         raw += sum((v >= 8) != b for v, b in zip(t.values, t.sent))
         summary.append(sum(len(s) for s in t.steps))
     words.sort(key=lambda w: (w.first_step // block, w.channel, w.first_step))
