@@ -5,7 +5,9 @@ set macro_masters {fakeram7_128x64}
 
 # floorplan
 set utilization 0.53
-set route_growth 1.12
+# the first routed engine grew 2.5% from its synthesized cells, scan and hold
+# buffers included, against the 12% first allowed
+set route_growth 1.03
 set hold_buffers_per_macro_input 5
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set core_margin 1.08
