@@ -260,10 +260,13 @@ signoff-early: signoff-early-engine signoff-early-top
 # every level from its netlist to GDS, then one whole sign-off at a time,
 # the engine first, since the top's check of levels reads its run
 # and the project's own checks, every one run whatever the others gave
+# SIGNOFF_ARGS=--record writes the figures of a release run to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds
 	@status=0; \
-	signoff run -j $(THREADS) signoff/vdec_engine.toml --out $(B)/signoff/vdec_engine || status=1; \
-	signoff run -j $(THREADS) signoff/vdec_top.toml --out $(B)/signoff/vdec_top || status=1; \
+	signoff run -j $(THREADS) signoff/vdec_engine.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_engine || status=1; \
+	signoff run -j $(THREADS) signoff/vdec_top.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -553,9 +553,9 @@ The engine's outline is derived from its synthesized netlist: cell area, the
 growth of the scan flops, about five hold buffers on each SRAM input, 12%
 growth to routing, the macros and the taps, at 53% utilization of the core,
 on a shape that makes the top 2.2 times as wide as it is tall. For the first
-synthesis (:doc:`../runs/first_placement`) this gives an engine of 183.06 x
-88.02 um and a block of 415.15 x 190.08 um (aspect 2.18). The outline is
-fixed at RTL freeze (below).
+synthesis (:doc:`../runs/first_placement`) this gave an engine of 183.06 x
+88.02 um and a block of 415.15 x 190.08 um (aspect 2.18). The outline was
+derived again and fixed at RTL freeze (below).
 
 Inside an engine the flow again runs west to east along the spine edge: the
 step input and the branch metric unit at the west end, the trellis array in
@@ -636,5 +636,8 @@ tied to the top's aspect of 2.2 (core width = 2.2 x core height - 7.99 um,
 from the strips and channels of the top) gives a core of 175.4 x 83.4 um and,
 with the 1.08 um margin, an engine of 177.5 x 85.5 um. The top is then
 404.1 x 185.1 um (aspect 2.18), with the same strips, spine and channel.
-These outlines are the frozen ones; the floorplan script reaches them with a
-routing growth of 1.03, which the next pass adopts.
+These outlines are the frozen ones. The floorplan script reaches them with a
+routing growth of 1.03, and its rounding to the site grid, to whole row pairs
+and to the M5 pitch of the engine columns gives an engine of 178.254 x
+85.860 um (core 176.09 x 83.70 um) and a block of 405.648 x 185.760 um
+(aspect 2.18), which the second pass routed (:doc:`../runs/second_pass`).

@@ -2,15 +2,15 @@ name,figure,value
 vdec_engine,bench_bits_per_cycle,4
 vdec_engine,bench_cycles,4381
 vdec_engine,bench_max_latency_cycles,1054
-vdec_engine,cell_area_um2,4797.48
-vdec_engine,core_area_um2,15532.1
-vdec_engine,die_area_um2,16112.9
+vdec_engine,cell_area_um2,4787.12
+vdec_engine,core_area_um2,14739.1
+vdec_engine,die_area_um2,15304.9
 vdec_engine,excepted_endpoints,0
 vdec_engine,exceptions,1
-vdec_engine,hold_slack_ns,0.012521
+vdec_engine,hold_slack_ns,0.009697
 vdec_engine,period_ns,1.111
-vdec_engine,power_mw,41.3657
-vdec_engine,setup_slack_ns,0.104932
+vdec_engine,power_mw,41.4331
+vdec_engine,setup_slack_ns,0.065055
 vdec_engine,synth_cells,30093
 vdec_engine,timed_endpoints,20330
-vdec_engine,wire_length_um,208541
+vdec_engine,wire_length_um,209732
