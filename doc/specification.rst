@@ -257,7 +257,10 @@ scale, and Eb/N0 = 36 / (2 R sigma^2) for code rate R.
 
 Near a bit error rate of 1e-4 at rate 7/8, blocks of 96 steps lose about
 0.4 dB against 256 and blocks of 64 more than 1 dB, while 128 loses about
-0.14 dB. At rate 1/2 the block length makes no difference.
+0.14 dB. At rate 1/2 the block length makes no difference. These figures come
+from one seed for each point, with Eb/N0 taken before the 4-bit quantization
+and the losses read off by interpolation; the script that ran the model for
+them was a one-off and is not kept.
 
 Frames and padding
 ------------------

@@ -66,6 +66,17 @@ foreach {name row column orient} $engines {
 set spine_middle [expr {$south_y + $engine_height + ($north_y - $south_y - $engine_height) / 2}]
 set fifo_y(north) [expr {$spine_middle + $fifo_row_gap / 2}]
 set fifo_y(south) [expr {$spine_middle - $fifo_row_gap / 2 - $fifo_height}]
+
+# The FIFOs' M5 straps end at the macro's edge. An M6 strap of the core grid
+# that crosses that edge gets a via only partly on it, which bends M6, so the
+# edges facing the spine go to the middle of the gap between two M6 pairs.
+set m6_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set m6_gap_middle [expr {$core_margin + $m6_strap_pitch / 2 - $m6_strap_width / 2 + ($m6_strap_pitch + $m6_pair) / 2}]
+set edge [expr {$fifo_y(south) + $fifo_height}]
+set edge [expr {$m6_gap_middle + round(($edge - $m6_gap_middle) / $m6_strap_pitch) * $m6_strap_pitch}]
+set fifo_y(south) [expr {$edge - $fifo_height}]
+set edge [expr {$m6_gap_middle + round(($fifo_y(north) - $m6_gap_middle) / $m6_strap_pitch) * $m6_strap_pitch}]
+set fifo_y(north) $edge
 set track 0.048
 foreach name $fifos {row column} {north 0 south 0 north 1 south 1} {
   set x [expr {$core_margin + $column * ($fifo_width + $fifo_pair_channel)}]
