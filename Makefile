@@ -176,6 +176,10 @@ GDS_LEFS_vdec_top = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_256x32.lef $(B)/vdec_eng
 GDS_CELLS_vdec_engine = $(KIT_GDS)
 GDS_CELLS_vdec_top = $(KIT_GDS) $(B)/vdec_engine/final.gds
 
+# the kit set-up writes these; naming it as their maker keeps make from
+# judging them by a listing of the kit folder taken before it ran
+$(KIT_LEFS) $(KIT_GDS) $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_256x32.lef: $(KIT_MANIFEST) ;
+
 define gds_stream
 $(B)/$(1)/gds.stamp: FORCE | $(B)/$(1)/final.odb $(GDS_CELLS_$(1)) $(GDS_LEFS_$(1))
 	$$(call stamp,$(B)/$(1)/final.def $(GDS_CELLS_$(1)) $(GDS_LEFS_$(1)) flow/gds.py)
