@@ -305,18 +305,36 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
 floorplan-check: $(B)/vdec_engine/$(CI_STAGE).odb
 	python3 $(FLOORPLAN_CHECK) --def $(B)/vdec_engine/$(CI_STAGE).def --settings flow/settings/vdec_engine.tcl --kit $(KIT_DIR)
 
+# the top's mutants, the longest gate, run beside the others
+SIDE_GATES := signoff-mutants-vdec_top
+MAIN_GATES := $(filter-out $(SIDE_GATES),$(TEST_GATES))
+
 test:
-	@passed=0; failed=0; failures=""; \
-	for gate in $(TEST_GATES); do \
-	  echo "=== $$gate"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$gate; then \
-	    passed=$$((passed + 1)); echo "PASS $$gate ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$gate"; echo "FAIL $$gate ($$(( $$(date +%s) - start )) s)"; \
-	  fi; \
-	done; \
-	if [ $$failed -gt 0 ]; then echo "failed:$$failures"; fi; \
+	@mkdir -p $(B); \
+	run_gates() { \
+	  for gate in "$$@"; do \
+	    echo "=== $$gate"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$gate; then \
+	      echo "PASS $$gate ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	      echo "FAIL $$gate ($$(( $$(date +%s) - start )) s)"; \
+	    fi; \
+	  done; \
+	}; \
+	run_gates $(SIDE_GATES) > $(B)/test_side.log 2>&1 & side=$$!; \
+	run_gates $(MAIN_GATES) | tee $(B)/test_main.log; \
+	wait $$side; \
+	echo "=== beside the others: $(SIDE_GATES)"; \
+	cat $(B)/test_side.log; \
+	results=$$(cat $(B)/test_main.log $(B)/test_side.log | grep -E '^(PASS|FAIL) [a-z0-9_-]+ \([0-9]+ s\)$$'); \
+	passed=$$(echo "$$results" | grep -c '^PASS'); \
+	failed=$$(echo "$$results" | grep -c '^FAIL'); \
+	expected=$(words $(TEST_GATES)); \
+	if [ $$((passed + failed)) -ne $$expected ]; then \
+	  echo "$$((passed + failed)) of $$expected gates reported"; failed=$$((failed + expected - passed - failed)); \
+	fi; \
+	if [ $$failed -gt 0 ]; then echo "failed: $$(echo "$$results" | grep '^FAIL' | cut -d' ' -f2 | tr '\n' ' ')"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
