@@ -117,6 +117,9 @@ unterminated frame whose last six data bits leave the encoder in state 45,
 with CCSDS 1/2, DVB-S 7/8 and K = 5 at rate 3/4, and follows it by a second
 frame at once or after 7, 40 or 300 padding steps. Without noise, both frames
 must decode to their data bits followed by six zero bits.
+``test_mark_release_waits_at_block_boundaries`` holds the ``mark_release``
+case to its purpose: on every channel the 17th and 33rd frames start at steps
+1024 and 2048, after the marks of blocks 0 and 4 are freed.
 
 What every case run checks
 --------------------------
@@ -225,8 +228,13 @@ of its own name unless ``+case=NAME`` names another.
        steps after it, so that the merge pointer's marks set the decode
        pointer's start state, and 24 short frames that wait for entries freed
        a block at a time. Bit-exact, latency of every frame that is not
-       exempt.
-     - R2, R8
+       exempt. After a core reset the ``mark_release`` case follows: on every
+       channel 16 short frames in block 0 and 16 in block 4, and the frame
+       after each 16 held back so that its first step reaches the engine in
+       the cycle in which the engine takes step 1023 or 2047, which frees the
+       marks. That step then waits for exactly one cycle while the next step
+       arrives. Bit-exact.
+     - R2, R8, engine input queue
    * - ``+test=fifo_full``
      - Channel 0 beats all offered at once between paced beats of the other
        channels. The bus must be held while channel 0's FIFO is full: taken
@@ -406,7 +414,8 @@ Results
    * - ``frames``
      - pass
      - 11 frames held to the bound, 89 exempt, max latency 1,967 (an
-       exempt frame of channel 0)
+       exempt frame of channel 0); then ``mark_release``, all 132 frames
+       exempt, max latency 1,042
    * - ``fifo_full``
      - pass
      - held at a fill of at least 133 beats
@@ -440,10 +449,12 @@ Mutants inside ``fakeram7_128x64`` and ``fakeram7_256x32`` are left out of
 the draw (``[[mutants.keep]]`` at both levels), because these are the
 simulation models of the kit's SRAM macros and not design logic.
 
-The mutant figures below were measured before the six appended steps of
-unterminated frames, the three-flop reset synchronizers and the stranded
-transfers of the AHB-Lite slave, and before the ``unterminated`` run and
-the reset edge checks. They have not been measured again since.
+The top's mutant figures below were measured before the six appended steps
+of unterminated frames, the three-flop reset synchronizers and the stranded
+transfers of the AHB-Lite slave, and before the ``unterminated`` run and the
+reset edge checks. They have not been measured again since. The engine's
+figures come from sign-off's mutants group on the current RTL and bench, with
+the ``mark_release`` phase of the ``frames`` run.
 
 .. list-table:: Mutants caught, against bars of 26 of 30 and 14 of 20
    :header-rows: 1
@@ -457,16 +468,28 @@ the reset edge checks. They have not been measured again since.
      - 20 of 20 (one more set aside and redrawn)
      - 9 to 11 minutes
    * - ``vdec_engine``, tested where it stands
-     - 29 of 30
-     - 19 of 20
-     - 4.5 minutes
+     - 30 of 30
+     - 19 of 20 (one more proved equivalent and redrawn)
+     - 4.8 minutes
 
 The ``frames`` run catches the engine's admission of a 17th frame, the
 release of marks and the compare bits of the merge pointer's marks, and the
 ``noise`` run catches the depuncturer's step mask and the marks of an engine
 other than ``u_engine0``. Sign-off set aside, without proof, a mutant of the
 channel 3 FIFO that loads the write buffer on every beat, as one that changes
-only the order of words. It was not analysed further. These mutants survive:
+only the order of words. It was not analysed further.
+
+The ``mark_release`` phase of the ``frames`` run catches the engine's input
+queue losing bit 0 of its count in the test for an empty queue. That mutant
+drops a step whenever the queue holds exactly one step while a step is taken
+and another arrives, which needs a wait of exactly one cycle with steps
+arriving in every cycle. A first step that reaches the engine in the cycle of
+the step that frees the marks it waits for is such a wait. The offsets of the
+case were set with a copy of the RTL that prints these waits: seven of the
+eight waits of the phase last exactly one cycle, and in the eighth the first
+step arrives two cycles early.
+
+These mutants survive:
 
 .. list-table::
    :header-rows: 1
@@ -483,19 +506,29 @@ only the order of words. It was not analysed further. These mutants survive:
        but the first wait state
      - A master that keeps to AHB-Lite holds ``hwdata`` through the wait
        states, so no legal transfer shows the difference.
-   * - ``vdec_engine``: the engine's input queue loses bit 0 of its count in
-       the test for an empty queue
-     - It shows only when the engine holds one step for exactly one cycle
-       while steps keep arriving: a block period that starts with one word
-       still in its output buffer, or a first step that arrives one cycle
-       before a mark is freed. The specification fixes neither cycle, and no
-       run hits it.
    * - ``vdec_engine``: position 0 of slot 4 of reversal buffer 0 is written
        on every write to the slot
-     - The decode pointer fills a slot from its last step down, so position 0
-       takes the slot's last write, which is its own bit. The mutant is
-       equivalent in use, but the proof does not finish on a design of this
-       size.
+     - Equivalent while ``scan_en`` is 0, as shown below. Sign-off's own
+       proof does not finish on a design of this size.
+
+The reversal buffer mutant changes only the writes of positions 1 to 31 of
+slot 4 of buffer 0 (block offsets 129 to 159), which also load position 0. The
+slot's clock gate opens only for the slot's own writes while ``scan_en`` is 0,
+so no other cycle differs. The decode pointer reads once for every step that
+the engine takes, at block offset 255 - (t mod 256) for step t, and a core
+reset returns it to offset 255. Every fill of a buffer therefore writes the
+offsets from 255 down to 0 in order and ends at offset 0, and in every fill
+the last write to the slot is offset 128, which writes position 0 with its
+own code in both designs. A buffer is read only while it is busy, from the
+end of its fill until its last slot has been read. It is written again only
+in the next block period that fills it, whose first step the engine takes only
+once the buffer has emptied. A core reset clears the busy flags and the read
+pipeline, so no part of a fill cut by the reset is ever read. At every read
+of the slot both designs therefore hold the same codes. With ``scan_en`` at 1
+the RTL mutant would load position 0 in every cycle, but in the netlist the
+chains then shift and no store holds its value in either design. The
+eight-cell build has four slots per buffer, so the mutant does not arise
+there.
 
 Coverage
 ~~~~~~~~

@@ -682,6 +682,18 @@ module vdec_tb;
                      FIFO_BEATS));
   endtask
 
+  // After a core reset, frames whose first step reaches the engine in the
+  // cycle of the step that frees the marks they wait for, so that it waits
+  // there for exactly one cycle while the next step arrives.
+  task automatic test_frames();
+    int cycles;
+    test_case(case_name, 1, 1);
+    core_reset_pulse(cycles);
+    wait_core_ready();
+    u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
+    test_case("mark_release", 1, 1);
+  endtask
+
   task automatic test_backpressure();
     u_sink.random_ready = 1;
     test_case(case_name, 0, 1);
@@ -1546,8 +1558,9 @@ module vdec_tb;
     power_on_reset();
     case (test_name)
       "workload": test_workload();
-      "standards_a", "standards_b", "dab", "frames", "r1_worst", "eight_cell":
+      "standards_a", "standards_b", "dab", "r1_worst", "eight_cell":
         test_case(case_name, 1, test_name != "r1_worst" && test_name != "eight_cell");
+      "frames": test_frames();
       "fifo_full": test_fifo_full();
       "backpressure": test_backpressure();
       "resets": test_resets();

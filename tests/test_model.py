@@ -19,7 +19,7 @@ from model.vdec_model import (
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "frames",
-              "fifo_full", "post_reset", "eight_cell", "unterminated")
+              "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release")
 
 
 def half_rate(name):
@@ -367,6 +367,19 @@ def test_frames_fill_the_mark_store():
     # frames that end a few steps into a block
     crossing = [last % 256 for first, last in zip(firsts, lasts) if first // 256 != last // 256]
     assert len(crossing) >= 12 and max(crossing) < 12
+
+
+def test_mark_release_waits_at_block_boundaries():
+    # on every channel the 17th and 33rd frames wait for the marks of blocks
+    # 0 and 4, which the steps 1023 and 2047 free
+    results = decoded_case("mark_release")
+    assert sorted(results) == [0, 1, 2, 3]
+    for result in results.values():
+        firsts = [r.number for r in result.records if r.step.first]
+        lasts = [r.number for r in result.records if r.step.last]
+        assert len(firsts) == 33
+        assert lasts[15] < 256 and firsts[16] == 1024
+        assert firsts[16] <= lasts[31] < 1280 and firsts[32] == 2048
 
 
 def test_mark_store_holds_sixteen_frames():

@@ -2,7 +2,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -10,8 +10,8 @@ sys.path.insert(0, str(ROOT))
 
 from model import codes
 from model.vdec_model import (
-    HEADER, END_MARK, VALUES_PER_BEAT, Beat, ChannelConfig, Step, block_length, channel_address,
-    CHAN_CFG, chan_cfg_word, encode, encode_word, frame_bits, labels_from_code, puncture,
+    HEADER, END_MARK, MARK_ENTRIES, VALUES_PER_BEAT, Beat, ChannelConfig, Step, block_length,
+    channel_address, CHAN_CFG, chan_cfg_word, encode, encode_word, frame_bits, labels_from_code, puncture,
     register_writes, run_engine, segment_schedule, soft_values, UNTERMINATED_FLUSH,
 )
 
@@ -30,6 +30,7 @@ class Channel:
     sigma: float
     start: int = 0
     all_at_once: bool = False
+    holds: dict = field(default_factory=dict)
     config: ChannelConfig = None
 
     def __post_init__(self):
@@ -86,6 +87,27 @@ def crossing_lengths(rng, blocks, shorts, appended, block=256):
         lengths.append(block - overhang - sum(short) - appended * (len(short) + 1) + reach)
         overhang = reach
     return lengths
+
+
+def release_holds(frames, appended, offsets, block=256):
+    # Cycles by which the frame after every 16 is held back, so that its first
+    # step reaches the engine offset cycles after the step that frees the 16
+    # marks. The other frames are sent a few cycles early, so that they follow
+    # each other with no padding whatever the bus and the FIFO add.
+    holds = {}
+    position = 0
+    release = 4 * block - 1
+    for number, bits in enumerate(frames):
+        if number and number % MARK_ENTRIES == 0:
+            offset = offsets[number // MARK_ENTRIES - 1]
+            holds[number] = release + offset - position
+            position = release + offset
+            release += max(1, offset) + 4 * block - 1
+        elif number % MARK_ENTRIES == 1:
+            holds[number] = -2 * LEAD
+            position -= 2 * LEAD
+        position += len(bits) + appended
+    return holds
 
 
 def ending_in(rng, data, state):
@@ -218,6 +240,23 @@ def build_cases():
                    start=6),
     }))
 
+    # Each channel puts 16 short frames into block 0 and 16 more into block 4,
+    # and the frame after each 16 is held back so that its first step reaches
+    # the engine in the cycle in which the engine takes step 1023 or 2047, the
+    # step that frees the marks. That step then waits for exactly one cycle
+    # while the next step arrives. The bus and the FIFO move each channel's
+    # steps by a few cycles against the pacing, so the offsets were found in
+    # simulation.
+    release_rng = random.Random(1023)
+    release_offsets = ((3, 1), (0, 0), (-1, 0), (1, 0))
+    release = {}
+    for c, offsets in enumerate(release_offsets):
+        lengths = [release_rng.randint(2, 6) for _ in range(2 * MARK_ENTRIES)] + [release_rng.randint(40, 80)]
+        frames = stream(release_rng, *lengths)
+        release[c] = Channel(codes.CCSDS_HALF, half, False, frames, 3.0, start=9 * c,
+                             holds=release_holds(frames, UNTERMINATED_FLUSH, offsets))
+    cases.append(Case("mark_release", 11, release))
+
     cases.extend(eight_cell_cases(Case, Channel))
     return cases
 
@@ -239,7 +278,9 @@ def channel_traffic(channel, rng):
     state = 0 if channel.terminated else rng.randrange(64)
     traffic = ChannelTraffic([], [], [], [], [])
     channel_steps = 0
+    held = 0
     for number, bits in enumerate(channel.frames):
+        held += channel.holds.get(number, 0)
         if channel.terminated:
             state = 0
         outputs, state = encode(bits, code, state)
@@ -281,7 +322,7 @@ def channel_traffic(channel, rng):
             for i, v in enumerate(chunk):
                 data |= v << (4 * i)
             last = b + VALUES_PER_BEAT >= len(values)
-            traffic.beats.append((channel_steps + value_step[b], Beat(0, 0, b == 0, last, len(chunk), data)))
+            traffic.beats.append((channel_steps + held + value_step[b], Beat(0, 0, b == 0, last, len(chunk), data)))
 
         traffic.steps.append(frame_steps)
         traffic.info.append(bits + [0] * config.appended_steps)
