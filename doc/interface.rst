@@ -29,7 +29,9 @@ Clocks and resets
    * - ``fabric_clk``
      - in
      - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``core_clk``. Clocks
-       the AHB-Lite slave and its registers.
+       the AHB-Lite slave and its registers. The crossings between the two
+       clocks hold at any ratio of their frequencies, the fabric clock at
+       450 MHz or slower.
    * - ``fabric_rst_n``
      - in
      - Fabric reset, active low, asynchronous. The fabric domain enters reset

@@ -46,9 +46,8 @@ module vdec_event_sync (
       seen_toggle <= arrived_toggle;
   end
 
-  // The reset falls at any time when it comes from the other domain's flag,
-  // and the two flops can take it in different cycles. Masking the pulse with
-  // it keeps that cycle from raising an event.
+  // In the cycle in which the reset is asserted the two flops still hold
+  // values from before it, so the pulse is masked with the reset.
   assign destination_pulse = destination_rst_n && (arrived_toggle != seen_toggle);
 
   vdec_sync_bit u_return (
