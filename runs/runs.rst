@@ -232,3 +232,80 @@ reached does not give.
      - 0
      - 90% with engines
      - :doc:`top_grid`
+   * - 20
+     - 70515f6
+     - vdec_engine
+     - final, GDS and views on the frozen outline (growth to routing 1.03)
+     - +68.8 (router)
+     - 0
+     - +10.5 (router)
+     - none
+     - 0
+     - die 178.254 x 85.860 um, 52% (router)
+     - :doc:`second_pass`
+   * - 21
+     - 70515f6
+     - vdec_top
+     - final, GDS and views on the engine of run 20; own checks (flat timing, scan shift, reset simulation, reset structure) pass
+     - +36.8 (router)
+     - 0
+     - +12.2 (router)
+     - none
+     - 0
+     - die 405.648 x 185.760 um; 29,061 cells
+     - :doc:`second_pass`
+   * - 22
+     - 70515f6
+     - vdec_engine
+     - whole sign-off with record: SIGNOFF PASS
+     - +65.1
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 52.5%; IR 0.30%; 41.4 mW
+     - :doc:`second_pass`
+   * - 23
+     - 70515f6
+     - vdec_top
+     - sign-off's layout checks, drc and levels on run 21: drc fails M6.AUX.3 at 12 points
+     - +41.3
+     - 0
+     - +12.0
+     - none
+     - 12
+     - 90% with engines
+     - :doc:`second_pass`
+   * - 24
+     - work tree after 70515f6
+     - vdec_top
+     - west strip 12 um wider, to global route: stopped by the 7% gate (-82.6 ps after repair); not adopted
+     - -82.6 (global route)
+     - -
+     - -
+     - -
+     - -
+     - die 417.744 um wide; 21,127 cells placed
+     - :doc:`second_pass`
+   * - 25
+     - work tree after 70515f6
+     - vdec_top
+     - the router's crosstalk cures off in the route stage, to detailed route; not adopted
+     - -14.5 (routed, before the final repair)
+     - -
+     - +11.0 (router)
+     - none
+     - -
+     - 22,923 cells against 29,061
+     - :doc:`second_pass`
+   * - 26
+     - a5e47a8
+     - vdec_top
+     - FIFO rows snapped between M6 pairs; final, GDS and views
+     - +41.0 (router)
+     - 0
+     - +12.8 (router)
+     - none
+     - -
+     - 29,203 cells
+     - :doc:`second_pass`
