@@ -46,7 +46,8 @@ Testbench structure
        generators, and the failure counter.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (1.111 ns when it is
-absent). ``fabric_clk`` runs at 2.222 ns and starts 0.377 ns late. At the
+absent). ``fabric_clk`` runs at 2.222 ns and starts 0.377 ns late, apart
+from the last phase of the ``ahb`` run, which slows it. At the
 bench's resolution of 1 ps the core half period rounds to 0.556 ns, so the two
 clocks drift slowly against each other, as asynchronous clocks do. The bench
 drives and samples
@@ -103,7 +104,8 @@ The bench reads the cases from ``tests/cases``, or from the folder that
 ``+cases=DIR`` names. Beat i + 1 is offered only after beat i was taken. The earliest cycles pace
 each channel at one step per cycle with a lead of 3 cycles, so traffic that
 the design keeps up with never fills a FIFO. The words of one channel must
-leave in file order. The interleaving between channels is free. The model
+leave in file order. The interleaving between channels is free, except in
+the ties that the ``merger_turns`` case sets up (see Merger turns). The model
 numbers steps from 0 after each core reset, so a case is replayed only after
 a core reset or after its channel's engine has gone idle.
 
@@ -120,6 +122,12 @@ must decode to their data bits followed by six zero bits.
 ``test_mark_release_waits_at_block_boundaries`` holds the ``mark_release``
 case to its purpose: on every channel the 17th and 33rd frames start at steps
 1024 and 2048, after the marks of blocks 0 and 4 are freed.
+``test_merger_turns_tie_after_channel_1`` does the same for ``merger_turns``.
+It takes the beats on the bus in file order, one a cycle, derives the cycle
+in which each block's words reach the merger as the bench does, and runs the
+model's ``merger_order`` on them. The first words of every block of channels
+0, 2 and 3 must arrive together, half a block period away from channel 1,
+and leave as 2, 3, 0 right after a word of channel 1.
 
 What every case run checks
 --------------------------
@@ -207,8 +215,9 @@ of its own name unless ``+case=NAME`` names another.
    * - ``+test=r1_worst``
      - A rate 7/8 block start at beat position 13 while the other three
        engines finish blocks in the same cycle. Bit-exact, latency of every
-       word, no exempt frame.
-     - R1
+       word, no exempt frame. After a core reset the ``merger_turns`` case
+       follows (see Merger turns below).
+     - R1, output merger
    * - ``+test=unterminated``
      - Unterminated frames that end in states other than 0 (45 on every
        channel, and 63, 1, 32, 17, 62, 5, 33 and 40), each followed at once
@@ -342,6 +351,42 @@ frame per channel) and goes through these steps:
 #. The case is programmed again and must decode bit-exact within the latency
    bound.
 
+Merger turns
+~~~~~~~~~~~~
+
+Between words that have waited equally long, the merger takes the channels
+in turn, starting after the last channel served. The bench sees only the
+east port, so it can check this rule only where it knows that words reached
+the merger in the same cycle. Every engine's pipeline has the same fixed
+length, with one spine register each, so an engine that waits for a beat
+takes the beat's first step a fixed number of cycles after the beat was
+taken, the same for every channel, and the words of block k leave at the
+start of block period k + 4.
+
+In the ``merger_turns`` case every channel carries one unterminated CCSDS
+rate 1/2 frame of 2,560 data bits in full beats, so beat i carries steps 8i
+to 8i + 7. Channels 0, 2 and 3 start in consecutive cycles, take their first
+beats at the line rate, and then starve for 25 to 27 cycles before their
+beats 3, 2 and 1, which come 8 cycles apart. All three engines therefore go
+on in the same cycle and keep in step. Channel 1 runs about half a block
+period ahead of them.
+
+From the cycles in which the beats were taken, the bench computes for each
+channel and each block k the largest value of (taken cycle - 8i) over the
+beats up to step 256 (k + 4). This is the cycle of step 0, up to the common
+constant. For channels 0, 2 and 3 the first beat is left out, because the
+first beat of a frame may take a different path, and their stall must exceed
+it by at least 16 cycles, twice the most that the input side can take. The
+three values must be equal, and channel 1's must lie 64 to 192 cycles away
+from them. Otherwise the case no longer gives the tie, and the run fails.
+
+For each of the six blocks whose words leave while the frames still run,
+the word that left before the three first words must be channel 1's, and
+the first words must leave in consecutive cycles in the order 2, 3, 0. A
+merger that always started its turn after channel 3 would send 0, 2, 3. The
+stall also delays the words of the steps before it, so the phase does not
+hold its frames to the latency bound.
+
 Register block
 ~~~~~~~~~~~~~~
 
@@ -372,6 +417,14 @@ The ``ahb`` run checks the following:
   reset must clear ``IRQ_ENABLE``, a core register must read back what was
   written, and ``sym_ready`` must rise sooner after a core reset than with
   ``scan_mode`` at 0.
+* Last, with ``fabric_clk`` slowed to 4.6 ns and then to 10.3 ns (217 and
+  97 MHz), the 16 microcode words and five ``SEG_PATTERN`` registers of every
+  channel are written with new values and read back, because the crossings
+  must hold at any ratio with the fabric clock at 450 MHz or slower. At these
+  ratios the core half takes a request before the next fabric edge, so it
+  uses the write data exactly as the slave held it at the first wait state.
+  At 2.222 ns it takes the request later, and write data held a cycle late
+  would go unnoticed.
 
 Eight-cell build
 ----------------
@@ -407,7 +460,8 @@ Results
      - max latency 1,045
    * - ``r1_worst``
      - pass
-     - max latency 1,054
+     - max latency 1,054; then ``merger_turns``, six ties taken in turn, max
+       latency 1,067 (not bounded)
    * - ``unterminated``
      - pass
      - max latency 1,051; 2,380 bits again with gaps, all equal
@@ -428,7 +482,7 @@ Results
      - 5 of the core resets in a microcode write ended with ERROR, 2 OKAY
    * - ``ahb``
      - pass
-     -
+     - 84 core registers read back at each of the two slow fabric clocks
    * - ``noise``
      - pass
      - about 4,200 bits, all equal to the bench's own decoding
@@ -449,12 +503,10 @@ Mutants inside ``fakeram7_128x64`` and ``fakeram7_256x32`` are left out of
 the draw (``[[mutants.keep]]`` at both levels), because these are the
 simulation models of the kit's SRAM macros and not design logic.
 
-The top's mutant figures below were measured before the six appended steps
-of unterminated frames, the three-flop reset synchronizers and the stranded
-transfers of the AHB-Lite slave, and before the ``unterminated`` run and the
-reset edge checks. They have not been measured again since. The engine's
-figures come from sign-off's mutants group on the current RTL and bench, with
-the ``mark_release`` phase of the ``frames`` run.
+The figures below come from sign-off's mutants group on the current RTL and
+bench, the engine's with the ``mark_release`` phase of the ``frames`` run
+and the top's also with the ``merger_turns`` phase of the ``r1_worst`` run
+and the slow fabric clocks of the ``ahb`` run.
 
 .. list-table:: Mutants caught, against bars of 26 of 30 and 14 of 20
    :header-rows: 1
@@ -464,9 +516,9 @@ the ``mark_release`` phase of the ``frames`` run.
      - Control logic
      - Run time, 4 threads
    * - ``vdec_top``
-     - 28 of 30
+     - 30 of 30 (one more proved equivalent and redrawn)
      - 20 of 20 (one more set aside and redrawn)
-     - 9 to 11 minutes
+     - 9.2 minutes
    * - ``vdec_engine``, tested where it stands
      - 30 of 30
      - 19 of 20 (one more proved equivalent and redrawn)
@@ -489,7 +541,20 @@ case were set with a copy of the RTL that prints these waits: seven of the
 eight waits of the phase last exactly one cycle, and in the eighth the first
 step arrives two cycles early.
 
-These mutants survive:
+The ``merger_turns`` phase of the ``r1_worst`` run catches the output
+merger that never updates the last channel served. That merger starts every
+turn after channel 3 and sends the tied first words as 0, 2, 3, where the
+rule gives 2, 3, 0. Ties in traffic where all engines finish their blocks
+together are served 0, 1, 2, 3 by both, so only a tie that follows a word of
+another channel shows the difference.
+
+The slow fabric clocks of the ``ahb`` run catch the AHB-Lite slave whose held
+write data loads in every cycle but the first wait state. That slave still
+holds the data of the address phase until the fabric edge after the request
+rises, and the core half takes the request before that edge every time only
+when a fabric cycle is longer than three core cycles (below 300 MHz).
+
+This mutant survives:
 
 .. list-table::
    :header-rows: 1
@@ -497,15 +562,6 @@ These mutants survive:
 
    * - Mutant
      - Why no run catches it
-   * - ``vdec_top``: the output merger never updates the last channel served
-     - The order between words that have waited equally long depends on the
-       cycle in which each engine offers its word. The ports do not show that
-       cycle and the specification bounds it but does not fix it, so the bench
-       checks the order of words only within a channel.
-   * - ``vdec_top``: the AHB-Lite slave's held write data loads in every cycle
-       but the first wait state
-     - A master that keeps to AHB-Lite holds ``hwdata`` through the wait
-       states, so no legal transfer shows the difference.
    * - ``vdec_engine``: position 0 of slot 4 of reversal buffer 0 is written
        on every write to the slot
      - Equivalent while ``scan_en`` is 0, as shown below. Sign-off's own

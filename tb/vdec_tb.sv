@@ -14,6 +14,7 @@ module vdec_tb;
   localparam int FRAME_GAPS [CHANNELS] = '{8, 13, 90, 1400};
   localparam int STREAM_BITS = 4096;
   localparam real FABRIC_PERIOD = 2.222;
+  localparam real SLOW_FABRIC_PERIODS [2] = '{4.6, 10.3};
   localparam real EDGE_MARGIN = 0.05;
 
   logic core_clk = 0;
@@ -53,6 +54,7 @@ module vdec_tb;
   logic [18:0] scan_out;
   logic        scan_mode = 0;
 
+  real fabric_period = FABRIC_PERIOD;
   string test_name = "workload";
   string case_name = "";
   string cases_dir = "tests/cases";
@@ -68,7 +70,7 @@ module vdec_tb;
   // fabric clock, started away from any core edge
   initial begin
     #0.377;
-    forever #1.111 fabric_clk = ~fabric_clk;
+    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
   end
 
   always @(posedge core_clk)
@@ -212,7 +214,7 @@ module vdec_tb;
   endfunction
 
   task automatic clear_of_edges();
-    while (near_edge(core_edge_time, period_ns) || near_edge(fabric_edge_time, FABRIC_PERIOD))
+    while (near_edge(core_edge_time, period_ns) || near_edge(fabric_edge_time, fabric_period))
       #0.1;
   endtask
 
@@ -692,6 +694,152 @@ module vdec_tb;
     wait_core_ready();
     u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
     test_case("mark_release", 1, 1);
+  endtask
+
+  // After a core reset, the merger_turns case: channels 0, 2 and 3 offer
+  // the first words of their blocks in one cycle, after a word of channel 1.
+  task automatic test_r1_worst();
+    int cycles;
+    test_case(case_name, 1, 0);
+    core_reset_pulse(cycles);
+    wait_core_ready();
+    u_ahb.write(ADDR_IRQ_STATUS, 32'hFF);
+    test_case("merger_turns", 0, 1);
+    check_merger_turns();
+  endtask
+
+  // Beat i of a merger_turns channel carries steps 8i to 8i + 7, so step s
+  // is taken in cycle s + lag plus a constant of the pipeline, where lag is
+  // the largest (taken cycle - 8i) over the beats so far. The first beat of a
+  // frame may take another path, so the tied channels leave it out and must
+  // stall well beyond it. Block k leaves at the start of block period k + 4,
+  // so equal lags at step 256 (k + 4) mean equal arrivals at the merger.
+  localparam int TIED_CHANNELS [3] = '{0, 2, 3};
+  localparam int AHEAD_CHANNEL = 1;
+  localparam int TURNS_STALL = 16;
+
+  task automatic check_merger_turns();
+    int taken_at [CHANNELS][1024];
+    int beats [CHANNELS];
+    int bits [CHANNELS];
+    int lag [CHANNELS];
+    int first_lag [CHANNELS];
+    int block_word [CHANNELS];
+    int leave [CHANNELS];
+    int position [CHANNELS];
+    int channel;
+    int blocks;
+    int step;
+    int word_step;
+    int previous;
+    int previous_channel;
+    int first_leave;
+    int ties;
+    int distance;
+    int expected;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      beats[c] = 0;
+      bits[c] = 0;
+    end
+    for (int i = 0; i < u_source.total; i++) begin
+      channel = int'(u_source.beats[i][75:74]);
+      if (beats[channel] < 1024)
+        taken_at[channel][beats[channel]] = u_source.accept_cycle[i];
+      beats[channel]++;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < u_sink.expected[c]; k++)
+        bits[c] += int'(u_sink.words[u_sink.order[c][k]][69:64]);
+      if (beats[c] == 0 || beats[c] > 1024 || bits[c] != 8 * beats[c] + 6 || u_sink.got[c] != u_sink.expected[c]) begin
+        fail($sformatf("merger turns: channel %0d has %0d beats and %0d bits, not a rate 1/2 frame of full beats",
+                       c, beats[c], bits[c]));
+        return;
+      end
+    end
+
+    // blocks whose words leave while the frames still run
+    blocks = bits[0] / 256 - 4;
+    ties = 0;
+    for (int k = 0; k < blocks; k++) begin
+      step = 256 * (k + 4);
+      for (int c = 0; c < CHANNELS; c++) begin
+        lag[c] = c == AHEAD_CHANNEL ? taken_at[c][0] : -MAX_CYCLES;
+        first_lag[c] = taken_at[c][0];
+        for (int i = 1; i <= step / 8 && i < beats[c]; i++)
+          if (taken_at[c][i] - 8 * i > lag[c])
+            lag[c] = taken_at[c][i] - 8 * i;
+      end
+
+      // the case must give the tie, or the check cannot run
+      for (int n = 0; n < 3; n++) begin
+        channel = TIED_CHANNELS[n];
+        if (lag[channel] != lag[TIED_CHANNELS[0]] || lag[channel] < first_lag[channel] + TURNS_STALL) begin
+          fail($sformatf("merger turns: block %0d, channel %0d lags %0d cycles after its first beat, channel %0d %0d",
+                         k, channel, lag[channel] - first_lag[channel], TIED_CHANNELS[0],
+                         lag[TIED_CHANNELS[0]] - first_lag[TIED_CHANNELS[0]]));
+          return;
+        end
+      end
+      distance = ((lag[TIED_CHANNELS[0]] - lag[AHEAD_CHANNEL]) % 256 + 256) % 256;
+      if (distance < 64 || distance > 192) begin
+        fail($sformatf("merger turns: block %0d, channel %0d runs only %0d cycles apart from the tie", k,
+                       AHEAD_CHANNEL, distance));
+        return;
+      end
+
+      // the first word of block k of each tied channel, in the order the
+      // words left
+      first_leave = MAX_CYCLES;
+      for (int n = 0; n < 3; n++) begin
+        channel = TIED_CHANNELS[n];
+        block_word[channel] = -1;
+        word_step = 0;
+        for (int w = 0; w < u_sink.expected[channel] && block_word[channel] < 0; w++) begin
+          if (word_step == 256 * k)
+            block_word[channel] = w;
+          word_step += int'(u_sink.words[u_sink.order[channel][w]][69:64]);
+        end
+        if (block_word[channel] < 0) begin
+          fail($sformatf("merger turns: channel %0d has no word that starts block %0d", channel, k));
+          return;
+        end
+        leave[channel] = u_sink.word_cycle[channel][block_word[channel]];
+        if (leave[channel] < first_leave)
+          first_leave = leave[channel];
+      end
+      previous = -1;
+      previous_channel = -1;
+      for (int c = 0; c < CHANNELS; c++)
+        for (int w = 0; w < u_sink.expected[c]; w++)
+          if (u_sink.word_cycle[c][w] < first_leave && u_sink.word_cycle[c][w] > previous) begin
+            previous = u_sink.word_cycle[c][w];
+            previous_channel = c;
+          end
+      if (previous_channel != AHEAD_CHANNEL) begin
+        fail($sformatf("merger turns: block %0d, the word before the tie was of channel %0d, not %0d", k,
+                       previous_channel, AHEAD_CHANNEL));
+        return;
+      end
+
+      // turns start after the last channel served
+      for (int n = 0; n < 3; n++) begin
+        channel = TIED_CHANNELS[n];
+        position[channel] = leave[channel] - first_leave;
+        expected = 0;
+        for (int m = 0; m < 3; m++)
+          if ((TIED_CHANNELS[m] - previous_channel - 1 + CHANNELS) % CHANNELS
+              < (channel - previous_channel - 1 + CHANNELS) % CHANNELS)
+            expected++;
+        if (position[channel] != expected)
+          fail($sformatf("merger turns: block %0d, after channel %0d the first word of channel %0d left %0d cycles after the tie's first, expected %0d",
+                         k, previous_channel, channel, position[channel], expected));
+      end
+      ties++;
+    end
+    $display("merger turns: %0d ties of channels 0, 2 and 3 after a word of channel %0d", ties, AHEAD_CHANNEL);
+    if (ties == 0)
+      fail("merger turns: no tie to check");
   endtask
 
   task automatic test_backpressure();
@@ -1194,6 +1342,38 @@ module vdec_tb;
     if (bypassed >= synchronized)
       fail($sformatf("sym_ready rose %0d cycles after a core reset in test mode and %0d in functional mode",
                      bypassed, synchronized));
+
+    test_slow_fabric();
+  endtask
+
+  // The crossings must hold with the fabric clock at 450 MHz or slower. With
+  // a slow fabric clock the core half takes a request before the next fabric
+  // edge, so it sees only the write data held from the first wait state.
+  task automatic test_slow_fabric();
+    int c;
+    for (int p = 0; p < 2; p++) begin
+      @(negedge fabric_clk);
+      fabric_period = SLOW_FABRIC_PERIODS[p];
+      repeat (2) @(negedge fabric_clk);
+      for (c = 0; c < CHANNELS; c++) begin
+        for (int w = 0; w < 16; w++)
+          u_ahb.write(microcode(c, w), core_pattern(c, 32 + 32 * p + w));
+        for (int i = 0; i < 5; i++)
+          u_ahb.write(seg_pattern(c, i), core_pattern(c, 48 + 32 * p + i));
+      end
+      for (c = 0; c < CHANNELS; c++) begin
+        for (int w = 0; w < 16; w++)
+          u_ahb.read_check(microcode(c, w), core_pattern(c, 32 + 32 * p + w), '1,
+                           $sformatf("MICROCODE %0d of channel %0d, fabric clock %0.1f ns", w, c, fabric_period));
+        for (int i = 0; i < 5; i++)
+          u_ahb.read_check(seg_pattern(c, i), core_pattern(c, 48 + 32 * p + i), '1,
+                           $sformatf("SEG_PATTERN %0d of channel %0d, fabric clock %0.1f ns", i, c, fabric_period));
+      end
+      $display("fabric clock %0.1f ns: %0d core registers written and read back", fabric_period, CHANNELS * 21);
+    end
+    @(negedge fabric_clk);
+    fabric_period = FABRIC_PERIOD;
+    repeat (2) @(negedge fabric_clk);
   endtask
 
   // cycles from the end of a core reset until sym_ready rises
@@ -1558,8 +1738,9 @@ module vdec_tb;
     power_on_reset();
     case (test_name)
       "workload": test_workload();
-      "standards_a", "standards_b", "dab", "r1_worst", "eight_cell":
-        test_case(case_name, 1, test_name != "r1_worst" && test_name != "eight_cell");
+      "standards_a", "standards_b", "dab", "eight_cell":
+        test_case(case_name, 1, test_name != "eight_cell");
+      "r1_worst": test_r1_worst();
       "frames": test_frames();
       "fifo_full": test_fifo_full();
       "backpressure": test_backpressure();

@@ -61,7 +61,11 @@ module vdec_tb_source
     return next >= total;
   endfunction
 
+  // A list that replaces a longer one must not be offered from the old
+  // position before start.
   task automatic load(string path);
+    running = 0;
+    next = 0;
     for (int i = 0; i < MAX_BEATS; i++)
       beats[i] = {32'hFFFF_FFFF, 96'h0};
     $readmemh(path, beats);

@@ -19,7 +19,7 @@ from model.vdec_model import (
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "frames",
-              "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release")
+              "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release", "merger_turns")
 
 
 def half_rate(name):
@@ -380,6 +380,42 @@ def test_mark_release_waits_at_block_boundaries():
         assert len(firsts) == 33
         assert lasts[15] < 256 and firsts[16] == 1024
         assert firsts[16] <= lasts[31] < 1280 and firsts[32] == 2048
+
+
+def test_merger_turns_tie_after_channel_1():
+    # The bus takes the beats in file order, one a cycle. Beat i of a rate 1/2
+    # channel carries steps 8i to 8i + 7, so after its stall a tied channel
+    # takes step s in cycle s + lag, up to the pipeline's constant, and the
+    # words of block k reach the merger at the start of block period k + 4.
+    beats = read_beats(CASES / "merger_turns" / "beats.hex")
+    taken = {c: [] for c in range(4)}
+    cycle = -1
+    for beat in beats:
+        cycle = max(beat.earliest, cycle + 1)
+        taken[beat.channel].append(cycle)
+    blocks = 8 * len(taken[0]) // 256 - 4
+    assert blocks >= 4
+
+    arrivals = {}
+    for c, cycles in taken.items():
+        arrivals[c] = []
+        for k in range(blocks):
+            beats_so_far = cycles[:32 * (k + 4) + 1]
+            lags = [t - 8 * i for i, t in enumerate(beats_so_far)]
+            lag = max(lags) if c == 1 else max(lags[1:])
+            if c != 1:
+                assert lag >= lags[0] + 16
+            arrivals[c].extend([lag + 256 * (k + 4)] * 8)
+    for k in range(blocks):
+        assert arrivals[0][8 * k] == arrivals[2][8 * k] == arrivals[3][8 * k]
+        assert 64 <= (arrivals[0][8 * k] - arrivals[1][8 * k]) % 256 <= 192
+
+    # the first words of each tie leave as 2, 3, 0, right after channel 1
+    order = [(c, index) for _, c, index in merger_order(arrivals)]
+    for k in range(blocks):
+        place = order.index((2, 8 * k))
+        assert order[place - 1][0] == 1
+        assert order[place:place + 3] == [(2, 8 * k), (3, 8 * k), (0, 8 * k)]
 
 
 def test_mark_store_holds_sixteen_frames():

@@ -19,6 +19,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eight_cell_cases import eight_cell_cases
 
 LEAD = 3
+TURNS_STEPS = 2560
 
 
 @dataclass
@@ -31,6 +32,7 @@ class Channel:
     start: int = 0
     all_at_once: bool = False
     holds: dict = field(default_factory=dict)
+    stalls: dict = field(default_factory=dict)
     config: ChannelConfig = None
 
     def __post_init__(self):
@@ -257,6 +259,22 @@ def build_cases():
                              holds=release_holds(frames, UNTERMINATED_FLUSH, offsets))
     cases.append(Case("mark_release", 11, release))
 
+    # Channels 0, 2 and 3 start a cycle apart and then starve for over 20
+    # cycles before their beats 3, 2 and 1, which come 8 cycles apart, so
+    # that all three go on with steps 24, 16 and 8 in one cycle and from then
+    # on offer the first words of their blocks together. Channel 1 runs half
+    # a block period ahead, so the word served before each of these ties is
+    # one of its own. The beats that end the stalls and those of channel 1
+    # have bus cycles of their own, so each is taken at its earliest cycle.
+    turns_rng = random.Random(1230)
+    turns_start = 105
+    turns_stall = 24
+    turns = {1: Channel(codes.CCSDS_HALF, half, False, stream(turns_rng, TURNS_STEPS), 3.0)}
+    for offset, (c, resume) in enumerate(((0, 3), (2, 2), (3, 1))):
+        turns[c] = Channel(codes.CCSDS_HALF, half, False, stream(turns_rng, TURNS_STEPS), 3.0,
+                           start=turns_start + offset, stalls={resume: turns_stall - offset})
+    cases.append(Case("merger_turns", 12, dict(sorted(turns.items()))))
+
     cases.extend(eight_cell_cases(Case, Channel))
     return cases
 
@@ -322,7 +340,11 @@ def channel_traffic(channel, rng):
             for i, v in enumerate(chunk):
                 data |= v << (4 * i)
             last = b + VALUES_PER_BEAT >= len(values)
-            traffic.beats.append((channel_steps + held + value_step[b], Beat(0, 0, b == 0, last, len(chunk), data)))
+            # a stalled beat comes without the lead, and the engine waits for it
+            stall = channel.stalls.get(len(traffic.beats), 0)
+            held += stall
+            steps_before = channel_steps + held + value_step[b] + (LEAD if stall else 0)
+            traffic.beats.append((steps_before, Beat(0, 0, b == 0, last, len(chunk), data)))
 
         traffic.steps.append(frame_steps)
         traffic.info.append(bits + [0] * config.appended_steps)
