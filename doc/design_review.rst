@@ -128,6 +128,8 @@ refinements were checked in the same way.
      - ``hreadyout`` is 0 during the fabric reset and its synchronizer
        release, so the transfer waits. This departs from the AHB-Lite rule
        that ``HREADYOUT`` is high in reset; the integration notes say so.
+       It did not cover a transfer that the bus completes during the reset
+       (R13).
      - Bench run ``resets``
 
 Second review

@@ -309,3 +309,58 @@ reached does not give.
      - -
      - 29,203 cells
      - :doc:`second_pass`
+   * - 27
+     - a5e47a8
+     - vdec_top
+     - sign-off's drc, placement, routing, lvs, slack, electrical, macros and clocks on run 26: all pass
+     - +64.5
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 90% with engines
+     - :doc:`second_pass`
+   * - 28
+     - ed9d2f7
+     - both
+     - make signoff from a clean checkout (8 threads) with record: engine SIGNOFF PASS; top 27 checks pass, power and ir open on the locked limit, record asks for its pending row to go; own checks pass but check-targets (cell count, IR sum)
+     - +65.1 (engine), +64.5 (top)
+     - 0
+     - +9.7 (engine), +12.3 (top)
+     - none
+     - 0
+     - layouts byte-identical to runs 20 and 26
+     - :doc:`second_pass`
+   * - 29
+     - 4644fa4
+     - vdec_engine
+     - sign-off's mutants group after the mark_release case: 30 of 30, 19 of 20 in control logic; the survivor (a reversal-buffer slot enable) is equivalent with scan_en at 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`../doc/verification`
+   * - 30
+     - ec4fbde
+     - vdec_top
+     - sign-off's mutants group after the merger_turns case and the slow-fabric phase: 30 of 30, 20 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`../doc/verification`
+   * - 31
+     - ec4fbde
+     - both
+     - sign-off's bench and gatesim groups with the final testbench on the layouts of runs 20 and 26: pass at both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`second_pass`

@@ -102,6 +102,8 @@ script now puts the FIFO edges that face the spine in the middle of the
 4.7 um gap between two M6 pairs (the south FIFOs at 40.296 um, the north ones
 at 98.496 um); their far edges then also fall in a gap. The rebuilt top (run
 26) routed with setup +41.0 ps and hold +12.8 ps on the router's extraction.
+The pictures in this folder are of the routed engine of run 20 and the routed
+top of run 26, drawn by ``flow/image.tcl``.
 
 Cells at the top
 ----------------
@@ -137,6 +139,51 @@ show a net over an engine that a neighbour upsets, and these nets include the
 resets and every input of the engines. The top's cell count therefore stays
 above the project's ceiling of 1.5 times the estimate, and
 ``signoff/pending`` gives the figures.
+
+Sign-off of the whole chain
+---------------------------
+
+Run 27 took sign-off's layout checks, drc included, through the rebuilt top:
+all pass, with setup +64.5 ps and hold +12.3 ps. Run 28 was ``make signoff``
+from a clean checkout of ed9d2f7 with 8 threads and ``--record``. Its first
+attempt stopped at the engine's GDS, because make judged the kit's GDS files
+by a listing of the kit folder taken before the kit set-up wrote them; the
+Makefile now names the set-up as their maker, and the run went through. The
+layouts it built are byte-identical to those of runs 20 and 26.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   OPEN  power        0 of 1 items passed, 799 s
+   OPEN  ir           0 of 1 items passed, 799 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row vdec_top:record: remove the row
+   SIGNOFF FAIL vdec_top (not signed off): 27 passed; failed: record; open: power, ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record failed only because ``signoff/pending`` still listed it:
+the run wrote the top's figures to ``runs/signoff.csv``, and the row has gone
+since. Every other check of the top passed, among them drc, lvs, slack,
+bench, coverage, mutants, gatesim, crossings and levels. The own checks passed
+flat timing (func setup +41.7 ps and hold +10.5 ps), the scan shift, the
+reset simulation and the reset structure; check-targets passed five targets
+and missed the cell count and the IR-drop sum, both listed. The bench,
+coverage and mutants figures of this run come from the testbench at ed9d2f7;
+the tests added after it for the surviving mutants were run by the CI gates
+and by sign-off's mutants groups (runs 29 and 30) and bench and gatesim groups
+(run 31) on their own.
+
+Diagnostic IR drop of the top
+-----------------------------
+
+The top's power and IR-drop checks do not run under the locked limits. A run
+with a copy of the limits without the line for ``fakeram7_128x64``, on the
+layout of run 26, passed power at 187.4 mW and read a static drop of 2.95% on
+VDD and 2.97% on VSS against the top's share of 1.4%. Both worst points are
+the centres of engines: the analysis draws each engine's 41.4 mW at one
+point, where the engine's 15 M6 supply pins in fact spread it over its width.
+Elsewhere the top's drop is at most 5.3 mV (0.76%), on the M7 straps beside
+the spine. The figure needs the locked line removed, and an engine load
+spread over its pins, before it means anything.
 
 What was not run
 ----------------

@@ -14,72 +14,58 @@ the top (`vdec_top`, four 256x32 FIFO SRAMs).
 ![The routed top with its four engines](runs/vdec_top_routed.png)
 
 **Status: not signed off.** The engine partition is signed off
-(`SIGNOFF PASS`, run 14). The top is routed to GDS and has been through a
-whole sign-off run, with the open items listed below and in
-`signoff/pending`.
+(`SIGNOFF PASS` in `make signoff` from a clean checkout, run 28). The top
+passes every check that runs, drc, lvs and slack among them, but its power
+and IR-drop checks cannot run under the locked limits (see What is open), so
+the top and the design are not signed off.
 
 ## Targets and results
 
-Each figure names the run that made it; the runs and the commits they were
-made at are in [runs/runs.rst](runs/runs.rst). Layout figures are from the
-engine's passing run 14 and the top's run 19 on the current grid (run 13 was
-the whole run on the first grid), bench figures from sign-off's bench at
-commit `0d9e029`.
+Each figure names the run that made it; the runs, their commits and records
+are in [runs/runs.rst](runs/runs.rst). Run 28 is `make signoff` from a clean
+checkout of commit `ed9d2f7`, with 8 threads; its layouts are byte-identical
+to runs 20 (engine) and 26 (top). Later commits add tests and documents only,
+and their CI gates pass.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +104.9 ps (engine), +30.6 ps (top) | sign-off runs 14 and 19 |
-| Hold, fast corner | >= 0 | +12.5 ps (engine), +12.9 ps (top) | sign-off runs 14 and 19 |
-| Throughput, sustained workload | 4 bits per cycle | 4.000 | bench `workload` |
-| Latency, input pins to output pins | <= 1,060 cycles | 1,054 | bench `workload`, `r1_worst` |
-| Decoded bits | bit-exact to the model, every standard | 11 runs pass | bench |
-| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | setup +6.3 ps, hold +10.3 ps (func); shift +854.7 / +10.3 ps | own check `flat-timing`, run 16 |
-| Static IR drop | 0.6% engine + 1.4% top, 2% in all | 0.26% (engine); top 1.61% VDD, 1.83% VSS (**miss**) | sign-off run 14; top: power and IR run alone, run 18 |
-| SLVT share | <= 28% of cells | 1.6% (engine), 11.4% (top) | own check `check-targets` on the routed layouts |
-| Engine utilization | 53% | 49.9% (**miss**, outline derived again at RTL freeze) | sign-off run 11 |
-| Outline | about 2.2:1, channels <= 12 um | 415.15 x 190.08 um (2.18:1), channels 11.77 and 11.88 um; engine 183.06 x 88.02 um | own check `check-targets` |
-| Cells | 27,000 per engine, 13,000 top, 121,000 in all | 30,101 per engine, 17,369 top, 137,773 in all after synthesis; 163,164 placed with clock, hold and repair buffers | synthesis; sign-off placement |
-| Coverage | 90% of lines and branches | 99.8% / 99.5% (top), 99.5% / 98.7% (engine) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (top); 29 of 30, 19 of 20 (engine) | sign-off mutants |
+| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +65.1 ps (engine), +64.5 ps (top) | sign-off, run 28 |
+| Hold, fast corner | >= 0 | +9.7 ps (engine), +12.3 ps (top) | sign-off, run 28 |
+| Throughput, sustained workload | 4 bits per cycle | 4.000 | sign-off bench, run 28 |
+| Latency, input pins to output pins | <= 1,060 cycles | 1,054 (16 cells); 812 in the eight-cell build | sign-off bench, run 28; `make bench-eight-cell` |
+| Decoded bits | bit-exact to the model, every standard | every bench run passes | sign-off bench, run 28 |
+| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +41.7 ps, hold +10.5 ps; shift +844.9 / +10.5 ps | own check `flat-timing`, run 28 |
+| Static IR drop | 0.6% engine + 1.4% top, 2% in all | 0.30% (engine); top not run (locked limit); diagnostic 2.95% at the engines' point loads (**open**) | sign-off, run 28; diagnostic in `runs/second_pass.rst` |
+| SLVT share | <= 28% of cells | 1.0% (engine), 10.7% (top) | own check `check-targets`, run 28 |
+| Engine utilization | 53% | 52.5% | sign-off, run 28 |
+| Outline | about 2.2:1, channels <= 12 um | 405.65 x 185.76 um (2.18:1), channels 11.83 and 11.88 um; engine 178.25 x 85.86 um | own check `check-targets`, run 28 |
+| Cells | 27,000 per engine, 13,000 top, 121,000 in all | synthesized 30,093 per engine and 17,150 top; placed 33,210 per engine and 29,203 top, 162,043 in all (**top over the project's 1.5 times ceiling**) | sign-off, run 28 |
+| Coverage | 90% of lines and branches | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | sign-off coverage, run 28 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor shown equivalent) | sign-off mutants, runs 29 and 30 |
 
 ## What is open
 
 Every item below stands in `signoff/pending` with its figure and cause.
 
-- **Top static IR drop.** Run alone without the locked line described next,
-  power and IR drop gave 3.83% on VDD and 7.39% on VSS against the top's share
-  of 1.4% on the first grid. M8 and M9 straps every 6.25 um, centred on the
-  bump rows, bring it to 1.61% and 1.83% (run 18, `runs/top_grid.rst`); the
-  rest is the engines' 165 mW spreading through M8 and M9 between bumps, and
-  needs the bump map or the split of the 2% settled with the chip. The
-  top's layout with this grid passes sign-off's placement, grid, routing,
-  macros, electrical, slack, lvs and clocks (run 19); its drc has not been
-  run.
 - **Top power and IR checks do not run.** The locked limits of the top give a
   power for `fakeram7_128x64`, which sits inside the engines and not in the
-  top's layout, and the sign-off command refuses a power for a macro that the
-  layout does not hold. The line belongs in the engine's limits only, where it
-  already is.
-- **Top record.** The top's last whole sign-off run (run 13) predates the
-  fix of the engine's assertions for random start states; its netlist
-  simulations (run 15) and its check of the engine's level (run 17) pass
-  alone since. The recorded figures follow a whole run once power and IR
-  drop run at the top.
-- **Engine utilization.** 49.9% on the routed engine against 53%, because the
-  first-cut outline allowed 12% growth to routing where 2.5% came. The
-  outline that 53% gives (engine 177.5 x 85.5 um, top 404.1 x 185.1 um) is
-  derived in the specification at RTL freeze and is the next pass's.
-- **Cell counts.** The engine is 11% and the top 34% over the plan's
-  estimates after synthesis, inside the ceilings; placed, the top holds
-  29,556 cells, most of them clock, hold and repair buffers.
+  top's layout, and the sign-off command refuses a power for a macro that
+  the layout does not hold. The line belongs in the engine's limits only,
+  where it already is. Without it, power passes (187.4 mW) and the static
+  drop reads 2.95% on VDD and 2.97% on VSS, at the centres of the engines,
+  where the analysis draws each engine's 41.4 mW at a single point; the top's
+  own drop elsewhere is at most 0.76%. The IR-drop sum of the two levels
+  waits on the same check.
+- **Cells at the top.** 29,203 placed cells against an estimate of 13,000.
+  6,486 are buffers that the router's repair adds against crosstalk on nets
+  into and over the engines. Turning them off gave 22,923 cells (run 25),
+  but sign-off does not analyze crosstalk, so they stay.
 
-- **The whole chain in one go.** `make signoff` builds both levels to GDS
-  and runs the sign-off command and the own checks; its stages have been run
-  one by one (runs 1 to 18), but not yet as one run from a clean checkout.
-  CI takes about 25 minutes, over its aim of 20, most of it in mutants.
-
-RTL is frozen (see the specification): a change now needs a reason from a
-report, a review or a failing test, named in its commit.
+The second review of the plan (R11 to R14 in
+[doc/design_review.rst](doc/design_review.rst)) changed the reset
+synchronizers, the AHB slave's answer to transfers that a reset strands, the
+end of unterminated frames and the eight-cell read schedule; each change
+names its failing test, and the RTL is otherwise frozen.
 
 ## Building and testing
 
@@ -94,12 +80,12 @@ repository calls them through `tools/tools.mk`.
 | Command | What it does |
 |---|---|
 | `make test` | The CI gates (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants at both levels, the engine through placement with its stage checks, equivalence of the placed netlist, the early sign-off runs, the floorplan and scan checker, and the negative cases |
-| `make bench` | The eleven testbench runs in the simulator |
+| `make bench` | The twelve testbench runs in the simulator |
 | `make bench-eight-cell` | The eight-cell build of the engines, outside sign-off |
 | `make placed-engine placed-top` | Synthesis to detailed placement of each level |
 | `make final-engine final-top` | Through routing, fill and GDS |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command at both levels and the own checks |
-| `make own-checks` | Flat timing, scan shift, four-state reset simulation and the targets |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command at both levels and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make own-checks` | Flat timing, scan shift, four-state reset simulation, reset structure and the targets |
 
 `build/` is never committed; make it a link to a folder outside the checkout
 if the work tree is small. Every stage saves its database there and is redone
