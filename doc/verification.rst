@@ -620,6 +620,7 @@ Continuous integration
 CI runs coverage and mutants at both levels through the Makefile targets
 ``signoff-coverage-LEVEL`` and ``signoff-mutants-LEVEL``, beside
 ``signoff-bench-LEVEL``, each with its own output folder. On 4 threads
-coverage takes about 2 minutes at each level, and mutants 4.5 minutes on the
-engine and 9 to 11 minutes on the top, so together they add about 17 minutes
-to a CI run.
+coverage takes about 1.5 minutes at each level, and mutants about 4 minutes
+on the engine and 8 minutes on the top. The top's mutants run in a second
+lane beside the other gates, so a clean-clone run of ``.ci/run`` at 8c1eb4a
+took 15 minutes for its 27 gates.
