@@ -364,3 +364,14 @@ reached does not give.
      - -
      - -
      - :doc:`second_pass`
+   * - 32
+     - ec4fbde
+     - vdec_engine, eight cells
+     - make bench-eight-cell: eight_cell and eight_cell_worst pass bit-exact, latency 801 and 812 cycles against 1,060 (1,067 on eight_cell_worst before R14)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`../doc/design_review`

@@ -32,7 +32,7 @@ and their CI gates pass.
 | Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +65.1 ps (engine), +64.5 ps (top) | sign-off, run 28 |
 | Hold, fast corner | >= 0 | +9.7 ps (engine), +12.3 ps (top) | sign-off, run 28 |
 | Throughput, sustained workload | 4 bits per cycle | 4.000 | sign-off bench, run 28 |
-| Latency, input pins to output pins | <= 1,060 cycles | 1,054 (16 cells); 812 in the eight-cell build | sign-off bench, run 28; `make bench-eight-cell` |
+| Latency, input pins to output pins | <= 1,060 cycles | 1,054 (16 cells); 812 in the eight-cell build | sign-off bench, run 28; `make bench-eight-cell`, run 32 |
 | Decoded bits | bit-exact to the model, every standard | every bench run passes | sign-off bench, run 28 |
 | Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +41.7 ps, hold +10.5 ps; shift +844.9 / +10.5 ps | own check `flat-timing`, run 28 |
 | Static IR drop | 0.6% engine + 1.4% top, 2% in all | 0.30% (engine); top not run (locked limit); diagnostic 2.95% at the engines' point loads (**open**) | sign-off, run 28; diagnostic in `runs/second_pass.rst` |
