@@ -91,12 +91,11 @@ Frames
 Physical
 --------
 
-The block is 415.15 x 190.08 um (aspect 2.18) in the first routed pass; the
-outline frozen at RTL freeze for the next pass is 404.1 x 185.1 um (see
-:doc:`specification`, RTL freeze). It is a rectangle long west to east; ``sym_`` pins on the west
-edge, ``dec_`` pins on the east edge, AHB-Lite, ``irq``, scan, clocks and
-resets on the north edge. Signals use M1 to M7, and M8 and M9 carry power
-only. The static IR-drop budget of 2% per rail is shared as 1.4% at the top
+The block is 405.648 x 185.760 um (aspect 2.18), the outline frozen at RTL
+freeze (see :doc:`specification`, RTL freeze). It is a rectangle long west to
+east, with ``sym_`` pins on the west edge, ``dec_`` pins on the east edge,
+and AHB-Lite, ``irq``, scan, clocks and resets on the north edge. Signals use
+M1 to M7, and M8 and M9 carry power only. The static IR-drop budget of 2% per rail is shared as 1.4% at the top
 and 0.6% inside an engine.
 
 The top's grid is fed at M9 straps from the bumps, one feed point for each

@@ -232,6 +232,10 @@ the failure and the reason for it. ``make own-negative`` runs all four.
    * - ``reset-check-negative``
      - ``reset_core_skipped``: power-up without a core reset
      - ``sym_ready`` unknown
+   * - ``reset-structure-negative``
+     - ``reset_async_fanout``: a synchronizer whose capture flop reaches a
+       reset gate
+     - One load of one asynchronous flop
    * - ``check-targets-negative``
      - ``targets_miss``: a small engine and top layout with two sign-off
        reports
@@ -240,9 +244,11 @@ the failure and the reason for it. ``make own-negative`` runs all four.
 Results
 -------
 
-The checks were run on the first routed layouts of both levels
-(``OWN_STAGE`` = ``final``), with the flow's extraction for both corners.
-No full sign-off run existed, so the IR drop could not be checked.
+The checks last ran in ``make signoff`` from a clean checkout of ed9d2f7
+(run 28 in :doc:`../runs/runs`), on the routed layouts of both levels
+(``OWN_STAGE`` = ``final``) with the flow's extraction for both corners. The
+top's sign-off report of that run has no IR-drop figure, because its ir check
+does not run under the locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -252,46 +258,43 @@ No full sign-off run existed, so the IR drop could not be checked.
      - Figures
    * - Flat timing, ``func`` slow
      - pass
-     - setup WNS 44.1 ps, hold WNS 26.7 ps
+     - setup WNS 41.7 ps, hold WNS 29.8 ps
    * - Flat timing, ``func`` fast
      - pass
-     - setup WNS 231.6 ps, hold WNS 10.2 ps
+     - setup WNS 236.7 ps, hold WNS 10.5 ps
    * - Flat timing, ``shift`` slow
-     - fail
-     - setup WNS -127.0 ps, TNS -2,811 ps, about 70 endpoints in the top's
-       register block
+     - pass
+     - setup WNS 844.9 ps, hold WNS 29.8 ps
    * - Flat timing, ``shift`` fast
      - pass
-     - setup WNS 445.8 ps, hold WNS 10.2 ps
+     - setup WNS 980.9 ps, hold WNS 10.5 ps
    * - Scan shift
      - pass
-     - 19 chains: 1,177 or 1,178 flops in the engines, 1,858, 1,858 and 123
-       at the top
+     - 19 chains, each returns its pattern after exactly its length
    * - Reset simulation
      - pass
-     - 327 core and 163 fabric samples, none unknown
+     - 325 core and 161 fabric samples from the third edge of reset on, none
+       unknown
+   * - Reset structure
+     - pass
+     - 4 asynchronous flops, each feeding one flop of its own clock
    * - Engine utilization
-     - miss
-     - 49.8% routed
+     - pass
+     - 52.5% routed
    * - Channels, outline, pin edges
      - pass
-     - channels 11.77 um and 11.88 um, 415.15 x 190.08 um (2.18:1), 257 pins
+     - channels 11.83 um and 11.88 um, 405.65 x 185.76 um (2.18:1), 257 pins
    * - SLVT share
      - pass
-     - engine 1.6%, top 11.4%
+     - engine 1.0%, top 10.7%
    * - Cell counts
      - miss
-     - engine 33,402 (1.24), top 29,556 (2.27), total 163,164 (1.35)
+     - engine 33,210 (1.23), top 29,203 (2.25), total 162,043 (1.34)
    * - IR drop
      - not run
      - no sign-off report with ``ir_drop_pct``
 
-The worst shift-mode misses start at ``fabric_rst_n``. With ``scan_mode`` at
-1 the reset synchronizers are bypassed, and the reset port drives the
-synchronous resets of the whole register block. The one-period bound that the
-constraints put on the reset ports then covers that tree. These paths lie
-within the top, where its sign-off sees them too.
-
-Before the clock tree, on the placed databases with ideal clocks, the flat
-runs passed setup in both modes and missed hold by 3.9 ps at the fast corner
-on the FIFO write data, which hold repair after the clock tree later fixed.
+On the first routed layouts flat timing had missed ``shift`` mode at the slow
+corner by 127 ps, on paths from ``fabric_rst_n`` through the bypassed reset
+synchronizers into the register block, which the top's own sign-off times
+too. Later layouts meet it.
