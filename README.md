@@ -24,8 +24,9 @@ the top and the design are not signed off.
 Each figure names the run that made it; the runs, their commits and records
 are in [runs/runs.rst](runs/runs.rst). Run 28 is `make signoff` from a clean
 checkout of commit `ed9d2f7`, with 8 threads; its layouts are byte-identical
-to runs 20 (engine) and 26 (top). Later commits add tests and documents only,
-and their CI gates pass.
+to runs 20 (engine) and 26 (top). Later commits change tests, documents, the
+CI target and one RTL comment, and a clean-clone CI run at `8c1eb4a` passed
+all 27 gates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
