@@ -14,6 +14,10 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>&1 | head -n 1)
 # KIT_DIR and THREADS in the environment
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+# synthesis for an ECO, with the release's choices (LIKE_CHOICES,
+# LIKE_NETLIST) or writing them (WRITE_CHOICES)
+ECO_SYNTH_SCRIPT := tools/synth_eco.tcl
+ECO_SYNTH_RUN = $(SYNTH) $(ECO_SYNTH_SCRIPT)
 # the line of its log with cells, registers and the estimated slack
 SYNTH_SUMMARY = grep -h '\[FLOW-040\]'
 
