@@ -302,6 +302,8 @@ $(B)/$(1)/final.gds: $(B)/$(1)/gds.stamp
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_stream,$(level))))
 
+include flow/eco.mk
+
 $(foreach stage,$(STAGES),$(eval $(stage)-engine: $(B)/vdec_engine/$(stage).odb))
 $(foreach stage,$(STAGES),$(eval $(stage)-top: $(B)/vdec_top/$(stage).odb))
 views-engine: $(ENGINE_VIEWS)

@@ -1,0 +1,121 @@
+# release 1.1, an ECO of the routed top of release 1.0
+# The patches in eco/ go onto a copy of the sources in build/vdec_top_eco1/src.
+# The release's RTL is synthesized again to record how its operators were
+# built, and the patched RTL is built the same way. Each stage then edits the
+# release's routed top and saves its own database.
+ECO := vdec_top_eco1
+ECO_DIR := $(B)/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(subst rtl/,$(ECO_SRC)/rtl/,$(RTL_FILES))
+ECO_SETTINGS := flow/eco_common.tcl flow/settings/vdec_top_eco1.tcl
+
+$(ECO_DIR)/src.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(sort $(wildcard tb/*)) design.json $(ECO_PATCHES) flow/eco_source.py)
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
+	python3 flow/eco_source.py --patches $(ECO_PATCHES) --dest $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+# patches applied to a scratch copy, which must fail on a bad patch
+eco-source-check:
+	python3 flow/eco_source.py --patches $(ECO_PATCHES) --dest $(B)/negative/eco_source
+
+eco-source-negative:
+	$(call expect_failure,python3 flow/eco_source.py --patches tests/cases/eco_patch_stale/rtl.patch \
+	  --dest $(B)/negative/eco_source_stale,a patch that does not apply exactly)
+
+# synthesis
+# the release's netlist must come out again exactly, or its choices would
+# not describe the layout that the ECO edits
+ECO_SYNTH_ENV = DESIGN=vdec_top SDC=$(SDC_vdec_top) BLACKBOX="$(BLACKBOX_vdec_top)" KIT_DIR=$(KIT_DIR)
+
+$(ECO_DIR)/release/synth.stamp: FORCE | $(KIT_MANIFEST)
+	$(call stamp,$(RTL_FILES) $(SDC_vdec_top) $(ECO_SYNTH_SCRIPT) $(KIT_MANIFEST),$(SYNTH_VERSION))
+
+$(ECO_DIR)/release/choices.txt: $(ECO_DIR)/release/synth.stamp $(B)/vdec_top/synth.v
+	@echo "synthesis of the release's top, for its choices"
+	@$(ECO_SYNTH_ENV) OUT_DIR=$(ECO_DIR)/release RTL_FILES="$(RTL_FILES)" WRITE_CHOICES=$@.new \
+	  $(ECO_SYNTH_RUN) > $(ECO_DIR)/release/synth.log 2>&1 || { tail -n 40 $(ECO_DIR)/release/synth.log; exit 1; }
+	@cmp -s $(ECO_DIR)/release/synth.v $(B)/vdec_top/synth.v \
+	  || { echo "the release's top does not synthesize to its own netlist again"; exit 1; }
+	@mv $@.new $@
+
+$(ECO_DIR)/synth.stamp: FORCE | $(ECO_SRC)/design.json
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_vdec_top) $(ECO_SYNTH_SCRIPT) $(KIT_MANIFEST) $(ECO_DIR)/release/choices.txt $(B)/vdec_top/synth.v,$(SYNTH_VERSION))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp $(ECO_DIR)/release/choices.txt
+	@echo "synthesis of $(ECO)"
+	@$(ECO_SYNTH_ENV) OUT_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" LIKE_CHOICES=$(ECO_DIR)/release/choices.txt \
+	  LIKE_NETLIST=$(B)/vdec_top/synth.v $(ECO_SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(ECO_DIR)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO_DIR)/synth.log
+
+eco-synth: $(ECO_DIR)/synth.v
+
+# layout edits
+# record: the release's registers and chains; target: the patched netlist
+# with them; patch: the release's top takes on the target; place, repair,
+# route and finish as their names say
+ECO_STAGES := record target patch place repair route finish
+ECO_OUTPUT_record := release_scan.txt
+ECO_OUTPUT_target := target.v
+ECO_OUTPUT_patch := patch.odb
+ECO_OUTPUT_place := place.odb
+ECO_OUTPUT_repair := repair.odb
+ECO_OUTPUT_route := route.odb
+ECO_OUTPUT_finish := final.odb
+ECO_INPUTS_record := $(B)/vdec_top/final.odb
+ECO_INPUTS_target := $(ECO_DIR)/synth.v $(ECO_DIR)/release_scan.txt
+ECO_INPUTS_patch := $(B)/vdec_top/final.odb $(ECO_DIR)/target.v
+ECO_INPUTS_place := $(ECO_DIR)/patch.odb
+ECO_INPUTS_repair := $(ECO_DIR)/place.odb
+ECO_INPUTS_route := $(ECO_DIR)/repair.odb
+ECO_INPUTS_finish := $(ECO_DIR)/route.odb
+
+eco_env = $(call pnr_env,vdec_top) OUT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v ECO_TARGET=$(ECO_DIR)/target.v
+
+define eco_stage
+$(ECO_DIR)/$(1).stamp: FORCE | $(ECO_INPUTS_$(1)) $(ENGINE_VIEWS)
+	$$(call stamp,$(ECO_INPUTS_$(1)) $(ENGINE_VIEWS) flow/eco_$(1).tcl $(ECO_SETTINGS) $(call PNR_COMMON,vdec_top),$(PNR_VERSION))
+
+$(ECO_DIR)/$(ECO_OUTPUT_$(1)): $(ECO_DIR)/$(1).stamp
+	@echo "ECO $(1)"
+	@$(eco_env) $(PNR_RUN) -log $(ECO_DIR)/$(1).log flow/eco_$(1).tcl > /dev/null \
+	  || { tail -n 40 $(ECO_DIR)/$(1).log; exit 1; }
+	@grep -h "^$(1): " $(ECO_DIR)/$(1).log || true
+endef
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+eco-final: $(ECO_DIR)/final.odb
+
+# GDS and views, as for the release's top
+$(ECO_DIR)/gds.stamp: FORCE | $(ECO_DIR)/final.odb $(GDS_CELLS_vdec_top) $(GDS_LEFS_vdec_top)
+	$(call stamp,$(ECO_DIR)/final.def $(GDS_CELLS_vdec_top) $(GDS_LEFS_vdec_top) flow/gds.py)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.stamp
+	@echo "GDS of $(ECO)"
+	@python3 flow/gds.py --def $(ECO_DIR)/final.def --top vdec_top --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(abspath $(GDS_LEFS_vdec_top)) --gds $(GDS_CELLS_vdec_top) --allow-empty 'fakeram7_' --out $@ \
+	  > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(ECO_DIR)/gds.log
+
+eco-gds: $(ECO_DIR)/final.gds
+
+ECO_VIEWS := $(ECO_DIR)/vdec_top.lef $(foreach corner,$(CORNERS),$(ECO_DIR)/vdec_top_$(corner).lib)
+
+$(ECO_DIR)/views.stamp: FORCE | $(ECO_DIR)/final.odb
+	$(call stamp,$(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(ENGINE_VIEWS) flow/views.tcl $(call PNR_COMMON,vdec_top),$(PNR_VERSION))
+
+$(ECO_DIR)/vdec_top_%.lib: $(ECO_DIR)/views.stamp
+	@echo "$* view of $(ECO)"
+	@$(eco_env) CORNER=$* $(PNR_RUN) -log $(ECO_DIR)/views_$*.log flow/views.tcl > /dev/null \
+	  || { tail -n 40 $(ECO_DIR)/views_$*.log; exit 1; }
+
+$(ECO_DIR)/vdec_top.lef: $(ECO_DIR)/vdec_top_slow.lib
+	@test -f $@
+
+eco-views: $(ECO_VIEWS)
+
+.PHONY: eco-src eco-source-check eco-source-negative eco-synth eco-final eco-gds eco-views

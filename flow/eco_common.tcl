@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] settings vdec_top_eco1.tcl]
+
+# a saved database of the ECO or of the release, timed as the release's
+# routed stages are
+proc load_eco {odb {corners {}}} {
+  global min_layer
+  read_db $odb
+  if {$corners eq ""} {
+    read_timing_views
+  } else {
+    read_corner_views $corners
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::clock_wire_layer
+  memory_hold_margin
+  set_routing_layers -signal $min_layer-$::signal_top_layer -clock $::clock_min_layer-$::signal_top_layer
+  run_hook load
+}
+
+proc eco_save {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb
+  write_def $out_dir/$stage.def
+}
+
+# instances of the release, by name, read from the list that the patch
+# stage writes
+proc release_instances {} {
+  global out_dir
+  set names {}
+  set file [open $out_dir/release_instances.txt]
+  while {[gets $file line] >= 0} {
+    dict set names [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $names
+}
+
+# release cells that the patch gave a new function, whose nets count as
+# changed
+proc revived_instances {} {
+  global out_dir
+  set names {}
+  set file [open $out_dir/revived.txt]
+  while {[gets $file line] >= 0} {
+    dict set names [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $names
+}
