@@ -244,13 +244,16 @@ through the final top. Run 47 is ``make signoff`` from a clean checkout with
 
 Run 45 passed (SIGNOFF PASS, figures as run 36). Run 46 passed every layout
 check that it ran, drc included (1,249 s on 6 threads), on the final top.
-Run 47 built both levels from a clean checkout of f065ae2 and gave:
+Run 47 built both levels from a clean checkout of f065ae2 and gave the lines
+below. Each level's verdict stands with its own figures, a selection of the
+figures line that the run's log prints just ahead of that verdict.
 
 .. code-block:: text
 
    SIGNOFF PASS vdec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   figures: power_mw=187.47 period_ns=1.111 setup_slack_ns=0.096562 hold_slack_ns=0.012317 synth_cells=17150 die_area_um2=75353
+   figures: synth_cells=30093 die_area_um2=15305 power_mw=41.433 period_ns=1.111 setup_slack_ns=0.065055 hold_slack_ns=0.009697
    SIGNOFF OPEN vdec_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=17150 die_area_um2=75353 power_mw=187.47 period_ns=1.111 setup_slack_ns=0.096562 hold_slack_ns=0.012317
    flat timing func slow: PASS setup WNS 75.0 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps
    flat timing func fast: PASS setup WNS 285.5 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps
    PASS targets-cell-count: engine 33210 (1.10 of 30093), top 24678 (1.44 of 17150), total 157518 (1.15 of 137522)
