@@ -40,7 +40,7 @@ fi
 endef
 
 help:
-	@echo "make kit | synth-engine synth-top | floorplan pdn place | final-engine views-engine gds-engine final-top gds-top | equiv-engine | bench | test | signoff-early | signoff | own-checks | handoff handoff-readback | image-LEVEL"
+	@echo "make kit | synth-engine synth-top | floorplan pdn place | final-engine views-engine gds-engine final-top gds-top | equiv-engine | bench | test | signoff-early | signoff | own-checks own-checks-eco | handoff handoff-readback | image-LEVEL"
 
 # kit
 PLATFORM_FILES := $(shell find -L $(PLATFORM) -type f 2>/dev/null | sort)
@@ -117,7 +117,9 @@ SCRIPTS_placed := flow/detail_place.tcl
 SCRIPTS_cts := flow/clock_tree.tcl
 SCRIPTS_route := flow/route.tcl
 SCRIPTS_final := flow/finish.tcl
-PNR_COMMON = flow/common.tcl flow/settings/$(1).tcl $(SDC_$(1)) $(KIT_MANIFEST) $(wildcard tools/hooks/*.tcl)
+# the ECO's own hooks are inputs of its stages alone
+PNR_HOOK_FILES := $(filter-out tools/hooks/eco_%,$(wildcard tools/hooks/*.tcl))
+PNR_COMMON = flow/common.tcl flow/settings/$(1).tcl $(SDC_$(1)) $(KIT_MANIFEST) $(PNR_HOOK_FILES)
 scripts = $(or $(SCRIPTS_$(2)_$(1)),$(SCRIPTS_$(2)))
 
 CORNERS := slow typical fast
@@ -168,26 +170,33 @@ $(B)/vdec_top/vdec_top.lef: $(B)/vdec_top/vdec_top_slow.lib
 	@test -f $@
 
 # hand-off views
-# every view of both levels in build/handoff/LEVEL, and a manifest beside
-# them that names the commit and the run (RUN=name)
+# every view of each level in build/handoff/LEVEL, and a manifest beside
+# them that names the commit and the run (RUN=name). the ECO's files are
+# named vdec_top_eco1, and the cell in them keeps the module's name vdec_top
 RUN ?= unnamed
 MODES := func shift
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
+HANDOFF_LEVELS := $(LEVELS) vdec_top_eco1
+HANDOFF_CELL_vdec_top_eco1 := vdec_top
+HANDOFF_RELEASE := 1.1
+HANDOFF_UNCHANGED := vdec_engine=1.0 vdec_top=1.0
+handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(1))
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc))
-HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
+# a level's views: its name in the hand-off and its build folder, then its cell
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(B)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(B)/$(1)/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(B)/$(1)/$(2).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(B)/$(1)/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(B)/$(1)/$(2)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -199,21 +208,24 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(B)/$(1)/final.odb flow/handoff_spef.tcl
 	@mkdir -p $$(@D)
 	tclsh flow/handoff_spef.tcl $(B)/$(1)/final.spef $$* $$@
 
-$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE | $(B)/$(1)/final.odb $(VIEWS_$(1))
-	$$(call stamp,$(B)/$(1)/final.odb $(B)/$(1)/final.spef $(VIEWS_$(1)) flow/handoff_sdc.tcl $(call PNR_COMMON,$(1)),$(PNR_VERSION))
+$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE | $(B)/$(1)/final.odb $(VIEWS_$(2))
+	$$(call stamp,$(B)/$(1)/final.odb $(B)/$(1)/final.spef $(VIEWS_$(2)) flow/handoff_sdc.tcl $(call PNR_COMMON,$(2)),$(PNR_VERSION))
 
 # the slack of the routed database comes out beside each SDC
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/sdc.stamp
 	@echo "$$* SDC of $(1)"
 	@mkdir -p $$(@D)
-	@$(call pnr_env,$(1)) VDEC_MODE=$$* HANDOFF_SDC=$$@ HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)/router_$$*.slack \
+	@$(call pnr_env,$(2)) $(if $(filter-out $(1),$(2)),OUT_DIR=$(B)/$(1)) VDEC_MODE=$$* HANDOFF_SDC=$$@ \
+	  HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)/router_$$*.slack \
 	  $(PNR_RUN) -log $(HANDOFF_WORK)/$(1)/sdc_$$*.log flow/handoff_sdc.tcl > /dev/null \
 	  || { tail -n 40 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(call handoff_cell,$(level)))))
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py FORCE
-	python3 flow/handoff_manifest.py --views $(HANDOFF) --levels $(LEVELS) --corners $(CORNERS) --modes $(MODES) \
+	python3 flow/handoff_manifest.py --views $(HANDOFF) --levels $(HANDOFF_LEVELS) --corners $(CORNERS) --modes $(MODES) \
+	  --release $(HANDOFF_RELEASE) $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_CELL_$(level)),--eco $(level)=$(HANDOFF_CELL_$(level)))) \
+	  $(foreach level,$(filter $(addsuffix =%,$(HANDOFF_LEVELS)),$(HANDOFF_UNCHANGED)),--unchanged $(level)) \
 	  --run '$(RUN)' --out $@
 
 handoff: $(HANDOFF)/MANIFEST.txt
@@ -225,10 +237,10 @@ handoff: $(HANDOFF)/MANIFEST.txt
 # the engine's hand-off views below it. a chip floorplan places the top's LEF
 READBACK_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 READBACK_LAYOUT_vdec_engine := 1
-READBACK_CASES := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),database:$(level):$(mode) views:$(level):$(mode))) \
-  floorplan:vdec_top:func
+READBACK_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),database:$(level):$(mode) views:$(level):$(mode))) \
+  $(foreach level,$(filter-out vdec_engine,$(HANDOFF_LEVELS)),floorplan:$(level):func)
 
-readback_env = DESIGN=$(2) KIT_DIR=$(KIT_DIR) OUT_DIR=$(5) HANDOFF_DIR=$(4) READBACK=$(1) VDEC_MODE=$(3) \
+readback_env = DESIGN=$(call handoff_cell,$(2)) HANDOFF_NAME=$(2) KIT_DIR=$(KIT_DIR) OUT_DIR=$(5) HANDOFF_DIR=$(4) READBACK=$(1) VDEC_MODE=$(3) \
   LAYOUT_DEF=$(B)/$(2)/final.def LAYOUT_SPEF=$(B)/$(2)/final.spef LAYOUT_CHECK=$(or $(READBACK_LAYOUT_$(2)),0) \
   ENGINE_LEF=$(4)/vdec_engine/vdec_engine.lef ENGINE_LIB_SLOW=$(4)/vdec_engine/vdec_engine_slow.lib \
   ENGINE_LIB_TYPICAL=$(4)/vdec_engine/vdec_engine_typical.lib ENGINE_LIB_FAST=$(4)/vdec_engine/vdec_engine_fast.lib \
@@ -273,7 +285,13 @@ handoff-readback-negative: handoff
 handoff-sdc-negative:
 	$(call expect_failure,python3 flow/handoff_manifest.py --check-sdc tests/cases/handoff_sdc_unresolved/vdec_top_func.sdc,an SDC that does not stand alone)
 
-.PHONY: handoff handoff-readback handoff-readback-negative handoff-sdc-negative
+# views of the ECO written under its hand-off name in place of the cell's
+handoff-cell-negative:
+	$(call own_expect_failure,python3 flow/handoff_manifest.py --check-cells vdec_top \
+	  tests/cases/handoff_cell_renamed/vdec_top_eco1.lef \
+	  tests/cases/handoff_cell_renamed/vdec_top_eco1_slow.lib,views that name the cell vdec_top_eco1,2 of 2 views do not name vdec_top)
+
+.PHONY: handoff handoff-readback handoff-readback-negative handoff-sdc-negative handoff-cell-negative
 
 # GDS
 # cells stay instances of the kit's layouts, the engines instances of the
@@ -373,8 +391,10 @@ signoff-early-top: $(B)/vdec_top/synth.v
 signoff-early: signoff-early-engine signoff-early-top
 
 # every level from its netlist to GDS, then one whole sign-off at a time,
-# the engine first, since the top's check of levels reads its run
-# and the project's own checks, every one run whatever the others gave
+# the engine first, since the top's check of levels reads its run. the ECO
+# of the top is built on release 1.0's routed top and signed off after it.
+# then the project's own checks on both tops, every step run whatever the
+# others gave
 # SIGNOFF_ARGS=--record writes the figures of a release run to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -382,7 +402,10 @@ signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds
 	@status=0; \
 	signoff run -j $(THREADS) signoff/vdec_engine.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_engine || status=1; \
 	signoff run -j $(THREADS) signoff/vdec_top.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top || status=1; \
+	$(MAKE) --no-print-directory -k eco-src eco-synth eco-final eco-gds eco-views || status=1; \
+	signoff run -j $(THREADS) signoff/vdec_top_eco1.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top_eco1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # gates on bad cases
@@ -425,7 +448,13 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
   bench synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
   signoff-early-engine signoff-early-top floorplan-check reset-check reset-check-negative \
-  reset-structure-synth reset-structure-negative check-targets-negative model-tests pin-table-negative handoff-sdc-negative
+  reset-structure-synth reset-structure-negative check-targets-negative model-tests pin-table-negative handoff-sdc-negative \
+  eco-src eco-source-negative signoff-bench-vdec_top_eco1 signoff-coverage-vdec_top_eco1 signoff-mutants-vdec_top_eco1 \
+  check-targets-eco-negative handoff-cell-negative
+
+# the ECO's sign-off reads its patched copy, so each of its runs applies the
+# patches first. these runs are not phony, or make would not find their recipe
+signoff-bench-vdec_top_eco1 signoff-coverage-vdec_top_eco1 signoff-mutants-vdec_top_eco1: eco-src
 
 # the model, the case generator and the memory map
 model-tests:
@@ -443,9 +472,12 @@ image-%: $(B)/%/final.odb
 floorplan-check: $(B)/vdec_engine/$(CI_STAGE).odb
 	python3 $(FLOORPLAN_CHECK) --def $(B)/vdec_engine/$(CI_STAGE).def --settings flow/settings/vdec_engine.tcl --kit $(KIT_DIR)
 
-# the top's mutants, the longest gate, run beside the others
+# the top's mutants, the longest gate, run beside the others, and so do the
+# ECO's gates in a lane of their own. eco-src rewrites the patched copy that
+# every ECO run reads, so no ECO gate may run beside another
 SIDE_GATES := signoff-mutants-vdec_top
-MAIN_GATES := $(filter-out $(SIDE_GATES),$(TEST_GATES))
+ECO_GATES := eco-src signoff-bench-vdec_top_eco1 signoff-coverage-vdec_top_eco1 signoff-mutants-vdec_top_eco1
+MAIN_GATES := $(filter-out $(SIDE_GATES) $(ECO_GATES),$(TEST_GATES))
 
 test:
 	@mkdir -p $(B); \
@@ -461,11 +493,15 @@ test:
 	  done; \
 	}; \
 	run_gates $(SIDE_GATES) > $(B)/test_side.log 2>&1 & side=$$!; \
+	run_gates $(ECO_GATES) > $(B)/test_eco.log 2>&1 & eco=$$!; \
 	run_gates $(MAIN_GATES) | tee $(B)/test_main.log; \
 	wait $$side; \
+	wait $$eco; \
 	echo "=== beside the others: $(SIDE_GATES)"; \
 	cat $(B)/test_side.log; \
-	results=$$(cat $(B)/test_main.log $(B)/test_side.log | grep -E '^(PASS|FAIL) [a-z0-9_-]+ \([0-9]+ s\)$$'); \
+	echo "=== beside the others: $(ECO_GATES)"; \
+	cat $(B)/test_eco.log; \
+	results=$$(cat $(B)/test_main.log $(B)/test_side.log $(B)/test_eco.log | grep -E '^(PASS|FAIL) [a-z0-9_-]+ \([0-9]+ s\)$$'); \
 	passed=$$(echo "$$results" | grep -c '^PASS'); \
 	failed=$$(echo "$$results" | grep -c '^FAIL'); \
 	expected=$(words $(TEST_GATES)); \
@@ -489,21 +525,36 @@ clean:
 # does not measure. OWN_STAGE picks the layouts: final (the flow's routed
 # netlists and extraction), signoff (sign-off's export and extraction) or
 # placed (placement estimates with ideal clocks, before routing)
-OWN := $(B)/own
 OWN_STAGE ?= final
 OWN_CORNERS := slow fast
 SIGNOFF_CORNER_slow := SS
 SIGNOFF_CORNER_fast := FF
 
-own_netlist_final = $(B)/$(1)/final.v
-own_netlist_signoff = $(B)/signoff/$(1)/layout/final.v
+# the top that the checks read: its build folder, sign-off configuration and
+# run, its sources and testbenches, and where the results go. the defaults
+# are release 1.0, and own-checks-eco sets them for the ECO
+OWN_TOP := vdec_top
+OWN_TOP_CONFIG := signoff/vdec_top.toml
+OWN_TOP_SIGNOFF := $(B)/signoff/vdec_top
+OWN_TB := tb
+OWN_SOURCE :=
+OWN_TARGETS :=
+OWN := $(B)/own
+
+own_folder_vdec_engine = $(B)/vdec_engine
+own_folder_vdec_top = $(B)/$(OWN_TOP)
+own_signoff_vdec_engine = $(B)/signoff/vdec_engine
+own_signoff_vdec_top = $(OWN_TOP_SIGNOFF)
+
+own_netlist_final = $(own_folder_$(1))/final.v
+own_netlist_signoff = $(own_signoff_$(1))/layout/final.v
 own_netlist_placed = $(OWN)/flat/$(1)/placed.v
-own_spef_final = $(B)/$(1)/final.spef
-own_spef_signoff = $(B)/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+own_spef_final = $(own_folder_$(1))/final.spef
+own_spef_signoff = $(own_signoff_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 own_spef_placed = $(OWN)/flat/$(1)/$(2).spef
-own_def_final = $(B)/$(1)/final.def
-own_def_signoff = $(B)/signoff/$(1)/layout/final.def
-own_def_placed = $(B)/$(1)/placed.def
+own_def_final = $(own_folder_$(1))/final.def
+own_def_signoff = $(own_signoff_$(1))/layout/final.def
+own_def_placed = $(own_folder_$(1))/placed.def
 own_netlist = $(call own_netlist_$(OWN_STAGE),$(1))
 own_spef = $(call own_spef_$(OWN_STAGE),$(1),$(2))
 own_def = $(call own_def_$(OWN_STAGE),$(1))
@@ -523,9 +574,9 @@ endef
 
 # placement estimates
 define own_estimate
-$(OWN)/flat/$(1)/placed.v $(OWN)/flat/$(1)/slow.spef $(OWN)/flat/$(1)/fast.spef &: $(B)/$(1)/placed.odb
+$(OWN)/flat/$(1)/placed.v $(OWN)/flat/$(1)/slow.spef $(OWN)/flat/$(1)/fast.spef &: $(own_folder_$(1))/placed.odb
 	@mkdir -p $(OWN)/flat/$(1)
-	@KIT_DIR=$(KIT_DIR) LEVEL_DIR=$(B)/$(1) STAGE=placed FLAT_DIR=$(OWN)/flat/$(1) \
+	@KIT_DIR=$(KIT_DIR) LEVEL_DIR=$(own_folder_$(1)) STAGE=placed FLAT_DIR=$(OWN)/flat/$(1) \
 	  $(PNR_RUN) -log $(OWN)/flat/$(1)/parasitics.log flow/flat_parasitics.tcl > /dev/null \
 	  || { tail -n 20 $(OWN)/flat/$(1)/parasitics.log; exit 1; }
 endef
@@ -559,10 +610,10 @@ flat-timing-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
 
 # scan shift
 SCAN_SHIFT = python3 flow/scan_shift.py --top-netlist $(call own_netlist,vdec_top) --engine-netlist $(call own_netlist,vdec_engine) \
-  --top-chains $(B)/vdec_top/scan_chains.txt --engine-chains $(B)/vdec_engine/scan_chains.txt \
-  --kit-cells $(KIT_DIR)/verilog/stdcell --models $(MODELS) --run "$(SIM_RUN)"
+  --top-chains $(own_folder_vdec_top)/scan_chains.txt --engine-chains $(own_folder_vdec_engine)/scan_chains.txt \
+  --kit-cells $(KIT_DIR)/verilog/stdcell --models $(MODELS) --bench $(OWN_TB)/vdec_scan_tb.sv --run "$(SIM_RUN)"
 
-scan-shift: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+scan-shift: $(foreach level,$(LEVELS),$(call own_netlist,$(level))) $(OWN_SOURCE)
 	$(SCAN_SHIFT) --out $(OWN)/scan
 
 scan-shift-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
@@ -570,9 +621,10 @@ scan-shift-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
 	  --adjust tests/cases/scan_length_off_by_one/adjust.txt,chain lengths one flop off,scan shift FAIL: 2 of 19 chains)
 
 # reset simulation
-RESET_CHECK = python3 flow/reset_check.py --design $(BENCH_DESIGN) --models $(MODELS) --run "$(SIM_RUN)"
+RESET_CHECK = python3 flow/reset_check.py --design $(BENCH_DESIGN) --bench $(OWN_TB)/vdec_reset_tb.sv --models $(MODELS) \
+  --run "$(SIM_RUN)"
 
-reset-check:
+reset-check: $(OWN_SOURCE)
 	$(RESET_CHECK) --out $(OWN)/reset
 
 reset-check-negative:
@@ -597,7 +649,7 @@ OWN_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR
 check-targets:
 	python3 flow/check_targets.py --engine-def $(call own_def,vdec_engine) --top-def $(call own_def,vdec_top) \
 	  --lef $(OWN_LEFS) $(B)/vdec_engine/vdec_engine.lef \
-	  --engine-report $(B)/signoff/vdec_engine/report.json --top-report $(B)/signoff/vdec_top/report.json
+	  --engine-report $(own_signoff_vdec_engine)/report.json --top-report $(own_signoff_vdec_top)/report.json $(OWN_TARGETS)
 
 check-targets-negative:
 	$(call own_expect_failure,python3 flow/check_targets.py --pending /dev/null \
@@ -615,20 +667,42 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS: $(OWN_CHECKS)"
 
-own-negative: flat-timing-negative scan-shift-negative reset-check-negative reset-structure-negative check-targets-negative ir-check-negative
+own-negative: flat-timing-negative scan-shift-negative reset-check-negative reset-structure-negative check-targets-negative \
+  check-targets-eco-negative ir-check-negative
+
+# the ECO's top with the release's engines, its patched sources and its own
+# sign-off run, into build/own_eco1
+OWN_ECO = OWN_TOP=vdec_top_eco1 OWN_TOP_CONFIG=signoff/vdec_top_eco1.toml OWN_TOP_SIGNOFF=$(B)/signoff/vdec_top_eco1 \
+  BENCH_DESIGN=$(B)/vdec_top_eco1/src/design.json OWN_TB=$(B)/vdec_top_eco1/src/tb OWN_SOURCE=eco-src \
+  OWN_TARGETS="--eco eco1" OWN=$(B)/own_eco1
+
+own-checks-eco:
+	@if $(MAKE) --no-print-directory own-checks $(OWN_ECO); then echo "own checks of vdec_top_eco1 PASS"; \
+	else echo "own checks of vdec_top_eco1 FAIL"; exit 1; fi
+
+# the ECO's keys, on the same case: the engine's utilization is left out,
+# so five of six are missed
+ECO_TARGETS_MISSED := targets FAIL: 5 of 6 missed (targets-channel-width-eco1, targets-outline-aspect-eco1,
+
+check-targets-eco-negative:
+	$(call own_expect_failure,python3 flow/check_targets.py --pending /dev/null --eco eco1 \
+	  --engine-def tests/cases/targets_miss/vdec_engine.def --top-def tests/cases/targets_miss/vdec_top.def \
+	  --lef $(OWN_LEFS) tests/cases/targets_miss/vdec_engine.lef \
+	  --engine-report tests/cases/targets_miss/engine_report.json \
+	  --top-report tests/cases/targets_miss/top_report.json,the ECO on a layout that misses five of its targets,$(ECO_TARGETS_MISSED))
 
 .PHONY: flat-timing flat-timing-negative scan-shift scan-shift-negative reset-check reset-check-negative \
   reset-structure-synth reset-structure reset-structure-negative \
-  check-targets check-targets-negative own-checks own-negative
+  check-targets check-targets-negative check-targets-eco-negative own-checks own-checks-eco own-negative
 
 # static drop across the levels
 # the top's grid with each engine drawn over its supply pins as its own
 # sign-off run draws them, read from the sign-off runs of both levels
-IR_TOP_SIGNOFF ?= $(B)/signoff/vdec_top
+IR_TOP_SIGNOFF ?= $(OWN_TOP_SIGNOFF)
 IR_ENGINE_SIGNOFF ?= $(B)/signoff/vdec_engine
 IR_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 IR_LAYOUT = --def $(call own_def,vdec_top) --engine-lef $(B)/vdec_engine/vdec_engine.lef \
-  --settings flow/settings/vdec_top.tcl --config signoff/vdec_top.toml \
+  --settings flow/settings/vdec_top.tcl --config $(OWN_TOP_CONFIG) \
   --kit $(KIT_DIR) --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 IR_CHECK = python3 flow/ir_check.py $(IR_LAYOUT) --engine-config signoff/vdec_engine.toml \
   --engine-settings flow/settings/vdec_engine.tcl --lef $(OWN_LEFS) \

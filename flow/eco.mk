@@ -9,6 +9,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(subst rtl/,$(ECO_SRC)/rtl/,$(RTL_FILES))
 ECO_SETTINGS := flow/eco_common.tcl flow/settings/vdec_top_eco1.tcl
+ECO_HOOK_FILES := $(wildcard tools/hooks/eco_*.tcl)
 
 $(ECO_DIR)/src.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(sort $(wildcard tb/*)) design.json $(ECO_PATCHES) flow/eco_source.py)
@@ -23,8 +24,9 @@ eco-source-check:
 	python3 flow/eco_source.py --patches $(ECO_PATCHES) --dest $(B)/negative/eco_source
 
 eco-source-negative:
-	$(call expect_failure,python3 flow/eco_source.py --patches tests/cases/eco_patch_stale/rtl.patch \
-	  --dest $(B)/negative/eco_source_stale,a patch that does not apply exactly)
+	$(call own_expect_failure,python3 flow/eco_source.py --patches tests/cases/eco_patch_stale/rtl.patch \
+	  --dest $(B)/negative/eco_source_stale,a patch that does not apply exactly,does not apply exactly)
+	@test ! -e $(B)/negative/eco_source_stale || { echo "eco-source-negative: a copy was left behind"; exit 1; }
 
 # synthesis
 # the release's netlist must come out again exactly, or its choices would
@@ -68,7 +70,7 @@ ECO_OUTPUT_route := route.odb
 ECO_OUTPUT_finish := final.odb
 ECO_INPUTS_record := $(B)/vdec_top/final.odb
 ECO_INPUTS_target := $(ECO_DIR)/synth.v $(ECO_DIR)/release_scan.txt
-ECO_INPUTS_patch := $(B)/vdec_top/final.odb $(ECO_DIR)/target.v
+ECO_INPUTS_patch := $(B)/vdec_top/final.odb $(ECO_DIR)/target.v flow/eco_revive.py
 ECO_INPUTS_place := $(ECO_DIR)/patch.odb
 ECO_INPUTS_repair := $(ECO_DIR)/place.odb
 ECO_INPUTS_route := $(ECO_DIR)/repair.odb
@@ -78,7 +80,7 @@ eco_env = $(call pnr_env,vdec_top) OUT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v
 
 define eco_stage
 $(ECO_DIR)/$(1).stamp: FORCE | $(ECO_INPUTS_$(1)) $(ENGINE_VIEWS)
-	$$(call stamp,$(ECO_INPUTS_$(1)) $(ENGINE_VIEWS) flow/eco_$(1).tcl $(ECO_SETTINGS) $(call PNR_COMMON,vdec_top),$(PNR_VERSION))
+	$$(call stamp,$(ECO_INPUTS_$(1)) $(ENGINE_VIEWS) flow/eco_$(1).tcl $(ECO_SETTINGS) $(ECO_HOOK_FILES) $(call PNR_COMMON,vdec_top),$(PNR_VERSION))
 
 $(ECO_DIR)/$(ECO_OUTPUT_$(1)): $(ECO_DIR)/$(1).stamp
 	@echo "ECO $(1)"

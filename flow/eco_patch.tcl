@@ -82,6 +82,37 @@ foreach master [lsort -unique [lmap tie $ties {lindex $tie 1}]] {
 }
 puts "patch: $kept_ties tie cells kept, $shared_ties joined to a neighbour"
 
+# port buffers
+# Every input of the release meets a buffer first; pins that the update put
+# on an input port's own net move behind that buffer.
+set moved_to_buffer 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffer ""
+  set others {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    } elseif {![dict exists $before [$inst getName]]} {
+      lappend others $iterm
+    }
+  }
+  if {$buffer eq "" || [llength $others] == 0} {
+    continue
+  }
+  set buffered [[$buffer findITerm Y] getNet]
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $buffered
+    incr moved_to_buffer
+  }
+}
+puts "patch: $moved_to_buffer pins of new cells moved behind port buffers"
+
 # release cells back
 # Where the update took out a cell of the release and a new cell now drives
 # its net, the release's cell takes that function back if its master can
@@ -217,6 +248,111 @@ foreach line $revived {
   }
 }
 close $file
+
+# buffer trees keep their loads
+# The update puts new pins on the root net of a signal that repair had
+# buffered, while the pins that they replace stood on the tree's leaves.
+# Each new pin moves to the net of that tree nearest to it that holds fewer
+# loads than in the release, so no buffer drives more than it did.
+proc release_buffer {inst} {
+  global before
+  return [expr {$inst ne "NULL" && [dict exists $before [$inst getName]]
+                && [regexp {^BUF} [[$inst getMaster] getName]]}]
+}
+set done_trees {}
+set balanced 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {![dict exists $before [$driver getName]]} {
+    continue
+  }
+  set new_pins 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
+      incr new_pins
+    }
+  }
+  if {$new_pins == 0} {
+    continue
+  }
+
+  # root of the tree, up through the release's buffers
+  set root $net
+  while {1} {
+    set first [$root getFirstOutput]
+    if {$first eq "NULL" || ![release_buffer [$first getInst]]} {
+      break
+    }
+    set root [[[$first getInst] findITerm A] getNet]
+  }
+  if {[$root getFirstOutput] eq "NULL"} {
+    continue
+  }
+  if {[dict exists $done_trees [$root getName]]} {
+    continue
+  }
+  dict set done_trees [$root getName] 1
+
+  # nets of the tree and their room
+  set tree {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set tree_net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree $tree_net
+    foreach iterm [$tree_net getITerms] {
+      if {![$iterm isOutputSignal] && [release_buffer [$iterm getInst]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $tree] < 2} {
+    continue
+  }
+  set room {}
+  set moving {}
+  foreach tree_net $tree {
+    set tree_driver [[$tree_net getFirstOutput] getInst]
+    set release_loads [llength [lindex [dict get $places [$tree_driver getName]] 5]]
+    set loads 0
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      if {![dict exists $before [[$iterm getInst] getName]]} {
+        lappend moving $iterm
+      }
+    }
+    dict set room [$tree_net getName] [expr {$release_loads - $loads}]
+  }
+  foreach iterm $moving {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach tree_net $tree {
+      if {[dict get $room [$tree_net getName]] <= 0 && $tree_net ne [$iterm getNet]} {
+        continue
+      }
+      lassign [[[$tree_net getFirstOutput] getInst] getLocation] driver_x driver_y
+      set gap [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $tree_net]
+      }
+    }
+    set target [lindex $best 1]
+    if {$target ne [$iterm getNet]} {
+      dict incr room [[$iterm getNet] getName] 1
+      dict incr room [$target getName] -1
+      $iterm disconnect
+      $iterm connect $target
+      incr balanced
+    }
+  }
+}
+puts "patch: $balanced pins of new cells moved within the release's buffer trees"
 
 # new registers take their scan twin in place; the place stage stitches them
 set enable_net [[$block findBTerm $scan_enable] getNet]

@@ -16,8 +16,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patches", nargs="+", required=True)
     parser.add_argument("--dest", required=True)
-    parser.add_argument("--check", action="store_true",
-                        help="apply to a scratch copy only and report")
     args = parser.parse_args()
 
     dest = Path(args.dest)
@@ -34,13 +32,15 @@ def main():
     # every patch must apply exactly, with no offset or fuzz
     for patch in args.patches:
         result = subprocess.run(
-            ["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--fuzz=0", "-d", str(dest), "-i",
+            ["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "--fuzz=0", "-d", str(dest), "-i",
              str(Path(patch).resolve())],
             capture_output=True, text=True)
         print(result.stdout, end="")
         if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
             print(result.stderr, end="", file=sys.stderr)
             print(f"eco source FAIL: {patch} does not apply exactly", file=sys.stderr)
+            # no copy may be left that reads as patched
+            shutil.rmtree(dest)
             return 1
 
     # paths of the copy, as seen from the project's root

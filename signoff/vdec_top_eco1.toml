@@ -12,12 +12,8 @@ gds = "build/vdec_top_eco1/final.gds"
 [frozen]
 start = "build/vdec_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_channel_regs.byte_order*",
-  "_26854_",
-  "_26966_",
-]
-reason = "u_channel_regs.byte_order[0] to [3] are the new registers of BYTE_ORDER, new sinks of the core clock tree; _26854_ (AO21, the hold term of dec_data[31]) and _26966_ (AO332, a term of hrdata[8]) are removed because the patch forms their registers' inputs anew with the reversal and the REVISION read"
+except = ["u_channel_regs.byte_order*"]
+reason = "u_channel_regs.byte_order[0] to [3] are the new registers of BYTE_ORDER, new sinks of the core clock tree"
 
 # targets of the ECO, derived in the specification
 [[goal]]
