@@ -302,11 +302,68 @@ run. A target that cannot be checked counts as missed.
 Because each level reports its worst rail, the sum bounds the drop of every
 rail across the two levels.
 
+The ECO of the top
+------------------
+
+``make own-checks-eco`` runs the six checks on ``vdec_top_eco1``, the ECO of
+release 1.1 on the routed top of release 1.0, together with the four routed
+engines of release 1.0, which the ECO does not change. The checks, their
+limits and their verdict lines are those described above. Only the top's
+inputs and the results folder change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - ``make own-checks`` (release 1.0)
+     - ``make own-checks-eco``
+   * - Top's netlist, extraction and DEF
+     - ``build/vdec_top/final.*``
+     - ``build/vdec_top_eco1/final.*``
+   * - Top's scan chains
+     - ``build/vdec_top/scan_chains.txt``
+     - ``build/vdec_top_eco1/scan_chains.txt``
+   * - Bench description and testbenches
+     - ``design.json`` and ``tb/``
+     - ``build/vdec_top_eco1/src/design.json`` and ``src/tb``, the patched
+       copy that ``make eco-src`` writes
+   * - Top's sign-off configuration
+     - ``signoff/vdec_top.toml``
+     - ``signoff/vdec_top_eco1.toml``
+   * - Top's sign-off run
+     - ``build/signoff/vdec_top``
+     - ``build/signoff/vdec_top_eco1``
+   * - Results
+     - ``build/own``
+     - ``build/own_eco1``
+
+The make variables ``OWN_TOP``, ``OWN_TOP_CONFIG``, ``OWN_TOP_SIGNOFF``,
+``BENCH_DESIGN``, ``OWN_TB`` and ``OWN`` select these inputs. Their defaults
+are those of release 1.0, and ``own-checks-eco`` runs ``own-checks`` again
+with the ECO's values. ``OWN_STAGE`` selects the layouts as before.
+
+The scan shift reads the length of each chain from the ECO's chain file, so
+the chain that the ECO lengthens by four flops is shifted at its new length.
+The reset simulation runs the patched RTL with the patched testbench, and the
+reset structure is checked on the ECO's routed netlist. The static drop uses
+the power sources of ``signoff/vdec_top_eco1.toml`` and the instance powers
+of the ECO's sign-off run.
+
+``flow/check_targets.py --eco eco1`` judges the targets of the top on the
+ECO's DEF and sign-off report. Every key ends in ``-eco1``
+(``targets-ir-drop-eco1``, for example), so that a miss of the ECO is listed
+in ``signoff/pending`` apart from the same miss of release 1.0. The IR-drop
+sum adds the ECO's ``ir_drop_pct`` to that of the engine's run of release 1.0.
+The engine's utilization is not judged again, because the engine's layout is
+that of release 1.0, and the script prints a ``SKIP`` line that says so. The
+other checks of the ECO are listed under their make target with ``-eco1``
+appended (``ir-check-eco1``).
+
 Tests of the checks
 -------------------
 
 Each check has a bad case in ``tests/cases`` and a make target that expects
-the failure and the reason for it. ``make own-negative`` runs all six.
+the failure and the reason for it. ``make own-negative`` runs them all.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +390,10 @@ the failure and the reason for it. ``make own-negative`` runs all six.
      - ``targets_miss``: a small engine and top layout with two sign-off
        reports
      - Six of the seven targets missed (all but the cell counts)
+   * - ``check-targets-eco-negative``
+     - ``targets_miss`` with ``--eco eco1``
+     - Five of the six targets of the ECO missed, each under its ``-eco1``
+       key
    * - ``ir-check-negative``
      - ``ir_engine_overload``: an engine report of 414.3 mW, ten times the
        engine's power

@@ -123,11 +123,13 @@ def standard_cells(layout):
 
 
 class Report:
-    def __init__(self, pending):
+    def __init__(self, pending, suffix=""):
         self.misses = []
         self.pending = pending
+        self.suffix = suffix
 
     def result(self, key, passed, text):
+        key += self.suffix
         listed = " (listed in signoff/pending)" if key in self.pending else ""
         print(f"{'PASS' if passed else 'MISS'} {key}: {text}{'' if passed else listed}")
         if not passed:
@@ -279,9 +281,12 @@ def main():
     parser.add_argument("--engine-report", required=True, help="report.json of the engine's sign-off run")
     parser.add_argument("--top-report", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--eco", metavar="NAME",
+                        help="the top is an ECO on the release's engine: keys end in -NAME, and the engine's "
+                             "utilization is left to the release's check")
     args = parser.parse_args()
 
-    report = Report(read_pending(args.pending))
+    report = Report(read_pending(args.pending), f"-{args.eco}" if args.eco else "")
     try:
         sizes, sites = read_lef_sizes(args.lef)
     except (Failure, OSError) as error:
@@ -304,6 +309,12 @@ def main():
          lambda: check_cell_counts(report, {"engine": layout("engine"), "top": layout("top")})),
         ("targets-ir-drop", lambda: check_ir_drop(report, args.engine_report, args.top_report)),
     )
+    # the ECO edits only the top, so the engine's own layout is the release's
+    if args.eco:
+        print(f"SKIP targets-engine-utilization-{args.eco}: the engine is the release's, unchanged by the ECO, "
+              f"and its utilization is judged by the release's own check")
+        checks = tuple((key, check) for key, check in checks if key != "targets-engine-utilization")
+
     # a target that cannot be checked is a miss
     for key, check in checks:
         try:

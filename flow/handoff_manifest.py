@@ -3,6 +3,7 @@ import hashlib
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 # commands that a hand-off SDC may hold, and the queries inside them
@@ -100,6 +101,63 @@ def expected_views(level, corners, modes):
     return views
 
 
+# cell names that each kind of view gives, read from the file
+def named_cells(path, kind):
+    patterns = {
+        "LEF": r"^\s*MACRO\s+(\S+)",
+        "Liberty": r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)",
+        "netlist": r"^\s*module\s+(\S+?)\s*[(;]",
+        "SPEF": r"^\*DESIGN\s+\"?([^\s\"]+)\"?",
+    }
+    if kind not in patterns:
+        return None
+    pattern = re.compile(patterns[kind])
+    names = set()
+    with path.open(errors="replace") as file:
+        for line in file:
+            match = pattern.match(line)
+            if match:
+                names.add(match[1])
+                if kind == "SPEF":
+                    break
+    return names
+
+
+KINDS = {".lef": "LEF", ".lib": "Liberty", ".v": "netlist", ".spef": "SPEF"}
+
+
+def cell_fault(path, kind, cell):
+    names = named_cells(path, kind)
+    if names is None:
+        return None
+    if kind == "netlist" and cell in names or kind != "netlist" and names == {cell}:
+        return None
+    return f"{path}: {kind} names {', '.join(sorted(names)) or 'no cell'}, expected {cell}"
+
+
+def check_cells(cell, paths):
+    failed = 0
+    for path in paths:
+        kind = KINDS.get(path.suffix)
+        fault = cell_fault(path, kind, cell) if kind else f"{path}: not a LEF, Liberty, netlist or SPEF file"
+        if fault:
+            print(fault)
+            failed += 1
+        else:
+            print(f"{path}: names {cell}")
+    return failed
+
+
+def pairs(values, what):
+    table = {}
+    for value in values:
+        level, separator, other = value.partition("=")
+        if not separator or not level or not other:
+            sys.exit(f"handoff: {what} '{value}' is not LEVEL=VALUE")
+        table[level] = other
+    return table
+
+
 def main():
     parser = argparse.ArgumentParser(description="list the hand-off views with their sizes and checksums")
     parser.add_argument("--views", type=Path, help="folder with one subfolder of views for each level")
@@ -107,14 +165,29 @@ def main():
     parser.add_argument("--corners", nargs="+", default=[])
     parser.add_argument("--modes", nargs="+", default=[])
     parser.add_argument("--run", default="unnamed")
+    parser.add_argument("--release", help="the release that the views make up")
+    parser.add_argument("--eco", action="append", default=[], metavar="LEVEL=CELL",
+                        help="a level that is an ECO of the cell CELL and keeps its name")
+    parser.add_argument("--unchanged", action="append", default=[], metavar="LEVEL=RELEASE",
+                        help="a level whose views are those of an earlier release")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--check-sdc", nargs="+", type=Path, default=[], help="only check these SDC files")
+    parser.add_argument("--check-cells", nargs="+", default=[], metavar="CELL FILE",
+                        help="only check that these views name the cell CELL")
     args = parser.parse_args()
 
     if args.check_sdc:
         failed = check_sdc(args.check_sdc)
         if failed:
             sys.exit(f"handoff: {failed} of {len(args.check_sdc)} SDC files do not stand alone")
+        return
+    if args.check_cells:
+        if len(args.check_cells) < 2:
+            parser.error("--check-cells needs a cell and at least one file")
+        cell, paths = args.check_cells[0], [Path(path) for path in args.check_cells[1:]]
+        failed = check_cells(cell, paths)
+        if failed:
+            sys.exit(f"handoff: {failed} of {len(paths)} views do not name {cell}")
         return
     if not (args.views and args.out and args.levels and args.corners and args.modes):
         parser.error("--views, --out, --levels, --corners and --modes are needed")
@@ -147,12 +220,23 @@ def main():
     if failed:
         sys.exit(f"handoff: {failed} of {len(sdc_files)} SDC files do not stand alone")
 
+    # every view must name its level's cell, which is the ECO's original for an ECO
+    ecos = pairs(args.eco, "--eco")
+    unchanged = pairs(args.unchanged, "--unchanged")
+    for level in list(ecos) + list(unchanged):
+        if level not in args.levels:
+            sys.exit(f"handoff: {level} is not a level of the hand-off")
+    wrong = [fault for level, kind, what, path in rows if (fault := cell_fault(path, kind, ecos.get(level, level)))]
+    if wrong:
+        print("\n".join(wrong))
+        sys.exit(f"handoff: {len(wrong)} views do not name their cell")
+
     commit = git("rev-parse", "HEAD")
     changes = git("status", "--porcelain").splitlines()
     tree = "clean" if not changes else f"modified ({len(changes)} paths differ from the commit)"
 
     lines = [
-        "Hand-off views of Cordillera-VDEC",
+        "Hand-off views of Cordillera-VDEC" + (f", release {args.release}" if args.release else ""),
         "",
         f"commit  {commit}",
         f"tree    {tree}",
@@ -168,6 +252,15 @@ def main():
         "database with every value resolved, and sources nothing.",
         "",
     ]
+    notes = []
+    for level, cell in ecos.items():
+        notes.append(f"{level} is an ECO of {cell} on its routed database. Its files carry the name {level}, "
+                     f"but its LEF and Liberty name the cell {cell}, and its netlist and SPEF the module {cell}, "
+                     f"which keeps the name, ports and outline of {cell}. A chip takes one of the two.")
+    for level, release in unchanged.items():
+        notes.append(f"The views of {level} are those of release {release}, unchanged.")
+    for note in notes:
+        lines += textwrap.wrap(note, 79) + [""]
     width = max(len(str(path.relative_to(args.views))) for _, _, _, path in rows)
     lines.append(f"{'file':<{width}}  {'view':<8}  {'of':<13}  {'bytes':>11}  sha256")
     for level, kind, what, path in rows:

@@ -5,7 +5,14 @@ foreach name {READBACK HANDOFF_DIR LAYOUT_DEF READBACK_RESULT} {
     error "$name is not set"
   }
 }
-set handoff $::env(HANDOFF_DIR)/$design
+
+# the views' folder and files carry the hand-off name, which differs from the
+# cell's for an ECO of a level (vdec_top_eco1 holds the cell vdec_top)
+set handoff_name $design
+if {[info exists ::env(HANDOFF_NAME)]} {
+  set handoff_name $::env(HANDOFF_NAME)
+}
+set handoff $::env(HANDOFF_DIR)/$handoff_name
 set result_file $::env(READBACK_RESULT)
 file mkdir [file dirname $result_file]
 set mismatches 0
@@ -107,7 +114,7 @@ proc check_abstract {master dx dy} {
   lassign $die x1 y1 x2 y2
   set width [expr {$x2 - $x1}]
   set height [expr {$y2 - $y1}]
-  compare "$::design LEF size [um [$master getWidth]] x [um [$master getHeight]] um, layout die [um $width] x [um $height] um" \
+  compare "$::handoff_name LEF size [um [$master getWidth]] x [um [$master getHeight]] um, layout die [um $width] x [um $height] um" \
     [expr {[$master getWidth] == $width && [$master getHeight] == $height}]
 
   set abstract [abstract_pins $master [expr {$dx + $x1}] [expr {$dy + $y1}]]
@@ -133,7 +140,7 @@ proc check_abstract {master dx dy} {
       lappend moved $name
     }
   }
-  set text "$::design LEF pins [dict size $abstract], layout pins [dict size $layout]"
+  set text "$::handoff_name LEF pins [dict size $abstract], layout pins [dict size $layout]"
   if {$missing ne ""} {
     append text ", not in the LEF: [lrange $missing 0 9]"
   }
@@ -171,7 +178,7 @@ proc check_abstract {master dx dy} {
     }
     dict lappend edges $edge [regsub {\[\d+\]$} $name {}]
   }
-  set text "$::design signal pins by edge:"
+  set text "$::handoff_name signal pins by edge:"
   dict for {edge names} $edges {
     append text " $edge [llength $names]"
     if {$names ne ""} {
@@ -261,7 +268,7 @@ proc read_corner_libraries {corners own} {
       read_liberty -corner $corner $file
     }
     if {$own} {
-      read_liberty -corner $corner $::handoff/${::design}_$corner.lib
+      read_liberty -corner $corner $::handoff/${::handoff_name}_$corner.lib
     }
   }
 }
@@ -275,7 +282,7 @@ if {$kind in {database views}} {
     }
   }
   set mode $::env(VDEC_MODE)
-  set sdc $handoff/${design}_$mode.sdc
+  set sdc $handoff/${handoff_name}_$mode.sdc
 }
 
 if {$kind eq "database"} {
@@ -293,7 +300,7 @@ if {$kind eq "database"} {
     read_spef -corner $corner $::env(LAYOUT_SPEF)
   }
   report_slacks $::env(DATABASE_SLACK) $corners
-  record "$design $mode: routed database read from [file tail $::env(LAYOUT_DEF)] and [file tail $::env(LAYOUT_SPEF)] under ${design}_$mode.sdc"
+  record "$handoff_name $mode: routed database read from [file tail $::env(LAYOUT_DEF)] and [file tail $::env(LAYOUT_SPEF)] under ${handoff_name}_$mode.sdc"
   finish
 
 } elseif {$kind eq "views"} {
@@ -303,17 +310,18 @@ if {$kind eq "database"} {
 
   # the level's views, and those of the cells and macros below it
   read_physical
-  read_lef $handoff/$design.lef
+  read_lef $handoff/$handoff_name.lef
   read_corner_libraries $corners 1
-  read_verilog $handoff/$design.v
+  read_verilog $handoff/$handoff_name.v
   link_design $design
-  record "$design $mode: read $design.v, [llength [get_cells *]] instances, [dict size [netlist_ports]] ports"
+  set linked [expr {$handoff_name eq $design ? "" : " as $design"}]
+  record "$handoff_name $mode: read $handoff_name.v$linked, [llength [get_cells *]] instances, [dict size [netlist_ports]] ports"
 
   # the abstract and the timing views, once for both modes
   if {$mode eq "func"} {
     set master [[ord::get_db] findMaster $design]
     if {$master eq "NULL"} {
-      error "$design.lef has no macro $design"
+      error "$handoff_name.lef has no macro $design"
     }
     set pins {}
     foreach mterm [$master getMTerms] {
@@ -321,14 +329,14 @@ if {$kind eq "database"} {
         dict set pins [$mterm getName] [string tolower [$mterm getIoType]]
       }
     }
-    compare_ports "$design LEF signal pins" $pins
+    compare_ports "$handoff_name LEF signal pins" $pins
     if {[info exists ::env(LAYOUT_CHECK)] && $::env(LAYOUT_CHECK)} {
       check_abstract $master 0 0
     }
     foreach corner $corners {
       set cell [get_lib_cells -quiet ${design}_$corner/$design]
       if {$cell eq ""} {
-        compare "$design Liberty $corner: no cell $design in library ${design}_$corner" 0
+        compare "$handoff_name Liberty $corner: no cell $design in library ${design}_$corner" 0
         continue
       }
       set pins {}
@@ -337,7 +345,7 @@ if {$kind eq "database"} {
           dict set pins [get_name $pin] [get_property $pin direction]
         }
       }
-      compare_ports "$design Liberty $corner pins" $pins
+      compare_ports "$handoff_name Liberty $corner pins" $pins
     }
   }
 
@@ -352,9 +360,9 @@ if {$kind eq "database"} {
     }
   }
   set clocks [lsort $clocks]
-  compare "$design $mode: read ${design}_$mode.sdc, clocks $clocks, ideal clocks [llength $ideal]" [expr {$ideal eq "" && $clocks ne ""}]
+  compare "$handoff_name $mode: read ${handoff_name}_$mode.sdc, clocks $clocks, ideal clocks [llength $ideal]" [expr {$ideal eq "" && $clocks ne ""}]
   foreach corner $corners {
-    read_spef -corner $corner $handoff/${design}_$corner.spef
+    read_spef -corner $corner $handoff/${handoff_name}_$corner.spef
   }
 
   set report $::env(OUT_DIR)/views_$mode.slack
@@ -373,7 +381,7 @@ if {$kind eq "database"} {
       }
     }
     lassign $figures setup hold database_setup database_hold
-    set text "$design $mode $corner: ${design}_$corner.spef, setup [signed $setup] ps, hold [signed $hold] ps;"
+    set text "$handoff_name $mode $corner: ${handoff_name}_$corner.spef, setup [signed $setup] ps, hold [signed $hold] ps;"
     append text " routed database [signed $database_setup] and [signed $database_hold] ps"
     if {[dict exists $router "$corner max"] && [dict exists $router "$corner min"]} {
       append text " (router, flow's constraints: [signed [dict get $router "$corner max"]] and [signed [dict get $router "$corner min"]] ps)"
@@ -386,10 +394,10 @@ if {$kind eq "database"} {
 
   # a chip floorplan that places the block as a macro
   read_lef $kit/lef/asap7_tech_1x_201209.lef
-  read_lef $handoff/$design.lef
+  read_lef $handoff/$handoff_name.lef
   set master [[ord::get_db] findMaster $design]
   if {$master eq "NULL"} {
-    error "$design.lef has no macro $design"
+    error "$handoff_name.lef has no macro $design"
   }
   set margin [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set width [expr {[$master getWidth] + 2 * $margin}]
@@ -414,8 +422,8 @@ if {$kind eq "database"} {
     error "the chip floorplan has no instance u_block"
   }
   set box [$instance getBBox]
-  record "$design floorplan: $design.lef placed as u_block at ([um $margin], [um $margin]) um in a [um $width] x [um $height] um chip"
-  compare "$design floorplan: u_block spans ([um [$box xMin]], [um [$box yMin]]) to ([um [$box xMax]], [um [$box yMax]]) um" \
+  record "$handoff_name floorplan: $handoff_name.lef placed as u_block at ([um $margin], [um $margin]) um in a [um $width] x [um $height] um chip"
+  compare "$handoff_name floorplan: u_block spans ([um [$box xMin]], [um [$box yMin]]) to ([um [$box xMax]], [um [$box yMax]]) um" \
     [expr {[$box xMin] == $margin && [$box yMin] == $margin
            && [$box xMax] == $margin + [$master getWidth] && [$box yMax] == $margin + [$master getHeight]}]
   check_abstract $master $margin $margin

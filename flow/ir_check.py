@@ -427,14 +427,16 @@ def main():
                    "IR_RESISTANCE": " ".join(f"{name} {ohms:.6g}" for name, ohms in sheets.items())}
     command = shlex.split(args.run) + ["-log", str(out / "ir_grid.log"), str(Path(__file__).with_name("ir_grid.tcl"))]
     try:
-        result = subprocess.run(command, env={**os.environ, **environment},
-                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=3600)
+        result = subprocess.run(command, env={**os.environ, **environment}, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, errors="replace", timeout=3600)
     except (OSError, subprocess.TimeoutExpired) as error:
         print(f"ir check FAIL: the analysis did not run: {error}")
         return 1
     log = (out / "ir_grid.log").read_text(errors="replace") if (out / "ir_grid.log").is_file() else ""
     if result.returncode != 0 or "ir grid: analysed" not in log:
-        print("\n".join(log.splitlines()[-10:]))
+        # the log holds the tool's messages only, and a script error goes to the terminal
+        errors = [line for line in result.stdout.splitlines() if line.startswith("Error")]
+        print("\n".join(log.splitlines()[-10:] + errors[-5:]))
         print(f"ir check FAIL: the analysis stopped (exit {result.returncode}), see {out / 'ir_grid.log'}")
         return 1
 
