@@ -250,10 +250,11 @@ foreach line $revived {
 close $file
 
 # buffer trees keep their loads
-# The update puts new pins on the root net of a signal that repair had
+# The update puts pins on the root net of a signal that repair had
 # buffered, while the pins that they replace stood on the tree's leaves.
-# Each new pin moves to the net of that tree nearest to it that holds fewer
-# loads than in the release, so no buffer drives more than it did.
+# Each pin that is new on a net of such a tree moves to the net of the tree
+# nearest to it that holds fewer loads than in the release, so no buffer
+# drives more than it did.
 proc release_buffer {inst} {
   global before
   return [expr {$inst ne "NULL" && [dict exists $before [$inst getName]]
@@ -269,13 +270,8 @@ foreach net [$block getNets] {
   if {![dict exists $before [$driver getName]]} {
     continue
   }
-  set new_pins 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
-      incr new_pins
-    }
-  }
-  if {$new_pins == 0} {
+  set release_count [llength [lindex [dict get $places [$driver getName]] 5]]
+  if {[llength [$net getITerms]] - 1 <= $release_count} {
     continue
   }
 
@@ -316,29 +312,35 @@ foreach net [$block getNets] {
   set moving {}
   foreach tree_net $tree {
     set tree_driver [[$tree_net getFirstOutput] getInst]
-    set release_loads [llength [lindex [dict get $places [$tree_driver getName]] 5]]
+    set release_pins {}
+    foreach load [lindex [dict get $places [$tree_driver getName]] 5] {
+      dict set release_pins $load 1
+    }
     set loads 0
     foreach iterm [$tree_net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       incr loads
-      if {![dict exists $before [[$iterm getInst] getName]]} {
+      if {![dict exists $release_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]} {
         lappend moving $iterm
       }
     }
-    dict set room [$tree_net getName] [expr {$release_loads - $loads}]
+    dict set room [$tree_net getName] [expr {[dict size $release_pins] - $loads}]
   }
   foreach iterm $moving {
+    if {[dict get $room [[$iterm getNet] getName]] >= 0} {
+      continue
+    }
     lassign [[$iterm getInst] getLocation] x y
-    set best ""
+    set best [list 0 [$iterm getNet]]
     foreach tree_net $tree {
-      if {[dict get $room [$tree_net getName]] <= 0 && $tree_net ne [$iterm getNet]} {
+      if {[dict get $room [$tree_net getName]] <= 0} {
         continue
       }
       lassign [[[$tree_net getFirstOutput] getInst] getLocation] driver_x driver_y
       set gap [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $gap < [lindex $best 0]} {
+      if {[lindex $best 1] eq [$iterm getNet] || $gap < [lindex $best 0]} {
         set best [list $gap $tree_net]
       }
     }
@@ -352,7 +354,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "patch: $balanced pins of new cells moved within the release's buffer trees"
+puts "patch: $balanced pins moved within the release's buffer trees"
 
 # new registers take their scan twin in place; the place stage stitches them
 set enable_net [[$block findBTerm $scan_enable] getNet]
