@@ -121,3 +121,23 @@ $(ECO_DIR)/vdec_top.lef: $(ECO_DIR)/vdec_top_slow.lib
 eco-views: $(ECO_VIEWS)
 
 .PHONY: eco-src eco-source-check eco-source-negative eco-synth eco-final eco-gds eco-views
+
+# paths into the output register, before and after the ECO, each timed on
+# its own extraction at the slow corner
+eco-paths: $(ECO_DIR)/final.odb
+	@for level in vdec_top $(ECO); do \
+	  $(call pnr_env,vdec_top) OUT_DIR=$(B)/$$level PATHS_REPORT=$(ECO_DIR)/paths_$$level.txt \
+	    $(PNR_RUN) -log $(ECO_DIR)/paths_$$level.log flow/eco_paths.tcl > /dev/null \
+	    || { tail -n 20 $(ECO_DIR)/paths_$$level.log; exit 1; }; \
+	  echo "$$level"; cat $(ECO_DIR)/paths_$$level.txt; \
+	done
+
+.PHONY: eco-paths
+
+# picture of the edited top, as committed in runs/
+eco-image: $(ECO_DIR)/final.odb
+	@$(eco_env) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/eco_image.tcl \
+	  > $(ECO_DIR)/image.log 2>&1 || { tail -n 20 $(ECO_DIR)/image.log; exit 1; }
+	cp $(ECO_DIR)/vdec_top.png runs/$(ECO)_routed.png
+
+.PHONY: eco-image
