@@ -22,6 +22,7 @@ END_MARK = 0xFFFFFFFF
 CHANNEL_BASE = 0x100
 CHANNEL_STRIDE = 0x40
 CHAN_CFG = 0x00
+BYTE_ORDER_BIT = 8
 PUNCT_SEGS = 0x04
 SEG_PATTERN = 0x08
 SEG_CTRL = 0x0C
@@ -143,6 +144,7 @@ class ChannelConfig:
     outputs: int = 4
     program: Program = field(default_factory=lambda: Program((Segment(0xFFFFFFFF, 8, 0),)))
     labels: list = field(default_factory=lambda: [(0, 0)] * STATES)
+    byte_order: int = 0
 
     @property
     def appended_steps(self):
@@ -155,7 +157,8 @@ def chan_cfg_word(config):
     return (int(config.enable)
             | int(config.terminated) << 1
             | (config.constraint_length & 7) << 2
-            | (config.outputs & 7) << 5)
+            | (config.outputs & 7) << 5
+            | (config.byte_order & 1) << BYTE_ORDER_BIT)
 
 
 def seg_ctrl_word(segment):
@@ -207,6 +210,7 @@ def configs_from_writes(writes):
             outputs=n if 2 <= n <= 4 else 4,
             program=Program(tuple(segments)),
             labels=labels_from_microcode(words),
+            byte_order=(cfg >> BYTE_ORDER_BIT) & 1,
         ))
     return configs
 
@@ -420,7 +424,22 @@ class Word:
     frame: int
 
 
-def output_words(records, bits, channel=0):
+def byte_position(i):
+    # bit of dec_data that carries decoded bit i of a word in byte order 1;
+    # the map is its own inverse
+    return 8 * (i // 8) + 7 - i % 8
+
+
+def pin_data(data, byte_order):
+    if not byte_order:
+        return data
+    reversed_data = 0
+    for i in range(32):
+        reversed_data |= ((data >> i) & 1) << byte_position(i)
+    return reversed_data
+
+
+def output_words(records, bits, channel=0, byte_order=0):
     words = []
     run = []
 
@@ -430,6 +449,7 @@ def output_words(records, bits, channel=0):
         data = 0
         for i, t in enumerate(run):
             data |= bits[t] << i
+        data = pin_data(data, byte_order)
         first = records[run[0]].step
         words.append(Word(channel, data, len(run), records[run[-1]].step.last,
                           first.beat, run[0], first.frame))
@@ -459,11 +479,11 @@ class EngineResult:
     words: list
 
 
-def run_engine(frames, labels, terminated, block=BLOCK_16_CELLS, channel=0, padding_before=None):
+def run_engine(frames, labels, terminated, block=BLOCK_16_CELLS, channel=0, padding_before=None, byte_order=0):
     steps = schedule_steps(frames, block, padding_before)
     records = run_trellis(steps, labels, terminated)
     bits, periods = decode_blocks(records, block)
-    words = output_words(records, bits, channel)
+    words = output_words(records, bits, channel, byte_order)
     return EngineResult(records, bits, periods, words)
 
 
@@ -660,7 +680,8 @@ def decode_case(writes, beats, cells=16):
         if not frames[c]:
             continue
         steps = [depuncture(values, configs[c], origins, f) for f, (values, origins) in enumerate(frames[c])]
-        results[c] = run_engine(steps, configs[c].labels, configs[c].terminated, block, c)
+        results[c] = run_engine(steps, configs[c].labels, configs[c].terminated, block, c,
+                                byte_order=configs[c].byte_order)
     return results, discarded
 
 

@@ -19,7 +19,8 @@ from model.vdec_model import (
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "frames",
-              "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release", "merger_turns")
+              "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release", "merger_turns",
+              "workload_mixed_order", "byte_order_lengths", "byte_order")
 
 
 def half_rate(name):

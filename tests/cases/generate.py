@@ -2,7 +2,7 @@
 import argparse
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT))
 
 from model import codes
 from model.vdec_model import (
-    HEADER, END_MARK, MARK_ENTRIES, VALUES_PER_BEAT, Beat, ChannelConfig, Step, block_length,
+    HEADER, END_MARK, MARK_ENTRIES, SLOT, VALUES_PER_BEAT, Beat, ChannelConfig, Step, block_length,
     channel_address, CHAN_CFG, chan_cfg_word, encode, encode_word, frame_bits, labels_from_code, puncture,
     register_writes, run_engine, segment_schedule, soft_values, UNTERMINATED_FLUSH,
 )
@@ -33,6 +33,7 @@ class Channel:
     all_at_once: bool = False
     holds: dict = field(default_factory=dict)
     stalls: dict = field(default_factory=dict)
+    byte_order: int = 0
     config: ChannelConfig = None
 
     def __post_init__(self):
@@ -43,6 +44,7 @@ class Channel:
             outputs=self.code.outputs,
             program=self.program,
             labels=labels_from_code(self.code),
+            byte_order=self.byte_order,
         )
 
 
@@ -115,6 +117,25 @@ def release_holds(frames, appended, offsets, block=256):
 def ending_in(rng, data, state):
     # data bits whose last six leave the encoder in state
     return random_bits(rng, data - 6) + [(state >> i) & 1 for i in range(6)]
+
+
+def ending_lengths(rng, counts, appended=UNTERMINATED_FLUSH):
+    # Frames back to back from step 0 whose last words hold the given
+    # counts, in a random order, and one more frame of two slots. A frame
+    # that ends with a word of n bits leaves the next one to start with a
+    # word of 32 - n, so the first words take every count too. Each frame
+    # crosses two slot boundaries at least, and 17 frames of 64 steps or
+    # more never fill the mark store.
+    order = list(counts)
+    rng.shuffle(order)
+    lengths = []
+    position = 0
+    for count in order:
+        steps = (count - position - 1) % SLOT + 1 + 2 * SLOT
+        lengths.append(steps - appended)
+        position = count % SLOT
+    lengths.append(2 * SLOT - appended)
+    return lengths
 
 
 # case list
@@ -276,6 +297,42 @@ def build_cases():
     cases.append(Case("merger_turns", 12, dict(sorted(turns.items()))))
 
     cases.extend(eight_cell_cases(Case, Channel))
+
+    # The sustained workload again, with channels 1 and 2 in byte order 1.
+    # Beats and decoding are those of the workload case.
+    workload = next(case for case in cases if case.name == "workload")
+    mixed = {c: replace(channel, byte_order=int(c in (1, 2))) for c, channel in workload.channels.items()}
+    cases.append(Case("workload_mixed_order", workload.seed, mixed))
+
+    # Last words of every count in each order: channels 0 and 2 in order 1
+    # and channels 1 and 3 in order 0 share the odd and even counts.
+    lengths_rng = random.Random(3201)
+    odd = range(1, SLOT + 1, 2)
+    even = range(2, SLOT + 1, 2)
+    cases.append(Case("byte_order_lengths", 13, {
+        0: Channel(codes.CCSDS_HALF, half, False, stream(lengths_rng, *ending_lengths(lengths_rng, odd)), 3.0,
+                   byte_order=1),
+        1: Channel(codes.K5, half, True, frames_of(lengths_rng, codes.K5, ending_lengths(lengths_rng, odd)), 3.0,
+                   start=2),
+        2: Channel(codes.DVBS, rate("3/4"), False, stream(lengths_rng, *ending_lengths(lengths_rng, even)), 2.4,
+                   start=4, byte_order=1),
+        3: Channel(codes.K6, third, True, frames_of(lengths_rng, codes.K6, ending_lengths(lengths_rng, even)), 3.3,
+                   start=6),
+    }))
+
+    # One long frame and a short one on each channel, in the orders opposite
+    # to byte_order_lengths. The bench changes the order while the long
+    # frames are open and their words flow, so the frames must stay open
+    # until about 1,000 cycles after the first words.
+    order_rng = random.Random(3202)
+    cases.append(Case("byte_order", 14, {
+        0: Channel(codes.CCSDS_HALF, half, False, stream(order_rng, 2200, 150), 3.0),
+        1: Channel(codes.DVBS, rate("7/8"), False, stream(order_rng, 2200, 150), 2.0, start=2, byte_order=1),
+        2: Channel(codes.WLAN, codes.wlan_program("3/4"), True,
+                   [wlan_frame(order_rng, n) for n in (2170, 120)], 2.4, start=4),
+        3: Channel(codes.K5, half, True, frames_of(order_rng, codes.K5, (2196, 146)), 3.0, start=6,
+                   byte_order=1),
+    }))
     return cases
 
 
@@ -399,7 +456,8 @@ def write_case(case, folder):
         for frame_steps in t.steps:
             for step in frame_steps:
                 step.beat = index[(c, step.beat)]
-        result = run_engine(t.steps, channel.config.labels, channel.terminated, block, c)
+        result = run_engine(t.steps, channel.config.labels, channel.terminated, block, c,
+                            byte_order=channel.config.byte_order)
         words.extend(result.words)
         decoded = frame_bits(result)
         for bits, info in zip(decoded, t.info):
