@@ -219,3 +219,133 @@ select at the slow corner with low-Vt cells, scan flops and 5% derate at about
 of 163 x 79 um at 53% with 4,000 um2 of cells and 2,890 um2 of macros; scan
 chains of about 800 flops. Whether the 0.6% IR-drop share holds inside an
 engine depends on the strap pitch and is settled by the sign-off run.
+
+Release 1.1
+-----------
+
+The ECO of release 1.1 was reviewed in the same way before its layout was
+signed off, from the requirements, the interface and specification of the
+change and the RTL patch, read with the frozen RTL that the patch touches.
+The short core reset of F1, a word held at the pins in byte order 1 and the
+decode of 0x010 to 0x018 were simulated on a copy of the patched RTL outside
+the repository. The byte map, the last words of every length, the order in
+which a write of ``BYTE_ORDER`` takes effect, the read of 0x010 after a
+fabric reset, and the latency and throughput were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ``CHAN_CFG`` write of 0x101 to channel 0 is in flight when
+       ``core_rst_n`` falls for 0.5 ns (fabric 450 MHz, core 900 MHz). The
+       configuration bridge clears its request during the core reset, but
+       starts the access again as the core domain leaves reset, because the
+       fabric half drops the request only when it sees the core-reset flag,
+       three fabric edges after the fall. The write lands after the reset,
+       the transfer ends with ERROR, and ``CHAN_CFG`` reads back 0x101
+       (``BYTE_ORDER`` and ``ENABLE`` set) where the interface promised 0.
+       A 1.5 ns pulse gives the same result, and pulses of 3, 5 and 8 ns
+       read back 0. ``ENABLE``, ``TERMINATED``, ``K`` and ``N`` behave the
+       same way, in release 1.0 as well.
+     - medium
+     - Documents only. The interface states that a write that ends with
+       ERROR may take effect after the reset has ended, so that a register
+       marked "cleared" can hold the written value, and that software that
+       needs the cleared value writes the register again. The RTL is not
+       changed, because release 1.0 behaves the same way for every core
+       register write and the ECO changes no function of release 1.0.
+     - No bench run. The ``resets`` runs of both releases reset the core
+       during a write only while a ``MICROCODE`` write is in flight, for
+       eight fabric cycles or more, and the short pulse was simulated only
+       on the copy of the RTL
+   * - F2
+     - The specification put a two-input multiplexer at each data input of
+       the output register. ASAP7 has no enable flop, so the hold of the
+       register of release 1.0 is a multiplexer that feeds the flop's output
+       back to its data input. A reversal placed after that hold would
+       reverse a waiting word again at every edge: a raw word 0x000000AB of
+       count 8 in byte order 1 with ``dec_ready`` at 0 would read 0xD5,
+       0xAB, 0xD5, and the select would follow the next word's channel.
+     - medium
+     - None in the design. The RTL reverses the word that the register is
+       to load, before the hold, and the equivalence checks prove the ECO's
+       routed netlist equal to the patched RTL. The specification now
+       places the multiplexers before the hold.
+     - Sign-off's ``rtl`` and ``equiv`` checks of ``vdec_top_eco1``. The
+       bench's check that a word stays unchanged while ``dec_ready`` is 0,
+       with words of both orders held at the pins while words of other
+       channels wait behind them (ECO bench, run ``backpressure``)
+   * - F3
+     - A driver reads 0x010 at boot to tell the releases apart, as the
+       interface advised. On release 1.0 the read ends with ERROR, which an
+       AHB-Lite processor usually takes as a bus fault (a hard fault where
+       bus faults are not enabled), so the driver stops on the release that
+       it was meant to detect.
+     - medium
+     - The interface and the integration notes state that a read of 0x010
+       needs a bus-error handler on release 1.0, and give a probe that
+       faults in neither release: on a channel that holds no frame, write
+       ``CHAN_CFG`` with bit 8 set and its other fields as they are, read it
+       back (1.0 gives bit 8 at 0, 1.1 at 1), then restore it.
+     - ECO bench, run ``ahb`` (``REVISION``, and ``CHAN_CFG`` bit 8 written
+       and read back). Bit 8 of release 1.0 reads 0 by its RTL, and no run
+       checks it
+   * - F4
+     - The interface of release 1.0 listed ``CHAN_CFG[7:0]`` only and gave
+       no rule for the other bits, and the RTL ignored bits 31:8. A driver
+       of release 1.0 that writes ``CHAN_CFG`` with bit 8 set (a stray mask
+       or a packed structure) gets byte-reversed words on release 1.1, so
+       "nothing else changes" does not hold for it.
+     - low
+     - A rule in the interface that bits not listed read as 0 and must be
+       written as 0, and a note that drivers of release 1.0 must write
+       ``CHAN_CFG[31:8]`` as 0.
+     - A rule for software. The bench compares the listed bits of every
+       register it reads, and no run checks that the other bits read as 0
+   * - F5
+     - The interface gave a word the order of ``BYTE_ORDER`` when the word
+       is first offered. A write that lands at core edge E changes
+       ``BYTE_ORDER`` from 0 to 1. A word loaded into the output register at
+       E is first offered in the cycle that E begins, while ``BYTE_ORDER``
+       already holds 1, yet it leaves in order 0, because the register
+       sampled the old value. The rule at the ports (old order before the
+       write's address phase, new order after its OKAY end) is not affected.
+     - low
+     - The interface takes the value of ``BYTE_ORDER`` at the ``core_clk``
+       edge that loads the word into the output register.
+     - ECO bench, run ``backpressure`` (order changes while words wait at
+       the pins and while they flow, checked against the rule at the ports)
+   * - F6
+     - The specification gave no budget for the select of the
+       multiplexers. It starts at four flops in the channel registers and
+       ends at the output register in the east strip, through a 4:1 select
+       and a buffer tree of 32 loads. Either this path or the write and
+       read-back paths of the four flops must cross much of the 405.6 um
+       die in one ``core_clk`` cycle, and the specification mentioned
+       neither. No failure was shown, because release 1.0 already closes
+       ``frame_done`` from a merger flop to the enables of the
+       ``FRAMES_OUT`` counters, a path of similar depth across the die.
+     - low
+     - The specification names the path (Release 1.1 ECO), and the ECO's
+       timing run gives its setup and hold slack at both corners.
+     - Sign-off's ``slack`` check of ``vdec_top_eco1`` at the slow and fast
+       corners, and the own check ``flat-timing`` on the ECO
+   * - F7
+     - The four new flops join the top's core chains, so the lengths of
+       release 1.0 (1,862 each) no longer hold, and scan patterns and chain
+       descriptions made for release 1.0 no longer fit the block. Neither
+       the interface nor the integration notes said so, and the lengths of
+       release 1.1 were open.
+     - low
+     - The integration notes give the lengths of release 1.1 and state that
+       scan patterns must be generated again from the netlist of release
+       1.1. Chain 17 grows to 1,866 flops, an even length, so it still
+       returns its input true.
+     - Own check ``scan-shift`` on the ECO (``make own-checks-eco``), which
+       shifts every chain at the length of the ECO's chain file

@@ -8,6 +8,9 @@ holds the configuration, the puncture programs and the microcode. This page
 gives everything that is visible at the ports and registers. The algorithm and
 the exact schedule are in :doc:`specification`.
 
+The page describes release 1.1. What release 1.1 adds to release 1.0 is marked
+"(release 1.1)", and everything else holds for both releases.
+
 Clocks and resets
 -----------------
 
@@ -111,8 +114,10 @@ Decoded output (east edge, ``core_clk``)
        0.
    * - ``dec_data[31:0]``
      - out
-     - Decoded bits in step order from bit 0. Bits at and above
-       ``dec_count`` are 0.
+     - Decoded bits. With ``CHAN_CFG.BYTE_ORDER`` at 0, as in release 1.0,
+       the word's decoded bits are in step order from bit 0, and bits at and
+       above ``dec_count`` are 0. With ``BYTE_ORDER`` at 1 each byte is
+       reversed (release 1.1, see Byte order).
    * - ``dec_chan[1:0]``
      - out
      - Channel of the word.
@@ -134,6 +139,36 @@ order. The split of a frame's bits into words follows the 32-step slots of the
 survivor memory's blocks (see :doc:`specification`), so a frame's first and
 last words, and the words next to a block boundary of the frame, can be
 shorter than 32 bits. While the core domain is in reset ``dec_valid`` is 0.
+
+Byte order (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel's ``CHAN_CFG.BYTE_ORDER`` sets the order of the bits in its
+words. With ``BYTE_ORDER`` at 1, decoded bit i of a word (i = 0 to
+``dec_count`` - 1, in step order) leaves at bit
+
+    j = 8 floor(i / 8) + 7 - (i mod 8)
+
+of ``dec_data``, so the first bit of each byte is at the byte's most
+significant position, as byte-oriented outer decoders take it. The map is its
+own inverse: bit j holds decoded bit 8 floor(j / 8) + 7 - (j mod 8), and is 0
+when that number is ``dec_count`` or more. For example:
+
+* ``dec_count`` = 3: bits 7, 6 and 5 hold decoded bits 0, 1 and 2, and every
+  other bit is 0;
+* ``dec_count`` = 12: bits 7 to 0 hold decoded bits 0 to 7, bits 15 to 12
+  hold decoded bits 8 to 11, and bits 11 to 8 and 31 to 16 are 0;
+* ``dec_count`` = 32: all four bytes are reversed.
+
+``dec_count``, ``dec_chan`` and ``dec_last`` are the same in both orders, and
+the order has no effect on decoding. A word takes its order from the value of
+its channel's ``BYTE_ORDER`` at the ``core_clk`` edge that loads the word into
+the output register, the flop that drives ``dec_data``. That edge begins the
+first cycle in which the word is offered (``dec_valid`` rises for it, or it
+follows a word that was taken). A write that lands at that same edge takes
+effect from the next word that is loaded. A change of ``BYTE_ORDER`` while
+words flow is covered under Requests that meet, which gives the rule at the
+ports.
 
 AHB-Lite slave (north edge, ``fabric_clk``)
 -------------------------------------------
@@ -224,7 +259,14 @@ of the top, and chain 18 through the fabric flops. Both scan ports are held at
 Register map
 ------------
 
-Fabric registers, reset by ``fabric_rst_n``:
+Every register is 32 bits wide. Bits that the tables do not list read as 0
+and must be written as 0. Release 1.0 stated no such rule and ignored bits
+31:8 of ``CHAN_CFG``. A driver written for release 1.0 that writes bit 8 of
+``CHAN_CFG`` as 1 gets byte-reversed words from release 1.1 (see Byte order),
+so it must write bits 31:8 as 0.
+
+Fabric registers, reset by ``fabric_rst_n`` (``ID`` and ``REVISION`` are
+constants):
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +295,24 @@ Fabric registers, reset by ``fabric_rst_n``:
      - ``IRQ_ENABLE``
      - RW
      - [7:0] enables of the ``IRQ_STATUS`` bits.
+   * - 0x010
+     - ``REVISION`` (release 1.1)
+     - RO
+     - 0x0000_0101: [15:8] major revision, 1, and [7:0] minor revision, 1.
+       [31:16] are 0.
+
+``REVISION`` is not affected by either reset and can be read from the first
+transfer that the fabric domain serves after a fabric reset. Addresses 0x014
+to 0x0FC end with ERROR in both releases.
+
+In release 1.0 the address 0x010 is not in the register map, and a transfer
+to it ends with ERROR. A processor usually takes an ERROR response as a bus
+fault, so software that reads 0x010 to tell the releases apart needs a
+bus-error handler for release 1.0. A probe that does not fault in either
+release uses ``CHAN_CFG`` of a channel that holds no frame (before the
+channel is first enabled, for example): write it with bit 8 set and its other
+fields as they are, read it back, and write the old value again. Bit 8 reads
+back as 0 in release 1.0 and as 1 in release 1.1.
 
 Core registers, through the handshake, for channel c = 0 to 3. Those marked
 "cleared" are reset by ``core_rst_n``; the others hold their values through a
@@ -273,6 +333,10 @@ core reset and are unknown after power-up.
      - [0] ``ENABLE``. [1] ``TERMINATED``: frames start in state zero and end
        in state zero. [4:2] ``K``, 5 to 7 (others act as 7). [7:5] ``N``,
        values for each step, 2 to 4 (others act as 4).
+       [8] ``BYTE_ORDER`` (release 1.1): 0 sends decoded bit i of a word at
+       ``dec_data[i]``, and 1 reverses each byte (see Byte order). The engine
+       does not use it. In release 1.0 bit 8 reads as 0 and a write to it has
+       no effect.
    * - 0x104 + 0x40c
      - ``PUNCT_SEGS``
      - RW
@@ -324,12 +388,26 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Write to ``CHAN_CFG``, a puncture register or the microcode of a
-       channel that holds a frame
+   * - Write to ``CHAN_CFG`` that changes ``ENABLE``, ``TERMINATED``, ``K``
+       or ``N``, or to a puncture register or the microcode, of a channel that
+       holds a frame
      - The new value is used from some step of that frame on, and the frame's
        decoded bits are undefined. Every later frame is decoded with the new
        value. The channel never stalls because of it. Write these registers
        while ``CHAN_STATUS`` shows no open frame and an idle engine.
+   * - Write to ``CHAN_CFG`` of a channel that holds a frame, with
+       ``ENABLE``, ``TERMINATED``, ``K`` and ``N`` written with the values
+       they hold, so that only ``BYTE_ORDER`` can change (release 1.1)
+     - The frame is decoded exactly as without the write. When
+       ``BYTE_ORDER`` changes, its words switch order once, at a word
+       boundary, as the next row states.
+   * - Write that changes ``BYTE_ORDER`` while words of the channel wait or
+       flow at the pins (release 1.1)
+     - A word that is offered (``dec_valid`` 1, ``dec_ready`` 0) never
+       changes, and every word is wholly in one order. A word first offered
+       before the address phase of the write is in the old order, and one
+       first offered after the transfer has ended OKAY is in the new order.
+       A word first offered during the transfer may be in either order.
    * - Clearing ``ENABLE`` while a frame is open
      - Beats that arrive after the write are discarded as ``PROTOCOL``. Beats
        already in the FIFO are decoded. The frame stays open until its
@@ -350,10 +428,15 @@ Requests that meet
        of steps (see :doc:`specification`, Frames and padding).
    * - Core reset while a core register transfer is in flight
      - The transfer ends with ERROR when the core-reset flag is set before
-       its acknowledge has crossed into the fabric domain, and a write may
-       or may not have taken effect. An acknowledge that crossed first ends
-       it OKAY, and the write took effect before the reset (the reset then
-       clears a register marked "cleared").
+       its acknowledge has crossed into the fabric domain. A write that ends
+       with ERROR may have taken effect before the reset, not at all, or
+       after the reset has ended. The last can happen when the reset is
+       short, and the register then holds the written value, even one
+       marked "cleared". Software that needs the cleared value writes the
+       register again after a transfer that ended with ERROR. An acknowledge
+       that crossed first ends the transfer OKAY, and the write took effect
+       before the reset (the reset then clears a register marked
+       "cleared").
    * - Fabric reset while a core register transfer is in flight
      - The data phase waits while the fabric domain is in reset and ends with
        ERROR after it. The core side drops the request; a write may or may
@@ -391,9 +474,13 @@ the other domain's pin by the same edge counts of its own clock.
 
 A core reset clears the FIFOs, the depuncturers, the engines, the output
 merger, ``CHAN_CFG``, ``PUNCT_SEGS`` and the counters, and sets
-``STATUS.CORE_RESET``. Beats and words in flight are lost. The
-puncture patterns and lengths and the microcode are held. The fabric
-registers are not affected.
+``STATUS.CORE_RESET``. A write to ``CHAN_CFG`` or ``PUNCT_SEGS`` that is in
+flight at the reset can still take effect after it (see Requests that meet).
+``CHAN_CFG.BYTE_ORDER`` (release 1.1) is cleared with the rest of
+``CHAN_CFG``, so, unless a write to ``CHAN_CFG`` was in flight, it reads as 0
+after the reset and the words of later frames leave in order 0 until it is
+written again. Beats and words in flight are lost. The puncture patterns and
+lengths and the microcode are held. The fabric registers are not affected.
 
 A fabric reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE`` and abandons a
 transfer in flight, which ends with ERROR after the reset. Decoding goes on, and events that arrive during the reset

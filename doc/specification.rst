@@ -503,6 +503,9 @@ frame gives one word: bit i is the decoded bit of the run's i-th step, the
 count is the run's length, bits above the count are 0, and the word is the
 frame's last when the run ends with the frame's last step. Padding steps give
 no word. A block with one frame therefore leaves as eight words of 32 bits.
+These are the engine's words, and ``dec_data`` carries them unchanged while
+the channel's ``CHAN_CFG.BYTE_ORDER`` is 0. With ``BYTE_ORDER`` at 1 the
+merger reverses each byte (release 1.1, see Output merger).
 
 The engine takes no step of a new block period while the output buffer that
 this period will fill still holds words that have not left, so back-pressure
@@ -516,6 +519,17 @@ the east pins. It serves the word that has waited longest at its inputs, and
 between words that have waited equally long it takes the channels in turn,
 starting after the last channel served. A block's first word, which carries
 its longest-waiting bit, therefore waits at most three cycles.
+
+The output register has a skid entry beside it, so a word granted while the
+register holds a word that waits finds room. In release 1.1 the merger applies
+the byte order of :doc:`interface` as a word enters the output register. The
+word that the register is to load, from the skid entry or from the grant,
+passes 32 two-input multiplexers that choose between the word as the engine
+made it and the word with each byte reversed. Only then does it reach the
+register's hold, which keeps a waiting word. The select is the
+``BYTE_ORDER`` flop of that word's channel, as sampled by the clock edge that
+loads the register. A waiting word is therefore never reversed again, and the
+skid entry holds words as the engine made them.
 
 Depuncturer and puncture programs
 ---------------------------------
@@ -654,11 +668,13 @@ Engine ports
      - Word handshake. ``out_valid`` comes from a flop.
    * - ``out_data[31:0]``, ``out_count[5:0]``, ``out_last``
      - out
-     - Word, as ``dec_data``, ``dec_count`` and ``dec_last``.
+     - Word, as ``dec_data`` with ``BYTE_ORDER`` at 0, ``dec_count`` and
+       ``dec_last``.
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[4:0]``, ``cfg_wdata[31:0]``
      - in
      - Register access, one cycle. Addresses 0 to 15 are the microcode words,
-       16 is ``CHAN_CFG`` (only ``TERMINATED`` is kept).
+       16 is ``CHAN_CFG`` (only ``TERMINATED`` is kept, so ``BYTE_ORDER``
+       never reaches the engine).
    * - ``cfg_rdata[31:0]``
      - out
      - Read data, from a flop, in the second cycle after a read.
@@ -738,8 +754,7 @@ a 2 x 2 array of engines, and leave through the merger in an east strip.
      - Contents
    * - West strip, 24.8 um
      - Input registers and parser; the four ``fakeram7_256x32`` FIFO macros
-       as two columns of two; the depuncturers; the register block in the
-       north-west corner under the AHB-Lite pins
+       as two columns of two; the depuncturers
    * - Engines
      - ``u_engine0`` north-west and ``u_engine2`` north-east unmirrored,
        ``u_engine1`` south-west and ``u_engine3`` south-east mirrored about
@@ -750,9 +765,18 @@ a 2 x 2 array of engines, and leave through the merger in an east strip.
        and the configuration bus
    * - Channel, 11.8 um
      - The vertical channel between the engine columns, carrying the core
-       clock trunk from the north edge down to the spine
+       clock trunk from the north edge down to the spine; the register block
+       at its north end
    * - East strip, 10.3 um
      - Output merger and the output pin registers
+
+No region is fenced, and the placer puts the top's logic where its
+connections draw it. In the routed top of release 1.0 the register block
+stands at the north end of the vertical channel (x from 206 to 210 um), about
+190 um east of its AHB-Lite pins, the channel registers and the east
+depuncturers lie along the spine, and the west engines' word registers sit in
+the east strip beside the merger, so those words cross 240 um of spine in one
+cycle.
 
 The engine's outline is derived from its synthesized netlist: cell area, the
 growth of the scan flops, about five hold buffers on each SRAM input, 12%
@@ -834,7 +858,7 @@ the vertical channel to the spine, where it branches east and west to the four
 engines' clock pins, which sit in the middle of each engine's spine edge. Each
 engine balances its own tree; the top's tree is balanced against the clock
 latency of the engine's timing view. The fabric clock reaches only the
-register block in the north-west corner.
+register block at the north end of the vertical channel.
 
 Scan
 ~~~~
@@ -845,6 +869,17 @@ location after global placement. No chain crosses a clock domain or a
 partition edge, none ends on a synchronizer's first stage, and none is longer
 than 2,000 flops. The scan flops of ASAP7 have only an inverted output, so the
 chains invert.
+
+In release 1.1 the four ``BYTE_ORDER`` flops join the top's core chains, each
+the chain of its nearest chained flop. The fabric chain does not change,
+because ``REVISION`` is a constant and holds no flop. In the ECO's layout the
+four flops are placed together and join chain 17 between
+``u_channel_regs.g_program[3].pattern[13]`` and
+``g_channel[3].u_depuncturer.pattern[4]``, so chain 17 has 1,866 flops and
+chain 16 keeps 1,862 (``build/vdec_top_eco1/scan_chains.txt``). Both lengths
+are even, so both chains still return their input true.
+
+.. figure pending: run that recorded the chain lengths of the ECO's layout
 
 RTL freeze
 ----------
@@ -905,7 +940,7 @@ engine and 26,000 for the top stand.
    * - Level
      - Requirements' estimate
      - Corrected plan
-     - Ceiling of the own check
+     - Ceiling
    * - Engine
      - 27,000
      - 30,093
@@ -918,5 +953,141 @@ engine and 26,000 for the top stand.
      - 121,000
      - 137,522
      - 206,283
+   * - Cells added at the top by the ECO of release 1.1
+     -
+     - 80 (estimate)
+     - 160
 
-Placed figures count standard cells without taps and fill.
+Placed figures count standard cells without taps and fill. The ceilings of
+the levels are those of the own check. The ECO of release 1.1 adds logic at
+the top only (Release 1.1 ECO below), and its ceiling is the goal of its own
+sign-off configuration, twice the estimate. The top placed 24,678 cells in
+the release run of release 1.0 (run 47), so 160 more still leave it within
+the own check's 25,725 and sign-off's 26,000.
+
+.. figure pending: estimate of 80 cells added by the ECO, to be confirmed
+   from the synthesis of the patched top
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds ``CHAN_CFG.BYTE_ORDER`` and the ``REVISION`` register
+(:doc:`interface`) as a functional ECO of the routed top of release 1.0. The
+engines, their abstract and their timing views are those of release 1.0, and
+so are the ports, the pins, the outline, the floorplan and the constraints.
+
+Change
+~~~~~~
+
+The RTL and testbench changes are patches in ``eco/``. The build copies the
+release's ``rtl/`` and ``tb/`` to ``build/vdec_top_eco1/src`` and applies
+the patches there (``flow/eco_source.py``), and a patch that does not apply
+exactly, with no offset or fuzz, stops the build. The frozen sources are
+never edited, so ``make`` still rebuilds release 1.0. The patched top is
+synthesized with the registers of release 1.0 under their own names and its
+operators built as in release 1.0. The ECO script then edits the routed
+database of release 1.0. New cells are placed on free sites, and the nets
+that change are routed again incrementally.
+
+.. list-table:: Logic added by the ECO
+   :header-rows: 1
+
+   * - Logic
+     - Where it sits
+   * - Four flops for ``BYTE_ORDER``, one for each channel, with their write
+       enables and the read of bit 8 of ``CHAN_CFG``
+     - Channel registers (``vdec_channel_regs``), core domain, cleared by the
+       core reset with the rest of ``CHAN_CFG``
+   * - 32 two-input multiplexers and their select
+     - Output merger (``vdec_output_merger``), between the word select and
+       skid entry and the output register that drives ``dec_data``
+   * - Decode of address 0x010 and the value of ``REVISION``
+     - AHB-Lite slave (``vdec_ahb_slave``), fabric address decode and read
+       data
+
+The multiplexers sit on the path from the spine's word registers and the
+merger's select to the output register, and the order is applied as a word
+enters that register. The word at the pins must never change while it is
+offered, and a multiplexer after the register would change a waiting word
+whenever ``BYTE_ORDER`` is written. It would also leave ``dec_data`` driven
+through logic, against the rule that every output is driven by a flip-flop
+(:doc:`interface`, Clocks and resets). Before the register the order is fixed
+as the word is captured, and the ports keep their flops. The multiplexers and
+the buffering of their select lengthen paths from register to register inside
+the core domain and add no cycle.
+
+The select adds a path that release 1.0 does not have. It starts at the four
+``BYTE_ORDER`` flops in the channel registers (``u_channel_regs.byte_order[0]``
+to ``[3]``), passes the 4:1 select by the channel of the word being loaded in
+the output merger and the buffer tree that drives the select inputs of the 32
+multiplexers, and ends at the data inputs of the output register. It is a
+single-cycle path of ``core_clk``. The channel registers and the merger in the
+east strip lie apart, so either this path or the write and read-back paths of
+the four flops cross a large part of the die, depending on where the flops
+are placed. The data path from the spine's word registers gains one
+multiplexer only.
+
+.. figure pending: setup and hold slack of the select path (BYTE_ORDER flop
+   to the output register) at the slow and fast corners, from the ECO's
+   sign-off timing run, with its run; the same for the write and read-back
+   paths of the four flops, which the ECO's layout places beside channel 3's
+   puncture program, about 50 um west of the output register and about
+   140 um east of the CHAN_CFG flops
+
+The four new flops are new sinks of the core clock and join the scan chains
+(Scan). A write to ``CHAN_CFG`` still reaches the engine, which keeps only
+``TERMINATED``.
+
+Targets
+~~~~~~~
+
+The ECO is signed off with ``signoff/vdec_top_eco1.toml`` (name
+``vdec_top_eco1``). It includes the locked limits of that name, which are
+those of the top, so every bar of release 1.0 holds for the ECO. Its
+``[frozen]`` table compares the final layout with the routed top of
+release 1.0, and the ECO has its own targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - Cells added
+     - at most 160
+     - Twice the estimate of 80 (Size). A larger count shows that the
+       patched synthesis has rebuilt logic of release 1.0 instead of adding
+       to it.
+   * - Cells moved
+     - 0
+     - Every cell of release 1.0 keeps its place, so the change stays within
+       the new cells and the nets that they join, and the rest of the
+       placement is the one that was signed off.
+   * - Cells removed
+     - 0
+     - Each change of function can be made by adding logic after the cells
+       that hold the old function (a term added to the fabric address
+       decode, a selection after the read data multiplexers, the reversal
+       multiplexers before the output register), so every cell of release
+       1.0 keeps its loads and its function.
+   * - Nets rerouted
+     - recorded, within the bound below
+     - A rerouted net of release 1.0 has new parasitics and changes the
+       timing of the paths through it and beside it. The bound keeps the
+       change local.
+   * - Bench throughput
+     - 4.000 bits per cycle, as release 1.0 (run 47)
+     - The engines and the merger's schedule do not change.
+   * - Bench worst latency
+     - 1,054 cycles, as release 1.0 (run 47)
+     - The multiplexers add no register stage, and the merger serves words
+       in the same order.
+
+.. figure pending: bound on the nets rerouted by the ECO
+
+Counts are of standard cells without taps and fill, as under Size. Fill gives
+way where a new cell is placed. A cell of release 1.0 that has to move or go
+after all is named in the ECO's run record with the reason.
+
+.. figure pending: cells of release 1.0 moved or removed by the ECO, each
+   with its reason, or none

@@ -407,8 +407,11 @@ The ``ahb`` run checks the following:
 * ``IRQ_ENABLE`` read back. Writes to ``ID``, ``STATUS``, ``FRAMES_IN`` and
   ``CHAN_STATUS`` end OKAY and change nothing.
 * A two-cycle ERROR for ``hsize`` other than 2, for ``haddr[1:0]`` other than
-  0 (fabric, core and microcode addresses), and for unmapped addresses, read
-  and write. Refused writes change nothing.
+  0 (fabric, core and microcode addresses), and for the unmapped addresses
+  0x010, 0x0FC, 0x13C, 0x1FC, 0x200, 0x7FC, 0x900 and 0xFFC, read and write.
+  Refused writes change nothing. In release 1.1 the address 0x010 holds
+  ``REVISION``, and the bench of the ECO tries other addresses (Release 1.1
+  ECO below).
 * IDLE and BUSY transfers and transfers without ``hsel`` change nothing. A SEQ
   transfer is served.
 * Every core register and microcode word of all four channels is written with
@@ -637,3 +640,162 @@ took 12 minutes for its 30 gates. CI also runs the model's tests under
 pytest (``model-tests``, about 20 seconds), which ``.ci/run`` installs when
 it is missing, and the bad cases of the pin table, the hand-off SDC and a
 floorplan that names the withdrawn macro.
+
+Release 1.1 ECO
+---------------
+
+The ECO of release 1.1 is verified with the bench of release 1.0 changed by
+``eco/tb.patch`` and run as ``eco/design.patch`` lists. ``make eco-src``
+applies the patches to a copy of ``rtl/``, ``tb/`` and ``design.json`` in
+``build/vdec_top_eco1/src``, and the ECO's sign-off configuration,
+``signoff/vdec_top_eco1.toml``, reads the patched ``design.json`` from there.
+Its bench group runs the patched RTL, and its whole run also runs the bench on
+the ECO's netlists, as the top's does.
+
+Sign-off allows twelve runs, so the ECO keeps the twelve runs of release 1.0
+and adds its new parts to three of them. After the first part ends, the bench
+pulses ``core_rst_n``, clears ``IRQ_STATUS`` and runs the case that
+``+then=NAME`` names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Second part
+   * - ``+test=workload +then=workload_mixed_order``
+     - The beats of the ``workload`` case with channels 1 and 2 in byte order
+       1. ``CHAN_CFG`` of every channel must read back as programmed, bit 8
+       included, and exactly two channels must be in order 1. Bit-exact, with
+       every frame held to the latency bound and none exempt. The bits per
+       cycle, the worst latency and the cycles to the last word must equal
+       those of the first part, because the order has no effect on decoding
+       or timing.
+   * - ``+test=backpressure +case=standards_a +then=byte_order``
+     - First the ``byte_order_lengths`` case with ``dec_ready`` random:
+       channels 0 and 2 in byte order 1 and channels 1 and 3 in order 0,
+       with frames whose last words take every count from 1 to 32 in each
+       order, and each count must be seen. After a core reset the
+       ``byte_order`` case gives each channel a long frame, and
+       ``BYTE_ORDER`` of every channel is changed while the frames are open:
+       first with ``dec_ready`` held at 0, so that a word waits at the pins
+       and others queue behind it, then on channels 1 and 3 while words
+       flow, and then on channels 0 and 2 as a burst of words starts after a
+       quiet stretch. A word must still wait at the pins after the first
+       writes, and every channel must still have its frame open. Each
+       channel must decode bit-exact and leave words in both orders, and
+       ``CHAN_CFG`` must read back as written.
+   * - ``+test=resets +case=post_reset +then=byte_order_reset``
+     - The ``byte_order_lengths`` case, with channel 0 in byte order 1. A
+       core reset falls once 24 words have left, in both orders. The core
+       register read at the fourth fabric edge after the rise must read
+       ``CHAN_CFG`` bits 8 to 0 as 0, and every ``CHAN_CFG`` must read 0
+       after the reset. The case is programmed again and must decode
+       bit-exact, within the latency bound for every frame that is not
+       exempt.
+
+The sink takes the expected words in the order that the case programs for
+each channel. The bench books a write that changes ``BYTE_ORDER`` from the
+fabric edge that begins its address phase to the edge that ends its
+transfer. A word first offered before that window must be in the old order,
+one first offered after it in the new order, and one first offered inside it
+may be in either, which is the rule of :doc:`interface` (Requests that meet).
+The bits beyond ``dec_count`` must be 0 in the word's own order. A word whose
+bytes read the same in both orders is counted apart, and the others are
+counted by their order. The check that a waiting word never changes is that
+of release 1.0, and in the ECO it sees words of both orders held.
+
+The runs of release 1.0 change as follows:
+
+* ``ahb``: ``REVISION`` reads 0x0000_0101 with no wait state, a write to it
+  ends OKAY with no wait state and changes nothing, and a halfword read and
+  an unaligned write of it end with ERROR. The unmapped addresses are 0x014,
+  0x018, 0x020, 0x0FC, 0x13C, 0x1FC, 0x200, 0x7FC, 0x900 and 0xFFC.
+  ``CHAN_CFG`` is written with bit 8 equal to the channel number modulo 2
+  and read back on bits 8 to 0. ``REVISION`` is read after the fabric reset
+  in test mode.
+* ``resets``: ``REVISION`` is read during each core reset. A read of it whose
+  address phase completes at the third fabric edge after ``fabric_rst_n``
+  rises must end with ERROR, and one at the fourth must be served with no
+  wait state. ``CHAN_CFG`` is compared on bits 8 to 0.
+
+``tests/test_byte_order.py`` holds the model to the map and the examples of
+:doc:`interface`, checks that the order leaves decoding alone and that order
+0 gives the words of release 1.0, and holds the three new cases to their
+purpose: every count of last word in each order, the workload's beats and
+decoding in the mixed case, and frames of the ``byte_order`` case that stay
+open long enough for the writes. It also feeds the model's case check with
+words in the wrong order and expects it to fail. It runs under
+``model-tests`` with the other model tests.
+
+.. figure pending: results of the twelve runs of the ECO's bench on the
+   patched RTL, with the figures of each second part (mixed workload bits per
+   cycle, latency and cycles; counts of last words seen in each order; words
+   in each order per channel; the word held through the order writes), with
+   the run
+
+Coverage and mutants of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's coverage and mutants groups run on the patched RTL with
+``signoff/vdec_top_eco1.toml``, against the same bars as the top (90% of
+lines and branches, 26 of 30 mutants and 14 of 20 in control logic). The
+configuration keeps the top's exclusion of the engine's ``CHAN_CFG`` read and
+leaves the SRAM models out of the draw, as the top's does.
+
+.. figure pending: line and branch coverage and mutants caught (all modules
+   and control logic) of vdec_top_eco1, with any survivor and its analysis,
+   and the run
+
+Continuous integration of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make test`` runs the ECO's gates in a lane of their own beside the other
+gates, one after the other, because ``eco-src`` rewrites the patched copy that
+every run of the ECO reads (``ECO_GATES`` in the Makefile):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Gate
+     - What it runs
+   * - ``eco-src``
+     - Applies the patches in ``eco/`` to the copy in
+       ``build/vdec_top_eco1/src``. A patch that does not apply exactly fails.
+   * - ``signoff-bench-vdec_top_eco1``
+     - Sign-off's lock, design and bench groups on the patched RTL, into
+       ``build/signoff/vdec_top_eco1.bench``
+   * - ``signoff-coverage-vdec_top_eco1``
+     - Sign-off's coverage group, into ``build/signoff/vdec_top_eco1.coverage``
+   * - ``signoff-mutants-vdec_top_eco1``
+     - Sign-off's mutants group, into ``build/signoff/vdec_top_eco1.mutants``
+
+Three bad cases of the ECO run with the other gates:
+
+* ``eco-source-negative``: a stale copy of the RTL patch
+  (``tests/cases/eco_patch_stale``) must be refused as one that does not
+  apply exactly, and no copy may be left behind.
+* ``check-targets-eco-negative``: the ``targets_miss`` layout judged with
+  ``--eco eco1`` must miss five of the six targets of the ECO, each under its
+  ``-eco1`` key.
+* ``handoff-cell-negative``: a LEF and a Liberty view of the ECO that name
+  the cell ``vdec_top_eco1`` must be refused, because the ECO's views must
+  name ``vdec_top``.
+
+.. figure pending: time of the ECO's lane and of the whole of make test on
+   4 threads, with the commit of the CI run
+
+Own checks of the ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-eco`` runs the six own checks on the ECO's top with the
+routed engines of release 1.0 (:doc:`own_checks`, The ECO of the top). The
+scan shift runs every chain at the length of the ECO's chain file, the reset
+simulation runs the patched RTL with the patched testbench, and the targets
+are judged under keys that end in ``-eco1``. ``make signoff`` runs them after
+the ECO's sign-off, and CI does not.
+
+.. figure pending: results of make own-checks-eco (flat timing in both modes
+   at both corners, scan shift, reset simulation, reset structure, targets,
+   static drop), with the run
