@@ -125,12 +125,12 @@ eco-views: $(ECO_VIEWS)
 # paths into the output register, before and after the ECO, each timed on
 # its own extraction at the slow corner
 eco-paths: $(ECO_DIR)/final.odb
-	@for level in vdec_top $(ECO); do \
-	  $(call pnr_env,vdec_top) OUT_DIR=$(B)/$$level PATHS_REPORT=$(ECO_DIR)/paths_$$level.txt \
-	    $(PNR_RUN) -log $(ECO_DIR)/paths_$$level.log flow/eco_paths.tcl > /dev/null \
-	    || { tail -n 20 $(ECO_DIR)/paths_$$level.log; exit 1; }; \
-	  echo "$$level"; cat $(ECO_DIR)/paths_$$level.txt; \
-	done
+	@for level in vdec_top $(ECO); do for corner in slow fast; do \
+	  $(call pnr_env,vdec_top) CORNER=$$corner OUT_DIR=$(B)/$$level PATHS_REPORT=$(ECO_DIR)/paths_$${level}_$$corner.txt \
+	    $(PNR_RUN) -log $(ECO_DIR)/paths_$${level}_$$corner.log flow/eco_paths.tcl > /dev/null \
+	    || { tail -n 20 $(ECO_DIR)/paths_$${level}_$$corner.log; exit 1; }; \
+	  echo "$$level, $$corner corner"; cat $(ECO_DIR)/paths_$${level}_$$corner.txt; \
+	done; done
 
 .PHONY: eco-paths
 

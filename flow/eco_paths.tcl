@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# the output register's paths in a routed top, timed on its own extraction
-# at the slow corner: from the spine's word registers, from the output
-# merger's own registers and from dec_ready, each to dec_data
+# the output register's paths in a routed top, timed on its own extraction:
+# setup at the slow corner, hold at the fast one. from the spine's word
+# registers, the east engines, the output merger's own registers, dec_ready
+# and the byte order registers, each to dec_data
 read_db $out_dir/final.odb
 read_timing_views
 set ::clock_tree_built 1
@@ -10,6 +11,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $out_dir/final.spef
 
+set check [expr {$corner eq "fast" ? "min" : "max"}]
 set report [open $::env(PATHS_REPORT) w]
 set endpoints [get_pins -hierarchical u_output_merger.dec_data*/D]
 foreach {label from} [list \
@@ -22,7 +24,7 @@ foreach {label from} [list \
     puts $report [format "%-22s none in this top" $label]
     continue
   }
-  set path [lindex [find_timing_paths -from $from -to $endpoints -path_delay max -sort_by_slack] 0]
+  set path [lindex [find_timing_paths -from $from -to $endpoints -path_delay $check -sort_by_slack] 0]
   if {$path eq ""} {
     puts $report [format "%-22s no path to dec_data" $label]
     continue
@@ -31,7 +33,16 @@ foreach {label from} [list \
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   puts $report [format "%-22s %7.1f ps  %s -> %s" $label $slack $start $end]
-  report_checks -path_delay max -from $from -to $endpoints -format full_clock_expanded -fields {cap slew fanout} \
+  report_checks -path_delay $check -from $from -to $endpoints -format full_clock_expanded -fields {cap slew fanout} \
     -digits 1 >> [file rootname $::env(PATHS_REPORT)]_[string map {" " _} $label].rpt
+}
+# the write of the byte order registers, from any start
+set flops [get_pins -quiet -hierarchical u_channel_regs.byte_order*/D]
+if {[llength $flops] == 0} {
+  puts $report [format "%-22s none in this top" "into byte order"]
+} else {
+  set path [lindex [find_timing_paths -to $flops -path_delay $check -sort_by_slack] 0]
+  puts $report [format "%-22s %7.1f ps  %s -> %s" "into byte order" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $report
