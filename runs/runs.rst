@@ -540,3 +540,80 @@ reached does not give.
      - 0
      - 24,678 top cells, 33,210 each engine
      - :doc:`closure`
+   * - 48
+     - 1395c02
+     - vdec_top
+     - sign-off's power and ir again with signoff 1.6d (the tool row tried again): 1.788% and 2.293%, as run 47
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`eco1`
+   * - 49
+     - working tree
+     - vdec_top_eco1
+     - first ECO pass: the netlist update on the plain patched synthesis turned 3,853 scan flops back into plain flops; not signed off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`eco1`
+   * - 50
+     - working tree
+     - vdec_top_eco1
+     - target netlist with the release's scan, ties shared, release held in repair; frozen and goals: 132 cells added, 2 removed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`eco1`
+   * - 51
+     - 124cb8e
+     - vdec_top_eco1
+     - removed release cells revived; sign-off's layout checks: frozen (listed) and electrical (port buffers) fail
+     - +44.4
+     - 0
+     - +12.3
+     - -
+     - -
+     - 132 added, 0 removed, 274 nets rerouted
+     - :doc:`eco1`
+   * - 52
+     - 2d494bf
+     - vdec_top_eco1
+     - pins behind port buffers, new pins within buffer trees; frozen, equiv, electrical, slack, clocks pass
+     - +55.2
+     - 0
+     - +12.3
+     - -
+     - -
+     - 129 added, 0 removed, 267 nets rerouted
+     - :doc:`eco1`
+   * - 53
+     - 8945481
+     - vdec_top_eco1
+     - every new pin on an overloaded tree net moved; frozen, equiv, electrical, slack pass
+     - +92.8
+     - 0
+     - +12.3
+     - -
+     - -
+     - 128 added, 0 moved or removed, 275 nets rerouted
+     - :doc:`eco1`
+   * - 54
+     - 73e191e
+     - vdec_top_eco1
+     - whole sign-off of the ECO on the layout of run 53: 29 passed, ir (tool row not yet listed) and record (no row) fail
+     - +92.8
+     - 0
+     - +12.3
+     - -
+     - 0
+     - 24,806 top cells
+     - :doc:`eco1`
