@@ -44,7 +44,7 @@ $(ECO_DIR)/release/choices.txt: $(ECO_DIR)/release/synth.stamp $(B)/vdec_top/syn
 	  || { echo "the release's top does not synthesize to its own netlist again"; exit 1; }
 	@mv $@.new $@
 
-$(ECO_DIR)/synth.stamp: FORCE | $(ECO_SRC)/design.json
+$(ECO_DIR)/synth.stamp: FORCE | $(ECO_SRC)/design.json $(ECO_DIR)/release/choices.txt
 	$(call stamp,$(ECO_RTL_FILES) $(SDC_vdec_top) $(ECO_SYNTH_SCRIPT) $(KIT_MANIFEST) $(ECO_DIR)/release/choices.txt $(B)/vdec_top/synth.v,$(SYNTH_VERSION))
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp $(ECO_DIR)/release/choices.txt
