@@ -359,6 +359,13 @@ that of release 1.0, and the script prints a ``SKIP`` line that says so. The
 other checks of the ECO are listed under their make target with ``-eco1``
 appended (``ir-check-eco1``).
 
+In the release run of release 1.1 (run 56) every check of the ECO passed but
+the listed IR-drop sum (:doc:`verification`, Own checks of the ECO). The
+static drop on the ECO top read as on the top of release 1.0: 0.99% (VDD) and
+1.08% (VSS) at the top's cells, 0.68% and 1.21% at the FIFO SRAMs, 1.19% and
+1.09% at the engine pins, and 1.44% and 1.39% in all with the engine's own
+drop.
+
 Tests of the checks
 -------------------
 

@@ -879,7 +879,8 @@ four flops are placed together and join chain 17 between
 chain 16 keeps 1,862 (``build/vdec_top_eco1/scan_chains.txt``). Both lengths
 are even, so both chains still return their input true.
 
-.. figure pending: run that recorded the chain lengths of the ECO's layout
+The release run of release 1.1 (run 56) shifted every chain at these lengths
+through the netlists of both levels (own check ``scan-shift``).
 
 RTL freeze
 ----------
@@ -965,8 +966,11 @@ sign-off configuration, twice the estimate. The top placed 24,678 cells in
 the release run of release 1.0 (run 47), so 160 more still leave it within
 the own check's 25,725 and sign-off's 26,000.
 
-.. figure pending: estimate of 80 cells added by the ECO, to be confirmed
-   from the synthesis of the patched top
+Synthesis of the patched top gave 17,326 cells against the release's 17,150,
+because it builds the whole top again. The ECO's layout added 128 cells
+(run 56): 73 gates and the 4 flops that the netlist update brought, 10 tie
+cells and 41 buffers of the repair (:doc:`../runs/eco1`), against the
+estimate of 80 for the logic alone.
 
 Release 1.1 ECO
 ---------------
@@ -1027,12 +1031,13 @@ the four flops cross a large part of the die, depending on where the flops
 are placed. The data path from the spine's word registers gains one
 multiplexer only.
 
-.. figure pending: setup and hold slack of the select path (BYTE_ORDER flop
-   to the output register) at the slow and fast corners, from the ECO's
-   sign-off timing run, with its run; the same for the write and read-back
-   paths of the four flops, which the ECO's layout places beside channel 3's
-   puncture program, about 50 um west of the output register and about
-   140 um east of the CHAN_CFG flops
+On the routed top of release 1.1, each on its own extraction (``make
+eco-paths``, layout of run 56), the select path has 441.9 ps of setup slack at
+the slow corner and 113.3 ps of hold slack at the fast one, and the write of
+the four flops, which the layout places beside channel 3's puncture program
+about 140 um east of the ``CHAN_CFG`` write decode, has 143.6 ps and 75.8 ps.
+The data path from the spine's word registers keeps 546.7 ps of setup slack
+(640.0 ps in release 1.0).
 
 The four new flops are new sinks of the core clock and join the scan chains
 (Scan). A write to ``CHAN_CFG`` still reaches the engine, which keeps only
@@ -1083,11 +1088,15 @@ release 1.0, and the ECO has its own targets:
      - The multiplexers add no register stage, and the merger serves words
        in the same order.
 
-.. figure pending: bound on the nets rerouted by the ECO
+The bound on nets rerouted is 500. The estimate of 80 cells has about 250
+nets at its pins, with nets shared between cells counted once, and the clock
+and scan-enable nets that the new flops join; the bound is twice that. The
+ECO rerouted 275 nets (run 56).
 
 Counts are of standard cells without taps and fill, as under Size. Fill gives
 way where a new cell is placed. A cell of release 1.0 that has to move or go
 after all is named in the ECO's run record with the reason.
 
-.. figure pending: cells of release 1.0 moved or removed by the ECO, each
-   with its reason, or none
+No cell of release 1.0 moves or goes (run 56). The netlist update took two
+out at first, and both take their function back in their places
+(:doc:`../runs/eco1`).

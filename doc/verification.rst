@@ -728,11 +728,18 @@ open long enough for the writes. It also feeds the model's case check with
 words in the wrong order and expects it to fail. It runs under
 ``model-tests`` with the other model tests.
 
-.. figure pending: results of the twelve runs of the ECO's bench on the
-   patched RTL, with the figures of each second part (mixed workload bits per
-   cycle, latency and cycles; counts of last words seen in each order; words
-   in each order per channel; the word held through the order writes), with
-   the run
+In the release run of release 1.1 (run 56) the twelve runs of the ECO's
+bench passed on the patched RTL, and on the synthesized and the final netlist
+in sign-off's gatesim. The mixed workload gave 4.000 bits per cycle, a worst
+latency of 1,054 cycles and 4,381 cycles, the figures of its order-0 pass,
+with channels 1 and 2 in order 1 (110 and 109 words) and channels 0 and 3 in
+order 0 (110 and 97 words). ``byte_order_lengths`` saw last words of all 32
+counts in each order. In ``byte_order`` the channels left 41 and 34, 15 and
+60, 36 and 38 (and one word alike in both orders), and 16 and 59 words in
+orders 0 and 1, and the held word did not change through the writes. In
+``byte_order_reset`` 11 words in order 0 and 13 in order 1 had left before
+the core reset, which cleared every byte order, and the case decoded
+bit-exact after it was programmed again.
 
 Coverage and mutants of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -743,9 +750,9 @@ lines and branches, 26 of 30 mutants and 14 of 20 in control logic). The
 configuration keeps the top's exclusion of the engine's ``CHAN_CFG`` read and
 leaves the SRAM models out of the draw, as the top's does.
 
-.. figure pending: line and branch coverage and mutants caught (all modules
-   and control logic) of vdec_top_eco1, with any survivor and its analysis,
-   and the run
+Run 56: 99.8% of lines (971 of 973) and 99.5% of branches (430 of 432),
+the misses in the unchanged engine as in release 1.0; 30 of 30 mutants and
+20 of 20 in control logic, with no survivor.
 
 Continuous integration of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -783,8 +790,10 @@ Three bad cases of the ECO run with the other gates:
   the cell ``vdec_top_eco1`` must be refused, because the ECO's views must
   name ``vdec_top``.
 
-.. figure pending: time of the ECO's lane and of the whole of make test on
-   4 threads, with the commit of the CI run
+A clean-clone ``.ci/run`` of ``bc1db1c`` with the system Python passed 37
+of 37 gates in 13 minutes 24 seconds. The ECO's lane took about 10 minutes
+beside the others (``eco-src`` 0 s, bench 68 s, coverage 83 s, mutants
+457 s).
 
 Own checks of the ECO
 ~~~~~~~~~~~~~~~~~~~~~
@@ -796,6 +805,19 @@ simulation runs the patched RTL with the patched testbench, and the targets
 are judged under keys that end in ``-eco1``. ``make signoff`` runs them after
 the ECO's sign-off, and CI does not.
 
-.. figure pending: results of make own-checks-eco (flat timing in both modes
-   at both corners, scan shift, reset simulation, reset structure, targets,
-   static drop), with the run
+Run 56 gave:
+
+.. code-block:: text
+
+   flat timing func slow: PASS setup WNS 75.8 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps
+   flat timing func fast: PASS setup WNS 285.7 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps
+   flat timing shift slow: PASS setup WNS 358.1 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps
+   flat timing shift fast: PASS setup WNS 752.0 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps
+   scan shift PASS: 19 chains, each gives its pattern back after exactly its length
+   reset X check PASS: sym_ready, dec_valid, hreadyout, hresp and irq known in 325 core and 161 fabric samples from the third edge of reset on
+   reset structure PASS: 4 asynchronous flops, each feeding one flop of its clock
+   targets FAIL: 1 of 6 missed (targets-ir-drop-eco1)
+   ir check PASS: top within 1.4%, engine within 0.6%, 2.0% per rail in all (pins)
+
+The one miss is the IR-drop sum on sign-off's figures, listed in
+``signoff/pending`` as for release 1.0.

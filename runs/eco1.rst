@@ -7,7 +7,7 @@ Release 1.1 ECO). The RTL and testbench changes are patches in ``eco/``;
 ``flow/eco.mk`` synthesizes the patched top and edits the release's routed
 database in seven stages, each with its own checkpoint in
 ``build/vdec_top_eco1``: record, target, patch, place, repair, route and
-finish. Runs 48 to 55 belong to it.
+finish. Runs 48 to 56 belong to it.
 
 Runs
 ----
@@ -91,8 +91,15 @@ hooks are now inputs of its own stages alone.
 
 Run 54 was the ECO's whole sign-off on the layout of run 53, before its
 pending rows existed: 29 checks passed, ir failed as on the release's top
-(the tool row now lists it), and record had no row yet. Run 55 is the release
-run (:doc:`../doc/release`).
+(the tool row now lists it), and record had no row yet.
+
+Run 55, the first release run from a clean checkout of a87cc67, built and
+signed off both levels of release 1.0 as run 47 had, then stopped at the
+ECO's synthesis: the stamp of that stage hashed the release's operator
+choices before the stage that writes them had run, which a build that
+already held them never showed. The stamp now waits for them, and the ECO
+rebuilt from an empty folder came out byte-identical (DEF, GDS and netlist).
+Run 56 is the release run (:doc:`../doc/release`).
 
 Cells and nets
 --------------

@@ -617,3 +617,25 @@ reached does not give.
      - 0
      - 24,806 top cells
      - :doc:`eco1`
+   * - 55
+     - a87cc67
+     - all three
+     - first release run of 1.1 from a clean checkout: engine PASS and top OPEN as run 47, then the ECO's synthesis stopped (its stamp hashed the release's choices before they were written)
+     - +96.6
+     - 0
+     - +12.3
+     - -
+     - 0
+     - -
+     - :doc:`eco1`
+   * - 56
+     - 4606ee6
+     - all three
+     - release run of 1.1: make signoff from a clean checkout with --record; engine SIGNOFF PASS, top and ECO top SIGNOFF OPEN (ir, tool:), own checks pass on both tops but the listed IR-drop sums; then make handoff handoff-readback RUN=56
+     - +92.8
+     - 0
+     - +12.3
+     - -
+     - 0
+     - ECO top 24,806 cells, 128 added
+     - :doc:`eco1`

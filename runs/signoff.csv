@@ -30,3 +30,19 @@ vdec_top,setup_slack_ns,0.096562
 vdec_top,synth_cells,17150
 vdec_top,timed_endpoints,16497
 vdec_top,wire_length_um,278301
+vdec_top_eco1,bench_bits_per_cycle,4
+vdec_top_eco1,bench_cycles,4381
+vdec_top_eco1,bench_max_latency_cycles,1054
+vdec_top_eco1,cell_area_um2,3467.3
+vdec_top_eco1,core_area_um2,74080.4
+vdec_top_eco1,die_area_um2,75353.2
+vdec_top_eco1,excepted_endpoints,1606
+vdec_top_eco1,exceptions,9
+vdec_top_eco1,hold_slack_ns,0.012328
+vdec_top_eco1,max_delays_ns,1.111
+vdec_top_eco1,period_ns,1.111
+vdec_top_eco1,power_mw,187.472
+vdec_top_eco1,setup_slack_ns,0.092809
+vdec_top_eco1,synth_cells,17326
+vdec_top_eco1,timed_endpoints,16513
+vdec_top_eco1,wire_length_um,281508
