@@ -1,5 +1,131 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a byte order of the decoded bits for each channel
+(``CHAN_CFG.BYTE_ORDER``) and a read-only revision register at 0x010
+(:doc:`interface`), made as a functional ECO of the routed top of release 1.0
+(:doc:`specification`, Release 1.1 ECO). The engine, the top of release 1.0
+and their views are unchanged, and ``make`` still rebuilds release 1.0 byte
+for byte. The ECO level, ``vdec_top_eco1``, is the top that release 1.1 hands
+over: its cell keeps the name ``vdec_top``, its ports, pins, pin order and
+outline are those of release 1.0, 128 cells are added, and no cell of
+release 1.0 moves or goes. The design files of the release are those of
+commit ``4606ee6``. The commit tagged ``v1.1`` adds documents, run records
+(the figures below, ``runs/signoff.csv`` and the hand-off manifest) to it.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+   * - ``CHAN_CFG`` bit 8, ``BYTE_ORDER``
+     - New, cleared by a core reset. At 0 every word is as in release 1.0.
+       Bits of registers that are not listed must be written as 0, so a
+       driver of release 1.0 that writes bit 8 as 1 must change.
+   * - ``REVISION`` at 0x010
+     - New, 0x0000_0101. In release 1.0 the address ends with ERROR.
+   * - Views of the top
+     - New files of the ECO level (GDS, LEF, Liberty at three corners,
+       netlist, SPEF at three corners, SDC for both modes), named
+       ``vdec_top_eco1`` with the cell ``vdec_top``. Pins, pin order,
+       outline, constraints and port budgets are those of release 1.0.
+   * - Views of the engine
+     - Those of release 1.0, unchanged.
+   * - Scan
+     - Chain 17 has 1,866 flops (1,862 in release 1.0); patterns must be
+       generated again from the netlist of release 1.1.
+   * - Timing, power and drop
+     - Setup +92.8 ps (release 1.0 +96.6 ps), hold +12.3 ps, 187.47 mW, and
+       the static drop of release 1.0.
+
+Release run
+~~~~~~~~~~~
+
+Run 56 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``4606ee6``. It built both levels of release 1.0 from the RTL
+(byte-identical to run 47), signed off the engine and the top of release 1.0,
+built the ECO on the routed top, signed it off, and ran the own checks on both
+tops. It took 73 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN vdec_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN vdec_top_eco1 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   figures: synth_cells=17326 die_area_um2=75353 power_mw=187.47 period_ns=1.111 setup_slack_ns=0.092809 hold_slack_ns=0.012328
+   MISS targets-ir-drop: top 2.29% plus engine 0.30% = 2.59% on the worst rail, at most 2% (listed in signoff/pending)
+   MISS targets-ir-drop-eco1: top 2.29% plus engine 0.30% = 2.59% on the worst rail, at most 2% (listed in signoff/pending)
+
+The figures line is the ECO's, a selection of the line that the log prints
+ahead of its verdict; those of the engine and the top of release 1.0 are
+the figures of run 47. The own checks passed on both tops but for the
+IR-drop sum: flat timing in both modes at both corners (functional setup
++75.0 ps on the top of release 1.0 and +75.8 ps on the ECO top, hold
++10.5 ps on both), the scan shift through all 19 chains at their lengths,
+the four-state reset simulation, the reset structure and ``ir-check``
+(1.44% and 1.39% in all on both tops).
+
+``make signoff`` therefore ends with a failure, as for release 1.0: both tops
+are open on their IR drop, and the own targets of both miss the IR-drop sum,
+all listed in ``signoff/pending``. Every figure of release 1.1 in the README,
+in :doc:`integration` and in :doc:`../runs/eco1` comes from this run or from
+``make eco-paths`` on its layout, and was compared with its reports. Run 55,
+a first attempt, stopped at the ECO's synthesis (:doc:`../runs/eco1`).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff handoff-readback RUN=56`` in the same checkout built the 33
+views of the engine, the top of release 1.0 and the ECO top into
+``build/handoff/`` and read them back in OpenROAD. The manifest
+(``runs/handoff_manifest.txt``) says that the engine's and the top's views
+are those of release 1.0 and that the ECO's files name the cell
+``vdec_top``. It gives the tree as modified in one path, ``runs/signoff.csv``,
+which the release run's ``--record`` had just written and which no view
+reads. The engine's and the top's views of release 1.0 have the checksums of
+run 47's manifest, GDS included.
+
+The read-back (``runs/handoff_readback.txt``) passed all 14 sessions in 15
+minutes on 8 threads, the five sessions of the ECO among them:
+
+.. code-block:: text
+
+   vdec_top_eco1 func slow: vdec_top_eco1_slow.spef, setup +95.31 ps, hold +24.19 ps; routed database +95.31 and +24.19 ps (router, flow's constraints: +71.04 and +24.17 ps): match
+   vdec_top_eco1 func fast: vdec_top_eco1_fast.spef, setup +301.55 ps, hold +12.29 ps; routed database +301.55 and +12.29 ps (router, flow's constraints: +279.08 and +12.30 ps): match
+   vdec_top_eco1 LEF size 405.648 x 185.760 um, layout die 405.648 x 185.760 um: match
+   vdec_top_eco1 LEF pins 259, layout pins 259, each with the layout's direction, layer and shape: match
+   readback PASS: 14 of 14 sessions
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figures
+     - Cause
+   * - Static IR-drop check of the ECO top (``vdec_top_eco1:ir``)
+     - 1.79% VDD, 2.29% VSS by sign-off at the engines' nodes, against 1.4%;
+       1.19% and 1.21% by the own check ``ir-check``
+     - The cause of ``vdec_top:ir``, which the ECO leaves as it is
+       (``tool:`` row)
+   * - IR-drop sum of the two levels on the ECO top
+       (``targets-ir-drop-eco1``)
+     - 2.04% VDD, 2.59% VSS on sign-off's figures, against 2%; 1.44% and
+       1.39% by the own check
+     - The top's figure of the row above
+
+The items of release 1.0 below stand as they were.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Cordillera-VDEC is the block as it is handed to chip
 integration: the RTL frozen at RTL freeze with the changes of the second
@@ -11,7 +137,7 @@ tagged ``v1.0`` adds only documents, run records (the figures below,
 ``signoff/pending`` to it.
 
 Release run
------------
+~~~~~~~~~~~
 
 Run 47 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
 checkout of ``f065ae2``, which built both levels from the RTL, ran sign-off
@@ -36,7 +162,7 @@ comes from this run, apart from the eight-cell latency (run 32), and was
 compared with its reports.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff handoff-readback RUN=47`` in the same checkout built the 22
 views of both levels into ``build/handoff/`` and read them back in OpenROAD
@@ -65,7 +191,7 @@ of the README. From nothing, ``make handoff`` took 5 minutes on 4 threads in a t
 from a clean checkout; the read-back of run 47 took 8 minutes on 8 threads.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
