@@ -741,6 +741,21 @@ orders 0 and 1, and the held word did not change through the writes. In
 the core reset, which cleared every byte order, and the case decoded
 bit-exact after it was programmed again.
 
+What the ECO's bench leaves open:
+
+* Every frame ends with six zero bits, so a last word of 1 to 6 bits is 0 in
+  both orders. The placement of those counts is covered by first words of
+  the same counts, which carry data.
+* A copy of the RTL that takes the order from the incoming word's channel
+  instead of the waiting word's is caught only through the random
+  ``dec_ready`` of ``byte_order_lengths`` (seed 1 of the simulator and of
+  sign-off's bench).
+* No run writes ``CHAN_CFG`` while a short core reset falls (:doc:`design_review`,
+  F1), and no run checks that register bits that the interface does not list
+  read as 0.
+* The model's byte order and the new cases were written after the RTL patch,
+  and the testbench patch after both, from the specification of the change.
+
 Coverage and mutants of the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
