@@ -23,6 +23,7 @@ module vdec_ahb_slave (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5644_4543;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
 
   logic        acknowledge_sync;
   logic        accept;
@@ -58,7 +59,7 @@ module vdec_ahb_slave (
 
   // address decode
   assign accept = hsel && hready && htrans_active;
-  assign fabric_target = (haddr[11:4] == 8'h00);
+  assign fabric_target = (haddr[11:5] == 7'h00) && (haddr[4:2] <= 3'd4);
   assign channel_target = (haddr[11:8] == 4'h1) && (haddr[5:2] != 4'hf);
   assign microcode_target = (haddr[11:8] == 4'h8);
   assign core_target = channel_target || microcode_target;
@@ -73,11 +74,12 @@ module vdec_ahb_slave (
   assign irq_enable_next = write_enable ? hwdata[7:0] : irq_enable;
 
   always_comb begin
-    case (haddr[3:2])
-      2'd0:    fabric_read = ID_VALUE;
-      2'd1:    fabric_read = {31'd0, !core_active};
-      2'd2:    fabric_read = {24'd0, irq_status_next};
-      default: fabric_read = {24'd0, irq_enable_next};
+    case (haddr[4:2])
+      3'd0:    fabric_read = ID_VALUE;
+      3'd1:    fabric_read = {31'd0, !core_active};
+      3'd2:    fabric_read = {24'd0, irq_status_next};
+      3'd3:    fabric_read = {24'd0, irq_enable_next};
+      default: fabric_read = REVISION_VALUE;
     endcase
   end
 

@@ -11,6 +11,7 @@ module vdec_channel_regs (
   output logic [31:0]           creg_rdata,
 
   output logic [3:0][7:0]       chan_cfg,
+  output logic [3:0]            byte_order,
   output logic [3:0][2:0]       punct_segs,
   output logic [3:0][4:0][31:0] seg_pattern,
   output logic [3:0][4:0][18:0] seg_ctrl,
@@ -74,6 +75,15 @@ module vdec_channel_regs (
       end else begin
         chan_cfg[channel] <= access_wdata[7:0];
       end
+    end
+  end
+
+  // byte order, the ninth bit of CHAN_CFG
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      byte_order <= '0;
+    end else if (local_write && row == 3'd0 && !ctrl_word) begin
+      byte_order[channel] <= access_wdata[8];
     end
   end
 
@@ -154,7 +164,7 @@ module vdec_channel_regs (
         if (ctrl_word) begin
           local_rdata[2:0] = punct_segs[channel];
         end else begin
-          local_rdata[7:0] = chan_cfg[channel];
+          local_rdata[8:0] = {byte_order[channel], chan_cfg[channel]};
         end
       end
       3'd6: begin

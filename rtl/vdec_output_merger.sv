@@ -7,6 +7,7 @@ module vdec_output_merger (
   input  logic [3:0][31:0] word_data,
   input  logic [3:0][5:0] word_count,
   input  logic [3:0]      word_last,
+  input  logic [3:0]      byte_order,
 
   output logic            dec_valid,
   input  logic            dec_ready,
@@ -143,9 +144,23 @@ module vdec_output_merger (
     end
   end
 
+  // byte order is applied as a word enters the pin register, so a word never changes while offered
+  logic [40:0] pin_word;
+  logic [31:0] pin_data;
+  logic        pin_reversed;
+
+  assign pin_word     = skid_valid ? skid_word : {in_chan, in_word};
+  assign pin_reversed = byte_order[pin_word[40:39]];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      pin_data[i] = pin_reversed ? pin_word[7 + 8 * (i / 8) + 7 - i % 8] : pin_word[7 + i];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (pin_free) begin
-      {dec_chan, dec_data, dec_count, dec_last} <= skid_valid ? skid_word : {in_chan, in_word};
+      {dec_chan, dec_data, dec_count, dec_last} <= {pin_word[40:39], pin_data, pin_word[6:0]};
     end
     if (in_valid) begin
       skid_word <= {in_chan, in_word};

@@ -85,6 +85,7 @@ module vdec_top (
 
   // channel registers
   logic [3:0][7:0]       chan_cfg;
+  logic [3:0]            byte_order;
   logic [3:0][2:0]       punct_segs;
   logic [3:0][4:0][31:0] seg_pattern;
   logic [3:0][4:0][18:0] seg_ctrl;
@@ -110,6 +111,7 @@ module vdec_top (
     .creg_done    (creg_done),
     .creg_rdata   (creg_rdata),
     .chan_cfg     (chan_cfg),
+    .byte_order   (byte_order),
     .punct_segs   (punct_segs),
     .seg_pattern  (seg_pattern),
     .seg_ctrl     (seg_ctrl),
@@ -422,6 +424,7 @@ module vdec_top (
     .word_data (word_data),
     .word_count(word_count),
     .word_last (word_last),
+    .byte_order(byte_order),
     .dec_valid (dec_valid),
     .dec_ready (dec_ready),
     .dec_data  (dec_data),

@@ -30,6 +30,10 @@ module vdec_tb_ahb
   int address_edge = 0;
   int end_edge = 0;
 
+  // when the last transfer's data phase ended, for the rules that a
+  // register write sets in the core domain
+  realtime end_time = 0;
+
   // interconnect
   // The design's hreadyout reaches hready only while the design owns the
   // data phase. Otherwise another slave or the default slave answers with
@@ -138,6 +142,7 @@ module vdec_tb_ahb
     // hwdata stays until the next falling edge, so that no write races the
     // rising edge that ends the data phase
     @(posedge fabric_clk);
+    end_time = $realtime;
     in_data_phase = 0;
   endtask
 

@@ -5,13 +5,16 @@ package vdec_tb_pkg;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h008;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] ADDR_REVISION = 12'h010;
   localparam logic [31:0] ID_VALUE = 32'h5644_4543;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
 
   localparam int CHAN_CFG = 'h00;
   localparam int PUNCT_SEGS = 'h04;
   localparam int FRAMES_IN = 'h30;
   localparam int FRAMES_OUT = 'h34;
   localparam int CHAN_STATUS = 'h38;
+  localparam logic [31:0] BYTE_ORDER = 32'h100;
 
   localparam logic [31:0] STATUS_FRAME_OPEN = 32'h1;
   localparam logic [31:0] STATUS_ENGINE_IDLE = 32'h2;
@@ -63,7 +66,7 @@ package vdec_tb_pkg;
     int offset;
     offset = int'(address[5:0]);
     if (address >= 12'h800) return 32'hFFFF_FFFF;
-    if (offset == CHAN_CFG) return 32'h0000_00FF;
+    if (offset == CHAN_CFG) return 32'h0000_01FF;
     if (offset == PUNCT_SEGS) return 32'h0000_0007;
     if (offset[2]) return 32'h0007_FFFF;
     return 32'hFFFF_FFFF;
@@ -92,6 +95,14 @@ package vdec_tb_pkg;
       value[8*b+4 +: 4] = branch_label(s, p0 + 1, generators, outputs);
     end
     return value;
+  endfunction
+
+  // each byte of a word reversed, which is also its own inverse
+  function automatic logic [31:0] byte_reverse(logic [31:0] data);
+    logic [31:0] reversed;
+    for (int i = 0; i < 32; i++)
+      reversed[8 * (i / 8) + 7 - i % 8] = data[i];
+    return reversed;
   endfunction
 
   function automatic void fail(string message);

@@ -42,18 +42,88 @@ module vdec_tb_sink
   bit armed = 0;
 
   bit random_ready = 0;
+  bit hold_ready = 0;
   int ready_left = 0;
   bit stalled = 0;
   logic [40:0] stalled_word = '0;
+
+  // Byte order. Expected words are in the order that the case programs.
+  // A write that changes the order is booked from the time its address is
+  // driven to the time its transfer ends, and a word first offered in
+  // between may be in either order.
+  localparam int MAX_ORDER_WRITES = 16;
+  bit case_order [CHANNELS];
+  int order_writes [CHANNELS];
+  realtime order_from [CHANNELS][MAX_ORDER_WRITES];
+  realtime order_until [CHANNELS][MAX_ORDER_WRITES];
+  bit order_value [CHANNELS][MAX_ORDER_WRITES];
+  int order_words [CHANNELS][2];
+  int either_words [CHANNELS];
+  bit last_counts [2][33];
+  realtime edge_time = 0;
+  realtime offer_time = 0;
 
   initial begin
     dec_ready = 1;
     for (int c = 0; c < CHANNELS; c++) begin
       expected[c] = 0;
       got[c] = 0;
+      case_order[c] = 0;
     end
     clear_collected();
+    clear_orders();
   end
+
+  always @(posedge core_clk)
+    edge_time = $realtime;
+
+  task automatic clear_orders();
+    for (int c = 0; c < CHANNELS; c++) begin
+      order_writes[c] = 0;
+      order_words[c][0] = 0;
+      order_words[c][1] = 0;
+      either_words[c] = 0;
+    end
+    for (int n = 0; n <= 32; n++) begin
+      last_counts[0][n] = 0;
+      last_counts[1][n] = 0;
+    end
+  endtask
+
+  // a write that is about to change the order of a channel, and its end
+  task automatic order_write_begin(int channel, bit value, realtime started);
+    int k;
+    k = order_writes[channel];
+    if (k >= MAX_ORDER_WRITES) begin
+      fail($sformatf("bench: more than %0d byte order writes on channel %0d", MAX_ORDER_WRITES, channel));
+      return;
+    end
+    order_from[channel][k] = started;
+    order_until[channel][k] = 1.0e12;
+    order_value[channel][k] = value;
+    order_writes[channel]++;
+  endtask
+
+  task automatic order_write_end(int channel, realtime ended);
+    if (order_writes[channel] > 0)
+      order_until[channel][order_writes[channel] - 1] = ended;
+  endtask
+
+  // orders that a word first offered at a given time may take
+  function automatic logic [1:0] allowed_orders(int channel, realtime when);
+    bit current;
+    logic [1:0] allowed;
+    current = case_order[channel];
+    allowed = '0;
+    for (int k = 0; k < order_writes[channel]; k++) begin
+      if (when > order_until[channel][k])
+        current = order_value[channel][k];
+      else if (when >= order_from[channel][k])
+        allowed[order_value[channel][k]] = 1'b1;
+    end
+    allowed[current] = 1'b1;
+    return allowed;
+  endfunction
 
   task automatic clear_collected();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -110,6 +180,10 @@ module vdec_tb_sink
   // Mostly short random stretches, with a rare long stall that fills the
   // engines' output buffers and backs up the input.
   function automatic void next_ready();
+    if (hold_ready) begin
+      dec_ready = 0;
+      return;
+    end
     if (!random_ready) begin
       dec_ready = 1;
       return;
@@ -129,13 +203,27 @@ module vdec_tb_sink
 
   function automatic void take_word(int when);
     logic [127:0] entry;
+    logic [31:0] step_data;
+    logic [31:0] wanted;
+    logic [1:0] allowed;
+    logic [1:0] matched;
+    bit clean;
     int channel;
     int position;
     channel = int'(dec_chan);
+    allowed = allowed_orders(channel, offer_time);
+
+    // bits beyond the count are 0 in the word's own order
+    clean = 0;
+    for (int o = 0; o < 2; o++)
+      if (allowed[o] && (dec_count >= 32 || ((o ? byte_reverse(dec_data) : dec_data) >> dec_count) == 0))
+        clean = 1;
+    step_data = allowed == 2'b10 ? byte_reverse(dec_data) : dec_data;
     if (dec_count < 1 || dec_count > 32)
       fail($sformatf("channel %0d: dec_count %0d out of range", channel, dec_count));
-    else if (dec_count < 32 && (dec_data >> dec_count) != 0)
-      fail($sformatf("channel %0d: bits above count %0d are not 0 in 0x%08h", channel, dec_count, dec_data));
+    else if (!clean)
+      fail($sformatf("channel %0d: bits beyond count %0d are not 0 in 0x%08h (byte order %s)", channel, dec_count,
+                     dec_data, allowed == 2'b11 ? "0 or 1" : allowed[1] ? "1" : "0"));
     if (taken < MAX_WORDS) begin
       taken_cycle[taken] = when;
       taken_count[taken] = int'(dec_count);
@@ -149,7 +237,7 @@ module vdec_tb_sink
       collected_words[channel]++;
       for (int i = 0; i < int'(dec_count) && i < 32; i++)
         if (collected_bits[channel] + i < MAX_STREAM_BITS)
-          collected_stream[channel][collected_bits[channel] + i] = dec_data[i];
+          collected_stream[channel][collected_bits[channel] + i] = step_data[i];
       collected_bits[channel] += int'(dec_count);
       collected_ones[channel] += $countones(dec_data);
       if (dec_last)
@@ -168,9 +256,24 @@ module vdec_tb_sink
       return;
     end
     entry = words[order[channel][position]];
-    if (dec_data !== entry[31:0] || dec_count !== entry[69:64] || dec_last !== entry[72])
-      fail($sformatf("channel %0d word %0d: got data 0x%08h count %0d last %0d, expected 0x%08h count %0d last %0d",
-                     channel, position, dec_data, dec_count, dec_last, entry[31:0], entry[69:64], entry[72]));
+    matched = '0;
+    for (int o = 0; o < 2; o++) begin
+      wanted = o == int'(case_order[channel]) ? entry[31:0] : byte_reverse(entry[31:0]);
+      if (allowed[o] && dec_data === wanted)
+        matched[o] = 1'b1;
+    end
+    if (matched == '0 || dec_count !== entry[69:64] || dec_last !== entry[72])
+      fail($sformatf("channel %0d word %0d: got data 0x%08h count %0d last %0d, expected 0x%08h count %0d last %0d in byte order %0d%s",
+                     channel, position, dec_data, dec_count, dec_last,
+                     allowed[case_order[channel]] ? entry[31:0] : byte_reverse(entry[31:0]), entry[69:64], entry[72],
+                     allowed[case_order[channel]] ? case_order[channel] : !case_order[channel],
+                     allowed == 2'b11 ? " or the other" : ""));
+    if (entry[31:0] == byte_reverse(entry[31:0]))
+      either_words[channel]++;
+    else if (matched == 2'b01 || matched == 2'b10)
+      order_words[channel][matched[1]]++;
+    if (dec_last === 1'b1 && (allowed == 2'b01 || allowed == 2'b10) && dec_count <= 32)
+      last_counts[allowed[1]][dec_count] = 1;
     word_cycle[channel][position] = when;
     got[channel]++;
   endfunction
@@ -179,6 +282,11 @@ module vdec_tb_sink
     if (armed) begin
       if (stalled && (dec_valid !== 1'b1 || {dec_chan, dec_last, dec_count, dec_data} !== stalled_word))
         fail($sformatf("output word changed while dec_ready was 0 (cycle %0d)", cycle));
+
+      // a word not held from the cycle before was first offered at the last
+      // rising edge
+      if (dec_valid === 1'b1 && !stalled)
+        offer_time = edge_time;
       stalled = 0;
 
       next_ready();
