@@ -16,6 +16,7 @@
     "rtl/vdec_register_block.sv",
     "rtl/vdec_reset_sync.sv",
     "rtl/vdec_reversal_buffer.sv",
+    "rtl/vdec_revision_ties.sv",
     "rtl/vdec_spine_config.sv",
     "rtl/vdec_spine_step.sv",
     "rtl/vdec_spine_word.sv",

@@ -298,12 +298,22 @@ constants):
    * - 0x010
      - ``REVISION`` (release 1.1)
      - RO
-     - 0x0000_0101: [15:8] major revision, 1, and [7:0] minor revision, 1.
-       [31:16] are 0.
+     - 0x0000_0102: [15:8] major revision, 1, and [7:0] minor revision, 2.
+       [31:16] are 0. Release 1.1 reads 0x0000_0101.
 
 ``REVISION`` is not affected by either reset and can be read from the first
 transfer that the fabric domain serves after a fabric reset. Addresses 0x014
-to 0x0FC end with ERROR in both releases.
+to 0x0FC end with ERROR in releases 1.1 and 1.2.
+
+From release 1.2 the eight bits of the minor revision come from tie cells
+that the layout keeps under their own names
+(``u_register_block.u_ahb_slave.u_revision_minor``, see
+:doc:`integration`). Each bit has a pair of tie cells side by side, one
+high and one low, and is wired to the one that gives its value. A later fix
+made in metal only on the layout of 1.2 sets the next minor revision by
+moving the wires of the bits that change to the other cell of their pair, so
+software can tell such a fix from release 1.2. The major revision and the
+upper bits are constants of the logic.
 
 In release 1.0 the address 0x010 is not in the register map, and a transfer
 to it ends with ERROR. A processor usually takes an ERROR response as a bus
@@ -426,21 +436,32 @@ Requests that meet
      - The new frame starts at the step after the last one, with no gap, as
        long as its first beat reaches the engine before the engine runs out
        of steps (see :doc:`specification`, Frames and padding).
-   * - Core reset while a core register transfer is in flight
-     - The transfer ends with ERROR when the core-reset flag is set before
-       its acknowledge has crossed into the fabric domain. A write that ends
-       with ERROR may have taken effect before the reset, not at all, or
-       after the reset has ended. The last can happen when the reset is
-       short, and the register then holds the written value, even one
-       marked "cleared". Software that needs the cleared value writes the
-       register again after a transfer that ended with ERROR. An acknowledge
-       that crossed first ends the transfer OKAY, and the write took effect
-       before the reset (the reset then clears a register marked
-       "cleared").
+   * - Core reset while a core register transfer is in flight, for a
+       ``core_rst_n`` pulse of any length and at any phase of ``fabric_clk``
+       (release 1.2)
+     - The transfer ends exactly once, at the latest at the fourth
+       ``fabric_clk`` edge after ``STATUS.CORE_RESET`` rises. It ends OKAY
+       only when the core side finished the access before the core domain
+       entered reset. An access that had not finished by then ends with
+       ERROR, and so can one that finished just before the reset, when the
+       reset clears its acknowledge before that has crossed. A write that
+       ends with ERROR has taken effect before the reset or not at all. No
+       write takes effect after the core domain has entered reset. After the reset ``CHAN_CFG`` (``BYTE_ORDER``
+       included) and ``PUNCT_SEGS`` read as 0 whatever the response. A
+       puncture pattern or length, or a microcode word, reads the written
+       value after a transfer that ended OKAY, and either the written value
+       or the old one after a transfer that ended with ERROR. A microcode
+       write is acknowledged only once the engine holds the word.
    * - Fabric reset while a core register transfer is in flight
      - The data phase waits while the fabric domain is in reset and ends with
-       ERROR after it. The core side drops the request; a write may or may
-       not have taken effect.
+       ERROR after it. A write has taken effect once, before the fabric
+       domain left reset, or not at all, and the register then keeps that
+       value. The core side takes no request of the reset fabric side after
+       it has seen the reset.
+   * - Core and fabric resets together while a core register transfer is in
+       flight
+     - The transfer ends with ERROR after the fabric reset. The core reset
+       clears what it clears, and a write never takes effect after it.
    * - AHB transfer whose address phase the bus completes while the fabric
        domain is in reset
      - ``hreadyout`` is 0, so the data phase waits. It ends with ERROR once
@@ -475,13 +496,12 @@ the other domain's pin by the same edge counts of its own clock.
 A core reset clears the FIFOs, the depuncturers, the engines, the output
 merger, ``CHAN_CFG``, ``PUNCT_SEGS`` and the counters, and sets
 ``STATUS.CORE_RESET``. A write to ``CHAN_CFG`` or ``PUNCT_SEGS`` that is in
-flight at the reset can still take effect after it (see Requests that meet).
+flight at the reset never takes effect after it (see Requests that meet).
 ``CHAN_CFG.BYTE_ORDER`` (release 1.1) is cleared with the rest of
-``CHAN_CFG``, so, unless a write to ``CHAN_CFG`` was in flight, it reads as 0
-after the reset and the words of later frames leave in order 0 until it is
-written again. Beats and words in flight are lost. The puncture patterns and
+``CHAN_CFG``, so it reads as 0 after the reset, and the words of later
+frames leave in order 0 until it is written again. Beats and words in flight are lost. The puncture patterns and
 lengths and the microcode are held. The fabric registers are not affected.
 
 A fabric reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE`` and abandons a
-transfer in flight, which ends with ERROR after the reset. Decoding goes on, and events that arrive during the reset
-are lost.
+transfer in flight, which ends with ERROR after the reset. Decoding goes on,
+and events that arrive during the reset are lost.

@@ -611,8 +611,9 @@ slave and its registers. The two domains meet in the register block only:
   synchronizers;
 * the core-reset flag is carried into the fabric domain by a reset
   synchronizer on ``fabric_clk``, and the fabric-reset flag into the core
-  domain by one on ``core_clk``; the core side drops the request of a
-  transfer whose fabric half was reset.
+  domain by one on ``core_clk``; with ``bridge_closed`` they keep a request
+  from being taken across a reset of either domain (Configuration bridge
+  under reset).
 
 Functional flops have synchronous resets, because the kit's scan flops have no
 asynchronous reset. Each reset synchronizer (``vdec_reset_sync``) has one
@@ -635,6 +636,57 @@ The capture flops are the only asynchronous flops. ``scan_mode`` bypasses the
 synchronizers, and the capture flops stay off the scan chains. Clock gates are
 the kit's ICG cells behind ``vdec_clock_gate``, with the test enable on
 ``scan_en``.
+
+Configuration bridge under reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 a register write that is in flight when the core domain
+alone is reset never takes effect after that reset, for any pulse length and
+phase (:doc:`interface`, Requests that meet). Both halves of the bridge take
+part, because each half alone sees the other's reset only some edges late.
+The timing below assumes the clocks of :doc:`interface`, ``fabric_clk`` at
+450 MHz or slower and ``core_clk`` at 900 MHz.
+
+The fabric half (``vdec_ahb_slave``) raises the request of a transfer at most
+once. It drops the request when the acknowledge arrives or when it sees the
+core-reset flag, and never raises it again for that transfer. A waiting
+transfer that sees the flag ends at that edge: OKAY when the acknowledge has
+crossed, ERROR otherwise. A flop of the fabric domain, ``bridge_closed``, is
+set at every edge at which the fabric half sees the core-reset flag and while
+the fabric domain is in reset. The request is dropped at the same edge at
+which ``bridge_closed`` rises, so a request that was raised before the
+fabric half knew of a reset is gone once ``bridge_closed`` has been seen.
+
+The core half (``vdec_cfg_bridge``) takes a request only when it is armed.
+Its reset, and the fabric-reset flag, disarm it. It is armed again after it
+has seen ``bridge_closed`` set through its own synchronizer since that reset,
+and then the request low. Both synchronizers reset to 0, which for
+``bridge_closed`` means "not seen" and so cannot arm the bridge; the request's
+reset value counts for nothing, because it is read only after
+``bridge_closed`` has been seen. Each access disarms the bridge again, so a
+request is taken once, and the next one only after the four-phase handshake
+has brought the request low.
+
+The margins follow from the edge counts of Reset of one domain alone. The
+core domain enters reset at its third edge after ``core_rst_n`` falls, at
+most 3.33 ns later. The fabric half sees the flag at its third edge, at least
+4.44 ns later. A request that the fabric half raises while it does not yet
+know of the reset is either taken before the core domain enters reset, as
+any access done before the reset, or it finds the core half disarmed and is
+dropped at the edge at which ``bridge_closed`` rises. The flag, and with it
+``bridge_closed``, stays set for at least one fabric cycle (two core cycles),
+which the core half's synchronizer always samples. After a long reset the core
+domain leaves reset at most 5.55 ns after the pin rises, while the flag
+clears at least 6.67 ns after it, so ``bridge_closed`` is still set when the
+core half comes out of reset and arms it. A fabric reset works the same way:
+the core half is disarmed by the fabric-reset flag at its third edge, and the
+fabric half clears its request, and sets ``bridge_closed``, when its own reset
+takes effect at its third edge.
+
+A microcode write is acknowledged four core cycles after its access starts,
+as a microcode read is, when the engine already holds the word. An
+acknowledge therefore always means that the access is complete, and a
+transfer that ends OKAY was served in full before any later reset.
 
 Engine ports
 ------------

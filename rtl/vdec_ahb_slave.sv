@@ -15,6 +15,7 @@ module vdec_ahb_slave (
   output logic        irq,
   input  logic [7:0]  event_pulse,
   output logic        request,
+  output logic        bridge_closed,
   output logic [11:0] held_address,
   output logic        held_write,
   output logic [31:0] held_wdata,
@@ -23,7 +24,8 @@ module vdec_ahb_slave (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5644_4543;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;
+  localparam logic [7:0]  REVISION_MAJOR = 8'h01;
+  localparam logic [7:0]  REVISION_MINOR = 8'h02;
 
   logic        acknowledge_sync;
   logic        accept;
@@ -48,6 +50,9 @@ module vdec_ahb_slave (
   logic        data_phase;
   logic        data_phase_next;
   logic        stranded;
+  logic        requested;
+  logic [7:0]  revision_minor;
+  logic [31:0] revision_value;
 
   // acknowledge from the core half
   vdec_sync_bit u_acknowledge_sync (
@@ -56,6 +61,17 @@ module vdec_ahb_slave (
     .d(acknowledge),
     .q(acknowledge_sync)
   );
+
+  // revision
+  // The minor revision comes from tie cells kept under their own names, so
+  // that a fix in metal only can set the next value.
+  vdec_revision_ties #(
+    .VALUE(REVISION_MINOR)
+  ) u_revision_minor (
+    .value(revision_minor)
+  );
+
+  assign revision_value = {16'h0000, REVISION_MAJOR, revision_minor};
 
   // address decode
   assign accept = hsel && hready && htrans_active;
@@ -79,7 +95,7 @@ module vdec_ahb_slave (
       3'd1:    fabric_read = {31'd0, !core_active};
       3'd2:    fabric_read = {24'd0, irq_status_next};
       3'd3:    fabric_read = {24'd0, irq_enable_next};
-      default: fabric_read = REVISION_VALUE;
+      default: fabric_read = revision_value;
     endcase
   end
 
@@ -115,6 +131,9 @@ module vdec_ahb_slave (
   end
 
   // core transfer
+  // A request rises at most once for a transfer. Once it has fallen, after
+  // an acknowledge or because the core-reset flag was seen, the transfer
+  // ends and the request stays down, so no access is made after a reset.
   assign waiting = core_busy && !hreadyout && !hresp;
   assign complete = waiting && request && acknowledge_sync;
 
@@ -123,11 +142,22 @@ module vdec_ahb_slave (
       core_busy <= 1'b0;
       start_refused <= 1'b0;
       request <= 1'b0;
+      requested <= 1'b0;
     end else begin
       core_busy <= (accept && address_valid && core_target) || waiting;
       start_refused <= accept ? !core_active : (waiting && start_refused);
-      request <= waiting && !start_refused && core_active && !acknowledge_sync;
+      request <= waiting && !start_refused && core_active && !acknowledge_sync && (request || !requested);
+      requested <= waiting && (requested || request);
     end
+  end
+
+  // closed while the core-reset flag is seen or this domain is in reset; a
+  // request dropped for either is gone by the edge at which this rises
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bridge_closed <= 1'b1;
+    else
+      bridge_closed <= !core_active;
   end
 
   always_ff @(posedge clk) begin
@@ -163,7 +193,7 @@ module vdec_ahb_slave (
     end else if (stranded) begin
       hresp <= 1'b1;
     end else if (waiting) begin
-      hreadyout <= complete && core_active;
+      hreadyout <= complete;
       hresp <= !complete && (start_refused || !core_active);
     end else if (accept) begin
       hreadyout <= address_valid && fabric_target;

@@ -3,6 +3,7 @@ module vdec_cfg_bridge (
   input  logic        rst_n,
   input  logic        fabric_active,
   input  logic        request,
+  input  logic        bridge_closed,
   input  logic [11:0] held_address,
   input  logic        held_write,
   input  logic [31:0] held_wdata,
@@ -18,6 +19,9 @@ module vdec_cfg_bridge (
 
   logic handshake_rst_n;
   logic request_sync;
+  logic closed_sync;
+  logic closed_seen;
+  logic armed;
   logic busy;
   logic busy_next;
   logic abandoned;
@@ -36,9 +40,31 @@ module vdec_cfg_bridge (
     .q(request_sync)
   );
 
+  vdec_sync_bit u_closed_sync (
+    .clk(clk),
+    .rst_n(handshake_rst_n),
+    .d(bridge_closed),
+    .q(closed_sync)
+  );
+
+  // arming
+  // After a reset of either domain a request is taken only once the fabric
+  // half has been seen closed and the request low after that. A request
+  // raised before the fabric half knew of the reset is down by then, and the
+  // synchronizers' reset values count for nothing.
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      closed_seen <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      closed_seen <= closed_seen || closed_sync;
+      armed <= closed_seen && !start && (armed || !request_sync);
+    end
+  end
+
   // A fabric reset clears the held request at its next fabric edge, so no
   // access may start once the flag is down, even from a request already seen.
-  assign start = request_sync && !busy && !acknowledge && fabric_active;
+  assign start = request_sync && armed && !busy && !acknowledge && fabric_active;
   assign finish = busy && creg_done;
   assign busy_next = start || (busy && !creg_done);
 

@@ -204,7 +204,8 @@ module vdec_channel_regs (
         if (microcode || (access_write && row == 3'd0 && !ctrl_word)) begin
           cfg_valid[channel] <= 1'b1;
         end
-        if (microcode && !access_write) begin
+        // a microcode write is acknowledged once the engine holds the word
+        if (microcode) begin
           read_wait <= 3'd4;
         end else begin
           creg_done <= 1'b1;

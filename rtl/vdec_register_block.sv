@@ -37,6 +37,7 @@ module vdec_register_block (
   logic [7:0]  core_event;
   logic [7:0]  event_pulse;
   logic        request;
+  logic        bridge_closed;
   logic [11:0] held_address;
   logic        held_write;
   logic [31:0] held_wdata;
@@ -91,6 +92,7 @@ module vdec_register_block (
     .irq(irq),
     .event_pulse(event_pulse),
     .request(request),
+    .bridge_closed(bridge_closed),
     .held_address(held_address),
     .held_write(held_write),
     .held_wdata(held_wdata),
@@ -104,6 +106,7 @@ module vdec_register_block (
     .rst_n(core_rst_sync_n),
     .fabric_active(fabric_active),
     .request(request),
+    .bridge_closed(bridge_closed),
     .held_address(held_address),
     .held_write(held_write),
     .held_wdata(held_wdata),

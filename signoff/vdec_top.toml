@@ -110,8 +110,8 @@ reason = "ignored by the AHB-Lite slave, as the interface states"
 # clock-domain crossings of the register block
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_block.g_event[*].u_event_sync.seen_toggle", "u_register_block.g_event[*].u_event_sync.source_toggle", "u_register_block.u_ahb_slave.request", "u_register_block.u_cfg_bridge.acknowledge"]
-reason = "request and acknowledge of the four-phase handshake, and the event toggles, each into a two-stage synchronizer"
+from = ["u_register_block.g_event[*].u_event_sync.seen_toggle", "u_register_block.g_event[*].u_event_sync.source_toggle", "u_register_block.u_ahb_slave.request", "u_register_block.u_ahb_slave.bridge_closed", "u_register_block.u_cfg_bridge.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake, the fabric half's closed flag, and the event toggles, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
