@@ -82,7 +82,7 @@
       "+test=fifo_full",
       "+test=backpressure +case=standards_a +then=byte_order",
       "+test=resets +case=post_reset +then=byte_order_reset",
-      "+test=ahb",
+      "+test=ahb +then=bridge_resets",
       "+test=noise"
     ],
     "timescale": "1ns/1ps"

@@ -40,6 +40,7 @@
       "rtl/vdec_output_merger.sv",
       "rtl/vdec_register_block.sv",
       "rtl/vdec_reset_sync.sv",
+      "rtl/vdec_revision_ties.sv",
       "rtl/vdec_spine_config.sv",
       "rtl/vdec_spine_step.sv",
       "rtl/vdec_spine_word.sv",

@@ -349,3 +349,178 @@ fabric reset, and the latency and throughput were found sound.
        returns its input true.
      - Own check ``scan-shift`` on the ECO (``make own-checks-eco``), which
        shifts every chain at the length of the ECO's chain file
+
+Release 1.2
+-----------
+
+The plan of release 1.2 was reviewed from the requirements, the plan and the
+design of release 1.1 (rows S1 to S5). The change to the configuration
+bridge that fixes F1 was then reviewed on its own, from the requirements, the
+plan and the specification and interface of the change alone, before its
+testbench runs were written (rows B1 to B9). The review worked resets of
+0.5 ns to microseconds at many phases, back-to-back resets, fabric resets and
+both resets through the specification edge by edge. It found the fix of S1
+and S2 sound, the order of the two domains' reset edges as the specification
+computes it, a request raised at most once and never taken twice, and
+microcode writes ending OKAY only once the engine holds the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ``CHAN_CFG`` write of 0x101 is in flight, its acknowledge raised,
+       when ``core_rst_n`` is low for 0.5 ns between two fabric edges. The
+       fabric half sees the flag at one edge, answers neither OKAY nor
+       ERROR, drops the request and raises it again for the same transfer
+       once the flag clears. The core half takes it 11 ns after the reset;
+       the transfer ends OKAY and the register reads 0x101. A 1.5 ns pulse
+       does the same.
+     - high
+     - The outcome is stated, not a rule of one side (Configuration bridge
+       under reset): a transfer ends once, OKAY only with its access done
+       before the reset, its request rises at most once, and no write takes
+       effect after the reset. Both halves changed.
+     - Bench run ``ahb``, second part ``bridge_resets``: pulses of 0.5, 1.5,
+       3, 5 and 8 ns and 2.5 us at every eighth of the fabric period during
+       ``CHAN_CFG`` and microcode writes, each followed by reads
+   * - S2
+     - With the reset from 0.1 to 0.6 ns the core half's request
+       synchronizer reads 0 at its first edge out of reset although the
+       fabric's request stayed 1, so a rule of "request seen low since the
+       reset" is met by the reset value, and the stale write lands.
+     - medium
+     - The core half reads the request only after it has seen
+       ``bridge_closed`` through its own synchronizer, so the reset value
+       never arms it.
+     - Bench run ``ahb``, ``bridge_resets``: the 0.5 ns pulses at every
+       quarter of the core period
+   * - S3
+     - Spare flops placed with the floorplan exist when the chains are
+       stitched. A spare with a tied clock stops the stitching, and a
+       clocked spare with its enable tied low breaks every chain that holds
+       it in the scan-shift check.
+     - medium
+     - Spare flops are on no clock and no chain. Stitching, the chain counts
+       and the scan-shift check leave ``spare_*`` out by name and state how
+       many they left out (Spare cells).
+     - Own check ``scan-shift`` through every chain of both levels
+   * - S4
+     - The lock holds ``vdec_top_eco1.limits.toml``, which the commit of
+       release 1.0 lacks, so ``make signoff`` there fails its lock check.
+     - medium
+     - Releases 1.0 and 1.1 are rebuilt from the design files of 1.1,
+       commit 4606ee6, whose release run rebuilt 1.0 byte for byte
+       (:doc:`release`).
+     - Run 56
+   * - S5
+     - The 240 repeaters of the census class "channel registers -> logic of
+       channel registers" are on the registers' own write data and read-back,
+       shared with ``CHAN_CFG``, ``BYTE_ORDER`` and the engines'
+       configuration. Moving the four programs next to their depuncturers in
+       the west strip makes those nets longer.
+     - low
+     - The region is derived from the census as the register block, the
+       channel registers and the depuncturers together, and kept only if the
+       targeted classes shrink and the write path's slack holds.
+     - Buffer census and write-path slack before and after, on the placed
+       top (:doc:`../runs/respin`)
+   * - B1
+     - After a 0.5 ns core reset ``bridge_closed`` is set for one fabric
+       cycle. A read whose request rose at the edge at which
+       ``bridge_closed`` falls would be seen high by every core sample after
+       the one that shows the bridge closed, so the core half would never
+       arm and the read would hang the bus.
+     - high
+     - None needed in the logic, where a request rises one edge after an
+       address phase that already sees the flag clear. The fabric half now
+       also refuses to raise a request while ``bridge_closed`` is set, and
+       the specification states the rule and the one-cycle margin that
+       follows from it.
+     - Bench run ``ahb``, ``bridge_resets``: a read and a write at the third
+       and fourth fabric edges after each short pulse, at eight phases
+   * - B2
+     - A microcode read is acknowledged at −2.172 ns and ``core_rst_n``
+       falls at 0. The core reset clears the core half's read data at
+       2.272 ns, the acknowledge crosses anyway and the read ends OKAY with
+       0.
+     - medium
+     - The core half's read data has no reset. The interface states that a
+       read that ends OKAY returns the value read before the reset.
+     - Not covered by a bench run: the runs reset the core during writes
+       only
+   * - B3
+     - The AHB-Lite section said that a core register transfer ends with
+       ERROR when the core-reset flag rises before it ends, and the rows of
+       Requests that meet said OKAY when the acknowledge has crossed. A
+       testbench written from one fails a design built to the other.
+     - medium
+     - One rule in both places: ERROR when the flag is set at the address
+       phase or seen before the acknowledge has crossed.
+     - Bench run ``ahb``, ``bridge_resets``: every pulse length reaches
+       both endings, and each is checked against the same rule
+   * - B4
+     - A 0.5 ns core reset clears a ``FRAME_DONE`` toggle that stands at 1.
+       If only the core side were cleared, the fabric side would take the
+       change as an event and set ``IRQ_STATUS``.
+     - medium
+     - None in the logic, which clears the toggles of both sides while
+       either domain is in reset, from release 1.0 on; a fabric edge that
+       could take the change sees the fabric side already held in reset.
+       The specification now states it.
+     - Bench run ``resets``, which checks ``IRQ_STATUS`` across core and
+       fabric resets in mid-traffic; the short pulses of ``bridge_resets``
+       run with no frame traffic
+   * - B5
+     - With ``core_clk`` at 200 MHz a 0.5 ns core reset sets
+       ``bridge_closed`` for one fabric cycle that the core half samples
+       before its own reset clears its synchronizer, so it never arms. The
+       interface claimed that the crossings hold at any ratio of the clocks.
+     - low
+     - The interface and the integration notes state the clocks that the
+       crossings are designed for: ``core_clk`` at 900 MHz and
+       ``fabric_clk`` at 450 MHz or slower.
+     - Bench run ``ahb`` (fabric clock at 2.222, 4.6 and 10.3 ns)
+   * - B6
+     - A core reset released 15 ps before a fabric edge clears the flag at
+       the fifth fabric edge, so a read at the fourth gets ERROR where a row
+       said "served normally".
+     - low
+     - The rows give the fourth edge and the fifth when the rise falls in
+       the capture flop's recovery window, as Reset of one domain alone
+       does.
+     - Bench run ``ahb``, ``bridge_resets``, which keeps every pin change
+       60 ps clear of both clocks
+   * - B7
+     - Each engine registers its reset at its own edge, so a microcode
+       write in the engine's input register can land one core edge after
+       the top entered reset, against the sentence "no write takes effect
+       after the core domain has entered reset".
+     - low
+     - The rows now say that no write takes effect after the core domain
+       has left reset, which is what F1 asks; a microcode write cut by the
+       reset ends with ERROR and may hold either value.
+     - Bench run ``ahb``, ``bridge_resets`` (microcode words after ERROR
+       read the old or the written value)
+   * - B8
+     - A runt pulse on ``core_rst_n`` can clear the core domain's capture
+       flop but not the fabric's, so the fabric half never sees the flag.
+     - low
+     - The interface states that a pulse must clear both capture flops and
+       that pulses shorter than 0.5 ns are outside the specification,
+       because the kit gives no minimum pulse width for their reset pin.
+     - Not covered: the bench applies no pulse shorter than 0.5 ns
+   * - B9
+     - The interface page still said that it described release 1.1, the
+       row of both resets gave ERROR "after the fabric reset" also for a
+       transfer that ended before it, and "together" was not defined.
+     - low
+     - Page and rows corrected: both pins falling together, ERROR unless
+       the transfer ended OKAY before the fabric domain entered reset.
+     - Bench run ``ahb``, ``bridge_resets``: both resets from one fall with
+       the core rising before, with and after the fabric

@@ -8,8 +8,9 @@ holds the configuration, the puncture programs and the microcode. This page
 gives everything that is visible at the ports and registers. The algorithm and
 the exact schedule are in :doc:`specification`.
 
-The page describes release 1.1. What release 1.1 adds to release 1.0 is marked
-"(release 1.1)", and everything else holds for both releases.
+The page describes release 1.2. What release 1.1 added to release 1.0 is
+marked "(release 1.1)", and what release 1.2 changes "(release 1.2)";
+everything else holds for all three releases.
 
 Clocks and resets
 -----------------
@@ -33,7 +34,7 @@ Clocks and resets
      - in
      - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``core_clk``. Clocks
        the AHB-Lite slave and its registers. The crossings between the two
-       clocks hold at any ratio of their frequencies, the fabric clock at
+       clocks hold with ``core_clk`` at 900 MHz and the fabric clock at
        450 MHz or slower.
    * - ``fabric_rst_n``
      - in
@@ -227,8 +228,8 @@ its address is not in the register map. Fabric registers answer with no wait
 state. Core registers are reached through a request and acknowledge handshake
 across the clock domains, one transfer at a time, and answer after about ten
 fabric cycles of wait states. A core register transfer ends with ERROR when
-the core-reset flag (``STATUS.CORE_RESET``) is set at its start or rises
-before it ends. A write to a read-only register is ignored and ends OKAY.
+the core-reset flag (``STATUS.CORE_RESET``) is set at its address phase, or
+is seen before the core side's acknowledge has crossed (Requests that meet). A write to a read-only register is ignored and ends OKAY.
 
 Scan
 ----
@@ -445,8 +446,10 @@ Requests that meet
        entered reset. An access that had not finished by then ends with
        ERROR, and so can one that finished just before the reset, when the
        reset clears its acknowledge before that has crossed. A write that
-       ends with ERROR has taken effect before the reset or not at all. No
-       write takes effect after the core domain has entered reset. After the reset ``CHAN_CFG`` (``BYTE_ORDER``
+       ends with ERROR has taken effect before the core domain left reset,
+       or not at all. No write takes effect after the core domain has left
+       reset. A read that ends OKAY returns the value read before the
+       reset. After the reset ``CHAN_CFG`` (``BYTE_ORDER``
        included) and ``PUNCT_SEGS`` read as 0 whatever the response. A
        puncture pattern or length, or a microcode word, reads the written
        value after a transfer that ended OKAY, and either the written value
@@ -458,10 +461,12 @@ Requests that meet
        domain left reset, or not at all, and the register then keeps that
        value. The core side takes no request of the reset fabric side after
        it has seen the reset.
-   * - Core and fabric resets together while a core register transfer is in
-       flight
-     - The transfer ends with ERROR after the fabric reset. The core reset
-       clears what it clears, and a write never takes effect after it.
+   * - ``core_rst_n`` and ``fabric_rst_n`` falling together while a core
+       register transfer is in flight
+     - The transfer ends exactly once, with ERROR unless it ended OKAY
+       before the fabric domain entered reset. The core reset clears what it
+       clears, and a write never takes effect after the core domain has left
+       reset.
    * - AHB transfer whose address phase the bus completes while the fabric
        domain is in reset
      - ``hreadyout`` is 0, so the data phase waits. It ends with ERROR once
@@ -492,6 +497,11 @@ leaves reset, at the fourth ``core_clk`` edge after ``core_rst_n`` rises (the
 fifth when the rise is close to an edge). The fabric domain enters and leaves
 reset in the same way on ``fabric_clk``, and each domain's reset flag follows
 the other domain's pin by the same edge counts of its own clock.
+
+A reset pulse must be long enough to clear both capture flops of its pin
+(the domain's own synchronizer and the other domain's flag). The kit gives
+no minimum pulse width for their reset pin, so pulses shorter than 0.5 ns,
+the shortest that the testbench applies, are outside this specification.
 
 A core reset clears the FIFOs, the depuncturers, the engines, the output
 merger, ``CHAN_CFG``, ``PUNCT_SEGS`` and the counters, and sets

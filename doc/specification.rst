@@ -648,8 +648,9 @@ The timing below assumes the clocks of :doc:`interface`, ``fabric_clk`` at
 450 MHz or slower and ``core_clk`` at 900 MHz.
 
 The fabric half (``vdec_ahb_slave``) raises the request of a transfer at most
-once. It drops the request when the acknowledge arrives or when it sees the
-core-reset flag, and never raises it again for that transfer. A waiting
+once, and never at the edge at which ``bridge_closed`` falls. It drops the
+request when the acknowledge arrives or when it sees the core-reset flag,
+and never raises it again for that transfer. A waiting
 transfer that sees the flag ends at that edge: OKAY when the acknowledge has
 crossed, ERROR otherwise. A flop of the fabric domain, ``bridge_closed``, is
 set at every edge at which the fabric half sees the core-reset flag and while
@@ -665,7 +666,12 @@ and then the request low. Both synchronizers reset to 0, which for
 reset value counts for nothing, because it is read only after
 ``bridge_closed`` has been seen. Each access disarms the bridge again, so a
 request is taken once, and the next one only after the four-phase handshake
-has brought the request low.
+has brought the request low. Because the request stays low for at least one
+fabric cycle after ``bridge_closed`` falls, a request sample taken one core
+cycle after a sample that shows the bridge closed always reads low, and the
+bridge always arms. The core half's read data has no reset, so a read whose
+acknowledge was raised before a core reset and crosses after it still
+returns the value read.
 
 The margins follow from the edge counts of Reset of one domain alone. The
 core domain enters reset at its third edge after ``core_rst_n`` falls, at
@@ -682,6 +688,10 @@ core half comes out of reset and arms it. A fabric reset works the same way:
 the core half is disarmed by the fabric-reset flag at its third edge, and the
 fabric half clears its request, and sets ``bridge_closed``, when its own reset
 takes effect at its third edge.
+
+The event toggles of both sides are cleared while either domain is in
+reset, so a toggle that one domain's reset clears is never taken as an event
+by the other.
 
 A microcode write is acknowledged four core cycles after its access starts,
 as a microcode read is, when the engine already holds the word. An

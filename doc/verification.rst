@@ -268,9 +268,9 @@ of its own name unless ``+case=NAME`` names another.
    * - ``+test=resets +case=post_reset``
      - See Resets below.
      - R7, R10, R11, R13
-   * - ``+test=ahb``
-     - See Register block below.
-     - Register map
+   * - ``+test=ahb +then=bridge_resets``
+     - See Register block and Configuration bridge under reset below.
+     - Register map, F1
    * - ``+test=noise``
      - Four frames of 219 to 240 steps of random soft values on each channel,
        then 20 frames of 3 to 12 steps that fill every engine's mark store:
@@ -307,6 +307,10 @@ each falling edge:
   because the skid buffer is empty when the domain leaves reset.
 * ``hreadyout`` is 0 from the third ``fabric_clk`` edge after
   ``fabric_rst_n`` falls to the third after it rises.
+
+A pulse that falls and rises between the same two edges books both changes
+at one edge count, and the domain is then in reset at the third edge after
+the fall only.
 
 A transfer that a fabric reset strands must end with the two-cycle ERROR
 response at the sixth to eighth fabric edge after ``fabric_rst_n`` rises:
@@ -433,11 +437,135 @@ The ``ahb`` run checks the following:
 * Last, with ``fabric_clk`` slowed to 4.6 ns and then to 10.3 ns (217 and
   97 MHz), the 16 microcode words and five ``SEG_PATTERN`` registers of every
   channel are written with new values and read back, because the crossings
-  must hold at any ratio with the fabric clock at 450 MHz or slower. At these
+  must hold with the fabric clock at 450 MHz or slower. At these
   ratios the core half takes a request before the next fabric edge, so it
   uses the write data exactly as the slave held it at the first wait state.
   At 2.222 ns it takes the request later, and write data held a cycle late
   would go unnoticed.
+
+``REVISION`` must read 0x0000_0102 in every check of the ``ahb`` and
+``resets`` runs.
+
+Configuration bridge under reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ahb`` run goes on with the second part ``bridge_resets``. It holds the
+configuration bridge to the rows of :doc:`interface` (Requests that meet) on a
+core reset, a fabric reset and both resets while a core register write is in
+flight, and on a core register transfer in the first fabric cycles after a
+core reset. The writes go to ``CHAN_CFG``, which a core reset clears, and to
+microcode words, which it holds, on all four channels.
+
+Here the bench places each fall at a chosen time after a fabric edge and each
+rise a chosen time after the fall. The fall is moved on in steps of 10 ps
+until the fall and every rise lie at least 60 ps from a rising edge of either
+clock, so every pulse has its stated length and the edge counts of Resets
+hold exactly. The part first measures the wait states of an undisturbed
+write, W, and places pulses in the window from the address phase to the end
+of the data phase, W + 1 fabric cycles, in eighths of a fabric period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Step
+     - Pulses
+     - Placement
+   * - Core reset in a write
+     - ``core_rst_n`` low for 0.5, 1.5, 3, 5 and 8 ns and 2.5 us
+     - Every third eighth of the window for the short pulses, and every
+       eleventh for the long one, eight times for each kind of register.
+       The falls and the rises of each length meet all eight eighths of a
+       fabric period and all four quarters of a core period.
+   * - Transfer in the first cycles after a core reset
+     - The five short pulses, each at every eighth of a fabric period, with
+       the bus idle
+     - A read whose address phase completes at the third fabric edge after
+       the rise, or a write at the fourth
+   * - Fabric reset in a write
+     - ``fabric_rst_n`` low for 1.5 ns and 13.3 ns (six fabric cycles)
+     - Every eleventh eighth of the window
+   * - Both resets in a write
+     - Both pins from one fall, ``fabric_rst_n`` low for 13.3 ns and
+       ``core_rst_n`` for 4.4, 13.3 or 22.2 ns, so the core domain leaves
+       reset first, together or last
+     - Every eleventh eighth of the window
+
+After a core reset in a write the bench checks the following:
+
+* The write ends once, with OKAY or the two-cycle ERROR, by the seventh
+  fabric edge after ``core_rst_n`` falls, the fourth after
+  ``STATUS.CORE_RESET`` rises. A response missing for 200 fabric cycles
+  fails as a hang.
+* In every other trial, when the write has ended by the second fabric edge
+  after the rise, a read of the same register at the third edge must end
+  with ERROR.
+* The register is then read at the fourth fabric edge after the rise, or as
+  soon as the bus is free. ``CHAN_CFG`` must read 0 whatever the response.
+  A microcode word must read the written value after OKAY, and the written
+  or the old value after ERROR.
+* The register must read the same 16 fabric cycles later, and a new value
+  written then must read back. A write that takes effect after the reset, or
+  a request raised again for a transfer that has ended, fails one of these
+  checks.
+* During the 2.5 us pulse ``STATUS.CORE_RESET`` reads 1 and ``REVISION``
+  0x0000_0102, and a write to ``SEG_PATTERN`` 4 of channel 3 ends with ERROR
+  and leaves the pattern unchanged.
+* For each pulse length and each kind of register, some writes must end with
+  ERROR and some with OKAY, and the falls and the rises must meet every
+  eighth of a fabric period and every quarter of a core period. Otherwise
+  the sweep has missed the acknowledge or a phase, and the run fails.
+
+In the first cycles after a core reset with the bus idle, the read at the
+third fabric edge must end with ERROR and the register must then read as
+before. The write at the fourth edge must end OKAY and read back.
+
+After a fabric reset or both resets, a write that ended by the third fabric
+edge after ``fabric_rst_n`` fell was served before the reset and must have
+ended OKAY. Every other write must end with the two-cycle ERROR at the sixth
+to eighth fabric edge after ``fabric_rst_n`` rises. Once the fabric domain
+has left reset and ``STATUS.CORE_RESET`` reads 0, the register is read.
+``CHAN_CFG`` must read 0 after both resets. Otherwise the register must read
+the written value after OKAY and the written or the old one after ERROR.
+It must then keep that value and take a new one, as above.
+
+The part leaves out the following:
+
+* Reads, and writes to ``PUNCT_SEGS``, ``SEG_PATTERN`` and ``SEG_CTRL``, in
+  flight at a reset. They take the same path through the bridge as the
+  writes tested.
+* Pin changes within 60 ps of a clock edge, where a domain can take its
+  reset or its release one edge later.
+* Reset pulses with a slower fabric clock. The part runs with the fabric
+  clock at 450 MHz only.
+* Traffic on the symbol and output buses during the pulses. The ``resets``
+  run resets the core in mid-traffic with a microcode write in flight.
+* Whether a microcode write that ended with ERROR took effect before the
+  reset or after it, because both leave the written value. The read 16
+  cycles later and the next write catch a write that lands later than the
+  first read. That an OKAY response means an access done before the reset
+  is seen only through microcode words, which must then hold the written
+  value.
+
+With the RTL of release 1.1, as folded into ``rtl/`` at commit ``289ecd1``,
+the part fails as :doc:`design_review` (F1) describes, and passes
+for the pulses of 3 ns and longer:
+
+.. list-table:: Release 1.1 RTL, core reset in a write
+   :header-rows: 1
+
+   * - Pulse
+     - ``CHAN_CFG`` read the written value after the reset
+     - Writes that ended after the seventh fabric edge
+   * - 0.5 ns
+     - 13 of 22 (11 after ERROR, 2 after OKAY)
+     - 4 (2 ``CHAN_CFG``, 2 microcode)
+   * - 1.5 ns
+     - 6 of 22 (5 after ERROR, 1 after OKAY)
+     - 2 (1 ``CHAN_CFG``, 1 microcode)
+   * - 3, 5 and 8 ns, 2.5 us
+     - none
+     - none
 
 Eight-cell build
 ----------------
@@ -495,7 +623,8 @@ Results
      - 5 of the core resets in a microcode write ended with ERROR, 2 OKAY
    * - ``ahb``
      - pass
-     - 84 core registers read back at each of the two slow fabric clocks
+     - 84 core registers read back at each of the two slow fabric clocks;
+       then ``bridge_resets``, see the table below
    * - ``noise``
      - pass
      - about 4,200 bits, all equal to the bench's own decoding
@@ -506,8 +635,49 @@ Results
 Verilator 5.046 and the four-state simulator named in ``tools/README.rst``
 give the same results, apart from the random draws of the ``backpressure``
 and ``noise`` runs. Sign-off's bench group, with its Verilator build, takes
-about 100 seconds for the twelve runs, which is the most that it allows. The
-eight-cell run was made in the four-state simulator only.
+about 120 seconds for the twelve runs, of which the runs themselves take
+about 12 seconds of processor time against the 40 seconds that sign-off aims
+at. The ``ahb`` run takes about 4 seconds of them, and ends after 120 us, about
+108,000 core cycles, within the watchdog's 150,000. ``core_rst_n`` is low
+for 35% of it. The eight-cell run was made in the four-state simulator only.
+
+.. list-table:: ``bridge_resets``, core reset in a write
+   :header-rows: 1
+
+   * - Pulse
+     - ``CHAN_CFG`` writes: ERROR, OKAY
+     - Microcode writes: ERROR, OKAY
+     - Reads at the third edge, transfers at the fourth
+   * - 0.5 ns
+     - 12, 10
+     - 16, 11
+     - 10, 16
+   * - 1.5 ns
+     - 11, 11
+     - 16, 11
+     - 12, 16
+   * - 3 ns
+     - 11, 11
+     - 16, 11
+     - 13, 26
+   * - 5 ns
+     - 11, 11
+     - 16, 11
+     - 19, 38
+   * - 8 ns
+     - 12, 10
+     - 16, 11
+     - 28, 29
+   * - 2.5 us
+     - 5, 3
+     - 5, 3
+     - 8, 8
+
+An undisturbed ``CHAN_CFG`` write waits 7 fabric cycles and a microcode
+write 9. Of the OKAY endings, two or three for each short pulse and kind,
+and one for the long pulse, came after ``STATUS.CORE_RESET`` rose. In the
+same run 19 of 28 writes were stranded by a fabric reset, and 27 of 40 by
+both resets, and each ended with ERROR. The part takes 84,862 core cycles.
 
 Mutants
 ~~~~~~~
@@ -752,7 +922,7 @@ What the ECO's bench leaves open:
   sign-off's bench).
 * No run writes ``CHAN_CFG`` while a short core reset falls (:doc:`design_review`,
   F1), and no run checks that register bits that the interface does not list
-  read as 0.
+  read as 0. Release 1.2 adds the first (Configuration bridge under reset).
 * The model's byte order and the new cases were written after the RTL patch,
   and the testbench patch after both, from the specification of the change.
 

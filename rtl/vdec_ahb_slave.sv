@@ -134,6 +134,8 @@ module vdec_ahb_slave (
   // A request rises at most once for a transfer. Once it has fallen, after
   // an acknowledge or because the core-reset flag was seen, the transfer
   // ends and the request stays down, so no access is made after a reset.
+  // It never rises at the edge at which bridge_closed falls, so the core
+  // half always sees it low once it has seen the bridge closed.
   assign waiting = core_busy && !hreadyout && !hresp;
   assign complete = waiting && request && acknowledge_sync;
 
@@ -146,7 +148,7 @@ module vdec_ahb_slave (
     end else begin
       core_busy <= (accept && address_valid && core_target) || waiting;
       start_refused <= accept ? !core_active : (waiting && start_refused);
-      request <= waiting && !start_refused && core_active && !acknowledge_sync && (request || !requested);
+      request <= waiting && !start_refused && core_active && !acknowledge_sync && (request || (!requested && !bridge_closed));
       requested <= waiting && (requested || request);
     end
   end

@@ -99,10 +99,10 @@ module vdec_cfg_bridge (
   end
 
   // response data
+  // No reset, because an acknowledge raised before a core reset can still
+  // cross after it, and its read must then find its data.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      response_data <= 32'd0;
-    else if (finish)
+    if (finish)
       response_data <= creg_rdata;
   end
 

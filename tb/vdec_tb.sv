@@ -202,8 +202,12 @@ module vdec_tb;
   int fabric_rise_edge = -1;
   bit ready_at_core_fall = 0;
 
-  always @(posedge core_clk)
+  real core_period_seen = 0.0;
+
+  always @(posedge core_clk) begin
+    core_period_seen = $realtime - core_edge_time;
     core_edge_time = $realtime;
+  end
 
   always @(posedge fabric_clk)
     fabric_edge_time = $realtime;
@@ -250,10 +254,11 @@ module vdec_tb;
 
   // A domain is in reset from the third edge of its clock after its pin
   // falls to the third after the pin rises, and runs again from the fourth.
+  // A pulse shorter than a cycle books its rise on the edge of its fall.
   function automatic bit in_reset(int edges, int fall, int rise);
     if (fall < 0)
       return 0;
-    if (rise > fall)
+    if (rise >= fall)
       return edges >= fall + 3 && edges <= rise + 3;
     return edges >= fall + 3;
   endfunction
@@ -267,11 +272,11 @@ module vdec_tb;
           fail($sformatf("sym_ready is not 0 after core edge %0d of a core reset", cycle - core_fall_edge));
         if (dec_valid !== 1'b0)
           fail($sformatf("dec_valid is not 0 after core edge %0d of a core reset", cycle - core_fall_edge));
-      end else if (core_rise_edge < core_fall_edge && cycle > core_fall_edge) begin
+      end else if (cycle > core_fall_edge && cycle < core_fall_edge + 3) begin
         if (ready_at_core_fall && sym_ready !== 1'b1)
           fail($sformatf("sym_ready fell after core edge %0d of a core reset, before the domain entered reset",
                          cycle - core_fall_edge));
-      end else if (core_rise_edge > core_fall_edge && cycle == core_rise_edge + 4) begin
+      end else if (core_rise_edge >= core_fall_edge && cycle == core_rise_edge + 4) begin
         if (sym_ready !== 1'b1)
           fail("sym_ready is not 1 after the fourth core edge after core_rst_n rose");
       end
@@ -1949,6 +1954,454 @@ module vdec_tb;
     $display("core reset: byte orders cleared, case decoded bit-exact after reprogramming");
   endtask
 
+  // configuration bridge under reset
+  localparam int CORE_PULSE_COUNT = 6;
+  localparam real CORE_PULSES [CORE_PULSE_COUNT] = '{0.5, 1.5, 3.0, 5.0, 8.0, 2500.0};
+  localparam int LONG_PULSE = CORE_PULSE_COUNT - 1;
+  localparam real FABRIC_PULSES [2] = '{1.5, 13.332};
+  localparam int BOTH_ORDERS = 3;
+  localparam real PLACE_MARGIN = 0.06;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int FLAG_EDGE = 3;
+  localparam int RESPONSE_EDGES = 4;
+
+  // phases of the last pulse, in eighths of a fabric period after the last
+  // fabric edge and in quarters of a core period after the last core edge
+  int fall_fabric_eighth = 0;
+  int fall_core_quarter = 0;
+  int rise_fabric_eighth = 0;
+  int rise_core_quarter = 0;
+
+  function automatic int phase_of(real last, real period, int parts);
+    return int'($floor(($realtime - last) / period * real'(parts))) % parts;
+  endfunction
+
+  // a time ahead that is clear of both clocks' rising edges
+  function automatic bit clear_at(real when);
+    real since;
+    since = when - core_edge_time;
+    since -= core_period_seen * $floor(since / core_period_seen);
+    if (since < PLACE_MARGIN || core_period_seen - since < PLACE_MARGIN)
+      return 0;
+    since = when - fabric_edge_time;
+    since -= fabric_period * $floor(since / fabric_period);
+    return since >= PLACE_MARGIN && fabric_period - since >= PLACE_MARGIN;
+  endfunction
+
+  // Pulses core_rst_n, fabric_rst_n or both (a length of 0 leaves a pin
+  // alone) from one fall, offset ns after fabric edge mark. The fall moves
+  // on in 10 ps steps until the fall and each rise are clear of both clocks,
+  // so the lengths are exact and so are the bench's edge counts.
+  task automatic reset_pulse_at(int mark, real offset, real core_length, real fabric_length);
+    real when;
+    real fall_time;
+    int tries;
+    wait (fabric_cycle >= mark);
+    if (fabric_cycle != mark)
+      fail($sformatf("bench: reset pulse placed after fabric edge %0d, which has passed", mark));
+    when = fabric_edge_time + offset;
+    tries = 0;
+    while (tries < 100 && !(clear_at(when) && (core_length == 0.0 || clear_at(when + core_length))
+                            && (fabric_length == 0.0 || clear_at(when + fabric_length)))) begin
+      when += 0.01;
+      tries++;
+    end
+    if (when < $realtime)
+      fail("bench: reset pulse placed in the past");
+    else
+      #(when - $realtime);
+    fall_time = $realtime;
+    fall_fabric_eighth = phase_of(fabric_edge_time, fabric_period, 8);
+    fall_core_quarter = phase_of(core_edge_time, core_period_seen, 4);
+    if (core_length > 0.0)
+      set_core_reset(0);
+    if (fabric_length > 0.0)
+      set_fabric_reset(0);
+
+    fork
+      begin
+        if (core_length > 0.0) begin
+          #(core_length);
+          rise_fabric_eighth = phase_of(fabric_edge_time, fabric_period, 8);
+          rise_core_quarter = phase_of(core_edge_time, core_period_seen, 4);
+          set_core_reset(1);
+          if ($realtime - fall_time > core_length + 0.0005 || $realtime - fall_time < core_length - 0.0005)
+            fail($sformatf("bench: core_rst_n low for %0.3f ns, not %0.3f", $realtime - fall_time, core_length));
+        end
+      end
+      begin
+        if (fabric_length > 0.0) begin
+          #(fabric_length);
+          set_fabric_reset(1);
+          if ($realtime - fall_time > fabric_length + 0.0005 || $realtime - fall_time < fabric_length - 0.0005)
+            fail($sformatf("bench: fabric_rst_n low for %0.3f ns, not %0.3f", $realtime - fall_time,
+                           fabric_length));
+        end
+      end
+    join
+  endtask
+
+  function automatic logic [31:0] chan_cfg_value(int index);
+    return {23'h0, 1'b1, 3'(2 + index % 3), 3'(5 + (index / 3) % 3), 1'((index / 9) % 2), 1'b1};
+  endfunction
+
+  function automatic logic [31:0] fresh_value(logic [11:0] address, int index);
+    logic [31:0] value;
+    if (address[5:0] == 6'(CHAN_CFG) && address < 12'h800)
+      return chan_cfg_value(index);
+    value = 32'h9E37_79B9 * (index + 7);
+    value = value ^ (value >> 11);
+    return value == shadow_value(address) ? ~value : value;
+  endfunction
+
+  task automatic write_noted(logic [11:0] address, logic [31:0] value, string what);
+    u_ahb.write(address, value);
+    u_ahb.read_check(address, value, rw_mask(address), what);
+    shadow[address[11:2]] = value;
+    shadow_valid[address[11:2]] = 1;
+  endtask
+
+  // a read at fabric edge mark + count when the bus is free by then, or at
+  // once when it is not
+  task automatic read_from_edge(logic [11:0] address, int mark, int count, output bit exact);
+    exact = u_ahb.end_edge + 1 <= mark + count;
+    if (exact)
+      probe(0, address, '0, mark, count);
+    else
+      u_ahb.transfer(0, address, '0);
+  endtask
+
+  // The read that ended last gives the register after a reset met its
+  // write: 0 where a core reset clears it, the written value after OKAY, and
+  // the written or the old value after ERROR. It must keep that value, and
+  // take the next write.
+  task automatic check_written(logic [11:0] address, logic [31:0] value, bit write_error, bit cleared,
+                               int index, string what);
+    logic [31:0] data;
+    logic [31:0] mask;
+    mask = rw_mask(address);
+    data = u_ahb.read_data;
+    if (u_ahb.timed_out || u_ahb.error) begin
+      fail($sformatf("%s: read of 0x%03h after the reset ended with %s", what, address,
+                     u_ahb.timed_out ? "no response" : "ERROR"));
+      return;
+    end
+    if (cleared && (data & mask) !== 32'h0)
+      fail($sformatf("%s: 0x%03h reads 0x%08h after the core reset, expected 0 after %s", what, address, data,
+                     write_error ? "ERROR" : "OKAY"));
+    if (!cleared && !write_error && (data & mask) !== (value & mask))
+      fail($sformatf("%s: ended OKAY but 0x%03h reads 0x%08h, not the written 0x%08h", what, address, data, value));
+    if (!cleared && write_error && (data & mask) !== (value & mask)
+        && (data & mask) !== (shadow_value(address) & mask))
+      fail($sformatf("%s: ended with ERROR and 0x%03h reads 0x%08h, neither the old 0x%08h nor the written 0x%08h",
+                     what, address, data, shadow_value(address), value));
+    shadow[address[11:2]] = data & mask;
+    shadow_valid[address[11:2]] = 1;
+
+    repeat (SETTLE_CYCLES) @(negedge fabric_clk);
+    u_ahb.read_check(address, data, mask, {what, ", read again"});
+    write_noted(address, fresh_value(address, index + 1), {what, ", next write"});
+  endtask
+
+  // outcomes by pulse and register kind (0 CHAN_CFG, 1 microcode)
+  int core_trials [CORE_PULSE_COUNT][2];
+  int core_okay [CORE_PULSE_COUNT][2];
+  int core_refused [CORE_PULSE_COUNT][2];
+  int core_late_okay [CORE_PULSE_COUNT][2];
+  int first_reads [CORE_PULSE_COUNT];
+  int third_reads [CORE_PULSE_COUNT];
+  bit [7:0] fall_eighths [CORE_PULSE_COUNT];
+  bit [3:0] fall_quarters [CORE_PULSE_COUNT];
+  bit [7:0] rise_eighths [CORE_PULSE_COUNT];
+  bit [3:0] rise_quarters [CORE_PULSE_COUNT];
+
+  function automatic string kind_name(int kind);
+    return kind == 0 ? "CHAN_CFG" : "microcode";
+  endfunction
+
+  function automatic logic [11:0] trial_register(int kind, int index);
+    return kind == 0 ? chan_reg(index % CHANNELS, CHAN_CFG) : microcode(index % CHANNELS, (5 * index) % 16);
+  endfunction
+
+  // A write whose data phase waits for the core side when core_rst_n falls
+  // for one pulse, eighths / 8 of a fabric period after its address phase.
+  task automatic core_reset_in_write(int pulse, int kind, int eighths, int index);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] held;
+    int mark;
+    int end_edge;
+    bit write_error;
+    bit exact;
+    string what;
+
+    address = trial_register(kind, index);
+    value = fresh_value(address, index);
+    held = fresh_value(seg_pattern(3, 4), index);
+    what = $sformatf("%s write 0x%08h to 0x%03h, core reset of %0.1f ns after %0d/8 fabric cycles", kind_name(kind),
+                     value, address, CORE_PULSES[pulse], eighths);
+    @(negedge fabric_clk);
+    mark = fabric_cycle + 1;
+    fork
+      begin
+        u_ahb.transfer(1, address, value, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
+        write_error = u_ahb.error;
+        end_edge = u_ahb.end_edge;
+        if (u_ahb.address_edge != mark)
+          fail("bench: the write's address phase did not complete at once");
+        if (u_ahb.timed_out)
+          fail($sformatf("%s: no response", what));
+
+        // in a long reset, fabric registers answer and core registers refuse
+        if (pulse == LONG_PULSE) begin
+          wait (core_rst_n === 1'b0);
+          while (fabric_cycle < core_fall_fabric_edge + FLAG_EDGE)
+            @(negedge fabric_clk);
+          u_ahb.read_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS in a long core reset");
+          u_ahb.read_check(ADDR_REVISION, REVISION_VALUE, '1, "REVISION in a long core reset");
+          u_ahb.transfer(1, seg_pattern(3, 4), held);
+          if (u_ahb.timed_out || !u_ahb.error)
+            fail("SEG_PATTERN write in a long core reset did not end with ERROR");
+        end
+      end
+      reset_pulse_at(mark, (real'(eighths) + 0.5) * fabric_period / 8.0, CORE_PULSES[pulse], 0.0);
+    join
+
+    core_trials[pulse][kind]++;
+    fall_eighths[pulse][fall_fabric_eighth] = 1;
+    fall_quarters[pulse][fall_core_quarter] = 1;
+    rise_eighths[pulse][rise_fabric_eighth] = 1;
+    rise_quarters[pulse][rise_core_quarter] = 1;
+    if (end_edge > core_fall_fabric_edge) begin
+      if (write_error)
+        core_refused[pulse][kind]++;
+      else
+        core_okay[pulse][kind]++;
+      if (!write_error && end_edge > core_fall_fabric_edge + FLAG_EDGE)
+        core_late_okay[pulse][kind]++;
+      if (end_edge > core_fall_fabric_edge + FLAG_EDGE + RESPONSE_EDGES)
+        fail($sformatf("%s: ended at fabric edge %0d after core_rst_n fell, later than the fourth after CORE_RESET rose",
+                       what, end_edge - core_fall_fabric_edge));
+    end
+
+    // first transfers after the rise
+    if (index % 2 == 1 && u_ahb.end_edge + 1 <= core_rise_fabric_edge + FLAG_EDGE) begin
+      probe(0, address, '0, core_rise_fabric_edge, FLAG_EDGE);
+      if (u_ahb.timed_out || !u_ahb.error)
+        fail($sformatf("%s: read at the third fabric edge after core_rst_n rose did not end with ERROR", what));
+      third_reads[pulse]++;
+    end
+    read_from_edge(address, core_rise_fabric_edge, FLAG_EDGE + 1, exact);
+    first_reads[pulse] += int'(exact);
+    for (int c = 0; c < CHANNELS; c++)
+      shadow[chan_reg(c, CHAN_CFG) >> 2] = 32'h0;
+    check_written(address, value, write_error, kind == 0, index, what);
+    if (pulse == LONG_PULSE)
+      u_ahb.read_check(seg_pattern(3, 4), shadow_value(seg_pattern(3, 4)), '1,
+                       "SEG_PATTERN after a write refused in a long core reset");
+  endtask
+
+  // A core reset pulse with the bus idle, then a read at the third fabric
+  // edge after the rise, which must end with ERROR, or a write at the
+  // fourth, which must be served.
+  task automatic core_reset_then_transfer(int pulse, int eighths, int index);
+    logic [11:0] address;
+    logic [31:0] value;
+    int mark;
+    @(negedge fabric_clk);
+    mark = fabric_cycle + 1;
+    reset_pulse_at(mark, (real'(eighths) + 0.5) * fabric_period / 8.0, CORE_PULSES[pulse], 0.0);
+    fall_eighths[pulse][fall_fabric_eighth] = 1;
+    rise_eighths[pulse][rise_fabric_eighth] = 1;
+    for (int c = 0; c < CHANNELS; c++)
+      shadow[chan_reg(c, CHAN_CFG) >> 2] = 32'h0;
+    address = trial_register((eighths / 2) % 2, index);
+    if (eighths % 2 == 0) begin
+      probe(0, address, '0, core_rise_fabric_edge, FLAG_EDGE);
+      if (u_ahb.timed_out || !u_ahb.error)
+        fail($sformatf("read of 0x%03h at the third fabric edge after a core reset of %0.1f ns ended %s, expected ERROR",
+                       address, CORE_PULSES[pulse], u_ahb.timed_out ? "with no response" : "OKAY"));
+      third_reads[pulse]++;
+      wait_core_ready();
+      u_ahb.read_check(address, shadow_value(address), rw_mask(address),
+                       $sformatf("0x%03h after a core reset of %0.1f ns", address, CORE_PULSES[pulse]));
+    end else begin
+      value = fresh_value(address, index);
+      probe(1, address, value, core_rise_fabric_edge, FLAG_EDGE + 1);
+      if (u_ahb.timed_out || u_ahb.error)
+        fail($sformatf("write of 0x%03h at the fourth fabric edge after a core reset of %0.1f ns ended %s", address,
+                       CORE_PULSES[pulse], u_ahb.timed_out ? "with no response" : "ERROR"));
+      first_reads[pulse]++;
+      u_ahb.read_check(address, value, rw_mask(address),
+                       $sformatf("0x%03h written at the fourth fabric edge after a core reset of %0.1f ns", address,
+                                 CORE_PULSES[pulse]));
+      shadow[address[11:2]] = value & rw_mask(address);
+    end
+  endtask
+
+  // A write in flight at a fabric reset alone, or at both resets from one
+  // fall. It ends OKAY only if it ended before the fabric domain entered
+  // reset, and otherwise with ERROR after the fabric reset.
+  int fabric_trials = 0;
+  int fabric_refused = 0;
+  int both_trials = 0;
+  int both_refused = 0;
+
+  task automatic fabric_reset_in_write(int kind, int eighths, real core_length, real fabric_length, int index);
+    logic [11:0] address;
+    logic [31:0] value;
+    int mark;
+    int end_edge;
+    bit write_error;
+    bit cleared;
+    string what;
+
+    address = trial_register(kind, index);
+    value = fresh_value(address, index);
+    cleared = core_length > 0.0 && kind == 0;
+    what = $sformatf("%s write 0x%08h to 0x%03h, %s of %0.1f ns after %0d/8 fabric cycles", kind_name(kind), value,
+                     address, core_length > 0.0 ? $sformatf("both resets (core %0.1f ns)", core_length)
+                     : "fabric reset", fabric_length, eighths);
+    @(negedge fabric_clk);
+    mark = fabric_cycle + 1;
+    fork
+      begin
+        u_ahb.transfer(1, address, value, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
+        write_error = u_ahb.error;
+        end_edge = u_ahb.end_edge;
+      end
+      reset_pulse_at(mark, (real'(eighths) + 0.5) * fabric_period / 8.0, core_length, fabric_length);
+    join
+    if (core_length > 0.0)
+      both_trials++;
+    else
+      fabric_trials++;
+    if (u_ahb.timed_out) begin
+      fail($sformatf("%s: no response", what));
+    end else if (end_edge <= fabric_fall_edge + FLAG_EDGE) begin
+      if (write_error)
+        fail($sformatf("%s: ended with ERROR before the reset took effect", what));
+    end else begin
+      expect_stranded(what);
+      if (core_length > 0.0)
+        both_refused++;
+      else
+        fabric_refused++;
+    end
+    if (core_length > 0.0)
+      for (int c = 0; c < CHANNELS; c++)
+        shadow[chan_reg(c, CHAN_CFG) >> 2] = 32'h0;
+    while (fabric_cycle + 1 < fabric_rise_edge + FLAG_EDGE + 1)
+      @(negedge fabric_clk);
+    wait_core_ready();
+    u_ahb.transfer(0, address, '0);
+    check_written(address, value, write_error, cleared, index, what);
+  endtask
+
+  // Core reset pulses from 0.5 ns to several microseconds, each at every
+  // eighth of a fabric period within a write that waits for the core side,
+  // from its first wait state to its end; then transfers in the first
+  // fabric cycles after short pulses; then writes in flight at fabric
+  // resets and at both resets together.
+  task automatic test_bridge_resets();
+    int waits [2];
+    int windows [2];
+    int index;
+    int start;
+
+    start = cycle;
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_noted(chan_reg(c, CHAN_CFG), 32'h0, "CHAN_CFG before the resets");
+      for (int w = 0; w < 16; w++)
+        write_noted(microcode(c, w), 32'h0101_0101 * (4 * c + w / 4 + 1) ^ w, "microcode before the resets");
+    end
+    write_noted(seg_pattern(3, 4), 32'h3C2D_1E0F, "SEG_PATTERN before the resets");
+
+    // wait states of an undisturbed write of each kind
+    for (int kind = 0; kind < 2; kind++) begin
+      u_ahb.write(trial_register(kind, 0), fresh_value(trial_register(kind, 0), 0));
+      waits[kind] = u_ahb.waits;
+      windows[kind] = 8 * (waits[kind] + 1);
+      shadow[trial_register(kind, 0) >> 2] = fresh_value(trial_register(kind, 0), 0) & rw_mask(trial_register(kind, 0));
+      shadow_valid[trial_register(kind, 0) >> 2] = 1;
+      $display("bridge resets: a %s write waits %0d fabric cycles", kind_name(kind), waits[kind]);
+    end
+
+    for (int pulse = 0; pulse < CORE_PULSE_COUNT; pulse++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        core_trials[pulse][kind] = 0;
+        core_okay[pulse][kind] = 0;
+        core_refused[pulse][kind] = 0;
+        core_late_okay[pulse][kind] = 0;
+      end
+      first_reads[pulse] = 0;
+      third_reads[pulse] = 0;
+      fall_eighths[pulse] = '0;
+      fall_quarters[pulse] = '0;
+      rise_eighths[pulse] = '0;
+      rise_quarters[pulse] = '0;
+    end
+
+    // in flight, every third eighth of the window, and for the long pulse
+    // every eleventh, eight times around the window
+    index = 0;
+    for (int pulse = 0; pulse < CORE_PULSE_COUNT; pulse++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int trial = 0; trial < (pulse == LONG_PULSE ? 8 : (windows[kind] + 2) / 3); trial++) begin
+          core_reset_in_write(pulse, kind, ((pulse == LONG_PULSE ? 11 : 3) * trial) % windows[kind], index);
+          index++;
+        end
+
+    // the first fabric cycles after the reset
+    for (int pulse = 0; pulse < LONG_PULSE; pulse++)
+      for (int eighths = 0; eighths < 8; eighths++) begin
+        core_reset_then_transfer(pulse, eighths, index);
+        index++;
+      end
+
+    for (int pulse = 0; pulse < CORE_PULSE_COUNT; pulse++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        $display("core reset of %0.1f ns in a %s write: %0d trials, %0d ended with ERROR, %0d OKAY (%0d after CORE_RESET rose)",
+                 CORE_PULSES[pulse], kind_name(kind), core_trials[pulse][kind], core_refused[pulse][kind],
+                 core_okay[pulse][kind], core_late_okay[pulse][kind]);
+        if (core_refused[pulse][kind] == 0 || core_okay[pulse][kind] == 0)
+          fail($sformatf("core resets of %0.1f ns in a %s write did not give both outcomes", CORE_PULSES[pulse],
+                         kind_name(kind)));
+      end
+      $display("core reset of %0.1f ns: falls at %0d of 8 fabric and %0d of 4 core phases, rises at %0d and %0d, %0d reads at the third fabric edge after the rise and %0d transfers at the fourth",
+               CORE_PULSES[pulse], $countones(fall_eighths[pulse]), $countones(fall_quarters[pulse]),
+               $countones(rise_eighths[pulse]), $countones(rise_quarters[pulse]), third_reads[pulse], first_reads[pulse]);
+      if (fall_eighths[pulse] != 8'hFF || rise_eighths[pulse] != 8'hFF || fall_quarters[pulse] != 4'hF
+          || rise_quarters[pulse] != 4'hF)
+        fail($sformatf("bench: core resets of %0.1f ns missed phases of the clocks", CORE_PULSES[pulse]));
+      if (third_reads[pulse] == 0 || first_reads[pulse] == 0)
+        fail($sformatf("bench: no transfer at the third or fourth fabric edge after core resets of %0.1f ns",
+                       CORE_PULSES[pulse]));
+    end
+
+    // fabric reset alone, and both resets from one fall with the core
+    // rising with, before or after the fabric
+    index = 0;
+    for (int length = 0; length < 2; length++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int eighths = 0; eighths < windows[kind]; eighths += 11) begin
+          fabric_reset_in_write(kind, eighths, 0.0, FABRIC_PULSES[length], index);
+          index++;
+        end
+    for (int order = 0; order < BOTH_ORDERS; order++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int eighths = 4 * order; eighths < windows[kind]; eighths += 11) begin
+          fabric_reset_in_write(kind, eighths, FABRIC_PULSES[1] + 4.0 * fabric_period * real'(order - 1),
+                                FABRIC_PULSES[1], index);
+          index++;
+        end
+    $display("fabric reset in a write: %0d trials, %0d stranded and ended with ERROR; both resets: %0d trials, %0d with ERROR",
+             fabric_trials, fabric_refused, both_trials, both_refused);
+    if (fabric_refused == 0 || both_refused == 0)
+      fail("bench: no write was in flight at a fabric reset");
+    $display("bridge resets: %0d core cycles", cycle - start);
+  endtask
+
   // A second part of a run, after a core reset, so that the runs of
   // release 1.0 go on as they were within the twelve runs that sign-off
   // allows.
@@ -1962,6 +2415,7 @@ module vdec_tb;
       "workload_mixed_order": test_mixed_workload(name);
       "byte_order": test_byte_order();
       "byte_order_reset": test_byte_order_reset();
+      "bridge_resets": test_bridge_resets();
       default: fail($sformatf("unknown second part %s", name));
     endcase
   endtask
