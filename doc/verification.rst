@@ -46,14 +46,14 @@ Testbench structure
        generators, and the failure counter.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (1.111 ns when it is
-absent). ``fabric_clk`` runs at 2.222 ns and starts 0.377 ns late, apart
-from the last phase of the ``ahb`` run, which slows it. At the
-bench's resolution of 1 ps the core half period rounds to 0.556 ns, so the two
-clocks drift slowly against each other, as asynchronous clocks do. The bench
-drives and samples
-every port on the falling edge of the port's clock, which keeps it free of
-races in zero-delay netlist simulation. A handshake counts in the core cycle
-of the rising edge that completes it.
+absent). ``fabric_clk`` runs at 2.222 ns and starts 0.377 ns late. Only the
+``ahb`` run slows it, in the last phase of its first part and in the last
+step of ``bridge_resets`` (see Register block and Configuration bridge under
+reset). At the bench's resolution of 1 ps the core half period rounds to
+0.556 ns, so the two clocks drift slowly against each other, as asynchronous
+clocks do. The bench drives and samples every port on the falling edge of the
+port's clock, which keeps it free of races in zero-delay netlist simulation.
+A handshake counts in the core cycle of the rising edge that completes it.
 
 The interconnect gives the design's ``hready`` the design's own ``hreadyout``
 only while the design owns the data phase, that is, after an address phase
@@ -195,7 +195,10 @@ Runs
 ----
 
 The runs are the ``plusargs`` entries of ``design.json``. A run uses the case
-of its own name unless ``+case=NAME`` names another.
+of its own name unless ``+case=NAME`` names another. Sign-off allows twelve
+runs, so later checks are added as second parts of existing runs. With
+``+then=NAME`` the bench pulses ``core_rst_n`` once the first part has ended,
+clears ``IRQ_STATUS`` and runs the second part ``NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +207,12 @@ of its own name unless ``+case=NAME`` names another.
    * - Run
      - Checks
      - Covers
-   * - ``+test=workload``
+   * - ``+test=workload +then=workload_mixed_order``
      - CCSDS 1/2, DVB-S 7/8, 802.11 (SIGNAL and DATA at 3/4 in one frame)
        and DAB 1/4 frames on the four channels at the line rate. Bit-exact,
-       latency of every word, bits per cycle, no exempt frame.
-     - R1, R2, R3, R4, R5
+       latency of every word, bits per cycle, no exempt frame. Then the same
+       beats with two channels in byte order 1 (see Byte order below).
+     - R1, R2, R3, R4, R5, byte order
    * - ``+test=standards_a``
      - CCSDS 2/3 and 5/6, DVB-S 3/4, 802.11 rate 2/3 frames. Bit-exact,
        latency.
@@ -260,14 +264,17 @@ of its own name unless ``+case=NAME`` names another.
        beats less the most that one step per cycle can have read must reach
        120 of the 128 beats at a hold. Bit-exact, so nothing is lost.
      - Head-of-line blocking
-   * - ``+test=backpressure +case=standards_a``
+   * - ``+test=backpressure +case=standards_a +then=byte_order``
      - ``dec_ready`` random in short stretches, with rare stalls of 200 to
        600 cycles that fill the output buffers and back up the FIFOs. Words
-       unchanged while held, bit-exact.
-     - Back-pressure
-   * - ``+test=resets +case=post_reset``
-     - See Resets below.
-     - R7, R10, R11, R13
+       unchanged while held, bit-exact. Then last words of every count in
+       each byte order, and byte order changes while words wait and flow
+       (see Byte order below).
+     - Back-pressure, byte order
+   * - ``+test=resets +case=post_reset +then=byte_order_reset``
+     - See Resets below. Then a core reset that clears the byte order in
+       mid-traffic (see Byte order below).
+     - R7, R10, R11, R13, byte order
    * - ``+test=ahb +then=bridge_resets``
      - See Register block and Configuration bridge under reset below.
      - Register map, F1
@@ -334,15 +341,17 @@ frame per channel) and goes through these steps:
    in flight. It may end with ERROR, and the word then reads either value,
    or OKAY, and the word must then read the new value.
 #. Words taken up to the third core edge after the fall must match the case.
-   During each core reset ``STATUS.CORE_RESET`` must read 1 and a core
-   register read must end with ERROR. A beat for channel 2 is offered once the
-   domain is in reset and waits on the bus.
+   During each core reset ``STATUS.CORE_RESET`` must read 1, ``REVISION``
+   must read 0x0000_0102 and a core register read must end with ERROR. A
+   beat for channel 2 is offered once the domain is in reset and waits on
+   the bus.
 #. A core register read whose address phase completes at the third fabric
    edge after ``core_rst_n`` rises must end with ERROR (first replay), and
-   one at the fourth must be served normally and read ``CHAN_CFG`` as 0
-   (second replay). ``STATUS.CORE_RESET`` must then clear. The waiting beat
-   must be taken at the fifth core edge after the rise and discarded as
-   ``PROTOCOL`` of channel 2, because the reset cleared ``ENABLE``.
+   one at the fourth must be served normally and read ``CHAN_CFG`` as 0 on
+   bits 8 to 0 (second replay). ``STATUS.CORE_RESET`` must then clear. The
+   waiting beat must be taken at the fifth core edge after the rise and
+   discarded as ``PROTOCOL`` of channel 2, because the reset cleared
+   ``ENABLE``.
 #. ``CHAN_CFG``, ``PUNCT_SEGS``, ``FRAMES_IN``, ``FRAMES_OUT`` and
    ``CHAN_STATUS`` must read as reset. The puncture patterns, segment
    controls and microcode must read as programmed, and ``IRQ_ENABLE`` must
@@ -350,10 +359,11 @@ frame per channel) and goes through these steps:
 #. With no traffic, transfers whose address phase the bus completes while the
    fabric domain is in reset: a write to ``SEG_PATTERN`` 4 of channel 3 at the
    fourth fabric edge after the fall, a write to ``IRQ_ENABLE`` at the second
-   edge after the rise and an ``ID`` read at the third. Each must end with
-   ERROR after the reset. The pattern must read unchanged and ``IRQ_ENABLE``
-   must read 0, its reset value. An ``IRQ_ENABLE`` write at the fourth edge
-   after the rise must be served and read back.
+   edge after the rise, and an ``ID`` and a ``REVISION`` read at the third.
+   Each must end with ERROR after the reset. The pattern must read unchanged
+   and ``IRQ_ENABLE`` must read 0, its reset value. A ``REVISION`` read at
+   the fourth edge after the rise must be served with no wait state, and an
+   ``IRQ_ENABLE`` write at the fourth edge must be served and read back.
 #. A fabric reset falls after two wait states of a ``MICROCODE`` write, which
    must end with ERROR after the reset. The word may read either value.
 #. ``STATUS`` reads at fabric edges 2 and 3 after ``core_rst_n`` falls must
@@ -401,26 +411,107 @@ merger that always started its turn after channel 3 would send 0, 2, 3. The
 stall also delays the words of the steps before it, so the phase does not
 hold its frames to the latency bound.
 
+Byte order
+~~~~~~~~~~
+
+``CHAN_CFG.BYTE_ORDER`` sets, for each channel, where the first decoded bit
+of each byte of ``dec_data`` stands (:doc:`interface`, Byte order). Three
+runs check it in their second parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Second part
+     - Checks
+   * - ``workload_mixed_order``
+     - The beats of the ``workload`` case with channels 1 and 2 in byte order
+       1. ``CHAN_CFG`` of every channel must read back as programmed, bit 8
+       included, and exactly two channels must be in order 1. Bit-exact, with
+       every frame held to the latency bound and none exempt. The bits per
+       cycle, the worst latency and the cycles to the last word must equal
+       those of the first part, because the order has no effect on decoding
+       or timing.
+   * - ``byte_order``
+     - First the ``byte_order_lengths`` case with ``dec_ready`` random:
+       channels 0 and 2 in byte order 1 and channels 1 and 3 in order 0,
+       with frames whose last words take every count from 1 to 32 in each
+       order, and each count must be seen. After a core reset the
+       ``byte_order`` case gives each channel a long frame, and
+       ``BYTE_ORDER`` of every channel is changed while the frames are open:
+       first with ``dec_ready`` held at 0, so that a word waits at the pins
+       and others queue behind it, then on channels 1 and 3 while words
+       flow, and then on channels 0 and 2 as a burst of words starts after a
+       quiet stretch. A word must still wait at the pins after the first
+       writes, and every channel must still have its frame open. Each
+       channel must decode bit-exact and leave words in both orders, and
+       ``CHAN_CFG`` must read back as written.
+   * - ``byte_order_reset``
+     - The ``byte_order_lengths`` case, with channel 0 in byte order 1. A
+       core reset falls once 24 words have left, in both orders. The core
+       register read at the fourth fabric edge after the rise must read
+       ``CHAN_CFG`` bits 8 to 0 as 0, and every ``CHAN_CFG`` must read 0
+       after the reset. The case is programmed again and must decode
+       bit-exact, within the latency bound for every frame that is not
+       exempt.
+
+The sink takes the expected words in the order that the case programs for
+each channel. The bench books a write that changes ``BYTE_ORDER`` from the
+fabric edge that begins its address phase to the edge that ends its
+transfer. A word first offered before that window must be in the old order,
+one first offered after it in the new order, and one first offered inside it
+may be in either, which is the rule of :doc:`interface` (Requests that meet).
+The bits beyond ``dec_count`` must be 0 in the word's own order. A word whose
+bytes read the same in both orders is counted apart, and the others are
+counted by their order. The check that a waiting word never changes sees
+words of both orders held.
+
+``tests/test_byte_order.py`` holds the model to the map and the examples of
+:doc:`interface`, checks that the order leaves decoding alone and that order
+0 gives the words of release 1.0, and holds the three cases to their
+purpose: every count of last word in each order, the workload's beats and
+decoding in the mixed case, and frames of the ``byte_order`` case that stay
+open long enough for the writes. It also feeds the model's case check with
+words in the wrong order and expects it to fail. It runs under
+``model-tests`` with the other model tests.
+
+These runs leave the following open:
+
+* Every frame ends with six zero bits, so a last word of 1 to 6 bits is 0 in
+  both orders. The placement of those counts is covered by first words of
+  the same counts, which carry data.
+* A copy of the RTL that takes the order from the incoming word's channel
+  instead of the waiting word's is caught only through the random
+  ``dec_ready`` of ``byte_order_lengths`` (seed 1 of the simulator and of
+  sign-off's bench).
+* No run checks that register bits that the interface does not list read
+  as 0.
+* The model's byte order and its cases were written after the RTL change of
+  release 1.1, and the testbench change after both, from the specification
+  of the change.
+
 Register block
 ~~~~~~~~~~~~~~
 
 The ``ahb`` run checks the following:
 
-* ``ID`` and ``STATUS`` values. Fabric registers answer with no wait state,
-  and core registers with at least one.
-* ``IRQ_ENABLE`` read back. Writes to ``ID``, ``STATUS``, ``FRAMES_IN`` and
-  ``CHAN_STATUS`` end OKAY and change nothing.
+* ``ID``, ``REVISION`` and ``STATUS`` values. Fabric registers answer with
+  no wait state, and core registers with at least one.
+* ``IRQ_ENABLE`` read back. Writes to ``ID``, ``STATUS``, ``REVISION``,
+  ``FRAMES_IN`` and ``CHAN_STATUS`` end OKAY and change nothing, and the
+  write to ``REVISION`` takes no wait state.
 * A two-cycle ERROR for ``hsize`` other than 2, for ``haddr[1:0]`` other than
-  0 (fabric, core and microcode addresses), and for the unmapped addresses
-  0x010, 0x0FC, 0x13C, 0x1FC, 0x200, 0x7FC, 0x900 and 0xFFC, read and write.
-  Refused writes change nothing. In release 1.1 the address 0x010 holds
-  ``REVISION``, and the bench of the ECO tries other addresses (Release 1.1
-  ECO below).
+  0 (fabric, core and microcode addresses, and a halfword read and an
+  unaligned write of ``REVISION``), and for the unmapped addresses 0x014,
+  0x018, 0x020, 0x0FC, 0x13C, 0x1FC, 0x200, 0x7FC, 0x900 and 0xFFC, read and
+  write. Refused writes change nothing.
 * IDLE and BUSY transfers and transfers without ``hsel`` change nothing. A SEQ
   transfer is served.
 * Every core register and microcode word of all four channels is written with
   a distinct value and then read back, with ``CHAN_CFG`` and ``PUNCT_SEGS``
-  held to legal field values.
+  held to legal field values. Bit 8 of ``CHAN_CFG`` (``BYTE_ORDER``) is
+  written as the channel number modulo 2, and ``CHAN_CFG`` is read back on
+  bits 8 to 0.
 * ``PROTOCOL`` events from a beat on a disabled channel, a second first beat
   and a beat outside a frame. ``IRQ_STATUS`` bits clear on writing 1 and not
   on writing 0, and ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE``.
@@ -430,18 +521,19 @@ The ``ahb`` run checks the following:
   generators 133 and 171, and must raise ``FRAME_DONE``, ``FRAMES_OUT`` and
   ``irq``.
 * With ``scan_mode`` at 1 the reset synchronizers are bypassed. An ``ID``
-  read in the first fabric cycle after a fabric reset must be served, the
-  reset must clear ``IRQ_ENABLE``, a core register must read back what was
-  written, and ``sym_ready`` must rise sooner after a core reset than with
-  ``scan_mode`` at 0.
-* Last, with ``fabric_clk`` slowed to 4.6 ns and then to 10.3 ns (217 and
-  97 MHz), the 16 microcode words and five ``SEG_PATTERN`` registers of every
-  channel are written with new values and read back, because the crossings
-  must hold with the fabric clock at 450 MHz or slower. At these
-  ratios the core half takes a request before the next fabric edge, so it
-  uses the write data exactly as the slave held it at the first wait state.
-  At 2.222 ns it takes the request later, and write data held a cycle late
-  would go unnoticed.
+  read in the first fabric cycle after a fabric reset must be served, and
+  ``REVISION`` must then read 0x0000_0102. The reset must clear
+  ``IRQ_ENABLE``, a core register must read back what was written, and
+  ``sym_ready`` must rise sooner after a core reset than with ``scan_mode``
+  at 0.
+* Last in the first part, with ``fabric_clk`` slowed to 4.6 ns and then to
+  10.3 ns (217 and 97 MHz), the 16 microcode words and five ``SEG_PATTERN``
+  registers of every channel are written with new values and read back,
+  because the crossings must hold with the fabric clock at 450 MHz or slower.
+  At these ratios the core half takes a request before the next fabric edge,
+  so it uses the write data exactly as the slave held it at the first wait
+  state. At 2.222 ns it takes the request later, and write data held a cycle
+  late would go unnoticed.
 
 ``REVISION`` must read 0x0000_0102 in every check of the ``ahb`` and
 ``resets`` runs.
@@ -451,18 +543,19 @@ Configuration bridge under reset
 
 The ``ahb`` run goes on with the second part ``bridge_resets``. It holds the
 configuration bridge to the rows of :doc:`interface` (Requests that meet) on a
-core reset, a fabric reset and both resets while a core register write is in
-flight, and on a core register transfer in the first fabric cycles after a
-core reset. The writes go to ``CHAN_CFG``, which a core reset clears, and to
-microcode words, which it holds, on all four channels.
+core reset, a fabric reset and both resets while a core register transfer is
+in flight, and on a core register transfer in the first fabric cycles after
+each reset. The transfers go to ``CHAN_CFG``, which a core reset clears, and
+to microcode words, which it holds, on all four channels.
 
 Here the bench places each fall at a chosen time after a fabric edge and each
 rise a chosen time after the fall. The fall is moved on in steps of 10 ps
 until the fall and every rise lie at least 60 ps from a rising edge of either
 clock, so every pulse has its stated length and the edge counts of Resets
 hold exactly. The part first measures the wait states of an undisturbed
-write, W, and places pulses in the window from the address phase to the end
-of the data phase, W + 1 fabric cycles, in eighths of a fabric period.
+write and read, W, and places pulses in the window from the address phase to
+the end of the data phase, W + 1 fabric cycles, in eighths of a fabric
+period.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +575,12 @@ of the data phase, W + 1 fabric cycles, in eighths of a fabric period.
        the bus idle
      - A read whose address phase completes at the third fabric edge after
        the rise, or a write at the fourth
+   * - Core reset in a read
+     - ``core_rst_n`` low for 0.5 and 8 ns
+     - Every third eighth of the read's window, from eighth 0 for 0.5 ns and
+       eighth 1 for 8 ns, for each kind of register. ``CHAN_CFG`` is first
+       written with a new value, so that the value read differs from the 0
+       that the reset leaves.
    * - Fabric reset in a write
      - ``fabric_rst_n`` low for 1.5 ns and 13.3 ns (six fabric cycles)
      - Every eleventh eighth of the window
@@ -490,6 +589,10 @@ of the data phase, W + 1 fabric cycles, in eighths of a fabric period.
        ``core_rst_n`` for 4.4, 13.3 or 22.2 ns, so the core domain leaves
        reset first, together or last
      - Every eleventh eighth of the window
+   * - Core reset in a write, slow fabric clock
+     - ``core_rst_n`` low for 0.5 ns in ``CHAN_CFG`` writes, with
+       ``fabric_clk`` at 10.3 ns
+     - Every eighth of the first two fabric cycles of the window
 
 After a core reset in a write the bench checks the following:
 
@@ -516,28 +619,46 @@ After a core reset in a write the bench checks the following:
   eighth of a fabric period and every quarter of a core period. Otherwise
   the sweep has missed the acknowledge or a phase, and the run fails.
 
+With the slow fabric clock the core domain leaves reset long before the
+fabric half sees the flag, so a request raised in between must not be taken.
+Each of these writes is held to the same checks, and the sweep's checks of
+outcomes and phases do not apply.
+
 In the first cycles after a core reset with the bus idle, the read at the
 third fabric edge must end with ERROR and the register must then read as
 before. The write at the fourth edge must end OKAY and read back.
 
+A read that a core reset meets must end by the same seventh fabric edge. If
+it ends OKAY it must return the value held before the reset, also when its
+acknowledge crosses after the reset. The register is then read at the fourth
+fabric edge after the rise and must read 0 (``CHAN_CFG``) or its value
+(microcode). For each kind of register some reads must end with ERROR, and
+some with OKAY after ``STATUS.CORE_RESET`` rose, or the run fails.
+
 After a fabric reset or both resets, a write that ended by the third fabric
 edge after ``fabric_rst_n`` fell was served before the reset and must have
 ended OKAY. Every other write must end with the two-cycle ERROR at the sixth
-to eighth fabric edge after ``fabric_rst_n`` rises. Once the fabric domain
-has left reset and ``STATUS.CORE_RESET`` reads 0, the register is read.
+to eighth fabric edge after ``fabric_rst_n`` rises. After a fabric reset
+alone, the register is read at the fourth fabric edge after the rise when the
+bus is free by then, and that read must be served normally. At least one
+such read must occur, or the run fails. In the other trials the register is
+read once the fabric domain has left reset and ``STATUS.CORE_RESET`` reads 0.
 ``CHAN_CFG`` must read 0 after both resets. Otherwise the register must read
 the written value after OKAY and the written or the old one after ERROR.
 It must then keep that value and take a new one, as above.
 
 The part leaves out the following:
 
-* Reads, and writes to ``PUNCT_SEGS``, ``SEG_PATTERN`` and ``SEG_CTRL``, in
-  flight at a reset. They take the same path through the bridge as the
-  writes tested.
+* Writes to ``PUNCT_SEGS``, ``SEG_PATTERN`` and ``SEG_CTRL`` in flight at a
+  reset. They take the same path through the bridge as the writes tested.
+* Reads in flight at core reset pulses other than 0.5 and 8 ns, and at a
+  fabric reset or both resets.
 * Pin changes within 60 ps of a clock edge, where a domain can take its
   reset or its release one edge later.
-* Reset pulses with a slower fabric clock. The part runs with the fabric
-  clock at 450 MHz only.
+* Most pulses with a slower fabric clock. Only 0.5 ns core resets in
+  ``CHAN_CFG`` writes run at 10.3 ns, within the first two fabric cycles of
+  the window. No pulse runs at 4.6 ns, and microcode writes, reads, longer
+  pulses and fabric resets run at 2.222 ns only.
 * Traffic on the symbol and output buses during the pulses. The ``resets``
   run resets the core in mid-traffic with a microcode write in flight.
 * Whether a microcode write that ended with ERROR took effect before the
@@ -547,39 +668,68 @@ The part leaves out the following:
   is seen only through microcode words, which must then hold the written
   value.
 
-With the RTL of release 1.1, as folded into ``rtl/`` at commit ``289ecd1``,
-the part fails as :doc:`design_review` (F1) describes, and passes
-for the pulses of 3 ns and longer:
+The RTL of release 1.1, as folded into ``rtl/`` at commit ``289ecd1``, was
+run with the testbench of release 1.2. The part fails there as
+:doc:`design_review` (F1) describes, in writes with core reset pulses of 0.5
+to 3 ns and in reads at both pulse lengths, where the core half clears its
+read data in the reset. Its microcode writes wait 7 fabric cycles against 9,
+because they are acknowledged before the engine holds the word, and
+``REVISION`` reads 0x0000_0101, which the part also reports.
 
-.. list-table:: Release 1.1 RTL, core reset in a write
+.. list-table:: Release 1.1 RTL with the testbench of release 1.2
    :header-rows: 1
 
    * - Pulse
      - ``CHAN_CFG`` read the written value after the reset
-     - Writes that ended after the seventh fabric edge
+     - Transfers that ended after the seventh fabric edge
+     - Reads that ended OKAY with a value other than the one held before the
+       reset
    * - 0.5 ns
-     - 13 of 22 (11 after ERROR, 2 after OKAY)
-     - 4 (2 ``CHAN_CFG``, 2 microcode)
+     - 14 of 22 (12 after ERROR, 2 after OKAY)
+     - 2 ``CHAN_CFG`` and 2 microcode writes, 2 ``CHAN_CFG`` and 3 microcode
+       reads
+     - 3 ``CHAN_CFG``, 5 microcode
    * - 1.5 ns
      - 6 of 22 (5 after ERROR, 1 after OKAY)
-     - 2 (1 ``CHAN_CFG``, 1 microcode)
-   * - 3, 5 and 8 ns, 2.5 us
+     - 1 ``CHAN_CFG`` and 1 microcode write
+     - not tried
+   * - 3 ns
+     - 1 of 22 (after ERROR)
+     - none
+     - not tried
+   * - 5 ns, 2.5 us
      - none
      - none
+     - not tried
+   * - 8 ns
+     - none
+     - none
+     - 2 ``CHAN_CFG``, 2 microcode
+   * - 0.5 ns, fabric clock 10.3 ns
+     - 16 of 16 (14 after ERROR, 2 after OKAY)
+     - 2 ``CHAN_CFG`` writes
+     - not tried
 
 Eight-cell build
 ----------------
 
-The eight-cell run lies outside sign-off, which does not allow a parameter
+The eight-cell runs lie outside sign-off, which does not allow a parameter
 override. Built with the define ``VDEC_EIGHT_CELL``, the bench sets
-``TRELLIS_CELLS`` of the four engines to 8. With ``+test=eight_cell`` it decodes
-the ``eight_cell`` case (two channels at half the line rate) bit-exact and
-holds every frame to the same 1,060 cycles (R6). ``make bench-eight-cell``
-builds and runs it in the four-state simulator. Verilator cannot build it,
-because it takes no ``defparam`` on an instance two levels down.
+``TRELLIS_CELLS`` of the four engines to 8. With ``+test=eight_cell`` it
+decodes the ``eight_cell`` case (two channels at half the line rate)
+bit-exact and holds every frame to the same 1,060 cycles (R6). With
+``+case=eight_cell_worst`` it does the same for blocks that start at beat
+position 13 while the other engines end blocks (R14).
+``make bench-eight-cell`` builds and runs both in the four-state simulator.
+Verilator cannot build them, because it takes no ``defparam`` on an instance
+two levels down.
 
 Results
 -------
+
+The results below are those of the RTL of commit ``9bbe432`` with the
+testbench of release 1.2, in the four-state simulator (``make bench``) and in
+sign-off's bench group, which builds the bench in Verilator 5.046.
 
 .. list-table:: RTL runs at a core period of 1.111 ns
    :header-rows: 1
@@ -589,7 +739,10 @@ Results
      - Figures
    * - ``workload``
      - pass
-     - 4.000 bits per cycle, max latency 1,054 cycles
+     - 4.000 bits per cycle, max latency 1,054 cycles, 4,381 cycles; then
+       ``workload_mixed_order``, the same three figures, with channels 1 and
+       2 in order 1 (110 and 109 words) and channels 0 and 3 in order 0 (110
+       and 97 words)
    * - ``standards_a``
      - pass
      - max latency 1,051
@@ -616,30 +769,38 @@ Results
      - held at a fill of at least 133 beats
    * - ``backpressure``
      - pass
-     - max latency 2,606 in Verilator and 1,624 in the four-state
-       simulator (not bounded)
+     - max latency 2,362 in Verilator and 1,802 in the four-state
+       simulator (not bounded); then ``byte_order``, last words of all 32
+       counts in each order, and 40 and 35, 15 and 60, 36 and 38 (and one
+       word alike in both), and 16 and 59 words in orders 0 and 1 on
+       channels 0 to 3, with the held word unchanged through the writes
    * - ``resets``
      - pass
-     - 5 of the core resets in a microcode write ended with ERROR, 2 OKAY
+     - 6 of the core resets in a microcode write ended with ERROR, 3 OKAY;
+       then ``byte_order_reset``, 11 words in order 0 and 13 in order 1
+       before the core reset, which cleared every byte order
    * - ``ahb``
      - pass
      - 84 core registers read back at each of the two slow fabric clocks;
-       then ``bridge_resets``, see the table below
+       then ``bridge_resets``, see the tables below
    * - ``noise``
      - pass
      - about 4,200 bits, all equal to the bench's own decoding
    * - ``eight_cell``
      - pass
-     - max latency 801 (four-state simulator)
+     - max latency 801, and 812 with ``eight_cell_worst`` (four-state
+       simulator)
 
-Verilator 5.046 and the four-state simulator named in ``tools/README.rst``
-give the same results, apart from the random draws of the ``backpressure``
-and ``noise`` runs. Sign-off's bench group, with its Verilator build, takes
-about 120 seconds for the twelve runs, of which the runs themselves take
-about 12 seconds of processor time against the 40 seconds that sign-off aims
-at. The ``ahb`` run takes about 4 seconds of them, and ends after 120 us, about
-108,000 core cycles, within the watchdog's 150,000. ``core_rst_n`` is low
-for 35% of it. The eight-cell run was made in the four-state simulator only.
+The two simulators give the same results, apart from the random draws of
+the ``backpressure`` and ``noise`` runs. Sign-off's bench group takes about
+100 seconds for the twelve runs, of which the runs themselves take about
+11 seconds of processor time against the 40 seconds that sign-off aims at.
+The ``ahb`` run takes about 4 seconds of them, and ends after 133.8 us,
+120,311 core cycles at the bench's period of 1.112 ns, within the watchdog's
+150,000. ``core_rst_n`` is low for 31% of it. In the four-state simulator the
+``ahb`` run takes 2 to 3 seconds with its build, and ``make bench`` runs all
+twelve in 20 to 30 seconds on 4 threads. The eight-cell runs were made in the
+four-state simulator only.
 
 .. list-table:: ``bridge_resets``, core reset in a write
    :header-rows: 1
@@ -649,7 +810,7 @@ for 35% of it. The eight-cell run was made in the four-state simulator only.
      - Microcode writes: ERROR, OKAY
      - Reads at the third edge, transfers at the fourth
    * - 0.5 ns
-     - 12, 10
+     - 11, 11
      - 16, 11
      - 10, 16
    * - 1.5 ns
@@ -659,25 +820,54 @@ for 35% of it. The eight-cell run was made in the four-state simulator only.
    * - 3 ns
      - 11, 11
      - 16, 11
-     - 13, 26
+     - 13, 27
    * - 5 ns
      - 11, 11
      - 16, 11
      - 19, 38
    * - 8 ns
-     - 12, 10
+     - 11, 11
      - 16, 11
      - 28, 29
    * - 2.5 us
-     - 5, 3
+     - 6, 2
      - 5, 3
      - 8, 8
 
 An undisturbed ``CHAN_CFG`` write waits 7 fabric cycles and a microcode
-write 9. Of the OKAY endings, two or three for each short pulse and kind,
-and one for the long pulse, came after ``STATUS.CORE_RESET`` rose. In the
-same run 19 of 28 writes were stranded by a fabric reset, and 27 of 40 by
-both resets, and each ended with ERROR. The part takes 84,862 core cycles.
+write 9. Of the OKAY endings, three for each short pulse and kind came after
+``STATUS.CORE_RESET`` rose, and for the long pulse one microcode write and no
+``CHAN_CFG`` write.
+
+.. list-table:: ``bridge_resets``, other steps
+   :header-rows: 1
+
+   * - Step
+     - Trials
+     - ERROR
+     - OKAY
+   * - Core reset in a ``CHAN_CFG`` read
+     - 43
+     - 22
+     - 21, 5 of them after ``STATUS.CORE_RESET`` rose
+   * - Core reset in a microcode read
+     - 54
+     - 32
+     - 22, 6 of them after ``STATUS.CORE_RESET`` rose
+   * - Fabric reset in a write
+     - 28
+     - 20, each stranded
+     - 8, each followed by a read at the fourth fabric edge after the rise
+   * - Both resets in a write
+     - 40
+     - 27
+     - 13
+   * - Core reset in a ``CHAN_CFG`` write, fabric clock 10.3 ns
+     - 16
+     - 14
+     - 2
+
+The part takes 97,165 core cycles.
 
 Mutants
 ~~~~~~~
@@ -686,10 +876,11 @@ Mutants inside ``fakeram7_128x64`` and ``fakeram7_256x32`` are left out of
 the draw (``[[mutants.keep]]`` at both levels), because these are the
 simulation models of the kit's SRAM macros and not design logic.
 
-The figures below come from sign-off's mutants group on the current RTL and
-bench, the engine's with the ``mark_release`` phase of the ``frames`` run
-and the top's also with the ``merger_turns`` phase of the ``r1_worst`` run
-and the slow fabric clocks of the ``ahb`` run.
+The top's figures below come from sign-off's mutants group on the RTL of
+commit ``9bbe432`` with the testbench of that commit, before the trials
+named under Mutants of the changed modules were added. The engine's RTL is
+that of release 1.0, and its figures come from the bench with the
+``mark_release`` phase of the ``frames`` run.
 
 .. list-table:: Mutants caught, against bars of 26 of 30 and 14 of 20
    :header-rows: 1
@@ -769,6 +960,292 @@ chains then shift and no store holds its value in either design. The
 eight-cell build has four slots per buffer, so the mutant does not arise
 there.
 
+Mutants of the changed modules
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 changed the configuration bridge in ``vdec_ahb_slave``,
+``vdec_cfg_bridge``, ``vdec_channel_regs`` and ``vdec_register_block``, and
+added ``vdec_revision_ties`` (commits ``e876c89`` and ``9bbe432``). Beside
+sign-off's draw over all modules, each of the one-bit mutants below was
+written into its own copy of the RTL of commit ``9bbe432`` and run in the
+four-state simulator with the testbench of release 1.2, in the runs
+``ahb`` (with ``bridge_resets``) and ``resets`` (with
+``byte_order_reset``). A mutant that neither run caught was also run with
+all twelve runs. A mutant is caught when a run fails, and the table gives
+the first check that failed.
+
+.. list-table:: Mutants of the changed modules
+   :header-rows: 1
+   :widths: 5 37 13 45
+
+   * - No.
+     - Mutant
+     - Runs that fail
+     - Result
+   * - 1
+     - ``vdec_ahb_slave``: ``requested`` ignored, so that a request may rise
+       again within its transfer
+     - none of twelve
+     - Equivalent, proved formally.
+   * - 2
+     - The request is not dropped when the core-reset flag is seen
+     - none of twelve
+     - Equivalent, argued below.
+   * - 3
+     - The request is dropped one edge late, on ``bridge_closed`` in place of
+       the flag
+     - none of twelve
+     - Equivalent, argued below.
+   * - 4
+     - ``request`` loses its reset
+     - none of twelve
+     - Equivalent, argued below.
+   * - 5
+     - The request may rise while ``bridge_closed`` is set
+     - none of twelve
+     - Equivalent, proved formally.
+   * - 6
+     - ``requested`` is never cleared between transfers
+     - ``ahb``, ``resets``
+     - ``AHB: data phase at 0x104 never ended``
+   * - 7
+     - A waiting transfer ignores the flag and ends only on the acknowledge
+     - ``ahb``, ``resets``
+     - ``AHB: data phase at 0x100 never ended``
+   * - 8
+     - The flag counts as the acknowledge in ``complete``, so that the
+       transfer ends OKAY
+     - ``ahb``, ``resets``
+     - ``microcode write ... ended OKAY but 0x8b8 reads 0x0c0c0c02, not the
+       written 0xec5540ec``
+   * - 9
+     - ``hreadyout <= complete && core_active``, as in release 1.1
+     - ``ahb``
+     - ``AHB: data phase at 0x1c0 never ended``
+   * - 10
+     - ``hresp`` is also set with the acknowledge
+     - ``ahb``, ``resets``
+     - ``AHB: one-cycle ERROR response at 0x1c0``
+   * - 11
+     - ``hresp`` is cleared in the second ERROR cycle
+     - ``ahb``, ``resets``
+     - ``AHB: ERROR response at 0x00c ended as OKAY``
+   * - 12
+     - ``bridge_closed`` is never set out of reset
+     - ``ahb``, ``resets``
+     - The first core register transfer never ends.
+   * - 13
+     - ``bridge_closed`` resets to 0
+     - ``ahb``, ``resets``
+     - The first core register transfer after a fabric reset never ends.
+   * - 14
+     - ``bridge_closed`` stuck at 1
+     - ``ahb``, ``resets``
+     - The first core register transfer never ends.
+   * - 15
+     - The held write data loads in every wait state, not only before the
+       request rises
+     - none of twelve
+     - Equivalent under AHB-Lite, argued below.
+   * - 16
+     - ``REVISION`` minor field 0x03
+     - ``ahb``, ``resets``
+     - ``REVISION: 0x010 read 0x00000103``
+   * - 17
+     - ``vdec_revision_ties``: every low tie replaced by the high tie
+     - ``ahb``, ``resets``
+     - ``REVISION: 0x010 read 0x000001ff``
+   * - 18
+     - ``STATUS.CORE_RESET`` inverted
+     - ``ahb``, ``resets``
+     - ``STATUS.CORE_RESET stays set after the core reset ended``
+   * - 19
+     - ``STATUS.CORE_RESET`` read from ``bridge_closed``, one edge late
+     - ``resets``
+     - ``STATUS read at fabric edge 3 after core_rst_n fell: CORE_RESET 0,
+       expected 1``
+   * - 20
+     - ``vdec_cfg_bridge``: armed without the request seen low
+     - none of twelve
+     - Equivalent in RTL simulation, argued below.
+   * - 21
+     - Armed without ``closed_seen``
+     - ``ahb``
+     - ``CHAN_CFG write 0x00000155 to 0x100, core reset of 0.5 ns after 0/8
+       fabric cycles: 0x100 reads 0x00000155 after the core reset, expected
+       0 after ERROR``
+   * - 22
+     - ``u_closed_sync`` resets to 1
+     - ``ahb``
+     - As 21.
+   * - 23
+     - ``closed_seen`` resets to 1
+     - ``ahb``
+     - As 21.
+   * - 24
+     - ``closed_seen`` follows ``closed_sync`` and does not hold
+     - ``ahb``, ``resets``
+     - The first core register transfer never ends.
+   * - 25
+     - ``vdec_register_block``: the core half's ``bridge_closed`` tied to 1
+     - ``ahb``
+     - ``CHAN_CFG write 0x0000019b to 0x100, core reset of 0.5 ns after 0/8
+       fabric cycles of 10.3 ns: 0x100 reads 0x0000019b after the core
+       reset, expected 0 after ERROR``
+   * - 26
+     - Armed on the request seen high, not low
+     - none of twelve
+     - Equivalent, argued below.
+   * - 27
+     - ``u_request_sync`` resets to 1
+     - none of twelve
+     - Equivalent, argued below.
+   * - 28
+     - An access does not disarm
+     - none of twelve
+     - Equivalent, argued below.
+   * - 29
+     - A start is not blocked by the acknowledge
+     - none of twelve
+     - Equivalent, argued below.
+   * - 30
+     - The acknowledge is held whatever the request
+     - ``ahb``, ``resets``
+     - The second core register transfer never ends.
+   * - 31
+     - The fabric-reset flag does not reset the synchronizers and the arming
+     - none of twelve
+     - Differs only within the outcomes that the interface allows, argued
+       below.
+   * - 32
+     - A start is not blocked by the fabric-reset flag
+     - none of twelve
+     - As 31.
+   * - 33
+     - ``acknowledge`` loses its reset
+     - none of twelve
+     - As 31.
+   * - 34
+     - The read data is taken at the start of the access
+     - ``ahb``, ``resets``
+     - ``CHAN_CFG: 0x100 read 0x00000000, expected 0x00000056``
+   * - 35
+     - The read data is cleared by the core reset, as in release 1.1
+     - ``ahb``
+     - ``CHAN_CFG read of 0x100, core reset of 0.5 ns after 33/8 fabric
+       cycles: ended OKAY with 0x00000000, not the 0x0000015d held before
+       the reset``
+   * - 36
+     - ``vdec_channel_regs``: a microcode write acknowledged like a
+       ``CHAN_CFG`` write, as in release 1.1
+     - ``ahb``
+     - Only ``bench: core resets of 2500.0 ns missed phases of the
+       clocks``, a check of the sweep. Equivalent, argued below.
+   * - 37
+     - A microcode write acknowledged after one cycle of ``read_wait``, not
+       four
+     - none of twelve
+     - Equivalent, argued below.
+   * - 38
+     - A microcode write acknowledged after three cycles
+     - ``ahb``
+     - Only ``bench: core resets of 1.5 ns missed phases of the clocks``, a
+       check of the sweep. Equivalent, argued below.
+   * - 39
+     - ``CHAN_CFG`` is not cleared by the core reset
+     - ``ahb``, ``resets``
+     - ``0x100 reads 0x00000055 after the core reset, expected 0``
+   * - 40
+     - ``BYTE_ORDER`` is not cleared by the core reset
+     - ``ahb``, ``resets``
+     - ``0x100 reads 0x00000100 after the core reset, expected 0``
+   * - 41
+     - ``PUNCT_SEGS`` is not cleared by the core reset
+     - ``resets``
+     - ``PUNCT_SEGS after a core reset: 0x104 read 0x00000001, expected
+       0x00000000``
+   * - 42
+     - ``pending`` loses its reset, so that a held access can write in the
+       reset
+     - ``ahb``
+     - ``CHAN_CFG write 0x0000019d to 0x100, core reset of 0.5 ns after 24/8
+       fabric cycles: 0x100 reads 0x0000019d after the core reset``
+
+Of the 42 mutants, 25 are caught by a check of the design, and two (36 and
+38) only by the bench's check that its placements met every phase of the
+clocks. That check guards the sweep, not the design, and fails when a change
+in the wait states moves the placements. With the testbench of commit
+``9bbe432`` mutant 38 passed it and mutant 26 failed it instead. Only
+mutants 1 and 5 were proved. The 15 survivors, and 36 and 38, fall into the
+following groups.
+
+* Mutants 1 and 5 change terms that never decide the request. A request falls
+  only at an edge at which its transfer also ends, on the acknowledge or on
+  the flag, and a transfer taken while the flag is set never raises its
+  request. A miter of ``vdec_ahb_slave`` and each mutant, started in reset
+  with the unreset data phase flop equal, was proved equal on every output in
+  every cycle by property-directed reachability (SymbiYosys with ABC
+  ``pdr``). The same miter fails within four cycles on mutants 9 and 18. The
+  proof covers the fabric half alone, with every input free, the acknowledge
+  and the core-reset flag included. The miter is not kept in the repository.
+* Mutants 2, 3 and 4 move the edge at which the request falls, one fabric
+  edge after ``bridge_closed`` rises or at the first edge after a fabric
+  reset. The core half arms only after it has seen ``bridge_closed`` and
+  then the request low, so it takes no stale request, and only the edge at
+  which it arms moves.
+* Mutants 20, 26, 28 and 29 remove guards that have a twin.
+  ``bridge_closed`` and the request change at the same fabric edge and pass
+  through identical synchronizers, so the core half sees the request low at
+  the same core edge as the bridge closed. The wait for that low sample
+  covers two synchronizers that resolve a cycle apart, which RTL simulation
+  does not model. After an access the acknowledge blocks a start while the
+  request is high, and the core half arms again only once the request is
+  low, at the edge at which the acknowledge falls, so either guard alone
+  keeps a request from being taken twice. Mutant 26 arms one core cycle
+  later, on the next request.
+* Mutant 27 keeps the acknowledge up while the fabric-reset flag is set and
+  until the third core edge after the flag clears, which is no later than
+  the sixth core edge after ``fabric_rst_n`` rises. The fabric half's
+  acknowledge synchronizer is held clear until the fourth fabric edge after
+  the rise, so it never sees that acknowledge.
+* Mutants 31 to 33 change outcomes only among those that :doc:`interface`
+  allows under Requests that meet. With 31 and 32 the core half can take a
+  request of a fabric side that is entering reset. The write then takes
+  effect once, and any later transfer reaches the core half only after it.
+  With 33 an acknowledge raised before a core reset survives the reset, so
+  some transfers whose access was done before the reset end OKAY in place of
+  ERROR. The rule that the core side takes no request of the reset fabric
+  side after it has seen the reset cannot be told apart at the ports from
+  the outcomes of the row.
+* Mutants 36 to 38 move the acknowledge of a microcode write earlier. The
+  earliest of them, in the cycle after the access, is raised at the core
+  edge at which the spine register takes the word. An acknowledge that is
+  raised shows that the core domain was not in reset at that edge. The
+  engine, whose reset follows the core domain's by one cycle, then takes the
+  word at the next edge and writes it at the edge after into the microcode,
+  which has no reset. Only the wait of a microcode write changes, from 9 to
+  as few as 7 fabric cycles, which the interface gives as about ten.
+* Mutant 15 changes the held write data only while ``hwdata`` is held
+  stable, as AHB-Lite requires of the master in wait states.
+
+Mutants 25 and 35 survived all twelve runs of the testbench of commit
+``9bbe432``. Both break rules of :doc:`interface` that the part did not
+reach then. The reads met by a core reset, which the testbench of release 1.2
+adds to ``bridge_resets``, catch mutant 35, and the core resets with the
+fabric clock at 10.3 ns catch mutant 25. The read at the fourth fabric edge
+after a fabric reset alone was added with them. Each new check was seen to
+fail: the read value on mutant 35, the slow clock trials on mutant 25, the
+end of a read with its bound lowered by three edges, and the two counts with
+the trials confined to the first fabric cycle of the window.
+
+Full line and branch coverage of the changed modules (see Coverage) did not
+reveal mutants 25 and 35, and it does not separate the survivors above,
+because it counts statements and branches and not the terms of a condition
+such as the arming of the core half.
+
+Sign-off's mutants group has not been run with the testbench of release 1.2,
+and the mutants of the changed modules were run on the RTL only.
+
 Coverage
 ~~~~~~~~
 
@@ -782,8 +1259,8 @@ together, with each module's instances counted as one.
      - Lines
      - Branches
    * - ``vdec_top``
-     - 99.8% (951 of 953)
-     - 99.5% (424 of 426)
+     - 99.8% (983 of 985)
+     - 99.5% (435 of 437)
    * - ``vdec_engine``, tested where it stands
      - 99.5% (372 of 374)
      - 98.7% (152 of 154)
@@ -794,8 +1271,39 @@ and answers ``CHAN_CFG`` from its own register. The branches left are the
 reversal buffer passing on a word in a cycle in which it does not emit, and
 the ``else`` of the survivor memory's word registers, which are clocked only
 while their enable is set, so that only a raised ``scan_en`` reaches it.
-The top's figures come from sign-off's coverage group on the RTL with the
-twelve runs. The engine's predate the changes named under Mutants.
+The top's figures come from sign-off's coverage group on the RTL of commit
+``9bbe432`` with the twelve runs, and are the same with the testbench of that
+commit and with that of release 1.2. The engine's predate the changes named
+under Mutants.
+
+Sign-off gives no figure for each file, and none of the points that it
+reports as missed lies in the modules that release 1.2 changed. Counted from
+the coverage data of the same run with the testbench of release 1.2, with the
+instances of a module merged, every point of those modules is hit:
+
+.. list-table:: Coverage of the changed modules
+   :header-rows: 1
+
+   * - Module
+     - Line points
+     - Branch points
+   * - ``vdec_ahb_slave``
+     - 25 of 25 (79 source lines)
+     - 20 of 20
+   * - ``vdec_cfg_bridge``
+     - 5 of 5 (30 source lines)
+     - 8 of 8
+   * - ``vdec_channel_regs``
+     - 21 of 21 (97 source lines)
+     - 50 of 50
+   * - ``vdec_revision_ties``
+     - none
+     - 2 of 2
+   * - ``vdec_register_block``
+     - none
+     - none
+
+``vdec_register_block`` holds only instances and assignments.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -809,200 +1317,22 @@ lane beside the other gates, so a clean-clone run of ``.ci/run`` at 44253ed
 took 12 minutes for its 30 gates. CI also runs the model's tests under
 pytest (``model-tests``, about 20 seconds), which ``.ci/run`` installs when
 it is missing, and the bad cases of the pin table, the hand-off SDC and a
-floorplan that names the withdrawn macro.
+floorplan that names the withdrawn macro. The ECO stages stay in the flow for
+the next change, so CI also gives their scripts three bad cases: a stale
+patch (``eco-source-negative``), a layout that misses five of the six
+targets judged under an ECO's keys (``check-targets-eco-negative``), and
+hand-off views of an ECO whose cell is not named ``vdec_top``
+(``handoff-cell-negative``).
 
-Release 1.1 ECO
----------------
+Release 1.1
+-----------
 
-The ECO of release 1.1 is verified with the bench of release 1.0 changed by
-``eco/tb.patch`` and run as ``eco/design.patch`` lists. ``make eco-src``
-applies the patches to a copy of ``rtl/``, ``tb/`` and ``design.json`` in
-``build/vdec_top_eco1/src``, and the ECO's sign-off configuration,
-``signoff/vdec_top_eco1.toml``, reads the patched ``design.json`` from there.
-Its bench group runs the patched RTL, and its whole run also runs the bench on
-the ECO's netlists, as the top's does.
-
-Sign-off allows twelve runs, so the ECO keeps the twelve runs of release 1.0
-and adds its new parts to three of them. After the first part ends, the bench
-pulses ``core_rst_n``, clears ``IRQ_STATUS`` and runs the case that
-``+then=NAME`` names:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Run
-     - Second part
-   * - ``+test=workload +then=workload_mixed_order``
-     - The beats of the ``workload`` case with channels 1 and 2 in byte order
-       1. ``CHAN_CFG`` of every channel must read back as programmed, bit 8
-       included, and exactly two channels must be in order 1. Bit-exact, with
-       every frame held to the latency bound and none exempt. The bits per
-       cycle, the worst latency and the cycles to the last word must equal
-       those of the first part, because the order has no effect on decoding
-       or timing.
-   * - ``+test=backpressure +case=standards_a +then=byte_order``
-     - First the ``byte_order_lengths`` case with ``dec_ready`` random:
-       channels 0 and 2 in byte order 1 and channels 1 and 3 in order 0,
-       with frames whose last words take every count from 1 to 32 in each
-       order, and each count must be seen. After a core reset the
-       ``byte_order`` case gives each channel a long frame, and
-       ``BYTE_ORDER`` of every channel is changed while the frames are open:
-       first with ``dec_ready`` held at 0, so that a word waits at the pins
-       and others queue behind it, then on channels 1 and 3 while words
-       flow, and then on channels 0 and 2 as a burst of words starts after a
-       quiet stretch. A word must still wait at the pins after the first
-       writes, and every channel must still have its frame open. Each
-       channel must decode bit-exact and leave words in both orders, and
-       ``CHAN_CFG`` must read back as written.
-   * - ``+test=resets +case=post_reset +then=byte_order_reset``
-     - The ``byte_order_lengths`` case, with channel 0 in byte order 1. A
-       core reset falls once 24 words have left, in both orders. The core
-       register read at the fourth fabric edge after the rise must read
-       ``CHAN_CFG`` bits 8 to 0 as 0, and every ``CHAN_CFG`` must read 0
-       after the reset. The case is programmed again and must decode
-       bit-exact, within the latency bound for every frame that is not
-       exempt.
-
-The sink takes the expected words in the order that the case programs for
-each channel. The bench books a write that changes ``BYTE_ORDER`` from the
-fabric edge that begins its address phase to the edge that ends its
-transfer. A word first offered before that window must be in the old order,
-one first offered after it in the new order, and one first offered inside it
-may be in either, which is the rule of :doc:`interface` (Requests that meet).
-The bits beyond ``dec_count`` must be 0 in the word's own order. A word whose
-bytes read the same in both orders is counted apart, and the others are
-counted by their order. The check that a waiting word never changes is that
-of release 1.0, and in the ECO it sees words of both orders held.
-
-The runs of release 1.0 change as follows:
-
-* ``ahb``: ``REVISION`` reads 0x0000_0101 with no wait state, a write to it
-  ends OKAY with no wait state and changes nothing, and a halfword read and
-  an unaligned write of it end with ERROR. The unmapped addresses are 0x014,
-  0x018, 0x020, 0x0FC, 0x13C, 0x1FC, 0x200, 0x7FC, 0x900 and 0xFFC.
-  ``CHAN_CFG`` is written with bit 8 equal to the channel number modulo 2
-  and read back on bits 8 to 0. ``REVISION`` is read after the fabric reset
-  in test mode.
-* ``resets``: ``REVISION`` is read during each core reset. A read of it whose
-  address phase completes at the third fabric edge after ``fabric_rst_n``
-  rises must end with ERROR, and one at the fourth must be served with no
-  wait state. ``CHAN_CFG`` is compared on bits 8 to 0.
-
-``tests/test_byte_order.py`` holds the model to the map and the examples of
-:doc:`interface`, checks that the order leaves decoding alone and that order
-0 gives the words of release 1.0, and holds the three new cases to their
-purpose: every count of last word in each order, the workload's beats and
-decoding in the mixed case, and frames of the ``byte_order`` case that stay
-open long enough for the writes. It also feeds the model's case check with
-words in the wrong order and expects it to fail. It runs under
-``model-tests`` with the other model tests.
-
-In the release run of release 1.1 (run 56) the twelve runs of the ECO's
-bench passed on the patched RTL, and on the synthesized and the final netlist
-in sign-off's gatesim. The mixed workload gave 4.000 bits per cycle, a worst
-latency of 1,054 cycles and 4,381 cycles, the figures of its order-0 pass,
-with channels 1 and 2 in order 1 (110 and 109 words) and channels 0 and 3 in
-order 0 (110 and 97 words). ``byte_order_lengths`` saw last words of all 32
-counts in each order. In ``byte_order`` the channels left 41 and 34, 15 and
-60, 36 and 38 (and one word alike in both orders), and 16 and 59 words in
-orders 0 and 1, and the held word did not change through the writes. In
-``byte_order_reset`` 11 words in order 0 and 13 in order 1 had left before
-the core reset, which cleared every byte order, and the case decoded
-bit-exact after it was programmed again.
-
-What the ECO's bench leaves open:
-
-* Every frame ends with six zero bits, so a last word of 1 to 6 bits is 0 in
-  both orders. The placement of those counts is covered by first words of
-  the same counts, which carry data.
-* A copy of the RTL that takes the order from the incoming word's channel
-  instead of the waiting word's is caught only through the random
-  ``dec_ready`` of ``byte_order_lengths`` (seed 1 of the simulator and of
-  sign-off's bench).
-* No run writes ``CHAN_CFG`` while a short core reset falls (:doc:`design_review`,
-  F1), and no run checks that register bits that the interface does not list
-  read as 0. Release 1.2 adds the first (Configuration bridge under reset).
-* The model's byte order and the new cases were written after the RTL patch,
-  and the testbench patch after both, from the specification of the change.
-
-Coverage and mutants of the ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Sign-off's coverage and mutants groups run on the patched RTL with
-``signoff/vdec_top_eco1.toml``, against the same bars as the top (90% of
-lines and branches, 26 of 30 mutants and 14 of 20 in control logic). The
-configuration keeps the top's exclusion of the engine's ``CHAN_CFG`` read and
-leaves the SRAM models out of the draw, as the top's does.
-
-Run 56: 99.8% of lines (971 of 973) and 99.5% of branches (430 of 432),
-the misses in the unchanged engine as in release 1.0; 30 of 30 mutants and
-20 of 20 in control logic, with no survivor.
-
-Continuous integration of the ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make test`` runs the ECO's gates in a lane of their own beside the other
-gates, one after the other, because ``eco-src`` rewrites the patched copy that
-every run of the ECO reads (``ECO_GATES`` in the Makefile):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Gate
-     - What it runs
-   * - ``eco-src``
-     - Applies the patches in ``eco/`` to the copy in
-       ``build/vdec_top_eco1/src``. A patch that does not apply exactly fails.
-   * - ``signoff-bench-vdec_top_eco1``
-     - Sign-off's lock, design and bench groups on the patched RTL, into
-       ``build/signoff/vdec_top_eco1.bench``
-   * - ``signoff-coverage-vdec_top_eco1``
-     - Sign-off's coverage group, into ``build/signoff/vdec_top_eco1.coverage``
-   * - ``signoff-mutants-vdec_top_eco1``
-     - Sign-off's mutants group, into ``build/signoff/vdec_top_eco1.mutants``
-
-Three bad cases of the ECO run with the other gates:
-
-* ``eco-source-negative``: a stale copy of the RTL patch
-  (``tests/cases/eco_patch_stale``) must be refused as one that does not
-  apply exactly, and no copy may be left behind.
-* ``check-targets-eco-negative``: the ``targets_miss`` layout judged with
-  ``--eco eco1`` must miss five of the six targets of the ECO, each under its
-  ``-eco1`` key.
-* ``handoff-cell-negative``: a LEF and a Liberty view of the ECO that name
-  the cell ``vdec_top_eco1`` must be refused, because the ECO's views must
-  name ``vdec_top``.
-
-A clean-clone ``.ci/run`` of ``bc1db1c`` with the system Python passed 37
-of 37 gates in 13 minutes 24 seconds. The ECO's lane took about 10 minutes
-beside the others (``eco-src`` 0 s, bench 68 s, coverage 83 s, mutants
-457 s).
-
-Own checks of the ECO
-~~~~~~~~~~~~~~~~~~~~~
-
-``make own-checks-eco`` runs the six own checks on the ECO's top with the
-routed engines of release 1.0 (:doc:`own_checks`, The ECO of the top). The
-scan shift runs every chain at the length of the ECO's chain file, the reset
-simulation runs the patched RTL with the patched testbench, and the targets
-are judged under keys that end in ``-eco1``. ``make signoff`` runs them after
-the ECO's sign-off, and CI does not.
-
-Run 56 gave:
-
-.. code-block:: text
-
-   flat timing func slow: PASS setup WNS 75.8 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps
-   flat timing func fast: PASS setup WNS 285.7 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps
-   flat timing shift slow: PASS setup WNS 358.1 ps TNS 0.0 ps, hold WNS 24.2 ps TNS 0.0 ps
-   flat timing shift fast: PASS setup WNS 752.0 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps
-   scan shift PASS: 19 chains, each gives its pattern back after exactly its length
-   reset X check PASS: sym_ready, dec_valid, hreadyout, hresp and irq known in 325 core and 161 fabric samples from the third edge of reset on
-   reset structure PASS: 4 asynchronous flops, each feeding one flop of its clock
-   targets FAIL: 1 of 6 missed (targets-ir-drop-eco1)
-   ir check PASS: top within 1.4%, engine within 0.6%, 2.0% per rail in all (pins)
-
-The one miss is the IR-drop sum on sign-off's figures, listed in
-``signoff/pending`` as for release 1.0.
+Release 1.1 added the byte order and ``REVISION`` as an ECO of the top of
+release 1.0. Its RTL and testbench changes were patches in ``eco/`` that make
+applied to a copy, and the ECO level ``vdec_top_eco1`` had its own sign-off
+configuration and a CI lane for its bench, coverage and mutants. Release 1.2
+folds those patches into ``rtl/``, ``tb/`` and ``design.json``, so the byte
+order parts above are ordinary runs of the bench, sign-off's groups of the
+top cover them, and CI has no ECO lane. Release 1.1 and its ECO level are
+rebuilt from commit ``4606ee6``, and its results (run 56) are given in
+:doc:`release`.

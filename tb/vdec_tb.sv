@@ -1958,6 +1958,7 @@ module vdec_tb;
   localparam int CORE_PULSE_COUNT = 6;
   localparam real CORE_PULSES [CORE_PULSE_COUNT] = '{0.5, 1.5, 3.0, 5.0, 8.0, 2500.0};
   localparam int LONG_PULSE = CORE_PULSE_COUNT - 1;
+  localparam int READ_PULSES [2] = '{0, LONG_PULSE - 1};
   localparam real FABRIC_PULSES [2] = '{1.5, 13.332};
   localparam int BOTH_ORDERS = 3;
   localparam real PLACE_MARGIN = 0.06;
@@ -2138,8 +2139,9 @@ module vdec_tb;
     address = trial_register(kind, index);
     value = fresh_value(address, index);
     held = fresh_value(seg_pattern(3, 4), index);
-    what = $sformatf("%s write 0x%08h to 0x%03h, core reset of %0.1f ns after %0d/8 fabric cycles", kind_name(kind),
-                     value, address, CORE_PULSES[pulse], eighths);
+    what = $sformatf("%s write 0x%08h to 0x%03h, core reset of %0.1f ns after %0d/8 fabric cycles%s", kind_name(kind),
+                     value, address, CORE_PULSES[pulse], eighths,
+                     fabric_period == FABRIC_PERIOD ? "" : $sformatf(" of %0.1f ns", fabric_period));
     @(negedge fabric_clk);
     mark = fabric_cycle + 1;
     fork
@@ -2239,6 +2241,68 @@ module vdec_tb;
     end
   endtask
 
+  // A read whose data phase waits for the core side when core_rst_n falls.
+  // One that ends OKAY returns the value held before the reset, also when
+  // its acknowledge crosses after the reset. CHAN_CFG gets a new value
+  // first, so that the value read differs from the 0 that the reset leaves.
+  int read_trials [2];
+  int read_okay [2];
+  int read_refused [2];
+  int read_late_okay [2];
+
+  task automatic core_reset_in_read(int pulse, int kind, int eighths, int index);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    int mark;
+    int end_edge;
+    bit read_error;
+    string what;
+
+    address = trial_register(kind, index);
+    mask = rw_mask(address);
+    if (kind == 0)
+      write_noted(address, fresh_value(address, index), "CHAN_CFG before a read in a core reset");
+    value = shadow_value(address);
+    what = $sformatf("%s read of 0x%03h, core reset of %0.1f ns after %0d/8 fabric cycles", kind_name(kind), address,
+                     CORE_PULSES[pulse], eighths);
+    @(negedge fabric_clk);
+    mark = fabric_cycle + 1;
+    fork
+      begin
+        u_ahb.transfer(0, address, '0, HSIZE_WORD, HTRANS_NONSEQ, 1, 1);
+        read_error = u_ahb.error;
+        end_edge = u_ahb.end_edge;
+        data = u_ahb.read_data;
+        if (u_ahb.timed_out)
+          fail($sformatf("%s: no response", what));
+      end
+      reset_pulse_at(mark, (real'(eighths) + 0.5) * fabric_period / 8.0, CORE_PULSES[pulse], 0.0);
+    join
+
+    read_trials[kind]++;
+    if (end_edge > core_fall_fabric_edge) begin
+      if (read_error)
+        read_refused[kind]++;
+      else
+        read_okay[kind]++;
+      if (!read_error && end_edge > core_fall_fabric_edge + FLAG_EDGE)
+        read_late_okay[kind]++;
+      if (end_edge > core_fall_fabric_edge + FLAG_EDGE + RESPONSE_EDGES)
+        fail($sformatf("%s: ended at fabric edge %0d after core_rst_n fell, later than the fourth after CORE_RESET rose",
+                       what, end_edge - core_fall_fabric_edge));
+    end
+    if (!u_ahb.timed_out && !read_error && (data & mask) !== (value & mask))
+      fail($sformatf("%s: ended OKAY with 0x%08h, not the 0x%08h held before the reset", what, data, value));
+
+    for (int c = 0; c < CHANNELS; c++)
+      shadow[chan_reg(c, CHAN_CFG) >> 2] = 32'h0;
+    while (fabric_cycle + 1 < core_rise_fabric_edge + FLAG_EDGE + 1)
+      @(negedge fabric_clk);
+    u_ahb.read_check(address, shadow_value(address), mask, {what, ", read after the reset"});
+  endtask
+
   // A write in flight at a fabric reset alone, or at both resets from one
   // fall. It ends OKAY only if it ended before the fabric domain entered
   // reset, and otherwise with ERROR after the fabric reset.
@@ -2246,6 +2310,7 @@ module vdec_tb;
   int fabric_refused = 0;
   int both_trials = 0;
   int both_refused = 0;
+  int fabric_first_reads = 0;
 
   task automatic fabric_reset_in_write(int kind, int eighths, real core_length, real fabric_length, int index);
     logic [11:0] address;
@@ -2254,6 +2319,7 @@ module vdec_tb;
     int end_edge;
     bit write_error;
     bit cleared;
+    bit exact;
     string what;
 
     address = trial_register(kind, index);
@@ -2291,10 +2357,18 @@ module vdec_tb;
     if (core_length > 0.0)
       for (int c = 0; c < CHANNELS; c++)
         shadow[chan_reg(c, CHAN_CFG) >> 2] = 32'h0;
-    while (fabric_cycle + 1 < fabric_rise_edge + FLAG_EDGE + 1)
-      @(negedge fabric_clk);
-    wait_core_ready();
-    u_ahb.transfer(0, address, '0);
+
+    // after a fabric reset alone the core register is read at the fourth
+    // fabric edge after the rise when the bus is free by then
+    if (core_length == 0.0) begin
+      read_from_edge(address, fabric_rise_edge, FLAG_EDGE + 1, exact);
+      fabric_first_reads += int'(exact);
+    end else begin
+      while (fabric_cycle + 1 < fabric_rise_edge + FLAG_EDGE + 1)
+        @(negedge fabric_clk);
+      wait_core_ready();
+      u_ahb.transfer(0, address, '0);
+    end
     check_written(address, value, write_error, cleared, index, what);
   endtask
 
@@ -2306,6 +2380,7 @@ module vdec_tb;
   task automatic test_bridge_resets();
     int waits [2];
     int windows [2];
+    int read_windows [2];
     int index;
     int start;
 
@@ -2325,6 +2400,13 @@ module vdec_tb;
       shadow[trial_register(kind, 0) >> 2] = fresh_value(trial_register(kind, 0), 0) & rw_mask(trial_register(kind, 0));
       shadow_valid[trial_register(kind, 0) >> 2] = 1;
       $display("bridge resets: a %s write waits %0d fabric cycles", kind_name(kind), waits[kind]);
+      u_ahb.read_check(trial_register(kind, 0), shadow_value(trial_register(kind, 0)), rw_mask(trial_register(kind, 0)),
+                       "read before the resets");
+      read_windows[kind] = 8 * (u_ahb.waits + 1);
+      read_trials[kind] = 0;
+      read_okay[kind] = 0;
+      read_refused[kind] = 0;
+      read_late_okay[kind] = 0;
     end
 
     for (int pulse = 0; pulse < CORE_PULSE_COUNT; pulse++) begin
@@ -2379,6 +2461,20 @@ module vdec_tb;
                        CORE_PULSES[pulse]));
     end
 
+    // reads in flight, every third eighth of the window
+    foreach (READ_PULSES[i])
+      for (int kind = 0; kind < 2; kind++)
+        for (int eighths = i; eighths < read_windows[kind]; eighths += 3) begin
+          core_reset_in_read(READ_PULSES[i], kind, eighths, index);
+          index++;
+        end
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("core resets in a %s read: %0d trials, %0d ended with ERROR, %0d OKAY (%0d after CORE_RESET rose)",
+               kind_name(kind), read_trials[kind], read_refused[kind], read_okay[kind], read_late_okay[kind]);
+      if (read_refused[kind] == 0 || read_late_okay[kind] == 0)
+        fail($sformatf("bench: no %s read ended with ERROR, or none with OKAY after CORE_RESET rose", kind_name(kind)));
+    end
+
     // fabric reset alone, and both resets from one fall with the core
     // rising with, before or after the fabric
     index = 0;
@@ -2397,9 +2493,39 @@ module vdec_tb;
         end
     $display("fabric reset in a write: %0d trials, %0d stranded and ended with ERROR; both resets: %0d trials, %0d with ERROR",
              fabric_trials, fabric_refused, both_trials, both_refused);
+    $display("fabric reset in a write: %0d core register reads at the fourth fabric edge after the rise",
+             fabric_first_reads);
     if (fabric_refused == 0 || both_refused == 0)
       fail("bench: no write was in flight at a fabric reset");
+    if (fabric_first_reads == 0)
+      fail("bench: no core register read at the fourth fabric edge after a fabric reset");
+
+    slow_fabric_core_resets(index);
     $display("bridge resets: %0d core cycles", cycle - start);
+  endtask
+
+  // Core resets of 0.5 ns in CHAN_CFG writes with the fabric clock at its
+  // slowest, at every eighth of the first two fabric cycles. The core domain
+  // then leaves reset long before the fabric half sees the flag, and a
+  // request raised in between must not be taken.
+  localparam int SLOW_EIGHTHS = 16;
+
+  task automatic slow_fabric_core_resets(int index);
+    @(negedge fabric_clk);
+    fabric_period = SLOW_FABRIC_PERIODS[1];
+    repeat (2) @(negedge fabric_clk);
+    core_trials[0][0] = 0;
+    core_okay[0][0] = 0;
+    core_refused[0][0] = 0;
+    for (int eighths = 0; eighths < SLOW_EIGHTHS; eighths++) begin
+      core_reset_in_write(0, 0, eighths, index);
+      index++;
+    end
+    $display("core reset of %0.1f ns in a CHAN_CFG write, fabric clock %0.1f ns: %0d trials, %0d ended with ERROR, %0d OKAY",
+             CORE_PULSES[0], fabric_period, core_trials[0][0], core_refused[0][0], core_okay[0][0]);
+    @(negedge fabric_clk);
+    fabric_period = FABRIC_PERIOD;
+    repeat (2) @(negedge fabric_clk);
   endtask
 
   // A second part of a run, after a core reset, so that the runs of
