@@ -47,6 +47,8 @@ def origin_class(name, kind):
         return "clkbuf"
     if name.startswith("port_buffer_"):
         return "port_buffer"
+    if name.startswith("spare_"):
+        return "spare"
     if SYNTHESIZED.match(name) or "." in name or "$" in name:
         return "synthesized"
     match = INSERTED.match(name)

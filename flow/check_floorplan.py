@@ -407,8 +407,12 @@ def check_scan(design, masters, settings, target):
     netlist = Netlist(design, masters)
     components = design["components"]
     flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    # spare flops stay on no chain until a fix uses them
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
     plain = [name for name, component in components.items() if re.match(r"DFF[HL]Q", component["master"])]
-    results.append(("scan flops", not plain, f"{len(flops)} scan flops, {len(plain)} flops left unswapped {' '.join(plain[:5])}"))
+    results.append(("scan flops", not plain, f"{len(flops)} scan flops and {len(spares)} spare flops left out, "
+                                             f"{len(plain)} flops left unswapped {' '.join(plain[:5])}"))
 
     chains = [tcl_words(chain) for chain in tcl_words(settings["scan_chains"])]
     by_clock = {}

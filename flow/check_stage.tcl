@@ -36,15 +36,34 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 # unconstrained endpoints and other gaps
+# The clock pins of the spare flops are tied low until a fix uses them, so
+# they are left out of the unclocked pins by name.
 set setup_report $out_dir/$stage.check_setup.txt
 check_setup -verbose > $setup_report
 set report [open $setup_report]
+set warnings {}
 foreach line [split [read $report] \n] {
   if {[string match "Warning:*" $line]} {
-    problem "check_setup: [string trim [string range $line 8 end]]"
+    lappend warnings [list [string trim [string range $line 8 end]] {}]
+  } elseif {[string trim $line] ne "" && $warnings ne ""} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
   }
 }
 close $report
+set spare_pins 0
+foreach warning $warnings {
+  lassign $warning text names
+  if {![string match "*unclocked register/latch pin*" $text]} {
+    problem "check_setup: $text"
+    continue
+  }
+  set others [lsearch -all -inline -not -glob $names spare_*]
+  incr spare_pins [expr {[llength $names] - [llength $others]}]
+  if {$others ne ""} {
+    problem "check_setup: [llength $others] unclocked register/latch pins besides the spares' ([lindex $others 0] first)"
+  }
+}
+puts "check $stage: $spare_pins clock pins of spare flops left out"
 
 # macros
 # a macro must be fixed, inside the core, on the manufacturing grid, clear

@@ -164,11 +164,14 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 # at 1 leaves the gated registers of shift mode untimed, and this catches it.
 # An input that the design leaves unconnected (hprot, hburst) is listed as an
 # unconstrained endpoint once the clock tree is built, but has no path.
+# The clock pins of the spare flops are tied low until a fix uses them and
+# are left out by name.
 set gaps [file rootname $report].gaps.txt
 check_setup -verbose -no_clock -unconstrained_endpoints > $gaps
 set warnings 0
 set names 0
 set gap_count 0
+set spare_pins 0
 set channel [open $gaps]
 foreach line [split [read $channel] \n] {
   if {[string match Warning:* $line]} {
@@ -180,6 +183,10 @@ foreach line [split [read $channel] \n] {
     continue
   }
   incr names
+  if {[string match spare_* [file tail [file dirname $name]]]} {
+    incr spare_pins
+    continue
+  }
   set port [get_ports -quiet $name]
   if {$port ne "" && [get_property $port direction] eq "input"} {
     set net [get_nets -quiet -of_objects $port]
@@ -193,6 +200,7 @@ close $channel
 if {$warnings > 0 && $names == 0} {
   set gap_count $warnings
 }
+puts "flat timing $mode $corner: $spare_pins pins of spare flops left out"
 
 # verdict
 set faults {}

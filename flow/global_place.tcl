@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage grid
+load_stage spares
 run_hook global_place
 
 global_placement -timing_driven -routability_driven -density $place_density

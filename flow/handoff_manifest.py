@@ -89,7 +89,7 @@ def git(*args):
     return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.strip()
 
 
-def expected_views(level, corners, modes):
+def expected_views(level, corners, modes, spares=False):
     views = [
         (f"{level}.gds", "GDS", "merged layout"),
         (f"{level}.lef", "LEF", "abstract"),
@@ -98,6 +98,8 @@ def expected_views(level, corners, modes):
     views += [(f"{level}_{corner}.lib", "Liberty", corner) for corner in corners]
     views += [(f"{level}_{corner}.spef", "SPEF", corner) for corner in corners]
     views += [(f"{level}_{mode}.sdc", "SDC", f"mode {mode}") for mode in modes]
+    if spares:
+        views.append((f"{level}_spares.csv", "list", "spare cells"))
     return views
 
 
@@ -170,6 +172,8 @@ def main():
                         help="a level that is an ECO of the cell CELL and keeps its name")
     parser.add_argument("--unchanged", action="append", default=[], metavar="LEVEL=RELEASE",
                         help="a level whose views are those of an earlier release")
+    parser.add_argument("--spares", action="append", default=[], metavar="LEVEL",
+                        help="a level whose spare cells are listed beside its views")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--check-sdc", nargs="+", type=Path, default=[], help="only check these SDC files")
     parser.add_argument("--check-cells", nargs="+", default=[], metavar="CELL FILE",
@@ -198,7 +202,7 @@ def main():
     unknown = []
     for level in args.levels:
         folder = args.views / level
-        views = expected_views(level, args.corners, args.modes)
+        views = expected_views(level, args.corners, args.modes, level in args.spares)
         names = {name for name, _, _ in views}
         for name, kind, what in views:
             path = folder / name
@@ -223,7 +227,7 @@ def main():
     # every view must name its level's cell, which is the ECO's original for an ECO
     ecos = pairs(args.eco, "--eco")
     unchanged = pairs(args.unchanged, "--unchanged")
-    for level in list(ecos) + list(unchanged):
+    for level in list(ecos) + list(unchanged) + args.spares:
         if level not in args.levels:
             sys.exit(f"handoff: {level} is not a level of the hand-off")
     wrong = [fault for level, kind, what, path in rows if (fault := cell_fault(path, kind, ecos.get(level, level)))]
@@ -259,6 +263,9 @@ def main():
                      f"which keeps the name, ports and outline of {cell}. A chip takes one of the two.")
     for level, release in unchanged.items():
         notes.append(f"The views of {level} are those of release {release}, unchanged.")
+    for level in args.spares:
+        notes.append(f"{level}_spares.csv lists the spare cells of {level} from its routed DEF: set, name, kind, "
+                     f"master, the lower-left corner in um and the orientation of each.")
     for note in notes:
         lines += textwrap.wrap(note, 79) + [""]
     width = max(len(str(path.relative_to(args.views))) for _, _, _, path in rows)

@@ -58,6 +58,29 @@ def top_lengths(engine_file, top_file):
     return lengths
 
 
+# Every scan flop of a netlist is on a chain but the spares, which stay on no
+# clock and no chain until a fix uses them and are left out by name.
+def scan_flops(netlist, chains_file, level):
+    chained = 0
+    spares = 0
+    pattern = re.compile(r"\s*(SDF\w+)\s+\\?(\S+)\s*\(")
+    with open(netlist) as file:
+        for line in file:
+            match = pattern.match(line)
+            if not match:
+                continue
+            if match[2].startswith("spare_"):
+                spares += 1
+            else:
+                chained += 1
+    total = sum(read_chains(chains_file).values())
+    if chained != total:
+        raise Failure(f"{netlist} has {chained} scan flops besides the spares, and the chains of {chains_file} "
+                      f"hold {total}")
+    print(f"{level}: {chained} scan flops on the chains, {spares} spare flops left out by name")
+    return spares
+
+
 def adjust(lengths, path):
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -112,6 +135,10 @@ def main():
             if not Path(name).is_file():
                 raise Failure(f"{name} is missing")
         lengths = top_lengths(args.engine_chains, args.top_chains)
+        engine_spares = scan_flops(args.engine_netlist, args.engine_chains, "engine")
+        top_spares = scan_flops(args.top_netlist, args.top_chains, "top")
+        print(f"scan shift: {ENGINES * engine_spares + top_spares} spare flops left out, {engine_spares} in each "
+              f"engine and {top_spares} at the top")
         if args.adjust:
             adjust(lengths, args.adjust)
         files = cell_models(args.kit_cells, out) + args.models + [args.engine_netlist, args.top_netlist]

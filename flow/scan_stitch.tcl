@@ -19,12 +19,21 @@ proc tie_driven {net} {
 }
 
 # scan flops by clock domain, rising edge first
+# Spare flops stay on no clock and no chain until a fix uses them, so they
+# are left out by name.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+puts "scan: $spare_flops spare flops left out of the chains"
 set domain_of {}
 set domains {}
 foreach chain $scan_chains {
@@ -36,7 +45,7 @@ foreach chain $scan_chains {
   foreach {edge master} {-rise_clock SDFH* -fall_clock SDFL*} {
     foreach cell [all_registers $edge $clock -cells] {
       set inst [$block findInst [get_full_name $cell]]
-      if {![string match $master [[$inst getMaster] getName]]} {
+      if {![string match $master [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       if {[dict exists $domain_of $inst]} {
@@ -135,9 +144,9 @@ dict for {clock flops} $domains {
 }
 close $report
 
-# tie cells left without loads
+# tie cells left without loads, the spares' aside
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set loads 0

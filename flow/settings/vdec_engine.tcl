@@ -63,6 +63,22 @@ set scan_chain_limit 2000
 set scan_band 5.4
 set sync_first_stage {}
 
+# spares
+# A set is two rows of cells, the lower row first, each packed from the
+# set's west edge. A gate's last word names the tie cell that holds its
+# inputs, the one with the lower leakage at the slow corner. The kit has no
+# two-input multiplexer, so an AO22 with one of the inverters on its select
+# stands in.
+set spare_rows {
+  {{flop SDFHx1_ASAP7_75t_L tie_low} {tie_low TIELOx1_ASAP7_75t_L} {tie_high TIEHIx1_ASAP7_75t_L}
+   {mux AO22x1_ASAP7_75t_L tie_high}}
+  {{inverter1 INVx1_ASAP7_75t_L tie_low} {inverter2 INVx1_ASAP7_75t_L tie_low} {buffer BUFx2_ASAP7_75t_L tie_high}
+   {nand NAND2x1_ASAP7_75t_L tie_low} {nor NOR2x1_ASAP7_75t_L tie_high} {aoi AOI22x1_ASAP7_75t_L tie_low}
+   {oai OAI22x1_ASAP7_75t_L tie_low}}
+}
+set spare_pitch 15.0
+set spare_distance 18.0
+
 # placement
 set min_layer M2
 set max_layer M6
