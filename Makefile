@@ -40,7 +40,7 @@ fi
 endef
 
 help:
-	@echo "make kit | synth-engine synth-top | floorplan pdn place | final-engine views-engine gds-engine final-top gds-top | equiv-engine | bench | test | signoff-early | signoff | own-checks own-checks-eco | handoff handoff-readback | image-LEVEL"
+	@echo "make kit | synth-engine synth-top | floorplan pdn place | final-engine views-engine gds-engine final-top gds-top | equiv-engine | bench | test | signoff-early | signoff | own-checks | handoff handoff-readback | image-LEVEL"
 
 # kit
 PLATFORM_FILES := $(shell find -L $(PLATFORM) -type f 2>/dev/null | sort)
@@ -96,11 +96,12 @@ size-top: size-vdec_top
 # place and route
 # each stage reads the database of the one before it from build/LEVEL and
 # saves its own there, as odb and DEF
-STAGES := floorplan scan grid global repair placed cts route final
+STAGES := floorplan scan grid spares global repair placed cts route final
 INPUT_floorplan := synth.v
 INPUT_scan := floorplan.odb
 INPUT_grid := scan.odb
-INPUT_global := grid.odb
+INPUT_spares := grid.odb
+INPUT_global := spares.odb
 INPUT_repair := global.odb
 INPUT_placed := repair.odb
 INPUT_cts := placed.odb
@@ -111,6 +112,7 @@ SCRIPTS_floorplan_vdec_top := flow/top_floorplan.tcl
 SCRIPTS_scan := flow/scan_swap.tcl
 SCRIPTS_grid_vdec_engine := flow/engine_grid.tcl
 SCRIPTS_grid_vdec_top := flow/top_grid.tcl
+SCRIPTS_spares := flow/spares.tcl
 SCRIPTS_global := flow/global_place.tcl flow/scan_stitch.tcl
 SCRIPTS_repair := flow/repair.tcl
 SCRIPTS_placed := flow/detail_place.tcl
@@ -171,20 +173,24 @@ $(B)/vdec_top/vdec_top.lef: $(B)/vdec_top/vdec_top_slow.lib
 
 # hand-off views
 # every view of each level in build/handoff/LEVEL, and a manifest beside
-# them that names the commit and the run (RUN=name). the ECO's files are
-# named vdec_top_eco1, and the cell in them keeps the module's name vdec_top
+# them that names the commit and the run (RUN=name). an ECO's files are
+# named after the ECO (HANDOFF_CELL_ECO), and the cell in them keeps the
+# module's name vdec_top
 RUN ?= unnamed
 MODES := func shift
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
-HANDOFF_LEVELS := $(LEVELS) vdec_top_eco1
-HANDOFF_CELL_vdec_top_eco1 := vdec_top
-HANDOFF_RELEASE := 1.1
-HANDOFF_UNCHANGED := vdec_engine=1.0 vdec_top=1.0
+HANDOFF_LEVELS := $(LEVELS)
+HANDOFF_RELEASE := 1.2
+HANDOFF_UNCHANGED :=
 handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(1))
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc))
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+# the spare cells of each level, listed from its routed DEF
+SPARE_LEVELS := $(filter $(HANDOFF_LEVELS),vdec_engine vdec_top)
+SPARE_LEFS_vdec_top = $(B)/vdec_engine/vdec_engine.lef
+HANDOFF_VIEWS += $(foreach level,$(SPARE_LEVELS),$(HANDOFF)/$(level)/$(level)_spares.csv)
 
 # a level's views: its name in the hand-off and its build folder, then its cell
 define handoff_level
@@ -222,11 +228,19 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/sdc.stamp
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(call handoff_cell,$(level)))))
 
+define spare_list
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(B)/$(1)/final.odb flow/spare_check.py flow/settings/$(1).tcl
+	@mkdir -p $$(@D)
+	$$(SPARE_CHECK) --def $(B)/$(1)/final.def --lef $$(OWN_LEFS) $$(SPARE_LEFS_$(1)) \
+	  --settings flow/settings/$(1).tcl --list $$@
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_list,$(level))))
+
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py FORCE
 	python3 flow/handoff_manifest.py --views $(HANDOFF) --levels $(HANDOFF_LEVELS) --corners $(CORNERS) --modes $(MODES) \
 	  --release $(HANDOFF_RELEASE) $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_CELL_$(level)),--eco $(level)=$(HANDOFF_CELL_$(level)))) \
 	  $(foreach level,$(filter $(addsuffix =%,$(HANDOFF_LEVELS)),$(HANDOFF_UNCHANGED)),--unchanged $(level)) \
-	  --run '$(RUN)' --out $@
+	  $(foreach level,$(SPARE_LEVELS),--spares $(level)) --run '$(RUN)' --out $@
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -391,10 +405,8 @@ signoff-early-top: $(B)/vdec_top/synth.v
 signoff-early: signoff-early-engine signoff-early-top
 
 # every level from its netlist to GDS, then one whole sign-off at a time,
-# the engine first, since the top's check of levels reads its run. the ECO
-# of the top is built on release 1.0's routed top and signed off after it.
-# then the project's own checks on both tops, every step run whatever the
-# others gave
+# the engine first, since the top's check of levels reads its run, then the
+# project's own checks, every step run whatever the others gave
 # SIGNOFF_ARGS=--record writes the figures of a release run to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -402,10 +414,7 @@ signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds
 	@status=0; \
 	signoff run -j $(THREADS) signoff/vdec_engine.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_engine || status=1; \
 	signoff run -j $(THREADS) signoff/vdec_top.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top || status=1; \
-	$(MAKE) --no-print-directory -k eco-src eco-synth eco-final eco-gds eco-views || status=1; \
-	signoff run -j $(THREADS) signoff/vdec_top_eco1.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top_eco1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # gates on bad cases
@@ -447,14 +456,10 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
   signoff-coverage-vdec_engine signoff-coverage-vdec_top signoff-mutants-vdec_engine signoff-mutants-vdec_top \
   bench synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
-  signoff-early-engine signoff-early-top floorplan-check reset-check reset-check-negative \
+  signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative \
+  reset-check reset-check-negative \
   reset-structure-synth reset-structure-negative check-targets-negative model-tests pin-table-negative handoff-sdc-negative \
-  eco-src eco-source-negative signoff-bench-vdec_top_eco1 signoff-coverage-vdec_top_eco1 signoff-mutants-vdec_top_eco1 \
-  check-targets-eco-negative handoff-cell-negative
-
-# the ECO's sign-off reads its patched copy, so each of its runs applies the
-# patches first. these runs are not phony, or make would not find their recipe
-signoff-bench-vdec_top_eco1 signoff-coverage-vdec_top_eco1 signoff-mutants-vdec_top_eco1: eco-src
+  eco-source-negative check-targets-eco-negative handoff-cell-negative
 
 # the model, the case generator and the memory map
 model-tests:
@@ -472,12 +477,9 @@ image-%: $(B)/%/final.odb
 floorplan-check: $(B)/vdec_engine/$(CI_STAGE).odb
 	python3 $(FLOORPLAN_CHECK) --def $(B)/vdec_engine/$(CI_STAGE).def --settings flow/settings/vdec_engine.tcl --kit $(KIT_DIR)
 
-# the top's mutants, the longest gate, run beside the others, and so do the
-# ECO's gates in a lane of their own. eco-src rewrites the patched copy that
-# every ECO run reads, so no ECO gate may run beside another
+# the top's mutants, the longest gate, run beside the others
 SIDE_GATES := signoff-mutants-vdec_top
-ECO_GATES := eco-src signoff-bench-vdec_top_eco1 signoff-coverage-vdec_top_eco1 signoff-mutants-vdec_top_eco1
-MAIN_GATES := $(filter-out $(SIDE_GATES) $(ECO_GATES),$(TEST_GATES))
+MAIN_GATES := $(filter-out $(SIDE_GATES),$(TEST_GATES))
 
 test:
 	@mkdir -p $(B); \
@@ -493,15 +495,11 @@ test:
 	  done; \
 	}; \
 	run_gates $(SIDE_GATES) > $(B)/test_side.log 2>&1 & side=$$!; \
-	run_gates $(ECO_GATES) > $(B)/test_eco.log 2>&1 & eco=$$!; \
 	run_gates $(MAIN_GATES) | tee $(B)/test_main.log; \
 	wait $$side; \
-	wait $$eco; \
 	echo "=== beside the others: $(SIDE_GATES)"; \
 	cat $(B)/test_side.log; \
-	echo "=== beside the others: $(ECO_GATES)"; \
-	cat $(B)/test_eco.log; \
-	results=$$(cat $(B)/test_main.log $(B)/test_side.log $(B)/test_eco.log | grep -E '^(PASS|FAIL) [a-z0-9_-]+ \([0-9]+ s\)$$'); \
+	results=$$(cat $(B)/test_main.log $(B)/test_side.log | grep -E '^(PASS|FAIL) [a-z0-9_-]+ \([0-9]+ s\)$$'); \
 	passed=$$(echo "$$results" | grep -c '^PASS'); \
 	failed=$$(echo "$$results" | grep -c '^FAIL'); \
 	expected=$(words $(TEST_GATES)); \
@@ -658,8 +656,28 @@ check-targets-negative:
 	  --engine-report tests/cases/targets_miss/engine_report.json \
 	  --top-report tests/cases/targets_miss/top_report.json,a layout that misses six targets,targets FAIL: 6 of 7 missed)
 
+# spare cells
+# every design cell has a complete set of spares within the distance of
+# its level's settings, on the placed engine in CI
+SPARE_CHECK = python3 flow/spare_check.py
+
+spare-check-engine: $(B)/vdec_engine/placed.odb
+	$(SPARE_CHECK) --def $(B)/vdec_engine/placed.def --lef $(OWN_LEFS) --settings flow/settings/vdec_engine.tcl
+
+spare-check:
+	@failed=0; \
+	$(SPARE_CHECK) --def $(call own_def,vdec_engine) --lef $(OWN_LEFS) \
+	  --settings flow/settings/vdec_engine.tcl || failed=1; \
+	$(SPARE_CHECK) --def $(call own_def,vdec_top) --lef $(OWN_LEFS) $(B)/vdec_engine/vdec_engine.lef \
+	  --settings flow/settings/vdec_top.tcl || failed=1; \
+	exit $$failed
+
+spare-check-negative:
+	$(call own_expect_failure,$(SPARE_CHECK) --def tests/cases/spare_set_incomplete/vdec_engine.def --lef $(OWN_LEFS) \
+	  --settings flow/settings/vdec_engine.tcl,a set without its flop,spare check FAIL: 1 of 3 design cells)
+
 # every check runs, whatever the ones before it gave
-OWN_CHECKS := flat-timing scan-shift reset-check reset-structure check-targets ir-check
+OWN_CHECKS := flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check
 
 own-checks:
 	@failed=""; \
@@ -668,19 +686,9 @@ own-checks:
 	echo "own checks PASS: $(OWN_CHECKS)"
 
 own-negative: flat-timing-negative scan-shift-negative reset-check-negative reset-structure-negative check-targets-negative \
-  check-targets-eco-negative ir-check-negative
+  check-targets-eco-negative ir-check-negative spare-check-negative
 
-# the ECO's top with the release's engines, its patched sources and its own
-# sign-off run, into build/own_eco1
-OWN_ECO = OWN_TOP=vdec_top_eco1 OWN_TOP_CONFIG=signoff/vdec_top_eco1.toml OWN_TOP_SIGNOFF=$(B)/signoff/vdec_top_eco1 \
-  BENCH_DESIGN=$(B)/vdec_top_eco1/src/design.json OWN_TB=$(B)/vdec_top_eco1/src/tb OWN_SOURCE=eco-src \
-  OWN_TARGETS="--eco eco1" OWN=$(B)/own_eco1
-
-own-checks-eco:
-	@if $(MAKE) --no-print-directory own-checks $(OWN_ECO); then echo "own checks of vdec_top_eco1 PASS"; \
-	else echo "own checks of vdec_top_eco1 FAIL"; exit 1; fi
-
-# the ECO's keys, on the same case: the engine's utilization is left out,
+# an ECO's keys, on the same case: the engine's utilization is left out,
 # so five of six are missed
 ECO_TARGETS_MISSED := targets FAIL: 5 of 6 missed (targets-channel-width-eco1, targets-outline-aspect-eco1,
 
@@ -693,7 +701,8 @@ check-targets-eco-negative:
 
 .PHONY: flat-timing flat-timing-negative scan-shift scan-shift-negative reset-check reset-check-negative \
   reset-structure-synth reset-structure reset-structure-negative \
-  check-targets check-targets-negative check-targets-eco-negative own-checks own-checks-eco own-negative
+  check-targets check-targets-negative check-targets-eco-negative spare-check-engine spare-check spare-check-negative \
+  own-checks own-negative
 
 # static drop across the levels
 # the top's grid with each engine drawn over its supply pins as its own

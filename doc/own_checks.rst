@@ -1,12 +1,13 @@
 Own checks
 ==========
 
-The sign-off command judges each level on its own. Six checks of the
+The sign-off command judges each level on its own. Seven checks of the
 project cover what it leaves out: timing across the two levels, a shift
 through every scan chain, a four-state simulation of reset, the structure of
 the reset synchronizers, the static drop across the two levels with each
-engine's current where the engine draws it, and the targets of the
-requirements that it does not measure. Each prints one ``PASS`` or
+engine's current where the engine draws it, the targets of the requirements
+that it does not measure, and, from release 1.2, the reach of the spare
+cells. Each prints one ``PASS`` or
 ``FAIL`` line and fails when an input is missing or cannot be read. A target
 that is missed goes into ``signoff/pending`` under the key that the check
 prints, which has no colon because the item belongs to the project.
@@ -36,8 +37,11 @@ prints, which has no colon because the item belongs to the project.
    * - ``ir-check``
      - ``flow/ir_check.py`` with ``flow/ir_grid.tcl``
      - ``ir-check``
+   * - ``spare-check``
+     - ``flow/spare_check.py``
+     - ``spare-check``
    * - ``own-checks``
-     - all six
+     - all seven
      -
 
 Layouts
@@ -302,69 +306,21 @@ run. A target that cannot be checked counts as missed.
 Because each level reports its worst rail, the sum bounds the drop of every
 rail across the two levels.
 
-The ECO of the top
-------------------
+An ECO of the top
+-----------------
 
-``make own-checks-eco`` runs the six checks on ``vdec_top_eco1``, the ECO of
-release 1.1 on the routed top of release 1.0, together with the four routed
-engines of release 1.0, which the ECO does not change. The checks, their
-limits and their verdict lines are those described above. Only the top's
-inputs and the results folder change:
+The checks also serve an ECO of the top. The make variables ``OWN_TOP``,
+``OWN_TOP_CONFIG``, ``OWN_TOP_SIGNOFF``, ``BENCH_DESIGN``, ``OWN_TB``,
+``OWN_SOURCE``, ``OWN_TARGETS`` and ``OWN`` select the ECO's top, its patched
+sources and its sign-off run in place of the release's, and ``OWN_STAGE``
+selects the layouts as before. ``flow/check_targets.py --eco NAME`` judges
+the top's targets on the ECO's layout under keys that end in ``-NAME``, so a
+miss of the ECO is listed apart from the same miss of the release, and it
+leaves the engine's utilization to the release's own check.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Input
-     - ``make own-checks`` (release 1.0)
-     - ``make own-checks-eco``
-   * - Top's netlist, extraction and DEF
-     - ``build/vdec_top/final.*``
-     - ``build/vdec_top_eco1/final.*``
-   * - Top's scan chains
-     - ``build/vdec_top/scan_chains.txt``
-     - ``build/vdec_top_eco1/scan_chains.txt``
-   * - Bench description and testbenches
-     - ``design.json`` and ``tb/``
-     - ``build/vdec_top_eco1/src/design.json`` and ``src/tb``, the patched
-       copy that ``make eco-src`` writes
-   * - Top's sign-off configuration
-     - ``signoff/vdec_top.toml``
-     - ``signoff/vdec_top_eco1.toml``
-   * - Top's sign-off run
-     - ``build/signoff/vdec_top``
-     - ``build/signoff/vdec_top_eco1``
-   * - Results
-     - ``build/own``
-     - ``build/own_eco1``
-
-The make variables ``OWN_TOP``, ``OWN_TOP_CONFIG``, ``OWN_TOP_SIGNOFF``,
-``BENCH_DESIGN``, ``OWN_TB`` and ``OWN`` select these inputs. Their defaults
-are those of release 1.0, and ``own-checks-eco`` runs ``own-checks`` again
-with the ECO's values. ``OWN_STAGE`` selects the layouts as before.
-
-The scan shift reads the length of each chain from the ECO's chain file, so
-the chain that the ECO lengthens by four flops is shifted at its new length.
-The reset simulation runs the patched RTL with the patched testbench, and the
-reset structure is checked on the ECO's routed netlist. The static drop uses
-the power sources of ``signoff/vdec_top_eco1.toml`` and the instance powers
-of the ECO's sign-off run.
-
-``flow/check_targets.py --eco eco1`` judges the targets of the top on the
-ECO's DEF and sign-off report. Every key ends in ``-eco1``
-(``targets-ir-drop-eco1``, for example), so that a miss of the ECO is listed
-in ``signoff/pending`` apart from the same miss of release 1.0. The IR-drop
-sum adds the ECO's ``ir_drop_pct`` to that of the engine's run of release 1.0.
-The engine's utilization is not judged again, because the engine's layout is
-that of release 1.0, and the script prints a ``SKIP`` line that says so. The
-other checks of the ECO are listed under their make target with ``-eco1``
-appended (``ir-check-eco1``).
-
-In the release run of release 1.1 (run 56) every check of the ECO passed but
-the listed IR-drop sum (:doc:`verification`, Own checks of the ECO). The
-static drop on the ECO top read as on the top of release 1.0: 0.99% (VDD) and
-1.08% (VSS) at the top's cells, 0.68% and 1.21% at the FIFO SRAMs, 1.19% and
-1.09% at the engine pins, and 1.44% and 1.39% in all with the engine's own
-drop.
+Release 1.1 was checked this way on its ECO top (``vdec_top_eco1``, run 56,
+:doc:`release`). Its patches are folded into the sources of release 1.2, so
+no ECO is open and ``make own-checks`` judges the release's own top.
 
 Tests of the checks
 -------------------

@@ -944,6 +944,297 @@ are even, so both chains still return their input true.
 The release run of release 1.1 (run 56) shifted every chain at these lengths
 through the netlists of both levels (own check ``scan-shift``).
 
+Spare cells
+-----------
+
+From release 1.2 both levels hold spare cells, so that a later fix of a few
+gates can be made in the metal layers alone. The spares stand in sets, one
+set near the centre of every tile of a square grid over the standard-cell
+rows. They are placed and fixed after the power grid and before global
+placement (stage ``spares``, ``flow/spares.tcl``), so that the design's cells
+are placed around them, and no later step moves, resizes or removes them.
+
+Set
+~~~
+
+A set holds what small fixes need: inverters and a buffer, two-input NAND and
+NOR, an AOI and an OAI, a two-input multiplexer, a scan flop, and one tie
+cell of each value. ASAP7 has no multiplexer cell, so the set holds an AO22,
+which makes a multiplexer with one of the set's inverters on its select, as
+synthesis builds the design's own multiplexers. The AOI22 and OAI22 also
+serve as AOI21 and OAI21 with one input tied. After scan swap the design uses
+only rising-edge scan flops (``SDFHx1`` to ``SDFHx4``, no ``SDFL``), so the
+set holds one ``SDFHx1``, the scan twin of the design's ``DFFHQNx1``.
+
+Every spare is LVT. The design's own cells are mostly RVT (31,303 of the
+33,210 cells of the routed engine without spares), but a gate that a fix puts
+into a closed path also adds the wire to reach it, and LVT is the fastest Vt
+that the targets leave unrestricted. An LVT gate of size x1 slows by about
+0.8 ps for each um of wire that it drives at the slow corner, against 1.0 ps
+for RVT.
+
+Each gate's inputs are tied to the tie cell that gives the lower leakage at
+the slow corner, the flop's clock, data, scan data and scan enable low.
+Outputs are open. The set is two rows high and 2.322 um wide, and its members
+stand west to east in this order:
+
+.. list-table:: Members of a set
+   :header-rows: 1
+
+   * - Row
+     - Kind
+     - Master
+     - Inputs
+     - Area (um2)
+     - Leakage SS (nW)
+     - Leakage TT (nW)
+   * - lower
+     - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - low
+     - 0.365
+     - 24.56
+     - 2.76
+   * - lower
+     - ``tie_low``
+     - ``TIELOx1_ASAP7_75t_L``
+     -
+     - 0.044
+     - 0.00
+     - 0.00
+   * - lower
+     - ``tie_high``
+     - ``TIEHIx1_ASAP7_75t_L``
+     -
+     - 0.044
+     - 0.00
+     - 0.00
+   * - lower
+     - ``mux``
+     - ``AO22x1_ASAP7_75t_L``
+     - high
+     - 0.131
+     - 6.57
+     - 0.71
+   * - upper
+     - ``inverter1``, ``inverter2``
+     - ``INVx1_ASAP7_75t_L``
+     - low
+     - 0.044 each
+     - 3.51 each
+     - 0.52 each
+   * - upper
+     - ``buffer``
+     - ``BUFx2_ASAP7_75t_L``
+     - high
+     - 0.073
+     - 11.12
+     - 1.36
+   * - upper
+     - ``nand``
+     - ``NAND2x1_ASAP7_75t_L``
+     - low
+     - 0.087
+     - 2.77
+     - 0.38
+   * - upper
+     - ``nor``
+     - ``NOR2x1_ASAP7_75t_L``
+     - high
+     - 0.087
+     - 4.58
+     - 0.29
+   * - upper
+     - ``aoi``
+     - ``AOI22x1_ASAP7_75t_L``
+     - low
+     - 0.146
+     - 5.54
+     - 0.76
+   * - upper
+     - ``oai``
+     - ``OAI22x1_ASAP7_75t_L``
+     - low
+     - 0.146
+     - 5.54
+     - 0.76
+   * - 
+     - set, 11 cells
+     -
+     -
+     - 1.210
+     - 67.70
+     - 8.07
+
+Leakage is OpenSTA's, from the kit's Liberty at SS (0.63 V, 100 C) and TT,
+with the inputs at their tied values and the flop's state unknown.
+
+Names and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+Set n is made of the instances ``spare_n_KIND`` and the two nets
+``spare_n_tie_low_out`` and ``spare_n_tie_high_out``, which are the only nets
+that the spares add. Sets are numbered by tile, from the south-west corner row
+by row. The instances are ``FIXED`` and marked dont-touch, and so are their
+nets. Each tie cell drives up to 16 inputs of its own set, within 2.4 um. The
+repair would split a tie net of that fanout, and the dont-touch mark keeps it
+whole, with one warning for each tie.
+
+The spare flops are on no clock and no chain until a fix uses them. Scan
+stitching and the scan-shift check leave ``spare_*`` out by name and print how
+many they left out, and the chain counts, lengths and limit are those of the
+design's own scan flops.
+
+Pattern
+~~~~~~~
+
+The grid of each level starts at the lower-left corner of the core. In every
+tile the set takes the two free rows, clear of taps, macros and their
+keep-outs, that put its centre nearest the tile's centre, with the centre
+anywhere in the tile, so that a set also reaches a channel narrower than a
+tile (the survivor macros' pair channels, the top's strips). A tile with no
+such place, on a macro, has no set.
+
+The distance from a design cell to a set is taken from the cell's centre to
+the centre of the set's farthest member, in Manhattan distance, because wires
+run in x and y. A cell at a tile's corner lies p from the tile's centre for a
+pitch p, and the farthest member lies 1.2 um beyond the set's centre, so the
+pitch is the distance less 1.2 um and less a margin for sets that taps, rows
+and macros push off the tile's centre. The figures come from two builds of
+the same synthesized netlists (engine ``c9d4d741``, top ``b055f231``, by
+their SHA-256): without spares, the engine as routed for release 1.2's
+sign-off and the top placed on its views, and with spares, the engine routed
+and the top placed with stage ``spares``. The top was not routed with spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vdec_engine``
+     - ``vdec_top``
+   * - Distance within which every design cell has a complete set
+     - 18 um
+     - 28 um
+   * - Pitch (``spare_pitch``)
+     - 15 um
+     - 27 um
+   * - Tiles, sets
+     - 72, 60 (12 tiles on the survivor macros)
+     - 105, 33
+   * - Standard-cell rows
+     - 11,281 um2
+     - 9,565 um2
+   * - Design cells, cells per um2 of rows
+     - 33,210 routed without spares, 2.94
+     - 23,001 placed without spares, 2.40
+   * - Rows and design cells that a set serves
+     - 188 um2, 554 cells
+     - 290 um2, 697 cells
+   * - Worst design cell, placed
+     - 15.96 um
+     - 26.73 um
+   * - Worst design cell, routed
+     - 16.01 um
+     - not routed
+   * - Spare cells, area
+     - 660, 72.6 um2
+     - 363, 39.9 um2
+   * - Leakage of the spares, SS and TT
+     - 4.06 uW, 0.48 uW
+     - 2.23 uW, 0.27 uW
+
+At the engine a set serves about 550 design cells within 16 um. The top's
+cells lie in strips about 10 um wide (the spine, the vertical channel, the
+east strip and the west strip with its FIFO channel), so a tile holds fewer of
+them and its set sits in the strip. The 28 um of the top are set by the cells
+in the 0.54 um row between the west strip's FIFO macros and the engines, which
+no set fits, and by the top's cell count: the routed top of release 1.0 held
+24,678 cells against the own check's limit of 25,725 (Size), so the top can
+spare few cells. With the whole detour of a fix at about twice the distance,
+an x1 LVT spare adds about 29 ps at the engine and 45 ps at the top, at the
+slow corner.
+
+Cost
+~~~~
+
+The engine's outline is frozen, so its spares come out of the utilization
+band of 53% within one point. The figures are those of the engine routed from
+the same synthesized netlist without and with spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Without spares
+     - With spares
+   * - Utilization, routed (cells, taps and macros over the core)
+     - 52.5% (7,736 of 14,739 um2)
+     - 53.2% (7,847 of 14,739 um2)
+   * - Utilization, placed
+     - 51.3%
+     - 51.8%
+   * - Design cells, routed
+     - 33,210
+     - 34,002, and 660 spares
+   * - Setup and hold slack, placed (ideal clocks, flow's estimate)
+     - 98.65 ps, 8.00 ps
+     - 105.64 ps, 7.50 ps
+   * - Setup and hold slack, routed (flow's extraction)
+     - 68.82 ps, 10.45 ps
+     - 103.24 ps, 16.60 ps
+   * - Setup and hold slack, sign-off's extraction
+     - 65.06 ps, 9.70 ps
+     - 112.52 ps, 16.70 ps
+   * - Scan chains
+     - 1,177, 1,178, 1,177, 1,178
+     - 1,177, 1,178, 1,177, 1,178
+
+The spares take 0.49 points of the engine's core. The other 0.26 points come
+from the repairs: the clock tree of the placement with spares has 493 buffers
+against 337, and the routed hold repair, which the layout without spares did
+not need (10.45 ps against its margin of 10 ps), found 9.94 ps and added 634
+hold buffers.
+
+At the top the spares add 363 cells. The top was placed from one
+synthesized netlist, without spares on the views of the engine without
+spares, and with spares on those of the engine with spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, placed
+     - Without spares
+     - With spares
+   * - Design cells
+     - 23,001
+     - 22,729, and 363 spares
+   * - Setup and hold slack (ideal clocks)
+     - 96.25 ps, 30.02 ps
+     - 96.16 ps, 25.64 ps
+   * - Scan chains
+     - 1,866, 1,866, 131
+     - 1,866, 1,866, 131
+
+Checks
+~~~~~~
+
+``flow/spare_check.py`` reads a level's DEF, the kit's LEF and the level's
+settings, and fails when a design cell has no complete set within the
+level's distance. Design cells are the placed standard cells not named
+``spare_*``. Taps (LEF class ``CORE WELLTAP``), fill and decaps
+(``CORE SPACER``) and macros (``BLOCK``) are left out as no logic, and the
+spares with their tie cells as the sets themselves. An incomplete set is named
+and serves no cell, and a spare that is not fixed, a member that the settings
+do not name, a missing file or an unread line fails the check. ``make
+spare-check-engine`` runs it on the placed engine in CI, ``make spare-check``
+on both routed levels with the own checks, and ``make spare-check-negative``
+on ``tests/cases/spare_set_incomplete``, whose east set has no flop, so one
+of its three cells has no complete set within 18 um.
+
+The hand-off lists the spare cells of each level, from its routed DEF, in
+``LEVEL_spares.csv``: set, name, kind, master, lower-left corner in um and
+orientation.
+
 RTL freeze
 ----------
 

@@ -1,16 +1,24 @@
-# release 1.1, an ECO of the routed top of release 1.0
-# The patches in eco/ go onto a copy of the sources in build/vdec_top_eco1/src.
-# The release's RTL is synthesized again to record how its operators were
-# built, and the patched RTL is built the same way. Each stage then edits the
-# release's routed top and saves its own database.
-ECO := vdec_top_eco1
+# a functional ECO of the release's routed top
+# The patches in eco/ go onto a copy of the sources in build/ECO/src. The
+# release's RTL is synthesized again to record how its operators were built,
+# and the patched RTL is built the same way. Each stage then edits the
+# release's routed top and saves its own database. Release 1.1 was made this
+# way on release 1.0 (vdec_top_eco1, built from commit 4606ee6); the next ECO
+# starts on the routed top of release 1.2 under the name that its sign-off
+# configuration and locked limits will carry.
+ECO ?= vdec_top_eco2
 ECO_DIR := $(B)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(subst rtl/,$(ECO_SRC)/rtl/,$(RTL_FILES))
-ECO_SETTINGS := flow/eco_common.tcl flow/settings/vdec_top_eco1.tcl
+ECO_SETTINGS := flow/eco_common.tcl flow/settings/eco.tcl
 ECO_HOOK_FILES := $(wildcard tools/hooks/eco_*.tcl)
 
+# with no patch in eco/ no ECO is open, and its stages refuse to start
+ifeq ($(ECO_PATCHES),)
+eco-src eco-source-check:
+	@echo "eco/ holds no patch: no ECO is open on this release"; exit 1
+else
 $(ECO_DIR)/src.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(sort $(wildcard tb/*)) design.json $(ECO_PATCHES) flow/eco_source.py)
 
@@ -22,6 +30,7 @@ eco-src: $(ECO_SRC)/design.json
 # patches applied to a scratch copy, which must fail on a bad patch
 eco-source-check:
 	python3 flow/eco_source.py --patches $(ECO_PATCHES) --dest $(B)/negative/eco_source
+endif
 
 eco-source-negative:
 	$(call own_expect_failure,python3 flow/eco_source.py --patches tests/cases/eco_patch_stale/rtl.patch \

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] settings vdec_top_eco1.tcl]
+source [file join [file dirname [info script]] settings eco.tcl]
 
 # a saved database of the ECO or of the release, timed as the release's
 # routed stages are
