@@ -1215,6 +1215,66 @@ spares, and with spares on those of the engine with spares:
      - 1,866, 1,866, 131
      - 1,866, 1,866, 131
 
+A fix from the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The fix of F1 (Configuration bridge under reset) serves as the example of
+what a fix in metal only would take from the routed top of release 1.2. In
+the routed netlist it is six flops and seven gates that serve them alone:
+``requested`` and ``bridge_closed`` of the fabric half, ``armed``,
+``closed_seen`` and the two stages of ``u_closed_sync`` of the core half, and
+two AOI21, two NOR2, one AND3, one OA211 and one inverter. It also changes
+terms of shared logic: the request's next state, the start of an access, the
+select of ``hreadyout``, the reset of the response data and the wait of a
+microcode write, each a rewiring or one added gate.
+
+Each set holds one flop, so six flops take six sets. The register block lies
+at the north end of the vertical channel, and the six flops of the fix stand
+around (209.5, 157.4) um. ``flow/spare_check.py --near`` ranks the sets
+around them as follows (layout of run 60):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Farthest member from the centre of the six flops
+     - Takes
+   * - 28, in the channel
+     - 11.7 um
+     - a flop of the core half and the core half's gates
+   * - 31, in the channel
+     - 23.4 um
+     - a flop of the fabric half and the fabric half's gates
+   * - 25, in the channel
+     - 38.7 um
+     - a flop
+   * - 16, in the spine
+     - 68.7 um
+     - a flop
+   * - 17, in the spine
+     - 83.8 um
+     - a flop
+   * - 7, in the channel south of the spine
+     - 92.7 um
+     - a flop
+
+The seven gates come from the same sets, an AND3 as the set's NAND2 and an
+inverter, the OA211 as its OAI22 with one input tied and an inverter. The
+two stages of the synchronizer go to the two nearest sets, so that the wire
+between them stays short, and the flops without a synchronizer's timing take
+the farther sets. The longest new wire, about 90 um to set 7, adds some 70
+to 90 ps at the slow corner (an x1 LVT gate slows by about 0.8 ps for each
+um that it drives) to a path of one core or fabric period. A fix of this
+size is thus possible in metal only, but each flop beyond two or three
+reaches farther, because a set holds one flop.
+
+Only the metal layers and vias change: the wires of M1 to M7 and the vias
+V0 to V6, where the spares' inputs leave their tie nets and join the design's
+nets and the cells that the fix replaces are cut off their outputs. The base
+layers, every cell's place, the power grid on M8 and M9 and the engines stay
+as they are. The minor field of ``REVISION`` moves to the next value in the
+same metal change (:doc:`interface`, Register map).
+
 Checks
 ~~~~~~
 
@@ -1318,6 +1378,15 @@ the top only (Release 1.1 ECO below), and its ceiling is the goal of its own
 sign-off configuration, twice the estimate. The top placed 24,678 cells in
 the release run of release 1.0 (run 47), so 160 more still leave it within
 the own check's 25,725 and sign-off's 26,000.
+
+Release 1.2 adds to the plan what it adds to the design. Its RTL, with the
+byte order and ``REVISION`` of release 1.1 folded in, the revision's tie
+cells and the bridge's arming, synthesizes to 17,440 cells at the top, and
+the engine's RTL is unchanged at 30,093. The spares add 660 cells to each
+engine and 363 at the top (Spare cells). The plan of release 1.2 is
+therefore 30,753 cells an engine, 17,803 at the top and 140,815 in all, and
+the own check holds the placed cells of each level within 1.5 times these
+figures: 46,129, 26,704 and 211,222.
 
 Synthesis of the patched top gave 17,326 cells against the release's 17,150,
 because it builds the whole top again. The ECO's layout added 128 cells
