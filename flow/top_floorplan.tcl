@@ -86,25 +86,18 @@ foreach name $fifos {row column} {north 0 south 0 north 1 south 1} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
   set outline [[$block findInst $name] getBBox]
   puts $summary "fifo $name $orient at [microns [$outline xMin]] [microns [$outline yMin]]"
-  set fifo_bottom($row) [microns [$outline yMin]]
-  set fifo_top($row) [microns [$outline yMax]]
 }
 close $summary
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by interface, clear of the macros' keep-outs
-set spans [dict create \
-  west_strip [list $core_margin [expr {$west_x - $macro_halo}]] \
-  channel [list [expr {$west_x + $engine_width + $macro_halo}] [expr {$east_x - $macro_halo}]] \
-  fifo_gap [list [expr {$fifo_top(south) + $macro_halo}] [expr {$fifo_bottom(north) - $macro_halo}]] \
-  spine [list [expr {$south_y + $engine_height - $pin_spine_reach}] [expr {$north_y + $pin_spine_reach}]]]
-constrain_pins $pin_groups $spans
-
-# cells need a first position to order the pins in their regions
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+# pins
+# Every release keeps the pins of release 1.0, so that the chip's floorplan
+# and its connections hold for each of them. Their places were written from
+# the routed top of release 1.0 (flow/pin_freeze.py), where place_pins put
+# them by interface and edge as the settings' pin groups say.
+source $pin_file
 
 report_design_area
 save_stage floorplan

@@ -27,6 +27,7 @@ set fifo_orientations {
 }
 
 # pins
+set pin_file [file join [file dirname [info script]] vdec_top_pins.tcl]
 set pin_hor_layers {M4}
 set pin_ver_layers {M5}
 set pin_spine_reach 30.0
