@@ -677,7 +677,7 @@ spare-check-negative:
 	  --settings flow/settings/vdec_engine.tcl,a set without its flop,spare check FAIL: 1 of 3 design cells)
 
 # every check runs, whatever the ones before it gave
-OWN_CHECKS := flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check
+OWN_CHECKS := flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check pin-table-check
 
 own-checks:
 	@failed=""; \

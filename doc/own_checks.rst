@@ -1,13 +1,14 @@
 Own checks
 ==========
 
-The sign-off command judges each level on its own. Seven checks of the
+The sign-off command judges each level on its own. Eight checks of the
 project cover what it leaves out: timing across the two levels, a shift
 through every scan chain, a four-state simulation of reset, the structure of
 the reset synchronizers, the static drop across the two levels with each
 engine's current where the engine draws it, the targets of the requirements
 that it does not measure, and, from release 1.2, the reach of the spare
-cells. Each prints one ``PASS`` or
+cells and the top's pins against the pin table of :doc:`integration`, which
+holds the pins of release 1.0. Each prints one ``PASS`` or
 ``FAIL`` line and fails when an input is missing or cannot be read. A target
 that is missed goes into ``signoff/pending`` under the key that the check
 prints, which has no colon because the item belongs to the project.
@@ -40,8 +41,11 @@ prints, which has no colon because the item belongs to the project.
    * - ``spare-check``
      - ``flow/spare_check.py``
      - ``spare-check``
+   * - ``pin-table-check``
+     - ``flow/pin_table.py``
+     - ``pin-table-check``
    * - ``own-checks``
-     - all seven
+     - all eight
      -
 
 Layouts
