@@ -1379,14 +1379,12 @@ sign-off configuration, twice the estimate. The top placed 24,678 cells in
 the release run of release 1.0 (run 47), so 160 more still leave it within
 the own check's 25,725 and sign-off's 26,000.
 
-Release 1.2 adds to the plan what it adds to the design. Its RTL, with the
-byte order and ``REVISION`` of release 1.1 folded in, the revision's tie
-cells and the bridge's arming, synthesizes to 17,440 cells at the top, and
-the engine's RTL is unchanged at 30,093. The spares add 660 cells to each
-engine and 363 at the top (Spare cells). The plan of release 1.2 is
-therefore 30,753 cells an engine, 17,803 at the top and 140,815 in all, and
-the own check holds the placed cells of each level within 1.5 times these
-figures: 46,129, 26,704 and 211,222.
+Release 1.2 keeps this plan and its ceilings. Its RTL, with the byte order
+and ``REVISION`` of release 1.1 folded in, the revision's tie cells and the
+bridge's arming, synthesizes to 17,440 cells at the top, and the engine's
+RTL is unchanged at 30,093. The spares add 660 cells to each engine and 363
+at the top (Spare cells), and the placed counts of release 1.2, spares
+included, stay within the ceilings.
 
 Synthesis of the patched top gave 17,326 cells against the release's 17,150,
 because it builds the whole top again. The ECO's layout added 128 cells

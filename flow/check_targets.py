@@ -14,9 +14,8 @@ ASPECT_RANGE = (2.0, 2.4)
 SLVT_MAX_PCT = 28.0
 IR_DROP_MAX_PCT = 2.0
 # the requirements estimated 27,000, 13,000 and 121,000; the plan was corrected
-# to the first synthesis of the frozen RTL with 16 trellis cells, and release
-# 1.2 adds its synthesized logic and its spare cells
-CELL_PLAN = {"engine": 30093 + 660, "top": 17440 + 363, "total": 4 * (30093 + 660) + 17440 + 363}
+# to the first synthesis of the frozen RTL with 16 trellis cells
+CELL_PLAN = {"engine": 30093, "top": 17150, "total": 137522}
 CELL_CEILING = 1.5
 PIN_EDGES = (
     (("sym_*",), "west"),
