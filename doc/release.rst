@@ -13,8 +13,10 @@ for byte. The ECO level, ``vdec_top_eco1``, is the top that release 1.1 hands
 over: its cell keeps the name ``vdec_top``, its ports, pins, pin order and
 outline are those of release 1.0, 128 cells are added, and no cell of
 release 1.0 moves or goes. The design files of the release are those of
-commit ``4606ee6``. The commit tagged ``v1.1`` adds documents, run records
-(the figures below, ``runs/signoff.csv`` and the hand-off manifest) to it.
+commit ``4606ee6``. The commits after it up to ``6d86d31`` add documents and
+run records (the figures below, ``runs/signoff.csv`` and the hand-off
+manifest). Release 1.1, with release 1.0 under it, is rebuilt from
+``4606ee6``: ``make signoff`` there builds both and signs them off (run 56).
 
 For the integrator
 ~~~~~~~~~~~~~~~~~~
@@ -131,10 +133,14 @@ Release 1.0 of Cordillera-VDEC is the block as it is handed to chip
 integration: the RTL frozen at RTL freeze with the changes of the second
 review (R11 to R14 in :doc:`design_review`) and the memory-map assertions,
 the engine signed off, and the top closed but for its static IR-drop check.
-The design files of the release are those of commit ``f065ae2``. The commit
-tagged ``v1.0`` adds only documents, run records (the figures below,
-``runs/signoff.csv`` and the hand-off manifest) and the wording of two rows of
-``signoff/pending`` to it.
+The design files of the release are those of commit ``f065ae2``. The commits
+after it up to ``1395c02`` add only documents, run records (the figures
+below, ``runs/signoff.csv`` and the hand-off manifest) and the wording of two
+rows of ``signoff/pending``. The lock of the project now also holds the
+limits of the ECO level, which ``f065ae2`` lacks, so ``make signoff`` at that
+commit fails its lock check. Release 1.0 is therefore rebuilt from the design
+files of release 1.1, commit ``4606ee6``, which build it byte for byte (run
+56).
 
 Release run
 ~~~~~~~~~~~
