@@ -876,11 +876,11 @@ Mutants inside ``fakeram7_128x64`` and ``fakeram7_256x32`` are left out of
 the draw (``[[mutants.keep]]`` at both levels), because these are the
 simulation models of the kit's SRAM macros and not design logic.
 
-The top's figures below come from sign-off's mutants group on the RTL of
-commit ``9bbe432`` with the testbench of that commit, before the trials
-named under Mutants of the changed modules were added. The engine's RTL is
-that of release 1.0, and its figures come from the bench with the
-``mark_release`` phase of the ``frames`` run.
+The figures below come from sign-off's mutants group in the clean-clone CI
+run of commit ``abf7016``, the RTL and testbench of release 1.2 (the top's
+figures were the same at ``9bbe432``, before the trials named under Mutants
+of the changed modules were added). The engine's RTL is that of release
+1.0.
 
 .. list-table:: Mutants caught, against bars of 26 of 30 and 14 of 20
    :header-rows: 1
@@ -892,11 +892,11 @@ that of release 1.0, and its figures come from the bench with the
    * - ``vdec_top``
      - 30 of 30 (one more proved equivalent and redrawn)
      - 20 of 20 (one more set aside and redrawn)
-     - 9.2 minutes
+     - 8.3 minutes
    * - ``vdec_engine``, tested where it stands
      - 30 of 30
      - 19 of 20 (one more proved equivalent and redrawn)
-     - 4.8 minutes
+     - 3.4 minutes
 
 The ``frames`` run catches the engine's admission of a 17th frame, the
 release of marks and the compare bits of the merge pointer's marks, and the
@@ -1243,8 +1243,8 @@ reveal mutants 25 and 35, and it does not separate the survivors above,
 because it counts statements and branches and not the terms of a condition
 such as the arming of the core half.
 
-Sign-off's mutants group has not been run with the testbench of release 1.2,
-and the mutants of the changed modules were run on the RTL only.
+The mutants of the changed modules were run on the RTL only, not on the
+netlists.
 
 Coverage
 ~~~~~~~~
@@ -1262,8 +1262,8 @@ together, with each module's instances counted as one.
      - 99.8% (983 of 985)
      - 99.5% (435 of 437)
    * - ``vdec_engine``, tested where it stands
-     - 99.5% (372 of 374)
-     - 98.7% (152 of 154)
+     - 99.5% (400 of 402)
+     - 98.8% (163 of 165)
 
 One exclusion applies at both levels: the engine's read of its ``CHAN_CFG``
 copy (address 16), because the top reads only microcode words from an engine
@@ -1271,10 +1271,8 @@ and answers ``CHAN_CFG`` from its own register. The branches left are the
 reversal buffer passing on a word in a cycle in which it does not emit, and
 the ``else`` of the survivor memory's word registers, which are clocked only
 while their enable is set, so that only a raised ``scan_en`` reaches it.
-The top's figures come from sign-off's coverage group on the RTL of commit
-``9bbe432`` with the twelve runs, and are the same with the testbench of that
-commit and with that of release 1.2. The engine's predate the changes named
-under Mutants.
+The figures come from sign-off's coverage group in the clean-clone CI run of
+commit ``abf7016`` (the top's were the same at ``9bbe432``).
 
 Sign-off gives no figure for each file, and none of the points that it
 reports as missed lies in the modules that release 1.2 changed. Counted from
@@ -1313,8 +1311,10 @@ CI runs coverage and mutants at both levels through the Makefile targets
 ``signoff-bench-LEVEL``, each with its own output folder. On 4 threads
 coverage takes about 1.5 minutes at each level, and mutants about 4 minutes
 on the engine and 8 minutes on the top. The top's mutants run in a second
-lane beside the other gates, so a clean-clone run of ``.ci/run`` at 44253ed
-took 12 minutes for its 30 gates. CI also runs the model's tests under
+lane beside the other gates, so a clean-clone run of ``.ci/run`` at
+``abf7016`` took 14 minutes for its 35 gates, with the spare check of the
+placed engine and its bad case among them, while the release run used 8
+other threads. CI also runs the model's tests under
 pytest (``model-tests``, about 20 seconds), which ``.ci/run`` installs when
 it is missing, and the bad cases of the pin table, the hand-off SDC and a
 floorplan that names the withdrawn macro. The ECO stages stay in the flow for

@@ -639,3 +639,47 @@ reached does not give.
      - 0
      - ECO top 24,806 cells, 128 added
      - :doc:`eco1`
+   * - 57
+     - 029b7f1
+     - vdec_engine
+     - whole sign-off of the engine with its 60 spare sets (layout byte-identical to the release's): 28 passed, record fails (figures of a new layout)
+     - +112.5
+     - 0
+     - +16.7
+     - -
+     - 0
+     - 34,002 cells and 660 spares, 53.2% utilization
+     - :doc:`respin`
+   * - 58
+     - 161f656
+     - vdec_top
+     - placement regions for the channel registers, register block and depuncturers, at placed and at final over three seeds of global placement; none kept
+     - +43 to +69 (mean at final)
+     - 0
+     - +10 to +12
+     - -
+     - -
+     - 4,688 to 5,111 rebuffers
+     - :doc:`respin`
+   * - 59
+     - 2fd2650 with the centred region
+     - vdec_top
+     - global routing of the region centred on the channel: GRT-0116, up to 165% near (183.5, 78.7) um
+     - -
+     - -
+     - -
+     - 3% of the die over 100%
+     - -
+     - -
+     - :doc:`respin`
+   * - 60
+     - d11ba28
+     - vdec_top
+     - whole sign-off of the first top of 1.2, stopped after 23 checks had passed and ir was open: its pins had moved from 1.0's places (189 of 257), found by pin-table-check, and the pins were frozen (af7b817)
+     - +52.7 (flow)
+     - 0
+     - +13.4 (flow)
+     - -
+     - -
+     - 25,759 cells and 363 spares
+     - :doc:`respin`
