@@ -369,10 +369,12 @@ the failure and the reason for it. ``make own-negative`` runs them all.
 Results
 -------
 
-The checks last ran in ``make signoff`` from a clean checkout of f065ae2
-(run 47 in :doc:`../runs/runs`, the release run), on the routed layouts of
-both levels (``OWN_STAGE`` = ``final``) with the flow's extraction for both
-corners, and with the two levels' sign-off runs of the same ``make signoff``.
+The checks last ran in ``make signoff`` from a clean checkout of ``abf7016``
+(run 61 in :doc:`../runs/runs`, the release run of release 1.2), on the
+routed layouts of both levels (``OWN_STAGE`` = ``final``) with the flow's
+extraction for both corners, and with the two levels' sign-off runs of the
+same ``make signoff``. The figures of release 1.0 (run 47) are in
+:doc:`../runs/closure`.
 
 .. list-table::
    :header-rows: 1
@@ -382,19 +384,20 @@ corners, and with the two levels' sign-off runs of the same ``make signoff``.
      - Figures
    * - Flat timing, ``func`` slow
      - pass
-     - setup WNS 75.0 ps, hold WNS 24.2 ps
+     - setup WNS 90.5 ps, hold WNS 25.7 ps
    * - Flat timing, ``func`` fast
      - pass
-     - setup WNS 285.5 ps, hold WNS 10.5 ps
+     - setup WNS 288.2 ps, hold WNS 10.8 ps
    * - Flat timing, ``shift`` slow
      - pass
-     - setup WNS 358.9 ps, hold WNS 24.2 ps
+     - setup WNS 767.3 ps, hold WNS 25.7 ps
    * - Flat timing, ``shift`` fast
      - pass
-     - setup WNS 752.4 ps, hold WNS 10.5 ps
+     - setup WNS 945.4 ps, hold WNS 10.8 ps
    * - Scan shift
      - pass
-     - 19 chains, each returns its pattern after exactly its length
+     - 19 chains, each returns its pattern after exactly its length; 273
+       spare flops left out, 60 in each engine and 33 at the top
    * - Reset simulation
      - pass
      - 325 core and 161 fabric samples from the third edge of reset on, none
@@ -404,24 +407,30 @@ corners, and with the two levels' sign-off runs of the same ``make signoff``.
      - 4 asynchronous flops, each feeding one flop of its own clock
    * - Engine utilization
      - pass
-     - 52.5% routed
+     - 53.2% routed, spares included
    * - Channels, outline, pin edges
      - pass
      - channels 11.83 um and 11.88 um, 405.65 x 185.76 um (2.18:1), 257 pins
    * - SLVT share
      - pass
-     - engine 1.0%, top 11.4%
+     - engine 1.5%, top 5.5%
    * - Cell counts
      - pass
-     - engine 33,210 (1.10 of the plan), top 24,678 (1.44), total 157,518
-       (1.15)
+     - engine 34,662 (1.15 of the plan), top 24,823 (1.45), total 163,471
+       (1.19), spares included
    * - IR-drop sum, sign-off's figures
      - miss, listed
-     - top 2.29% plus engine 0.30% = 2.59% on VSS
+     - top 2.28% plus engine 0.30% = 2.57% on VSS
    * - Static drop, engines spread over their pins
      - pass
-     - engine pins 1.19% (VDD) and 1.09% (VSS), top's cells 0.99% and 1.08%,
-       FIFO SRAMs 0.68% and 1.21%; with the engine's own drop 1.44% and 1.39%
+     - engine pins 1.19% (VDD) and 1.09% (VSS), top's cells 0.99% and 1.13%,
+       FIFO SRAMs 0.68% and 1.22%; with the engine's own drop 1.44% and 1.38%
+   * - Spare cells
+     - pass
+     - engine 16.01 um at worst (18 um allowed), top 26.33 um (28 um)
+   * - Pin table
+     - pass
+     - every pin of the routed top as in the pin table of release 1.0
 
 ``make signoff`` ends with a failure because ``check-targets`` misses the
 IR-drop sum, which ``signoff/pending`` lists with its cause.

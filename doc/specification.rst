@@ -1104,7 +1104,8 @@ and macros push off the tile's centre. The figures come from two builds of
 the same synthesized netlists (engine ``c9d4d741``, top ``b055f231``, by
 their SHA-256): without spares, the engine as routed for release 1.2's
 sign-off and the top placed on its views, and with spares, the engine routed
-and the top placed with stage ``spares``. The top was not routed with spares.
+and the top placed with stage ``spares``; the routed figures are those of the
+release run (run 61).
 
 .. list-table::
    :header-rows: 1
@@ -1133,9 +1134,9 @@ and the top placed with stage ``spares``. The top was not routed with spares.
    * - Worst design cell, placed
      - 15.96 um
      - 26.73 um
-   * - Worst design cell, routed
+   * - Worst design cell, routed (run 61)
      - 16.01 um
-     - not routed
+     - 26.33 um
    * - Spare cells, area
      - 660, 72.6 um2
      - 363, 39.9 um2

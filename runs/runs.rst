@@ -683,3 +683,14 @@ reached does not give.
      - -
      - 25,759 cells and 363 spares
      - :doc:`respin`
+   * - 61
+     - abf7016
+     - both
+     - release run of 1.2: make signoff from a clean checkout with --record; engine SIGNOFF PASS, top SIGNOFF OPEN (ir, tool:), own checks pass but the listed IR-drop sum; then make handoff handoff-readback RUN=61
+     - +129.8
+     - 0
+     - +10.7
+     - -
+     - 0
+     - engine 34,662 cells (660 spares), top 24,823 (363 spares)
+     - :doc:`respin`

@@ -11,52 +11,52 @@ holds the configuration and microcode. Each engine is a hardened partition
 (`vdec_engine`, eight 128x64 SRAMs of survivor memory), placed four times in
 the top (`vdec_top`, four 256x32 FIFO SRAMs).
 
-![The routed top of release 1.1 with its four engines](runs/vdec_top_eco1_routed.png)
+![The routed top of release 1.2 with its four engines](runs/vdec_top_routed.png)
 
-**Status: release 1.1, not signed off as a whole.** Release 1.1 adds a
-per-channel byte order of the decoded bits (`CHAN_CFG.BYTE_ORDER`) and a
-revision register at 0x010, made as a functional ECO of the routed top of
-release 1.0 (`vdec_top_eco1`): 128 cells added, no cell of 1.0 moved or
-removed. The engine partition is signed off (`SIGNOFF PASS`). The top of
-release 1.0 and the ECO top each pass every check of sign-off but the static
-IR-drop check (`SIGNOFF OPEN`, 28 and 29 checks passed): the check draws
-each engine's current at one point on each of its supply pins and reads
-1.79% (VDD) and 2.29% (VSS) at the engines against the top's 1.4%. The
-project's own check, with each engine's current drawn along its pins as the
-engine's own run draws it, reads 1.19% and 1.21%, and 1.44% and 1.39% with
-the engine's own drop added, within 2%. The figures of release 1.1 below come
-from run 56, `make signoff` from a clean checkout of commit `4606ee6` with 8
-threads and `--record`, which built and signed off both levels of 1.0 and
-then the ECO; those of release 1.0 from run 47. Later commits change
-documents and run records only. The releases are described in
-[doc/release.rst](doc/release.rst).
+**Status: release 1.2, not signed off as a whole.** Release 1.2 implements
+both levels again from the RTL: the byte order and revision register of
+release 1.1 now in the RTL, a register write in flight at a core reset that
+never takes effect after it, `REVISION` 0x0000_0102 from tie cells that a
+fix in metal only can change, and spare cells in both levels for such fixes.
+The pins, outline, grid and constraints are those of release 1.0. The engine
+is signed off (`SIGNOFF PASS`). The top passes every check of sign-off but
+the static IR-drop check (`SIGNOFF OPEN`, 28 checks passed), which draws each
+engine's current at one point on each of its supply pins and reads 1.78%
+(VDD) and 2.28% (VSS) against the top's 1.4%. The project's own check, with
+each engine's current drawn along its pins as the engine's own run draws it,
+reads 1.19% and 1.22% in the top and 1.44% and 1.38% with the engine's own
+drop, within 2%. The figures of release 1.2 come from run 61, `make signoff`
+from a clean checkout of commit `abf7016` with 8 threads and `--record`;
+those of release 1.1 from run 56 and of release 1.0 from run 47, both built
+from commit `4606ee6`. Later commits change documents and run records only.
+The releases are described in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs, their commits and records
 are in [runs/runs.rst](runs/runs.rst), the last ones in
-[runs/eco1.rst](runs/eco1.rst) and [runs/closure.rst](runs/closure.rst). The
-engine is the same in both releases.
+[runs/respin.rst](runs/respin.rst), [runs/eco1.rst](runs/eco1.rst) and
+[runs/closure.rst](runs/closure.rst). Releases 1.0 and 1.1 share the engine.
 
-| Target | Required | Release 1.0, run 47 | Release 1.1, run 56 |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +65.1 ps (engine), +96.6 ps (top) | +65.1 ps (engine), +92.8 ps (top) |
-| Hold, every corner | >= 0 | +9.7 ps (engine), +12.3 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top, fast corner) |
-| Throughput, sustained workload | 4 bits per cycle | 4.000 | 4.000, also with channels 1 and 2 in byte order 1 |
-| Latency, input pins to output pins | <= 1,060 cycles | 1,054 (16 cells); 812 in the eight-cell build (run 32) | 1,054 |
-| Decoded bits | bit-exact to the model, every standard | every bench run passes | every bench run passes, both byte orders |
-| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +75.0 ps, hold +10.5 ps; shift +358.9 / +10.5 ps | func setup +75.8 ps, hold +10.5 ps; shift +358.1 / +10.5 ps |
-| Power, sustained workload | stated | 41.43 mW each engine, 187.47 mW the block | 41.43 mW each engine, 187.47 mW the block |
-| Static IR drop | 0.6% engine + 1.4% top, 2% in all | engine 0.26% / 0.30%; top 1.79% / 2.29% by sign-off (**open**, `tool:`), 1.19% / 1.21% by the own check; in all 1.44% / 1.39% by the own check, 2.04% / 2.59% by sign-off's figures (**open**) | as release 1.0, on the ECO top (**open**, `tool:`) |
-| Transition of nets into and over the engines | <= 150 ps (derived in the specification) | 0 pins over | 0 pins over |
-| SLVT share | <= 28% of cells | 1.0% (engine), 11.4% (top) | 1.0% (engine), 11.4% (top) |
-| Engine utilization | 53% | 52.5% | the engine of 1.0 |
-| Outline | frozen at RTL freeze | 405.648 x 185.760 um (2.18:1), channels 11.83 and 11.88 um; engine 178.254 x 85.860 um | unchanged (sign-off frozen) |
-| Cells | requirements' estimate 27,000 per engine, 13,000 top, 121,000 in all; corrected plan 30,093, 17,150 and 137,522 | synthesized 30,093 and 17,150; placed 33,210 per engine (1.10 of the plan), 24,678 top (1.44), 157,518 in all (1.15), within 1.5 times | top synthesized 17,326, placed 24,806 (1.45), 157,646 in all (1.15) |
-| ECO: cells added, moved, removed | at most 160, 0, 0 (specification, Release 1.1 ECO) | | 128, 0, 0 |
-| ECO: nets rerouted | at most 500 | | 275 |
-| Coverage | 90% of lines and branches | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (ECO top) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (ECO top) |
+| Target | Required | Release 1.0, run 47 | Release 1.1, run 56 | Release 1.2, run 61 |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +65.1 ps (engine), +96.6 ps (top) | +65.1 ps (engine), +92.8 ps (top) | +112.5 ps (engine), +129.8 ps (top) |
+| Hold, every corner | >= 0 | +9.7 ps (engine), +12.3 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top) | +16.7 ps (engine), +10.7 ps (top, fast corner) |
+| Throughput, sustained workload | 4 bits per cycle | 4.000 | 4.000, also with channels 1 and 2 in byte order 1 | 4.000, as release 1.1 |
+| Latency, input pins to output pins | <= 1,060 cycles | 1,054 (16 cells); 812 in the eight-cell build (run 32) | 1,054 | 1,054 |
+| Decoded bits | bit-exact to the model, every standard | every bench run passes | every bench run passes, both byte orders | every bench run passes, register writes under core resets of 0.5 ns to 2.5 us included |
+| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +75.0 ps, hold +10.5 ps; shift +358.9 / +10.5 ps | func setup +75.8 ps, hold +10.5 ps; shift +358.1 / +10.5 ps | func setup +90.5 ps, hold +10.8 ps; shift +767.3 / +10.8 ps |
+| Power, sustained workload | stated | 41.43 mW each engine, 187.47 mW the block | as release 1.0 | 41.14 mW each engine, 186.18 mW the block |
+| Static IR drop | 0.6% engine + 1.4% top, 2% in all | engine 0.26% / 0.30%; top 1.79% / 2.29% by sign-off (**open**, `tool:`), 1.19% / 1.21% by the own check; in all 1.44% / 1.39% by the own check, 2.04% / 2.59% by sign-off's figures (**open**) | as release 1.0 (**open**) | engine 0.26% / 0.30%; top 1.78% / 2.28% by sign-off (**open**, `tool:`), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check, 2.03% / 2.57% by sign-off's figures (**open**) |
+| Transition of nets into and over the engines | <= 150 ps (derived in the specification) | 0 pins over | 0 pins over | 0 pins over (sign-off's electrical check) |
+| SLVT share | <= 28% of cells | 1.0% (engine), 11.4% (top) | 1.0% (engine), 11.4% (top) | 1.5% (engine), 5.5% (top) |
+| Engine utilization | 53% | 52.5% | the engine of 1.0 | 53.2%, spares included |
+| Outline and pins | frozen at RTL freeze | 405.648 x 185.760 um (2.18:1), channels 11.83 and 11.88 um; engine 178.254 x 85.860 um | unchanged (sign-off frozen) | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`) |
+| Cells | requirements' estimate 27,000 per engine, 13,000 top, 121,000 in all; corrected plan 30,093, 17,150 and 137,522 | synthesized 30,093 and 17,150; placed 33,210 per engine (1.10 of the plan), 24,678 top (1.44), 157,518 in all (1.15), within 1.5 times | top synthesized 17,326, placed 24,806 (1.45), 157,646 in all (1.15) | synthesized 30,093 and 17,443; placed 34,662 per engine (1.15), 24,823 top (1.45), 163,471 in all (1.19), spares included |
+| Spare cells | every design cell within reach of a complete set (specification, Spare cells) | | | 60 sets per engine, worst cell 16.0 um from a set (18 um allowed); 33 sets at the top, 26.3 um (28 um) |
+| ECO: cells added, moved, removed; nets rerouted | at most 160, 0, 0; at most 500 | | 128, 0, 0; 275 | |
+| Coverage | 90% of lines and branches | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (ECO top) | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (ECO top) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.0); 42 mutants of the changed modules, the two real survivors killed by new trials |
 
 The cell plan is corrected in [doc/specification.rst](doc/specification.rst)
 (Size): with 16 trellis cells, the only setting that decodes 4 bits per
@@ -67,30 +67,26 @@ cycle, the first synthesis of the frozen RTL gave 30,093 cells an engine and
 
 Every item below stands in `signoff/pending` with its figures and cause.
 
-- **The top's static IR-drop check (`vdec_top:ir` and `vdec_top_eco1:ir`,
-  `tool:`).** Sign-off's analysis ties each engine's current to the middle of
-  each of its M6 supply pins, while the layout draws it along the whole pin,
-  which the top crosses with M7 every 5.4 um. The check reads 1.79% (VDD)
-  and 2.29% (VSS) at those nodes on both tops, and read the same when it was
-  tried again with signoff 1.6d (run 48); before the M7 straps over the
-  engines were doubled it read 2.95% and 2.97%, and 10 to 14 mV of the
-  20.7 mV was the M6 between the node and the nearest strap. The own check
-  `ir-check` stands in, reading 1.19% and 1.21% in the top
-  ([doc/own_checks.rst](doc/own_checks.rst)).
-- **The IR-drop sum of the levels (`targets-ir-drop`,
-  `targets-ir-drop-eco1`).** On sign-off's figures it is 2.04% (VDD) and
-  2.59% (VSS) against 2%; by the own check it is 1.44% and 1.39%. Three
-  changes of the top's grid went into it: the M8 and M9 mesh at a 6.25 um
-  pitch under the bumps (run 19), the M7 pairs over the engines doubled (run
-  44), and the check with the engines drawn where they draw
-  ([runs/closure.rst](runs/closure.rst)). The ECO keeps the grid.
+- **The top's static IR-drop check (`vdec_top:ir`, `tool:`).** Sign-off's
+  analysis ties each engine's current to the middle of each of its M6 supply
+  pins, while the layout draws it along the whole pin, which the top crosses
+  with M7 every 5.4 um. The check reads 1.78% (VDD) and 2.28% (VSS) at those
+  nodes on the top of release 1.2 (run 61), as on the tops of 1.0 and 1.1,
+  and read the same when it was tried again with signoff 1.6d (runs 48 and
+  61); before the M7 straps over the engines were doubled it read 2.95% and
+  2.97%, and 10 to 14 mV of the 20.7 mV was the M6 between the node and the
+  nearest strap. The own check `ir-check` stands in, reading 1.19% and 1.22%
+  in the top ([doc/own_checks.rst](doc/own_checks.rst)).
+- **The IR-drop sum of the levels (`targets-ir-drop`).** On sign-off's
+  figures it is 2.03% (VDD) and 2.57% (VSS) against 2%; by the own check it
+  is 1.44% and 1.38%. Three changes of the top's grid went into it: the M8
+  and M9 mesh at a 6.25 um pitch under the bumps (run 19), the M7 pairs over
+  the engines doubled (run 44), and the check with the engines drawn where
+  they draw ([runs/closure.rst](runs/closure.rst)).
 
-The router's blanket buffering against crosstalk is off at the top since run
-37. The specification now derives a transition limit for nets into and over
-the engines from their coupling on M7 and the engines' input budget (Nets
-over the engines), the constraints state it, and the ordinary repair meets
-it. That took the top from 29,203 cells to 24,678 and setup from +64.5 ps to
-+96.6 ps.
+The placement region for the channel registers that the plan of release 1.2
+asked for was tried and not kept: none cut the targeted buffer classes while
+the write path's slack held ([runs/respin.rst](runs/respin.rst)).
 
 ## Building and testing
 
@@ -104,17 +100,16 @@ repository calls them through `tools/tools.mk`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI gates (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants at both levels and for the ECO (after its patches are applied to a clean copy), the engine through placement with its stage checks, equivalence of the placed netlist, the early sign-off runs, the floorplan and scan checker, the model's tests, and the negative cases |
+| `make test` | The CI gates (run by `.ci/run`): sign-off's lock, design, bench, coverage and mutants at both levels, the engine through placement with its stage checks and spare check, equivalence of the placed netlist, the early sign-off runs, the floorplan and scan checker, the model's tests, and the negative cases |
 | `make bench` | The twelve testbench runs in the simulator |
 | `make bench-eight-cell` | The eight-cell build of the engines, outside sign-off |
 | `make placed-engine placed-top` | Synthesis to detailed placement of each level |
 | `make final-engine final-top` | Through routing, fill and GDS |
-| `make signoff` | Every level of release 1.0 from a clean checkout to GDS, then the ECO of release 1.1 on the routed top of 1.0, the sign-off command on the engine, the top and the ECO, and the own checks on both tops (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make eco-final eco-gds eco-views` | The ECO of release 1.1: the patches of `eco/` applied to a copy of the sources, the patched top synthesized, and the routed top of release 1.0 edited stage by stage in `build/vdec_top_eco1` |
-| `make own-checks`, `make own-checks-eco` | Flat timing, scan shift, four-state reset simulation, reset structure, the targets and the static drop with the engines spread over their pins, on the top of 1.0 and on the ECO top |
-| `make eco-paths` | The paths into the output register before and after the ECO |
-| `make handoff handoff-readback RUN=name` | Every hand-off view of the engine, the top of 1.0 and the ECO top in `build/handoff/`, its manifest, and the read-back of the views in OpenROAD |
-| `make image-vdec_top`, `make eco-image` | The pictures of the routed levels, as committed in `runs/` |
+| `make signoff` | Both levels of release 1.2 from a clean checkout to GDS, the sign-off command on the engine and the top, and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); releases 1.0 and 1.1 are built by `make signoff` at commit `4606ee6` |
+| `make own-checks` | Flat timing, scan shift, four-state reset simulation, reset structure, the targets, the static drop with the engines spread over their pins, the spare cells' reach and the pin table |
+| `make eco-final eco-gds eco-views ECO=name` | The ECO stages for the next change on the routed top of release 1.2, with its patches in `eco/` (none is open) |
+| `make handoff handoff-readback RUN=name` | Every hand-off view of the engine and the top in `build/handoff/`, the spare-cell lists, the manifest, and the read-back of the views in OpenROAD |
+| `make image-vdec_top`, `make image-vdec_engine` | The pictures of the routed levels, as committed in `runs/` |
 
 `build/` is never committed; make it a link to a folder outside the checkout
 if the work tree is small. Every stage saves its database there and is redone
@@ -132,5 +127,5 @@ only when the contents of its inputs change.
 - [doc/integration.rst](doc/integration.rst) and
   [doc/kit_setup.rst](doc/kit_setup.rst): notes for chip integration and the
   kit set-up.
-- [doc/release.rst](doc/release.rst): releases 1.1 and 1.0, their views and open items.
+- [doc/release.rst](doc/release.rst): releases 1.2, 1.1 and 1.0, their views and open items.
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records.
