@@ -838,7 +838,17 @@ stands at the north end of the vertical channel (x from 206 to 210 um), about
 190 um east of its AHB-Lite pins, the channel registers and the east
 depuncturers lie along the spine, and the west engines' word registers sit in
 the east strip beside the merger, so those words cross 240 um of spine in one
-cycle.
+cycle. Release 1.2 places them the same way: a region that held the register
+block, the channel registers and the depuncturers together was tried and not
+kept (:doc:`../runs/respin`).
+
+The top's pins were placed by interface and edge in release 1.0, after a
+first placement of the cells had ordered them. From release 1.2 every signal
+pin keeps the layer, shape and place that release 1.0 gave it
+(``flow/settings/vdec_top_pins.tcl``, written by ``flow/pin_freeze.py`` from
+the routed top of release 1.0), so the chip's floorplan and connections hold
+for every release; the own check ``pin-table-check`` holds the routed top to
+the pin table of :doc:`integration`.
 
 The engine's outline is derived from its synthesized netlist: cell area, the
 growth of the scan flops, about five hold buffers on each SRAM input, 12%
