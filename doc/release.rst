@@ -1,6 +1,142 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 implements both levels again from the RTL. It carries the
+function of release 1.1 in the RTL (the ECO's patches folded into ``rtl/``,
+``tb/`` and ``design.json``, equal to the copy that release 1.1's ECO
+synthesized), mends the configuration bridge so that a register write in
+flight at a core reset never takes effect after it (F1 of
+:doc:`design_review`), reads ``REVISION`` 0x0000_0102 from tie cells that a
+fix in metal only can change, and holds spare cells in both levels. The
+levels, names, ports, pins (at the places of release 1.0), outline, grid,
+constraints and locked limits are those of release 1.0. The design files of
+the release are those of commit ``abf7016``. Releases 1.0 and 1.1 are rebuilt
+from the design files of release 1.1, commit ``4606ee6`` (Release 1.1 below).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+   * - Registers under reset
+     - A core register write in flight at a core reset never takes effect
+       after the reset; the transfer ends once, OKAY only if its access was
+       done before the reset. ``CHAN_CFG`` and ``PUNCT_SEGS`` always read 0
+       after a core reset. A read that ends OKAY returns the value read
+       before the reset. Microcode writes wait two fabric cycles longer
+       (:doc:`interface`, Requests that meet).
+   * - ``REVISION`` at 0x010
+     - 0x0000_0102. The minor field comes from pairs of tie cells kept by
+       name, for a fix in metal only (:doc:`integration`, Release 1.2).
+   * - ``CHAN_CFG.BYTE_ORDER``
+     - As release 1.1, now in the RTL.
+   * - Views of both levels
+     - New GDS, LEF, Liberty at three corners, netlist, SPEF at three
+       corners and SDC for both modes of ``vdec_engine`` and ``vdec_top``,
+       under their own names; pins, pin order, outline and port budgets of
+       release 1.0.
+   * - Spare cells
+     - 60 sets of 11 cells in each engine and 33 at the top, named
+       ``spare_*``, listed in ``vdec_engine_spares.csv`` and
+       ``vdec_top_spares.csv`` of the hand-off.
+   * - Scan
+     - Chains 16 and 17 have 1,866 flops each and chain 18 has 131 (release
+       1.1: 1,862, 1,866 and 129), the engines' chains 1,177 and 1,178 as
+       before. The spare flops are on no chain (273 in all). Patterns must be
+       generated again from the netlists of release 1.2.
+   * - Timing, power and drop
+     - Engine setup +112.5 ps, hold +16.7 ps, 41.14 mW; top setup +129.8 ps,
+       hold +10.7 ps, 186.18 mW for the block. The top's clock arrives 20 ps
+       earlier at its registers than in release 1.0 (core_clk 350.0 ps at
+       the slow corner), and the engines' views change with their new
+       layouts.
+
+Release run
+~~~~~~~~~~~
+
+Run 61 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``abf7016``. It built both levels from the RTL, signed them off
+and ran the own checks, in 43 minutes. Its layouts are byte for byte those
+of the main build of the same commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=30093 die_area_um2=15305 cell_area_um2=4897.4 power_mw=41.143 period_ns=1.111 setup_slack_ns=0.11252 hold_slack_ns=0.016703
+   SIGNOFF OPEN vdec_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=17443 die_area_um2=75353 cell_area_um2=3465.3 power_mw=186.18 period_ns=1.111 setup_slack_ns=0.12981 hold_slack_ns=0.01069
+   flat timing func slow: PASS setup WNS 90.5 ps TNS 0.0 ps, hold WNS 25.7 ps TNS 0.0 ps
+   flat timing func fast: PASS setup WNS 288.2 ps TNS 0.0 ps, hold WNS 10.8 ps TNS 0.0 ps
+   scan shift: 273 spare flops left out, 60 in each engine and 33 at the top
+   scan shift PASS: 19 chains, each gives its pattern back after exactly its length
+   spare check PASS: every design cell has a complete set within 18.0 um (worst 16.01 um)
+   spare check PASS: every design cell has a complete set within 28.0 um (worst 26.33 um)
+   pin table PASS: doc/pin_table.inc matches build/vdec_top/final.def
+   MISS targets-ir-drop: top 2.28% plus engine 0.30% = 2.57% on the worst rail, at most 2% (listed in signoff/pending)
+
+The figures lines are selections of the lines that the log prints ahead of
+each verdict. The own checks passed but for the IR-drop sum: flat timing in
+both modes at both corners (shift setup +767.3 ps), the scan shift, the
+four-state reset simulation, the reset structure, ``ir-check`` (1.44% and
+1.38% in all), the spare check on both routed levels and the pin table. The
+top's ``ir`` check, tried again with signoff 1.6d, read 1.775% (VDD) and
+2.276% (VSS) at the engines' nodes, against 1.788% and 2.293% on the top of
+release 1.0. ``make signoff`` therefore ends with a failure, as for releases
+1.0 and 1.1: the top is open on its IR drop, and the own target of the
+IR-drop sum misses, both listed in ``signoff/pending``. Every figure of
+release 1.2 in the README, in :doc:`integration` and in
+:doc:`../runs/respin` comes from this run or from the main build of the same
+commit, whose layouts are the same.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff handoff-readback RUN=61`` in the same checkout built the 22
+views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners,
+SDC for both modes) and the two spare lists into ``build/handoff/`` and read
+the views back in OpenROAD. The manifest (``runs/handoff_manifest.txt``)
+gives the tree as modified in one path, ``runs/signoff.csv``, which the
+release run's ``--record`` had just written and which no view reads. The
+read-back (``runs/handoff_readback.txt``) passed all 9 sessions in 8 minutes
+on 8 threads:
+
+.. code-block:: text
+
+   vdec_engine func slow: vdec_engine_slow.spef, setup +103.30 ps, hold +39.75 ps; routed database +103.30 and +39.75 ps (router, flow's constraints: +103.24 and +39.75 ps): match
+   vdec_top func fast: vdec_top_fast.spef, setup +305.50 ps, hold +10.77 ps; routed database +305.50 and +10.77 ps (router, flow's constraints: +284.90 and +10.78 ps): match
+   vdec_top LEF pins 259, layout pins 259, each with the layout's direction, layer and shape: match
+   readback PASS: 9 of 9 sessions
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figures
+     - Cause
+   * - Static IR-drop check of the top (``vdec_top:ir``)
+     - 1.78% VDD, 2.28% VSS by sign-off at the engines' nodes, against 1.4%;
+       1.19% and 1.22% by the own check ``ir-check``
+     - Sign-off ties each engine's current to the middle of each M6 supply
+       pin (``tool:`` row, as in releases 1.0 and 1.1)
+   * - IR-drop sum of the two levels (``targets-ir-drop``)
+     - 2.03% VDD, 2.57% VSS on sign-off's figures, against 2%; 1.44% and
+       1.38% by the own check
+     - The top's figure of the row above
+   * - Placement region of the channel registers
+     - not kept; the targeted class holds 400 rebuffers (240 in release 1.0,
+       263 to 376 over three seeds on one netlist)
+     - No region cut the targeted classes while the write path's slack held
+       (:doc:`../runs/respin`)
+
 Release 1.1
 -----------
 
@@ -86,14 +222,14 @@ Hand-off views
 ``make handoff handoff-readback RUN=56`` in the same checkout built the 33
 views of the engine, the top of release 1.0 and the ECO top into
 ``build/handoff/`` and read them back in OpenROAD. The manifest
-(``runs/handoff_manifest.txt``) says that the engine's and the top's views
+(``runs/handoff_manifest.txt`` at commit ``6d86d31``) says that the engine's and the top's views
 are those of release 1.0 and that the ECO's files name the cell
 ``vdec_top``. It gives the tree as modified in one path, ``runs/signoff.csv``,
 which the release run's ``--record`` had just written and which no view
 reads. The engine's and the top's views of release 1.0 have the checksums of
 run 47's manifest, GDS included.
 
-The read-back (``runs/handoff_readback.txt``) passed all 14 sessions in 15
+The read-back (``runs/handoff_readback.txt`` at ``6d86d31``) passed all 14 sessions in 15
 minutes on 8 threads, the five sessions of the ECO among them:
 
 .. code-block:: text
@@ -173,11 +309,11 @@ Hand-off views
 ``make handoff handoff-readback RUN=47`` in the same checkout built the 22
 views of both levels into ``build/handoff/`` and read them back in OpenROAD
 (:doc:`integration`, Views). Its manifest, generated by
-``flow/handoff_manifest.py``, is committed as ``runs/handoff_manifest.txt``;
-the views are not committed. The GDS files are written without time stamps,
+``flow/handoff_manifest.py``, was committed as
+``runs/handoff_manifest.txt`` (at ``1395c02``); the views are not committed. The GDS files are written without time stamps,
 so the same layout gives the same checksum.
 
-The read-back (``runs/handoff_readback.txt``, copied from
+The read-back (``runs/handoff_readback.txt`` at ``1395c02``, copied from
 ``build/handoff/readback.txt`` of that run) passed all nine sessions. The
 views timed in OpenSTA gave the same slack as the routed databases under the
 same constraints at every corner and mode, for example:
