@@ -64,8 +64,8 @@ Spare cells
 
 The engine was built with its 60 sets (660 cells) from the same synthesized
 netlist as before, and run 57 signed it off on the layout that ``make``
-builds at 029b7f1 (the helper build and the main build gave the same DEF and
-GDS, byte for byte):
+builds at 029b7f1 (a build in a separate folder and the main build gave the
+same DEF and GDS, byte for byte):
 
 .. code-block:: text
 
