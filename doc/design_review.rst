@@ -452,8 +452,9 @@ microcode writes ending OKAY only once the engine holds the word.
      - medium
      - The core half's read data has no reset. The interface states that a
        read that ends OKAY returns the value read before the reset.
-     - Not covered by a bench run: the runs reset the core during writes
-       only
+     - Bench run ``ahb``, ``bridge_resets``: ``CHAN_CFG`` and microcode
+       reads met by core resets of 0.5 and 8 ns, each read that ends OKAY
+       checked against the value held before the reset
    * - B3
      - The AHB-Lite section said that a core register transfer ends with
        ERROR when the core-reset flag rises before it ends, and the rows of
