@@ -260,6 +260,7 @@ fabric reset, and the latency and throughput were found sound.
        needs the cleared value writes the register again. The RTL is not
        changed, because release 1.0 behaves the same way for every core
        register write and the ECO changes no function of release 1.0.
+       Fixed in the RTL of release 1.2 (rows S1 and S2 below).
      - No bench run. The ``resets`` runs of both releases reset the core
        during a write only while a ``MICROCODE`` write is in flight, for
        eight fabric cycles or more, and the short pulse was simulated only
