@@ -252,4 +252,6 @@ wrote the hand-off (:doc:`../doc/release`, Release 1.2).
 What did not run: the top's sign-off with ``[frozen]`` against the top of
 release 1.0, because 1.2 is a new implementation and no cell is frozen; the
 fix from the spares of :doc:`../doc/specification` was worked out on the
-layout, not made.
+layout, not made; and the ECO stages, which wait for the next change, were
+not run on the routed top of release 1.2, because no patch is open in
+``eco/``.
