@@ -56,6 +56,10 @@ if {[info exists ::env(LIKE_NETLIST)]} {
 set_keep_registers
 set_design_rules -same_polarity
 
+# the revision's tie cells keep their names for a metal-only fix, the unused
+# cell of each pair too
+set_dont_touch [get_cells -hierarchical *u_revision_minor*]
+
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 if {[info exists ::env(LIKE_CHOICES)]} {
