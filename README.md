@@ -27,8 +27,9 @@ each engine's current drawn along its pins as the engine's own run draws it,
 reads 1.19% and 1.22% in the top and 1.44% and 1.38% with the engine's own
 drop, within 2%. The figures of release 1.2 come from run 61, `make signoff`
 from a clean checkout of commit `abf7016` with 8 threads and `--record`;
-those of release 1.1 from run 56 and of release 1.0 from run 47, both built
-from commit `4606ee6`. Later commits change documents, run records and the
+those of release 1.1 from run 56 (commit `4606ee6`, which also rebuilds
+release 1.0 byte for byte) and those of release 1.0 from run 47 (commit
+`f065ae2`). Later commits change documents, run records and the
 ECO stages' synthesis script, which `make signoff` does not run.
 The releases are described in [doc/release.rst](doc/release.rst).
 
