@@ -8,9 +8,10 @@ holds the configuration, the puncture programs and the microcode. This page
 gives everything that is visible at the ports and registers. The algorithm and
 the exact schedule are in :doc:`specification`.
 
-The page describes release 1.2. What release 1.1 added to release 1.0 is
-marked "(release 1.1)", and what release 1.2 changes "(release 1.2)";
-everything else holds for all three releases.
+The page describes release 1.3. What release 1.1 added to release 1.0 is
+marked "(release 1.1)", what release 1.2 changes "(release 1.2)", and what
+release 1.3 adds "(release 1.3)"; everything else holds for all four
+releases.
 
 Clocks and resets
 -----------------
@@ -290,17 +291,19 @@ constants):
      - ``IRQ_STATUS``
      - RW1C
      - [3:0] ``FRAME_DONE``: the last word of a frame of channel c has left.
-       [7:4] ``PROTOCOL``: a beat of channel c was discarded. Writing 1
-       clears a bit.
+       [7:4] ``PROTOCOL``: a beat of channel c was discarded.
+       [8] ``CORE_READY`` (release 1.3): the core domain has left a reset
+       (see Core ready). Writing 1 clears a bit.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
-     - [7:0] enables of the ``IRQ_STATUS`` bits.
+     - [8:0] enables of the ``IRQ_STATUS`` bits (bit 8 from release 1.3).
    * - 0x010
      - ``REVISION`` (release 1.1)
      - RO
-     - 0x0000_0102: [15:8] major revision, 1, and [7:0] minor revision, 2.
-       [31:16] are 0. Release 1.1 reads 0x0000_0101.
+     - 0x0000_0103: [15:8] major revision, 1, and [7:0] minor revision, 3.
+       [31:16] are 0. Release 1.2 reads 0x0000_0102 and release 1.1
+       0x0000_0101.
 
 ``REVISION`` is not affected by either reset and can be read from the first
 transfer that the fabric domain serves after a fabric reset. Addresses 0x014
@@ -309,12 +312,15 @@ to 0x0FC end with ERROR in releases 1.1 and 1.2.
 From release 1.2 the eight bits of the minor revision come from tie cells
 that the layout keeps under their own names
 (``u_register_block.u_ahb_slave.u_revision_minor``, see
-:doc:`integration`). Each bit has a pair of tie cells side by side, one
-high and one low, and is wired to the one that gives its value. A later fix
-made in metal only on the layout of 1.2 sets the next minor revision by
-moving the wires of the bits that change to the other cell of their pair, so
-software can tell such a fix from release 1.2. The major revision and the
-upper bits are constants of the logic.
+:doc:`integration`). Synthesis gives each bit a pair of tie cells, one high
+and one low, but the routed top of 1.2 holds only the cell of each pair that
+drives its bit (the low cells of bits 0 and 2 to 7 and the high cell of
+bit 1), because the scan stitching of 1.2 removes tie cells that have no
+load. A fix made in metal only on the layout of 1.2 sets the next minor
+revision by wiring each bit that changes to a tie cell of the other value
+that is there. Release 1.3 wires bit 0 to the high cell of bit 1, so software
+can tell the fix from release 1.2. The major revision and the upper bits are
+constants of the logic.
 
 In release 1.0 the address 0x010 is not in the register map, and a transfer
 to it ends with ERROR. A processor usually takes an ERROR response as a bus
@@ -484,6 +490,19 @@ Requests that meet
      - An address phase that the bus completes at the fourth ``fabric_clk``
        edge after ``fabric_rst_n`` rises, or later, is served normally. One
        completed at an earlier edge falls in the reset and ends with ERROR.
+   * - ``CORE_READY`` set at the edge at which a write of ``IRQ_STATUS``
+       with bit 8 set takes effect (release 1.3)
+     - The set wins: the bit stays 1, as for the other ``IRQ_STATUS`` bits
+       when an event meets a write that clears it.
+   * - ``CORE_READY`` set at the edge at which a write of ``IRQ_ENABLE``
+       takes effect (release 1.3)
+     - ``irq`` follows the written enable at that edge: it rises there if
+       the write sets bit 8, and stays low for ``CORE_READY`` if it clears
+       it.
+   * - Core reset inside a fabric reset (release 1.3)
+     - ``CORE_READY`` is set only if ``STATUS.CORE_RESET`` is still 1 when
+       the fabric domain leaves reset, at the edge at which it then reads 0.
+       A core reset that ends earlier is not reported.
 
 Reset of one domain alone
 -------------------------
@@ -515,3 +534,29 @@ lengths and the microcode are held. The fabric registers are not affected.
 A fabric reset clears ``IRQ_STATUS`` and ``IRQ_ENABLE`` and abandons a
 transfer in flight, which ends with ERROR after the reset. Decoding goes on,
 and events that arrive during the reset are lost.
+
+Core ready (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software that resets the core domain alone learns that the core accepts
+transfers again from ``IRQ_STATUS.CORE_READY`` (bit 8), or from ``irq`` when
+``IRQ_ENABLE`` bit 8 is set, instead of polling ``STATUS.CORE_RESET``. The
+bit follows the core-reset flag as the fabric domain sees it: it is set at
+the ``fabric_clk`` edge at which the flag is seen clear after it was seen set
+since the fabric domain last left reset. That is the edge from which
+``STATUS.CORE_RESET`` reads 0, so the first transfer that reads
+``STATUS.CORE_RESET`` as 0 reads ``CORE_READY`` as 1, ``irq`` rises at that
+same edge when enabled, and a core register transfer whose address phase
+completes there is served.
+
+- A fabric reset clears the bit and never sets it, whatever the flag was
+  before the reset. A read of ``IRQ_STATUS`` in the first transfer after a
+  fabric reset alone returns 0.
+- Core resets that the flag does not separate count as one. Two
+  ``core_rst_n`` pulses whose flag periods overlap (for example two pulses
+  of 0.5 ns 2.2 ns apart) set the bit once, at the edge at which the flag is
+  seen clear after the second.
+- Writing 1 to bit 8 of ``IRQ_STATUS`` clears it, and writing 0 leaves it.
+  Requests that meet gives the outcome where a set meets a write of
+  ``IRQ_STATUS`` or ``IRQ_ENABLE``.
+- Releases 1.0 to 1.2 read bit 8 of both registers as 0.
