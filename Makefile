@@ -187,9 +187,11 @@ handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(1))
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc))
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
-# the spare cells of each level, listed from its routed DEF
-SPARE_LEVELS := $(filter $(HANDOFF_LEVELS),vdec_engine vdec_top)
+# the spare cells of each level, listed from its routed DEF, each marked
+# used or free by its connections
+SPARE_LEVELS := $(filter $(HANDOFF_LEVELS),vdec_engine vdec_top vdec_top_eco2)
 SPARE_LEFS_vdec_top = $(B)/vdec_engine/vdec_engine.lef
+SPARE_LEFS_vdec_top_eco2 = $(B)/vdec_engine/vdec_engine.lef
 HANDOFF_VIEWS += $(foreach level,$(SPARE_LEVELS),$(HANDOFF)/$(level)/$(level)_spares.csv)
 
 # a level's views: its name in the hand-off and its build folder, then its cell
@@ -456,7 +458,8 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
   signoff-coverage-vdec_engine signoff-coverage-vdec_top signoff-mutants-vdec_engine signoff-mutants-vdec_top \
   bench synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
-  signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative \
+  signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative spare-used-negative \
+  scan-shift-used-negative flat-timing-unclocked-negative \
   reset-check reset-check-negative \
   reset-structure-synth reset-structure-negative check-targets-negative model-tests pin-table-negative handoff-sdc-negative \
   eco-source-negative check-targets-eco-negative handoff-cell-negative
@@ -606,17 +609,38 @@ flat-timing-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
 	$(call own_expect_failure,$(call flat_run,func,slow,tests/cases/flat_timing_uncertainty/vdec_top.sdc,$(OWN)/negative/flat) \
 	  || { cat $(OWN)/negative/flat/func.slow.log; false; },setup misses across the levels,FAIL setup WNS -)
 
-# scan shift
-SCAN_SHIFT = python3 flow/scan_shift.py --top-netlist $(call own_netlist,vdec_top) --engine-netlist $(call own_netlist,vdec_engine) \
-  --top-chains $(own_folder_vdec_top)/scan_chains.txt --engine-chains $(own_folder_vdec_engine)/scan_chains.txt \
-  --kit-cells $(KIT_DIR)/verilog/stdcell --models $(MODELS) --bench $(OWN_TB)/vdec_scan_tb.sv --run "$(SIM_RUN)"
+# the gap check of flat timing (flow/timing_gaps.tcl) on a small netlist
+FLAT_USED_CASE := tests/cases/spare_flop_used_unclocked
 
-scan-shift: $(foreach level,$(LEVELS),$(call own_netlist,$(level))) $(OWN_SOURCE)
+flat-timing-unclocked-negative:
+	@mkdir -p $(OWN)/negative/gaps
+	$(call own_expect_failure,CORNER=slow GAPS_TOP=vdec_top GAPS_NETLIST=$(FLAT_USED_CASE)/vdec_top.v \
+	  GAPS_SDC=$(FLAT_USED_CASE)/vdec_top.sdc GAPS_REPORT=$(OWN)/negative/gaps/vdec_top.gaps.txt \
+	  $(PNR_RUN) -log $(OWN)/negative/gaps/vdec_top.log \
+	  flow/check_gaps.tcl,a used spare flop on its tied clock,used spare flop spare_0_flop has no clock)
+
+# scan shift
+# the top's netlist and chains follow OWN_TOP, or are given alone
+SCAN_TOP_NETLIST = $(call own_netlist,vdec_top)
+SCAN_TOP_CHAINS = $(own_folder_vdec_top)/scan_chains.txt
+SCAN_CELLS = --kit-cells $(KIT_DIR)/verilog/stdcell --models $(MODELS) --bench $(OWN_TB)/vdec_scan_tb.sv --run "$(SIM_RUN)"
+SCAN_SHIFT = python3 flow/scan_shift.py --top-netlist $(SCAN_TOP_NETLIST) --engine-netlist $(call own_netlist,vdec_engine) \
+  --top-chains $(SCAN_TOP_CHAINS) --engine-chains $(own_folder_vdec_engine)/scan_chains.txt $(SCAN_CELLS)
+
+scan-shift: $(SCAN_TOP_NETLIST) $(call own_netlist,vdec_engine) $(OWN_SOURCE)
 	$(SCAN_SHIFT) --out $(OWN)/scan
 
 scan-shift-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
 	$(call own_expect_failure,$(SCAN_SHIFT) --out $(OWN)/negative/scan \
 	  --adjust tests/cases/scan_length_off_by_one/adjust.txt,chain lengths one flop off,scan shift FAIL: 2 of 19 chains)
+
+SCAN_USED_CASE := tests/cases/spare_flop_used_unchained
+
+scan-shift-used-negative:
+	$(call own_expect_failure,python3 flow/scan_shift.py --top-netlist $(SCAN_USED_CASE)/vdec_top.v \
+	  --engine-netlist $(SCAN_USED_CASE)/vdec_engine.v --top-chains $(SCAN_USED_CASE)/vdec_top_chains.txt \
+	  --engine-chains $(SCAN_USED_CASE)/vdec_engine_chains.txt $(SCAN_CELLS) \
+	  --out $(OWN)/negative/scan_used,a used spare flop left off the chains,spare flop spare_0_flop is used)
 
 # reset simulation
 RESET_CHECK = python3 flow/reset_check.py --design $(BENCH_DESIGN) --bench $(OWN_TB)/vdec_reset_tb.sv --models $(MODELS) \
@@ -664,17 +688,23 @@ SPARE_CHECK = python3 flow/spare_check.py
 spare-check-engine: $(B)/vdec_engine/placed.odb
 	$(SPARE_CHECK) --def $(B)/vdec_engine/placed.def --lef $(OWN_LEFS) --settings flow/settings/vdec_engine.tcl
 
+# the top's settings follow OWN_TOP: an ECO's file adds the distance for
+# cells near the sets that the fix used
 spare-check:
 	@failed=0; \
 	$(SPARE_CHECK) --def $(call own_def,vdec_engine) --lef $(OWN_LEFS) \
 	  --settings flow/settings/vdec_engine.tcl || failed=1; \
 	$(SPARE_CHECK) --def $(call own_def,vdec_top) --lef $(OWN_LEFS) $(B)/vdec_engine/vdec_engine.lef \
-	  --settings flow/settings/vdec_top.tcl || failed=1; \
+	  --settings flow/settings/$(OWN_TOP).tcl || failed=1; \
 	exit $$failed
 
 spare-check-negative:
 	$(call own_expect_failure,$(SPARE_CHECK) --def tests/cases/spare_set_incomplete/vdec_engine.def --lef $(OWN_LEFS) \
 	  --settings flow/settings/vdec_engine.tcl,a set without its flop,spare check FAIL: 1 of 3 design cells)
+
+spare-used-negative:
+	$(call own_expect_failure,$(SPARE_CHECK) --def tests/cases/spare_set_used/vdec_top.def --lef $(OWN_LEFS) \
+	  --settings tests/cases/spare_set_used/settings.tcl,a used set counted as free,spare check FAIL: 2 of 2 design cells near)
 
 # every check runs, whatever the ones before it gave
 OWN_CHECKS := flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check pin-table-check
@@ -685,8 +715,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS: $(OWN_CHECKS)"
 
-own-negative: flat-timing-negative scan-shift-negative reset-check-negative reset-structure-negative check-targets-negative \
-  check-targets-eco-negative ir-check-negative spare-check-negative
+own-negative: flat-timing-negative flat-timing-unclocked-negative scan-shift-negative scan-shift-used-negative \
+  reset-check-negative reset-structure-negative check-targets-negative check-targets-eco-negative ir-check-negative \
+  spare-check-negative spare-used-negative
 
 # an ECO's keys, on the same case: the engine's utilization is left out,
 # so five of six are missed
@@ -699,10 +730,10 @@ check-targets-eco-negative:
 	  --engine-report tests/cases/targets_miss/engine_report.json \
 	  --top-report tests/cases/targets_miss/top_report.json,the ECO on a layout that misses five of its targets,$(ECO_TARGETS_MISSED))
 
-.PHONY: flat-timing flat-timing-negative scan-shift scan-shift-negative reset-check reset-check-negative \
-  reset-structure-synth reset-structure reset-structure-negative \
+.PHONY: flat-timing flat-timing-negative flat-timing-unclocked-negative scan-shift scan-shift-negative \
+  scan-shift-used-negative reset-check reset-check-negative reset-structure-synth reset-structure reset-structure-negative \
   check-targets check-targets-negative check-targets-eco-negative spare-check-engine spare-check spare-check-negative \
-  own-checks own-negative
+  spare-used-negative own-checks own-negative
 
 # static drop across the levels
 # the top's grid with each engine drawn over its supply pins as its own

@@ -20,8 +20,8 @@ prints, which has no colon because the item belongs to the project.
      - Script
      - Key in ``signoff/pending``
    * - ``flat-timing``
-     - ``flow/flat_timing.tcl`` (and ``flow/flat_parasitics.tcl`` before
-       routing)
+     - ``flow/flat_timing.tcl`` with ``flow/timing_gaps.tcl`` (and
+       ``flow/flat_parasitics.tcl`` before routing)
      - ``flat-timing``
    * - ``scan-shift``
      - ``flow/scan_shift.py`` with ``tb/vdec_scan_tb.sv``
@@ -99,12 +99,19 @@ A run fails on any of the following:
 * negative setup or hold slack;
 * a driver with loads whose net has no parasitics (tie cells aside);
 * an unclocked register or an untimed endpoint (``check_setup``), inputs
-  that the design leaves unconnected aside;
+  that the design leaves unconnected and unused spare flops aside;
 * a cell without a timing view other than taps, fillers and decaps.
 
 The unclocked check guards shift mode, in which ``scan_en`` holds the test
 enable of every clock gate at 1. A timer that passes no clock edge through
 such a gate would leave the gated registers untimed without an error.
+
+The spare flops keep their clock on a tie net until a fix uses them.
+``flow/timing_gaps.tcl`` tells the unused ones by their connections, with
+the rule of the scan-shift check below, and leaves out their pins. A used
+spare flop is timed like any other register, so one left on its tied clock
+is an unclocked register and fails the run, which names it. Each run prints
+the unused spare flops left out and how many used spare flops are timed.
 
 Each run writes ``build/own/flat/MODE.CORNER.txt`` with its figures and the
 five worst paths of each group for setup and hold.
@@ -127,6 +134,16 @@ The top and engine netlists are simulated together, and the engine chains
 are shifted from the top's ports. Chain lengths come from
 ``build/vdec_engine/scan_chains.txt`` (chains 4e to 4e+3 of engine e) and
 ``build/vdec_top/scan_chains.txt`` (chains 16 to 18).
+
+Before the simulation the check counts, in each netlist, the scan flops that
+must be on a chain: every scan flop but the unused spare flops. A spare flop
+(``spare_N_flop``) is unused while its ``CLK``, ``D``, ``SE`` and ``SI`` are
+on tie nets of its own set (``spare_N_tie_low_out`` or
+``spare_N_tie_high_out``) and its ``QN`` is open or on a net that reaches
+nothing else. The name gives only the set. A used spare flop counts toward
+the chains, and one whose ``SE`` or ``SI`` is still tied fails the check as a
+flop on no chain. The count must equal the sum of the chain lengths, and the
+check prints the used and unused spare flops of each level.
 
 The kit models only its RVT cells. The LVT and SLVT models are the RVT ones
 renamed at run time under ``build/own/scan/cells``. The clock gate and the
@@ -269,6 +286,63 @@ The check leaves out the following:
 * The bumps and the package. The feed points are ideal sources.
 * Other corners and workloads.
 
+Spare cells
+-----------
+
+``flow/spare_check.py`` reads the components and nets of a level's DEF, the
+kit's LEF and the level's settings. Each set ``spare_N_*`` is judged by the
+connections of its members. Their names give only the set and the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Member
+     - Used when
+   * - Gate or flop
+     - An input is not on ``spare_N_tie_low_out`` or ``spare_N_tie_high_out``
+       of its own set (an open input included), or an output is on a net
+   * - Tie cell
+     - Its output is on a net other than its own tie net, or that net reaches
+       a pin outside the set
+
+A set is free when it holds every member that the settings name and none of
+them is used. Every design cell must have a free set within
+``spare_distance`` of the level's settings (18 um in the engine, 28 um at the
+top), from the cell's centre to the centre of the set's farthest member in
+Manhattan distance. Design cells are the placed standard cells outside the
+sets. Taps, fill, decaps and macros are left out. An incomplete set is named
+and serves no cell. A spare that is not fixed, a member that the settings do
+not name, a missing file or an unread component or net fails the check.
+
+A fix in metal only takes the sets nearest to its cells, so the design cells
+around them lose their nearest set, and no later fix in metal can give it
+back. A design cell is near a used set when its nearest complete set,
+counting used sets as free, is a used one. Its distance is still taken to
+the nearest free set. Where the settings give ``spare_distance_near_used``,
+these cells are held to it and every other cell to ``spare_distance``.
+Otherwise every cell is held to ``spare_distance``, so a level with a used
+set near the design's cells fails. ``flow/settings/vdec_top_eco2.tcl`` gives
+it for the fixed top of release 1.3, at 80 um until the worst distance on
+that layout is measured, with the 28 um of release 1.2 for every other cell.
+
+The check prints each used set with its used members and the nets that make
+them used (for example ``flop (CLK on clknet_leaf_8_fabric_clk, D on
+_01416_)``), the number of design cells near used sets with the worst of
+them, the worst cell elsewhere, and one ``PASS`` or ``FAIL`` line. Release 1.2
+has no used set.
+
+``--near PATTERN`` ranks the free sets nearest to the design cells whose
+names match, for a fix. ``--list FILE`` writes the hand-off's spare list
+(``LEVEL_spares.csv``), one row for each spare cell: set, name, kind, master,
+lower-left corner in um, orientation and ``used`` or ``free``. A member of a
+used set that no fix touched is listed as free and stays tied.
+
+The spare check differs from scan shift and flat timing in one case. A
+spare flop with its inputs tied and its ``QN`` on a net that reaches nothing
+counts as used for the spare check, which judges what a later fix can still
+take, and as unused for the other two, because it can neither shift nor
+capture.
+
 Targets
 -------
 
@@ -322,6 +396,12 @@ the top's targets on the ECO's layout under keys that end in ``-NAME``, so a
 miss of the ECO is listed apart from the same miss of the release, and it
 leaves the engine's utilization to the release's own check.
 
+``spare-check`` reads the top's settings from ``flow/settings/OWN_TOP.tcl``,
+and the hand-off lists the spares of ``vdec_top_eco2`` when it is one of the
+hand-off's levels. ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS`` give the
+scan-shift check a top netlist and chain file of their own, where the ECO's
+chain file is not ``build/OWN_TOP/scan_chains.txt``.
+
 Release 1.1 was checked this way on its ECO top (``vdec_top_eco1``, run 56,
 :doc:`release`). Its patches are folded into the sources of release 1.2, so
 no ECO is open and ``make own-checks`` judges the release's own top.
@@ -365,6 +445,27 @@ the failure and the reason for it. ``make own-negative`` runs them all.
      - ``ir_engine_overload``: an engine report of 414.3 mW, ten times the
        engine's power
      - The engine pins on VDD miss
+   * - ``spare-check-negative``
+     - ``spare_set_incomplete``: an engine layout whose east set has no flop
+     - One of three design cells has no complete set within 18 um
+   * - ``spare-used-negative``
+     - ``spare_set_used``: two sets of four members and a settings file of
+       the case, the west set's flop with its ``D`` on a design net and its
+       NAND driving a design cell. Both sets are complete by name.
+     - The two design cells near the west set have no free set within 18 um
+   * - ``scan-shift-used-negative``
+     - ``spare_flop_used_unchained``: a top whose spare flop is clocked and
+       drives ``irq`` with its ``SE`` and ``SI`` still tied, and chain files
+       that hold the design's flops
+     - The used spare flop is on no chain
+   * - ``flat-timing-unclocked-negative``
+     - ``spare_flop_used_unclocked``: a top whose used spare flop stays on its
+       tied clock, so that every untimed pin is one of its own, checked by
+       ``flow/check_gaps.tcl``, which runs the gap check of flat timing
+     - The used spare flop has no clock
+
+The last three run in CI beside ``spare-check-negative``, each in about a
+second. None of their faults is seen by the rules by name of release 1.2.
 
 Results
 -------

@@ -162,45 +162,19 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 # unclocked registers and untimed endpoints
 # a timer that takes no clock through a clock gate with its test enable held
 # at 1 leaves the gated registers of shift mode untimed, and this catches it.
-# An input that the design leaves unconnected (hprot, hburst) is listed as an
-# unconstrained endpoint once the clock tree is built, but has no path.
-# The clock pins of the spare flops are tied low until a fix uses them and
-# are left out by name.
+# The spare flops that no fix uses keep their clock pins tied low and are left
+# out by their connections (flow/timing_gaps.tcl). A used spare flop is timed
+# like any other register, and one left on its tied clock fails here.
+source [file join [file dirname [info script]] timing_gaps.tcl]
 set gaps [file rootname $report].gaps.txt
-check_setup -verbose -no_clock -unconstrained_endpoints > $gaps
-set warnings 0
-set names 0
-set gap_count 0
-set spare_pins 0
-set channel [open $gaps]
-foreach line [split [read $channel] \n] {
-  if {[string match Warning:* $line]} {
-    incr warnings
-    continue
-  }
-  set name [string trim $line]
-  if {$name eq ""} {
-    continue
-  }
-  incr names
-  if {[string match spare_* [file tail [file dirname $name]]]} {
-    incr spare_pins
-    continue
-  }
-  set port [get_ports -quiet $name]
-  if {$port ne "" && [get_property $port direction] eq "input"} {
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq "" || [get_pins -quiet -of_objects $net -filter "direction == input"] eq ""} {
-      continue
-    }
-  }
-  incr gap_count
+set gap_result [timing_gaps $gaps]
+set gap_count [dict get $gap_result gaps]
+set unclocked_spares [dict get $gap_result unclocked]
+puts "flat timing $mode $corner: spare flops [dict get $gap_result unused] unused and left out\
+  ([dict get $gap_result spare_pins] pins), [dict get $gap_result used] used, [dict get $gap_result timed] of them timed"
+foreach name $unclocked_spares {
+  puts "flat timing $mode $corner: used spare flop $name has no clock"
 }
-close $channel
-if {$warnings > 0 && $names == 0} {
-  set gap_count $warnings
-}
-puts "flat timing $mode $corner: $spare_pins pins of spare flops left out"
 
 # verdict
 set faults {}
@@ -209,6 +183,9 @@ if {$setup_wns < 0} {
 }
 if {$hold_wns < 0} {
   lappend faults "hold"
+}
+if {[llength $unclocked_spares] > 0} {
+  lappend faults "used spare flops without a clock [llength $unclocked_spares]"
 }
 if {$gap_count > 0} {
   lappend faults "$gap_count constraint gaps in [file tail $gaps]"

@@ -10,6 +10,9 @@ from pathlib import Path
 ENGINES = 4
 ENGINE_CHAINS = 4
 TOP_CHAINS = (16, 17, 18)
+SCAN_FLOP = r"SDF\w+"
+SCAN_INPUTS = ("CLK", "D", "SE", "SI")
+SCAN_OUTPUTS = ("QN",)
 CELL_FILES = (
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -58,27 +61,88 @@ def top_lengths(engine_file, top_file):
     return lengths
 
 
-# Every scan flop of a netlist is on a chain but the spares, which stay on no
-# clock and no chain until a fix uses them and are left out by name.
+# The instances of a netlist, each with its pins and the nets on them, and
+# the number of connections of each net, a port counting as one.
+def read_netlist(path):
+    text = Path(path).read_text(errors="replace")
+    statement = re.compile(r"^\s*(\S+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);\s*$", re.S | re.M)
+    connection = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)")
+    name = re.compile(r"\\\S+|(?<!['\w$])[A-Za-z_][\w$]*(?:\[\d+\])?")
+    instances = {}
+    uses = {}
+    ports = set()
+    for declared in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\\\S+|[\w$]+)\s*;", text, re.M):
+        ports.add(declared)
+    for match in statement.finditer(text):
+        cell, instance, body = match.groups()
+        if cell in ("module", "endmodule"):
+            continue
+        pins = {}
+        for pin, expression in connection.findall(body):
+            nets = [net.strip() for net in name.findall(expression)]
+            pins[pin] = nets
+            for net in nets:
+                uses[net] = uses.get(net, 0) + 1
+        instances[instance.lstrip("\\")] = (cell, pins)
+    for expression in re.findall(r"^\s*assign\s+(.*?);", text, re.S | re.M):
+        for net in name.findall(expression):
+            uses[net.strip()] = uses.get(net.strip(), 0) + 1
+    for net in list(uses):
+        if net.split("[")[0] in ports:
+            uses[net] += 1
+    if not instances:
+        raise Failure(f"{path}: no instance read")
+    return instances, uses
+
+
+# Every scan flop of a netlist must be on a chain but the unused spares. A
+# spare flop is unused while each input is on a tie net of its own set and
+# its output is open or on a net that reaches nothing else. Its name gives
+# only its set, never its use.
 def scan_flops(netlist, chains_file, level):
-    chained = 0
-    spares = 0
-    pattern = re.compile(r"\s*(SDF\w+)\s+\\?(\S+)\s*\(")
-    with open(netlist) as file:
-        for line in file:
-            match = pattern.match(line)
-            if not match:
-                continue
-            if match[2].startswith("spare_"):
-                spares += 1
-            else:
-                chained += 1
+    instances, uses = read_netlist(netlist)
+    design = 0
+    used = []
+    unused = 0
+    for instance, (cell, pins) in sorted(instances.items()):
+        if not re.fullmatch(SCAN_FLOP, cell):
+            continue
+        unknown = set(pins) - set(SCAN_INPUTS) - set(SCAN_OUTPUTS)
+        if unknown:
+            raise Failure(f"{netlist}: {instance} ({cell}) has the pins {', '.join(sorted(unknown))}, "
+                          f"which a scan flop of the kit does not")
+        spare = re.fullmatch(r"spare_(\d+)_\w+", instance)
+        if not spare:
+            design += 1
+            continue
+        ties = {f"spare_{spare[1]}_tie_low_out", f"spare_{spare[1]}_tie_high_out"}
+        off = [pin for pin in SCAN_INPUTS if len(pins.get(pin, [])) != 1 or pins[pin][0] not in ties]
+        loaded = [pin for pin in SCAN_OUTPUTS if any(uses[net] > 1 for net in pins.get(pin, []))]
+        if not off and not loaded:
+            unused += 1
+            continue
+        tied = [pin for pin in ("SE", "SI") if pin not in off]
+        if tied:
+            reasons = [f"{' and '.join(off)} off its set's tie nets"] if off else []
+            reasons += [f"{' and '.join(loaded)} with a load"] if loaded else []
+            raise Failure(f"{netlist}: spare flop {instance} is used ({', '.join(reasons)}), but its "
+                          f"{' and '.join(tied)} stay on its set's tie nets, so it is on no chain")
+        used.append(instance)
+
+    chained = design + len(used)
     total = sum(read_chains(chains_file).values())
     if chained != total:
-        raise Failure(f"{netlist} has {chained} scan flops besides the spares, and the chains of {chains_file} "
-                      f"hold {total}")
-    print(f"{level}: {chained} scan flops on the chains, {spares} spare flops left out by name")
-    return spares
+        spares = f" and {plural(len(used), 'used spare flop')} ({', '.join(used)})" if used else ""
+        raise Failure(f"{netlist} has {chained} scan flops that must be on a chain, {design} of the design{spares}, "
+                      f"and the chains of {chains_file} hold {total}")
+    spares = f" ({', '.join(used)})" if used else ""
+    print(f"{level}: {chained} scan flops on the chains, {len(used)} of them used spare flops{spares}, "
+          f"{plural(unused, 'unused spare flop')} left out")
+    return unused, len(used)
+
+
+def plural(count, word):
+    return f"{count} {word}" + ("" if count == 1 else "s")
 
 
 def adjust(lengths, path):
@@ -135,10 +199,11 @@ def main():
             if not Path(name).is_file():
                 raise Failure(f"{name} is missing")
         lengths = top_lengths(args.engine_chains, args.top_chains)
-        engine_spares = scan_flops(args.engine_netlist, args.engine_chains, "engine")
-        top_spares = scan_flops(args.top_netlist, args.top_chains, "top")
-        print(f"scan shift: {ENGINES * engine_spares + top_spares} spare flops left out, {engine_spares} in each "
-              f"engine and {top_spares} at the top")
+        engine_unused, engine_used = scan_flops(args.engine_netlist, args.engine_chains, "engine")
+        top_unused, top_used = scan_flops(args.top_netlist, args.top_chains, "top")
+        print(f"scan shift: {ENGINES * engine_used + top_used} used spare flops on the chains, {engine_used} in each "
+              f"engine and {top_used} at the top; {ENGINES * engine_unused + top_unused} unused spare flops left out, "
+              f"{engine_unused} in each engine and {top_unused} at the top")
         if args.adjust:
             adjust(lengths, args.adjust)
         files = cell_models(args.kit_cells, out) + args.models + [args.engine_netlist, args.top_netlist]

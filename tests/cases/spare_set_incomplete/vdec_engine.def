@@ -30,4 +30,16 @@ COMPONENTS 24 ;
     - middle INVx1_ASAP7_75t_R + PLACED ( 12042 5940 ) N ;
     - east INVx1_ASAP7_75t_R + PLACED ( 52002 9720 ) N ;
 END COMPONENTS
+NETS 4 ;
+    - spare_0_tie_low_out ( spare_0_tie_low L ) ( spare_0_flop CLK ) ( spare_0_flop D ) ( spare_0_flop SE ) ( spare_0_flop SI )
+      ( spare_0_inverter1 A ) ( spare_0_inverter2 A ) ( spare_0_nand A ) ( spare_0_nand B ) ( spare_0_aoi A1 ) ( spare_0_aoi A2 )
+      ( spare_0_aoi B1 ) ( spare_0_aoi B2 ) ( spare_0_oai A1 ) ( spare_0_oai A2 ) ( spare_0_oai B1 ) ( spare_0_oai B2 ) + USE SIGNAL ;
+    - spare_0_tie_high_out ( spare_0_tie_high H ) ( spare_0_mux A1 ) ( spare_0_mux A2 ) ( spare_0_mux B1 ) ( spare_0_mux B2 )
+      ( spare_0_buffer A ) ( spare_0_nor A ) ( spare_0_nor B ) + USE SIGNAL ;
+    - spare_1_tie_low_out ( spare_1_tie_low L )
+      ( spare_1_inverter1 A ) ( spare_1_inverter2 A ) ( spare_1_nand A ) ( spare_1_nand B ) ( spare_1_aoi A1 ) ( spare_1_aoi A2 )
+      ( spare_1_aoi B1 ) ( spare_1_aoi B2 ) ( spare_1_oai A1 ) ( spare_1_oai A2 ) ( spare_1_oai B1 ) ( spare_1_oai B2 ) + USE SIGNAL ;
+    - spare_1_tie_high_out ( spare_1_tie_high H ) ( spare_1_mux A1 ) ( spare_1_mux A2 ) ( spare_1_mux B1 ) ( spare_1_mux B2 )
+      ( spare_1_buffer A ) ( spare_1_nor A ) ( spare_1_nor B ) + USE SIGNAL ;
+END NETS
 END DESIGN
