@@ -1,11 +1,12 @@
-# a functional ECO of the release's routed top
-# The patches in eco/ go onto a copy of the sources in build/ECO/src. The
-# release's RTL is synthesized again to record how its operators were built,
-# and the patched RTL is built the same way. Each stage then edits the
-# release's routed top and saves its own database. Release 1.1 was made this
-# way on release 1.0 (vdec_top_eco1, built from commit 4606ee6); the next ECO
-# starts on the routed top of release 1.2 under the name that its sign-off
-# configuration and locked limits will carry.
+# a fix in metal only on the release's routed top
+# The patches in eco/ go onto a copy of the sources in build/ECO/src, and
+# the patched RTL is synthesized with the release's choices. Its difference
+# from the release's routed netlist is synthesized onto the kinds of the
+# spare cells and put on the spare sets nearest the cells that it changes;
+# the layout stages then wire the spares and route the changed nets. Every
+# cell of the release keeps its master and place. Release 1.3 is made this
+# way on release 1.2. Release 1.1 added cells to release 1.0 with stages of
+# its own (vdec_top_eco1, built from commit 4606ee6).
 ECO ?= vdec_top_eco2
 ECO_DIR := $(B)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
@@ -65,27 +66,64 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp $(ECO_DIR)/release/choices.txt
 
 eco-synth: $(ECO_DIR)/synth.v
 
-# layout edits
-# record: the release's registers and chains; target: the patched netlist
-# with them; patch: the release's top takes on the target; place, repair,
-# route and finish as their names say
-ECO_STAGES := record target patch place repair route finish
-ECO_OUTPUT_record := release_scan.txt
-ECO_OUTPUT_target := target.v
-ECO_OUTPUT_patch := patch.odb
-ECO_OUTPUT_place := place.odb
-ECO_OUTPUT_repair := repair.odb
+# the difference, found against the routed top of the release and
+# synthesized onto the spare cells' kinds, one netlist for each set of kinds
+# that synthesis may use
+ECO_LIBERTY = $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
+  $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
+  $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*) \
+  $(wildcard $(KIT_DIR)/lib/NLDM/fakeram7_*.lib) $(B)/vdec_engine/vdec_engine_slow.lib
+ECO_REVISION := u_register_block.u_ahb_slave.u_revision_minor
+ECO_REVISION_VALUE := 0x03
+
+$(ECO_DIR)/difference.stamp: FORCE | $(ECO_DIR)/synth.v $(B)/vdec_top/final.odb
+	$(call stamp,$(ECO_DIR)/synth.v $(B)/vdec_top/final.v $(B)/vdec_engine/vdec_engine_slow.lib flow/eco_difference.py $(KIT_MANIFEST))
+
+$(ECO_DIR)/difference.json: $(ECO_DIR)/difference.stamp
+	@echo "ECO difference"
+	@python3 flow/eco_difference.py --release $(B)/vdec_top/final.v --patched $(ECO_DIR)/synth.v \
+	  --liberty $(ECO_LIBERTY) --revision $(ECO_REVISION) --revision-value $(ECO_REVISION_VALUE) \
+	  --edits $(ECO_DIR)/revision.json --fixed scan_en=0 scan_mode=0 --exclude spare_ --inserted scan_out \
+	  --module $(ECO_DIR)/difference.v --map $@ > $(ECO_DIR)/difference.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/difference.log; exit 1; }
+	@grep -v "release cell" $(ECO_DIR)/difference.log
+
+# kinds of each try: the spare members, and gates that stand on them with
+# pins tied in their set
+ECO_KINDS_1 := INVx1 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 AOI21x1 OAI21x1 AND2x2 OR2x2
+ECO_KINDS_2 := INVx1 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AOI21x1 OAI21x1
+ECO_KINDS_3 := INVx1 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1
+ECO_KINDS_4 := INVx1 BUFx2 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1
+ECO_KINDS_5 := INVx1 BUFx2 NAND2x1 NOR2x1
+ECO_TRIES := 1 2 3 4 5
+ECO_PATCHES_SPARE := $(foreach try,$(ECO_TRIES),$(ECO_DIR)/patch_$(try).v)
+
+$(ECO_DIR)/patch_%.v: $(ECO_DIR)/difference.json $(SPARE_SYNTH_SCRIPT)
+	@KIT_DIR=$(KIT_DIR) DIFFERENCE=$(ECO_DIR)/difference.v OUT=$@ \
+	  SPARE_CELLS="$(foreach cell,$(ECO_KINDS_$*),$(cell)_ASAP7_75t_L)" \
+	  $(SPARE_SYNTH_RUN) > $(ECO_DIR)/patch_$*.log 2>&1 || { tail -n 20 $(ECO_DIR)/patch_$*.log; exit 1; }
+
+$(ECO_DIR)/assign.json: $(ECO_PATCHES_SPARE) flow/eco_assign.py
+	@echo "ECO assign"
+	@python3 flow/eco_assign.py --def $(B)/vdec_top/final.def --difference $(ECO_DIR)/difference.json \
+	  --patches $(ECO_PATCHES_SPARE) --revision $(ECO_DIR)/revision.json --top-layer $(ECO_TOP_LAYER) --out $@ \
+	  > $(ECO_DIR)/assign.log 2>&1 || { tail -n 20 $(ECO_DIR)/assign.log; exit 1; }
+	@cat $(ECO_DIR)/assign.log
+
+# the highest metal layer of the fix's wires, as flow/settings/eco.tcl says
+ECO_TOP_LAYER := $(shell sed -n 's/^set eco_route_layers M[0-9]*-\(M[0-9]*\)$$/\1/p' flow/settings/eco.tcl)
+
+# layout: edit (spares wired, revision, clock, scan), route (the changed
+# nets only), finish (extraction and reports)
+ECO_STAGES := edit route finish
+ECO_OUTPUT_edit := edit.odb
 ECO_OUTPUT_route := route.odb
 ECO_OUTPUT_finish := final.odb
-ECO_INPUTS_record := $(B)/vdec_top/final.odb
-ECO_INPUTS_target := $(ECO_DIR)/synth.v $(ECO_DIR)/release_scan.txt
-ECO_INPUTS_patch := $(B)/vdec_top/final.odb $(ECO_DIR)/target.v flow/eco_revive.py
-ECO_INPUTS_place := $(ECO_DIR)/patch.odb
-ECO_INPUTS_repair := $(ECO_DIR)/place.odb
-ECO_INPUTS_route := $(ECO_DIR)/repair.odb
+ECO_INPUTS_edit := $(B)/vdec_top/final.odb $(ECO_DIR)/assign.json
+ECO_INPUTS_route := $(ECO_DIR)/edit.odb
 ECO_INPUTS_finish := $(ECO_DIR)/route.odb
 
-eco_env = $(call pnr_env,vdec_top) OUT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v ECO_TARGET=$(ECO_DIR)/target.v
+eco_env = $(call pnr_env,vdec_top) OUT_DIR=$(ECO_DIR) NETLIST=$(ECO_DIR)/synth.v
 
 define eco_stage
 $(ECO_DIR)/$(1).stamp: FORCE | $(ECO_INPUTS_$(1)) $(ENGINE_VIEWS)
@@ -98,6 +136,14 @@ $(ECO_DIR)/$(ECO_OUTPUT_$(1)): $(ECO_DIR)/$(1).stamp
 	@grep -h "^$(1): " $(ECO_DIR)/$(1).log || true
 endef
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+# wires of the fixed top against the release's: nets routed anew and the
+# layers whose masks change
+$(ECO_DIR)/wires.txt: $(ECO_DIR)/final.odb flow/eco_wires.py
+	python3 flow/eco_wires.py --start $(B)/vdec_top/final.def --final $(ECO_DIR)/final.def \
+	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --changed $(ECO_DIR)/changed_nets.txt --report $@
+
+eco-wires: $(ECO_DIR)/wires.txt
 
 eco-final: $(ECO_DIR)/final.odb
 
@@ -129,7 +175,7 @@ $(ECO_DIR)/vdec_top.lef: $(ECO_DIR)/vdec_top_slow.lib
 
 eco-views: $(ECO_VIEWS)
 
-.PHONY: eco-src eco-source-check eco-source-negative eco-synth eco-final eco-gds eco-views
+.PHONY: eco-src eco-source-check eco-source-negative eco-synth eco-final eco-gds eco-views eco-wires
 
 # paths into the output register, before and after the ECO, each timed on
 # its own extraction at the slow corner

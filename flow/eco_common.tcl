@@ -25,29 +25,3 @@ proc eco_save {stage} {
   write_db $out_dir/$stage.odb
   write_def $out_dir/$stage.def
 }
-
-# instances of the release, by name, read from the list that the patch
-# stage writes
-proc release_instances {} {
-  global out_dir
-  set names {}
-  set file [open $out_dir/release_instances.txt]
-  while {[gets $file line] >= 0} {
-    dict set names [lindex $line 0] [lindex $line 1]
-  }
-  close $file
-  return $names
-}
-
-# release cells that the patch gave a new function, whose nets count as
-# changed
-proc revived_instances {} {
-  global out_dir
-  set names {}
-  set file [open $out_dir/revived.txt]
-  while {[gets $file line] >= 0} {
-    dict set names [lindex $line 0] [lindex $line 1]
-  }
-  close $file
-  return $names
-}

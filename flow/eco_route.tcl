@@ -1,45 +1,58 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
-load_eco $out_dir/repair.odb $repair_corners
+load_eco $out_dir/edit.odb
 set block [ord::get_db_block]
-set release [release_instances]
-set revived [revived_instances]
 
-# nets of the patch
-# Every net that reaches a new cell is routed anew; its old wires go, so no
-# stub of the release's route stays on a net whose pins changed.
+# nets of the fix
+# Every net whose pins changed is routed anew on the fix's layers, and its
+# old wires go. The other nets keep their wires.
+# A net that only gained pins keeps its wires, and the router joins the new
+# pins to them; new nets and nets that lost pins are routed whole.
+set names {}
+set whole {}
+set file [open $out_dir/changed_nets.txt]
+while {[gets $file line] >= 0} {
+  lassign [split $line " "] name new gained lost
+  if {[$block findNet $name] eq "NULL"} {
+    error "changed net $name is not in the database"
+  }
+  lappend names $name
+  if {$new || $lost} {
+    lappend whole $name
+  }
+}
+close $file
+# Changed nets keep to the fix's layers, but for a net that only gained
+# pins and has wire above them: a layer range would make the router take up
+# its wires and route it whole, so it keeps its wires and its new branches
+# are left free.
+source $out_dir/assign.tcl
+set kept {}
+set free {}
+foreach name $names {
+  if {[lsearch -exact $whole $name] < 0 && [dict exists $high_nets [string map {\\ {}} $name]]} {
+    lappend free $name
+  } else {
+    lappend kept $name
+  }
+}
+puts "route: [llength $free] nets with wire above the fix's layers keep it: $free"
+set ::eco_changed_nets $kept
+run_hook eco_route
+
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-set rerouted [open $out_dir/rerouted_nets.txt w]
-set count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set touched 0
-  foreach iterm [$net getITerms] {
-    set name [[$iterm getInst] getName]
-    if {![dict exists $release $name] || [dict exists $revived $name]} {
-      set touched 1
-      break
-    }
-  }
-  if {!$touched && [$net getWire] ne "NULL"} {
-    continue
-  }
+foreach name $whole {
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  puts $rerouted [$net getName]
-  incr count
 }
-close $rerouted
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion.rpt
-puts "route: $count nets routed anew"
+puts "route: [llength $names] nets changed, [llength $whole] of them routed whole, on $eco_route_layers"
 
-# detailed route of the nets without wires
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $out_dir/route_antennas.rpt
 

@@ -13,6 +13,9 @@ gds = "build/vdec_top_eco2/final.gds"
 [frozen]
 start = "build/vdec_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+except = ["spare_25_flop", "spare_28_flop", "spare_31_flop"]
+reason = "spare_25_flop, spare_28_flop and spare_31_flop hold the new registers irq_status[8], irq_enable[8] and core_reset_last, new sinks of the fabric clock tree"
 
 # targets of the fix, derived in the specification
 [[goal]]
@@ -30,6 +33,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 53
 
 [[goal]]
 figure = "bench_bits_per_cycle"
