@@ -18,6 +18,10 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # LIKE_NETLIST) or writing them (WRITE_CHOICES)
 ECO_SYNTH_SCRIPT := tools/synth_eco.tcl
 ECO_SYNTH_RUN = $(SYNTH) $(ECO_SYNTH_SCRIPT)
+# an ECO's difference onto the spare cells' kinds, from KIT_DIR, DIFFERENCE,
+# SPARE_CELLS and OUT
+SPARE_SYNTH_SCRIPT := tools/synth_spares.tcl
+SPARE_SYNTH_RUN = $(SYNTH) $(SPARE_SYNTH_SCRIPT)
 # the line of its log with cells, registers and the estimated slack
 SYNTH_SUMMARY = grep -h '\[FLOW-040\]'
 
