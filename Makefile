@@ -40,7 +40,7 @@ fi
 endef
 
 help:
-	@echo "make kit | synth-engine synth-top | floorplan pdn place | final-engine views-engine gds-engine final-top gds-top | equiv-engine | bench | test | signoff-early | signoff | own-checks | handoff handoff-readback | image-LEVEL"
+	@echo "make kit | synth-engine synth-top | floorplan pdn place | final-engine views-engine gds-engine final-top gds-top | equiv-engine | bench | test | signoff-early | signoff | own-checks own-checks-eco | handoff handoff-readback | image-LEVEL"
 
 # kit
 PLATFORM_FILES := $(shell find -L $(PLATFORM) -type f 2>/dev/null | sort)
@@ -180,8 +180,9 @@ RUN ?= unnamed
 MODES := func shift
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
-HANDOFF_LEVELS := $(LEVELS)
-HANDOFF_RELEASE := 1.2
+HANDOFF_LEVELS := $(LEVELS) vdec_top_eco2
+HANDOFF_RELEASE := 1.3
+HANDOFF_CELL_vdec_top_eco2 := vdec_top
 HANDOFF_UNCHANGED :=
 handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(1))
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
@@ -193,6 +194,9 @@ SPARE_LEVELS := $(filter $(HANDOFF_LEVELS),vdec_engine vdec_top vdec_top_eco2)
 SPARE_LEFS_vdec_top = $(B)/vdec_engine/vdec_engine.lef
 SPARE_LEFS_vdec_top_eco2 = $(B)/vdec_engine/vdec_engine.lef
 HANDOFF_VIEWS += $(foreach level,$(SPARE_LEVELS),$(HANDOFF)/$(level)/$(level)_spares.csv)
+# the masks that a fix in metal only changes against its release
+MASK_LEVELS := $(filter $(HANDOFF_LEVELS),vdec_top_eco2)
+HANDOFF_VIEWS += $(foreach level,$(MASK_LEVELS),$(HANDOFF)/$(level)/$(level)_masks.txt)
 
 # a level's views: its name in the hand-off and its build folder, then its cell
 define handoff_level
@@ -238,11 +242,17 @@ $(HANDOFF)/$(1)/$(1)_spares.csv: $(B)/$(1)/final.odb flow/spare_check.py flow/se
 endef
 $(foreach level,$(SPARE_LEVELS),$(eval $(call spare_list,$(level))))
 
+$(HANDOFF)/vdec_top_eco2/vdec_top_eco2_masks.txt: $(B)/vdec_top_eco2/wires.txt flow/eco_masks.py
+	@mkdir -p $(@D)
+	python3 flow/eco_masks.py --wires $< --gds-start $(B)/vdec_top/final.gds --gds-final $(B)/vdec_top_eco2/final.gds \
+	  --layers $(KIT_DIR)/KLayout/asap7.lyp --release 1.2 --out $@
+
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py FORCE
 	python3 flow/handoff_manifest.py --views $(HANDOFF) --levels $(HANDOFF_LEVELS) --corners $(CORNERS) --modes $(MODES) \
 	  --release $(HANDOFF_RELEASE) $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_CELL_$(level)),--eco $(level)=$(HANDOFF_CELL_$(level)))) \
 	  $(foreach level,$(filter $(addsuffix =%,$(HANDOFF_LEVELS)),$(HANDOFF_UNCHANGED)),--unchanged $(level)) \
-	  $(foreach level,$(SPARE_LEVELS),--spares $(level)) --run '$(RUN)' --out $@
+	  $(foreach level,$(SPARE_LEVELS),--spares $(level)) $(foreach level,$(MASK_LEVELS),--masks $(level)) \
+	  --run '$(RUN)' --out $@
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
@@ -393,6 +403,9 @@ signoff-coverage-%:
 signoff-mutants-%:
 	signoff run -j $(THREADS) signoff/$*.toml --only mutants --out $(B)/signoff/$*.mutants
 
+# the fix's level reads the patched copy of the sources
+signoff-bench-vdec_top_eco2 signoff-coverage-vdec_top_eco2 signoff-mutants-vdec_top_eco2: eco-src
+
 # sign-off
 # the early run judges constraints and taps, the engine's on the DEF of its
 # last CI stage and the top's on its synthesized netlist
@@ -416,7 +429,10 @@ signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds
 	@status=0; \
 	signoff run -j $(THREADS) signoff/vdec_engine.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_engine || status=1; \
 	signoff run -j $(THREADS) signoff/vdec_top.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top || status=1; \
+	$(MAKE) --no-print-directory -k eco-src eco-synth eco-final eco-gds eco-views eco-wires || status=1; \
+	signoff run -j $(THREADS) signoff/vdec_top_eco2.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top_eco2 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # gates on bad cases
@@ -454,8 +470,9 @@ pin-table-negative:
 # continuous integration
 # every gate runs, whatever the ones before it did, and the last line counts them
 FLOORPLAN_CHECK ?= flow/check_floorplan.py
-TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vdec_top \
-  signoff-coverage-vdec_engine signoff-coverage-vdec_top signoff-mutants-vdec_engine signoff-mutants-vdec_top \
+TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vdec_top signoff-bench-vdec_top_eco2 \
+  signoff-coverage-vdec_engine signoff-coverage-vdec_top signoff-coverage-vdec_top_eco2 \
+  signoff-mutants-vdec_engine signoff-mutants-vdec_top signoff-mutants-vdec_top_eco2 \
   bench synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
   signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative spare-used-negative \
@@ -480,8 +497,8 @@ image-%: $(B)/%/final.odb
 floorplan-check: $(B)/vdec_engine/$(CI_STAGE).odb
 	python3 $(FLOORPLAN_CHECK) --def $(B)/vdec_engine/$(CI_STAGE).def --settings flow/settings/vdec_engine.tcl --kit $(KIT_DIR)
 
-# the top's mutants, the longest gate, run beside the others
-SIDE_GATES := signoff-mutants-vdec_top
+# the tops' mutants, the longest gates, each run beside the others
+SIDE_GATES := signoff-mutants-vdec_top signoff-mutants-vdec_top_eco2
 MAIN_GATES := $(filter-out $(SIDE_GATES),$(TEST_GATES))
 
 test:
@@ -497,12 +514,13 @@ test:
 	    fi; \
 	  done; \
 	}; \
-	run_gates $(SIDE_GATES) > $(B)/test_side.log 2>&1 & side=$$!; \
+	sides=""; \
+	for gate in $(SIDE_GATES); do run_gates $$gate > $(B)/test_side_$$gate.log 2>&1 & sides="$$sides $$!"; done; \
 	run_gates $(MAIN_GATES) | tee $(B)/test_main.log; \
-	wait $$side; \
+	wait $$sides; \
 	echo "=== beside the others: $(SIDE_GATES)"; \
-	cat $(B)/test_side.log; \
-	results=$$(cat $(B)/test_main.log $(B)/test_side.log | grep -E '^(PASS|FAIL) [a-z0-9_-]+ \([0-9]+ s\)$$'); \
+	cat $(foreach gate,$(SIDE_GATES),$(B)/test_side_$(gate).log); \
+	results=$$(cat $(B)/test_main.log $(foreach gate,$(SIDE_GATES),$(B)/test_side_$(gate).log) | grep -E '^(PASS|FAIL) [a-z0-9_-]+ \([0-9]+ s\)$$'); \
 	passed=$$(echo "$$results" | grep -c '^PASS'); \
 	failed=$$(echo "$$results" | grep -c '^FAIL'); \
 	expected=$(words $(TEST_GATES)); \
@@ -533,7 +551,7 @@ SIGNOFF_CORNER_fast := FF
 
 # the top that the checks read: its build folder, sign-off configuration and
 # run, its sources and testbenches, and where the results go. the defaults
-# are release 1.0, and own-checks-eco sets them for the ECO
+# are release 1.2, and own-checks-eco sets them for its fix (1.3)
 OWN_TOP := vdec_top
 OWN_TOP_CONFIG := signoff/vdec_top.toml
 OWN_TOP_SIGNOFF := $(B)/signoff/vdec_top
@@ -715,6 +733,16 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS: $(OWN_CHECKS)"
 
+# the same checks on the fix of release 1.3: its routed top, its run, its
+# patched sources and testbenches, and its chains
+OWN_ECO = OWN_TOP=vdec_top_eco2 OWN_TOP_CONFIG=signoff/vdec_top_eco2.toml OWN_TOP_SIGNOFF=$(B)/signoff/vdec_top_eco2 \
+  BENCH_DESIGN=$(B)/vdec_top_eco2/src/design.json OWN_TB=$(B)/vdec_top_eco2/src/tb OWN_SOURCE=eco-src \
+  OWN_TARGETS="--eco eco2" OWN=$(B)/own_eco2
+
+own-checks-eco:
+	@if $(MAKE) --no-print-directory own-checks $(OWN_ECO); then echo "own checks of vdec_top_eco2 PASS"; \
+	else echo "own checks of vdec_top_eco2 FAIL"; exit 1; fi
+
 own-negative: flat-timing-negative flat-timing-unclocked-negative scan-shift-negative scan-shift-used-negative \
   reset-check-negative reset-structure-negative check-targets-negative check-targets-eco-negative ir-check-negative \
   spare-check-negative spare-used-negative
@@ -733,7 +761,7 @@ check-targets-eco-negative:
 .PHONY: flat-timing flat-timing-negative flat-timing-unclocked-negative scan-shift scan-shift-negative \
   scan-shift-used-negative reset-check reset-check-negative reset-structure-synth reset-structure reset-structure-negative \
   check-targets check-targets-negative check-targets-eco-negative spare-check-engine spare-check spare-check-negative \
-  spare-used-negative own-checks own-negative
+  spare-used-negative own-checks own-checks-eco own-negative
 
 # static drop across the levels
 # the top's grid with each engine drawn over its supply pins as its own

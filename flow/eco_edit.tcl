@@ -279,6 +279,20 @@ rewire [$after findITerm SI] $previous
 set length [expr {[llength $order] + [llength $used_flops]}]
 puts "edit: [llength $used_flops] flops go in between [$before getName] and [$after getName]; the chain holds $length flops"
 
+# the release's chain list with this chain's new length, as the scan-shift
+# check reads it
+set source [open $release_top_dir/scan_chains.txt]
+set file [open $out_dir/scan_chains.txt w]
+while {[gets $source line] >= 0} {
+  set words [split $line " "]
+  if {[lindex $words 0] eq $eco_scan_in} {
+    set line [join [lreplace $words 3 3 $length] " "]
+  }
+  puts $file $line
+}
+close $source
+close $file
+
 set file [open $out_dir/chain.txt w]
 puts $file [list $eco_scan_in $eco_scan_out $length [lrange $order 0 $index] [lmap flop $used_flops {$flop getName}] \
   [lrange $order [expr {$index + 1}] end]]

@@ -89,7 +89,7 @@ def git(*args):
     return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.strip()
 
 
-def expected_views(level, corners, modes, spares=False):
+def expected_views(level, corners, modes, spares=False, masks=False):
     views = [
         (f"{level}.gds", "GDS", "merged layout"),
         (f"{level}.lef", "LEF", "abstract"),
@@ -100,6 +100,8 @@ def expected_views(level, corners, modes, spares=False):
     views += [(f"{level}_{mode}.sdc", "SDC", f"mode {mode}") for mode in modes]
     if spares:
         views.append((f"{level}_spares.csv", "list", "spare cells"))
+    if masks:
+        views.append((f"{level}_masks.txt", "list", "masks changed"))
     return views
 
 
@@ -174,6 +176,8 @@ def main():
                         help="a level whose views are those of an earlier release")
     parser.add_argument("--spares", action="append", default=[], metavar="LEVEL",
                         help="a level whose spare cells are listed beside its views")
+    parser.add_argument("--masks", action="append", default=[], metavar="LEVEL",
+                        help="a fix in metal only whose changed masks are listed beside its views")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--check-sdc", nargs="+", type=Path, default=[], help="only check these SDC files")
     parser.add_argument("--check-cells", nargs="+", default=[], metavar="CELL FILE",
@@ -202,7 +206,7 @@ def main():
     unknown = []
     for level in args.levels:
         folder = args.views / level
-        views = expected_views(level, args.corners, args.modes, level in args.spares)
+        views = expected_views(level, args.corners, args.modes, level in args.spares, level in args.masks)
         names = {name for name, _, _ in views}
         for name, kind, what in views:
             path = folder / name
@@ -227,7 +231,7 @@ def main():
     # every view must name its level's cell, which is the ECO's original for an ECO
     ecos = pairs(args.eco, "--eco")
     unchanged = pairs(args.unchanged, "--unchanged")
-    for level in list(ecos) + list(unchanged) + args.spares:
+    for level in list(ecos) + list(unchanged) + args.spares + args.masks:
         if level not in args.levels:
             sys.exit(f"handoff: {level} is not a level of the hand-off")
     wrong = [fault for level, kind, what, path in rows if (fault := cell_fault(path, kind, ecos.get(level, level)))]
@@ -265,7 +269,11 @@ def main():
         notes.append(f"The views of {level} are those of release {release}, unchanged.")
     for level in args.spares:
         notes.append(f"{level}_spares.csv lists the spare cells of {level} from its routed DEF: set, name, kind, "
-                     f"master, the lower-left corner in um and the orientation of each.")
+                     f"master, the lower-left corner in um, the orientation, and whether the cell is used or "
+                     f"free by its connections.")
+    for level in args.masks:
+        notes.append(f"{level}_masks.txt lists the GDS layers of {level} that change against the release it "
+                     f"fixes in metal only; every other mask, and every base layer, is the same.")
     for note in notes:
         lines += textwrap.wrap(note, 79) + [""]
     width = max(len(str(path.relative_to(args.views))) for _, _, _, path in rows)

@@ -13,7 +13,8 @@ gds = "build/vdec_top_eco2/final.gds"
 [frozen]
 start = "build/vdec_top/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+# the fix's wires use M1 to M5 and V1 to V4; every other layer is held
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_25_flop", "spare_28_flop", "spare_31_flop"]
 reason = "spare_25_flop, spare_28_flop and spare_31_flop hold the new registers irq_status[8], irq_enable[8] and core_reset_last, new sinks of the fabric clock tree"
 
