@@ -11,6 +11,6 @@ set spare_rows {
 }
 set spare_distance 28.0
 # Design cells whose nearest set is one that the fix used are held to the
-# worst distance to a free set measured on the fixed top. 80 um stands until
-# that figure is measured.
-set spare_distance_near_used 80.0
+# worst distance to a free set measured on the fixed top (100.85 um, from
+# output7482 to set 16).
+set spare_distance_near_used 101.0
