@@ -247,6 +247,23 @@ $(HANDOFF)/vdec_top_eco2/vdec_top_eco2_masks.txt: $(B)/vdec_top_eco2/wires.txt f
 	python3 flow/eco_masks.py --wires $< --gds-start $(B)/vdec_top/final.gds --gds-final $(B)/vdec_top_eco2/final.gds \
 	  --layers $(KIT_DIR)/KLayout/asap7.lyp --release 1.2 --out $@
 
+# the list of masks on a fixed top with one cell moved, which must fail
+eco-masks-negative: $(B)/vdec_top_eco2/wires.txt
+	@mkdir -p $(OWN)/negative
+	python3 flow/eco_masks.py --move-one $(B)/vdec_top_eco2/final.gds $(OWN)/negative/masks_moved.gds
+	$(call own_expect_failure,python3 flow/eco_masks.py --wires $< --gds-start $(B)/vdec_top/final.gds \
+	  --gds-final $(OWN)/negative/masks_moved.gds --release 1.2 --out $(OWN)/negative/masks.txt,a fixed top with one cell moved,masks FAIL: the instances)
+
+# the wiring report on a fixed top whose spare flop moved, which must fail
+eco-wires-negative: $(B)/vdec_top_eco2/wires.txt
+	@mkdir -p $(OWN)/negative
+	sed 's/^\(    - spare_31_flop SDFHx1_ASAP7_75t_L + FIXED ( \)205362 /\1205416 /' $(B)/vdec_top_eco2/final.def \
+	  > $(OWN)/negative/wires_moved.def
+	@! cmp -s $(B)/vdec_top_eco2/final.def $(OWN)/negative/wires_moved.def
+	$(call own_expect_failure,python3 flow/eco_wires.py --start $(B)/vdec_top/final.def --final $(OWN)/negative/wires_moved.def \
+	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --changed $(B)/vdec_top_eco2/changed_nets.txt \
+	  --report $(OWN)/negative/wires.txt,a fixed top with a spare flop moved,problem: the cells differ)
+
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py FORCE
 	python3 flow/handoff_manifest.py --views $(HANDOFF) --levels $(HANDOFF_LEVELS) --corners $(CORNERS) --modes $(MODES) \
 	  --release $(HANDOFF_RELEASE) $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_CELL_$(level)),--eco $(level)=$(HANDOFF_CELL_$(level)))) \
@@ -460,7 +477,7 @@ pin-table:
 	$(PIN_TABLE) --def $(B)/vdec_top/final.def --out doc/pin_table.inc
 
 pin-table-check:
-	$(PIN_TABLE) --def $(B)/vdec_top/final.def --check doc/pin_table.inc
+	$(PIN_TABLE) --def $(call own_def,vdec_top) --check doc/pin_table.inc
 
 pin-table-negative:
 	$(call expect_failure,$(PIN_TABLE) --def tests/cases/pin_table_moved/vdec_top.def --check tests/cases/pin_table_moved/pin_table.inc,a table written before a pin moved)
@@ -745,7 +762,7 @@ own-checks-eco:
 
 own-negative: flat-timing-negative flat-timing-unclocked-negative scan-shift-negative scan-shift-used-negative \
   reset-check-negative reset-structure-negative check-targets-negative check-targets-eco-negative ir-check-negative \
-  spare-check-negative spare-used-negative
+  spare-check-negative spare-used-negative eco-masks-negative eco-wires-negative
 
 # an ECO's keys, on the same case: the engine's utilization is left out,
 # so five of six are missed
@@ -761,7 +778,7 @@ check-targets-eco-negative:
 .PHONY: flat-timing flat-timing-negative flat-timing-unclocked-negative scan-shift scan-shift-negative \
   scan-shift-used-negative reset-check reset-check-negative reset-structure-synth reset-structure reset-structure-negative \
   check-targets check-targets-negative check-targets-eco-negative spare-check-engine spare-check spare-check-negative \
-  spare-used-negative own-checks own-checks-eco own-negative
+  spare-used-negative eco-masks-negative eco-wires-negative own-checks own-checks-eco own-negative
 
 # static drop across the levels
 # the top's grid with each engine drawn over its supply pins as its own

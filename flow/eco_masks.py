@@ -58,7 +58,23 @@ def digest(path):
     return top.name, hashlib.sha256("\n".join(instances).encode()).hexdigest(), layers
 
 
+def move_one(source, target):
+    """A copy of a layout with its first cell instance moved by one site,
+    for the negative test."""
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+    for inst in top.each_inst():
+        if not layout.cell(inst.cell_index).name.startswith("VIA_"):
+            inst.transform(db.Trans(db.Vector(54, 0)))
+            break
+    layout.write(target)
+
+
 def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--move-one":
+        move_one(sys.argv[2], sys.argv[3])
+        return 0
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--gds-start", required=True)
     parser.add_argument("--gds-final", required=True)
