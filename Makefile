@@ -762,7 +762,7 @@ own-checks-eco:
 
 own-negative: flat-timing-negative flat-timing-unclocked-negative scan-shift-negative scan-shift-used-negative \
   reset-check-negative reset-structure-negative check-targets-negative check-targets-eco-negative ir-check-negative \
-  spare-check-negative spare-used-negative eco-masks-negative eco-wires-negative
+  spare-check-negative spare-used-negative eco-masks-negative eco-wires-negative eco-route-check-negative
 
 # an ECO's keys, on the same case: the engine's utilization is left out,
 # so five of six are missed

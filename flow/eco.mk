@@ -145,6 +145,12 @@ $(ECO_DIR)/wires.txt: $(ECO_DIR)/final.odb flow/eco_wires.py
 
 eco-wires: $(ECO_DIR)/wires.txt
 
+# the route stage's check on the edited top, whose new nets have no wires
+# yet, which must fail
+eco-route-check-negative: $(ECO_DIR)/edit.odb
+	$(call own_expect_failure,$(eco_env) ECO_CHECK_ODB=$(ECO_DIR)/edit.odb $(PNR_RUN) -log $(OWN)/negative/eco_check.log \
+	  flow/eco_check.tcl,the edited top before routing,routing violations)
+
 eco-final: $(ECO_DIR)/final.odb
 
 # GDS and views, as for the release's top
@@ -175,7 +181,7 @@ $(ECO_DIR)/vdec_top.lef: $(ECO_DIR)/vdec_top_slow.lib
 
 eco-views: $(ECO_VIEWS)
 
-.PHONY: eco-src eco-source-check eco-source-negative eco-synth eco-final eco-gds eco-views eco-wires
+.PHONY: eco-src eco-source-check eco-source-negative eco-synth eco-final eco-gds eco-views eco-wires eco-route-check-negative
 
 # paths into the output register, before and after the ECO, each timed on
 # its own extraction at the slow corner

@@ -8,11 +8,7 @@ source $out_dir/assign.tcl
 # No cell is added, moved or resized, so the release's fill stays as it is
 # and no repair runs. The checks below only report.
 check_placement -verbose
-set faults [check_wiring]
-puts "finish: $faults wiring faults"
-if {$faults > 0} {
-  error "the fixed top has $faults wiring faults"
-}
+run_hook eco_finish
 
 eco_save final
 

@@ -40,6 +40,21 @@ puts "route: [llength $free] nets with wire above the fix's layers keep it: $fre
 set ::eco_changed_nets $kept
 run_hook eco_route
 
+# The other nets are held as special nets while the router works, so that
+# it routes the changed nets around their wires and moves none of them.
+set held {}
+set changed_set {}
+foreach name $names {
+  dict set changed_set $name 1
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed_set [$net getName]] && [$net getWire] ne "NULL"} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+puts "route: [llength $held] other nets held"
+
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -54,6 +69,12 @@ global_route -end_incremental -congestion_report_file $out_dir/route_congestion.
 puts "route: [llength $names] nets changed, [llength $whole] of them routed whole, on $eco_route_layers"
 
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
+
+# the whole layout checked again with every net in place
+run_hook eco_route_check
 check_antennas -report_file $out_dir/route_antennas.rpt
 
 estimate_parasitics -global_routing

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Compare the wiring of two DEFs of one layout, net by net: which nets were
-routed anew, and on which metal and via layers their wires differ, and which
-of them the fix did not change but the router moved aside. Cells, pins and
-special nets must be the same in both."""
+routed anew, and on which metal and via layers their wires differ. Cells,
+pins and special nets must be the same in both, and a net whose pins the fix
+did not change must keep its wires."""
 
 import argparse
 import re
@@ -100,6 +100,7 @@ def main():
                     layers[vias[word]] += 1
         if name not in changed:
             aside.append(name)
+            problems.append(f"net {name} was routed anew but the fix did not change its pins")
     untouched = sorted(name for name in changed if name in start and name in final and start[name][1] == final[name][1]
                        and start[name][1])
     lines = [f"nets rerouted: {len(rerouted)} ({len(changed)} nets with changed pins)",
