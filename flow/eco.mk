@@ -183,7 +183,7 @@ eco-views: $(ECO_VIEWS)
 
 .PHONY: eco-src eco-source-check eco-source-negative eco-synth eco-final eco-gds eco-views eco-wires eco-route-check-negative
 
-# paths into the output register, before and after the ECO, each timed on
+# paths that the fix changes, before and after it, each timed on
 # its own extraction at the slow corner
 eco-paths: $(ECO_DIR)/final.odb
 	@for level in vdec_top $(ECO); do for corner in slow fast; do \
