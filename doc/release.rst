@@ -32,8 +32,10 @@ For the integrator
        before the reset. Microcode writes wait two fabric cycles longer
        (:doc:`interface`, Requests that meet).
    * - ``REVISION`` at 0x010
-     - 0x0000_0102. The minor field comes from pairs of tie cells kept by
-       name, for a fix in metal only (:doc:`integration`, Release 1.2).
+     - 0x0000_0102. The minor field comes from tie cells kept by name, for
+       a fix in metal only; the routed top holds only the cell that drives
+       each bit, not both cells of its pair (:doc:`integration`, Release
+       1.2).
    * - ``CHAN_CFG.BYTE_ORDER``
      - As release 1.1, now in the RTL.
    * - Views of both levels

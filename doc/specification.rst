@@ -1229,8 +1229,9 @@ spares, and with spares on those of the engine with spares:
 A fix from the spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-The fix of F1 (Configuration bridge under reset) serves as the example of
-what a fix in metal only would take from the routed top of release 1.2. In
+The fix of F1 (Configuration bridge under reset) served as the example of
+what a fix in metal only would take from the routed top of release 1.2,
+before release 1.3 made the first such fix (Release 1.3 fix in metal only). In
 the routed netlist it is six flops and seven gates that serve them alone:
 ``requested`` and ``bridge_closed`` of the fabric half, ``armed``,
 ``closed_seen`` and the two stages of ``u_closed_sync`` of the core half, and
@@ -1290,7 +1291,7 @@ Checks
 ~~~~~~
 
 ``flow/spare_check.py`` reads a level's DEF, the kit's LEF and the level's
-settings, and fails when a design cell has no complete set within the
+settings, and fails when a design cell has no complete free set within the
 level's distance. Design cells are the placed standard cells not named
 ``spare_*``. Taps (LEF class ``CORE WELLTAP``), fill and decaps
 (``CORE SPACER``) and macros (``BLOCK``) are left out as no logic, and the
@@ -1302,9 +1303,19 @@ on both routed levels with the own checks, and ``make spare-check-negative``
 on ``tests/cases/spare_set_incomplete``, whose east set has no flop, so one
 of its three cells has no complete set within 18 um.
 
+From release 1.3 a spare is told by its connections, not by its name. A gate
+or flop is used when any of its inputs is on a net other than its own set's
+two tie nets, or any output is on a net. A tie cell is used when its net
+reaches a pin outside its set. A set with a used member is no longer free.
+The spare check, the hand-off's spare list, the scan-shift check and flat
+timing all decide by this rule (:doc:`own_checks`). A level may state a
+second distance for the design cells whose nearest set, counting used sets as
+free, is a used one (Release 1.3 fix in metal only); every other cell keeps
+the level's distance.
+
 The hand-off lists the spare cells of each level, from its routed DEF, in
-``LEVEL_spares.csv``: set, name, kind, master, lower-left corner in um and
-orientation.
+``LEVEL_spares.csv``: set, name, kind, master, lower-left corner in um,
+orientation, and whether the cell is used or free.
 
 RTL freeze
 ----------
@@ -1531,3 +1542,239 @@ after all is named in the ECO's run record with the reason.
 No cell of release 1.0 moves or goes (run 56). The netlist update took two
 out at first, and both take their function back in their places
 (:doc:`../runs/eco1`).
+Release 1.3 fix in metal only
+-----------------------------
+
+Release 1.3 adds ``IRQ_STATUS.CORE_READY`` and its enable, and sets
+``REVISION`` to 0x0000_0103 (:doc:`interface`, Core ready). It is made on the
+routed top of release 1.2 in the metal layers alone: every cell of release
+1.2 keeps its master, its place and its orientation, fill included, and the
+new logic stands on spare cells (Spare cells). The engines, their views, the
+ports, the pins, the outline and the constraints are those of release 1.2.
+
+Logic
+~~~~~
+
+Three registers of the AHB-Lite slave are new, all on ``fabric_clk`` with
+the synchronous reset of the other fabric registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Next value
+     - Reset value
+   * - ``core_reset_last``
+     - the core-reset flag (``!core_active``)
+     - 0, the flag clear
+   * - ``irq_status[8]``
+     - set by ``core_reset_last && core_active``, cleared by a write of
+       ``IRQ_STATUS`` with bit 8 set; the set wins
+     - 0
+   * - ``irq_enable[8]``
+     - bit 8 of a write of ``IRQ_ENABLE``
+     - 0
+
+``irq`` takes bit 8 into its OR of enabled bits, and reads of ``IRQ_STATUS``
+and ``IRQ_ENABLE`` return bit 8 as they return the other bits, from the
+value after the edge. The core-reset flag's synchronizer is reset by
+``core_rst_n`` alone and stays clear through a fabric reset, so the
+last-value register must hold the flag, cleared to "flag clear": cleared to
+the other value, it would miss a core reset whose flag clears during a
+fabric reset, and holding ``core_active`` instead would set the bit at the
+first edge after a fabric reset alone. Core resets closer together than the
+flag's synchronizer give one flag period and set the bit once.
+
+The minor field of ``REVISION`` changes in bit 0 only. The routed top of
+release 1.2 holds one tie cell of each pair of ``u_revision_minor``, the one
+that drives its bit, because the scan stitching of release 1.2 removes tie
+cells that have no load (listed from the DEF of release 1.2 by the edit
+stage: the low cells of bits 0 and 2 to 7 and the high cell of bit 1). Bit
+0's load therefore moves to the high cell of bit 1, at (208.359, 169.155) um,
+1.5 um from bit 0's low cell, which stays in place with no load. The flow of
+the next new implementation must keep both cells of each pair, as its
+synthesis already does; the flow that builds release 1.2 stays as it is.
+
+Method
+~~~~~~
+
+The RTL and testbench changes are patches in ``eco/`` that make applies to a
+copy of the sources (``build/vdec_top_eco2/src``), as for release 1.1. The
+stages after synthesis, in ``flow/eco.mk``, are:
+
+#. Difference (``flow/eco_difference.py``). The routed netlist of release 1.2
+   and the patched netlist, synthesized with the operator choices and
+   register names of release 1.2, are simulated on the same 262,144 random
+   states: registers, macro outputs and input ports of one name take the
+   same values, and buses take small values in three patterns of four so
+   that address and size decoders are met. ``scan_en`` and ``scan_mode`` are
+   held at 0. A register whose data input has a signature that the release
+   lacks, or whose data input reaches a new register, is a target. A target
+   whose new function is its old data input joined by OR (or AND) to at most
+   three products of nets that the release or the new registers' logic
+   already has takes only those products; every other target takes its cone
+   back to nets whose signature, or its complement, the release has. Any net
+   of the release with the same signature may stand for such an input.
+#. Synthesis onto the spare kinds (``build/vdec_top_eco2/patch_N.v``). The
+   difference is synthesized five times, each time with every cell barred
+   but one set of kinds that a spare member can hold: the members
+   themselves, and AND2, OR2, AOI21 and OAI21, which stand on the AO22,
+   AOI22 and OAI22 with pins tied in their own set.
+#. Choice of sets (``flow/eco_assign.py``). Each netlist is fitted, by a
+   matching of cells to members, on the fewest free sets nearest the place
+   where the change lands (the median of the changed registers and the
+   input nets' pins), with one set for each new register at least. The
+   netlist that needs the fewest sets is taken, and its cells and flops are
+   swapped between the chosen members while the nets' boxes get shorter. Of
+   the nets that carry an input, the one taken has no wire above M4 where
+   one exists, and is then the nearest.
+#. Edit (``flow/eco_edit.tcl``). On the routed database of release 1.2, by
+   query: the revision's load moves; each used member's pins leave their tie
+   nets for the difference's nets or for the tie that its kind needs; the
+   changed registers' data pins move to the new nets; each new register's
+   spare flop is clocked from the leaf net, among those that clock
+   ``u_ahb_slave.irq*``, whose driver is nearest, takes the scan enable of
+   the nearest flop of the fabric chain, and joins that chain at the link
+   whose flops lie nearest, one flop after another.
+#. Route (``flow/eco_route.tcl``). The nets whose pins changed are routed on
+   M2 to M4; every other net is held as a special net while the router
+   works, so its wires stay as they are. A net that only gained pins and has
+   wire above M4 keeps its wires, and the router joins its new pins to them
+   on its own layers, because a layer range would make it take the net up
+   and route it whole. The whole layout is then checked with every net in
+   place.
+#. Finish (``flow/eco_finish.tcl``). No cell is added, moved or resized, so
+   fill stays and no repair runs. The wiring is checked, extracted and
+   written out.
+
+The difference of release 1.3 (run 62) has three new registers and two
+registers of release 1.2 with a new data input, ``irq`` (its old data input
+OR one product of two nets) and ``hrdata[8]`` (its old data input OR two
+products). It holds eight cells of the patched netlist and reads twelve nets
+of release 1.2. The five syntheses gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Kinds allowed
+     - Cells
+     - Sets needed
+   * - 1
+     - members, AND2, OR2, AOI21, OAI21
+     - 14
+     - 6
+   * - 2
+     - members without the AO22, AOI21, OAI21
+     - 14
+     - 5
+   * - 3
+     - members without the AO22
+     - 16
+     - 4
+   * - 4
+     - NAND2, NOR2, AOI21, OAI21, AO22, INV, BUF
+     - 15
+     - 3
+   * - 5
+     - NAND2, NOR2, INV, BUF
+     - 22
+     - 5
+
+Try 4 is taken: fifteen gates (six inverters, two of them on NAND2s, four
+NOR2, two of them on OAI22s, three AOI21 on AOI22s and two AO22) and three
+flops, on three sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - From the change
+     - Holds
+     - Clock leaf
+   * - 31, at (206.2, 176.5) um
+     - 7.0 um
+     - ``core_reset_last``; two inverters, NOR2, AOI21 on the AOI22, NOR2 on
+       the OAI22, AO22, inverter on the NAND2
+     - ``clknet_leaf_7_fabric_clk``, driver 2.4 um away
+   * - 28, at (206.2, 149.5) um
+     - 26.1 um
+     - ``irq_enable[8]``; two inverters, NOR2, AOI21 on the AOI22, NOR2 on
+       the OAI22, AO22, inverter on the NAND2
+     - ``clknet_leaf_4_fabric_clk``, 16.4 um
+   * - 25, at (206.2, 122.5) um
+     - 53.1 um
+     - ``irq_status[8]``; AOI21 on the AOI22
+     - ``clknet_leaf_4_fabric_clk``, 43.4 um
+
+The buffers and the unused members of the three sets stay on their ties.
+The fabric chain (18) takes the three flops between ``irq_enable[1]`` and
+``core_busy`` and grows from 131 to 134 flops. Each scan flop inverts, so
+the chain now returns its input true where release 1.2 inverted it.
+
+Targets
+~~~~~~~
+
+The fix is signed off as ``vdec_top_eco2`` (``signoff/vdec_top_eco2.toml``),
+which includes the locked limits of that name, those of the top. Its
+``[frozen]`` table compares the final layout with the routed top of release
+1.2 as make builds it, and keeps ``base_layers`` (the same cells in the same
+places, fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, whose only new sinks are the three used spare flops. Its
+``layers`` list holds every layer that the fix must leave alone: V0, and V5
+to M9 and the pad layer. The fix uses M1 to M5 and V1 to V4. M2 to M4 are
+the fewest layers on which the new nets route clean from the M1 pins, and
+M5 and V4 come in for one branch only, on ``net10010``, a net of
+``hwdata[8]`` whose every carrier has wire on M5 to M7 (the router joins the
+new pin to that wire, run 62).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - Cells added, removed, moved, resized
+     - 0
+     - A fix in metal only: the masks of the base layers stay.
+   * - Nets rerouted
+     - at most 45
+     - One new net for each used spare output (15 gates and 3 flops), the
+       twelve nets of release 1.2 that the difference reads, a clock leaf
+       and a scan enable for each new flop, the chain's link, the two tie
+       nets of each used set and the two nets of the revision's bit 0.
+   * - Bench throughput and worst latency
+     - 4.000 bits per cycle and 1,054 cycles, as release 1.2
+     - The data path does not change.
+   * - Spare cells near the used sets
+     - a complete free set within 101 um
+     - Once sets 25, 28 and 31 are used, the nearest free set to 1,734
+       design cells around them lies farther than 28 um; the worst, 100.85
+       um from ``output7482`` to set 16, is measured on the fixed top and
+       held (``flow/settings/vdec_top_eco2.tcl``).
+   * - Spare cells elsewhere
+     - a complete free set within 28 um, as release 1.2
+     - The other 22,726 design cells keep the distance of release 1.2
+       (26.33 um at worst).
+
+The paths that the fix changes, each top timed on its own extraction (``make
+eco-paths``, run 62), setup at the slow corner and hold at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.2 setup / hold
+     - Release 1.3 setup / hold
+   * - into ``irq``
+     - 257.4 / 70.1 ps
+     - 214.2 / 82.2 ps
+   * - into ``hrdata[8]``
+     - 283.8 / 60.0 ps
+     - 252.3 / 72.1 ps
+   * - into the three spare flops
+     - none
+     - 394.7 / 72.9 ps
+   * - from the three spare flops
+     - none
+     - 1,745.9 / 21.0 ps (scan link to ``spare_28_flop``)

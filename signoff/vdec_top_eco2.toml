@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 53
+max = 45
 
 [[goal]]
 figure = "bench_bits_per_cycle"
