@@ -526,3 +526,83 @@ microcode writes ending OKAY only once the engine holds the word.
        the transfer ended OKAY before the fabric domain entered reset.
      - Bench run ``ahb``, ``bridge_resets``: both resets from one fall with
        the core rising before, with and after the fabric
+
+Release 1.3
+-----------
+
+The plan of release 1.3 was reviewed from the requirements, the plan and the
+design of release 1.2 (interface, register block, configuration slave, spare
+cells, scan stitching and own checks), by working cases through the new
+section (rows T1 to T3). The review also worked the setup of the new
+AHB-Lite paths, input hold, the clock stub of a spare flop, the gate count
+(about 18, within three sets), the fabric chain's polarity and equivalence
+with renamed registers, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The fix takes the flops of the three sets nearest the register block
+       and keeps their names, as ``base_layers`` requires. The spare check
+       still finds 33 complete sets and passes, the hand-off list offers the
+       used cells as free, the scan-shift check counts 3,863 chained flops
+       against 3,866 in the chain file and fails, and flat timing drops the
+       used flops' clock pins by name, so a used flop left on its tied clock
+       is not seen. Once the used sets are known, the nearest complete set
+       to the register block is far beyond the 28 um of the specification,
+       and no fix in metal only can restore it.
+     - high
+     - A spare is used when any of its pins is off its own tie nets or any
+       output has a load, and the spare check, the hand-off list, the
+       scan-shift check and flat timing decide by that. The fixed top states
+       its own spare target: the used sets listed, a complete free set
+       within 101 um for the 1,734 cells near them (100.85 um measured), and
+       28 um held everywhere else (:doc:`specification`, Release 1.3 fix in
+       metal only).
+     - Own checks ``spare-check``, ``scan-shift`` and ``flat-timing`` on the
+       fixed top (run 62); ``spare-used-negative``,
+       ``scan-shift-used-negative`` and ``flat-timing-unclocked-negative``
+       on bad inputs (a used set counted free, a used flop off its chain, a
+       used flop unclocked)
+   * - T2
+     - Synthesis keeps both cells of each ``REVISION`` pair, but the scan
+       stitching removes every tie cell without loads that is not named
+       ``spare_*``, so the routed top of release 1.2 holds only the eight
+       cells that drive a bit. For 0x02 the high cell of bit 0 is gone, and
+       ``base_layers`` allows no new cell. The interface and integration
+       notes of release 1.2 promised both cells of every pair.
+     - medium
+     - The edit stage lists the cells of ``u_revision_minor`` from the
+       routed top of release 1.2 and wires bit 0 to the high cell of bit 1.
+       The notes of release 1.2 say what its layout holds. The flow of the
+       next new implementation must keep the pairs; the flow that builds
+       release 1.2 stays as it is (listed weakness).
+     - The edit stage's list of the revision cells (run 62, and the DEF of
+       the fix); bench reads of ``REVISION`` 0x0000_0103 on the patched RTL
+       and, by sign-off's ``gatesim``, on the fixed top's netlist; ``equiv``
+       of the fixed top against the patched RTL
+   * - T3
+     - The core-reset flag's synchronizer is reset by ``core_rst_n`` only,
+       so ``core_active`` stays 1 through a fabric reset. A last-value flop
+       that stores ``core_active`` and is cleared by the fabric reset sees a
+       rise at the first edge after a fabric reset alone, and
+       ``IRQ_STATUS`` reads 0x0000_0100 in the first transfer. A last-value
+       flop cleared to "flag set" misses a core reset whose flag clears
+       during a fabric reset. Two core pulses of 0.5 ns 2.2 ns apart give
+       one flag pulse, so the bit is set once for two core resets.
+     - medium
+     - The flop holds the flag's last value and is cleared to "flag clear".
+       The rule is stated on the flag: the bit is set at the edge at which
+       the flag is seen clear after it was seen set since the fabric domain
+       last left reset, and core resets closer than the flag's synchronizer
+       count as one (:doc:`interface`, Core ready).
+     - Bench run ``dab``, second part ``core_ready``: a fabric reset alone
+       with ``IRQ_STATUS`` read in the first transfer after it, a core reset
+       inside a fabric reset in each order of release, two 0.5 ns core
+       pulses 2.2 ns apart, and a set meeting a write that clears it
