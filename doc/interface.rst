@@ -226,7 +226,9 @@ phase is open when the reset begins, waits and ends with ERROR once the
 reset has ended, so no transfer is answered OKAY without having been served.
 A transfer ends with ERROR when its ``hsize`` is not 2, when ``haddr[1:0]`` is not 0, or when
 its address is not in the register map. Fabric registers answer with no wait
-state. Core registers are reached through a request and acknowledge handshake
+state. A write to a fabric register takes effect at the ``fabric_clk`` edge
+that ends its data phase, and a read returns the value that the register
+holds after the edge that completes its address phase. Core registers are reached through a request and acknowledge handshake
 across the clock domains, one transfer at a time, and answer after about ten
 fabric cycles of wait states. A core register transfer ends with ERROR when
 the core-reset flag (``STATUS.CORE_RESET``) is set at its address phase, or
@@ -500,9 +502,13 @@ Requests that meet
        the write sets bit 8, and stays low for ``CORE_READY`` if it clears
        it.
    * - Core reset inside a fabric reset (release 1.3)
-     - ``CORE_READY`` is set only if ``STATUS.CORE_RESET`` is still 1 when
-       the fabric domain leaves reset, at the edge at which it then reads 0.
-       A core reset that ends earlier is not reported.
+     - ``CORE_READY`` is set only if the core-reset flag is still set at the
+       edge at which the fabric domain leaves reset (the fourth
+       ``fabric_clk`` edge after ``fabric_rst_n`` rises), and then at the
+       edge at which ``STATUS.CORE_RESET`` reads 0. A core reset whose flag
+       clears at that edge or earlier is not reported. At power-up, with
+       ``core_rst_n`` released after ``fabric_rst_n``, the bit is therefore
+       set once the core domain leaves reset.
 
 Reset of one domain alone
 -------------------------
@@ -557,6 +563,8 @@ completes there is served.
   of 0.5 ns 2.2 ns apart) set the bit once, at the edge at which the flag is
   seen clear after the second.
 - Writing 1 to bit 8 of ``IRQ_STATUS`` clears it, and writing 0 leaves it.
+  Software that enables bit 8 at start-up clears it first, since the core
+  reset of power-up may have set it.
   Requests that meet gives the outcome where a set meets a write of
   ``IRQ_STATUS`` or ``IRQ_ENABLE``.
 - Releases 1.0 to 1.2 read bit 8 of both registers as 0.

@@ -226,6 +226,11 @@ clears ``IRQ_STATUS`` and runs the second part ``NAME``.
      - DAB protection level 1-A and fast information channel frames, two
        channels each, back to back. Bit-exact, latency.
      - R3
+   * - ``+test=dab +then=core_ready`` (``vdec_top_eco2`` only)
+     - In place of ``+test=dab`` on the ECO level of release 1.3: the same
+       first part, then the second part ``core_ready`` (see Release 1.3
+       below).
+     - R3, T3, ``CORE_READY``
    * - ``+test=r1_worst``
      - A rate 7/8 block start at beat position 13 while the other three
        engines finish blocks in the same cycle. Bit-exact, latency of every
@@ -1336,3 +1341,299 @@ order parts above are ordinary runs of the bench, sign-off's groups of the
 top cover them, and CI has no ECO lane. Release 1.1 and its ECO level are
 rebuilt from commit ``4606ee6``, and its results (run 56) are given in
 :doc:`release`.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``CORE_READY``, bit 8 of ``IRQ_STATUS`` and of
+``IRQ_ENABLE``, and sets ``REVISION`` to 0x0000_0103, as a fix in metal only
+on the routed top of release 1.2. As in release 1.1, the changes of the RTL
+and of the testbench are patches that make applies to a copy, and ``rtl/``,
+``tb/`` and ``design.json`` stay those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``eco/rtl.patch``
+     - ``vdec_ahb_slave``: ``CORE_READY``, its enable and ``REVISION``.
+   * - ``eco/tb.patch``
+     - ``REVISION_VALUE`` becomes 0x0000_0103, and the bench gains the
+       second part ``core_ready``.
+   * - ``eco/design.patch``
+     - The run ``+test=dab`` becomes ``+test=dab +then=core_ready``.
+
+``make eco-src`` applies the three patches in ``build/vdec_top_eco2/src``,
+and the sign-off level ``vdec_top_eco2`` runs the bench from there. Sign-off
+allows twelve runs, so the new checks are a second part of the ``dab`` run,
+whose first part is unchanged. The other runs are unchanged apart from the
+value of ``REVISION`` that they expect. They read ``IRQ_STATUS`` on bits 7
+to 0 only and never set bit 8 of ``IRQ_ENABLE``, so the ``CORE_READY`` that
+every core reset now sets, the one at power-up included, does not reach
+their checks.
+
+Core ready
+~~~~~~~~~~
+
+The ``core_ready`` part holds ``CORE_READY`` to :doc:`interface` (Core
+ready, and the rows of Requests that meet marked release 1.3). It places
+reset pulses as ``bridge_resets`` does, with every pin change at least 60 ps
+from a rising edge of either clock, so the edge counts of the interface hold
+exactly. Edge k is the kth rising edge of ``fabric_clk`` after a pin
+changed, and a transfer at edge k is one whose address phase completes
+there. ``CORE_READY`` is set at edge 4 after ``core_rst_n`` rises, the edge
+from which ``STATUS.CORE_RESET`` reads 0, and a read at edge k returns the
+register as that edge leaves it. A write of a fabric register takes effect
+at the edge that ends its data phase, one edge after its address phase. The
+part checks this first through ``irq``, with an ``IRQ_ENABLE`` write that
+sets bit 8 while ``CORE_READY`` is set and an ``IRQ_STATUS`` write that
+clears it. The bench samples ``irq`` at every falling edge of ``fabric_clk``
+and books each change on the rising edge before it, so it sees every edge at
+which ``irq`` rises or falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Step
+     - Trials
+     - Checks
+   * - Start
+     - 1
+     - After the core reset that begins the part, ``IRQ_STATUS`` reads
+       0x0000_0100 and ``irq`` stays low with ``IRQ_ENABLE`` at 0.
+       ``REVISION`` reads 0x0000_0103. ``IRQ_ENABLE`` written with all ones
+       reads 0x0000_01FF, and ones written to bits 31 to 9 of ``IRQ_STATUS``
+       change nothing.
+   * - Every bit
+     - 1
+     - After a core reset, a frame of two beats and then a beat outside a
+       frame on each channel set all nine bits of ``IRQ_STATUS``
+       (0x0000_01FF). A write of 0 to bits 8 to 0 leaves them. Then for each
+       bit k from 0 to 8, ``IRQ_ENABLE`` holds bit k alone and ``irq`` must
+       be high, and after a write of bit k alone to ``IRQ_STATUS`` only bit k
+       has cleared and ``irq`` is low.
+   * - Plain core reset
+     - 40, five kinds at each eighth of a fabric period
+     - ``core_rst_n`` is low for four fabric periods, so that the rise has
+       the phase of the fall. One transfer follows at edge 3 or 4 after the
+       rise. ``IRQ_STATUS`` reads 0 at edge 3 and 0x0000_0100 at edge 4,
+       ``STATUS.CORE_RESET`` reads 1 at edge 3 and 0 at edge 4, and a
+       ``CHAN_CFG`` read at edge 4 ends OKAY and reads 0. With
+       ``IRQ_ENABLE`` at 0x1FF ``irq`` rises once, at edge 4, and with 0x0FF
+       it stays low. A write of 0xFFFF_FEFF to ``IRQ_STATUS`` leaves the bit
+       and ``irq``, and a write of 0x100 clears both at the edge that ends
+       its data phase.
+   * - Fabric reset alone
+     - 16, pulses of 1.5 and 13.3 ns at each eighth, half of them with
+       ``CORE_READY`` set before
+     - ``IRQ_STATUS`` in the first transfer that the domain serves (edge 4
+       after ``fabric_rst_n`` rises) ends OKAY and reads 0, and
+       ``IRQ_ENABLE`` reads 0. Where ``irq`` was high it falls at edge 3
+       after the fall, where the domain enters reset. With ``IRQ_ENABLE``
+       then at 0x1FF, ``irq`` stays low for 32 fabric cycles, and
+       ``IRQ_STATUS`` and ``STATUS`` still read 0.
+   * - Core reset inside a fabric reset
+     - 48, six pulse pairs at each eighth
+     - ``fabric_rst_n`` is low for 13.3 ns (six fabric cycles).
+       ``core_rst_n`` falls with it for 4.4, 13.3, 15.6 or 22.2 ns, or two
+       fabric edges later for 4.4 or 13.3 ns, so it rises 4 or 2 edges
+       before ``fabric_rst_n``, at the same edge, or 1, 2 or 4 edges after
+       it. ``CORE_READY`` is expected when ``STATUS.CORE_RESET`` still reads
+       1 at edge 4 after ``fabric_rst_n`` rises, that is when ``core_rst_n``
+       rises at least one edge after ``fabric_rst_n``, and then from edge 4
+       after ``core_rst_n`` rises. ``IRQ_STATUS`` must read 0 at edge 4
+       after ``fabric_rst_n`` rises. A read at edge 3 or 4 after
+       ``core_rst_n`` rises, or at once where the bus is busy then, must show
+       the bit from edge 4 on. 32 fabric cycles later ``IRQ_STATUS`` and
+       ``irq`` (``IRQ_ENABLE`` at 0x1FF) must show the bit set exactly where
+       it is expected, with one rise of ``irq``.
+   * - Two close core pulses
+     - 8, the first pulse at each eighth
+     - Two pulses of ``core_rst_n``, 0.5 ns each and 2.2 ns apart from fall
+       to fall. The bench checks that the second fall comes at most one
+       fabric edge after the first rise, so that the periods in which
+       ``STATUS.CORE_RESET`` reads 1 overlap or abut, and that the second
+       rise comes at a later fabric edge than the first. With ``IRQ_ENABLE`` at
+       0x100, ``irq`` must rise once, at edge 4 after the second rise, and be
+       low at every edge before it. The bit cannot be cleared between the two
+       sets that a faulty design would make, because they lie one edge apart
+       at most, so the edge at which ``irq`` rises is the check: a bit set
+       after the first pulse raises ``irq`` at least one edge early. Once
+       cleared, the bit must stay clear and ``irq`` low for 32 fabric cycles.
+   * - A set meeting a write
+     - 72, three writes ending at edge 3, 4 or 5 after the rise, at each
+       eighth
+     - See the table below. A write that ends at edge 4 meets the set, and
+       each of the three writes must meet it at least once, or the run
+       fails. The bench counts these trials and the phases of their rises.
+
+.. list-table:: A set of ``CORE_READY`` at edge 4 and a write ending at edge 3, 4 or 5
+   :header-rows: 1
+
+   * - Write, and ``IRQ_ENABLE`` before it
+     - Edge 3
+     - Edge 4, the set wins or ``irq`` follows the written enable
+     - Edge 5
+   * - ``IRQ_STATUS`` 0x100, enable 0x100
+     - ``irq`` rises at 4, the bit stays set
+     - ``irq`` rises at 4, the bit stays set
+     - ``irq`` rises at 4 and falls at 5, the bit is clear
+   * - ``IRQ_ENABLE`` 0x100, enable 0
+     - ``irq`` rises at 4
+     - ``irq`` rises at 4
+     - ``irq`` rises at 5
+   * - ``IRQ_ENABLE`` 0, enable 0x100
+     - ``irq`` stays low
+     - ``irq`` stays low
+     - ``irq`` rises at 4 and falls at 5
+
+In every trial ``irq`` must rise and fall only at the edges given, and
+``IRQ_STATUS`` and ``IRQ_ENABLE`` are then read back.
+
+The part leaves out the following:
+
+* Pin changes within 60 ps of a clock edge, where a domain or the flag can
+  take a change one edge later.
+* Slower fabric clocks. Every pulse of the part runs with ``fabric_clk`` at
+  2.222 ns.
+* ``CORE_READY`` with ``scan_mode`` at 1, and events that arrive while the
+  fabric domain is in reset.
+* Traffic on the symbol and output buses during the pulses.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The results below are those of the sources of commit ``e10d218`` with the
+three patches of ``eco/``, after ``make eco-src``, which printed ``eco
+source PASS: 3 patches applied in build/vdec_top_eco2/src``. Sign-off ran
+each group with its own output folder:
+``signoff run -j 4 signoff/vdec_top_eco2.toml --only lock,design,bench``,
+then ``--only coverage`` and ``--only mutants``.
+
+.. list-table:: ``vdec_top_eco2``, patched RTL and testbench
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Figures
+   * - lock, design, bench
+     - pass
+     - All twelve runs end ``BENCH PASS`` in Verilator. 4.0 bits per cycle,
+       max latency 1,054 cycles and 4,381 cycles, as in release 1.2. The runs
+       take 11.4 s of processor time, against 11.7 s for release 1.2.
+   * - coverage
+     - pass
+     - Lines 99.8% (985 of 987), branches 99.5% (435 of 437). The points
+       missed are those of release 1.2, in the reversal buffer and the
+       survivor memory.
+   * - mutants
+     - pass
+     - 30 of 30 drawn mutants caught, and one more proved equivalent. 20 of
+       20 in control logic caught, and one set aside by rule. Two of the
+       draws lie in ``vdec_ahb_slave``, the held write data loaded on the
+       inverted condition (caught by ``ahb``) and ``accept`` stuck at 1
+       (caught by ``standards_a``).
+
+The same twelve runs also pass in the four-state simulator, run as
+``make bench`` runs it but with ``--design
+build/vdec_top_eco2/src/design.json``. There the ``core_ready`` part prints
+the following, and takes 16,537 core cycles:
+
+.. code-block:: text
+
+   core ready: 40 core resets, rises at 8 of 8 fabric phases
+   core ready: 16 fabric resets alone, CORE_READY clear after each
+   core ready: core resets inside fabric resets, core pin rising first 16, together 8, last 24; CORE_READY set 24, clear 24
+   core ready: 8 pairs of 0.5 ns core pulses, each set CORE_READY once
+   core ready: IRQ_STATUS write of bit 8 at the set edge in 8 of 24 trials, rises at 8 of 8 fabric phases
+   core ready: IRQ_ENABLE write that sets bit 8 at the set edge in 8 of 24 trials, rises at 8 of 8 fabric phases
+   core ready: IRQ_ENABLE write that clears bit 8 at the set edge in 8 of 24 trials, rises at 8 of 8 fabric phases
+   core ready: 16537 core cycles
+
+From the coverage data of the sign-off run, every point of
+``vdec_ahb_slave`` is hit, 25 line points and 20 branch points, with the
+patch applied.
+
+The RTL of release 1.2 (``rtl/`` without ``eco/rtl.patch``) fails the new
+run, as it must. With the patched testbench the run ``+test=dab
++then=core_ready`` ends with 517 mismatches. The first are
+``IRQ_STATUS after the core reset of the second part: 0x008 read
+0x00000000, expected 0x00000100`` and ``REVISION: 0x010 read 0x00000102,
+expected 0x00000103``, and the ``ahb`` and ``resets`` runs fail on
+``REVISION`` alone. With the testbench of release 1.2 the patched RTL passes
+every run but ``ahb`` and ``resets``, which fail only on ``REVISION``
+(0x0000_0103 read, 0x0000_0102 expected).
+
+Mutants of ``vdec_ahb_slave``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws few mutants from one module, so every mutant that Yosys's
+``mutate`` command finds on the lines that ``eco/rtl.patch`` changes in
+``vdec_ahb_slave`` was also run: each inversion and each stuck-at 0 or 1 of
+one bit of a cell port or a flop, 1,287 in all, on the module as Yosys reads
+it after ``proc``. Each mutant was written back as Verilog, put in place of
+the module in a copy of the patched RTL, and run in the four-state simulator
+with the patched testbench, first in ``+test=dab +then=core_ready``, then in
+``ahb`` and ``resets``, then in all twelve runs. A mutant that passed every
+run was compared with the unmutated module in a miter, with all flops
+starting at zero and every input free in every cycle, and SymbiYosys with
+ABC ``pdr`` proved every output equal in every cycle or gave a trace.
+
+.. list-table:: Mutants of the changed lines of ``vdec_ahb_slave``
+   :header-rows: 1
+
+   * - Outcome
+     - Mutants
+   * - Written back unchanged, for example a constant bit stuck at its own
+       value
+     - 182
+   * - Caught by ``+test=dab +then=core_ready``, 217 of them in the first
+       part and 772 in ``core_ready``
+     - 989
+   * - Caught by ``ahb`` or ``resets``, mostly bits of ``ID`` and ``STATUS``
+       that the part does not read
+     - 85
+   * - Proved equivalent
+     - 26
+   * - Proved equivalent with the read multiplexer taken as a priority case
+     - 4
+   * - Survived, then caught by a check added for it
+     - 1
+
+The proved mutants fall into three groups.
+
+* 15 stick a bit of the read data at 0 where every fabric register reads 0
+  (bits 9, 11 to 13, 15 to 17, 19 to 21, 23, 24, 27, 29 and 31).
+* 3 let a case item of the read multiplexer also match an address from
+  0x014 to 0x01C, which is not a fabric register and ends with ERROR.
+* 8 change the reset of the registered strobe of a fabric write or of its
+  register index. The strobe resets to 0, so the index is not used until
+  both have loaded out of reset, and the index resets to 0, which names
+  ``ID``, so a strobe that the reset leaves set writes nothing.
+
+The other 4 let a case item also match the address of a later item
+(``STATUS``, ``IRQ_STATUS`` or ``IRQ_ENABLE``). Yosys builds the case as a
+parallel multiplexer, whose output is undefined when two selects are set, so
+the first proof fails. The Verilog that it writes back, which the simulators
+run, gives the later item priority, and with the ``parallel_case`` pragma of
+that Verilog removed the proof holds.
+
+The survivor was the ``irq`` flop without its reset. ``irq`` then stays high
+for one more fabric cycle when a fabric reset meets an enabled bit, because
+the flop loads the old status and enable at the edge at which the domain
+enters reset. The fabric resets of the part with ``CORE_READY`` set before
+now check that ``irq`` falls at edge 3 after ``fabric_rst_n`` falls.
+
+A first sample of 194 of these mutants, taken before the part had the step
+Every bit, left three more that no run caught: a write of ``IRQ_STATUS``
+that always clears bit 0, a bit 4 that a write never clears, and a bit 7
+that does not hold. No run of release 1.2 catches them, and the only bit
+of ``IRQ_STATUS`` that those runs write 0 to while it is set is bit 6. The
+step Every bit catches all three. The counts above were made with
+that step and before the check of ``irq`` at a fabric reset, which adds a
+check and changes no stimulus.
+
+The mutants were run on the RTL only, not on the netlists, and the miter
+covers the module alone.
