@@ -402,9 +402,20 @@ hand-off's levels. ``SCAN_TOP_NETLIST`` and ``SCAN_TOP_CHAINS`` give the
 scan-shift check a top netlist and chain file of their own, where the ECO's
 chain file is not ``build/OWN_TOP/scan_chains.txt``.
 
-Release 1.1 was checked this way on its ECO top (``vdec_top_eco1``, run 56,
-:doc:`release`). Its patches are folded into the sources of release 1.2, so
-no ECO is open and ``make own-checks`` judges the release's own top.
+``make own-checks-eco`` runs every check this way on the fixed top of
+release 1.3 (``vdec_top_eco2``, its patched sources in
+``build/vdec_top_eco2/src`` and its sign-off run), after ``make own-checks``
+on the release's own top; ``make signoff`` runs both. Release 1.1 was
+checked the same way on its ECO top (``vdec_top_eco1``, run 56).
+
+Two reports of the fix hold it to its start: ``flow/eco_wires.py``
+(``make eco-wires``) compares the wires of the routed top of release 1.2 and
+of the fix net by net, and fails when cells, pins or special nets differ or
+a net whose pins the fix did not change was routed anew;
+``flow/eco_masks.py`` compares the two GDS files layer by layer, fails when
+an instance of the top cell differs, and lists the masks that change for
+the hand-off. The route stage ends with the router's check of the whole
+layout (hook ``eco_route_check``), which fails on any violation.
 
 Tests of the checks
 -------------------
@@ -464,8 +475,21 @@ the failure and the reason for it. ``make own-negative`` runs them all.
        ``flow/check_gaps.tcl``, which runs the gap check of flat timing
      - The used spare flop has no clock
 
-The last three run in CI beside ``spare-check-negative``, each in about a
-second. None of their faults is seen by the rules by name of release 1.2.
+   * - ``eco-wires-negative``
+     - the fixed top's DEF with ``spare_31_flop`` moved by one site
+     - The cells differ
+   * - ``eco-masks-negative``
+     - the fixed top's GDS with one cell instance moved by one site
+     - The instances of the top cell differ, so base layers change
+   * - ``eco-route-check-negative``
+     - the edited top before routing, whose new nets have no wires
+     - 215 routing violations
+
+``spare-used-negative``, ``scan-shift-used-negative`` and
+``flat-timing-unclocked-negative`` run in CI beside
+``spare-check-negative``, each in about a second. None of their faults is
+seen by the rules by name of release 1.2. The last three need the fixed top
+and run in ``make own-negative`` only.
 
 Results
 -------
