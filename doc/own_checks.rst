@@ -494,11 +494,14 @@ and run in ``make own-negative`` only.
 Results
 -------
 
-The checks last ran in ``make signoff`` from a clean checkout of ``abf7016``
-(run 61 in :doc:`../runs/runs`, the release run of release 1.2), on the
-routed layouts of both levels (``OWN_STAGE`` = ``final``) with the flow's
-extraction for both corners, and with the two levels' sign-off runs of the
-same ``make signoff``. The figures of release 1.0 (run 47) are in
+The checks last ran in ``make signoff`` from a clean checkout of ``f7522c0``
+(run 62 in :doc:`../runs/runs`, the release run of release 1.3), on the
+routed layouts (``OWN_STAGE`` = ``final``) with the flow's extraction for
+both corners, and with the sign-off runs of the same ``make signoff``: first
+on the top of release 1.2, whose layouts and figures are those of run 61,
+then on the fixed top of release 1.3 (``make own-checks-eco``). The column
+"Top of 1.2" holds the figures of the first; the last column those of the
+fixed top where they differ. The figures of release 1.0 (run 47) are in
 :doc:`../runs/closure`.
 
 .. list-table::
@@ -506,59 +509,77 @@ same ``make signoff``. The figures of release 1.0 (run 47) are in
 
    * - Check
      - Result
-     - Figures
+     - Top of 1.2
+     - Fixed top of 1.3
    * - Flat timing, ``func`` slow
      - pass
      - setup WNS 90.5 ps, hold WNS 25.7 ps
+     - the same
    * - Flat timing, ``func`` fast
      - pass
      - setup WNS 288.2 ps, hold WNS 10.8 ps
+     - setup WNS 287.5 ps, hold WNS 10.8 ps
    * - Flat timing, ``shift`` slow
      - pass
      - setup WNS 767.3 ps, hold WNS 25.7 ps
+     - setup WNS 730.3 ps, hold WNS 25.7 ps
    * - Flat timing, ``shift`` fast
      - pass
      - setup WNS 945.4 ps, hold WNS 10.8 ps
+     - setup WNS 926.8 ps, hold WNS 10.8 ps
    * - Scan shift
      - pass
      - 19 chains, each returns its pattern after exactly its length; 273
        spare flops left out, 60 in each engine and 33 at the top
+     - 19 chains, chain 18 at 134 flops; 3 used spare flops on it, 270
+       unused left out
    * - Reset simulation
      - pass
      - 325 core and 161 fabric samples from the third edge of reset on, none
        unknown
+     - the same, on the patched sources
    * - Reset structure
      - pass
      - 4 asynchronous flops, each feeding one flop of its own clock
+     - the same
    * - Engine utilization
      - pass
      - 53.2% routed, spares included
+     - the engine of release 1.2, judged by the release's check
    * - Channels, outline, pin edges
      - pass
      - channels 11.83 um and 11.88 um, 405.65 x 185.76 um (2.18:1), 257 pins
+     - the same
    * - SLVT share
      - pass
      - engine 1.5%, top 5.5%
+     - the same
    * - Cell counts
      - pass
      - engine 34,662 (1.15 of the plan), top 24,823 (1.45), total 163,471
        (1.19), spares included
+     - the same
    * - IR-drop sum, sign-off's figures
      - miss, listed
      - top 2.28% plus engine 0.30% = 2.57% on VSS
+     - the same (``targets-ir-drop-eco2``, listed)
    * - Static drop, engines spread over their pins
      - pass
      - engine pins 1.19% (VDD) and 1.09% (VSS), top's cells 0.99% and 1.13%,
        FIFO SRAMs 0.68% and 1.22%; with the engine's own drop 1.44% and 1.38%
+     - the same
    * - Spare cells
      - pass
      - engine 16.01 um at worst (18 um allowed), top 26.33 um (28 um)
+     - sets 25, 28 and 31 used; 1,734 cells near them 100.85 um (101 um),
+       the other 22,726 cells 26.33 um (28 um)
    * - Pin table
      - pass
      - every pin of the routed top as in the pin table of release 1.0
+     - the same, on the fixed top
 
 ``make signoff`` ends with a failure because ``check-targets`` misses the
-IR-drop sum, which ``signoff/pending`` lists with its cause.
+IR-drop sum on both tops, which ``signoff/pending`` lists with its cause.
 
 On the first routed layouts flat timing had missed ``shift`` mode at the slow
 corner by 127 ps, on paths from ``fabric_rst_n`` through the bypassed reset

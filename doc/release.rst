@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a fix in metal only of the routed top of release 1.2. It adds
+the interrupt ``IRQ_STATUS.CORE_READY`` with its enable, and ``REVISION``
+reads 0x0000_0103. Every cell of release 1.2 keeps its master and place, the
+new logic stands on three spare sets, and only M1 to M5 and V1 to V4 change.
+Its level is ``vdec_top_eco2``; the engines are those of release 1.2. The
+design files of the release are those of commit ``f7522c0``, which builds
+release 1.2 and then its fix.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - ``CORE_READY``
+     - ``IRQ_STATUS`` bit 8, write 1 to clear, set at the edge from which
+       ``STATUS.CORE_RESET`` reads 0 after a core reset; ``IRQ_ENABLE`` bit
+       8 takes it into ``irq``. A fabric reset alone never sets it, and the
+       reset of power-up sets it when ``core_rst_n`` is released after
+       ``fabric_rst_n`` (:doc:`interface`, Core ready).
+   * - ``REVISION`` at 0x010
+     - 0x0000_0103: bit 0 of the minor field is wired to the high tie cell
+       of bit 1.
+   * - Masks that change against release 1.2
+     - M1 to M5 and V1 to V4 (GDS layers 19/0, 20/0, 21/0, 25/0, 30/0,
+       35/0, 40/0, 45/0, 50/0), listed in ``vdec_top_eco2_masks.txt``. Every
+       base layer, V0, V5 to V9, M6 to M9 and the pad layer are those of
+       release 1.2.
+   * - Views
+     - GDS, LEF, Liberty at three corners, netlist, SPEF at three corners
+       and SDC for both modes of the fixed top, named ``vdec_top_eco2_*``,
+       whose cell and module keep the name ``vdec_top``. The engine's views
+       are those of release 1.2.
+   * - Scan
+     - Chain 18 holds 134 flops (131 in release 1.2) and now returns its
+       input true; the others are those of release 1.2. Patterns of the top
+       must be generated again from its netlist.
+   * - Spare cells
+     - Sets 25, 28 and 31 of the top are used (their three flops and
+       fifteen gates); 30 sets of the top and every set of the engines stay
+       free. ``vdec_top_eco2_spares.csv`` marks each spare used or free.
+       Every design cell has a free set within 28 um but 1,734 cells near the
+       used sets, which have one within 101 um.
+   * - Timing, power and drop
+     - Fixed top setup +130.4 ps, hold +10.7 ps, 186.19 mW for the block;
+       flat timing with the four routed engines +90.5 / +10.8 ps in
+       functional mode. Sign-off's static drop reads as on release 1.2.
+
+Release run
+~~~~~~~~~~~
+
+Run 62 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``f7522c0``. It built both levels of release 1.2 from the RTL,
+signed them off, made the fix on the routed top, signed it off, and ran the
+own checks on both tops, in 80 minutes. Its layouts of release 1.2 (both
+GDS, DEF, netlists and the top's extraction) are byte for byte those of run
+61, and its fixed top is byte for byte that of the main build of the same
+commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN vdec_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  frozen       18 of 18 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF OPEN vdec_top_eco2 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+   figures: bench_bits_per_cycle=4 bench_max_latency_cycles=1054 synth_cells=17291 power_mw=186.19 setup_slack_ns=0.13039 hold_slack_ns=0.010668
+   scan shift: 3 used spare flops on the chains, 0 in each engine and 3 at the top; 270 unused spare flops left out, 60 in each engine and 30 at the top
+   spare check PASS: a complete free set for the 22726 design cells away from used sets within 28.0 um (worst 26.33 um) and the 1734 design cells near used sets within 101.0 um (worst 100.85 um)
+   MISS targets-ir-drop-eco2: top 2.28% plus engine 0.30% = 2.57% on the worst rail, at most 2% (listed in signoff/pending)
+
+The own checks of both tops passed but for the listed IR-drop sums: flat
+timing (fixed top: functional +90.5 / +10.8 ps, shift +730.3 / +10.8 ps),
+the scan shift through every chain at its new length, the four-state reset
+simulation on the patched sources, the reset structure, ``ir-check`` (1.44%
+and 1.38% in all), the spare check with the fixed top's own target, and the
+pin table. ``make signoff`` therefore ends with a failure, as for releases
+1.0 to 1.2. ``make eco-paths`` in the same build gave the changed paths of
+:doc:`specification` (Release 1.3 fix in metal only).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+See the subsection below, written from ``make handoff handoff-readback
+RUN=62`` in the same checkout.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked limits now hold ``vdec_top_eco2.limits.toml``, which the commits
+of releases 1.0 to 1.2 lack, so sign-off's lock check fails there for that
+one missing file. Release 1.2 is rebuilt by ``make signoff`` at ``f7522c0``,
+as run 62 did, byte for byte. Releases 1.0 and 1.1 are rebuilt from
+``4606ee6`` with ``signoff/vdec_top_eco2.limits.toml`` copied from
+``f7522c0``; the file changes no design input. That rebuild was run (run
+63, ``make signoff THREADS=8``, without ``--record``): its layouts of
+release 1.0, of its engine and of the ECO of release 1.1 are byte for byte
+those of run 56, the engine signs off (``SIGNOFF PASS``), the top of 1.0 is
+open on ``ir`` alone as before, and the ECO of 1.1 is open on ``ir`` and
+fails sign-off's ``record`` check only, because the ``runs/signoff.csv`` of
+that commit predates run 56's record. The lock check passed at ``4606ee6``
+for all three levels once the file was added, and failed without it.
+
 Release 1.2
 -----------
 

@@ -694,3 +694,26 @@ reached does not give.
      - 0
      - engine 34,662 cells (660 spares), top 24,823 (363 spares)
      - :doc:`respin`
+   * - 62
+     - f7522c0
+     - both and the fix
+     - release run of 1.3: make signoff from a clean checkout with --record; release 1.2 rebuilt byte for byte as run 61 (engine SIGNOFF PASS, top SIGNOFF OPEN on ir), then the fix in metal only (vdec_top_eco2 SIGNOFF OPEN on ir, 29 passed, frozen and equiv among them), own checks of both tops pass but the listed IR-drop sums; then make handoff handoff-readback RUN=62
+     - +130.4
+     - 0
+     - +10.7
+     - -
+     - 0
+     - fixed top: 0 cells added, removed, moved or resized; 41 nets rerouted on M1 to M5
+     - :doc:`fix_1_3`
+   * - 63
+     - 4606ee6
+     - both and the ECO of 1.1
+     - rebuild of releases 1.0 and 1.1 with the locked limits of vdec_top_eco2 added: make signoff without --record; layouts byte for byte those of run 56; engine SIGNOFF PASS, top SIGNOFF OPEN on ir, ECO of 1.1 open on ir and failed on record only (the commit's runs/signoff.csv predates run 56)
+     - +96.6
+     - 0
+     - +12.3
+     - -
+     - 0
+     - as run 56
+     - :doc:`../doc/release`
+

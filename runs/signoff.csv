@@ -46,3 +46,19 @@ vdec_top_eco1,setup_slack_ns,0.092809
 vdec_top_eco1,synth_cells,17326
 vdec_top_eco1,timed_endpoints,16513
 vdec_top_eco1,wire_length_um,281508
+vdec_top_eco2,bench_bits_per_cycle,4
+vdec_top_eco2,bench_cycles,4381
+vdec_top_eco2,bench_max_latency_cycles,1054
+vdec_top_eco2,cell_area_um2,3465.3
+vdec_top_eco2,core_area_um2,74080.4
+vdec_top_eco2,die_area_um2,75353.2
+vdec_top_eco2,excepted_endpoints,1554
+vdec_top_eco2,exceptions,9
+vdec_top_eco2,hold_slack_ns,0.010668
+vdec_top_eco2,max_delays_ns,1.111
+vdec_top_eco2,period_ns,1.111
+vdec_top_eco2,power_mw,186.187
+vdec_top_eco2,setup_slack_ns,0.130391
+vdec_top_eco2,synth_cells,17291
+vdec_top_eco2,timed_endpoints,16547
+vdec_top_eco2,wire_length_um,287615
