@@ -200,5 +200,6 @@ eco-image: $(ECO_DIR)/final.odb
 	@$(eco_env) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) flow/eco_image.tcl \
 	  > $(ECO_DIR)/image.log 2>&1 || { tail -n 20 $(ECO_DIR)/image.log; exit 1; }
 	cp $(ECO_DIR)/vdec_top.png runs/$(ECO)_routed.png
+	cp $(ECO_DIR)/vdec_top_spares.png runs/$(ECO)_spares.png
 
 .PHONY: eco-image

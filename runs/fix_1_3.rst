@@ -117,6 +117,13 @@ Sign-off's ``frozen`` first failed on every layer of the table: its
 may change, so the table now holds V0, V5 to V9, M6 to M9 and the pad layer,
 and the specification names the layers that the fix uses.
 
+.. figure:: vdec_top_eco2_spares.png
+   :width: 40%
+
+   The channel between the engines from (188, 112) to (226, 186) um on the
+   fixed top, with the wires of the fix's 41 nets alone (``make eco-image``,
+   run 62's layout); the register block lies at the north end.
+
 Paths
 -----
 
