@@ -90,8 +90,59 @@ pin table. ``make signoff`` therefore ends with a failure, as for releases
 Hand-off views
 ~~~~~~~~~~~~~~
 
-See the subsection below, written from ``make handoff handoff-readback
-RUN=62`` in the same checkout.
+``make handoff handoff-readback RUN=62`` in the same checkout built 37 files
+into ``build/handoff/``: the 11 views of each of ``vdec_engine``,
+``vdec_top`` (release 1.2) and ``vdec_top_eco2`` (release 1.3), the spare
+list of each, and the fixed top's list of changed masks, and read the views
+back in OpenROAD in 14 minutes on 8 threads. The manifest
+(``runs/handoff_manifest.txt``) gives the tree as modified in one path,
+``runs/signoff.csv``, which the release run's ``--record`` had just written
+and which no view reads. The read-back (``runs/handoff_readback.txt``)
+passed all 14 sessions:
+
+.. code-block:: text
+
+   vdec_top_eco2 func slow: vdec_top_eco2_slow.spef, setup +119.26 ps, hold +25.67 ps; routed database +119.26 and +25.67 ps (router, flow's constraints: +82.89 and +25.66 ps): match
+   vdec_top_eco2 func fast: vdec_top_eco2_fast.spef, setup +305.50 ps, hold +10.78 ps; routed database +305.50 and +10.78 ps (router, flow's constraints: +284.90 and +10.78 ps): match
+   vdec_top_eco2 LEF pins 259, layout pins 259, each with the layout's direction, layer and shape: match
+   readback PASS: 14 of 14 sessions
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figures
+     - Cause
+   * - Static IR-drop check of the fixed top (``vdec_top_eco2:ir``)
+     - 1.78% VDD, 2.28% VSS by sign-off at the engines' nodes, as release
+       1.2; 1.19% and 1.22% by the own check ``ir-check``
+     - The ``tool:`` row of release 1.2; the fix changes no cell and no
+       layer of the grid
+   * - IR-drop sum of the two levels (``targets-ir-drop-eco2``)
+     - 2.03% VDD, 2.57% VSS on sign-off's figures; 1.44% and 1.38% by the
+       own check
+     - The top's figure of the row above
+
+Known weaknesses, each written down where it applies:
+
+* The flow that builds release 1.2 removes the unused tie cell of each
+  ``REVISION`` pair, so a later fix in metal only finds one cell a bit;
+  only the next new implementation can keep both.
+* The difference rests on simulated signatures: a product or a cut that
+  random patterns cannot tell from the true function would be taken, and
+  only sign-off's ``equiv`` (which passed) shows that none was.
+* The branch to ``net10010``, a net of ``hwdata[8]``, uses M5 and V4, since
+  every net that carries that bit has wire above M4.
+* After the fix, the 1,734 design cells near the used sets have a free set
+  only within 101 um, against 28 um elsewhere; a further fix near the
+  register block reaches farther.
+* The bench of release 1.3 runs on the patched RTL and, through sign-off's
+  ``gatesim``, on the netlists; pin changes within 60 ps of a clock edge, a
+  slower fabric clock and ``scan_mode`` at 1 are not tried
+  (:doc:`verification`, Release 1.3).
 
 How each release is rebuilt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
