@@ -1637,3 +1637,12 @@ check and changes no stimulus.
 
 The mutants were run on the RTL only, not on the netlists, and the miter
 covers the module alone.
+
+CI runs the fixed top's lock, design, bench, coverage and mutants on the
+patched sources (``signoff-bench-vdec_top_eco2``,
+``signoff-coverage-vdec_top_eco2`` and ``signoff-mutants-vdec_top_eco2``,
+each after ``make eco-src``), beside those of release 1.2; the mutants of
+each top run in a lane of their own beside the other gates. The release run
+of release 1.3 (run 62) ran every sign-off check of ``vdec_top_eco2``:
+bench, coverage, mutants and ``gatesim`` on its netlists passed, the last
+with the fixed top's routed netlist reading ``REVISION`` as 0x0000_0103.

@@ -26,7 +26,9 @@ among them); the engines are those of release 1.2 (`SIGNOFF PASS`). The
 figures of release 1.3 come from run 62, `make signoff` from a clean
 checkout of commit `f7522c0` with 8 threads and `--record`, which rebuilt
 both levels of release 1.2 byte for byte as run 61 built them and then the
-fix.
+fix. Releases 1.0 and 1.1 are rebuilt from commit `4606ee6` with the locked
+limits of `vdec_top_eco2` added, byte for byte as run 56 built them (run
+63).
 
 Release 1.2 implements
 both levels again from the RTL: the byte order and revision register of
