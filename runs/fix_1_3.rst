@@ -100,6 +100,17 @@ Route
      - M1 to M5, V1 to V4
      - 0, also on the whole layout checked afterwards
 
+The 41 nets of run 62 (``build/vdec_top_eco2/wires.txt``): the 18 new nets
+of the spares' outputs (``eco_*``, among them the data inputs of ``irq``,
+``hrdata[8]`` and the three new registers, and the new registers' outputs
+``eco_n__03774_``, ``eco_n__03791_`` and ``eco_n__03792_``), nine nets of
+release 1.2 that the difference reads (``_13190_``, ``_13525_``,
+``_13529_``, ``_13533_``, ``_13563_``, ``_13568_``, ``net10010``, and the
+old data inputs ``_13632_`` of ``hrdata[8]`` and ``_17854_`` of ``irq``),
+the two clock leaves, three scan-enable nets (``net10111``, ``net10112``,
+``net10116``), the chain's link ``_02588_``, the six tie nets of sets 25,
+28 and 31, and ``u_revision_minor.value[0]`` and ``value[1]``.
+
 Every net that carries ``hwdata[8]`` has wire on M5 to M7, so the branch to
 ``net10010`` is left to the router, which joins it to the net's M5 wire
 with one via. The other 40 nets route on M2 to M4. The route takes 20
