@@ -1722,11 +1722,13 @@ which includes the locked limits of that name, those of the top. Its
 places, fill too), ``ports``, ``pins``, ``pin_order``, ``outline`` and
 ``clock_tree``, whose only new sinks are the three used spare flops. Its
 ``layers`` list holds every layer that the fix must leave alone: V0, and V5
-to M9 and the pad layer. The fix uses M1 to M5 and V1 to V4. M2 to M4 are
-the fewest layers on which the new nets route clean from the M1 pins, and
-M5 and V4 come in for one branch only, on ``net10010``, a net of
-``hwdata[8]`` whose every carrier has wire on M5 to M7 (the router joins the
-new pin to that wire, run 62).
+to M9 and the pad layer. The fix changes M1 to M5 and V1 to V4, the fewest
+masks of the ranges tried. Its nets route on M2 to M4; M2 to M3 also routes
+clean but changes the same nine masks, because nets that gain pins are
+joined on their own M4 wires, and it draws three times the wire on M2. M5
+and V4 come in for one branch only, on ``net10010``, a net of ``hwdata[8]``
+whose every carrier has wire on M5 to M7 (the router joins the new pin to
+that wire, run 62).
 
 .. list-table::
    :header-rows: 1

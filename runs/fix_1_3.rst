@@ -99,6 +99,11 @@ Route
      - 41, all with changed pins
      - M1 to M5, V1 to V4
      - 0, also on the whole layout checked afterwards
+   * - As above, with the changed nets kept to M2 and M3
+     - 41
+     - M1 to M5, V1 to V4 (the nets that gain pins are joined on their M4
+       wires); 951 changed pieces of M2 wire against 336
+     - 0
 
 The 41 nets of run 62 (``build/vdec_top_eco2/wires.txt``): the 18 new nets
 of the spares' outputs (``eco_*``, among them the data inputs of ``irq``,
@@ -110,6 +115,9 @@ old data inputs ``_13632_`` of ``hrdata[8]`` and ``_17854_`` of ``irq``),
 the two clock leaves, three scan-enable nets (``net10111``, ``net10112``,
 ``net10116``), the chain's link ``_02588_``, the six tie nets of sets 25,
 28 and 31, and ``u_revision_minor.value[0]`` and ``value[1]``.
+
+The range M2 to M4 is kept: M2 to M3 changes the same masks with far more
+wire on M2, the most crowded layer of the channel.
 
 Every net that carries ``hwdata[8]`` has wire on M5 to M7, so the branch to
 ``net10010`` is left to the router, which joins it to the net's M5 wire
