@@ -28,10 +28,12 @@ checkout of commit `f7522c0` with 8 threads and `--record`, which rebuilt
 both levels of release 1.2 byte for byte as run 61 built them and then the
 fix. Releases 1.0 and 1.1 are rebuilt from commit `4606ee6` with the locked
 limits of `vdec_top_eco2` added, byte for byte as run 56 built them (run
-63).
+63). Later commits change documents, run records, pending rows, log
+excerpts and the picture script of the fix, which `make signoff` does not
+run; a clean-clone `.ci/run` at `c20b92c` passed 41 of 41 gates in 15
+minutes.
 
-Release 1.2 implements
-both levels again from the RTL: the byte order and revision register of
+Release 1.2 implements both levels again from the RTL: the byte order and revision register of
 release 1.1 now in the RTL, a register write in flight at a core reset that
 never takes effect after it, `REVISION` 0x0000_0102 from tie cells that a
 fix in metal only can change, and spare cells in both levels for such fixes.
