@@ -774,7 +774,7 @@ own-checks-eco:
 	else echo "own checks of vdec_top_eco2 FAIL"; exit 1; fi
 
 own-negative: flat-timing-negative flat-timing-clock-negative flat-timing-unclocked-negative scan-shift-negative scan-shift-used-negative \
-  reset-check-negative reset-structure-negative check-targets-negative check-targets-eco-negative ir-check-negative \
+  reset-check-negative reset-structure-negative check-targets-negative check-targets-eco-negative ir-check-negative ir-split-negative \
   spare-check-negative spare-used-negative eco-masks-negative eco-wires-negative eco-route-check-negative
 
 # an ECO's keys, on the same case: the engine's utilization is left out,
@@ -802,9 +802,10 @@ IR_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 IR_LAYOUT = --def $(call own_def,vdec_top) --engine-lef $(B)/vdec_engine/vdec_engine.lef \
   --settings flow/settings/vdec_top.tcl --config $(OWN_TOP_CONFIG) \
   --kit $(KIT_DIR) --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
-IR_CHECK = python3 flow/ir_check.py $(IR_LAYOUT) --engine-config signoff/vdec_engine.toml \
+IR_CHECK_ARGS = $(IR_LAYOUT) --engine-config signoff/vdec_engine.toml \
   --engine-settings flow/settings/vdec_engine.tcl --lef $(OWN_LEFS) \
-  --top-power $(IR_TOP_SIGNOFF)/power/instances.tsv --engine-ir $(IR_ENGINE_SIGNOFF)/ir --run "$(IR_RUN)"
+  --top-power $(IR_TOP_SIGNOFF)/power/instances.tsv --engine-ir $(IR_ENGINE_SIGNOFF)/ir
+IR_CHECK = python3 flow/ir_check.py $(IR_CHECK_ARGS) --run "$(IR_RUN)"
 
 ir-check:
 	$(IR_CHECK) --engine-report $(IR_ENGINE_SIGNOFF)/report.json --out $(OWN)/ir
@@ -818,4 +819,18 @@ ir-mechanism:
 	python3 flow/ir_mechanism.py $(IR_LAYOUT) --ir $(IR_TOP_SIGNOFF)/ir --engine-def $(B)/vdec_engine/final.def \
 	  --out $(OWN)/ir_mechanism.txt
 
-.PHONY: ir-check ir-check-negative ir-mechanism
+# the drop at the worst nodes split by layer in both models, and what a
+# remedy's resistances would take off
+IR_SPLIT = python3 flow/ir_split.py --check-args '$(IR_CHECK_ARGS) --engine-report $(IR_ENGINE_SIGNOFF)/report.json' \
+  --jobs $(IR_SPLIT_JOBS) --threads 2
+IR_SPLIT_JOBS ?= 4
+IR_REMEDY ?=
+
+ir-split:
+	$(IR_SPLIT) $(foreach remedy,$(IR_REMEDY),--remedy '$(subst +, ,$(remedy))') --out $(OWN)/ir_split
+
+ir-split-negative:
+	$(call own_expect_failure,$(IR_SPLIT) --models point --nets VSS --groups M8 --out $(OWN)/negative/ir_split,\
+	  a split of M8 alone,ir split FAIL: the shares miss)
+
+.PHONY: ir-check ir-check-negative ir-mechanism ir-split ir-split-negative

@@ -1995,3 +1995,152 @@ engine's 634 routed hold buffers; and the recovery stage gave less than 0.1
 mW an engine at sign-off. The measurements behind these figures, and the
 remedies tried and not kept, are in the run record of the recovery
 (``runs/recovery.rst``).
+
+Release 1.5 upper power grid
+----------------------------
+
+Release 1.5 widens the top's M8 power straps, so that sign-off's static-drop
+check passes at the top on both rails and both levels sign off. Function,
+RTL, testbench, constraints, engine, bump plan, floorplan, locked limits and
+the top's M9 supply pins are those of release 1.4. ``REVISION`` stays
+0x0000_0103, because the function and the register map do not change. The
+top is implemented again by its flow, so every mask of the top is new, and
+its LEF, GDS, netlist, SPEF and Liberty views change.
+
+Start
+~~~~~
+
+Sign-off reads 1.120% on VDD and 1.434% on VSS on the top of release 1.4
+(run 76), against the top's 1.4%. The worst node of each rail is the node at
+which sign-off loads an engine, in the middle of its M6 supply pins. The
+drop at the worst nodes was split by layer with ``make ir-split``
+(``flow/ir_split.py``) on that layout. The split scales the resistance of
+one layer group at a time by 0.9 and 1.1 and takes the change of the drop
+at the node. Because a static drop is proportional to the resistances when
+they all scale together, the shares add up to the drop, and each share is
+also what a change of that layer takes off to first order. The split was
+made in both models:
+
+* Sign-off's model, each engine loaded at one node in the middle of each
+  supply pin (the own check's ``--engine-mode point``). It reproduces
+  sign-off's files: 7.839 mV on VDD at ``u_engine3`` and 10.023 mV on VSS at
+  ``u_engine0``, against 7.85 mV and 10.04 mV in run 76.
+* The own check's model, each engine's current drawn along its pins as the
+  engine's own analysis draws it.
+
+.. list-table:: Drop at the worst nodes of release 1.4 by layer (mV)
+   :header-rows: 1
+
+   * - Layer
+     - Sign-off's model, VDD at ``u_engine3``
+     - Sign-off's model, VSS at ``u_engine0``
+     - Own model, VDD at ``u_engine3``'s pins
+     - Own model, VSS at an engine's pins
+     - Own model, VSS at a FIFO SRAM
+   * - M1 to M5, V1 to V5
+     - 0.00
+     - 0.01
+     - 0.02
+     - 0.01
+     - 0.75
+   * - M6
+     - 2.81
+     - 4.19
+     - 0.82
+     - 0.86
+     - 0.60
+   * - V6
+     - 0.36
+     - 0.26
+     - 0.10
+     - 0.11
+     - 0.14
+   * - M7
+     - 0.59
+     - 0.52
+     - 0.37
+     - 0.56
+     - 0.32
+   * - V7
+     - 0.17
+     - 0.15
+     - 0.08
+     - 0.06
+     - 0.07
+   * - M8
+     - 3.16
+     - 4.15
+     - 1.89
+     - 1.74
+     - 2.15
+   * - V8
+     - 0.25
+     - 0.30
+     - 0.25
+     - 0.18
+     - 0.19
+   * - M9
+     - 0.52
+     - 0.46
+     - 1.13
+     - 0.75
+     - 0.45
+   * - Drop
+     - 7.84 (1.120%)
+     - 10.02 (1.432%)
+     - 4.63 (0.662%)
+     - 4.23 (0.604%)
+     - 4.66 (0.665%)
+
+M8 holds about 40% of every worst node in both models. In sign-off's model
+M6 holds as much again: that is the stretch of engine pin between the
+analysis's one node and the nearest M7 strap, which the layout does not
+have, since an engine draws its current along its pins. V7, V8 and M9 hold
+under 0.5 mV each at sign-off's nodes, so a change to them cannot close the
+0.24 mV by which VSS is over.
+
+Remedy and its expected gain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M8 straps are widened from 1.6 to 2.0 um at the same 6.25 um pitch and
+1.0 um spacing. Each VSS and VDD pair stays centred on its bump row, so the
+offset falls by 0.4 um to 3.47 um. The M8 to M9 cuts are set to the kit's
+densest pitch, 0.097 um, in place of 0.114 um; the grid generator draws them
+at 0.098 um, 20 x 16 cuts at a crossing in place of 14 x 14. The M7 to M8
+arrays grow with the wider strap from 21 x 7 to 26 x 7 cuts at the same
+0.078 um pitch. M9, its 1.6 um straps and the supply pins stay as they are,
+as do the bump plan, the M7 straps over the engines and the engines' pins.
+
+The expected gain was found with ``make ir-split`` on the layout of release
+1.4, with the resistances of the new grid: M8 times 0.8, V7 times 0.808 and
+V8 times 0.6125, the ratios of width and of cut count.
+
+.. list-table:: Expected drop of release 1.5 before its first run
+   :header-rows: 1
+
+   * - Node
+     - Release 1.4
+     - Expected
+     - Gain
+   * - Sign-off's model, VDD
+     - 7.84 mV (1.120%)
+     - 7.04 mV (1.005%)
+     - 0.80 mV
+   * - Sign-off's model, VSS
+     - 10.02 mV (1.432%)
+     - 9.00 mV (1.286%)
+     - 1.02 mV
+   * - Own model, VDD at the engine pins
+     - 4.63 mV (0.662%)
+     - 4.12 mV (0.588%)
+     - 0.52 mV
+   * - Own model, VSS worst (a FIFO SRAM)
+     - 4.66 mV (0.665%)
+     - 4.12 mV (0.588%)
+     - 0.54 mV
+
+The wider M8 covers 64% of the die in place of 51%. The extraction after
+routing counts its capacitance to the M7 signal wires below, and the global
+placement, whose only changed input is the grid, already places the cells
+differently. The top's cells, timing and power are therefore compared with
+release 1.4 in the run record.

@@ -382,6 +382,9 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--run", required=True, help="command that runs an OpenROAD script")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--scale", action="append", default=[], metavar="LAYER=FACTOR",
+                        help="multiply a layer's or a cut's resistance, for the split of the drop by layer")
+    parser.add_argument("--analyse-only", action="store_true", help="stop after the analysis, judging nothing")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -397,6 +400,11 @@ def main():
         # a piece of pin for each of the engine's M5 straps, which feed it
         segment_um = float(setting(read_settings(args.engine_settings), "m5_strap_pitch", args.engine_settings))
         sheets = sheet_resistances(args.kit, args.tech_lef)
+        for entry in args.scale:
+            layer, _, factor = entry.partition("=")
+            if layer not in sheets:
+                raise Failure(f"--scale {entry}: no resistance for {layer}")
+            sheets[layer] *= float(factor)
         macro_masters = set(setting(settings, "macro_masters", args.settings).strip("{}").split())
         components = read_def_components(args.def_path)
         engines = engine_instances(components)
@@ -439,6 +447,8 @@ def main():
         print("\n".join(log.splitlines()[-10:] + errors[-5:]))
         print(f"ir check FAIL: the analysis stopped (exit {result.returncode}), see {out / 'ir_grid.log'}")
         return 1
+    if args.analyse_only:
+        return 0
 
     masters = {name: master for name, (master, location) in components.items()}
     lines = []

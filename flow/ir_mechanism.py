@@ -123,6 +123,8 @@ def main():
         widths = {}
         for layer in ("M5", "M6", "M7", "M8", "M9"):
             widths[layer] = float(setting(settings, f"{layer.lower()}_strap_width", args.settings))
+        for layer in ("M1", "M2"):
+            widths[layer] = float(setting(settings, "rail_width", args.settings))
 
         for net in args.nets:
             rects = pins.get(net)
@@ -224,7 +226,9 @@ def main():
                                            + TOLERANCE for x, y in sources):
                     reached = True
                     break
-                choices = [(current, other) for other, current in grid.links[node] if other not in visited]
+                # the engines' current rises to the bumps, so the walk keeps to the pins' layer and above
+                choices = [(current, other) for other, current in grid.links[node]
+                           if other not in visited and int(other[0][1:]) >= int(rects[0][0][1:])]
                 if not choices:
                     break
                 current, other = max(choices)
