@@ -138,6 +138,19 @@ set_opt_config -limit_sizing_leakage 1.0 -limit_sizing_area 1.0
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin -hold_margin $recover_hold_margin \
   -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 reset_opt_config -limit_sizing_leakage -limit_sizing_area
+
+# The repair ends with a hold pass that buffers ends its sizing brought under
+# the hold margin. This stage places no new cell, so those buffers come out
+# again, and the routed hold repair of the finish stage decides on them.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+if {[llength $hold_buffers] > 0} {
+  remove_buffers {*}$hold_buffers
+}
 foreach inst $kept {
   $inst setDoNotTouch 0
 }
@@ -278,6 +291,7 @@ foreach kind [lsort [dict keys $kinds]] {
   incr resized [dict get $kinds $kind]
 }
 lappend lines [format "%-28s %8d" total $resized]
+lappend lines [format "%-28s %8d" "hold buffers taken out" [llength $hold_buffers]]
 lappend lines [format "%-28s %8d" "legalized" [expr {[llength $reshaped] / 3}]]
 lappend lines [format "%-28s %8d" "nets rerouted" [dict size $touched]]
 lappend lines [format "%-28s %8d" "router violations" $violations]
