@@ -278,7 +278,24 @@ target ``ir-check`` reads the sign-off runs in ``IR_TOP_SIGNOFF`` and
 ``ir-mechanism`` reads the files of the top's sign-off ir check and prints
 where each engine joins the grid, the segments that carry the current away
 from the worst node, and an I x R estimate along the path of largest current
-from there to a feed point (``flow/ir_mechanism.py``).
+from there to a feed point (``flow/ir_mechanism.py``). The files hold the
+size of each segment's current but not its direction, so the walk can turn
+back on itself. On the top of release 1.4 it ends in a loop of M7 and M8
+segments over ``u_engine0`` and fails, and the split below replaces it.
+
+``ir-split`` (``flow/ir_split.py``) splits the drop at the worst nodes by
+layer. It runs the analysis of ``ir-check`` again with the resistance of one
+layer group scaled by 0.9 and then by 1.1, and takes the share of the group
+as the change of the drop divided by 0.2. A static drop is proportional to
+the resistances when they all scale together, so the shares of all groups
+add up to the drop, and the split fails when they miss it by more than 2%.
+It runs in both models (``--engine-mode point``, sign-off's, and ``pins``),
+and for each rail reports the worst node and the worst node at an engine.
+``IR_REMEDY`` adds analyses with a remedy's resistance factors, for example
+``IR_REMEDY=wide-m8:M8=0.8+V7=0.808+V8=0.6125``, and prints the drop that
+each node would then have. The 36 analyses of a full split take about 40
+minutes with three side by side. ``ir-split-negative`` runs the split of M8
+alone, whose share is about 40% of the drop, and expects the failure.
 
 The check leaves out the following:
 
@@ -467,6 +484,9 @@ the failure and the reason for it. ``make own-negative`` runs them all.
      - ``ir_engine_overload``: an engine report of 414.3 mW, ten times the
        engine's power
      - The engine pins on VDD miss
+   * - ``ir-split-negative``
+     - the top's layout, split with M8 alone in sign-off's model on VSS
+     - The shares miss the drop by more than 2%
    * - ``spare-check-negative``
      - ``spare_set_incomplete``: an engine layout whose east set has no flop
      - One of three design cells has no complete set within 18 um

@@ -2104,7 +2104,9 @@ Remedy and its expected gain
 
 The M8 straps are widened from 1.6 to 2.0 um at the same 6.25 um pitch and
 1.0 um spacing. Each VSS and VDD pair stays centred on its bump row, so the
-offset falls by 0.4 um to 3.47 um. The M8 to M9 cuts are set to the kit's
+straps' centre lines move 0.2 um apart (VSS at y = 23.5 um, VDD at 26.5 um,
+then every 50 um), and the offset of the first centre line falls from 3.87
+to 3.67 um. The M8 to M9 cuts are set to the kit's
 densest pitch, 0.097 um, in place of 0.114 um; the grid generator draws them
 at 0.098 um, 20 x 16 cuts at a crossing in place of 14 x 14. The M7 to M8
 arrays grow with the wider strap from 21 x 7 to 26 x 7 cuts at the same

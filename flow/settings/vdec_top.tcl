@@ -59,22 +59,23 @@ set m7_strap_pitch 10.8
 # at the west end of the engines' M6 supply pins
 set engine_m7_strap_pitch 5.4
 set engine_m7_strap_offset 1.5
-# M8 and M9 read 0.4 ohm a square, so each rail has a 1.6 um strap every
-# 6.25 um on both. The pitch divides the bumps' 50 um, which keeps the M9
-# straps under the feed points (VSS at x = 38.58 um, VDD at 16.18 um). The
-# M8 offset centres a VSS and VDD pair on every bump row (y = 25 um, then
-# every 50 um), so that neither rail reaches M8 through a length of M9.
-set m8_strap_width 1.6
+# M8 and M9 read 0.4 ohm a square. Each rail has a strap every 6.25 um on
+# both, a pitch that divides the bumps' 50 um and keeps the M9 straps under
+# the feed points (VSS at x = 38.58 um, VDD at 16.18 um). M8 takes the
+# widest strap that the kit allows at 1.0 um spacing, and its offset centres
+# a VSS and VDD pair on every bump row (y = 25 um, then every 50 um). M9
+# keeps 1.6 um, the size of a feed point, so the supply pins stay put.
+set m8_strap_width 2.0
 set m8_strap_spacing 1.0
 set m8_strap_pitch 6.25
-set m8_strap_offset 3.87
+set m8_strap_offset 3.67
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
 set m9_strap_pitch 6.25
 set m9_strap_offset 6.25
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m7_m8 0.078
-set cut_pitch_m8_m9 0.114
+set cut_pitch_m8_m9 0.097
 
 # scan
 set scan_chains {
