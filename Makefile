@@ -185,8 +185,8 @@ MODES := func shift
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
 HANDOFF_LEVELS := $(LEVELS)
-HANDOFF_RELEASE := 1.4
-HANDOFF_UNCHANGED :=
+HANDOFF_RELEASE := 1.5
+HANDOFF_UNCHANGED := vdec_engine=1.4
 handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(1))
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc))

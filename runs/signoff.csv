@@ -17,19 +17,19 @@ vdec_engine,wire_length_um,213813
 vdec_top,bench_bits_per_cycle,4
 vdec_top,bench_cycles,4381
 vdec_top,bench_max_latency_cycles,1054
-vdec_top,cell_area_um2,3263.97
+vdec_top,cell_area_um2,3333.31
 vdec_top,core_area_um2,74080.4
 vdec_top,die_area_um2,75353.2
 vdec_top,excepted_endpoints,1554
 vdec_top,exceptions,9
-vdec_top,hold_slack_ns,0.005422
+vdec_top,hold_slack_ns,0.008638
 vdec_top,max_delays_ns,1.111
 vdec_top,period_ns,1.111
-vdec_top,power_mw,116.319
-vdec_top,setup_slack_ns,0.051227
+vdec_top,power_mw,116.457
+vdec_top,setup_slack_ns,0.055113
 vdec_top,synth_cells,17273
 vdec_top,timed_endpoints,16555
-vdec_top,wire_length_um,256983
+vdec_top,wire_length_um,260495
 vdec_top_eco1,bench_bits_per_cycle,4
 vdec_top_eco1,bench_cycles,4381
 vdec_top_eco1,bench_max_latency_cycles,1054
