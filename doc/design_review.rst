@@ -693,3 +693,76 @@ found them sound.
        folders.
      - The rebuilds named in :doc:`release`, with the outcome of their
        lock and record checks
+
+Release 1.5
+-----------
+
+The plan of release 1.5 was reviewed from the requirements, the plan and the
+design of release 1.4 (the top's grid script and settings, the bump plan of
+its sign-off configuration, the split of the drop in the closure and grid
+records, the own drop check) and the kit's technology rules, by working
+cases through the new section (rows Q1 to Q4). The review also worked the
+0.24 mV by which VSS was over against a fifth less M8 resistance, the
+width, spacing and two-cut rules of 2.0 um M8 straps at 1.0 um spacing, the
+6.25 um pitch against the 50 um bump pitch with both feed columns on their
+straps, and the split of 1.4% and 0.6% with the engine at 0.16%, and found
+them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The routed extraction counts the supply wires above M7, and 2.0 um
+       M8 straps cover 64% of the die against 51%, so the M7 signal wires
+       below gain capacitance. The recovery stage and the routed hold repair
+       then size cells differently, with top hold at +5.4 ps. A claim that
+       only M8, V7 and V8 change would fail.
+     - high
+     - The top is implemented again by its flow and every mask of the top
+       is called new. Cells, timing, power and drop are compared with
+       release 1.4, and the top's SPEF, Liberty and netlist are listed as
+       changed views beside its LEF and GDS. The global placement already
+       differs from release 1.4's, because the grid is its only changed
+       input.
+     - Release run 81 and its comparison with run 76 in
+       :doc:`../runs/upper_grid`
+   * - Q2
+     - V7 is already at the kit's densest cut pitch (0.078 um) at every M7
+       to M8 crossing, and its share at release 1.4's current is about 0.33
+       mV. A wider M6 pin in the engine re-spins the engine, against an
+       engine unchanged from release 1.4.
+     - medium
+     - Attempts are ordered by the split: M8 width with the densest M8 to
+       M9 cuts first, then a stated change below M8 whose release notes
+       name the levels and masks that change. The first attempt closed the
+       drop, so no change below M8 was made.
+     - The split of the worst nodes by layer on the top of release 1.4 (run
+       77, :doc:`specification`, Release 1.5 upper power grid)
+   * - Q3
+     - M9 and V8 held about 0.11 and 0.06 mV at release 1.4's current, so a
+       25% wider M9 removes about 0.02 mV, under a tenth of the gap, while
+       the top's M9 supply pins in the LEF move, and a strap of 1.805 um or
+       more needs two cuts from above.
+     - medium
+     - M9 keeps its 1.6 um straps, which fit the feed points, and the supply
+       pins stay those of release 1.4. M8 goes to 2.0 um and the M8 to M9
+       cuts to the densest pitch.
+     - The pin table (own check ``pin-table-check``) and the hand-off LEF of
+       release 1.5 against release 1.4 (runs 81 and 76)
+   * - Q4
+     - The own check reads 0.60% (4.2 mV) at the engine pins with every
+       layer included, while the M8 share at sign-off's nodes scaled to
+       release 1.4's current is about 6.1 mV, so at least 1.9 mV of it exists
+       only because the analysis loads each pin at one node. The real gain
+       of a wider M8 is at most about 0.8 mV.
+     - low
+     - The specification gives each remedy's estimate in both models, and
+       the release notes quote the real gain from the own check.
+     - Own check ``ir-check`` on the tops of release 1.4 (run 76) and 1.5
+       (run 81), and the split in both models (runs 77 and 82)

@@ -1,6 +1,177 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 widens the top's M8 power straps from 1.6 to 2.0 um and makes
+the M8 to M9 cuts as dense as the grid generator draws them, so that
+sign-off's static-drop check passes at the top and both levels sign off
+(:doc:`specification`, Release 1.5 upper power grid;
+:doc:`../runs/upper_grid`). Function, RTL, testbench, constraints, engine,
+bump plan, floorplan, locked limits and the top's M9 supply pins are those
+of release 1.4. The top is implemented again by its flow, and the recovery
+stage now takes out the hold buffers that its own repair inserts. The
+design files of the release are those of commit ``797e76d``.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - Function and registers
+     - Those of release 1.4; ``REVISION`` reads 0x0000_0103.
+   * - Engine
+     - The engine of release 1.4, every view the same byte for byte.
+   * - Masks
+     - Every mask of the top is new: the top is placed and routed again.
+       The engine's masks are those of release 1.4.
+   * - Views of the top
+     - New GDS, netlist, SPEF at three corners, Liberty at three corners
+       and SDC for both modes. The abstract LEF is the same as release 1.4's
+       byte for byte, supply pins included. The SDC files keep release 1.4's
+       port budgets, referred to a new register at the clock's mean arrival
+       (``g_channel[2].u_program.control[38]`` in place of
+       ``g_channel[1].u_fifo.buffer_total[0]``).
+   * - Power and drop
+     - 116.46 mW the block (116.32 in release 1.4); sign-off's drop at the
+       top 0.991% on VDD and 1.272% on VSS (1.120% and 1.434%), the own
+       check 0.58% on both rails (0.66% and 0.67%).
+   * - Timing
+     - Top +55.1 ps setup and +8.6 ps hold at sign-off (+51.2 and +5.4);
+       flat timing +18.5 ps setup and +8.8 ps hold in functional mode
+       (+39.3 and +8.0).
+   * - Scan and spare cells
+     - The chains and spare sets of release 1.4, in the order of the new
+       placement; patterns must be generated again from the top's netlist.
+
+Release run
+~~~~~~~~~~~
+
+Run 81 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``797e76d``. It built both levels from the RTL, signed them off
+and ran the own checks in 52 minutes. Its layouts are byte for byte those
+of the main build of the same commit (run 80), and its engine is byte for
+byte release 1.4's.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vdec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=17273 die_area_um2=75353 cell_area_um2=3333.3 wire_length_um=2.6049e+05 power_mw=116.46 period_ns=1.111 setup_slack_ns=0.055113 hold_slack_ns=0.008638
+   flat timing func slow: PASS setup WNS 18.5 ps TNS 0.0 ps, hold WNS 25.4 ps TNS 0.0 ps
+   flat timing func fast: PASS setup WNS 255.0 ps TNS 0.0 ps, hold WNS 8.8 ps TNS 0.0 ps
+   PASS targets-cell-count: engine 33880 (1.13 of 30093), top 24119 (1.41 of 17150), total 159639 (1.16 of 137522), taps and fill left out, at most 1.5 times the corrected plan
+   PASS targets-ir-drop: top 1.27% plus engine 0.16% = 1.44% on the worst rail, at most 2%
+   PASS VSS top SRAMs: 4.04 mV (0.58%) at g_channel[3].u_fifo.u_sram.u_macro (19.03, 29.11), at most 1.4%
+   own checks PASS: flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check pin-table-check
+
+Both levels sign off, with ``signoff/pending`` empty. The top's drop items
+read 0.99057% on VDD at ``u_engine3``'s node and 1.2721% on VSS at
+``u_engine0``'s node. The own checks pass: flat timing in both modes at
+both corners with the clock-arrival report, the scan shift through all 19
+chains, the four-state reset simulation, the reset structure, the targets,
+``ir-check``, the spare check on both levels and the pin table. The real
+gain in drop, from ``ir-check``, is 0.56 mV on VDD (4.63 to 4.07 mV at the
+engine pins) and 0.64 mV on VSS (4.68 to 4.04 mV at a FIFO SRAM). Every
+figure of release 1.5 in the README, in :doc:`integration` and in
+:doc:`../runs/upper_grid` comes from this run or from run 80, whose layouts
+are the same.
+
+After the release run, ``signoff run --release`` ran once on each level in
+the same checkout, with the ``runs/signoff.csv`` that the release run had
+just recorded (16 and 24 minutes on 8 threads). Both passed every release
+bar, the record check included:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vdec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff handoff-readback RUN=81`` in the same checkout built the 22
+views of both levels (GDS, LEF, netlist, Liberty and SPEF at three corners,
+SDC for both modes) and the two spare lists into ``build/handoff/`` (24
+files), and read the views back in OpenROAD in 12 minutes on 6 threads. The
+engine's views and spare list, the top's LEF and the top's spare list are
+byte for byte those of run 76; the top's GDS, netlist, Liberty, SPEF and SDC
+are new. The manifest (``runs/handoff_manifest.txt``) was written again by
+``make handoff RUN=81`` at ``a7a00e9``, the commit that sets its release
+label to 1.5 and names the engine's views unchanged from release 1.4; no
+view was built again, and the tree was clean. The read-back (``runs/handoff_readback.txt``) passed
+all 9 sessions:
+
+.. code-block:: text
+
+   vdec_top func slow: vdec_top_slow.spef, setup +40.67 ps, hold +25.40 ps; routed database +40.67 and +25.40 ps (router, flow's constraints: +17.89 and +25.38 ps): match
+   vdec_top func fast: vdec_top_fast.spef, setup +283.04 ps, hold +8.79 ps; routed database +283.04 and +8.79 ps (router, flow's constraints: +258.51 and +8.79 ps): match
+   vdec_top LEF pins 259, layout pins 259, each with the layout's direction, layer and shape: match
+   readback PASS: 9 of 9 sessions
+
+Open items
+~~~~~~~~~~
+
+No item is open: ``signoff/pending`` is empty, and the row
+``vdec_top:ir`` of every release since 1.0 has left it.
+
+Known weaknesses, and what is left for a later release:
+
+* The FIFO SRAM of channel 3 is clocked from its leaf, because its timed
+  tap found no net above it within 110 ps of transition, and 354 hold
+  buffers pad its inputs; with the symbol inputs' hold buffers and the new
+  placement's slew buffers, the top places 24,119 cells against 23,134 in
+  release 1.4, over release 1.4's aim of 23,580 (:doc:`../runs/upper_grid`).
+* The recovery stage of release 1.4 spends setup down to its 40 ps margin
+  (engine +112.5 to +47.4 ps against release 1.2) for less than 0.1 mW an
+  engine on the workload, inside the spread between seeds, and left the top
+  15.5 ps under that margin on seed 2. Its keep rule in release 1.4 was that
+  a remedy's share falls and slack holds. It is left as it is.
+* The unused tie cell of each ``REVISION`` pair stands about 240 um from its
+  partner, which lengthens a fix in metal only of the minor field. The new
+  placement was not read for it.
+* The flow's report and flat timing give +17.9 and +18.5 ps on the path
+  from ``u_engine2``'s ``scan_out[3]`` to the port ``scan_out[11]``, where
+  sign-off's own timing gives +57.9 ps. The output budget is referred to a
+  register at the clock's mean arrival, and the three timings chose
+  different registers of channel 2's program (``control[38]``,
+  ``control[59]`` and ``control[51]``); the 40 ps were not traced further.
+* The M8 to M9 cuts stand at 0.098 um, the grid generator's pitch, one cut
+  short of the kit's densest 0.097 um across a 1.6 um strap. Current density
+  on the grid was not judged; the kit gives no current limits.
+* The SRAM power rests on the kit's typical-only Liberty, as in release 1.4.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is rebuilt by ``make signoff`` at ``797e76d``. Release 1.4 was
+rebuilt from ``e2b325f`` in a work tree whose locked files are today's (run
+78, 52 minutes). Its layouts came out byte for byte those of run 76. Sign-off's
+lock check passed at both levels. The record check failed at both levels,
+because ``runs/signoff.csv`` at ``e2b325f`` still holds the figures of
+release 1.2 (power 41.143 and 186.18 mW, setup 112.5 and 129.8 ps), which
+run 76's ``--record`` replaced in a later commit; the top's levels check
+failed with it, on the engine's report. The top's ir check was open on the
+row of release 1.4, and the own checks passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vdec_engine (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail power_mw: 25.943, recorded as 41.143 (within 0.823)
+   fail setup_slack_ns: 0.04739, recorded as 0.11252 (within 0.0222)
+   SIGNOFF FAIL vdec_top (not signed off): 27 passed; failed: levels, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   own checks PASS: flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check pin-table-check
+
+The earlier releases are rebuilt as release 1.4 describes below: 1.2 and
+1.3 from ``e6b6f3b``, 1.0 and 1.1 from ``4606ee6`` with the limits of
+``vdec_top_eco2`` copied in. Those rebuilds were not run for release 1.5.
+
 Release 1.4
 -----------
 

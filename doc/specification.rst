@@ -899,9 +899,11 @@ macros' M4 supply pins, and its supply pins on M6. The top's grid has a pair
 of M7 straps across the engines every 5.4 um, joined to their M6 pins (every
 10.8 um elsewhere), then M8 and M9, fed from the
 SoC's bumps at the M9 straps with one feed point for each rail every 50 um.
-M8 and M9 carry a 1.6 um strap of each rail every 6.25 um, a pitch that
+M8 and M9 carry a strap of each rail every 6.25 um, a pitch that
 divides the bump pitch, so that every M9 strap lies under its rail's feed
-points and each bump row has a pair of M8 straps centred on it.
+points and each bump row has a pair of M8 straps centred on it. The M9
+straps are 1.6 um wide, the size of a feed point; the M8 straps are 2.0 um
+wide from release 1.5 on (1.6 um before).
 The 2% static IR-drop budget is shared as 1.4% at the top and 0.6% inside an
 engine, with 1.6 mW for each 128x64 macro and 1.4 mW for each 256x32 macro.
 
@@ -2146,3 +2148,40 @@ routing counts its capacitance to the M7 signal wires below, and the global
 placement, whose only changed input is the grid, already places the cells
 differently. The top's cells, timing and power are therefore compared with
 release 1.4 in the run record.
+
+Results
+~~~~~~~
+
+The release run of release 1.5 (run 81) against the expected gain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Release 1.4
+     - Expected
+     - Release 1.5
+   * - Sign-off, VDD at ``u_engine3``
+     - 1.120%
+     - 1.005%
+     - 0.991%
+   * - Sign-off, VSS at ``u_engine0``
+     - 1.434%
+     - 1.286%
+     - 1.272%
+   * - Own check, VDD at the engine pins
+     - 0.662%
+     - 0.588%
+     - 0.582%
+   * - Own check, VSS at a FIFO SRAM
+     - 0.665%
+     - 0.588%
+     - 0.577%
+
+Both levels sign off. The gain is a little above the estimate, which scaled
+the old shapes' resistances with the cells of release 1.4. The real gain,
+read from the own check, is 0.56 mV on VDD and 0.64 mV on VSS. The top's
+setup and hold at sign-off are +55.1 and +8.6 ps (+51.2 and +5.4 ps in
+release 1.4), and the block draws 116.46 mW (116.32 mW). The top places
+24,119 cells against 23,134, mostly hold buffers at one FIFO SRAM whose
+clock tap stayed at its leaf (:doc:`../runs/upper_grid`).

@@ -860,3 +860,69 @@ reached does not give.
      - 0
      - 25.94 mW an engine, 116.32 mW the block; 33,880 and 23,134 placed cells
      - :doc:`recovery`
+   * - 77
+     - 4c6feb0 on the layout of run 76
+     - vdec_top
+     - make ir-split: the drop at the worst nodes split by layer in both models, and the drop expected with 2.0 um M8 (36 analyses, three side by side)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sign-off's model 7.84 / 10.02 mV (VDD / VSS), M8 3.16 / 4.15 mV of it; expected 1.005% / 1.286% with 2.0 um M8; own model 0.662% / 0.665%, expected 0.588% / 0.588%
+     - :doc:`upper_grid`
+   * - 78
+     - e2b325f
+     - both
+     - rebuild of release 1.4 under today's lock: make signoff from a clean checkout, 52 minutes; engine SIGNOFF FAIL on record alone, top SIGNOFF FAIL on levels (the engine's FAIL) and record, open on ir; own checks pass; layouts byte for byte those of run 76
+     - +47.4 (engine), +51.2 (top)
+     - 0
+     - +9.4, +5.4
+     - -
+     - 0
+     - 25.94 mW an engine, 116.32 mW the block; record misses because runs/signoff.csv at e2b325f holds release 1.2's figures
+     - :doc:`../doc/release`
+   * - 79
+     - 4c6feb0 with 2.0 um M8 (offset 3.47 um), work tree
+     - vdec_top
+     - final; the recovery stage first stopped on a hold buffer of its own repair; sign-off power and ir, then slack, electrical and clocks, each alone
+     - +46.8 (flow)
+     - 0
+     - +5.9
+     - -
+     - -
+     - drop 0.979% / 1.280%
+     - :doc:`upper_grid`
+   * - 80
+     - content of 797e76d, main build
+     - vdec_top
+     - final; sign-off power, ir, slack and electrical alone
+     - +55.1
+     - 0
+     - +8.6
+     - -
+     - -
+     - drop 0.991% / 1.272%; 116.46 mW the block; own ir-check 0.58% / 0.58%
+     - :doc:`upper_grid`
+   * - 81
+     - 797e76d
+     - both
+     - release run of 1.5: make signoff from a clean checkout with --record, 52 minutes; engine and top SIGNOFF PASS, own checks pass; then make handoff handoff-readback RUN=81 (9 of 9), and signoff run --release on each level
+     - +47.4 (engine), +55.1 (top)
+     - 0
+     - +9.4, +8.6
+     - -
+     - 0
+     - drop 0.991% / 1.272%; 116.46 mW the block; 33,880 and 24,119 placed cells
+     - :doc:`upper_grid`
+   * - 82
+     - 4c6feb0 tools on the layout of run 80
+     - vdec_top
+     - make ir-split on release 1.5's top, both models
+     - -
+     - -
+     - -
+     - -
+     - -
+     - sign-off's model 6.93 / 8.89 mV, M8 2.76 / 3.57 mV of it; own model 0.582% / 0.577%
+     - :doc:`upper_grid`

@@ -11,66 +11,68 @@ holds the configuration and microcode. Each engine is a hardened partition
 (`vdec_engine`, eight 128x64 SRAMs of survivor memory), placed four times in
 the top (`vdec_top`, four 256x32 FIFO SRAMs).
 
-![The routed top of release 1.4 with its four engines](runs/vdec_top_routed.png)
+![The routed top of release 1.5 with its four engines](runs/vdec_top_routed.png)
 
-**Status: release 1.4, not signed off as a whole.** Release 1.4 implements
-both levels again with the function of release 1.3 (`REVISION` stays
-0x0000_0103) for less power and fewer cells. Every SRAM is clocked through a
-clock gate opened by its own enable, so a macro sees a clock edge only when
-it is accessed; the SRAMs' clocks are taken from the tree early enough that
-few hold buffers stand at their inputs (187 in the engine against 590, 68
-at the top against 465); the puncture programs stand
-beside their depuncturers; global placement keeps none of its timing
-buffers; and a recovery stage after routing sizes down cells with slack to
-spare. Each engine draws 25.94 mW against 41.14 mW in release 1.2 (37%
-less) and the block 116.32 mW against 186.18 mW (38% less); the top places
-23,134 cells against 24,823 (6.8% fewer). These savings rest on the kit's
-typical-only Liberty of the SRAMs, so they are estimates. The engine is
-signed off (`SIGNOFF PASS`). The top passes every check of sign-off but the
-static IR-drop check (`SIGNOFF OPEN`), which draws each engine's current at
-one point on each of its supply pins and now reads 1.12% on VDD, within the
-top's 1.4%, and 1.43% on VSS; the project's own check reads 0.67%, and the
-two levels' sign-off drops add to 1.60%, within 2%. The own checks pass.
-The figures of release 1.4 come from run 76, `make signoff` from a clean
-checkout of commit `e2b325f` with 8 threads and `--record` (47 minutes).
-Later commits change documents, run records, pictures, the run record's
-`runs/signoff.csv` and pending rows, which `make signoff` does not read.
+**Status: release 1.5, signed off.** Both levels give `SIGNOFF PASS` in
+the release run, with `signoff/pending` empty, and the own checks pass.
+Release 1.5 widens the top's M8 power straps from 1.6 to 2.0 um and makes
+the M8 to M9 cuts denser, so that sign-off's static drop at the top reads
+0.99% on VDD and 1.27% on VSS against the top's 1.4% (1.12% and 1.43% in
+release 1.4). The own check, which draws each engine's current along its
+pins, reads 0.58% on both rails (0.66% and 0.67%). Function, RTL,
+testbench, constraints, engine, bump plan, floorplan, locked limits and
+the top's supply pins are those of release 1.4, and `REVISION` stays
+0x0000_0103. The top was placed and routed again, so every mask of the top
+is new; the engine is release 1.4's byte for byte. The figures of release
+1.5 come from run 81, `make signoff` from a clean checkout of commit
+`797e76d` with 8 threads and `--record` (52 minutes). Later commits change
+documents, run records, pictures and the run record's `runs/signoff.csv`,
+which `make signoff` does not read.
+
+Release 1.4 (commit `e2b325f`, run 76) implemented both levels again for
+less power and fewer cells: every SRAM is clocked through a clock gate
+opened by its own enable, the SRAMs' clocks are taken from the tree early,
+the puncture programs stand beside their depuncturers, and a recovery stage
+after routing sizes down cells with slack to spare. It signed off the engine
+and left the top open on the static drop alone. Its rebuild under today's
+lock (run 78) gives its layouts again byte for byte.
 
 Releases 1.2 and 1.3 (a fix in metal only of the top of 1.2, sign-off level
 `vdec_top_eco2`) are built from commit `e6b6f3b`, and releases 1.0 and 1.1
 from commit `4606ee6` with the locked limits of `vdec_top_eco2` added; their
 figures come from runs 61 and 62, 56 and 47. The releases are described in
-[doc/release.rst](doc/release.rst), and the recovery of release 1.4 in
-[runs/recovery.rst](runs/recovery.rst).
+[doc/release.rst](doc/release.rst), the grid of release 1.5 in
+[runs/upper_grid.rst](runs/upper_grid.rst), and the recovery of release 1.4
+in [runs/recovery.rst](runs/recovery.rst).
 
 ## Targets and results
 
 Each figure names the run that made it; the runs, their commits and records
 are in [runs/runs.rst](runs/runs.rst), the last ones in
-[runs/recovery.rst](runs/recovery.rst), [runs/top_census.rst](runs/top_census.rst),
+[runs/upper_grid.rst](runs/upper_grid.rst), [runs/recovery.rst](runs/recovery.rst), [runs/top_census.rst](runs/top_census.rst),
 [runs/fix_1_3.rst](runs/fix_1_3.rst), [runs/respin.rst](runs/respin.rst),
 [runs/eco1.rst](runs/eco1.rst) and [runs/closure.rst](runs/closure.rst).
-Releases 1.0 and 1.1 share the engine, and so do releases 1.2 and 1.3.
+Releases 1.0 and 1.1 share the engine, and so do releases 1.2 and 1.3, and releases 1.4 and 1.5.
 
-| Target | Required | Release 1.4, run 76 | Release 1.0, run 47 | Release 1.1, run 56 | Release 1.2, run 61 | Release 1.3, run 62 |
-|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +47.4 ps (engine), +51.2 ps (top); 65.1 and 78.6 ps spent against release 1.2 | +65.1 ps (engine), +96.6 ps (top) | +65.1 ps (engine), +92.8 ps (top) | +112.5 ps (engine), +129.8 ps (top) | +112.5 ps (engine), +130.4 ps (fixed top) |
-| Hold, every corner | >= 0 | +9.4 ps (engine), +5.4 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top) | +16.7 ps (engine), +10.7 ps (top, fast corner) | +16.7 ps (engine), +10.7 ps (fixed top, fast corner) |
-| Throughput, sustained workload | 4 bits per cycle | 4.000 | 4.000 | 4.000, also with channels 1 and 2 in byte order 1 | 4.000, as release 1.1 | 4.000 |
-| Latency, input pins to output pins | <= 1,060 cycles | 1,054 | 1,054 (16 cells); 812 in the eight-cell build (run 32) | 1,054 | 1,054 | 1,054 |
-| Decoded bits | bit-exact to the model, every standard | the locked bench of release 1.3 passes unchanged, all twelve runs | every bench run passes | every bench run passes, both byte orders | every bench run passes, register writes under core resets of 0.5 ns to 2.5 us included | every bench run passes, `CORE_READY` under core, fabric and nested resets included |
-| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +39.3 ps, hold +8.0 ps; shift +279.6 / +8.0 ps | func setup +75.0 ps, hold +10.5 ps; shift +358.9 / +10.5 ps | func setup +75.8 ps, hold +10.5 ps; shift +358.1 / +10.5 ps | func setup +90.5 ps, hold +10.8 ps; shift +767.3 / +10.8 ps | func setup +90.5 ps, hold +10.8 ps; shift +730.3 / +10.8 ps |
-| Power, sustained workload | stated | **25.94 mW each engine** (SRAMs 12.80 fixed and 5.45 Liberty, logic and clock 7.69), **116.32 mW the block** (engines 103.77, FIFO SRAMs 5.60 fixed and 1.48 Liberty, the top's logic and clock 5.47); aims 30.9 and 139.6 mW met | 41.43 mW each engine, 187.47 mW the block | as release 1.0 | 41.14 mW each engine, 186.18 mW the block | 41.14 mW each engine, 186.19 mW the block |
-| Static IR drop | 0.6% engine + 1.4% top, 2% in all | engine 0.16%; top 1.12% / 1.43% by sign-off (VSS **open**, `tool:`), 0.67% by the own check; in all 1.60% on sign-off's figures, met | engine 0.26% / 0.30%; top 1.79% / 2.29% by sign-off (**open**, `tool:`), 1.19% / 1.21% by the own check; in all 1.44% / 1.39% by the own check, 2.04% / 2.59% by sign-off's figures (**open**) | as release 1.0 (**open**) | engine 0.26% / 0.30%; top 1.78% / 2.28% by sign-off (**open**, `tool:`), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check, 2.03% / 2.57% by sign-off's figures (**open**) | as release 1.2: top 1.78% / 2.28% by sign-off (**open**, `tool:`), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check (**open** on sign-off's figures) |
-| Transition of nets into and over the engines | <= 150 ps (derived in the specification) | 0 pins over | 0 pins over | 0 pins over | 0 pins over (sign-off's electrical check) | 0 pins over |
-| SLVT share | <= 28% of cells | 0.4% (engine), 2.7% (top) | 1.0% (engine), 11.4% (top) | 1.0% (engine), 11.4% (top) | 1.5% (engine), 5.5% (top) | as release 1.2 |
-| Engine utilization | 53% | 52.7%, spares included | 52.5% | the engine of 1.0 | 53.2%, spares included | the engine of 1.2 |
-| Outline and pins | frozen at RTL freeze | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`) | 405.648 x 185.760 um (2.18:1), channels 11.83 and 11.88 um; engine 178.254 x 85.860 um | unchanged (sign-off frozen) | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`) | unchanged (sign-off frozen: base layers, ports, pins, pin order, outline) |
-| Cells | requirements' estimate 27,000 per engine, 13,000 top, 121,000 in all; corrected plan 30,093, 17,150 and 137,522 | synthesized 30,169 and 17,273; placed 33,880 per engine (2.3% fewer than release 1.2), **23,134 top (6.8% fewer; aim 23,580)**, 158,654 in all | synthesized 30,093 and 17,150; placed 33,210 per engine (1.10 of the plan), 24,678 top (1.44), 157,518 in all (1.15), within 1.5 times | top synthesized 17,326, placed 24,806 (1.45), 157,646 in all (1.15) | synthesized 30,093 and 17,443; placed 34,662 per engine (1.15), 24,823 top (1.45), 163,471 in all (1.19), spares included | those of release 1.2; no cell added, removed, moved or resized |
-| Spare cells | every design cell within reach of a complete set (specification, Spare cells) | 60 sets per engine, worst cell 15.98 um from a set (18 um allowed); 33 sets at the top, 27.62 um (28 um) | | | 60 sets per engine, worst cell 16.0 um from a set (18 um allowed); 33 sets at the top, 26.3 um (28 um) | sets 25, 28 and 31 used; 1,734 cells near them 100.85 um from a free set (101 um allowed), the rest 26.3 um (28 um) |
-| ECO: cells added, moved, removed; nets rerouted | 1.1: at most 160, 0, 0 and 500 nets; 1.3: 0, 0, 0, none resized, at most 45 nets | no ECO | | 128, 0, 0; 275 | | 0, 0, 0 and none resized; 41 nets rerouted (at most 45), masks M1 to M5 and V1 to V4 |
-| Coverage | 90% of lines and branches | 99.4% / 99.1% (top), 99.0% / 98.2% (engine) | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (ECO top) | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (fixed top) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (ECO top) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.0); 42 mutants of the changed modules, the two real survivors killed by new trials | 30 of 30, 20 of 20 (fixed top) |
+| Target | Required | Release 1.5, run 81 | Release 1.4, run 76 | Release 1.0, run 47 | Release 1.1, run 56 | Release 1.2, run 61 | Release 1.3, run 62 |
+|---|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.111 ns, setup slack >= 0 | +47.4 ps (engine), +55.1 ps (top) | +47.4 ps (engine), +51.2 ps (top); 65.1 and 78.6 ps spent against release 1.2 | +65.1 ps (engine), +96.6 ps (top) | +65.1 ps (engine), +92.8 ps (top) | +112.5 ps (engine), +129.8 ps (top) | +112.5 ps (engine), +130.4 ps (fixed top) |
+| Hold, every corner | >= 0 | +9.4 ps (engine), +8.6 ps (top, fast corner) | +9.4 ps (engine), +5.4 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top) | +16.7 ps (engine), +10.7 ps (top, fast corner) | +16.7 ps (engine), +10.7 ps (fixed top, fast corner) |
+| Throughput, sustained workload | 4 bits per cycle | 4.000 | 4.000 | 4.000 | 4.000, also with channels 1 and 2 in byte order 1 | 4.000, as release 1.1 | 4.000 |
+| Latency, input pins to output pins | <= 1,060 cycles | 1,054 | 1,054 | 1,054 (16 cells); 812 in the eight-cell build (run 32) | 1,054 | 1,054 | 1,054 |
+| Decoded bits | bit-exact to the model, every standard | the locked bench of release 1.3 passes unchanged, all twelve runs | the locked bench of release 1.3 passes unchanged, all twelve runs | every bench run passes | every bench run passes, both byte orders | every bench run passes, register writes under core resets of 0.5 ns to 2.5 us included | every bench run passes, `CORE_READY` under core, fabric and nested resets included |
+| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +18.5 ps, hold +8.8 ps; shift +157.2 / +8.8 ps | func setup +39.3 ps, hold +8.0 ps; shift +279.6 / +8.0 ps | func setup +75.0 ps, hold +10.5 ps; shift +358.9 / +10.5 ps | func setup +75.8 ps, hold +10.5 ps; shift +358.1 / +10.5 ps | func setup +90.5 ps, hold +10.8 ps; shift +767.3 / +10.8 ps | func setup +90.5 ps, hold +10.8 ps; shift +730.3 / +10.8 ps |
+| Power, sustained workload | stated | 25.94 mW each engine (the engine of 1.4), **116.46 mW the block** | **25.94 mW each engine** (SRAMs 12.80 fixed and 5.45 Liberty, logic and clock 7.69), **116.32 mW the block** (engines 103.77, FIFO SRAMs 5.60 fixed and 1.48 Liberty, the top's logic and clock 5.47); aims 30.9 and 139.6 mW met | 41.43 mW each engine, 187.47 mW the block | as release 1.0 | 41.14 mW each engine, 186.18 mW the block | 41.14 mW each engine, 186.19 mW the block |
+| Static IR drop | 0.6% engine + 1.4% top, 2% in all | engine 0.16%; top **0.99% / 1.27% by sign-off (passes)**, 0.58% / 0.58% by the own check; in all 1.44% on sign-off's figures | engine 0.16%; top 1.12% / 1.43% by sign-off (VSS **open**, `tool:`), 0.67% by the own check; in all 1.60% on sign-off's figures, met | engine 0.26% / 0.30%; top 1.79% / 2.29% by sign-off (**open**, `tool:`), 1.19% / 1.21% by the own check; in all 1.44% / 1.39% by the own check, 2.04% / 2.59% by sign-off's figures (**open**) | as release 1.0 (**open**) | engine 0.26% / 0.30%; top 1.78% / 2.28% by sign-off (**open**, `tool:`), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check, 2.03% / 2.57% by sign-off's figures (**open**) | as release 1.2: top 1.78% / 2.28% by sign-off (**open**, `tool:`), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check (**open** on sign-off's figures) |
+| Transition of nets into and over the engines | <= 150 ps (derived in the specification) | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over (sign-off's electrical check) | 0 pins over |
+| SLVT share | <= 28% of cells | 0.4% (engine), 2.1% (top) | 0.4% (engine), 2.7% (top) | 1.0% (engine), 11.4% (top) | 1.0% (engine), 11.4% (top) | 1.5% (engine), 5.5% (top) | as release 1.2 |
+| Engine utilization | 53% | 52.7%, the engine of 1.4 | 52.7%, spares included | 52.5% | the engine of 1.0 | 53.2%, spares included | the engine of 1.2 |
+| Outline and pins | frozen at RTL freeze | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`); the top's LEF is 1.4's byte for byte | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`) | 405.648 x 185.760 um (2.18:1), channels 11.83 and 11.88 um; engine 178.254 x 85.860 um | unchanged (sign-off frozen) | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`) | unchanged (sign-off frozen: base layers, ports, pins, pin order, outline) |
+| Cells | requirements' estimate 27,000 per engine, 13,000 top, 121,000 in all; corrected plan 30,093, 17,150 and 137,522 | placed 33,880 per engine, **24,119 top (985 more than 1.4, of them 354 hold buffers at one FIFO SRAM)**, 159,639 in all | synthesized 30,169 and 17,273; placed 33,880 per engine (2.3% fewer than release 1.2), **23,134 top (6.8% fewer; aim 23,580)**, 158,654 in all | synthesized 30,093 and 17,150; placed 33,210 per engine (1.10 of the plan), 24,678 top (1.44), 157,518 in all (1.15), within 1.5 times | top synthesized 17,326, placed 24,806 (1.45), 157,646 in all (1.15) | synthesized 30,093 and 17,443; placed 34,662 per engine (1.15), 24,823 top (1.45), 163,471 in all (1.19), spares included | those of release 1.2; no cell added, removed, moved or resized |
+| Spare cells | every design cell within reach of a complete set (specification, Spare cells) | 60 sets per engine, 15.98 um (18 um allowed); 33 sets at the top, 27.57 um (28 um) | 60 sets per engine, worst cell 15.98 um from a set (18 um allowed); 33 sets at the top, 27.62 um (28 um) | | | 60 sets per engine, worst cell 16.0 um from a set (18 um allowed); 33 sets at the top, 26.3 um (28 um) | sets 25, 28 and 31 used; 1,734 cells near them 100.85 um from a free set (101 um allowed), the rest 26.3 um (28 um) |
+| ECO: cells added, moved, removed; nets rerouted | 1.1: at most 160, 0, 0 and 500 nets; 1.3: 0, 0, 0, none resized, at most 45 nets | no ECO | no ECO | | 128, 0, 0; 275 | | 0, 0, 0 and none resized; 41 nets rerouted (at most 45), masks M1 to M5 and V1 to V4 |
+| Coverage | 90% of lines and branches | 99.4% / 99.1% (top), 99.0% / 98.2% (engine) | 99.4% / 99.1% (top), 99.0% / 98.2% (engine) | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (ECO top) | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (fixed top) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.4) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (ECO top) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.0); 42 mutants of the changed modules, the two real survivors killed by new trials | 30 of 30, 20 of 20 (fixed top) |
 
 The cell plan is corrected in [doc/specification.rst](doc/specification.rst)
 (Size): with 16 trellis cells, the only setting that decodes 4 bits per
@@ -79,29 +81,24 @@ cycle, the first synthesis of the frozen RTL gave 30,093 cells an engine and
 
 ## What is open
 
-Every item below stands in `signoff/pending` with its figures and cause.
+Nothing stands in `signoff/pending`: both levels sign off. The static-drop
+check of the top, open under a `tool:` row since release 1.0, passes on the
+wider M8 grid (run 81).
 
-- **The top's static IR-drop check (`vdec_top:ir`, `tool:`).** Sign-off's
-  analysis ties each engine's current to the middle of each of its M6 supply
-  pins, while the layout draws it along the whole pin, which the top crosses
-  with M7 every 5.4 um. With release 1.4's engines at 25.94 mW the check
-  reads 1.12% on VDD, within the top's 1.4%, and 1.43% on VSS at
-  `u_engine0`'s node (run 76); release 1.2 read 1.78% and 2.28% (run 61).
-  The own check `ir-check`, with each engine's current drawn along its pins
-  as its own run draws it, stands in and reads 0.67% at worst in the top
-  ([doc/own_checks.rst](doc/own_checks.rst)). The sum of the levels' drops,
-  an own target that had missed in every release before, is 1.60% on
-  sign-off's figures, within 2%.
+Left for a later release, with the weaknesses of the release listed in
+[doc/release.rst](doc/release.rst):
 
-Aims of release 1.4 that were met, with what limits them further
-([runs/recovery.rst](runs/recovery.rst)): the engine's power is set by the
-SRAMs' fixed 12.8 mW of the limits and their Liberty charge per access; the
-top's cell count moves by about 400 cells between placement seeds and meets
-its aim on seeds 1 to 3 by 55 cells at the least, and its largest classes
-left are the slew buffers that the 150 ps transition limit of the
-constraints of release 1.0 asks for and the hold buffers of the symbol
-inputs. Hold at the top is thin at +5.4 ps. The weaknesses of the release
-are listed in [doc/release.rst](doc/release.rst).
+- The FIFO SRAM of channel 3 is clocked from its leaf, because its timed
+  tap found no net above it within its 110 ps transition bound, and 354
+  hold buffers pad its inputs. With the new placement's other buffers the
+  top places 24,119 cells, over release 1.4's aim of 23,580
+  ([runs/upper_grid.rst](runs/upper_grid.rst)).
+- The recovery stage spends setup down to its 40 ps margin (the engine's
+  +112.5 ps of release 1.2 fell to +47.4 ps) for less than 0.1 mW an engine
+  on the workload, inside the spread between seeds, and left the top 15.5
+  ps under that margin on one seed of release 1.4.
+- The unused tie cell of each `REVISION` pair stands about 240 um from its
+  partner, which lengthens a fix in metal only of the minor field.
 
 ## Building and testing
 
@@ -121,8 +118,9 @@ repository calls them through `tools/tools.mk`.
 | `make bench-eight-cell` | The eight-cell build of the engines, outside sign-off |
 | `make placed-engine placed-top` | Synthesis to detailed placement of each level (`PLACE_SEED=n` draws another placement) |
 | `make final-engine final-top` | Through routing, the recovery stage, fill and GDS |
-| `make signoff` | Both levels of release 1.4 from a clean checkout to GDS, the sign-off command on the engine and the top, and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); earlier releases are built at their own commits (doc/release.rst) |
+| `make signoff` | Both levels of release 1.5 from a clean checkout to GDS, the sign-off command on the engine and the top, and the own checks (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); earlier releases are built at their own commits (doc/release.rst) |
 | `make own-checks` | Flat timing, scan shift, four-state reset simulation, reset structure, the targets, the static drop with the engines spread over their pins, the spare cells' reach and the pin table |
+| `make ir-split` | The top's static drop at its worst nodes split by layer, in sign-off's model and the own check's (`IR_REMEDY` adds a remedy's resistances) |
 | `make power-split`, `make census` | The power of each routed level by class and unit, from its sign-off run, and the cells that the flow added by class and path |
 | `make handoff handoff-readback RUN=name` | Every hand-off view of the engine and the top in `build/handoff/`, the spare-cell lists, the manifest, and the read-back of the views in OpenROAD |
 | `make image-vdec_top`, `make image-vdec_engine` | The pictures of the routed levels, as committed in `runs/` |
@@ -147,5 +145,5 @@ only when the contents of its inputs change.
 - [doc/integration.rst](doc/integration.rst) and
   [doc/kit_setup.rst](doc/kit_setup.rst): notes for chip integration and the
   kit set-up.
-- [doc/release.rst](doc/release.rst): releases 1.4, 1.3, 1.2, 1.1 and 1.0, their views and open items.
+- [doc/release.rst](doc/release.rst): releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their views and open items.
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records.
