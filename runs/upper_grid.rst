@@ -241,6 +241,15 @@ corner lost 20.8 ps and stays met. Its worst path is the one from
 ``u_engine2``'s ``scan_out[3]`` to the port ``scan_out[11]`` named above
 (+18.5 ps).
 
+Hold at the fast corner was read from sign-off's report of the ten worst
+paths. In release 1.4 the worst were the symbol inputs into the input stage
+(``sym_data[38]`` to ``u_input_stage.entry_data[0][38]``, +5.4 ps). In
+release 1.5 no symbol input is among the ten; the worst is inside channel
+1's depuncturer (``value_total[1]`` to ``u_output_stage.main_step[1]``,
++8.6 ps), then a write of a program register from the channel
+registers (+10.3 ps) and an event synchronizer (+11.3 ps). The symbol
+inputs took the 108 hold buffers more named above.
+
 The top's abstract LEF is the same as release 1.4's byte for byte: the
 supply pins on M9 did not move and the blockages cover whole layers.
 
