@@ -2119,7 +2119,7 @@ The expected gain was found with ``make ir-split`` on the layout of release
 1.4, with the resistances of the new grid: M8 times 0.8, V7 times 0.808 and
 V8 times 0.6125, the ratios of width and of cut count.
 
-.. list-table:: Expected drop of release 1.5 before its first run
+.. list-table:: Expected drop of release 1.5, from the layout of release 1.4
    :header-rows: 1
 
    * - Node

@@ -37,6 +37,12 @@ layout does not have. M6 is the engines' pin layer, and every other layer
 holds 0.52 mV or less, so M8 is the one layer of the top alone whose change
 can take off the 0.24 mV by which VSS was over.
 
+The split ran beside the first build of the new grid (run 79), and its
+estimate was committed to the specification (``4c6feb0``) while that
+build's first valid sign-off check of power and drop was running, before
+its figure was read. An ir check run alone on that build before then had
+counted the engines at no power (below), and told nothing about them.
+
 ``make ir-mechanism``, the path walk of earlier records, failed on this
 layout: sign-off's current files give a segment's current without its
 direction, and the walk from ``u_engine0`` closed on itself over M7 and M8
