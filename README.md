@@ -26,8 +26,9 @@ the top's supply pins are those of release 1.4, and `REVISION` stays
 is new; the engine is release 1.4's byte for byte. The figures of release
 1.5 come from run 81, `make signoff` from a clean checkout of commit
 `797e76d` with 8 threads and `--record` (52 minutes). Later commits change
-documents, run records, pictures and the run record's `runs/signoff.csv`,
-which `make signoff` does not read.
+documents, run records, pictures, the run record's `runs/signoff.csv` and
+the hand-off manifest's release label in the Makefile, none of which
+`make signoff` uses.
 
 Release 1.4 (commit `e2b325f`, run 76) implemented both levels again for
 less power and fewer cells: every SRAM is clocked through a clock gate
