@@ -72,7 +72,8 @@ The recovery ends with a hold pass of its own. Its sizing took a scan input
 5.76 ps, and the pass inserted a buffer there, which the stage cannot place
 and refuses. The stage now takes such buffers out again and reports their
 count, and the routed hold repair of the finish stage decides on them (the
-engine's recovered database came out the same byte for byte). The build then
+engine's recovered database came out the same byte for byte). In the
+release run the stage took out none, at either level. The build then
 finished, and sign-off's power and ir checks alone read 0.979% on VDD and
 1.280% on VSS, with hold +5.9 ps and the electrical and slack checks passing.
 An ir check run alone first read 0.249% and 0.551%, with the worst nodes at a
