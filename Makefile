@@ -15,7 +15,19 @@ KIT_DIR := $(B)/kit/asap7
 KIT_MANIFEST := $(B)/kit/asap7.manifest
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 MODELS := $(sort $(wildcard sim/*.sv))
-LEVELS := vdec_engine vdec_top
+# the 900 MHz grade's levels, then the 1 GHz grade's, which build the same
+# modules with constraints and settings of their own
+LEVELS := vdec_engine vdec_top vdec_engine_1ghz vdec_top_1ghz
+GRADE_LEVELS := vdec_engine_1ghz vdec_top_1ghz
+MODULE_vdec_engine_1ghz := vdec_engine
+MODULE_vdec_top_1ghz := vdec_top
+module = $(or $(MODULE_$(1)),$(1))
+# the engine level under each top
+ENGINE_OF_vdec_top := vdec_engine
+ENGINE_OF_vdec_top_1ghz := vdec_engine_1ghz
+# the settings file of a grade level sources the 900 MHz level's
+SETTINGS_vdec_engine_1ghz := flow/settings/vdec_engine.tcl
+SETTINGS_vdec_top_1ghz := flow/settings/vdec_top.tcl
 export THREADS KIT_DIR
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when
@@ -68,7 +80,10 @@ kit-check-negative:
 # synthesis
 SDC_vdec_engine := constraints/vdec_engine.sdc
 SDC_vdec_top := constraints/vdec_top.sdc
+SDC_vdec_engine_1ghz := constraints/vdec_engine_1ghz.sdc
+SDC_vdec_top_1ghz := constraints/vdec_top_1ghz.sdc
 BLACKBOX_vdec_top := vdec_engine
+BLACKBOX_vdec_top_1ghz := vdec_engine
 
 define synthesis
 $(B)/$(1)/synth.stamp: FORCE | $(KIT_MANIFEST)
@@ -77,14 +92,14 @@ $(B)/$(1)/synth.stamp: FORCE | $(KIT_MANIFEST)
 $(B)/$(1)/synth.v: $(B)/$(1)/synth.stamp
 	@echo "synthesis of $(1)"
 	@start=$$$$(date +%s); \
-	DESIGN=$(1) OUT_DIR=$(B)/$(1) SDC=$(SDC_$(1)) BLACKBOX="$(BLACKBOX_$(1))" RTL_FILES="$(RTL_FILES)" \
+	DESIGN=$(call module,$(1)) OUT_DIR=$(B)/$(1) SDC=$(SDC_$(1)) BLACKBOX="$(BLACKBOX_$(1))" RTL_FILES="$(RTL_FILES)" \
 	  $(SYNTH_RUN) > $(B)/$(1)/synth.log 2>&1 || { tail -n 40 $(B)/$(1)/synth.log; exit 1; }; \
 	echo "synthesis of $(1): $$$$(( $$$$(date +%s) - start )) s" >> $(B)/$(1)/synth.log
 	@tail -n 1 $(B)/$(1)/synth.log
 	@$(SYNTH_SUMMARY) $(B)/$(1)/synth.log
 
 size-$(1): $(B)/$(1)/synth.v
-	python3 flow/check_size.py --netlist $$< --top $(1) --limits signoff/$(1).limits.toml --report $(B)/$(1)/synth.size.txt
+	python3 flow/check_size.py --netlist $$< --top $(call module,$(1)) --limits signoff/$(1).limits.toml --report $(B)/$(1)/synth.size.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 
@@ -92,6 +107,8 @@ synth-engine: $(B)/vdec_engine/synth.v
 synth-top: $(B)/vdec_top/synth.v
 size-engine: size-vdec_engine
 size-top: size-vdec_top
+synth-engine-1ghz: $(B)/vdec_engine_1ghz/synth.v
+synth-top-1ghz: $(B)/vdec_top_1ghz/synth.v
 
 # place and route
 # each stage reads the database of the one before it from build/LEVEL and
@@ -110,6 +127,7 @@ INPUT_recover := route.odb
 INPUT_final := recover.odb
 SCRIPTS_floorplan_vdec_engine := flow/engine_floorplan.tcl
 SCRIPTS_floorplan_vdec_top := flow/top_floorplan.tcl flow/settings/vdec_top_pins.tcl
+SCRIPTS_floorplan_vdec_engine_1ghz := flow/engine_floorplan.tcl flow/settings/vdec_engine_pins.tcl
 SCRIPTS_scan := flow/scan_swap.tcl
 SCRIPTS_grid_vdec_engine := flow/engine_grid.tcl
 SCRIPTS_grid_vdec_top := flow/top_grid.tcl
@@ -123,16 +141,20 @@ SCRIPTS_recover := flow/recover.tcl
 SCRIPTS_final := flow/finish.tcl
 # the ECO's own hooks are inputs of its stages alone
 PNR_HOOK_FILES := $(filter-out tools/hooks/eco_%,$(wildcard tools/hooks/*.tcl))
-PNR_COMMON = flow/common.tcl flow/settings/$(1).tcl $(SDC_$(1)) $(KIT_MANIFEST) $(PNR_HOOK_FILES)
-scripts = $(or $(SCRIPTS_$(2)_$(1)),$(SCRIPTS_$(2)))
+PNR_COMMON = flow/common.tcl flow/settings/$(1).tcl $(SETTINGS_$(1)) $(SDC_$(1)) $(KIT_MANIFEST) $(PNR_HOOK_FILES)
+scripts = $(or $(SCRIPTS_$(2)_$(1)),$(SCRIPTS_$(2)_$(call module,$(1))),$(SCRIPTS_$(2)))
 
 CORNERS := slow typical fast
-ENGINE_VIEWS := $(B)/vdec_engine/vdec_engine.lef $(foreach corner,$(CORNERS),$(B)/vdec_engine/vdec_engine_$(corner).lib)
+# a level's views: LEF, then Liberty of each corner, named by its module
+level_views = $(B)/$(1)/$(call module,$(1)).lef $(foreach corner,$(CORNERS),$(B)/$(1)/$(call module,$(1))_$(corner).lib)
+ENGINE_VIEWS := $(call level_views,vdec_engine)
+ENGINE_VIEWS_1GHZ := $(call level_views,vdec_engine_1ghz)
 VIEWS_vdec_top := $(ENGINE_VIEWS)
+VIEWS_vdec_top_1ghz := $(ENGINE_VIEWS_1GHZ)
 
 # PLACE_SEED=n draws another global placement, to judge a change over several
 # placements. The stamps carry the seed, so a new one redoes the stages
-pnr_env = DESIGN=$(1) OUT_DIR=$(B)/$(1) NETLIST=$(B)/$(1)/synth.v SDC=$(SDC_$(1)) VDEC_MODE=func CORNER=slow \
+pnr_env = DESIGN=$(call module,$(1)) LEVEL=$(1) OUT_DIR=$(B)/$(1) NETLIST=$(B)/$(1)/synth.v SDC=$(SDC_$(1)) VDEC_MODE=func CORNER=slow \
   $(if $(PNR_HOOKS),PNR_HOOKS=$(PNR_HOOKS)) $(if $(PLACE_SEED),PLACE_SEED=$(PLACE_SEED)) \
   $(if $(VIEWS_$(1)),ENGINE_LEF=$(word 1,$(VIEWS_$(1))) ENGINE_LIB_SLOW=$(word 2,$(VIEWS_$(1))) \
     ENGINE_LIB_TYPICAL=$(word 3,$(VIEWS_$(1))) ENGINE_LIB_FAST=$(word 4,$(VIEWS_$(1))))
@@ -148,32 +170,25 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call pnr_stage,$(level),$(stage)))))
 
-# views of the routed engine for the top, one session a corner, because with
-# several corners loaded every view takes the slow corner's delays
-$(B)/vdec_engine/views.stamp: FORCE | $(B)/vdec_engine/final.odb
-	$(call stamp,$(B)/vdec_engine/final.odb $(B)/vdec_engine/final.spef flow/views.tcl $(call PNR_COMMON,vdec_engine),$(PNR_VERSION))
+# views of each routed level, one session a corner, because with several
+# corners loaded every view takes the slow corner's delays: the engine's
+# for its top, the top's for the chip
+define views_rule
+$(B)/$(1)/views.stamp: FORCE | $(B)/$(1)/final.odb
+	$$(call stamp,$(B)/$(1)/final.odb $(B)/$(1)/final.spef $(VIEWS_$(1)) flow/views.tcl $(call PNR_COMMON,$(1)),$(PNR_VERSION))
 
-$(B)/vdec_engine/vdec_engine_%.lib: $(B)/vdec_engine/views.stamp
-	@echo "$* view of vdec_engine"
-	@$(call pnr_env,vdec_engine) CORNER=$* $(PNR_RUN) -log $(B)/vdec_engine/views_$*.log flow/views.tcl > /dev/null \
-	  || { tail -n 40 $(B)/vdec_engine/views_$*.log; exit 1; }
+$(B)/$(1)/$(call module,$(1))_%.lib: $(B)/$(1)/views.stamp
+	@echo "$$* view of $(1)"
+	@$(call pnr_env,$(1)) CORNER=$$* $(PNR_RUN) -log $(B)/$(1)/views_$$*.log flow/views.tcl > /dev/null \
+	  || { tail -n 40 $(B)/$(1)/views_$$*.log; exit 1; }
 
-$(B)/vdec_engine/vdec_engine.lef: $(B)/vdec_engine/vdec_engine_slow.lib
-	@test -f $@
+$(B)/$(1)/$(call module,$(1)).lef: $(B)/$(1)/$(call module,$(1))_slow.lib
+	@test -f $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rule,$(level))))
 
-# the top's views for the chip, made the same way
-TOP_VIEWS := $(B)/vdec_top/vdec_top.lef $(foreach corner,$(CORNERS),$(B)/vdec_top/vdec_top_$(corner).lib)
-
-$(B)/vdec_top/views.stamp: FORCE | $(B)/vdec_top/final.odb
-	$(call stamp,$(B)/vdec_top/final.odb $(B)/vdec_top/final.spef $(ENGINE_VIEWS) flow/views.tcl $(call PNR_COMMON,vdec_top),$(PNR_VERSION))
-
-$(B)/vdec_top/vdec_top_%.lib: $(B)/vdec_top/views.stamp
-	@echo "$* view of vdec_top"
-	@$(call pnr_env,vdec_top) CORNER=$* $(PNR_RUN) -log $(B)/vdec_top/views_$*.log flow/views.tcl > /dev/null \
-	  || { tail -n 40 $(B)/vdec_top/views_$*.log; exit 1; }
-
-$(B)/vdec_top/vdec_top.lef: $(B)/vdec_top/vdec_top_slow.lib
-	@test -f $@
+TOP_VIEWS := $(call level_views,vdec_top)
+TOP_VIEWS_1GHZ := $(call level_views,vdec_top_1ghz)
 
 # hand-off views
 # every view of each level in build/handoff/LEVEL, and a manifest beside
@@ -348,6 +363,10 @@ GDS_LEFS_vdec_engine = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_128x64.lef
 GDS_LEFS_vdec_top = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_256x32.lef $(B)/vdec_engine/vdec_engine.lef
 GDS_CELLS_vdec_engine = $(KIT_GDS)
 GDS_CELLS_vdec_top = $(KIT_GDS) $(B)/vdec_engine/final.gds
+GDS_LEFS_vdec_engine_1ghz = $(GDS_LEFS_vdec_engine)
+GDS_LEFS_vdec_top_1ghz = $(KIT_LEFS) $(KIT_DIR)/lef/fakeram7_256x32.lef $(B)/vdec_engine_1ghz/vdec_engine.lef
+GDS_CELLS_vdec_engine_1ghz = $(KIT_GDS)
+GDS_CELLS_vdec_top_1ghz = $(KIT_GDS) $(B)/vdec_engine_1ghz/final.gds
 
 # the kit set-up writes these; naming it as their maker keeps make from
 # judging them by a listing of the kit folder taken before it ran
@@ -359,7 +378,7 @@ $(B)/$(1)/gds.stamp: FORCE | $(B)/$(1)/final.odb $(GDS_CELLS_$(1)) $(GDS_LEFS_$(
 
 $(B)/$(1)/final.gds: $(B)/$(1)/gds.stamp
 	@echo "GDS of $(1)"
-	@python3 flow/gds.py --def $(B)/$(1)/final.def --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	@python3 flow/gds.py --def $(B)/$(1)/final.def --top $(call module,$(1)) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $$(abspath $(GDS_LEFS_$(1))) --gds $(GDS_CELLS_$(1)) --allow-empty 'fakeram7_' --out $$@ \
 	  > $(B)/$(1)/gds.log 2>&1 || { tail -n 20 $(B)/$(1)/gds.log; exit 1; }
 	@tail -n 1 $(B)/$(1)/gds.log
@@ -371,10 +390,16 @@ include flow/power.mk
 
 $(foreach stage,$(STAGES),$(eval $(stage)-engine: $(B)/vdec_engine/$(stage).odb))
 $(foreach stage,$(STAGES),$(eval $(stage)-top: $(B)/vdec_top/$(stage).odb))
+$(foreach stage,$(STAGES),$(eval $(stage)-engine-1ghz: $(B)/vdec_engine_1ghz/$(stage).odb))
+$(foreach stage,$(STAGES),$(eval $(stage)-top-1ghz: $(B)/vdec_top_1ghz/$(stage).odb))
 views-engine: $(ENGINE_VIEWS)
 views-top: $(TOP_VIEWS)
+views-engine-1ghz: $(ENGINE_VIEWS_1GHZ)
+views-top-1ghz: $(TOP_VIEWS_1GHZ)
 gds-engine: $(B)/vdec_engine/final.gds
 gds-top: $(B)/vdec_top/final.gds
+gds-engine-1ghz: $(B)/vdec_engine_1ghz/final.gds
+gds-top-1ghz: $(B)/vdec_top_1ghz/final.gds
 floorplan: floorplan-engine
 pdn: grid-engine
 place: placed-engine

@@ -10,7 +10,13 @@ set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
-source $flow_dir/settings/$design.tcl
+# a level is a module built with settings of its own: the 1 GHz grade's
+# levels build vdec_engine and vdec_top with their own settings files
+set level $design
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+}
+source $flow_dir/settings/$level.tcl
 
 # the top reads the placed engine's abstract
 if {[info exists engine_master]} {

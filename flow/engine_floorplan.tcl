@@ -127,15 +127,22 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins on the spine edge
-set spans {}
-dict for {span ends} $pin_spans {
-  dict set spans $span [lmap end $ends {expr {$end * $die_width}}]
-}
-constrain_pins $pin_groups $spans
+if {[info exists pin_file]} {
+  # a level whose settings name a pin file takes every pin at the place
+  # that the file gives (flow/pin_freeze.py), so that its LEF keeps the
+  # pins of the release that wrote the file
+  source $pin_file
+} else {
+  set spans {}
+  dict for {span ends} $pin_spans {
+    dict set spans $span [lmap end $ends {expr {$end * $die_width}}]
+  }
+  constrain_pins $pin_groups $spans
 
-# cells need a first position to order the pins in their regions
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+  # cells need a first position to order the pins in their regions
+  global_placement -skip_io -density $place_density
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+}
 
 report_design_area
 save_stage floorplan

@@ -1,0 +1,99 @@
+{
+  "top": "vdec_engine",
+  "files": [
+    "rtl/vdec_acs.sv",
+    "rtl/vdec_branch_metric.sv",
+    "rtl/vdec_clock_gate.sv",
+    "rtl/vdec_engine.sv",
+    "rtl/vdec_frame_marks.sv",
+    "rtl/vdec_reversal_buffer.sv",
+    "rtl/vdec_sram_128x64.sv",
+    "rtl/vdec_survivor_memory.sv",
+    "rtl/vdec_traceback.sv",
+    "rtl/vdec_trellis_array.sv",
+    "rtl/vdec_trellis_cell.sv",
+    "sim/fakeram7_128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vdec_tb",
+    "instance": "dut.u_engine0",
+    "files": [
+      "rtl/vdec_ahb_slave.sv",
+      "rtl/vdec_cfg_bridge.sv",
+      "rtl/vdec_channel_regs.sv",
+      "rtl/vdec_depuncturer.sv",
+      "rtl/vdec_event_sync.sv",
+      "rtl/vdec_input_stage.sv",
+      "rtl/vdec_output_merger.sv",
+      "rtl/vdec_puncture_program.sv",
+      "rtl/vdec_register_block.sv",
+      "rtl/vdec_reset_sync.sv",
+      "rtl/vdec_revision_ties.sv",
+      "rtl/vdec_spine_config.sv",
+      "rtl/vdec_spine_step.sv",
+      "rtl/vdec_spine_word.sv",
+      "rtl/vdec_sram_256x32.sv",
+      "rtl/vdec_symbol_fifo.sv",
+      "rtl/vdec_sync_bit.sv",
+      "rtl/vdec_top.sv",
+      "sim/fakeram7_256x32.sv",
+      "tb/vdec_tb_pkg.sv",
+      "tb/vdec_tb_ahb.sv",
+      "tb/vdec_tb_source.sv",
+      "tb/vdec_tb_sink.sv",
+      "tb/vdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=standards_a",
+      "+test=standards_b",
+      "+test=dab",
+      "+test=r1_worst",
+      "+test=frames",
+      "+test=fifo_full",
+      "+test=backpressure +case=standards_a",
+      "+test=resets +case=post_reset",
+      "+test=ahb",
+      "+test=noise"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vdec_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/vdec_engine_1ghz.tcl",
+    "sdc": [
+      "constraints/vdec_engine_1ghz.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
