@@ -200,16 +200,20 @@ MODES := func shift
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
 HANDOFF_LEVELS := $(LEVELS)
-HANDOFF_RELEASE := 1.5
-HANDOFF_UNCHANGED := vdec_engine=1.4
-handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(1))
+HANDOFF_RELEASE := 1.6
+HANDOFF_UNCHANGED := vdec_engine=1.4 vdec_top=1.5
+handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(call module,$(1)))
+# the level whose flow environment writes a level's SDC: its own, or for an
+# ECO the level that it fixes
+handoff_env = $(if $(filter $(LEVELS),$(1)),$(1),$(2))
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(MODES),_$(mode).sdc))
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 # the spare cells of each level, listed from its routed DEF, each marked
 # used or free by its connections
-SPARE_LEVELS := $(filter $(HANDOFF_LEVELS),vdec_engine vdec_top vdec_top_eco2)
+SPARE_LEVELS := $(filter $(HANDOFF_LEVELS),vdec_engine vdec_top vdec_engine_1ghz vdec_top_1ghz vdec_top_eco2)
 SPARE_LEFS_vdec_top = $(B)/vdec_engine/vdec_engine.lef
+SPARE_LEFS_vdec_top_1ghz = $(B)/vdec_engine_1ghz/vdec_engine.lef
 SPARE_LEFS_vdec_top_eco2 = $(B)/vdec_engine/vdec_engine.lef
 HANDOFF_VIEWS += $(foreach level,$(SPARE_LEVELS),$(HANDOFF)/$(level)/$(level)_spares.csv)
 # the masks that a fix in metal only changes against its release
@@ -238,14 +242,14 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(B)/$(1)/final.odb flow/handoff_spef.tcl
 	@mkdir -p $$(@D)
 	tclsh flow/handoff_spef.tcl $(B)/$(1)/final.spef $$* $$@
 
-$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE | $(B)/$(1)/final.odb $(VIEWS_$(2))
-	$$(call stamp,$(B)/$(1)/final.odb $(B)/$(1)/final.spef $(VIEWS_$(2)) flow/handoff_sdc.tcl $(call PNR_COMMON,$(2)),$(PNR_VERSION))
+$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE | $(B)/$(1)/final.odb $(VIEWS_$(call handoff_env,$(1),$(2)))
+	$$(call stamp,$(B)/$(1)/final.odb $(B)/$(1)/final.spef $(VIEWS_$(call handoff_env,$(1),$(2))) flow/handoff_sdc.tcl $(call PNR_COMMON,$(call handoff_env,$(1),$(2))),$(PNR_VERSION))
 
 # the slack of the routed database comes out beside each SDC
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/sdc.stamp
 	@echo "$$* SDC of $(1)"
 	@mkdir -p $$(@D)
-	@$(call pnr_env,$(2)) $(if $(filter-out $(1),$(2)),OUT_DIR=$(B)/$(1)) VDEC_MODE=$$* HANDOFF_SDC=$$@ \
+	@$(call pnr_env,$(call handoff_env,$(1),$(2))) $(if $(filter-out $(1),$(call handoff_env,$(1),$(2))),OUT_DIR=$(B)/$(1)) VDEC_MODE=$$* HANDOFF_SDC=$$@ \
 	  HANDOFF_SLACK=$(HANDOFF_WORK)/$(1)/router_$$*.slack \
 	  $(PNR_RUN) -log $(HANDOFF_WORK)/$(1)/sdc_$$*.log flow/handoff_sdc.tcl > /dev/null \
 	  || { tail -n 40 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; exit 1; }
@@ -285,6 +289,7 @@ eco-wires-negative: $(B)/vdec_top_eco2/wires.txt
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) flow/handoff_manifest.py FORCE
 	python3 flow/handoff_manifest.py --views $(HANDOFF) --levels $(HANDOFF_LEVELS) --corners $(CORNERS) --modes $(MODES) \
 	  --release $(HANDOFF_RELEASE) $(foreach level,$(HANDOFF_LEVELS),$(if $(HANDOFF_CELL_$(level)),--eco $(level)=$(HANDOFF_CELL_$(level)))) \
+	  $(foreach level,$(filter $(GRADE_LEVELS),$(HANDOFF_LEVELS)),--grade $(level)=$(call module,$(level))) \
 	  $(foreach level,$(filter $(addsuffix =%,$(HANDOFF_LEVELS)),$(HANDOFF_UNCHANGED)),--unchanged $(level)) \
 	  $(foreach level,$(SPARE_LEVELS),--spares $(level)) $(foreach level,$(MASK_LEVELS),--masks $(level)) \
 	  --run '$(RUN)' --out $@
@@ -298,13 +303,18 @@ handoff: $(HANDOFF)/MANIFEST.txt
 # the engine's hand-off views below it. a chip floorplan places the top's LEF
 READBACK_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 READBACK_LAYOUT_vdec_engine := 1
+READBACK_LAYOUT_vdec_engine_1ghz := 1
 READBACK_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),database:$(level):$(mode) views:$(level):$(mode))) \
-  $(foreach level,$(filter-out vdec_engine,$(HANDOFF_LEVELS)),floorplan:$(level):func)
+  $(foreach level,$(filter-out vdec_engine vdec_engine_1ghz,$(HANDOFF_LEVELS)),floorplan:$(level):func)
+# the engine's hand-off views under each top
+readback_engine = $(or $(ENGINE_OF_$(1)),vdec_engine)
 
 readback_env = DESIGN=$(call handoff_cell,$(2)) HANDOFF_NAME=$(2) KIT_DIR=$(KIT_DIR) OUT_DIR=$(5) HANDOFF_DIR=$(4) READBACK=$(1) VDEC_MODE=$(3) \
   LAYOUT_DEF=$(B)/$(2)/final.def LAYOUT_SPEF=$(B)/$(2)/final.spef LAYOUT_CHECK=$(or $(READBACK_LAYOUT_$(2)),0) \
-  ENGINE_LEF=$(4)/vdec_engine/vdec_engine.lef ENGINE_LIB_SLOW=$(4)/vdec_engine/vdec_engine_slow.lib \
-  ENGINE_LIB_TYPICAL=$(4)/vdec_engine/vdec_engine_typical.lib ENGINE_LIB_FAST=$(4)/vdec_engine/vdec_engine_fast.lib \
+  ENGINE_LEF=$(4)/$(call readback_engine,$(2))/$(call readback_engine,$(2)).lef \
+  ENGINE_LIB_SLOW=$(4)/$(call readback_engine,$(2))/$(call readback_engine,$(2))_slow.lib \
+  ENGINE_LIB_TYPICAL=$(4)/$(call readback_engine,$(2))/$(call readback_engine,$(2))_typical.lib \
+  ENGINE_LIB_FAST=$(4)/$(call readback_engine,$(2))/$(call readback_engine,$(2))_fast.lib \
   DATABASE_SLACK=$(5)/database_$(3).slack ROUTER_SLACK=$(HANDOFF_WORK)/$(2)/router_$(3).slack \
   READBACK_RESULT=$(5)/$(1)_$(3).txt
 
@@ -468,7 +478,14 @@ signoff-early-engine: $(B)/vdec_engine/$(CI_STAGE).odb
 signoff-early-top: $(B)/vdec_top/synth.v
 	signoff run -j $(THREADS) signoff/vdec_top.toml --early $(B)/vdec_top/synth.v
 
-signoff-early: signoff-early-engine signoff-early-top
+signoff-early-engine-1ghz: $(B)/vdec_engine_1ghz/$(CI_STAGE).odb
+	signoff run -j $(THREADS) signoff/vdec_engine_1ghz.toml --early $(B)/vdec_engine_1ghz/$(CI_STAGE).def \
+	  --out $(B)/signoff/vdec_engine_1ghz.early
+
+signoff-early-top-1ghz: $(B)/vdec_top_1ghz/synth.v
+	signoff run -j $(THREADS) signoff/vdec_top_1ghz.toml --early $(B)/vdec_top_1ghz/synth.v --out $(B)/signoff/vdec_top_1ghz.early
+
+signoff-early: signoff-early-engine signoff-early-top signoff-early-engine-1ghz signoff-early-top-1ghz
 
 # every level from its netlist to GDS, then one whole sign-off at a time,
 # the engine first, since the top's check of levels reads its run, then the
@@ -476,11 +493,14 @@ signoff-early: signoff-early-engine signoff-early-top
 # SIGNOFF_ARGS=--record writes the figures of a release run to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds
+signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds \
+  $(B)/vdec_engine_1ghz/final.gds $(ENGINE_VIEWS_1GHZ) $(B)/vdec_top_1ghz/final.gds
 	@status=0; \
 	signoff run -j $(THREADS) signoff/vdec_engine.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_engine || status=1; \
 	signoff run -j $(THREADS) signoff/vdec_top.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run -j $(THREADS) signoff/vdec_engine_1ghz.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_engine_1ghz || status=1; \
+	signoff run -j $(THREADS) signoff/vdec_top_1ghz.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top_1ghz || status=1; \
 	exit $$status
 
 # gates on bad cases
@@ -528,6 +548,11 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
   reset-check reset-check-negative \
   reset-structure-synth reset-structure-negative check-targets-negative model-tests pin-table-negative handoff-sdc-negative \
   eco-source-negative check-targets-eco-negative handoff-cell-negative
+
+# the 1 GHz grade: its engine through placement and the early sign-off of
+# both its levels. the function checks (bench, coverage, mutants) run once,
+# on the RTL and testbench that both grades share
+TEST_GATES += synth-engine-1ghz $(CI_STAGE)-engine-1ghz signoff-early-engine-1ghz synth-top-1ghz signoff-early-top-1ghz
 
 # the model, the case generator and the memory map
 model-tests:

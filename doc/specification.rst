@@ -2185,3 +2185,184 @@ setup and hold at sign-off are +55.1 and +8.6 ps (+51.2 and +5.4 ps in
 release 1.4), and the block draws 116.46 mW (116.32 mW). The top places
 24,119 cells against 23,134, mostly hold buffers at one FIFO SRAM whose
 clock tap stayed at its leaf (:doc:`../runs/upper_grid`).
+
+Release 1.6 1 GHz speed grade
+-----------------------------
+
+Release 1.6 adds a second speed grade of the block, with ``core_clk`` at
+1.000 ns at the slow corner (SS, 0.63 V, 100 C), as a drop-in for the 900 MHz
+grade of release 1.5. Function, RTL, testbench, register map, ``REVISION``
+(0x0000_0103), ports, pin places, outlines, floorplan, bump plan and power
+grid are those of release 1.5. The grade is implemented by the same flow
+from its own constraints and settings, in the sign-off levels
+``vdec_engine_1ghz`` and ``vdec_top_1ghz``, which build the modules
+``vdec_engine`` and ``vdec_top`` under their own names. The 900 MHz levels
+``vdec_engine`` and ``vdec_top`` stay as released in 1.5, so every setting
+of the grade is made in its own settings file
+(``flow/settings/vdec_engine_1ghz.tcl``, ``flow/settings/vdec_top_1ghz.tcl``),
+which sources the 900 MHz level's file and overrides it.
+
+.. list-table:: Targets of the 1 GHz grade
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``core_clk`` in functional mode
+     - 1.111 ns
+     - 1.000 ns
+   * - Crossings and asynchronous inputs, at most
+     - 1.111 ns
+     - 1.000 ns
+   * - ``fabric_clk``, shift clocks, uncertainties
+     - 2.222 ns, 10 ns, 30, 60 and 8 ps
+     - unchanged
+   * - Port delays outside
+     - 500 ps ``sym_``, 445 ps ``dec_``, 1.2 ns AHB-Lite
+     - unchanged in ns
+   * - Latency, throughput
+     - 1,060 cycles, 4 bits per cycle (3.6 Gbit/s)
+     - 1,060 cycles (1.06 us), 4 bits per cycle (4.0 Gbit/s)
+   * - SRAM power for drop and power
+     - 1.6 mW (128x64), 1.4 mW (256x32)
+     - 1.78 mW and 1.56 mW
+   * - Static drop, 2% per rail in all
+     - 1.4% top, 0.6% engine
+     - 1.6% top, 0.4% engine
+
+The grade's engine takes every pin at its place in the routed engine of
+release 1.5 (``flow/settings/vdec_engine_pins.tcl``, written by
+``flow/pin_freeze.py``), as the top's pins already are, so that both LEFs of
+the grade equal those of the 900 MHz grade. The grade's top takes the
+engine's views and sign-off report from the grade's engine build.
+
+Paths at 1.000 ns
+~~~~~~~~~~~~~~~~~
+
+Both levels were synthesized and placed at 1.000 ns with the flow of
+release 1.5, and ``flow/path_classes.tcl`` reported the worst path of each
+class at placement, with ideal clocks and the placement's wire estimates.
+Synthesis mapped the engine to 29,198 cells (30,177 at 1.111 ns) and the top
+to 17,328 (17,281).
+
+.. list-table:: Worst slack by class at placement, 1.000 ns, flow of release 1.5
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Slack (ps)
+     - Worst path
+   * - Engine
+     - Add-compare-select over the shuffle-exchange links
+     - +81.1
+     - ``trellis_cell[11]`` label to its branch difference
+   * - Engine
+     - Branch metrics into the cells
+     - +71.6
+     - ``u_branch_metric.metric[84]`` to ``trellis_cell[7]``
+   * - Engine
+     - Traceback state select from the bank-selected word
+     - +391.1
+     - ``decode_word[47]`` to ``decode_state[0]``
+   * - Engine
+     - Other traceback paths
+     - +108.3
+     - ``decode_last`` to ``decode_state[0]``
+   * - Engine
+     - Survivor SRAM read
+     - +456.7
+     - ``bank[3]`` read data to ``decode_word[8]``
+   * - Engine
+     - Survivor SRAM write
+     - +239.6
+     - ``write_step[4]`` to ``bank[0]`` address
+   * - Engine
+     - Spine inputs, spine outputs
+     - +102.1, +166.5
+     - ``step_valid`` to ``step_ready``, ``out_valid``
+   * - Engine
+     - Scan ports in functional mode (50% outside)
+     - +166.2
+     - ``macro_written[3]`` to ``scan_out[3]``
+   * - Engine
+     - Reversal buffer
+     - +132.5
+     - ``run_steps[11]`` to ``main_word[5]``
+   * - Top
+     - Spine to engines, engines to spine
+     - +233.3, +193.2
+     - ``skid_valid`` to ``u_engine1/out_ready``, ``u_engine1/out_valid`` to ``skid_word[11]``
+   * - Top
+     - FIFO SRAM read, FIFO SRAM write
+     - +370.1, +317.0
+     - channel 2
+   * - Top
+     - Symbol ports in and out, decoded ports out and ready
+     - +171.4, +270.4, +304.4, +207.1
+     -
+   * - Top
+     - Crossings core to fabric, fabric to core
+     - +235.9, +602.0
+     - response data, held address
+   * - Top
+     - Resets
+     - +222.6
+     - ``core_rst_n`` to an event synchronizer
+   * - Top
+     - Functional scan path
+     - +34.9
+     - ``u_engine1/scan_out[3]`` to ``scan_out[7]``
+
+After the tree and routing the same flow read +16.2 ps of setup and
++10.3 ps of hold on the engine and +31.5 ps and +11.4 ps on the top. The
+engine's worst routed path is a spine input (``step_valid``) that carries
+three hold buffers (112 ps) to an ``entry`` register, and the top's is the
+functional scan path.
+
+Remedies
+~~~~~~~~
+
+The remedies are taken in order of cost. Each is stated with the gain
+expected of it before it is run, and the run record of the grade
+(``runs/speed_grade.rst``) gives the figures before and after.
+
+* Functional scan budget between the levels. This is a budget, not a
+  remedy of slack, and is derived below. Expected: the engine's scan
+  outputs lose 150 ps inside the engine (+166 ps to about +16 ps at
+  placement), and the top's segment gets 150 ps against the 136 ps that
+  the first routed top of the grade needs.
+* Vt. SLVT is 0.4% of the engine's cells and 2.1% of the top's, against
+  28% allowed. Swapping the cells of a path of eight to ten stages from
+  LVT to SLVT takes about 20 to 40 ps off it. It is used only where
+  sign-off shows a path short of margin, and hold is read at the fast
+  corner after it.
+* Sizing and timing-driven placement, the trellis array's placement and
+  clock arrival on paths that are not loops follow only if Vt does not
+  suffice, and the RTL last. None is expected to be needed, because every
+  class has at least +34.9 ps at placement.
+* FIFO SRAM clocks by construction (below). Expected: no hold buffers at
+  the FIFO SRAMs' inputs on any placement seed, where release 1.5 had 354
+  at channel 3, and the FIFO write path keeps about 200 ps of its +317 ps.
+* ``REVISION`` tie cells side by side near the register block. No effect
+  on timing.
+* Recovery stage. Its power share is expected to be nil at 1.000 ns,
+  because it sizes only cells with 40 ps of setup to spare, and the routed
+  levels have +16.2 and +31.5 ps at their worst.
+
+Functional scan budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode a core chain leaves an engine at its ``scan_out`` pin and
+crosses the top to the north edge, where the tester has half the period
+outside (500 ps). Inside the top, 1,000 ps less the uncertainty of 30 ps and
+the 500 ps outside leave 470 ps from the registers' mean clock arrival to
+the top's port. The engine's clock is balanced to the top's, so its
+registers see about the top's mean arrival. The 470 ps must therefore hold
+the engine's path from its register to its pin and the top's segment from
+the pin to the port. On the first routed top of the grade the segment
+took 135.6 ps (``u_engine3/scan_out[3]`` to ``scan_out[15]``, four buffers
+and the port's output buffer over about 100 um). The segment gets 150 ps,
+and the engine's scan ports 650 ps outside (65% of the period) in the
+grade's constraints and sign-off configuration, which leaves the engine
+320 ps after its uncertainty. The inputs are split alike. In shift mode the
+same share gives 6.5 ns outside of 10 ns.

@@ -172,6 +172,8 @@ def main():
     parser.add_argument("--release", help="the release that the views make up")
     parser.add_argument("--eco", action="append", default=[], metavar="LEVEL=CELL",
                         help="a level that is an ECO of the cell CELL and keeps its name")
+    parser.add_argument("--grade", action="append", default=[], metavar="LEVEL=OTHER",
+                        help="a speed grade of the level OTHER: the same cell, whose LEF must equal OTHER's")
     parser.add_argument("--unchanged", action="append", default=[], metavar="LEVEL=RELEASE",
                         help="a level whose views are those of an earlier release")
     parser.add_argument("--spares", action="append", default=[], metavar="LEVEL",
@@ -230,14 +232,23 @@ def main():
 
     # every view must name its level's cell, which is the ECO's original for an ECO
     ecos = pairs(args.eco, "--eco")
+    grades = pairs(args.grade, "--grade")
     unchanged = pairs(args.unchanged, "--unchanged")
-    for level in list(ecos) + list(unchanged) + args.spares + args.masks:
+    for level in list(ecos) + list(grades) + list(grades.values()) + list(unchanged) + args.spares + args.masks:
         if level not in args.levels:
             sys.exit(f"handoff: {level} is not a level of the hand-off")
-    wrong = [fault for level, kind, what, path in rows if (fault := cell_fault(path, kind, ecos.get(level, level)))]
+    cells = dict(ecos)
+    cells.update({level: cells.get(other, other) for level, other in grades.items()})
+    wrong = [fault for level, kind, what, path in rows if (fault := cell_fault(path, kind, cells.get(level, level)))]
     if wrong:
         print("\n".join(wrong))
         sys.exit(f"handoff: {len(wrong)} views do not name their cell")
+
+    # a grade is a drop-in for the other: its LEF must be the same file
+    differ = [level for level, other in grades.items()
+              if (args.views / level / f"{level}.lef").read_bytes() != (args.views / other / f"{other}.lef").read_bytes()]
+    if differ:
+        sys.exit("handoff: the LEF of " + ", ".join(f"{level} differs from that of {grades[level]}" for level in differ))
 
     commit = git("rev-parse", "HEAD")
     changes = git("status", "--porcelain").splitlines()
@@ -265,6 +276,12 @@ def main():
         notes.append(f"{level} is an ECO of {cell} on its routed database. Its files carry the name {level}, "
                      f"but its LEF and Liberty name the cell {cell}, and its netlist and SPEF the module {cell}, "
                      f"which keeps the name, ports and outline of {cell}. A chip takes one of the two.")
+    for level, other in grades.items():
+        cell = cells[level]
+        notes.append(f"{level} is another speed grade of {other}, a drop-in for it: its files carry the name "
+                     f"{level}, and its LEF, Liberty, netlist and SPEF name the cell {cell}. Its LEF equals that "
+                     f"of {other} byte for byte (checked when this list was written), while its timing views, "
+                     f"netlist, SPEF and GDS are its own. A chip takes one of the two.")
     for level, release in unchanged.items():
         notes.append(f"The views of {level} are those of release {release}, unchanged.")
     for level in args.spares:
