@@ -70,6 +70,19 @@ routed_parasitics route
 set before [design_figures]
 report_power -corner [lindex $repair_corners 0] > $out_dir/recover_power_before.rpt
 
+# a level whose settings turn the recovery off passes its routed database on
+if {[info exists recover_power] && !$recover_power} {
+  routed_parasitics recover
+  save_stage recover
+  set report [open $out_dir/recover.rpt w]
+  puts $report "recovery of $design: not run, as the settings of $level say"
+  foreach key [lsort [dict keys $before]] {
+    puts $report [format "%-28s %12.4f" $key [dict get $before $key]]
+  }
+  close $report
+  exit
+}
+
 # cells that stay as they are
 # the clock tree, port cells, spares, ties and macros are kept out of sizing
 # for this stage alone, and get their own marks back before the save
