@@ -90,11 +90,73 @@ proc all_registers {args} {
   }
   return $registers
 }
+# Sign-off's timer counts an output budget from its reference register's
+# late clock arrival for setup and early arrival for hold, with no
+# reconvergence credit, where this timer takes the early arrival for setup
+# and the late one for hold. Output delays with a reference pin are held back
+# while the constraints are read, and set from the clock's edge below.
+rename set_output_delay set_output_delay_flat
+set referenced_outputs {}
+proc set_output_delay {args} {
+  if {"-reference_pin" ni $args} {
+    return [set_output_delay_flat {*}$args]
+  }
+  lappend ::referenced_outputs $args
+}
 read_sdc $::env(SDC)
+rename set_output_delay {}
+rename set_output_delay_flat set_output_delay
 rename all_registers {}
 rename all_registers_flat all_registers
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+
+# output budgets against the reference arrival that sign-off takes
+set references [dict create]
+foreach arguments $referenced_outputs {
+  set options {}
+  set sides {}
+  set values {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    switch -- $word {
+      -clock {
+        set clock [lindex $arguments [incr index]]
+      }
+      -reference_pin {
+        set pin [lindex $arguments [incr index]]
+      }
+      -max - -min {
+        lappend sides [string range $word 1 end]
+      }
+      default {
+        if {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend values $word
+        }
+      }
+    }
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  lassign $values delay ports
+  set pin_name [get_full_name $pin]
+  set clock_name [get_name [get_clocks $clock]]
+  foreach side $sides {
+    set arrival [get_property $pin arrival_${side}_rise]
+    if {![string is double -strict $arrival]} {
+      error "reference pin $pin_name has no $side arrival of $clock_name"
+    }
+    set_output_delay -clock $clock -$side {*}$options [expr {$delay - $arrival}] $ports
+    dict set references "$clock_name $pin_name" $side [format %.1f $arrival]
+  }
+}
+dict for {key arrivals} $references {
+  lassign $key clock_name pin_name
+  puts "flat timing $mode $corner reference: $clock_name outputs from $pin_name, arrival $arrivals ps"
 }
 
 # a driver with loads and no parasitics would be timed as a bare pin load,
