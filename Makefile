@@ -502,18 +502,30 @@ equiv-negative: $(B)/vdec_engine/synth.v
 negative: kit-check-negative size-negative check-stage-negative equiv-negative
 
 # pin table of the integration notes, from the routed top and its constraints
-PIN_TABLE = python3 flow/pin_table.py --sdc $(SDC_vdec_top)
+# one table for each grade, since the core period and the functional scan
+# budgets differ
+PIN_TABLE_vdec_top := doc/pin_table.inc
+PIN_TABLE_vdec_top_1ghz := doc/pin_table_1ghz.inc
+PIN_TABLE = python3 flow/pin_table.py --sdc $(SDC_$(1))
 
-pin-table:
-	$(PIN_TABLE) --def $(B)/vdec_top/final.def --out doc/pin_table.inc
+pin-table: pin-table-vdec_top pin-table-vdec_top_1ghz
 
+pin-table-vdec_top pin-table-vdec_top_1ghz: pin-table-%:
+	$(call PIN_TABLE,$*) --def $(B)/$*/final.def --out $(PIN_TABLE_$*)
+
+# the top and table follow OWN_TOP_SDC and OWN_PIN_TABLE
 pin-table-check:
-	$(PIN_TABLE) --def $(call own_def,vdec_top) --check doc/pin_table.inc
+	python3 flow/pin_table.py --sdc $(OWN_TOP_SDC) --def $(call own_def,vdec_top) --check $(OWN_PIN_TABLE)
 
 pin-table-negative:
-	$(call expect_failure,$(PIN_TABLE) --def tests/cases/pin_table_moved/vdec_top.def --check tests/cases/pin_table_moved/pin_table.inc,a table written before a pin moved)
+	$(call expect_failure,$(call PIN_TABLE,vdec_top) --def tests/cases/pin_table_moved/vdec_top.def --check tests/cases/pin_table_moved/pin_table.inc,a table written before a pin moved)
 
-.PHONY: pin-table pin-table-check pin-table-negative
+# the grade's table with the functional budget of scan_in[0] to scan_in[17]
+# changed back to the 900 MHz grade's 555.5 ps
+pin-table-1ghz-negative:
+	$(call expect_failure,$(call PIN_TABLE,vdec_top_1ghz) --def tests/cases/pin_table_1ghz_row/vdec_top.def --check tests/cases/pin_table_1ghz_row/pin_table.inc,a grade table with one row changed)
+
+.PHONY: pin-table pin-table-vdec_top pin-table-vdec_top_1ghz pin-table-check pin-table-negative pin-table-1ghz-negative
 
 # continuous integration
 # every gate runs, whatever the ones before it did, and the last line counts them
@@ -526,7 +538,8 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
   signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative spare-used-negative \
   scan-shift-used-negative flat-timing-unclocked-negative \
   reset-check reset-check-negative \
-  reset-structure-synth reset-structure-negative check-targets-negative model-tests pin-table-negative handoff-sdc-negative \
+  reset-structure-synth reset-structure-negative check-targets-negative model-tests pin-table-negative pin-table-1ghz-negative \
+  check-targets-1ghz-negative handoff-sdc-negative \
   eco-source-negative check-targets-eco-negative handoff-cell-negative
 
 # the model, the case generator and the memory map
@@ -597,21 +610,29 @@ OWN_CORNERS := slow fast
 SIGNOFF_CORNER_slow := SS
 SIGNOFF_CORNER_fast := FF
 
-# the top that the checks read: its build folder, sign-off configuration and
-# run, its sources and testbenches, and where the results go. the defaults
-# are the release's own, and own-checks-eco sets them for a fix made by the
-# ECO stages
+# the levels that the checks read: their build folders, sign-off
+# configurations and runs, constraints, settings and pin table, the sources
+# and testbenches, and where the results go. the defaults are the 900 MHz
+# grade's, own-checks-eco sets them for a fix made by the ECO stages and
+# own-checks-1ghz for the 1 GHz grade
+OWN_ENGINE := vdec_engine
+OWN_ENGINE_CONFIG := signoff/vdec_engine.toml
 OWN_TOP := vdec_top
 OWN_TOP_CONFIG := signoff/vdec_top.toml
 OWN_TOP_SIGNOFF := $(B)/signoff/vdec_top
+OWN_TOP_SDC := constraints/vdec_top.sdc
+OWN_TOP_SETTINGS := flow/settings/vdec_top.tcl
+OWN_PIN_TABLE := doc/pin_table.inc
 OWN_TB := tb
 OWN_SOURCE :=
 OWN_TARGETS :=
 OWN := $(B)/own
 
-own_folder_vdec_engine = $(B)/vdec_engine
+# the checks name the levels by their role, vdec_engine and vdec_top
+OWN_LEVELS := vdec_engine vdec_top
+own_folder_vdec_engine = $(B)/$(OWN_ENGINE)
 own_folder_vdec_top = $(B)/$(OWN_TOP)
-own_signoff_vdec_engine = $(B)/signoff/vdec_engine
+own_signoff_vdec_engine = $(B)/signoff/$(OWN_ENGINE)
 own_signoff_vdec_top = $(OWN_TOP_SIGNOFF)
 
 own_netlist_final = $(own_folder_$(1))/final.v
@@ -648,7 +669,7 @@ $(OWN)/flat/$(1)/placed.v $(OWN)/flat/$(1)/slow.spef $(OWN)/flat/$(1)/fast.spef 
 	  $(PNR_RUN) -log $(OWN)/flat/$(1)/parasitics.log flow/flat_parasitics.tcl > /dev/null \
 	  || { tail -n 20 $(OWN)/flat/$(1)/parasitics.log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(eval $(call own_estimate,$(level))))
+$(foreach level,$(OWN_LEVELS),$(eval $(call own_estimate,$(level))))
 
 # flat timing
 # one session for each mode and corner, with the engine netlist linked into
@@ -659,28 +680,34 @@ flat_run = VDEC_MODE=$(1) CORNER=$(2) SDC=$(3) FLAT_CLOCKS=$(OWN_CLOCKS) FLAT_RE
   $(PNR_RUN) -log $(4)/$(1).$(2).log flow/flat_timing.tcl > /dev/null
 
 define flat_case
-if $(call flat_run,$(1),$(2),$(SDC_vdec_top),$(OWN)/flat); then passed=$$((passed + 1)); fi; \
-grep -h "^flat timing $(1) $(2)\( clock\)\?:" $(OWN)/flat/$(1).$(2).log \
+if $(call flat_run,$(1),$(2),$(OWN_TOP_SDC),$(OWN)/flat); then passed=$$((passed + 1)); fi; \
+grep -h "^flat timing $(1) $(2)\( clock\| reference\)\?:" $(OWN)/flat/$(1).$(2).log \
   || { tail -n 3 $(OWN)/flat/$(1).$(2).log; echo "flat timing $(1) $(2): FAIL, no result"; };
 endef
 
-flat-timing: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+flat-timing: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))
 	@mkdir -p $(OWN)/flat
 	@passed=0; \
 	$(foreach mode,func shift,$(foreach corner,$(OWN_CORNERS),$(call flat_case,$(mode),$(corner)))) \
 	if [ $$passed -eq 4 ]; then echo "flat timing PASS: 4 of 4 mode and corner runs ($(OWN_STAGE))"; \
 	else echo "flat timing FAIL: $$passed of 4 mode and corner runs pass ($(OWN_STAGE))"; exit 1; fi
 
-flat-timing-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+flat-timing-negative: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))
 	@mkdir -p $(OWN)/negative/flat
 	$(call own_expect_failure,$(call flat_run,func,slow,tests/cases/flat_timing_uncertainty/vdec_top.sdc,$(OWN)/negative/flat) \
 	  || { cat $(OWN)/negative/flat/func.slow.log; false; },setup misses across the levels,FAIL setup WNS -)
 
 # a clock that reaches no register fails the clock arrival report
-flat-timing-clock-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+flat-timing-clock-negative: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))
 	@mkdir -p $(OWN)/negative/flat
 	$(call own_expect_failure,$(call flat_run,func,fast,tests/cases/flat_timing_idle_clock/vdec_top.sdc,$(OWN)/negative/flat) \
 	  || { cat $(OWN)/negative/flat/func.fast.log; false; },a clock without sinks,idle_clk reaches no register)
+
+# an output budget whose reference register has no clock arrival
+flat-timing-reference-negative: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))
+	@mkdir -p $(OWN)/negative/flat
+	$(call own_expect_failure,$(call flat_run,func,slow,tests/cases/flat_timing_reference_unclocked/vdec_top.sdc,$(OWN)/negative/flat) \
+	  || { cat $(OWN)/negative/flat/func.slow.log; false; },a reference register without a clock,has no max arrival of core_clk)
 
 # the gap check of flat timing (flow/timing_gaps.tcl) on a small netlist
 FLAT_USED_CASE := tests/cases/spare_flop_used_unclocked
@@ -703,7 +730,7 @@ SCAN_SHIFT = python3 flow/scan_shift.py --top-netlist $(SCAN_TOP_NETLIST) --engi
 scan-shift: $(SCAN_TOP_NETLIST) $(call own_netlist,vdec_engine) $(OWN_SOURCE)
 	$(SCAN_SHIFT) --out $(OWN)/scan
 
-scan-shift-negative: $(foreach level,$(LEVELS),$(call own_netlist,$(level)))
+scan-shift-negative: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))
 	$(call own_expect_failure,$(SCAN_SHIFT) --out $(OWN)/negative/scan \
 	  --adjust tests/cases/scan_length_off_by_one/adjust.txt,chain lengths one flop off,scan shift FAIL: 2 of 19 chains)
 
@@ -743,7 +770,7 @@ OWN_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR
 
 check-targets:
 	python3 flow/check_targets.py --engine-def $(call own_def,vdec_engine) --top-def $(call own_def,vdec_top) \
-	  --lef $(OWN_LEFS) $(B)/vdec_engine/vdec_engine.lef \
+	  --lef $(OWN_LEFS) $(own_folder_vdec_engine)/vdec_engine.lef \
 	  --engine-report $(own_signoff_vdec_engine)/report.json --top-report $(own_signoff_vdec_top)/report.json $(OWN_TARGETS)
 
 check-targets-negative:
@@ -766,8 +793,8 @@ spare-check-engine: $(B)/vdec_engine/placed.odb
 spare-check:
 	@failed=0; \
 	$(SPARE_CHECK) --def $(call own_def,vdec_engine) --lef $(OWN_LEFS) \
-	  --settings flow/settings/vdec_engine.tcl || failed=1; \
-	$(SPARE_CHECK) --def $(call own_def,vdec_top) --lef $(OWN_LEFS) $(B)/vdec_engine/vdec_engine.lef \
+	  --settings flow/settings/$(OWN_ENGINE).tcl || failed=1; \
+	$(SPARE_CHECK) --def $(call own_def,vdec_top) --lef $(OWN_LEFS) $(own_folder_vdec_engine)/vdec_engine.lef \
 	  --settings flow/settings/$(OWN_TOP).tcl || failed=1; \
 	exit $$failed
 
@@ -798,9 +825,34 @@ own-checks-eco:
 	@if $(MAKE) --no-print-directory own-checks $(OWN_ECO); then echo "own checks of vdec_top_eco2 PASS"; \
 	else echo "own checks of vdec_top_eco2 FAIL"; exit 1; fi
 
-own-negative: flat-timing-negative flat-timing-clock-negative flat-timing-unclocked-negative scan-shift-negative scan-shift-used-negative \
-  reset-check-negative reset-structure-negative check-targets-negative check-targets-eco-negative ir-check-negative ir-split-negative \
-  spare-check-negative spare-used-negative eco-masks-negative eco-wires-negative eco-route-check-negative
+# the same checks on the 1 GHz grade: its layouts, runs, constraints,
+# settings, limits and pin table, with the RTL and testbenches of both grades
+OWN_TARGETS_1GHZ := --grade 1ghz --engine-settings flow/settings/vdec_engine_1ghz.tcl \
+  --top-settings flow/settings/vdec_top_1ghz.tcl --engine-limits signoff/vdec_engine_1ghz.limits.toml \
+  --top-limits signoff/vdec_top_1ghz.limits.toml
+OWN_1GHZ = OWN_ENGINE=vdec_engine_1ghz OWN_ENGINE_CONFIG=signoff/vdec_engine_1ghz.toml \
+  OWN_TOP=vdec_top_1ghz OWN_TOP_CONFIG=signoff/vdec_top_1ghz.toml OWN_TOP_SIGNOFF=$(B)/signoff/vdec_top_1ghz \
+  OWN_TOP_SDC=constraints/vdec_top_1ghz.sdc OWN_TOP_SETTINGS=flow/settings/vdec_top_1ghz.tcl \
+  OWN_PIN_TABLE=doc/pin_table_1ghz.inc BENCH_DESIGN=designs/vdec_top_1ghz.json \
+  OWN_TARGETS="$(OWN_TARGETS_1GHZ)" OWN=$(B)/own_1ghz
+
+own-checks-1ghz:
+	@if $(MAKE) --no-print-directory own-checks $(OWN_1GHZ); then echo "own checks of the 1 GHz grade PASS"; \
+	else echo "own checks of the 1 GHz grade FAIL"; exit 1; fi
+
+own-negative: flat-timing-negative flat-timing-clock-negative flat-timing-reference-negative flat-timing-unclocked-negative \
+  scan-shift-negative scan-shift-used-negative reset-check-negative reset-structure-negative check-targets-negative \
+  check-targets-eco-negative check-targets-1ghz-negative ir-check-negative ir-split-negative spare-check-negative spare-used-negative \
+  eco-masks-negative eco-wires-negative eco-route-check-negative pin-table-negative pin-table-1ghz-negative
+
+# the 1 GHz grade's keys and files, on the same layouts with drops that fit
+# the 900 MHz grade's split but not the grade's 0.4% in the engine
+check-targets-1ghz-negative:
+	$(call own_expect_failure,python3 flow/check_targets.py --pending /dev/null $(OWN_TARGETS_1GHZ) \
+	  --engine-def tests/cases/targets_miss/vdec_engine.def --top-def tests/cases/targets_miss/vdec_top.def \
+	  --lef $(OWN_LEFS) tests/cases/targets_miss/vdec_engine.lef \
+	  --engine-report tests/cases/targets_grade_split/engine_report.json \
+	  --top-report tests/cases/targets_grade_split/top_report.json,the grade on drops over its engine share,MISS targets-ir-drop-1ghz)
 
 # an ECO's keys, on the same case: the engine's utilization is left out,
 # so five of six are missed
@@ -815,20 +867,21 @@ check-targets-eco-negative:
 
 .PHONY: flat-timing flat-timing-negative flat-timing-clock-negative flat-timing-unclocked-negative scan-shift scan-shift-negative \
   scan-shift-used-negative reset-check reset-check-negative reset-structure-synth reset-structure reset-structure-negative \
-  check-targets check-targets-negative check-targets-eco-negative spare-check-engine spare-check spare-check-negative \
-  spare-used-negative eco-masks-negative eco-wires-negative own-checks own-checks-eco own-negative
+  check-targets check-targets-negative check-targets-eco-negative check-targets-1ghz-negative flat-timing-reference-negative \
+  spare-check-engine spare-check spare-check-negative \
+  spare-used-negative eco-masks-negative eco-wires-negative own-checks own-checks-eco own-checks-1ghz own-negative
 
 # static drop across the levels
 # the top's grid with each engine drawn over its supply pins as its own
 # sign-off run draws them, read from the sign-off runs of both levels
 IR_TOP_SIGNOFF ?= $(OWN_TOP_SIGNOFF)
-IR_ENGINE_SIGNOFF ?= $(B)/signoff/vdec_engine
+IR_ENGINE_SIGNOFF ?= $(own_signoff_vdec_engine)
 IR_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
-IR_LAYOUT = --def $(call own_def,vdec_top) --engine-lef $(B)/vdec_engine/vdec_engine.lef \
-  --settings flow/settings/vdec_top.tcl --config $(OWN_TOP_CONFIG) \
+IR_LAYOUT = --def $(call own_def,vdec_top) --engine-lef $(own_folder_vdec_engine)/vdec_engine.lef \
+  --settings $(OWN_TOP_SETTINGS) --config $(OWN_TOP_CONFIG) \
   --kit $(KIT_DIR) --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
-IR_CHECK_ARGS = $(IR_LAYOUT) --engine-config signoff/vdec_engine.toml \
-  --engine-settings flow/settings/vdec_engine.tcl --lef $(OWN_LEFS) \
+IR_CHECK_ARGS = $(IR_LAYOUT) --engine-config $(OWN_ENGINE_CONFIG) \
+  --engine-settings flow/settings/$(OWN_ENGINE).tcl --lef $(OWN_LEFS) \
   --top-power $(IR_TOP_SIGNOFF)/power/instances.tsv --engine-ir $(IR_ENGINE_SIGNOFF)/ir
 IR_CHECK = python3 flow/ir_check.py $(IR_CHECK_ARGS) --run "$(IR_RUN)"
 
@@ -841,7 +894,7 @@ ir-check-negative:
 
 # where the engines' current enters the grid in the top's sign-off analysis
 ir-mechanism:
-	python3 flow/ir_mechanism.py $(IR_LAYOUT) --ir $(IR_TOP_SIGNOFF)/ir --engine-def $(B)/vdec_engine/final.def \
+	python3 flow/ir_mechanism.py $(IR_LAYOUT) --ir $(IR_TOP_SIGNOFF)/ir --engine-def $(own_folder_vdec_engine)/final.def \
 	  --out $(OWN)/ir_mechanism.txt
 
 # the drop at the worst nodes split by layer in both models, and what a

@@ -3,13 +3,13 @@ import argparse
 import fnmatch
 import json
 import re
+import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 ENGINES = ("u_engine0", "u_engine1", "u_engine2", "u_engine3")
-UTILIZATION_PCT = 53.0
 UTILIZATION_BAND_PCT = 1.0
-CHANNEL_MAX_UM = 12.0
 ASPECT_RANGE = (2.0, 2.4)
 SLVT_MAX_PCT = 28.0
 IR_DROP_MAX_PCT = 2.0
@@ -138,7 +138,7 @@ class Report:
             print(f"  signoff/pending still lists {key}, which no longer fails")
 
 
-def check_utilization(report, engine, sizes, sites):
+def check_utilization(report, engine, sizes, sites, target):
     area = 0.0
     for name, master, location in engine["components"]:
         if matches(master, FILL):
@@ -147,10 +147,10 @@ def check_utilization(report, engine, sizes, sites):
         area += width * height
     core = core_area(engine, sites)
     percent = 100.0 * area / core
-    low, high = UTILIZATION_PCT - UTILIZATION_BAND_PCT, UTILIZATION_PCT + UTILIZATION_BAND_PCT
+    low, high = target - UTILIZATION_BAND_PCT, target + UTILIZATION_BAND_PCT
     report.result("targets-engine-utilization", low <= percent <= high,
                   f"{percent:.1f}% of the engine core ({area:.0f} of {core:.0f} um2: cells, taps and macros), "
-                  f"target {UTILIZATION_PCT:.0f}% within {UTILIZATION_BAND_PCT:.0f} point")
+                  f"target {target:.0f}% within {UTILIZATION_BAND_PCT:.0f} point")
 
 
 def engine_boxes(top, sizes):
@@ -169,7 +169,7 @@ def engine_boxes(top, sizes):
     return boxes
 
 
-def check_channels(report, top, sizes):
+def check_channels(report, top, sizes, widest):
     boxes = engine_boxes(top, sizes)
     gaps = {
         "u_engine0 to u_engine2": boxes["u_engine2"][0] - boxes["u_engine0"][2],
@@ -178,8 +178,8 @@ def check_channels(report, top, sizes):
         "u_engine3 to u_engine2": boxes["u_engine2"][1] - boxes["u_engine3"][3],
     }
     text = ", ".join(f"{pair} {gap:.2f} um" for pair, gap in gaps.items())
-    passed = all(0.0 <= gap <= CHANNEL_MAX_UM for gap in gaps.values())
-    report.result("targets-channel-width", passed, f"{text}, at most {CHANNEL_MAX_UM:.0f} um")
+    passed = all(0.0 <= gap <= widest for gap in gaps.values())
+    report.result("targets-channel-width", passed, f"{text}, at most {widest:.0f} um")
 
 
 def check_aspect(report, top):
@@ -240,27 +240,59 @@ def ir_figure(path):
 
 
 # Each report gives the drop of its worst rail, so their sum bounds the drop
-# of every rail across the two levels.
-def check_ir_drop(report, engine_report, top_report):
+# of every rail across the two levels. Each level is also held to its share
+# in its limits, and the shares must add to at most the whole.
+def check_ir_drop(report, engine_report, top_report, shares):
     engine = ir_figure(engine_report)
     top = ir_figure(top_report)
     total = engine + top
-    report.result("targets-ir-drop", total <= IR_DROP_MAX_PCT,
+    passed = (total <= IR_DROP_MAX_PCT and engine <= shares["engine"] and top <= shares["top"]
+              and shares["engine"] + shares["top"] <= IR_DROP_MAX_PCT)
+    report.result("targets-ir-drop", passed,
                   f"top {top:.2f}% plus engine {engine:.2f}% = {total:.2f}% on the worst rail, "
-                  f"at most {IR_DROP_MAX_PCT:.0f}%")
+                  f"at most {IR_DROP_MAX_PCT:.0f}% (shares {shares['top']:.1f}% and {shares['engine']:.1f}%)")
 
 
-def check_cell_counts(report, levels):
+def check_cell_counts(report, levels, ceilings):
     counts = {level: len(standard_cells(layout)) for level, layout in levels.items()}
     counts["total"] = counts["top"] + len(ENGINES) * counts["engine"]
+    ceilings = dict(ceilings, total=ceilings["top"] + len(ENGINES) * ceilings["engine"])
     parts = []
     passed = True
     for level, count in counts.items():
         ratio = count / CELL_PLAN[level]
-        passed &= ratio <= CELL_CEILING
+        passed &= ratio <= CELL_CEILING and count <= ceilings[level]
         parts.append(f"{level} {count} ({ratio:.2f} of {CELL_PLAN[level]})")
     report.result("targets-cell-count", passed,
-                  ", ".join(parts) + f", taps and fill left out, at most {CELL_CEILING} times the corrected plan")
+                  ", ".join(parts) + f", taps and fill left out, at most {CELL_CEILING} times the corrected plan"
+                  f" and the limits' {ceilings['engine']} and {ceilings['top']}")
+
+
+def read_limits(path):
+    if not Path(path).is_file():
+        raise Failure(f"{path} is missing")
+    try:
+        limits = tomllib.loads(Path(path).read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise Failure(f"{path}: {error}")
+    if not isinstance(limits.get("cells"), int) or not isinstance(limits.get("limits", {}).get("ir_drop_pct"), (int, float)):
+        raise Failure(f"{path} gives no cells or limits.ir_drop_pct")
+    return limits
+
+
+# A grade's settings source the 900 MHz grade's, so they are read by Tcl.
+def read_settings(path, names):
+    if not Path(path).is_file():
+        raise Failure(f"{path} is missing")
+    script = f"source {{{path}}}\n" + "".join(f"puts [set {name}]\n" for name in names)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise Failure(f"{path}: {result.stderr.strip()}")
+    values = result.stdout.split("\n")
+    try:
+        return {name: float(values[number]) for number, name in enumerate(names)}
+    except (IndexError, ValueError):
+        raise Failure(f"{path}: {', '.join(names)} are not all numbers")
 
 
 def read_pending(path):
@@ -281,17 +313,33 @@ def main():
     parser.add_argument("--engine-report", required=True, help="report.json of the engine's sign-off run")
     parser.add_argument("--top-report", required=True, help="report.json of the top's sign-off run")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--engine-settings", default="flow/settings/vdec_engine.tcl",
+                        help="the engine's flow settings, for its utilization")
+    parser.add_argument("--top-settings", default="flow/settings/vdec_top.tcl",
+                        help="the top's flow settings, for its channels")
+    parser.add_argument("--engine-limits", default="signoff/vdec_engine.limits.toml",
+                        help="the engine's limits, for its cells and share of the drop")
+    parser.add_argument("--top-limits", default="signoff/vdec_top.limits.toml",
+                        help="the top's limits, for its cells and share of the drop")
+    parser.add_argument("--grade", metavar="NAME", help="another speed grade of the block: keys end in -NAME")
     parser.add_argument("--eco", metavar="NAME",
                         help="the top is an ECO on the release's engine: keys end in -NAME, and the engine's "
                              "utilization is left to the release's check")
     args = parser.parse_args()
 
-    report = Report(read_pending(args.pending), f"-{args.eco}" if args.eco else "")
+    suffix = "".join(f"-{name}" for name in (args.grade, args.eco) if name)
+    report = Report(read_pending(args.pending), suffix)
     try:
         sizes, sites = read_lef_sizes(args.lef)
+        engine_limits = read_limits(args.engine_limits)
+        top_limits = read_limits(args.top_limits)
+        utilization = 100.0 * read_settings(args.engine_settings, ["utilization"])["utilization"]
+        widest = max(read_settings(args.top_settings, ["channel", "spine"]).values())
     except (Failure, OSError) as error:
         print(f"targets FAIL: {error}")
         return 1
+    shares = {"engine": engine_limits["limits"]["ir_drop_pct"], "top": top_limits["limits"]["ir_drop_pct"]}
+    ceilings = {"engine": engine_limits["cells"], "top": top_limits["cells"]}
     layouts = {}
 
     def layout(level):
@@ -300,18 +348,18 @@ def main():
         return layouts[level]
 
     checks = (
-        ("targets-engine-utilization", lambda: check_utilization(report, layout("engine"), sizes, sites)),
-        ("targets-channel-width", lambda: check_channels(report, layout("top"), sizes)),
+        ("targets-engine-utilization", lambda: check_utilization(report, layout("engine"), sizes, sites, utilization)),
+        ("targets-channel-width", lambda: check_channels(report, layout("top"), sizes, widest)),
         ("targets-outline-aspect", lambda: check_aspect(report, layout("top"))),
         ("targets-pin-edges", lambda: check_pin_edges(report, layout("top"))),
         ("targets-slvt-share", lambda: check_slvt(report, {"engine": layout("engine"), "top": layout("top")})),
         ("targets-cell-count",
-         lambda: check_cell_counts(report, {"engine": layout("engine"), "top": layout("top")})),
-        ("targets-ir-drop", lambda: check_ir_drop(report, args.engine_report, args.top_report)),
+         lambda: check_cell_counts(report, {"engine": layout("engine"), "top": layout("top")}, ceilings)),
+        ("targets-ir-drop", lambda: check_ir_drop(report, args.engine_report, args.top_report, shares)),
     )
     # the ECO edits only the top, so the engine's own layout is the release's
     if args.eco:
-        print(f"SKIP targets-engine-utilization-{args.eco}: the engine is the release's, unchanged by the ECO, "
+        print(f"SKIP targets-engine-utilization{suffix}: the engine is the release's, unchanged by the ECO, "
               f"and its utilization is judged by the release's own check")
         checks = tuple((key, check) for key, check in checks if key != "targets-engine-utilization")
 

@@ -57,10 +57,21 @@ def read_config(path):
     return config
 
 
+# A grade's settings source the 900 MHz grade's file beside them, then set
+# what differs, so the sourced file is read first.
 def read_settings(path):
     settings = {}
-    for name, value in re.findall(r"^set\s+(\w+)\s+(\S+)\s*$", read_text(path, "settings"), re.M):
-        settings[name] = value
+    text = read_text(path, "settings")
+    for line in text.splitlines():
+        sourced = re.match(r"^source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]\s*$", line)
+        if sourced:
+            settings.update(read_settings(Path(path).parent / sourced[1]))
+        elif line.startswith("source"):
+            raise Failure(f"{path}: cannot follow '{line.strip()}'")
+        else:
+            assignment = re.match(r"^set\s+(\w+)\s+(\S+)\s*$", line)
+            if assignment:
+                settings[assignment[1]] = assignment[2]
     return settings
 
 
