@@ -80,11 +80,19 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 # registers, as at sign-off of the top, where the engines are timing views.
 # Flat, the engines' registers would join that mean and move every port
 # budget, so they are kept out of all_registers while the constraints are read.
+# The SRAMs are kept out too, since sign-off leaves macros out of the mean
+# and this session, which reads no LEF, cannot tell them from registers.
 rename all_registers all_registers_flat
 proc all_registers {args} {
   set registers {}
   foreach object [all_registers_flat {*}$args] {
-    if {![string match u_engine* [get_full_name $object]]} {
+    if {[string match u_engine* [get_full_name $object]]} {
+      continue
+    }
+    if {[catch {get_cells -quiet -of_objects $object} cell] || $cell eq ""} {
+      set cell $object
+    }
+    if {![string match fakeram* [get_property $cell ref_name]]} {
       lappend registers $object
     }
   }
