@@ -488,8 +488,9 @@ signoff-early-top-1ghz: $(B)/vdec_top_1ghz/synth.v
 signoff-early: signoff-early-engine signoff-early-top signoff-early-engine-1ghz signoff-early-top-1ghz
 
 # every level from its netlist to GDS, then one whole sign-off at a time,
-# the engine first, since the top's check of levels reads its run, then the
-# project's own checks, every step run whatever the others gave
+# each grade's engine before its top, since the top's check of levels reads
+# the engine's run, and each grade's own checks after its levels, every step
+# run whatever the others gave
 # SIGNOFF_ARGS=--record writes the figures of a release run to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -501,6 +502,7 @@ signoff: $(B)/vdec_engine/final.gds $(ENGINE_VIEWS) $(B)/vdec_top/final.gds \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run -j $(THREADS) signoff/vdec_engine_1ghz.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_engine_1ghz || status=1; \
 	signoff run -j $(THREADS) signoff/vdec_top_1ghz.toml $(SIGNOFF_ARGS) --out $(B)/signoff/vdec_top_1ghz || status=1; \
+	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
 	exit $$status
 
 # gates on bad cases

@@ -7,3 +7,9 @@ source [file join [file dirname [info script]] vdec_engine.tcl]
 # (flow/pin_freeze.py), so that its LEF can equal the 900 MHz grade's and
 # the top's spine meets the same pins.
 set pin_file [file join [file dirname [info script]] vdec_engine_pins.tcl]
+
+# recovery after routing
+# Left out of the grade: over three placements it sized no cell of the
+# engine, and at the top it saved power on one placement only, by less than
+# its own setup margin allowed (runs/speed_grade.rst).
+set recover_power 0
