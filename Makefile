@@ -136,6 +136,7 @@ SCRIPTS_global := flow/global_place.tcl flow/scan_stitch.tcl
 SCRIPTS_repair := flow/repair.tcl
 SCRIPTS_placed := flow/detail_place.tcl
 SCRIPTS_cts := flow/clock_tree.tcl
+SCRIPTS_cts_vdec_top_1ghz := flow/clock_tree.tcl flow/memory_branch.tcl
 SCRIPTS_route := flow/route.tcl
 SCRIPTS_recover := flow/recover.tcl
 SCRIPTS_final := flow/finish.tcl

@@ -91,71 +91,73 @@ proc tree_levels_up {net levels} {
   return $net
 }
 
-set memory_taps {}
-set leaf_buffers {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    lappend leaf_buffers [list [$driver getInst] [tree_root $net]]
-  }
-}
-foreach entry $memory_clocks {
-  lassign $entry iterm root memory
-  set gate [$iterm getInst]
-  $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate_cell]
-  lassign [[$memory findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach candidate $leaf_buffers {
-    lassign $candidate buffer leaf_root
-    if {$leaf_root ne $root} {
+if {![info exists memory_branch_pitch]} {
+  set memory_taps {}
+  set leaf_buffers {}
+  foreach net [$block getNets] {
+    if {![string match clknet_leaf* [$net getName]]} {
       continue
     }
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend leaf_buffers [list [$driver getInst] [tree_root $net]]
     }
   }
-  if {$best eq ""} {
-    error "no leaf of [$root getName] for [$memory getName]"
+  foreach entry $memory_clocks {
+    lassign $entry iterm root memory
+    set gate [$iterm getInst]
+    $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate_cell]
+    lassign [[$memory findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach candidate $leaf_buffers {
+      lassign $candidate buffer leaf_root
+      if {$leaf_root ne $root} {
+        continue
+      }
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of [$root getName] for [$memory getName]"
+    }
+    set source [tree_levels_up [[$best findITerm A] getNet] $memory_clock_levels]
+    set name [string map {. _ \\ {} [ _ ] _} [$memory getName]]
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$name]
+    lappend memory_taps [list $buffer [[$best findITerm A] getNet] $memory]
+    set net [odb::dbNet_create $block clknet_memory_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    [[$memory findITerm $macro_clock_pin] getNet] setSigType CLOCK
+    # gate beside the pin, just off the memory's edge, and its buffer beside it
+    set box [$memory getBBox]
+    set west [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2}]
+    set gate_width [[$gate getMaster] getWidth]
+    set buffer_width [[$buffer getMaster] getWidth]
+    if {$west} {
+      set gate_x [expr {[$box xMin] - $gate_width}]
+      set buffer_x [expr {$gate_x - $buffer_width}]
+    } else {
+      set gate_x [$box xMax]
+      set buffer_x [expr {$gate_x + $gate_width}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock of %s through %s from %s, %d levels above a copy of %s, %.1f um away" \
+      [$memory getName] [$gate getName] [$source getName] $memory_clock_levels [$best getName] [microns $best_distance]]
   }
-  set source [tree_levels_up [[$best findITerm A] getNet] $memory_clock_levels]
-  set name [string map {. _ \\ {} [ _ ] _} [$memory getName]]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$name]
-  lappend memory_taps [list $buffer [[$best findITerm A] getNet] $memory]
-  set net [odb::dbNet_create $block clknet_memory_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  [[$memory findITerm $macro_clock_pin] getNet] setSigType CLOCK
-  # gate beside the pin, just off the memory's edge, and its buffer beside it
-  set box [$memory getBBox]
-  set west [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2}]
-  set gate_width [[$gate getMaster] getWidth]
-  set buffer_width [[$buffer getMaster] getWidth]
-  if {$west} {
-    set gate_x [expr {[$box xMin] - $gate_width}]
-    set buffer_x [expr {$gate_x - $buffer_width}]
-  } else {
-    set gate_x [$box xMax]
-    set buffer_x [expr {$gate_x + $gate_width}]
-  }
-  $gate setLocation $gate_x $pin_y
-  $gate setPlacementStatus PLACED
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "clock of %s through %s from %s, %d levels above a copy of %s, %.1f um away" \
-    [$memory getName] [$gate getName] [$source getName] $memory_clock_levels [$best getName] [microns $best_distance]]
+  detailed_placement
 }
-detailed_placement
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -166,6 +168,11 @@ memory_hold_margin
 
 estimate_parasitics -placement
 
+# memories on clock branches of their own
+if {[info exists memory_branch_pitch]} {
+  source $flow_dir/memory_branch.tcl
+}
+
 # timed tap of the memories' clocks
 # Counted in levels, the tap can reach a net whose driver lies 200 to 300 um
 # away, and in some placements that wire clocks the SRAMs late. Where a lead
@@ -174,7 +181,7 @@ estimate_parasitics -placement
 # pin comes nearest the registers' mean arrival less the lead. A net so far
 # away that the buffer's input would pass memory_clock_slew is not taken:
 # its wire broke the 150 ps transition limit at sign-off.
-if {[info exists memory_clock_lead]} {
+if {[info exists memory_clock_lead] && ![info exists memory_branch_pitch]} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
