@@ -2,6 +2,10 @@
 # changes below
 source [file join [file dirname [info script]] vdec_top.tcl]
 
+# placement
+# the revision's tie cells stand in pairs beside the gates that read them
+set tie_pair_cells {u_register_block.u_ahb_slave.u_revision_minor.*}
+
 # clock tree
 # Each FIFO SRAM's clock gate takes a branch of its own from the root
 # buffer's net in place of the timed tap, which left a macro at its leaf in
