@@ -9,8 +9,10 @@ improve_placement
 
 # revision tie pairs side by side
 # Both cells of each pair are locked beside the placed gate that reads the
-# pair's bit while the cells around them are legalized, so that a fix in
-# metal only moves one short wire from one cell to the other.
+# pair's bit, and the cells around them are legalized, so that a fix in
+# metal only moves one short wire from one cell to the other. They stay
+# locked, as the spare cells are fixed, because the legalizing after each
+# later repair would otherwise part them again.
 if {[info exists tie_pair_cells]} {
   set pairs {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -116,11 +118,6 @@ if {[info exists tie_pair_cells]} {
   }
   puts "tie pairs placed beside their loads: [dict size $pairs]"
   detailed_placement
-  dict for {bit cells} $pairs {
-    foreach cell $cells {
-      $cell setPlacementStatus PLACED
-    }
-  }
 }
 
 check_placement -verbose
