@@ -142,17 +142,19 @@ reset_opt_config -limit_sizing_leakage -limit_sizing_area
 # The repair ends with a hold pass that buffers ends its sizing brought under
 # the hold margin. This stage places no new cell, so those buffers come out
 # again, and the routed hold repair of the finish stage decides on them.
+# The kept cells are released first, because a buffer beside a cell that
+# must not be touched cannot be removed.
 set hold_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $masters [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     lappend hold_buffers [$inst getName]
   }
 }
-if {[llength $hold_buffers] > 0} {
-  remove_buffers {*}$hold_buffers
-}
 foreach inst $kept {
   $inst setDoNotTouch 0
+}
+if {[llength $hold_buffers] > 0} {
+  remove_buffers {*}$hold_buffers
 }
 
 # changed cells
