@@ -926,3 +926,36 @@ reached does not give.
      - -
      - sign-off's model 6.93 / 8.89 mV, M8 2.76 / 3.57 mV of it; own model 0.582% / 0.577%
      - :doc:`upper_grid`
+   * - 83
+     - 7e7ed35
+     - vdec_top_1ghz
+     - final, seeds 1 to 3, the engine's views of the grade held; FIFO SRAMs on the timed tap
+     - +26.7, +19.1, +34.0
+     - 0
+     - +9.1, +7.3, +8.9
+     - -
+     - 0
+     - 24,347, 23,923 and 23,814 cells; SRAM clocks 63 to 131 ps after the target; 239, 242 and 570 hold buffers at the FIFO SRAMs
+     - :doc:`grade_clock`
+   * - 84
+     - b655c6c
+     - vdec_top_1ghz
+     - final, seeds 1 to 3, as run 83; FIFO SRAMs on clock branches of their own, tie pairs side by side
+     - +36.5, +14.0, +35.3
+     - 0
+     - +10.0, +9.4, +11.7
+     - -
+     - 0
+     - 23,734, 24,074 and 23,942 cells; SRAM clocks 18 ps early to 6 ps late; 62, 0 and 38 hold buffers at the FIFO SRAMs
+     - :doc:`grade_clock`
+   * - 85
+     - b655c6c
+     - vdec_engine, vdec_top
+     - make views-engine, final-top and gds-top with the shared scripts changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - final.def and final.gds of the top equal to release 1.5's byte for byte
+     - :doc:`grade_clock`
