@@ -725,6 +725,22 @@ flat-timing-negative: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level))
 	$(call own_expect_failure,$(call flat_run,func,slow,tests/cases/flat_timing_uncertainty/vdec_top.sdc,$(OWN)/negative/flat) \
 	  || { cat $(OWN)/negative/flat/func.slow.log; false; },setup misses across the levels,FAIL setup WNS -)
 
+# one path in functional mode at the slow corner, named by FLAT_PATH_TO and
+# FLAT_PATH_THROUGH, in flat timing and in the flow's database of the top
+flat-path: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))
+	@test -n "$(FLAT_PATH_TO)" || { echo "flat path: FLAT_PATH_TO is not set"; exit 1; }
+	@mkdir -p $(OWN)/flat_path
+	@FLAT_PATH_TO='$(FLAT_PATH_TO)' FLAT_PATH_THROUGH='$(FLAT_PATH_THROUGH)' \
+	  $(call flat_run,func,slow,$(OWN_TOP_SDC),$(OWN)/flat_path) || true
+	@grep -h "^flat timing func slow path:" $(OWN)/flat_path/func.slow.log \
+	  || { tail -n 3 $(OWN)/flat_path/func.slow.log; exit 1; }
+	@if [ "$(OWN_STAGE)" = final ]; then \
+	  $(call pnr_env,$(OWN_TOP)) STAGE=final CLASS_PATH_TO='$(FLAT_PATH_TO)' CLASS_PATH_THROUGH='$(FLAT_PATH_THROUGH)' \
+	    $(PNR_RUN) -log $(OWN)/flat_path/classes.log flow/path_classes.tcl > /dev/null \
+	    || { tail -n 20 $(OWN)/flat_path/classes.log; exit 1; }; \
+	  grep -h "^named path" $(B)/$(OWN_TOP)/final.classes.txt | sed 's/^/flow: /'; \
+	fi
+
 # a clock that reaches no register fails the clock arrival report
 flat-timing-clock-negative: $(foreach level,$(OWN_LEVELS),$(call own_netlist,$(level)))
 	@mkdir -p $(OWN)/negative/flat

@@ -229,6 +229,22 @@ close $channel
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 
+# one path named in the environment, to set it beside the flow's and
+# sign-off's figures
+if {[info exists ::env(FLAT_PATH_TO)]} {
+  set options [list -to [get_ports $::env(FLAT_PATH_TO)]]
+  if {[info exists ::env(FLAT_PATH_THROUGH)]} {
+    lappend options -through [get_pins $::env(FLAT_PATH_THROUGH)]
+  }
+  set paths [find_timing_paths -path_delay max {*}$options]
+  if {[llength $paths] == 0} {
+    error "no path to $::env(FLAT_PATH_TO)"
+  }
+  puts [format "flat timing $mode $corner path: %s to %s, setup slack %.1f ps" \
+    [get_full_name [get_property [lindex $paths 0] startpoint]] $::env(FLAT_PATH_TO) [get_property [lindex $paths 0] slack]]
+  report_checks -path_delay max {*}$options -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+}
+
 # unclocked registers and untimed endpoints
 # a timer that takes no clock through a clock gate with its test enable held
 # at 1 leaves the gated registers of shift mode untimed, and this catches it.

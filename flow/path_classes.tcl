@@ -65,6 +65,15 @@ if {$design eq "vdec_engine"} {
     [list "every path" {}]
 }
 
+# one path named in the environment, to set it beside other timers' figures
+if {[info exists ::env(CLASS_PATH_TO)]} {
+  set options [list -to [get_ports $::env(CLASS_PATH_TO)]]
+  if {[info exists ::env(CLASS_PATH_THROUGH)]} {
+    lappend options -through [get_pins $::env(CLASS_PATH_THROUGH)]
+  }
+  lappend classes [list "named path" $options]
+}
+
 set report $out_dir/$stage.classes.txt
 set file [open $report w]
 puts $file [format "%-28s %10s  %s" class "slack ps" "worst path"]
