@@ -357,13 +357,20 @@ handoff-readback-negative: handoff
 handoff-sdc-negative:
 	$(call expect_failure,python3 flow/handoff_manifest.py --check-sdc tests/cases/handoff_sdc_unresolved/vdec_top_func.sdc,an SDC that does not stand alone)
 
+# a grade whose LEF has one pin moved against the other grade's
+handoff-grade-negative:
+	@mkdir -p $(B)/negative/handoff_grade
+	$(call expect_failure,python3 flow/handoff_manifest.py --views tests/cases/handoff_grade_lef \
+	  --levels vdec_engine vdec_engine_1ghz --corners $(CORNERS) --modes $(MODES) --grade vdec_engine_1ghz=vdec_engine \
+	  --out $(B)/negative/handoff_grade/MANIFEST.txt,a grade whose LEF differs from the other grade's)
+
 # views of the ECO written under its hand-off name in place of the cell's
 handoff-cell-negative:
 	$(call own_expect_failure,python3 flow/handoff_manifest.py --check-cells vdec_top \
 	  tests/cases/handoff_cell_renamed/vdec_top_eco1.lef \
 	  tests/cases/handoff_cell_renamed/vdec_top_eco1_slow.lib,views that name the cell vdec_top_eco1,2 of 2 views do not name vdec_top)
 
-.PHONY: handoff handoff-readback handoff-readback-negative handoff-sdc-negative handoff-cell-negative
+.PHONY: handoff handoff-readback handoff-readback-negative handoff-sdc-negative handoff-cell-negative handoff-grade-negative
 
 # GDS
 # cells stay instances of the kit's layouts, the engines instances of the
@@ -568,7 +575,8 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
 # the 1 GHz grade: its engine through placement and the early sign-off of
 # both its levels. the function checks (bench, coverage, mutants) run once,
 # on the RTL and testbench that both grades share
-TEST_GATES += synth-engine-1ghz $(CI_STAGE)-engine-1ghz signoff-early-engine-1ghz synth-top-1ghz signoff-early-top-1ghz
+TEST_GATES += synth-engine-1ghz $(CI_STAGE)-engine-1ghz signoff-early-engine-1ghz synth-top-1ghz signoff-early-top-1ghz \
+  handoff-grade-negative
 
 # the model, the case generator and the memory map
 model-tests:

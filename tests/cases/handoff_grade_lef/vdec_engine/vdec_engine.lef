@@ -1,0 +1,10 @@
+MACRO vdec_engine
+  SIZE 178.254 BY 85.860 ;
+  PIN core_clk
+    DIRECTION INPUT ;
+    PORT
+      LAYER M5 ;
+        RECT 88.116 0.000 88.140 0.084 ;
+    END
+  END core_clk
+END vdec_engine

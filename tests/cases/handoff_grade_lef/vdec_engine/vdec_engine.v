@@ -1,0 +1,3 @@
+module vdec_engine (core_clk);
+  input core_clk;
+endmodule

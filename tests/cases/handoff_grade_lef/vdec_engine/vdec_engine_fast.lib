@@ -1,0 +1,4 @@
+library (vdec_engine_fast) {
+  cell (vdec_engine) {
+  }
+}

@@ -1,0 +1,4 @@
+library (vdec_engine_typical) {
+  cell (vdec_engine) {
+  }
+}

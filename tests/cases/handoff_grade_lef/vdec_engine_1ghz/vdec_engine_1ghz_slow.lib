@@ -1,0 +1,4 @@
+library (vdec_engine_slow) {
+  cell (vdec_engine) {
+  }
+}
