@@ -587,7 +587,7 @@ image-%: $(B)/%/final.odb
 	@$(call pnr_env,$*) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/image.tcl > $(B)/$*/image.log \
 	  || { tail -n 20 $(B)/$*/image.log; exit 1; }
-	cp $(B)/$*/$*.png runs/$*_routed.png
+	cp $(B)/$*/$(call module,$*).png runs/$*_routed.png
 
 .PHONY: model-tests
 
