@@ -766,3 +766,83 @@ them sound.
        the release notes quote the real gain from the own check.
      - Own check ``ir-check`` on the tops of release 1.4 (run 76) and 1.5
        (run 81), and the split in both models (runs 77 and 82)
+
+Release 1.6
+-----------
+
+The plan of release 1.6 was reviewed from the requirements, the plan and the
+released design (the documents, constraints, settings and sign-off
+configurations of release 1.5) by working cases through the new section
+(rows S1 to S5): the verdicts of four levels in one run, the functional scan
+path across both levels at 1.000 ns, the pin table of each grade, the pins
+of an engine synthesized at another clock, and an RTL remedy against a
+grade that stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Flat timing at 1.000 ns starts near -20 ps, so a miss after three
+       attempts is possible. With four levels in one run, an open grade
+       level would leave the whole block unsigned, the 900 MHz levels
+       included, and the fallback "fastest clock that signs off" cannot be
+       judged, since the grade's limits judge 1.000 ns alone.
+     - high
+     - The README states each grade apart. On a miss, release 1.5 stays the
+       signed-off release of the 900 MHz grade, release 1.6 is the 1 GHz
+       grade not signed off, and the README gives the period that the best
+       slack implies as an estimate. The grade closed, so no such estimate
+       is given.
+     - The verdicts of all four levels in release run 94 and the README's
+       status against them
+   * - S2
+     - Both constraint files give the scan ports half the core period
+       outside in functional mode, so the engine's part and the top's wire
+       to the north edge are not held against each other. At 1.000 ns
+       ``u_engine2`` ``scan_out[3]`` to ``scan_out[11]`` would read about
+       +2 ps at sign-off and -37 ps in flat timing, while each level passes
+       alone.
+     - medium
+     - The specification derives the split (650 ps outside the engine's
+       scan ports, 150 ps for the top's segment), the grade's engine
+       constraints and sign-off configuration take it, and flat timing now
+       refers output budgets to the reference register's arrival as
+       sign-off does.
+     - ``make flat-path`` on the grade's top (flow +152.5 ps, flat timing
+       +190.5 ps, run 92) and on release 1.5 (flow +17.9, flat +60.2,
+       sign-off +57.9), :doc:`../runs/grade_own_checks`
+   * - S3
+     - The pin table of the 900 MHz top states ``core_clk`` at 1,111 ps,
+       the resets within 1,111 ps and the functional scan budgets at
+       555.5 ps, where the grade's constraints give 1,000, 1,000 and 500 ps.
+     - low
+     - One pin table for each grade, each top checked against its own, and
+       the grade's budgets in the integration notes.
+     - ``pin-table-check`` on both tops in release run 94, and
+       ``pin-table-1ghz-negative`` on a table with one changed row (CI)
+   * - S4
+     - The engine's flow places its pins after a global placement of its
+       own netlist, so a netlist synthesized at 1.000 ns can reorder them,
+       its LEF differs from release 1.5's and the top's spine routes change.
+     - low
+     - The grade's engine takes its pins frozen at the places of release
+       1.5's routed engine (``flow/settings/vdec_engine_pins.tcl``), and
+       byte-for-byte equality of LEFs is claimed only for levels whose pins
+       are frozen.
+     - The hand-off list, which refuses a grade whose LEF differs from the
+       other grade's (release run 94, and ``handoff-grade-negative`` in CI)
+   * - S5
+     - The plan lets a last remedy change the RTL in both grades, which
+       places and routes the 900 MHz levels again, while another line keeps
+       that grade as released in release 1.5.
+     - low
+     - An RTL change makes a new release of the 900 MHz grade as well,
+       signed off in the same run, with the masks that change named. No
+       remedy changed the RTL.
+     - The comparison of the 900 MHz layouts of release run 94 with run 81's

@@ -959,3 +959,91 @@ reached does not give.
      - -
      - final.def and final.gds of the top equal to release 1.5's byte for byte
      - :doc:`grade_clock`
+   * - 86
+     - 7e7ed35, the engine's scan ports at 50%
+     - vdec_engine_1ghz, vdec_top_1ghz
+     - placement and final with the flow of release 1.5 at 1.000 ns; worst path by class at placement
+     - +71.6, +34.9 (placed); +16.2, +31.5 (final)
+     - 0
+     - +10.3, +11.4
+     - -
+     - 0
+     - 29,198 and 17,328 cells synthesized
+     - :doc:`speed_grade`
+   * - 87
+     - 7e7ed35
+     - vdec_engine, vdec_top
+     - make views and GDS of both 900 MHz levels with the grade's levels added to the flow
+     - +39.3, +17.9 (flow)
+     - 0
+     - +9.6, +8.8
+     - -
+     - 0
+     - every view equal to run 81's byte for byte
+     - :doc:`speed_grade`
+   * - 88
+     - 7e7ed35
+     - vdec_engine_1ghz, vdec_top_1ghz
+     - final, the engine's scan ports at 65%
+     - +16.2, +26.8 (flow)
+     - 0
+     - +10.3, +9.1
+     - -
+     - 0
+     - scan-port class at placement +113.7 ps; recovery sized no cell (seed 1)
+     - :doc:`speed_grade`
+   * - 89
+     - e63318c
+     - vdec_engine_1ghz
+     - sign-off on a GDS streamed before run 88
+     - +30.5
+     - 0
+     - +9.9
+     - -
+     - failed (stale GDS)
+     - FAIL: drc, lvs, record; 28.81 mW, drop 0.18%
+     - :doc:`speed_grade`
+   * - 90
+     - e63318c
+     - vdec_engine_1ghz, vdec_top_1ghz
+     - recover, seeds 2 and 3, the recovery stage in
+     - +34.8, +15.0; +16.2, -13.5 (flow)
+     - -
+     - +10.1, +10.7; +8.7, +9.0
+     - -
+     - 0
+     - recovery sized 0, 0; 0 and 2,521 cells (0.67 mW at -11 ps)
+     - :doc:`speed_grade`
+   * - 91
+     - 245ca27
+     - vdec_engine_1ghz
+     - final with the recovery left out, then a whole sign-off
+     - +30.5
+     - 0
+     - +9.9
+     - -
+     - 0
+     - FAIL: record alone; 28.81 mW, drop 0.15% / 0.18%, 33,053 placed cells
+     - :doc:`speed_grade`
+   * - 92
+     - fbb2535
+     - vdec_top_1ghz
+     - final with the FIFO SRAMs' branches, tie pairs and no recovery, then a whole sign-off and make own-checks-1ghz
+     - +30.3
+     - 0
+     - +10.2
+     - -
+     - 0
+     - FAIL: levels, record; 129.56 mW the block, drop 1.10% / 1.41%, 23,726 placed cells; own checks pass
+     - :doc:`speed_grade`
+   * - 93
+     - fbb2535
+     - all
+     - clean-clone .ci/run beside run 92's sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 46 of 46 gates in 19 min 9 s
+     - :doc:`speed_grade`
