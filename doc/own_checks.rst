@@ -91,8 +91,17 @@ are read once for each of the four runs: ``func`` and ``shift`` at the slow
 and fast corners, one session each. Clocks are propagated on routed layouts.
 The port budgets then count from the mean clock arrival at the top's
 registers, as at the top's sign-off, where the engines are timing views. The
-engine registers are kept out of that mean, because they would move every
-port budget of the top.
+engine registers and the SRAMs are kept out of that mean, because they
+would move every port budget of the top. An output budget counts from the
+reference register's late arrival for setup and its early arrival for hold,
+with no reconvergence credit, as sign-off's timer counts it; the router's
+timer would take the early arrival for setup and add the credit, which read
+40 ps below sign-off on a scan output of release 1.5
+(:doc:`../runs/grade_own_checks`).
+
+``make flat-path FLAT_PATH_TO=PORT FLAT_PATH_THROUGH=PIN`` times one path
+in functional mode at the slow corner and prints its slack in flat timing
+and in the flow's routed database of the top, to set the timers side by side.
 
 A run fails on any of the following:
 
@@ -441,6 +450,23 @@ an instance of the top cell differs, and lists the masks that change for
 the hand-off. The route stage ends with the router's check of the whole
 layout (hook ``eco_route_check``), which fails on any violation.
 
+The 1 GHz grade
+---------------
+
+``make own-checks-1ghz`` runs every check on the grade's levels. The make
+variables ``OWN_ENGINE``, ``OWN_ENGINE_CONFIG``, ``OWN_TOP``,
+``OWN_TOP_CONFIG``, ``OWN_TOP_SIGNOFF``, ``OWN_TOP_SDC``,
+``OWN_TOP_SETTINGS``, ``OWN_PIN_TABLE``, ``BENCH_DESIGN``, ``OWN_TARGETS`` and
+``OWN`` select the grade's layouts, sign-off runs, constraints
+(``constraints/vdec_top_1ghz.sdc``), settings, pin table
+(``doc/pin_table_1ghz.inc``) and design description, and the results go to
+``build/own_1ghz``. ``flow/check_targets.py --grade 1ghz`` reads the
+utilization, channel width, cell ceilings and the drop split (0.4% in the
+engine, 1.6% at the top) from the grade's settings and limits, and names
+its items with keys that end in ``-1ghz``. The drop check reads the grade's
+split and SRAM power from its sign-off configurations. ``make signoff`` runs
+the grade's checks after the grade's two levels.
+
 Tests of the checks
 -------------------
 
@@ -505,6 +531,18 @@ the failure and the reason for it. ``make own-negative`` runs them all.
        tied clock, so that every untimed pin is one of its own, checked by
        ``flow/check_gaps.tcl``, which runs the gap check of flat timing
      - The used spare flop has no clock
+   * - ``flat-timing-reference-negative``
+     - ``flat_timing_reference_unclocked``: the top's constraints with an
+       output budget referred to a register pin that no clock reaches
+     - The reference register has no late arrival of ``core_clk``
+   * - ``check-targets-1ghz-negative``
+     - ``targets_miss`` with the grade's keys and ``targets_grade_split``:
+       drops that fit the 900 MHz grade's split (1.40% and 0.50%) but not
+       the grade's 0.4% in the engine
+     - The grade's drop sum, ``targets-ir-drop-1ghz``
+   * - ``pin-table-1ghz-negative``
+     - ``pin_table_1ghz_row``: the grade's pin table with one row changed
+     - The table differs from the one generated from the case's DEF
 
    * - ``eco-wires-negative``
      - the fixed top's DEF with ``spare_31_flop`` moved by one site

@@ -155,7 +155,7 @@ foreach arguments $referenced_outputs {
   set clock_name [get_name [get_clocks $clock]]
   foreach side $sides {
     set arrival [get_property $pin arrival_${side}_rise]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       error "reference pin $pin_name has no $side arrival of $clock_name"
     }
     set_output_delay -clock $clock -$side {*}$options [expr {$delay - $arrival}] $ports
