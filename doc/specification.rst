@@ -2366,3 +2366,90 @@ and the engine's scan ports 650 ps outside (65% of the period) in the
 grade's constraints and sign-off configuration, which leaves the engine
 320 ps after its uncertainty. The inputs are split alike. In shift mode the
 same share gives 6.5 ns outside of 10 ns.
+
+FIFO SRAM clocks and ``REVISION`` tie pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grade's top each FIFO SRAM's clock arrival is set by construction.
+The clock tree stage gives each SRAM's clock gate a chain of ``BUFx12f`` of
+its own from the net of the tree's root buffer, laid along the channel
+between the engine columns, west along the spine and along the west strip to
+the gate, which stays beside the SRAM's clock pin
+(``flow/memory_branch.tcl``, switched on by ``memory_branch_pitch`` in the
+grade's settings only). The stage times chains of one buffer every 130 um
+and up to five buffers more, and keeps the count whose arrival at the slow
+corner comes nearest the registers' mean arrival less 120 ps, with no
+transition over 110 ps at a clock input of the branch. Every count is a
+branch of its own, so no placement leaves an SRAM at a leaf of the
+register tree. The lead of 120 ps over the registers that launch into the
+SRAM is the margin for hold at its inputs, which the repair would otherwise
+buy with buffers, and the FIFO write path has the setup slack to give it
+(+317 ps at placement). The target is set at the slow corner alone.
+
+After detailed placement both tie cells of each bit of the ``REVISION``
+minor field are locked side by side in the nearest free stretch of row
+within three rows and 20 um of the gate that reads the bit, clear of row
+ends, fixed cells and blockages, and the cells around them are legalized
+(``tie_pair_cells`` in the grade's settings). A fix in metal only that
+changes a bit then moves one short wire.
+
+Results
+~~~~~~~
+
+Release run 94 (``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a
+clean checkout of ``f9e57ad``) signed off all four levels. The grade's
+figures, from its sign-off and own-check runs:
+
+.. list-table:: 1 GHz grade against its targets, run 94
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Engine
+     - Top
+   * - Setup, slow corner
+     - >= 0 at 1.000 ns
+     - +30.5 ps
+     - +30.3 ps
+   * - Hold, every corner
+     - >= 0
+     - +9.9 ps
+     - +10.2 ps
+   * - Flat timing, func and shift
+     - >= 0, slow and fast
+     - -
+     - func +30.3 / +10.0 ps, shift +221.6 / +10.0 ps
+   * - Throughput, latency
+     - 4 bits per cycle, <= 1,060 cycles
+     - 4.000, 1,054
+     - 4.000, 1,054
+   * - Power on the workload
+     - stated
+     - 28.81 mW
+     - 129.56 mW the block
+   * - Static drop
+     - 0.4% engine, 1.6% top, 2% in all
+     - 0.155% / 0.181%
+     - 1.100% / 1.414%; 1.59% in all on the worst rail by sign-off's figures, 0.79% / 0.77% by ``ir-check``
+   * - SLVT share
+     - <= 28% of cells
+     - 2.7% (890 of 33,053)
+     - 4.2% (996 of 23,726)
+   * - Utilization, channels
+     - 52 to 54%, <= 12 um
+     - 52.3%
+     - channels 11.83 and 11.88 um
+   * - Cells placed
+     - 1.5 times the corrected plan
+     - 33,053 (29,190 synthesized)
+     - 23,726 (17,320 synthesized), 155,938 in all
+   * - Spares' reach
+     - 18 um engine, 28 um top
+     - 16.01 um
+     - 27.62 um
+
+No remedy beyond the functional scan budget, the FIFO SRAMs' clock
+branches and the tie pairs was needed: no class fell short of its margin,
+so the Vt, sizing, placement and RTL remedies were not run, and the
+recovery stage is left out of both grade levels on the measurement in
+``runs/speed_grade.rst`` (Recovery stage).

@@ -1047,3 +1047,25 @@ reached does not give.
      - -
      - 46 of 46 gates in 19 min 9 s
      - :doc:`speed_grade`
+   * - 94
+     - f9e57ad
+     - all four
+     - release run of 1.6: make signoff from a clean checkout with --record, 96 minutes; vdec_engine, vdec_top, vdec_engine_1ghz and vdec_top_1ghz SIGNOFF PASS, own checks of both grades pass; then signoff run --release on each grade level and make handoff handoff-readback RUN=94
+     - +47.4, +55.1 (900 MHz); +30.5, +30.3 (1 GHz)
+     - 0
+     - +9.4, +8.6; +9.9, +10.2
+     - -
+     - 0
+     - 900 MHz levels byte for byte release 1.5; 1 GHz: 28.81 and 129.56 mW, drop 0.18% and 1.10% / 1.41%, 33,053 and 23,726 placed cells
+     - :doc:`speed_grade`
+   * - 95
+     - f9e57ad
+     - all
+     - clean-clone .ci/run beside run 94
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47 of 47 gates in 19 min 56 s
+     - :doc:`speed_grade`

@@ -210,13 +210,55 @@ sets the path of S2 beside itself in each timer.
      - +198.3 ps
    * - Sign-off
      - +57.9 ps
-     - not among its reported paths (worst +30.3 ps)
+     - not among its reported paths; at least +98.3 ps, its worst output
+       path (run 94)
 
 The flow's database still refers output budgets to the early arrival of its
 reference register with reconvergence credit, so it reads about 38 ps
-below flat timing on this path. Sign-off reports the worst paths of each
-group only, so its slack on this path is known to be above +30.3 ps and no
-more.
+below flat timing on this path. Sign-off reports the worst path of each
+group only. On the grade's top its worst output path in functional mode at
+the slow corner is ``u_engine1/scan_out[1]`` to ``scan_out[5]`` at +98.3 ps
+(run 94), so this path has at least that much; its own figure was not
+read.
+
+Release run
+-----------
+
+Run 94 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``f9e57ad`` (96 minutes). It built the four levels from the RTL
+and signed each off: ``vdec_engine``, ``vdec_top``, ``vdec_engine_1ghz``
+and ``vdec_top_1ghz`` all give ``SIGNOFF PASS``, and the own checks of both
+grades pass. The grade's layouts are those of runs 91 and 92 (the same
+setup, hold, power, drop and cell counts), and the 900 MHz levels' GDS, LEF
+and Liberty files carry release 1.5's SHA-256 sums.
+
+.. list-table:: Release run 94, the 1 GHz grade
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Drop, VDD / VSS
+     - Power (mW)
+     - Cells, synthesized / placed
+   * - ``vdec_engine_1ghz``
+     - +30.5
+     - +9.9
+     - 0.155% / 0.181%
+     - 28.81
+     - 29,190 / 33,053
+   * - ``vdec_top_1ghz``
+     - +30.3
+     - +10.2
+     - 1.100% / 1.414%
+     - 129.56 the block
+     - 17,320 / 23,726
+
+Flat timing of the grade reads +30.3 ps setup and +10.0 ps hold in
+functional mode, +221.6 and +10.0 ps in shift mode, and the targets, drop
+check (0.79% and 0.77% in all), spares (16.01 and 27.62 um) and the grade's
+pin table pass. The release bars (``signoff run --release``) and the
+hand-off are in :doc:`../doc/release` (Release 1.6).
 
 Not run or not judged
 ---------------------
