@@ -1,6 +1,208 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 adds a 1 GHz speed grade of the block: both levels implemented
+again for ``core_clk`` at 1.000 ns at the slow corner (SS, 0.63 V, 100 C),
+in the sign-off levels ``vdec_engine_1ghz`` and ``vdec_top_1ghz``, as a
+drop-in for the 900 MHz grade (:doc:`specification`, Release 1.6 1 GHz
+speed grade; :doc:`../runs/speed_grade`). Function, RTL, the locked
+testbench, register map, ``REVISION`` (0x0000_0103), ports, pin places,
+outlines, floorplan, bump plan and power grid are those of release 1.5.
+The 900 MHz grade stays release 1.5: ``vdec_engine`` and ``vdec_top`` are
+built and signed off in the same run, and their layouts and views are
+release 1.5's byte for byte, so no mask of that grade changes. The design
+files of the release are those of commit ``f9e57ad``.
+
+Each grade is stated apart:
+
+* 900 MHz grade: release 1.5, signed off again in release run 94
+  (``SIGNOFF PASS`` on ``vdec_engine`` and ``vdec_top``), unchanged.
+* 1 GHz grade: release 1.6, signed off in release run 94 (``SIGNOFF PASS``
+  on ``vdec_engine_1ghz`` and ``vdec_top_1ghz``), ``signoff/pending``
+  empty.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6, 1 GHz grade
+   * - Function and registers
+     - Those of release 1.5; ``REVISION`` reads 0x0000_0103 in both
+       grades, which are told apart by their views and the manifest.
+   * - Clock and throughput
+     - ``core_clk`` at 1.000 ns: 4 bits per cycle, 4.0 Gbit/s, latency at
+       most 1,054 cycles (1.054 us).
+   * - Drop-in
+     - Both LEFs are release 1.5's byte for byte (checked by the hand-off);
+       the same pins, outline, layers, supply pins and bump plan.
+   * - Masks
+     - Every mask of both levels differs from the 900 MHz grade's: both
+       levels are placed and routed again.
+   * - Views of both levels
+     - New GDS, netlist, Liberty and SPEF at three corners, and SDC for both
+       modes at 1,000 ps, with the engine's functional scan ports at 650 ps
+       outside.
+   * - Power and drop
+     - 28.81 mW each engine and 129.56 mW the block on the
+       bench's workload at 1 GHz; sign-off's drop 0.155% / 0.181% in the engine
+       (0.4% allowed) and 1.100% / 1.414% at the top (1.6%).
+   * - Timing
+     - Engine +30.5 ps setup and +9.9 ps hold, top
+       +30.3 and +10.2 ps at sign-off; flat timing
+       +30.3 and +10.0 ps in functional mode.
+   * - Clocks
+     - Each FIFO SRAM is clocked by a branch of its own; the arrivals at
+       both levels are in :doc:`integration`, Release 1.6.
+   * - Scan, spare cells and revision
+     - The chains and spare sets of release 1.5 in the grade's own order,
+       so patterns come from the grade's netlists; both tie cells of each
+       bit of the ``REVISION`` minor field stand side by side.
+
+Release run
+~~~~~~~~~~~
+
+Run 94 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``f9e57ad``. It built all four levels from the RTL to GDS,
+signed them off one at a time (each grade's engine before its top) and ran
+the own checks of each grade, in 96 minutes. The 900 MHz levels came out of
+it byte for byte as release 1.5: their GDS, LEF and Liberty files carry the
+SHA-256 sums that the manifest of release 1.5 (run 81) gives, and their
+sign-off figures are run 81's.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vdec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks PASS: flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check pin-table-check
+   figures: ... synth_cells=29190 ... power_mw=28.811 period_ns=1 setup_slack_ns=0.030506 hold_slack_ns=0.00994 ...
+   SIGNOFF PASS vdec_engine_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=17320 ... power_mw=129.56 period_ns=1 setup_slack_ns=0.030348 hold_slack_ns=0.010213 ...
+   SIGNOFF PASS vdec_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat timing func slow: PASS setup WNS 30.3 ps TNS 0.0 ps, hold WNS 23.0 ps TNS 0.0 ps
+   flat timing func fast: PASS setup WNS 258.8 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   flat timing shift slow: PASS setup WNS 221.6 ps TNS 0.0 ps, hold WNS 23.0 ps TNS 0.0 ps
+   PASS targets-ir-drop-1ghz: top 1.41% plus engine 0.18% = 1.59% on the worst rail, at most 2% (shares 1.6% and 0.4%)
+   pin table PASS: doc/pin_table_1ghz.inc matches build/vdec_top_1ghz/final.def
+   own checks of the 1 GHz grade PASS
+
+All four levels sign off, with ``signoff/pending`` empty. The grade's drop
+items read 0.155% and 0.181% in the engine (0.4% allowed) and 1.100% on VDD
+at ``u_engine3``'s node and 1.414% on VSS at ``u_engine0``'s node at the
+top (1.6% allowed). The grade's worst setup paths at sign-off are
+``step_valid`` to an ``entry`` register in the engine and ``dec_ready`` to
+``u_output_merger.last_served[1]`` at the top; its worst output path is
+``u_engine1/scan_out[1]`` to ``scan_out[5]`` at +98.3 ps. The own checks of
+both grades pass: flat timing in both modes at both corners with the
+clock-arrival report, the scan shift through all 19 chains, the four-state
+reset simulation, the reset structure, the targets (7 of 7 on the grade),
+``ir-check`` with the grade's split, the spare check on both levels and the
+pin table of each grade. The 900 MHz grade's flat timing now reads +36.9 ps
+of setup in functional mode (+18.5 ps in run 81), because flat timing
+refers output budgets to the reference register's arrival as sign-off does
+(:doc:`../runs/grade_own_checks`).
+
+After the release run, ``signoff run --release`` ran once on each grade
+level in the same checkout, with the ``runs/signoff.csv`` that the release
+run had just recorded, the engine first (18 and 27 minutes on 8 threads,
+beside the hand-off). Both passed every release bar, the record check
+included:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vdec_engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS vdec_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run --release`` was not run again on the 900 MHz levels for
+release 1.6; their release bars passed in release 1.5 (below) on the same
+layouts.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff handoff-readback RUN=94`` in the same checkout built the 48
+views of the four levels (GDS, LEF, netlist, Liberty and SPEF at three
+corners and SDC for both modes, each level in ``build/handoff/LEVEL/``) and
+the four spare lists. The grade's files carry the level's name
+(``vdec_top_1ghz.gds``, ``vdec_engine_1ghz_slow.lib``), while the cell they
+describe is ``vdec_top`` or ``vdec_engine``. The 24 files of the 900 MHz
+grade carry the SHA-256 sums of release 1.5's manifest (run 81), every one.
+The hand-off list compared each LEF of the grade with the 900 MHz grade's
+and found them equal byte for byte (``vdec_engine.lef`` ``cfa2af7c...``,
+``vdec_top.lef`` ``20898a97...``). The manifest (``runs/handoff_manifest.txt``)
+was written first at ``f9e57ad``, with the recorded
+``runs/signoff.csv`` as the one changed file, and again by ``make handoff
+RUN=94`` in the same checkout at the commit that records the read-back and
+these notes, with a clean tree; no view was built again, and every sum
+stayed the same. The read-back (``runs/handoff_readback.txt``), run at ``f9e57ad`` with
+the recorded ``runs/signoff.csv`` as the one changed file, passed all 18
+sessions, with 4 threads beside the engine's release run:
+
+.. code-block:: text
+
+   vdec_engine_1ghz func slow: vdec_engine_1ghz_slow.spef, setup +26.56 ps, hold +28.89 ps; routed database +26.56 and +28.89 ps (router, flow's constraints: +26.41 and +28.90 ps): match
+   vdec_top_1ghz func slow: vdec_top_1ghz_slow.spef, setup +36.95 ps, hold +22.99 ps; routed database +36.95 and +22.99 ps (router, flow's constraints: +36.48 and +23.00 ps): match
+   vdec_top_1ghz func fast: vdec_top_1ghz_fast.spef, setup +250.42 ps, hold +10.02 ps; routed database +250.42 and +10.02 ps (router, flow's constraints: +228.93 and +10.05 ps): match
+   vdec_top_1ghz LEF pins 259, layout pins 259, each with the layout's direction, layer and shape: match
+   readback PASS: 18 of 18 sessions
+
+Open items
+~~~~~~~~~~
+
+No item is open: ``signoff/pending`` is empty, and all four levels sign
+off.
+
+Known weaknesses, and what is left for a later release:
+
+* The FIFO SRAMs' clock branches of the grade's top are set at the slow
+  corner alone. The branch has fewer and longer stages than the tree, so it
+  leads the registers' mean by about 130 ps at the slow corner and about
+  45 ps at the fast corner, and 62 hold buffers remain on the release's
+  placement (seed 1), on the write data from FIFO control
+  (:doc:`../runs/grade_clock`).
+* On placement seed 3 of the grade's top with the FIFO SRAMs on the timed
+  tap, the flow read -37.9 ps on ``scan_in[14]`` into ``u_engine3``; with
+  the branches the same seed read +35.3 ps at the end of the flow. The
+  release's placement is seed 1. Sign-off was not run on seeds 2 and 3.
+* The flow's own timing reports refer output budgets to the early arrival
+  of their reference register, so they read about 38 ps below flat timing
+  and sign-off on the engines' functional scan outputs. Only flat timing
+  was changed to sign-off's reference.
+* Sign-off's slack on the S2 path (``u_engine2`` ``scan_out[3]`` to
+  ``scan_out[11]``) on the grade's top is not reported; it is at least the
+  worst output path's +98.3 ps.
+* The recovery decision rests on engine seeds that ran with the stage in;
+  seeds of the grade's engine with the scan budget and no recovery stage
+  were not run.
+* Vt, sizing, placement and RTL remedies were not run, because no path
+  needed them, so the grade's margin (+30.3 ps at the top) is what the
+  flow's own repair left.
+* The ECO own checks ``eco-masks-negative``, ``eco-wires-negative`` and
+  ``eco-route-check-negative`` were not run for release 1.6: they need the
+  build of release 1.3's fix (``vdec_top_eco2``), which ``make signoff``
+  does not make.
+* The SRAM power rests on the kit's typical-only Liberty, and the grade's
+  fixed SRAM powers (1.78 and 1.56 mW) are the requirements' figures.
+* The weaknesses of the 900 MHz grade stand as release 1.5 lists them
+  below, since that grade is unchanged.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.6 and 1.5 are rebuilt together by ``make signoff`` at
+``f9e57ad``: the 900 MHz levels come out as release 1.5's byte for byte.
+Releases 1.0 to 1.4 are rebuilt at their own commits as described below;
+those rebuilds were not run for release 1.6.
+
+
 Release 1.5
 -----------
 

@@ -2066,3 +2066,32 @@ The following was not run or not analyzed for release 1.4:
   misses four more line points and two more branch points, and the engine
   two more line points and one more branch point. These points were not
   listed.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the 1 GHz grade with the RTL and locked testbench of
+release 1.5 unchanged, so the verification of the function is that of
+release 1.5. The grade's design descriptions (``designs/vdec_engine_1ghz.json``,
+``designs/vdec_top_1ghz.json``) differ from the 900 MHz ones only in the
+period of ``core_clk`` (1.0 ns) and the settings file they name.
+
+* CI runs sign-off's lock, design, bench, coverage and mutants once, on the
+  900 MHz levels' configurations, because both grades share the RTL and
+  the bench; it runs the early sign-off on all four levels.
+* In release run 94 sign-off ran the bench, gate-level simulation,
+  coverage and mutants of each grade level on its own configuration. The
+  twelve runs of the grade's top applied ``core_clk`` at 1.0 ns and all
+  passed (``clock/core_clk``: "period_ns is 1.0; the runs applied 1.0
+  ns"), with 4 bits per cycle and a latency of at most 1,054 cycles. The
+  grade's coverage is 99.4% of lines and 99.1% of branches at the top and
+  99.0% and 98.2% in the engine, and its mutants 30 of 30 and 20 of 20 at
+  the top and 30 of 30 and 19 of 20 in the engine, the survivor proved
+  equivalent by sign-off, as at 900 MHz.
+* The own checks of the grade ran the scan shift through the 19 chains of
+  the grade's netlists, the four-state reset simulation and the reset
+  structure (``make own-checks-1ghz``, run 94).
+
+The gate bench and the clock-gate checks (``make bench-gates``) run on the
+shared RTL in CI, once for both grades. The eight-cell build was not run for
+release 1.6.

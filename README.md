@@ -39,6 +39,13 @@ top, with +9.9 and +10.2 ps of hold at the fast corner; the block draws
 slower period, so no estimate of one is given. The 900 MHz grade's routed
 top is pictured in [runs/vdec_top_routed.png](runs/vdec_top_routed.png).
 
+After the release run, `signoff run --release` passed on both levels of the
+grade, the record check included, and `make handoff handoff-readback
+RUN=94` built the 48 views of the four levels, read them back in 18 of 18
+sessions, and found both LEFs of the grade equal to the 900 MHz grade's and
+the 24 views of the 900 MHz grade equal to release 1.5's byte for byte
+([doc/release.rst](doc/release.rst), Release 1.6).
+
 The figures of release 1.6 come from run 94, `make signoff THREADS=8
 SIGNOFF_ARGS=--record` from a clean checkout of commit `f9e57ad` (96
 minutes), which built all four levels from the RTL, signed them off one at
