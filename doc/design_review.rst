@@ -815,7 +815,8 @@ grade that stays as released.
        refers output budgets to the reference register's arrival as
        sign-off does.
      - ``make flat-path`` on the grade's top (flow +152.5 ps, flat timing
-       +190.5 ps, run 92) and on release 1.5 (flow +17.9, flat +60.2,
+       +190.5 ps, run 92; sign-off at least +98.3 ps, its worst output
+       path in run 94) and on release 1.5 (flow +17.9, flat +60.2,
        sign-off +57.9), :doc:`../runs/grade_own_checks`
    * - S3
      - The pin table of the 900 MHz top states ``core_clk`` at 1,111 ps,
