@@ -1069,3 +1069,14 @@ reached does not give.
      - -
      - 47 of 47 gates in 19 min 56 s
      - :doc:`speed_grade`
+   * - 96
+     - 75bf17b
+     - all
+     - clean-clone .ci/run of the release's documents, alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 47 of 47 gates in 17 min 7 s
+     - :doc:`speed_grade`

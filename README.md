@@ -172,7 +172,8 @@ included, and the grade's engine is synthesized and placed in CI as the
 900 MHz engine is. The bench at 1.0 ns, coverage and mutants of the grade's
 own configurations run in `make signoff` (run 94). A clean-clone `.ci/run`
 of commit `f9e57ad` passed 47 of 47 gates in 19 min 56 s, beside the
-release run (run 95).
+release run (run 95), and one of commit `75bf17b`, which adds only
+documents and run records, in 17 min 7 s alone (run 96).
 
 The ECO stages of `flow/eco.mk` (a fix in metal only from patches in `eco/`,
 the method of release 1.3) stay for the next change and refuse to start
