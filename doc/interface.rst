@@ -90,7 +90,10 @@ Beats of different channels may be interleaved in any order.
 A beat is taken and discarded, and the channel's ``PROTOCOL`` event is raised,
 when its channel is not enabled, when it has ``sym_first`` set while the
 channel has a frame open, or when it has ``sym_first`` clear while the channel
-has no frame open.
+has no frame open. A beat is judged by these rules when it reaches the head
+of the two-entry input buffer behind the pins, against ``ENABLE`` and the
+frame state of that cycle, not in the cycle that takes it. It waits there
+while an earlier beat of another channel holds the bus.
 
 Each channel has a FIFO of 128 beats and can hold at most four frame ends in
 it. A beat whose channel FIFO has no room holds the bus: ``sym_ready`` falls
@@ -395,7 +398,8 @@ core reset and are unknown after power-up.
      - RO
      - cleared
      - [0] ``FRAME_OPEN``: a frame has started and its last beat has not
-       arrived. [1] ``ENGINE_IDLE``: the engine holds no step of any frame.
+       arrived. [1] ``ENGINE_IDLE``: no taken beat of the channel waits in
+       the input buffer and the engine holds no step of any frame.
        [2] ``FIFO_EMPTY``.
    * - 0x800 + 0x40c + 4w
      - ``MICROCODE`` w
@@ -419,7 +423,8 @@ Requests that meet
      - The new value is used from some step of that frame on, and the frame's
        decoded bits are undefined. Every later frame is decoded with the new
        value. The channel never stalls because of it. Write these registers
-       while ``CHAN_STATUS`` shows no open frame and an idle engine.
+       while ``CHAN_STATUS`` shows no open frame and an idle engine, read
+       after the channel's last beat has been taken.
    * - Write to ``CHAN_CFG`` of a channel that holds a frame, with
        ``ENABLE``, ``TERMINATED``, ``K`` and ``N`` written with the values
        they hold, so that only ``BYTE_ORDER`` can change (release 1.1)
@@ -451,6 +456,16 @@ Requests that meet
      - The new frame starts at the step after the last one, with no gap, as
        long as its first beat reaches the engine before the engine runs out
        of steps (see :doc:`specification`, Frames and padding).
+   * - A frame's input stops while an earlier frame of its channel waits in
+       the engine
+     - Once the bus has been free for 16 cycles with nothing of the channel
+       in flight, the engine pauses the open frame, and the earlier frame's
+       words leave as if no frame had followed it, about 16 cycles later.
+       The steps of the open frame taken before the pause leave as one run
+       of words without ``dec_last``. When its beats come again the frame
+       goes on, and its bits differ from those of an uninterrupted frame
+       only within a few constraint lengths of the pause. A frame whose
+       beats wait behind another channel's full FIFO is not paused.
    * - Core reset while a core register transfer is in flight, for a
        ``core_rst_n`` pulse of any length and at any phase of ``fabric_clk``
        (release 1.2)

@@ -494,6 +494,31 @@ when the previous frame ends follows it with no padding. A frame whose first
 step arrives while the engine pads starts at the next step. Within a frame, a
 cycle without a ready step stalls the engine and takes no step.
 
+A stall inside a frame would also hold back an earlier frame that is complete
+but not yet traced, because only further steps move the pointers. So the
+engine pauses an open frame when all of these hold in one cycle: no step is
+ready, ``step_idle`` is 1, and a complete frame (one whose last step has been
+taken) still has its entry. At the pause the steps taken so far end like an
+unterminated frame: the last of them is marked in a new kind of entry end,
+at which the pointers keep the state that they bring from above instead of
+loading state 0, and the engine takes at least six padding steps with every
+value erased, so that a traceback through them reaches the best state of
+the paused part. It then pads as after a frame's last step, until the next
+step of the frame is ready or every entry is freed. The frame resumes with
+its next step, which takes an entry of its own but keeps the path metrics
+that the padding left, so that the rest of the frame is decoded as a stream
+that starts in an unknown state. The two parts leave as separate runs of
+words, the first ending without ``dec_last``. A frame's bits therefore
+differ from those of the same frame without a pause only near the pause.
+
+The top sets ``step_idle`` of an engine while the input bus has been free
+(``sym_ready`` at 1) for the last 16 cycles and the channel holds nothing in
+the input entries, the FIFO, the depuncturer or the spine. A frame whose
+beats wait behind another channel's full FIFO is not paused, because its
+source is not idle, so head-of-line blocking never splits a frame. With the
+threshold of 16 cycles, a frame whose input stops lets an earlier frame's
+last word leave about 16 cycles later than if no frame had followed it.
+
 Padding steps run through the trellis like other steps. Their decoded bits are
 dropped.
 
@@ -747,6 +772,10 @@ Engine ports
    * - ``step_first``, ``step_last``
      - in
      - First and last step of a frame.
+   * - ``step_idle``
+     - in
+     - The source has no step of the open frame and its input is idle, so a
+       waiting frame may pause (Frames and padding).
    * - ``out_valid``, ``out_ready``
      - out, in
      - Word handshake. ``out_valid`` comes from a flop.
@@ -939,9 +968,14 @@ which sets the limit:
 In the same run the paths into the engines kept at least 216 ps of setup
 slack at the slow corner and 86 ps of hold slack at the fast corner, so the
 allowance is covered on both sides. The top's constraints hold every data net
-of ``core_clk`` to 150 ps, because a constraint cannot single out the nets
-that cross the engines, and the placement and routing repairs meet the limit
-by ordinary buffering. The limit leaves glitches on quiet nets unbounded in
+of ``core_clk`` and of ``fabric_clk`` to 150 ps, because a constraint cannot
+single out the nets that cross the engines, and the placement and routing
+repairs meet the limit by ordinary buffering. The ``fabric_clk`` nets are
+the AHB-Lite nets from the pins at the north-west corner (x = 1 to 25 um) to
+the register block at the north end of the vertical channel, about 90 nets
+of some 190 um that run over or beside ``u_engine0``. Their 1.2 ns outside
+budget leaves a wire of that length far more than 31 ps, so the same limit
+covers them. The limit leaves glitches on quiet nets unbounded in
 principle. Every engine input is registered at the engine edge, the engines'
 reset included, so a glitch matters only when it reaches a register within
 its capture window, and no analysis covers that case.

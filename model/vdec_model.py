@@ -15,6 +15,7 @@ BLOCK_16_CELLS = 256
 BLOCK_8_CELLS = 128
 CHANNELS = 4
 MARK_ENTRIES = 16
+PAUSE_STEPS = 6
 VALUES_PER_BEAT = 16
 END_MARK = 0xFFFFFFFF
 
@@ -323,13 +324,15 @@ def mark_release(last, block=BLOCK_16_CELLS):
     return (last // block + 4) * block - 1
 
 
-def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MARK_ENTRIES):
+def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MARK_ENTRIES, pauses=None):
     # frames follow each other with no padding unless padding_before says
     # otherwise, or the mark store is full; after the last frame the engine
     # pads to the end of the block period in which the decode pointer traces
-    # its last step
+    # its last step. pauses[i] lists the steps of frame i after which its
+    # input stops until the engine has settled.
     steps = []
     releases = []
+    complete = []
     for i, frame_steps in enumerate(frames):
         gap = padding_before[i] if padding_before else 0
         steps.extend(padding_step() for _ in range(gap))
@@ -338,8 +341,29 @@ def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MA
         while sum(release >= len(steps) for release in releases) >= entries:
             steps.append(padding_step())
 
-        steps.extend(replace(step, frame=i) for step in frame_steps)
+        breaks = sorted(set(pauses.get(i, []))) if pauses else []
+        start = 0
+        for end in breaks + [len(frame_steps)]:
+            if start > 0:
+                # the segment after a pause starts from the metrics that the
+                # erased steps left, and takes a mark of its own
+                while sum(release >= len(steps) for release in releases) >= entries:
+                    steps.append(padding_step())
+            steps.extend(replace(step, frame=i) for step in frame_steps[start:end])
+            if end == len(frame_steps):
+                break
+            start = end
+
+            # the open frame pauses only while a complete frame waits
+            if not any(release >= len(steps) for release in complete):
+                continue
+            releases.append(mark_release(len(steps) - 1, block))
+            for _ in range(PAUSE_STEPS):
+                steps.append(padding_step())
+            while any(release >= len(steps) for release in releases):
+                steps.append(padding_step())
         releases.append(mark_release(len(steps) - 1, block))
+        complete.append(releases[-1])
     if not steps:
         return steps
     last = max(i for i, s in enumerate(steps) if s.last)
@@ -479,8 +503,9 @@ class EngineResult:
     words: list
 
 
-def run_engine(frames, labels, terminated, block=BLOCK_16_CELLS, channel=0, padding_before=None, byte_order=0):
-    steps = schedule_steps(frames, block, padding_before)
+def run_engine(frames, labels, terminated, block=BLOCK_16_CELLS, channel=0, padding_before=None, byte_order=0,
+               pauses=None):
+    steps = schedule_steps(frames, block, padding_before, pauses=pauses)
     records = run_trellis(steps, labels, terminated)
     bits, periods = decode_blocks(records, block)
     words = output_words(records, bits, channel, byte_order)

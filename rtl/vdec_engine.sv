@@ -10,6 +10,7 @@ module vdec_engine #(
   input  logic [3:0]  step_erase,
   input  logic        step_first,
   input  logic        step_last,
+  input  logic        step_idle,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -65,6 +66,15 @@ module vdec_engine #(
   logic                       take_step;
   logic                       take_padding;
   logic                       take;
+  logic [3:0][4:0]            done_ends;
+  logic [4:0]                 done_pending;
+  logic                       paused;
+  logic [2:0]                 pause_steps;
+  logic                       pause_short;
+  logic                       pause_start;
+  logic                       resume;
+  logic                       source_idle;
+  logic [1:0]                 last_block;
   logic [2:0]                 in_flight;
 
   logic                       cfg_valid_reg;
@@ -80,6 +90,7 @@ module vdec_engine #(
   logic [63:0]                dec_word;
   logic                       dec_first;
   logic                       dec_last;
+  logic                       dec_pause;
   logic                       dec_padding;
 
   logic                       merge_valid;
@@ -89,6 +100,7 @@ module vdec_engine #(
   logic                       merge_last;
   logic                       decode_first;
   logic                       decode_last;
+  logic                       decode_paused;
   logic                       decode_top_frame;
   logic                       block_start;
   logic                       block_end;
@@ -115,6 +127,14 @@ module vdec_engine #(
   always_ff @(posedge core_clk) begin
     if (step_valid && step_ready) begin
       entry <= {step_sym, step_erase, step_first, step_last};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      source_idle <= 1'b0;
+    end else begin
+      source_idle <= step_idle;
     end
   end
 
@@ -163,11 +183,19 @@ module vdec_engine #(
 
   // a new block period waits until the buffer it fills has emptied
   assign step_allowed = !cadence_hold && !(period_first && buffer_busy[block[0]]);
-  assign take_step = step_allowed && admit;
+  assign take_step = step_allowed && admit && !pause_short;
   // A first step waits while the mark store is full, and the engine pads
   // meanwhile, because only further steps let the decode pointer free marks.
-  assign take_padding = step_allowed && !admit && !in_frame && frames != '0;
+  // An open frame whose source has gone idle pauses while a complete frame
+  // waits to be traced: its steps so far end like an unterminated frame, six
+  // or more erased padding steps follow, and the frame resumes from equal
+  // metrics.
+  assign pause_start = step_allowed && in_frame && !head_valid && source_idle && done_pending != '0;
+  assign pause_short = paused && pause_steps != 3'd6;
+  assign take_padding = step_allowed && ((!admit && !in_frame && frames != '0) || pause_start || pause_short);
   assign take = take_step || take_padding;
+  assign resume = paused && !head_first;
+  assign last_block = period_first ? block - 2'd1 : block;
 
   // Frames whose last step lies in block b leave the count with the last
   // step of block period b+3, when the decode pointer has traced them.
@@ -186,6 +214,8 @@ module vdec_engine #(
       end
       if (take_step) begin
         in_frame <= !head_last;
+      end else if (pause_start) begin
+        in_frame <= 1'b0;
       end
       if (take_step && starts_frame) begin
         frames <= frames_after + 1'b1;
@@ -197,6 +227,37 @@ module vdec_engine #(
       end
       if (take_step && head_last) begin
         frame_ends[block] <= frame_ends[block] + 1'b1;
+      end
+      if (pause_start) begin
+        frame_ends[last_block] <= frame_ends[last_block] + 1'b1;
+      end
+    end
+  end
+
+  // complete frames not yet traced, and the pause
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      done_ends <= '0;
+      done_pending <= '0;
+      paused <= 1'b0;
+      pause_steps <= '0;
+    end else begin
+      if (take) begin
+        done_pending <= done_pending - (period_last ? done_ends[block + 2'd1] : 5'd0) + 5'(take_step && head_last);
+      end
+      if (take && period_last) begin
+        done_ends[block + 2'd1] <= '0;
+      end
+      if (take_step && head_last) begin
+        done_ends[block] <= done_ends[block] + 1'b1;
+      end
+      if (pause_start) begin
+        paused <= 1'b1;
+        pause_steps <= 3'd1;
+      end else if (take_step) begin
+        paused <= 1'b0;
+      end else if (pause_short && take_padding) begin
+        pause_steps <= pause_steps + 1'b1;
       end
     end
   end
@@ -280,7 +341,9 @@ module vdec_engine #(
     .in_sym     (take_step ? head_sym : 16'd0),
     .in_erase   (take_step ? head_erase : 4'hf),
     .in_first   (take_step && starts_frame),
+    .in_resume  (take_step && resume),
     .in_last    (take_step && head_last),
+    .in_pause   (pause_start),
     .in_padding (take_padding),
     .terminated (terminated),
     .mcode_write(mcode_write),
@@ -291,6 +354,7 @@ module vdec_engine #(
     .dec_word   (dec_word),
     .dec_first  (dec_first),
     .dec_last   (dec_last),
+    .dec_pause  (dec_pause),
     .dec_padding(dec_padding)
   );
 
@@ -306,6 +370,7 @@ module vdec_engine #(
     .write_word      (dec_word),
     .write_first     (dec_first),
     .write_last      (dec_last),
+    .write_pause     (dec_pause),
     .write_padding   (dec_padding),
     .merge_valid     (merge_valid),
     .decode_valid    (decode_valid),
@@ -314,6 +379,7 @@ module vdec_engine #(
     .merge_last      (merge_last),
     .decode_first    (decode_first),
     .decode_last     (decode_last),
+    .decode_paused   (decode_paused),
     .decode_top_frame(decode_top_frame),
     .block_start     (block_start),
     .block_end       (block_end),
@@ -331,6 +397,7 @@ module vdec_engine #(
     .merge_last      (merge_last),
     .decode_first    (decode_first),
     .decode_last     (decode_last),
+    .decode_paused   (decode_paused),
     .decode_top_frame(decode_top_frame),
     .block_start     (block_start),
     .code            (code)
@@ -361,7 +428,7 @@ module vdec_engine #(
     if (!reset_n) begin
       stat_idle <= 1'b1;
     end else begin
-      stat_idle <= !entry_valid && queue_count == 2'd0 && !in_frame && frames == '0 && in_flight == '0
+      stat_idle <= !entry_valid && queue_count == 2'd0 && !in_frame && !paused && frames == '0 && in_flight == '0
                    && !memory_busy && output_idle;
     end
   end

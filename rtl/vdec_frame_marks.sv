@@ -9,6 +9,7 @@ module vdec_frame_marks #(
   input  logic [10:0] write_step,
   input  logic        write_first,
   input  logic        write_last,
+  input  logic        write_pause,
   input  logic        write_padding,
 
   input  logic [10:0] merge_step,
@@ -16,6 +17,7 @@ module vdec_frame_marks #(
   output logic        merge_last,
   output logic        decode_first,
   output logic        decode_last,
+  output logic        decode_paused,
   output logic        decode_top_frame
 );
 
@@ -26,6 +28,7 @@ module vdec_frame_marks #(
   logic [ENTRIES-1:0]                entry_busy;
   logic [ENTRIES-1:0]                first_valid;
   logic [ENTRIES-1:0]                last_valid;
+  logic [ENTRIES-1:0]                last_paused;
   logic [ENTRIES-1:0][STEP_BITS-1:0] first_step;
   logic [ENTRIES-1:0][STEP_BITS-1:0] last_step;
   logic [3:0]                        open_entry;
@@ -84,19 +87,23 @@ module vdec_frame_marks #(
         first_valid[free_entry] <= 1'b1;
         last_valid[free_entry] <= write_last;
         open_entry <= free_entry;
-      end else if (write_last) begin
+      end else if (write_last || write_pause) begin
         last_valid[open_entry] <= 1'b1;
       end
     end
   end
 
-  // step numbers
+  // step numbers; a pause marks the step written before it
   always_ff @(posedge core_clk) begin
     if (write_valid && write_first) begin
       first_step[free_entry] <= write_step;
       last_step[free_entry] <= write_step;
+      last_paused[free_entry] <= 1'b0;
     end else if (write_valid && write_last) begin
       last_step[open_entry] <= write_step;
+    end else if (write_valid && write_pause) begin
+      last_step[open_entry] <= write_step - 1'b1;
+      last_paused[open_entry] <= 1'b1;
     end
   end
 
@@ -111,10 +118,10 @@ module vdec_frame_marks #(
 
   assign decode_top_frame = top_frame[decode_step[BLOCK_BITS+1:BLOCK_BITS]];
 
-  // lookups
+  // lookups; the pointers load state 0 only at a frame's own last step
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      merge_last_hit[e] = last_valid[e] && last_step[e] == merge_step;
+      merge_last_hit[e] = last_valid[e] && !last_paused[e] && last_step[e] == merge_step;
       decode_first_hit[e] = first_valid[e] && first_step[e] == decode_step;
       decode_last_hit[e] = last_valid[e] && last_step[e] == decode_step;
     end
@@ -123,6 +130,7 @@ module vdec_frame_marks #(
   assign merge_last = |merge_last_hit;
   assign decode_first = |decode_first_hit;
   assign decode_last = |decode_last_hit;
+  assign decode_paused = |(decode_last_hit & last_paused);
 
   // checked from the first reset on, since a netlist simulation starts from
   // random states; only the assertion reads this flag

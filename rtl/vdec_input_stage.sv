@@ -19,6 +19,7 @@ module vdec_input_stage (
   output logic        beat_last,
   output logic [4:0]  beat_count,
 
+  output logic [3:0]  beat_held,
   output logic [3:0]  frame_open,
   output logic [3:0]  frame_started,
   output logic [3:0]  protocol_event
@@ -73,6 +74,17 @@ module vdec_input_stage (
   always_comb begin
     beat_valid = 4'b0000;
     beat_valid[head_chan] = forward;
+  end
+
+  // channels with a taken beat still in the entries, judged or not
+  always_comb begin
+    beat_held = 4'b0000;
+    if (entry_total != 2'd0) begin
+      beat_held[head_chan] = 1'b1;
+    end
+    if (entry_total == 2'd2) begin
+      beat_held[entry_chan[!read_pointer]] = 1'b1;
+    end
   end
 
   assign beat_data  = entry_data[read_pointer];

@@ -10,6 +10,7 @@ module vdec_survivor_memory #(
   input  logic [63:0]           write_word,
   input  logic                  write_first,
   input  logic                  write_last,
+  input  logic                  write_pause,
   input  logic                  write_padding,
 
   output logic                  merge_valid,
@@ -19,6 +20,7 @@ module vdec_survivor_memory #(
   output logic                  merge_last,
   output logic                  decode_first,
   output logic                  decode_last,
+  output logic                  decode_paused,
   output logic                  decode_top_frame,
   output logic                  block_start,
   output logic                  block_end,
@@ -50,6 +52,7 @@ module vdec_survivor_memory #(
   logic                     mark_merge_last;
   logic                     mark_decode_first;
   logic                     mark_decode_last;
+  logic                     mark_decode_paused;
   logic                     mark_top_frame;
   logic                     read_issue;
   logic                     read_start;
@@ -63,6 +66,7 @@ module vdec_survivor_memory #(
   logic                     issue_merge_last;
   logic                     issue_decode_first;
   logic                     issue_decode_last;
+  logic                     issue_decode_paused;
   logic                     issue_top_frame;
   logic                     issue_block_start;
   logic                     issue_block_end;
@@ -236,12 +240,14 @@ module vdec_survivor_memory #(
     .write_step      (write_step),
     .write_first     (write_first),
     .write_last      (write_last),
+    .write_pause     (write_pause),
     .write_padding   (write_padding),
     .merge_step      (merge_step),
     .decode_step     (decode_step),
     .merge_last      (mark_merge_last),
     .decode_first    (mark_decode_first),
     .decode_last     (mark_decode_last),
+    .decode_paused   (mark_decode_paused),
     .decode_top_frame(mark_top_frame)
   );
 
@@ -261,6 +267,7 @@ module vdec_survivor_memory #(
       issue_merge_last <= mark_merge_last;
       issue_decode_first <= mark_decode_first;
       issue_decode_last <= mark_decode_last;
+      issue_decode_paused <= mark_decode_paused;
       issue_top_frame <= mark_top_frame;
       issue_block_start <= read_start;
       issue_block_end <= read_end;
@@ -291,6 +298,7 @@ module vdec_survivor_memory #(
       merge_last <= issue_merge_last;
       decode_first <= issue_decode_first;
       decode_last <= issue_decode_last;
+      decode_paused <= issue_decode_paused;
       decode_top_frame <= issue_top_frame;
       block_start <= issue_block_start;
       block_end <= issue_block_end;

@@ -142,6 +142,7 @@ module vdec_top (
   logic [63:0] beat_data;
   logic        beat_last;
   logic [4:0]  beat_count;
+  logic [3:0]  beat_held;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -166,6 +167,7 @@ module vdec_top (
     .beat_data     (beat_data),
     .beat_last     (beat_last),
     .beat_count    (beat_count),
+    .beat_held     (beat_held),
     .frame_open    (frame_open),
     .frame_started (frame_started),
     .protocol_event(protocol_event)
@@ -327,10 +329,38 @@ module vdec_top (
     );
   end
 
-  assign path_idle[0] = depuncturer_idle[0];
-  assign path_idle[1] = depuncturer_idle[1];
-  assign path_idle[2] = depuncturer_idle[2] && !east_step_valid[2];
-  assign path_idle[3] = depuncturer_idle[3] && !east_step_valid[3];
+  // a beat that waits in the input entries keeps its channel busy
+  assign path_idle[0] = depuncturer_idle[0] && !beat_held[0];
+  assign path_idle[1] = depuncturer_idle[1] && !beat_held[1];
+  assign path_idle[2] = depuncturer_idle[2] && !east_step_valid[2] && !beat_held[2];
+  assign path_idle[3] = depuncturer_idle[3] && !east_step_valid[3] && !beat_held[3];
+
+  // A channel's source counts as idle once the bus has taken beats for
+  // IDLE_CYCLES cycles in a row and the channel has nothing in flight. While
+  // a full FIFO holds the bus, the others wait on it and are not idle.
+  localparam int IDLE_CYCLES = 16;
+
+  logic [4:0] bus_free;
+  logic [3:0] source_idle;
+  logic [3:2] east_source_idle;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      bus_free <= '0;
+      source_idle <= '0;
+      east_source_idle <= '0;
+    end else begin
+      if (!sym_ready) begin
+        bus_free <= '0;
+      end else if (bus_free != 5'(IDLE_CYCLES)) begin
+        bus_free <= bus_free + 1'b1;
+      end
+      for (int c = 0; c < 4; c++) begin
+        source_idle[c] <= path_idle[c] && fifo_empty[c] && bus_free == 5'(IDLE_CYCLES);
+      end
+      east_source_idle <= source_idle[3:2];
+    end
+  end
 
   // engines: 0 north-west, 1 south-west, 2 north-east, 3 south-east
   vdec_engine u_engine0 (
@@ -342,6 +372,7 @@ module vdec_top (
     .step_erase     (step_erase[0]),
     .step_first     (step_first[0]),
     .step_last      (step_last[0]),
+    .step_idle      (source_idle[0]),
     .out_valid      (west_out_valid[0]),
     .out_ready      (west_out_ready[0]),
     .out_data       (west_out_data[0]),
@@ -367,6 +398,7 @@ module vdec_top (
     .step_erase     (step_erase[1]),
     .step_first     (step_first[1]),
     .step_last      (step_last[1]),
+    .step_idle      (source_idle[1]),
     .out_valid      (west_out_valid[1]),
     .out_ready      (west_out_ready[1]),
     .out_data       (west_out_data[1]),
@@ -392,6 +424,7 @@ module vdec_top (
     .step_erase     (east_step_erase[2]),
     .step_first     (east_step_first[2]),
     .step_last      (east_step_last[2]),
+    .step_idle      (east_source_idle[2]),
     .out_valid      (word_valid[2]),
     .out_ready      (word_ready[2]),
     .out_data       (word_data[2]),
@@ -417,6 +450,7 @@ module vdec_top (
     .step_erase     (east_step_erase[3]),
     .step_first     (east_step_first[3]),
     .step_last      (east_step_last[3]),
+    .step_idle      (east_source_idle[3]),
     .out_valid      (word_valid[3]),
     .out_ready      (word_ready[3]),
     .out_data       (word_data[3]),

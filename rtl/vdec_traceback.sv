@@ -9,6 +9,7 @@ module vdec_traceback (
   input  logic        merge_last,
   input  logic        decode_first,
   input  logic        decode_last,
+  input  logic        decode_paused,
   input  logic        decode_top_frame,
   input  logic        block_start,
 
@@ -23,13 +24,16 @@ module vdec_traceback (
   logic       decode_bit;
   logic       frame_below;
   logic       frame_step;
+  logic       frame_end;
 
   // a frame's last step is traced from state zero
   assign merge_from = merge_last || block_start ? 6'd0 : merge_state;
   assign merge_bit = merge_word[merge_from];
 
-  // the decode pointer starts from the merge state in the cycle it uses its first word
-  assign decode_from = decode_last ? 6'd0 : block_start ? merge_state : decode_state;
+  // the decode pointer starts from the merge state in the cycle it uses its first word;
+  // the step before a pause is traced on through the erased steps above it
+  assign frame_end = decode_last && !decode_paused;
+  assign decode_from = frame_end ? 6'd0 : block_start ? merge_state : decode_state;
   assign decode_bit = decode_word[decode_from];
 
   // state loops
@@ -60,6 +64,6 @@ module vdec_traceback (
 
   // Codes: 00 padding, 01 last step of a frame, 1x other frame step and its
   // bit. A frame's last step always decodes to 0, so its code needs no bit.
-  assign code = !frame_step ? 2'b00 : decode_last ? 2'b01 : {1'b1, decode_from[5]};
+  assign code = !frame_step ? 2'b00 : frame_end ? 2'b01 : {1'b1, decode_from[5]};
 
 endmodule
