@@ -62,16 +62,17 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=workload_mixed_order",
       "+test=standards_a",
       "+test=standards_b",
-      "+test=dab",
+      "+test=dab +then=core_ready",
       "+test=r1_worst",
+      "+test=unterminated",
       "+test=frames",
       "+test=fifo_full",
-      "+test=backpressure +case=standards_a",
-      "+test=resets +case=post_reset",
-      "+test=ahb",
+      "+test=backpressure +case=standards_a +then=byte_order",
+      "+test=resets +case=post_reset +then=byte_order_reset",
+      "+test=ahb +then=bridge_resets",
       "+test=noise"
     ],
     "timescale": "1ns/1ps"

@@ -16,7 +16,9 @@ Apart from the eight-cell build, the bench instantiates the design once as
 DPI and writes no file, so the same runs serve sign-off on the RTL, on both
 netlists and for mutants. Each engine is
 tested where it stands: the engine's own sign-off uses this bench with the
-instance ``dut.u_engine0``, and all four copies see traffic in every run.
+instance ``dut.u_engine0`` and the twelve runs of ``design.json``, which
+``designs/vdec_engine.json`` and ``designs/vdec_engine_1ghz.json`` list in
+the same order, and all four copies see traffic in every run.
 
 Testbench structure
 -------------------
