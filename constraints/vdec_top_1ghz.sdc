@@ -108,8 +108,10 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
 # crosstalk is not analyzed, so these nets are held to the transition that
 # the specification derives from their coupling on M7 and the engines' input
 # budget. a constraint cannot single out a route, so the limit holds on every
-# data net of core_clk
+# data net of both clocks. the AHB-Lite nets from the north-west pins to the
+# register block run over u_engine0
 set_max_transition -data_path 150 [get_clocks core_clk]
+set_max_transition -data_path 150 [get_clocks fabric_clk]
 
 # resets
 # core_rst_n and fabric_rst_n are asserted asynchronously and reach only the
