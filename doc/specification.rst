@@ -2264,10 +2264,11 @@ which sources the 900 MHz level's file and overrides it.
      - 1.4% top, 0.6% engine
      - 1.6% top, 0.4% engine
 
-The grade's engine takes every pin at its place in the routed engine of
-release 1.5 (``flow/settings/vdec_engine_pins.tcl``, written by
-``flow/pin_freeze.py``), as the top's pins already are, so that both LEFs of
-the grade equal those of the 900 MHz grade. The grade's top takes the
+The grade's engine takes every pin at its place in the routed 900 MHz
+engine of the same release (``flow/settings/vdec_engine_pins.tcl``, written
+by ``flow/pin_freeze.py``), as the top's pins already are, so that both LEFs
+of the grade equal those of the 900 MHz grade. The file is written again
+whenever the engine's ports change. The grade's top takes the
 engine's views and sign-off report from the grade's engine build.
 
 Paths at 1.000 ns
