@@ -458,9 +458,12 @@ Requests that meet
        of steps (see :doc:`specification`, Frames and padding).
    * - A frame's input stops while an earlier frame of its channel waits in
        the engine
-     - Once the bus has been free for 16 cycles with nothing of the channel
-       in flight, the engine pauses the open frame, and the earlier frame's
-       words leave as if no frame had followed it, about 16 cycles later.
+     - Once the bus has been free for 16 cycles in a row with nothing of the
+       channel in flight, the engine pauses the open frame, and the earlier
+       frame's words leave as if no frame had followed it, about 20 cycles
+       later. Beats that come slower than the line rate without leaving the
+       channel empty for 16 cycles do not pause it, and every cycle without
+       a step then delays the earlier frame's words by one cycle.
        The steps of the open frame taken before the pause leave as one run
        of words without ``dec_last``. When its beats come again the frame
        goes on, and its bits differ from those of an uninterrupted frame

@@ -511,13 +511,22 @@ that starts in an unknown state. The two parts leave as separate runs of
 words, the first ending without ``dec_last``. A frame's bits therefore
 differ from those of the same frame without a pause only near the pause.
 
-The top sets ``step_idle`` of an engine while the input bus has been free
-(``sym_ready`` at 1) for the last 16 cycles and the channel holds nothing in
-the input entries, the FIFO, the depuncturer or the spine. A frame whose
-beats wait behind another channel's full FIFO is not paused, because its
-source is not idle, so head-of-line blocking never splits a frame. With the
-threshold of 16 cycles, a frame whose input stops lets an earlier frame's
-last word leave about 16 cycles later than if no frame had followed it.
+The top sets ``step_idle`` of an engine once, for 16 cycles in a row, the
+input bus has been free (``sym_ready`` at 1) and the channel has held nothing
+in the input entries, the FIFO, the depuncturer or the spine. A frame whose
+beats wait behind another channel's full FIFO is therefore not paused, so
+head-of-line blocking never splits a frame, and neither is a frame whose
+beats leave the channel empty for fewer than 16 cycles at a time. A frame
+whose input stops lets an earlier frame's last word leave about 20 cycles
+later than if no frame had followed it (the 16 cycles and the flops between
+the bus and the engine). A beat taken within about three cycles of the
+count's end can still meet the pause, and its frame is then split although
+its source went on.
+
+A frame whose beats come slower than its steps are taken, but never leave
+the channel empty for 16 cycles, is not paused. It stalls its engine in
+every cycle that has no step, and each stall delays an earlier frame's words
+by one cycle, as before the pause existed.
 
 Padding steps run through the trellis like other steps. Their decoded bits are
 dropped.

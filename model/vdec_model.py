@@ -328,8 +328,9 @@ def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MA
     # frames follow each other with no padding unless padding_before says
     # otherwise, or the mark store is full; after the last frame the engine
     # pads to the end of the block period in which the decode pointer traces
-    # its last step. pauses[i] lists the steps of frame i after which its
-    # input stops until the engine has settled.
+    # its last step. pauses[i] lists where the input of frame i stops: a step
+    # count k, for a stop that lasts until every entry is free, or a pair
+    # (k, n) for a stop that ends after n padding steps (n >= PAUSE_STEPS)
     steps = []
     releases = []
     complete = []
@@ -341,14 +342,14 @@ def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MA
         while sum(release >= len(steps) for release in releases) >= entries:
             steps.append(padding_step())
 
-        breaks = sorted(set(pauses.get(i, []))) if pauses else []
+        stops = {}
+        for stop in (pauses or {}).get(i, []):
+            k, padding = (stop, None) if isinstance(stop, int) else stop
+            if padding is not None and padding < PAUSE_STEPS:
+                raise ValueError(f"frame {i}: a pause takes at least {PAUSE_STEPS} padding steps")
+            stops[k] = padding
         start = 0
-        for end in breaks + [len(frame_steps)]:
-            if start > 0:
-                # the segment after a pause starts from the metrics that the
-                # erased steps left, and takes a mark of its own
-                while sum(release >= len(steps) for release in releases) >= entries:
-                    steps.append(padding_step())
+        for end in sorted(k for k in stops if 0 < k < len(frame_steps)) + [len(frame_steps)]:
             steps.extend(replace(step, frame=i) for step in frame_steps[start:end])
             if end == len(frame_steps):
                 break
@@ -358,9 +359,16 @@ def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MA
             if not any(release >= len(steps) for release in complete):
                 continue
             releases.append(mark_release(len(steps) - 1, block))
+            paused = len(steps)
             for _ in range(PAUSE_STEPS):
                 steps.append(padding_step())
-            while any(release >= len(steps) for release in releases):
+            padding = stops[end]
+            while any(release >= len(steps) for release in releases) and (
+                    padding is None or len(steps) - paused < padding):
+                steps.append(padding_step())
+
+            # the rest takes a mark of its own, and keeps the metrics
+            while sum(release >= len(steps) for release in releases) >= entries:
                 steps.append(padding_step())
         releases.append(mark_release(len(steps) - 1, block))
         complete.append(releases[-1])

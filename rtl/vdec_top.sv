@@ -335,28 +335,39 @@ module vdec_top (
   assign path_idle[2] = depuncturer_idle[2] && !east_step_valid[2] && !beat_held[2];
   assign path_idle[3] = depuncturer_idle[3] && !east_step_valid[3] && !beat_held[3];
 
-  // A channel's source counts as idle once the bus has taken beats for
-  // IDLE_CYCLES cycles in a row and the channel has nothing in flight. While
-  // a full FIFO holds the bus, the others wait on it and are not idle.
+  // A channel's source counts as idle after IDLE_CYCLES cycles in a row with
+  // the bus free and nothing of the channel taken or in flight. While a full
+  // FIFO holds the bus the count restarts, so head-of-line blocking never
+  // pauses a frame.
   localparam int IDLE_CYCLES = 16;
 
-  logic [4:0] bus_free;
-  logic [3:0] source_idle;
-  logic [3:2] east_source_idle;
+  logic [3:0][4:0] idle_count;
+  logic [3:0]      idle_clear;
+  logic [3:0]      source_idle;
+  logic [3:2]      east_source_idle;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      idle_clear[c] = !sym_ready || !path_idle[c] || !fifo_empty[c];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      bus_free <= '0;
+      idle_count <= '0;
       source_idle <= '0;
       east_source_idle <= '0;
     end else begin
-      if (!sym_ready) begin
-        bus_free <= '0;
-      end else if (bus_free != 5'(IDLE_CYCLES)) begin
-        bus_free <= bus_free + 1'b1;
-      end
       for (int c = 0; c < 4; c++) begin
-        source_idle[c] <= path_idle[c] && fifo_empty[c] && bus_free == 5'(IDLE_CYCLES);
+        if (idle_clear[c]) begin
+          idle_count[c] <= '0;
+          source_idle[c] <= 1'b0;
+        end else begin
+          if (idle_count[c] != 5'(IDLE_CYCLES)) begin
+            idle_count[c] <= idle_count[c] + 1'b1;
+          end
+          source_idle[c] <= idle_count[c] >= 5'(IDLE_CYCLES - 1);
+        end
       end
       east_source_idle <= source_idle[3:2];
     end
