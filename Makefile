@@ -466,6 +466,57 @@ bench-gates:
 	  --bench-file tb/vdec_gate_tb.sv --top vdec_gate_tb --run ""
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(B)/bench_gates/runs --models $(MODELS) $(GATE_CHECK)
 
+# paused frames, on the top and on the engine alone in both builds, outside
+# sign-off
+PAUSE_OUT := $(B)/tests_pause
+PAUSE_TOP := --bench-file tb/vdec_pause_tb.sv --top vdec_pause_tb
+PAUSE_ENGINE := --bench-file tb/vdec_engine_pause_tb.sv --top vdec_engine_pause_tb
+
+bench-pause:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/top --models $(MODELS) $(PAUSE_TOP) \
+	  --run "+test=pause +chan=0" --run "+test=pause +chan=3" --run "+test=pause_disable +chan=0" --run "+test=held_beat"
+
+bench-engine-pause:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/engine --models $(MODELS) $(PAUSE_ENGINE) \
+	  --run "+test=pause" --run "+test=stall"
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/engine_eight_cell --models $(MODELS) $(PAUSE_ENGINE) \
+	  --define VDEC_EIGHT_CELL --run "+test=pause" --run "+test=stall"
+
+# a run with one expectation broken on purpose (+break) must fail, and print
+# each of the given lines: bench, run name, bench arguments, lines
+define pause_negative
+@mkdir -p $(PAUSE_OUT)/negative
+@log=$(PAUSE_OUT)/negative/$(2)/run0.log; \
+if $(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/negative/$(2) --models $(MODELS) $(PAUSE_$(1)) $(3) \
+  > $(PAUSE_OUT)/negative/$(2).log 2>&1; then \
+  tail -n 3 $$log; echo "$@: $(2) was not caught"; exit 1; \
+fi; \
+for line in $(4); do \
+  if ! grep -q -- "$$line" $$log; then tail -n 5 $$log; echo "$@: $(2) failed without '$$line'"; exit 1; fi; \
+  grep -h -m 1 -- "$$line" $$log; \
+done; \
+echo "$@: $(2) was caught"
+endef
+
+bench-pause-negative:
+	$(call pause_negative,TOP,pause_word,--run "+test=pause +chan=0 +break=word",'ERROR.*first frame: word 19 is')
+	$(call pause_negative,TOP,pause_bound,--run "+test=pause +chan=0 +break=bound",'ERROR.*latency: .* bound 830')
+	$(call pause_negative,TOP,pause_frame_done,--run "+test=pause +chan=0 +break=frame_done",'ERROR.*IRQ_STATUS FRAME_DONE')
+	$(call pause_negative,TOP,pause_frames_out,--run "+test=pause +chan=0 +break=frames_out",'ERROR.*FRAMES_OUT: read')
+	$(call pause_negative,TOP,pause_disable_word,--run "+test=pause_disable +chan=0 +break=word",'ERROR.*second frame after the pause: word 10 is')
+	$(call pause_negative,TOP,held_status,--run "+test=held_beat +break=status",'ERROR.*read ENGINE_IDLE 1')
+	$(call pause_negative,TOP,held_disable,--run "+test=held_beat +break=disable",'ERROR.*frame of channel 0: word 1 of 1 did not leave' \
+	  'ERROR.*FRAMES_IN of channel 0: read 0x00000000' 'ERROR.*FRAME_DONE and PROTOCOL of channels 0 and 2: read')
+	$(call pause_negative,TOP,held_word,--run "+test=held_beat +break=word",'ERROR.*frame of channel 0: word 1 is')
+	$(call pause_negative,TOP,held_early_beat,--run "+test=held_beat +break=early_beat",'ERROR.*the bus was held for only' \
+	  'ERROR.*left the input entries before CHAN_STATUS was read')
+	$(call pause_negative,ENGINE,engine_word,--run "+test=pause +break=word",'ERROR.*word 10 is')
+	$(call pause_negative,ENGINE,engine_bound,--run "+test=pause +break=bound",'ERROR.*latency: .* bound 830')
+	$(call pause_negative,ENGINE,engine_eight_cell_bound,--define VDEC_EIGHT_CELL --run "+test=pause +break=bound",'ERROR.*latency: .* bound 399')
+	$(call pause_negative,ENGINE,engine_stall,--run "+test=stall +break=stall",'ERROR.*words left in the 4000 cycles of the stall')
+
+.PHONY: bench-pause bench-engine-pause bench-pause-negative
+
 signoff-bench-%:
 	signoff run -j $(THREADS) signoff/$*.toml --only lock,design,bench --out $(B)/signoff/$*.bench
 
@@ -563,7 +614,8 @@ FLOORPLAN_CHECK ?= flow/check_floorplan.py
 TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vdec_top \
   signoff-coverage-vdec_engine signoff-coverage-vdec_top \
   signoff-mutants-vdec_engine signoff-mutants-vdec_top \
-  bench bench-gates synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
+  bench bench-gates bench-pause bench-engine-pause bench-pause-negative \
+  synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
   signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative spare-used-negative \
   scan-shift-used-negative flat-timing-unclocked-negative \

@@ -11,8 +11,8 @@ sys.path.insert(0, str(ROOT))
 from model import codes
 from model.vdec_model import (
     HEADER, END_MARK, MARK_ENTRIES, SLOT, VALUES_PER_BEAT, Beat, ChannelConfig, Step, block_length,
-    channel_address, CHAN_CFG, chan_cfg_word, encode, encode_word, frame_bits, labels_from_code, puncture,
-    register_writes, run_engine, segment_schedule, soft_values, UNTERMINATED_FLUSH,
+    channel_address, CHAN_CFG, chan_cfg_word, depuncture, encode, encode_word, frame_bits, labels_from_code,
+    microcode_words, puncture, register_writes, run_engine, segment_schedule, soft_values, UNTERMINATED_FLUSH,
 )
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -481,19 +481,185 @@ def write_case(case, folder):
           f"last earliest {last_cycle}, raw errors {raw}, decoded errors {errors}")
 
 
+# paused frames
+# Each folder holds regs.hex, beats.hex (or steps.hex for the engine alone)
+# and words.hex, the expected words. The benches that read them choose the
+# timing of the beats themselves, so beats carry their index in place of an
+# earliest cycle, and words carry the index of their first step's beat.
+
+PAUSE_SIGMA = 2.6
+PAUSE_CODE = codes.CCSDS
+
+
+def pause_config():
+    return ChannelConfig(enable=True, terminated=True, constraint_length=PAUSE_CODE.constraint_length,
+                         outputs=PAUSE_CODE.outputs, program=codes.single_segment(codes.STREAM_PUNCTURING["1/2"]),
+                         labels=labels_from_code(PAUSE_CODE))
+
+
+def pause_values(rng, data):
+    outputs, state = encode(terminated_frame(rng, PAUSE_CODE, data), PAUSE_CODE)
+    assert state == 0
+    return soft_values(puncture(outputs, pause_config().program), PAUSE_SIGMA, rng)
+
+
+def inverted_values(values, positions):
+    return [15 - v if i in positions else v for i, v in enumerate(values)]
+
+
+def pause_changes_bits(steps, labels, block, pause, pauses):
+    # steps of the paused frame whose bits differ from those of the same
+    # frame without the pause, before and after the pause
+    paused = frame_bits(run_engine(steps, labels, True, block, 0, pauses=pauses))[-1]
+    plain = frame_bits(run_engine(steps, labels, True, block, 0))[-1]
+    differ = [i for i, (a, b) in enumerate(zip(paused, plain)) if a != b]
+    return [i for i in differ if i < pause], [i for i in differ if i >= pause]
+
+
+def pause_beats(values, channel, first_index):
+    # a full last beat carries count 0, which the input takes as 16
+    beats = []
+    for b in range(0, len(values), VALUES_PER_BEAT):
+        chunk = values[b:b + VALUES_PER_BEAT]
+        data = sum(v << (4 * i) for i, v in enumerate(chunk))
+        last = b + VALUES_PER_BEAT >= len(values)
+        beats.append(Beat(first_index + len(beats), channel, b == 0, last, len(chunk) % VALUES_PER_BEAT, data))
+    return beats
+
+
+def pause_frame_steps(values, first_index, frame):
+    origins = [first_index + i // VALUES_PER_BEAT for i in range(len(values))]
+    return depuncture(values, pause_config(), origins, frame)
+
+
+def write_pause_folder(folder, writes, records, words):
+    folder.mkdir(parents=True, exist_ok=True)
+    regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
+    (folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
+    name, lines, digits = records
+    (folder / name).write_text(f"{HEADER}\n{hex_lines(lines, digits)}\n")
+    for name, word_list in words.items():
+        expect_words = [encode_word(w) for w in word_list] + [END_MARK << 96]
+        (folder / name).write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
+
+
+def same_words(a, b):
+    return [encode_word(w) for w in a] == [encode_word(w) for w in b]
+
+
+def write_pause_open_frame(folder):
+    # A frame of 600 steps, then a frame of 300 steps whose input stops
+    # after its first beat (8 steps) until the engine has settled. Four
+    # values on both sides of the pause are received inverted, so that the
+    # pause changes bits before and after it and the words tell a paused
+    # frame from one that was not.
+    rng = random.Random(4701)
+    config = pause_config()
+    first = pause_values(rng, 594)
+    second = inverted_values(pause_values(rng, 294), (12, 13, 22, 24))
+    beats = pause_beats(first, 0, 0)
+    beats += pause_beats(second, 0, len(beats))
+    steps = [pause_frame_steps(first, 0, 0), pause_frame_steps(second, len(first) // VALUES_PER_BEAT, 1)]
+    assert [len(s) for s in steps] == [600, 300] and len(beats) == 75 + 38
+
+    result = run_engine(steps, config.labels, True, block_length(16), 0, pauses={1: [8]})
+    alone = run_engine(steps[:1], config.labels, True, block_length(16), 0)
+    assert same_words([w for w in result.words if w.frame == 0], alone.words) and len(alone.words) == 19
+    paused = [w for w in result.words if w.frame == 1 and w.first_step < 608]
+    assert [(w.count, w.last, w.beat) for w in paused] == [(8, False, 75)]
+    before, after = pause_changes_bits(steps, config.labels, block_length(16), 8, {1: [8]})
+    assert before and after
+
+    writes = register_writes(0, config) + [(channel_address(0, CHAN_CFG), chan_cfg_word(config))]
+    write_pause_folder(folder, writes, ("beats.hex", [b.encode() for b in beats] + [END_MARK << 96], 32),
+                       {"words.hex": result.words})
+    print(f"{folder.name}: {len(beats)} beats, {len(result.words)} words, "
+          f"{len(alone.words)} of the first frame, pause at step 608")
+
+
+def write_pause_engine(folder):
+    # The engine alone: a frame of 300 steps and the first four steps of the
+    # next, for the 16-cell and the 8-cell block. Two values of those four
+    # steps are received inverted, so that the paused part decodes unlike
+    # the same steps without the pause.
+    rng = random.Random(4702)
+    config = pause_config()
+    first = pause_values(rng, 294)
+    second = inverted_values(pause_values(rng, 294), (3, 5))
+    steps = [pause_frame_steps(first, 0, 0), pause_frame_steps(second, 0, 1)]
+    sent = steps[0] + steps[1][:4]
+
+    words = {}
+    for cells, name in ((16, "words.hex"), (8, "words_eight_cell.hex")):
+        block = block_length(cells)
+        result = run_engine(steps, config.labels, True, block, 0, pauses={1: [4]})
+        alone = run_engine(steps[:1], config.labels, True, block, 0)
+        kept = [w for w in result.words if w.frame == 0 or w.first_step < len(sent)]
+        assert same_words(kept[:-1], alone.words)
+        assert [(w.count, w.last, w.frame) for w in kept[-1:]] == [(4, False, 1)]
+        before, _ = pause_changes_bits(steps, config.labels, block, 4, {1: [4]})
+        assert before
+        words[name] = kept
+
+    def step_word(step):
+        values = sum(v << (4 * k) for k, v in enumerate(step.values))
+        erase = sum(e << k for k, e in enumerate(step.erase))
+        return values | erase << 16 | int(step.first) << 20 | int(step.last) << 21
+
+    # engine registers: microcode words 0 to 15, then CHAN_CFG at 16
+    writes = [(w, word) for w, word in enumerate(microcode_words(config.labels))]
+    writes.append((16, chan_cfg_word(config)))
+    write_pause_folder(folder, writes, ("steps.hex", [step_word(s) for s in sent] + [END_MARK], 8), words)
+    print(f"{folder.name}: {len(sent)} steps, {len(words['words.hex'])} and "
+          f"{len(words['words_eight_cell.hex'])} words")
+
+
+def write_pause_held_beat(folder):
+    # one-beat frames of 8 steps on channels 2 and 0
+    rng = random.Random(4703)
+    config = pause_config()
+    beats = []
+    words = []
+    for channel in (2, 0):
+        values = pause_values(rng, 2)
+        beats += pause_beats(values, channel, len(beats))
+        result = run_engine([pause_frame_steps(values, len(beats) - 1, 0)], config.labels, True,
+                            block_length(16), channel)
+        assert [(w.count, w.last) for w in result.words] == [(8, True)]
+        words += result.words
+
+    writes = []
+    for channel in (0, 2):
+        writes += register_writes(channel, config)
+        writes.append((channel_address(channel, CHAN_CFG), chan_cfg_word(config)))
+    write_pause_folder(folder, writes, ("beats.hex", [b.encode() for b in beats] + [END_MARK << 96], 32),
+                       {"words.hex": words})
+    print(f"{folder.name}: one-beat frames of channels 2 and 0")
+
+
+PAUSE_CASES = {
+    "pause_open_frame": write_pause_open_frame,
+    "pause_engine": write_pause_engine,
+    "pause_held_beat": write_pause_held_beat,
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
     args = parser.parse_args()
     cases = build_cases()
-    known = [c.name for c in cases]
+    known = [c.name for c in cases] + list(PAUSE_CASES)
     for name in args.names:
         if name not in known:
             parser.error(f"unknown case {name}")
     for case in cases:
         if not args.names or case.name in args.names:
             write_case(case, Path(args.out) / case.name)
+    for name, writer in PAUSE_CASES.items():
+        if not args.names or name in args.names:
+            writer(Path(args.out) / name)
 
 
 if __name__ == "__main__":
