@@ -417,9 +417,9 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Write to ``CHAN_CFG`` that changes ``ENABLE``, ``TERMINATED``, ``K``
-       or ``N``, or to a puncture register or the microcode, of a channel that
-       holds a frame
+   * - Write to ``CHAN_CFG`` that changes ``TERMINATED``, ``K`` or ``N``, or
+       to a puncture register or the microcode, of a channel that holds a
+       frame
      - The new value is used from some step of that frame on, and the frame's
        decoded bits are undefined. Every later frame is decoded with the new
        value. The channel never stalls because of it. Write these registers
@@ -439,8 +439,10 @@ Requests that meet
        first offered after the transfer has ended OKAY is in the new order.
        A word first offered during the transfer may be in either order.
    * - Clearing ``ENABLE`` while a frame is open
-     - Beats that arrive after the write are discarded as ``PROTOCOL``. Beats
-       already in the FIFO are decoded. The frame stays open until its
+     - Beats judged after the write takes effect are discarded as
+       ``PROTOCOL``, a beat taken earlier that still waits in the input
+       buffer included. Beats already in the FIFO are decoded, and the
+       frame's decoding does not change. The frame stays open until its
        remaining beats arrive after ``ENABLE`` is set again, or until a core
        reset.
    * - Beat for a channel whose FIFO has no room
