@@ -847,3 +847,64 @@ grade that stays as released.
        signed off in the same run, with the masks that change named. No
        remedy changed the RTL.
      - The comparison of the 900 MHz layouts of release run 94 with run 81's
+
+Release 1.7
+-----------
+
+The pause of an open frame and the idle flag that drives it were reviewed
+from the requirements, the plan, the specification's section on frames and
+padding, and the changed RTL and model, by working directed cases through
+them in simulation (rows V1 to V4). The pause against a block-period
+boundary, a release in the same write, the paused end at step 2047 with the
+pause written at step 0 of the next lap, a pause after one beat, a resume
+while the mark store is full, the merge pointer meeting a paused end in the
+cycle it is recorded, the eight-cell build, and ``ENGINE_IDLE`` with a beat
+in either input entry were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The top counted cycles with ``sym_ready`` at 1 for all channels, and
+       the count stays full whenever no FIFO is full. A source that sends
+       each beat of a 1,500-bit frame 4 cycles late, after a 100-bit frame,
+       was paused 15 times in 400 steps, each pause taking six padding steps
+       and a mark entry, until a resume waited 595 cycles for a free entry
+       and the frame left in 66 runs of words.
+     - high
+     - Each channel counts 16 cycles in a row with the bus free and nothing
+       of the channel in the input entries, FIFO, depuncturer or spine.
+       The specification states the count, and that a slower source that
+       never leaves its channel empty for 16 cycles is not paused.
+     - The review's slow case no longer pauses; ``bench-pause-cases``
+   * - V2
+     - The model padded every pause until all entries were free, while the
+       RTL resumes as soon as the frame's next step is ready: a stop of 40
+       cycles after 32 steps gave different words from word 6 on.
+     - high
+     - A pause in the model may be a pair, the step after which the input
+       stops and the padding steps taken before the next step.
+     - ``bench-pause-cases`` (a stop that ends before the entries are free)
+   * - V3
+     - A frame was paused one edge after its next beat was taken, because
+       the idle flag came from flops two and three cycles behind the bus.
+     - medium
+     - The count restarts when the channel holds a taken beat, and the
+       specification states that a beat taken within about three cycles of
+       the count's end can still meet the pause.
+     - The specification, Frames and padding
+   * - V4
+     - The locked testbench passes with no pause in any of its twelve runs,
+       so it says nothing about the change.
+     - medium
+     - Own runs make pauses happen on the top and on the engine alone, in
+       both builds, at block and lap boundaries, after one beat, with a
+       short stop and with a long one, each against the model.
+     - ``bench-pause``, ``bench-engine-pause``, ``bench-pause-cases`` and
+       their negative run, in CI
