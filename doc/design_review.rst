@@ -25,7 +25,9 @@ written. The last column names the test or run that covers the finding.
      - high
      - Budget rows for beat position, bus arbitration and merger
        arbitration; the fixed pipeline cut to at most 14 cycles by the FIFO
-       bypass and the oldest-word-first merger. Total 1,057 of 1,060.
+       bypass and the oldest-word-first merger. DAB's PI 1, nine values in
+       eight steps, puts a block's first step up to 14 cycles after its
+       beat, so the total is 1,058 of 1,060.
      - Bench runs ``workload`` and ``r1_worst`` (``max_latency_cycles``)
    * - R2
      - An 802.11 frame of 12,096 steps ends 64 steps into a block. With

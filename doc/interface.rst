@@ -36,7 +36,11 @@ Clocks and resets
      - Fabric clock, 450 MHz (2.222 ns), asynchronous to ``core_clk``. Clocks
        the AHB-Lite slave and its registers. The crossings between the two
        clocks hold with ``core_clk`` at 900 MHz and the fabric clock at
-       450 MHz or slower.
+       450 MHz or slower. The clock may stop between cycles, and no cycle is
+       shorter than 2.222 ns. The crossings are a four-phase handshake and
+       toggles, so events that come during a pause are reported when the
+       clock runs again, and a reset takes effect only while its clock
+       runs.
    * - ``fabric_rst_n``
      - in
      - Fabric reset, active low, asynchronous. The fabric domain enters reset
@@ -298,7 +302,11 @@ constants):
      - [3:0] ``FRAME_DONE``: the last word of a frame of channel c has left.
        [7:4] ``PROTOCOL``: a beat of channel c was discarded.
        [8] ``CORE_READY`` (release 1.3): the core domain has left a reset
-       (see Core ready). Writing 1 clears a bit.
+       (see Core ready). Writing 1 clears a bit. A ``FRAME_DONE`` or
+       ``PROTOCOL`` event sets its bit within eight ``fabric_clk`` cycles
+       after the frame's last word is taken or the discarded beat is judged.
+       This holds for a second event of the same bit too, which waits for
+       the first one's toggle to return.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -399,8 +407,12 @@ core reset and are unknown after power-up.
      - cleared
      - [0] ``FRAME_OPEN``: a frame has started and its last beat has not
        arrived. [1] ``ENGINE_IDLE``: no taken beat of the channel waits in
-       the input buffer and the engine holds no step of any frame.
-       [2] ``FIFO_EMPTY``.
+       the input buffer and the engine holds no step of any frame. After a
+       frame it rises a few cycles after both the engine has taken the last
+       step of block period b + 3, b being the block of the frame's last
+       step, and the frame's last word has left. At full rate the two
+       coincide. With eight cells it is about one block period after the
+       last word. [2] ``FIFO_EMPTY``.
    * - 0x800 + 0x40c + 4w
      - ``MICROCODE`` w
      - RW
@@ -457,7 +469,13 @@ Requests that meet
    * - New frame on a channel while its last frame is still in the engine
      - The new frame starts at the step after the last one, with no gap, as
        long as its first beat reaches the engine before the engine runs out
-       of steps (see :doc:`specification`, Frames and padding).
+       of steps (see :doc:`specification`, Frames and padding). With the
+       channel's FIFO empty and the bus free, a beat's first step is in the
+       engine's input register four cycles after the beat is taken (five
+       for ``u_engine2`` and ``u_engine3``). A first beat taken later than
+       that before the cycle of the step after the last one starts after
+       padding, and its start step, and with it its split into words,
+       depends on the cycle in which it is taken.
    * - A frame's input stops while an earlier frame of its channel waits in
        the engine
      - Once the bus has been free for 16 cycles in a row with nothing of the
@@ -512,8 +530,11 @@ Requests that meet
        ``fabric_clk`` edge after ``core_rst_n`` rises), then served
        normally.
    * - Beat in the first cycle after a core reset ends
-     - Not taken, because ``sym_ready`` is 0 in that cycle. Once taken, it is
-       discarded as ``PROTOCOL``, because the reset cleared ``ENABLE``.
+     - A beat offered in the cycle that ends at the fourth ``core_clk`` edge
+       after ``core_rst_n`` rises is not taken, because ``sym_ready`` is
+       still 0. ``sym_ready`` can rise at that edge, so a beat is taken at
+       the fifth edge at the earliest. Once taken, it is discarded as
+       ``PROTOCOL``, because the reset cleared ``ENABLE``.
    * - AHB transfer in the first cycle after a fabric reset ends
      - An address phase that the bus completes at the fourth ``fabric_clk``
        edge after ``fabric_rst_n`` rises, or later, is served normally. One

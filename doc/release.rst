@@ -37,7 +37,8 @@ For the integrator
        grades, which are told apart by their views and the manifest.
    * - Clock and throughput
      - ``core_clk`` at 1.000 ns: 4 bits per cycle, 4.0 Gbit/s, latency at
-       most 1,054 cycles (1.054 us).
+       most 1,058 cycles (1.058 us) by the specification's budget, 1,054
+       cycles measured on the sustained workload.
    * - Drop-in
      - Both LEFs are release 1.5's byte for byte (checked by the hand-off);
        the same pins, outline, layers, supply pins and bump plan.
@@ -407,7 +408,8 @@ For the integrator
        sustained workload (41.14 and 186.18 mW in release 1.2), estimates
        on the kit's typical-only Liberty of the SRAMs.
    * - Latency and throughput
-     - 1,054 cycles at worst and 4.000 bits per cycle, as release 1.3.
+     - 1,054 cycles at worst on the sustained workload and 4.000 bits per
+       cycle, as release 1.3.
    * - Masks
      - Every mask is new: both levels are placed and routed again.
    * - Views of both levels

@@ -401,9 +401,9 @@ the same rules in both builds.
 
 Latency is three block periods (768 cycles) of buffering plus the pipeline
 and the waits of the full-rate budget, with two changes. The second select
-cycle of the array adds one cycle on the input side, and a rate 7/8 beat
-takes 28 cycles, so a block's first step can be written up to 26 cycles after
-its beat.
+cycle of the array adds one cycle on the input side, and a beat that
+completes 15 steps (DAB PI 1) takes 30 cycles, so a block's first step can be
+written up to 28 cycles after its beat.
 
 .. list-table:: Latency budget with eight cells
    :header-rows: 1
@@ -418,17 +418,17 @@ its beat.
      - 3
    * - Output side
      - at most 3
-   * - Position of a block's first step in its beat, rate 7/8
-     - up to 26
+   * - Position of a block's first step in its beat, DAB PI 1
+     - up to 28
    * - Input bus arbitration
      - up to 3
    * - Merger arbitration
      - up to 3
    * - Total
-     - 815 of the 1,060 allowed
+     - 817 of the 1,060 allowed
 
 By the same budget the full-rate schedule needed 1,024 cycles of buffering
-and 1,070 cycles in all. Shorter blocks would also meet the bound, but the
+and 1,072 cycles in all. Shorter blocks would also meet the bound, but the
 merge depth is at least B steps, and at rate 7/8 a shorter merge costs
 decoding gain. The reference model (``run_engine``) gave the bit error rates
 below for the CCSDS K = 7 code on 998,400 bits per point. The soft values
@@ -491,7 +491,9 @@ block period in which the decode pointer traces the frame's last step. It then
 stops with its step number at a block boundary. So a frame that follows an
 idle engine starts on a block boundary, and a frame whose first step is ready
 when the previous frame ends follows it with no padding. A frame whose first
-step arrives while the engine pads starts at the next step. Within a frame, a
+step arrives while the engine pads starts at the next step. With the FIFO
+empty and the bus free, a beat's first step is in the engine's input register
+four cycles after the beat is taken, five for the east engines. Within a frame, a
 cycle without a ready step stalls the engine and takes no step.
 
 A stall inside a frame would also hold back an earlier frame that is complete
@@ -771,7 +773,11 @@ Engine ports
      - Synchronous reset, active low, from the top's synchronizer.
    * - ``step_valid``, ``step_ready``
      - in, out
-     - Step handshake. ``step_ready`` comes from a flop.
+     - Step handshake. ``step_ready`` comes from a flop. The engine can take
+       up to three steps that it cannot use yet (a frame's first step that
+       waits for a mark entry, or the first step of a block period that
+       waits for its output buffer), so the handshake does not mark the
+       cycle in which the trellis takes a step.
    * - ``step_sym[15:0]``
      - in
      - Four soft values, value k in bits 4k+3:4k.
@@ -796,13 +802,21 @@ Engine ports
      - in
      - Register access, one cycle. Addresses 0 to 15 are the microcode words,
        16 is ``CHAN_CFG`` (only ``TERMINATED`` is kept, so ``BYTE_ORDER``
-       never reaches the engine).
+       never reaches the engine). Writes to addresses 17 to 31 have no
+       effect.
    * - ``cfg_rdata[31:0]``
      - out
-     - Read data, from a flop, in the second cycle after a read.
+     - Read data, from a flop, in the second cycle after a read. A read of
+       address 16 returns ``TERMINATED`` in bit 1 and 0 in every other bit,
+       and addresses 17 to 31 read as 0.
    * - ``stat_idle``
      - out
-     - The engine holds no step of any frame.
+     - The engine holds no step of any frame and no paused frame. After a
+       frame it rises a few cycles after both the engine has taken the last
+       step of block period b + 3, b being the block of the frame's last
+       step, and the frame's last word has left. At full rate the two
+       coincide. With eight cells it is about one block period after the
+       last word.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - Scan. ``scan_out`` is tied to 0 in the RTL and driven by the chains
@@ -829,8 +843,10 @@ block's first word, four block periods (1,024 cycles) after it was written,
 and the pipeline adds a fixed number of cycles. Three waits come on top, none
 of which the pipeline can remove:
 
-* at rate 7/8 a beat carries 14 steps, taken one per cycle, so a block's first
-  step can be written up to 13 cycles after the beat that brought it;
+* DAB's puncturing vector PI 1 sends nine values in eight steps, so a beat of
+  16 values can complete 15 steps, taken one per cycle, and a block's first
+  step can be written up to 14 cycles after the beat that brought it (rate
+  7/8, 14 steps a beat, gives up to 13);
 * a beat can wait up to 3 cycles behind other channels' beats on the shared
   input bus, and the FIFO keeps that slack;
 * a block's first word can wait up to 3 cycles in the merger.
@@ -850,14 +866,14 @@ of which the pipeline can remove:
      - 3
    * - Output side: reversal buffer, spine, merger, pin register
      - at most 3
-   * - Position of a block's first step in its beat, rate 7/8
-     - up to 13
+   * - Position of a block's first step in its beat, DAB PI 1
+     - up to 14
    * - Input bus arbitration
      - up to 3
    * - Merger arbitration
      - up to 3
    * - Total
-     - 1,057 of the 1,060 allowed
+     - 1,058 of the 1,060 allowed
 
 The spine register sits on the input side for the east engines and on the
 output side for the west engines, so every engine has exactly one.

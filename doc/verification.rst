@@ -2085,7 +2085,8 @@ period of ``core_clk`` (1.0 ns) and the settings file they name.
   coverage and mutants of each grade level on its own configuration. The
   twelve runs of the grade's top applied ``core_clk`` at 1.0 ns and all
   passed (``clock/core_clk``: "period_ns is 1.0; the runs applied 1.0
-  ns"), with 4 bits per cycle and a latency of at most 1,054 cycles. The
+  ns"), with 4 bits per cycle and a largest measured latency of 1,054
+  cycles. The
   grade's coverage is 99.4% of lines and 99.1% of branches at the top and
   99.0% and 98.2% in the engine, and its mutants 30 of 30 and 20 of 20 at
   the top and 30 of 30 and 19 of 20 in the engine, the survivor proved
