@@ -517,6 +517,28 @@ bench-pause-negative:
 
 .PHONY: bench-pause bench-engine-pause bench-pause-negative
 
+# cases of open frames that pause, in runs of the sign-off bench
+PAUSE_CASES := pause_long pause_block_end pause_lap_end pause_first_beat pause_short_stop
+PAUSE_EIGHT_CELL_CASES := pause_eight_cell pause_eight_cell_block_end
+
+bench-pause-cases:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/cases/full_rate --models $(MODELS) \
+	  $(foreach name,$(PAUSE_CASES),--run "+test=standards_a +case=$(name)")
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/cases/eight_cell --models $(MODELS) \
+	  --define VDEC_EIGHT_CELL $(foreach name,$(PAUSE_EIGHT_CELL_CASES),--run "+test=standards_a +case=$(name)")
+
+.PHONY: bench-pause-cases
+
+# a source slower than the line rate that never leaves its channel empty for
+# 16 cycles is not paused, so the earlier frame's words wait for its stalls
+# and miss the latency bound (1,838 cycles against 1,060). a listed miss,
+# outside CI
+bench-slow-source:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/cases/slow_source --models $(MODELS) \
+	  --run "+test=standards_a +case=pause_slow_source"
+
+.PHONY: bench-slow-source
+
 signoff-bench-%:
 	signoff run -j $(THREADS) signoff/$*.toml --only lock,design,bench --out $(B)/signoff/$*.bench
 
@@ -614,7 +636,7 @@ FLOORPLAN_CHECK ?= flow/check_floorplan.py
 TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vdec_top \
   signoff-coverage-vdec_engine signoff-coverage-vdec_top \
   signoff-mutants-vdec_engine signoff-mutants-vdec_top \
-  bench bench-gates bench-pause bench-engine-pause bench-pause-negative \
+  bench bench-gates bench-pause bench-engine-pause bench-pause-negative bench-pause-cases \
   synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
   signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative spare-used-negative \

@@ -22,6 +22,15 @@ CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "fram
               "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release", "merger_turns",
               "workload_mixed_order", "byte_order_lengths", "byte_order")
 
+# cases with a paused frame, which the case check cannot decode without the
+# pauses, so only their generation is checked
+PAUSE_CASE_FILES = {name: ("regs.hex", "beats.hex", "expect.hex") for name in (
+    "pause_long", "pause_block_end", "pause_lap_end", "pause_first_beat", "pause_short_stop",
+    "pause_eight_cell", "pause_eight_cell_block_end", "pause_slow_source")}
+PAUSE_CASE_FILES["pause_open_frame"] = ("regs.hex", "beats.hex", "words.hex")
+PAUSE_CASE_FILES["pause_held_beat"] = ("regs.hex", "beats.hex", "words.hex")
+PAUSE_CASE_FILES["pause_engine"] = ("regs.hex", "steps.hex", "words.hex", "words_eight_cell.hex")
+
 
 def half_rate(name):
     return codes.single_segment(codes.STREAM_PUNCTURING[name])
@@ -445,6 +454,10 @@ def test_generator_is_repeatable():
                        check=True, stdout=subprocess.DEVNULL)
         for name in CASE_NAMES:
             for file in ("regs.hex", "beats.hex", "expect.hex"):
+                fresh = (Path(scratch) / name / file).read_bytes()
+                assert fresh == (CASES / name / file).read_bytes(), f"{name}/{file}"
+        for name, files in PAUSE_CASE_FILES.items():
+            for file in files:
                 fresh = (Path(scratch) / name / file).read_bytes()
                 assert fresh == (CASES / name / file).read_bytes(), f"{name}/{file}"
 

@@ -644,13 +644,149 @@ PAUSE_CASES = {
 }
 
 
+# open frames that pause
+# In each channel a complete frame still holds its mark entry when the input
+# of the next frame stops, so the engine pauses that frame. The model takes
+# each stop as a step count k, for a stop that outlasts every entry, or as
+# (k, n), for a stop that ends after n padding steps.
+
+
+def pause_gaps(result, frame):
+    # first padding step and resumed step of each pause of a frame
+    numbers = [r.number for r in result.records if r.step.frame == frame]
+    return [(a + 1, b) for a, b in zip(numbers, numbers[1:]) if b != a + 1]
+
+
+def stop_cases():
+    half = codes.single_segment(codes.STREAM_PUNCTURING["1/2"])
+    cases = []
+
+    def add(name, seed, cells, stops):
+        # Each stop gives the data bits of the complete frame and of the one
+        # that pauses, the beats of eight steps that it sends before its
+        # input stops, the stall in steps, the model's stop, and the pause
+        # and resume steps that the model must give.
+        rng = random.Random(seed)
+        channels = {}
+        for c, stop in stops.items():
+            stop_beat = -(-2 * stop["first"] // VALUES_PER_BEAT) + stop["beats"]
+            channels[c] = Channel(codes.CCSDS_HALF, half, False, stream(rng, stop["first"], stop["second"]),
+                                  stop.get("sigma", 3.0), start=stop.get("start", 0),
+                                  stalls={stop_beat: stop["stall"]})
+        pauses = {c: stop["pause"] for c, stop in stops.items()}
+        gaps = {c: stop["gaps"] for c, stop in stops.items()}
+        cases.append((Case(name, seed, channels, cells=cells, cycles_per_step=16 // cells), pauses, gaps))
+
+    # a frame of 106 steps, then 32 steps and a stop past every release
+    add("pause_long", 21, 16, {
+        0: dict(first=100, second=1500, beats=4, stall=1400, pause=32, gaps=[(138, 1024)]),
+    })
+
+    # The pause's first padding step is the last of a block period, the one
+    # that frees the earlier frame's entry, and the first of a period. A
+    # pause at a block boundary leaves the words of a quiet channel as they
+    # were, so channel 2 is noisier and its bits show the pause.
+    add("pause_block_end", 59, 16, {
+        0: dict(first=217, second=900, beats=4, stall=1500, pause=32, gaps=[(255, 1024)]),
+        1: dict(first=105, second=1500, beats=114, stall=1500, pause=912, gaps=[(1023, 1792)], start=3),
+        2: dict(first=218, second=900, beats=4, stall=1500, pause=32, gaps=[(256, 1024)], start=6, sigma=4.0),
+    })
+
+    # the paused part ends on step 2047, the last of the survivor memory
+    # map's period of 2,048 steps, and one step earlier
+    add("pause_lap_end", 93, 16, {
+        0: dict(first=2010, second=600, beats=4, stall=1500, pause=32, gaps=[(2048, 2816)], sigma=4.0),
+        3: dict(first=2009, second=600, beats=4, stall=1500, pause=32, gaps=[(2047, 2816)], start=3),
+    })
+
+    add("pause_first_beat", 24, 16, {
+        0: dict(first=100, second=900, beats=1, stall=1500, pause=8, gaps=[(114, 1024)]),
+    })
+
+    # Stops that end before the entries are free. The stalled beat comes
+    # stall cycles late and without its lead of 3 cycles, so the engine goes
+    # stall + 3 cycles without a step. The idle count of 16 cycles starts
+    # with the last step and two flops follow it, so the pause is taken in
+    # the 17th of those cycles (the 18th in engines 2 and 3, behind the
+    # spine register). The pause then lasts stall - 13 or stall - 14 padding
+    # steps, and at least 6. Every channel starts 3 cycles or more late and
+    # alone on the bus, so its first beat keeps the lead too.
+    add("pause_short_stop", 25, 16, {
+        0: dict(first=100, second=1500, beats=4, stall=40, pause=(32, 27), gaps=[(138, 165)], start=3),
+        1: dict(first=100, second=1500, beats=4, stall=16, pause=(32, 6), gaps=[(138, 144)], start=5),
+        2: dict(first=100, second=1500, beats=4, stall=60, pause=(32, 46), gaps=[(138, 184)], start=7),
+    })
+
+    # Eight cells: blocks of 128 steps, one step every two cycles. The 32
+    # padding steps of the short stop on channel 2 were found in simulation.
+    add("pause_eight_cell", 26, 8, {
+        0: dict(first=100, second=700, beats=4, stall=1500, pause=32, gaps=[(138, 640)]),
+        2: dict(first=100, second=700, beats=4, stall=36, pause=(32, 32), gaps=[(138, 170)], start=3),
+    })
+    add("pause_eight_cell_block_end", 27, 8, {
+        0: dict(first=90, second=700, beats=4, stall=1500, pause=32, gaps=[(128, 512)], sigma=4.0),
+        1: dict(first=89, second=700, beats=4, stall=1500, pause=32, gaps=[(127, 512)], start=3),
+    })
+
+    # A source that is slow but never idle for 16 cycles: beats 17 to 116,
+    # the second frame's 5th to 104th, come 8 cycles late each, so the
+    # engine stalls and never pauses.
+    rng = random.Random(28)
+    slow = Channel(codes.CCSDS_HALF, half, False, stream(rng, 100, 1500), 3.0,
+                   stalls={beat: 8 for beat in range(17, 117)})
+    cases.append((Case("pause_slow_source", 28, {0: slow}), {}, {0: []}))
+    return cases
+
+
+def write_stop_case(case, pauses, gaps, folder):
+    traffic = {}
+    for c, channel in case.channels.items():
+        traffic[c] = channel_traffic(channel, random.Random(case.seed * 16 + c))
+    beats, index = order_beats(case, traffic)
+    block = block_length(case.cells)
+
+    writes = []
+    for c, channel in case.channels.items():
+        writes.extend(register_writes(c, channel.config))
+    for c, channel in case.channels.items():
+        writes.append((channel_address(c, CHAN_CFG), chan_cfg_word(channel.config)))
+
+    # expected words with the pauses, which must differ from those without
+    words = []
+    found = []
+    for c, channel in case.channels.items():
+        frames = traffic[c].steps
+        for frame_steps in frames:
+            for step in frame_steps:
+                step.beat = index[(c, step.beat)]
+        labels = channel.config.labels
+        stop = {1: [pauses[c]]} if c in pauses else None
+        result = run_engine(frames, labels, channel.terminated, block, c, pauses=stop)
+        plain = run_engine(frames, labels, channel.terminated, block, c)
+        assert pause_gaps(result, 1) == gaps[c], f"{case.name} channel {c}: pauses {pause_gaps(result, 1)}"
+        assert same_words(result.words, plain.words) == (not gaps[c]), f"{case.name} channel {c}: same words"
+        words.extend(result.words)
+        found.extend(f"{c}:{pause}-{resume}" for pause, resume in gaps[c])
+    words.sort(key=lambda w: (w.first_step // block, w.channel, w.first_step))
+
+    folder.mkdir(parents=True, exist_ok=True)
+    regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
+    beat_words = [b.encode() for b in beats] + [END_MARK << 96]
+    expect_words = [encode_word(w) for w in words] + [END_MARK << 96]
+    (folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
+    (folder / "beats.hex").write_text(f"{HEADER}\n{hex_lines(beat_words, 32)}\n")
+    (folder / "expect.hex").write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
+    print(f"{case.name}: {len(beats)} beats, {len(words)} words, pauses {' '.join(found) or 'none'}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
     args = parser.parse_args()
     cases = build_cases()
-    known = [c.name for c in cases] + list(PAUSE_CASES)
+    stops = stop_cases()
+    known = [c.name for c in cases] + list(PAUSE_CASES) + [case.name for case, _, _ in stops]
     for name in args.names:
         if name not in known:
             parser.error(f"unknown case {name}")
@@ -660,6 +796,9 @@ def main():
     for name, writer in PAUSE_CASES.items():
         if not args.names or name in args.names:
             writer(Path(args.out) / name)
+    for case, pauses, gaps in stops:
+        if not args.names or case.name in args.names:
+            write_stop_case(case, pauses, gaps, Path(args.out) / case.name)
 
 
 if __name__ == "__main__":
