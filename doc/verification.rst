@@ -731,6 +731,63 @@ position 13 while the other engines end blocks (R14).
 Verilator cannot build them, because it takes no ``defparam`` on an instance
 two levels down.
 
+Paused frames and held beats
+----------------------------
+
+The locked runs never pause a frame, so the pause (:doc:`specification`,
+Frames and padding) and ``ENGINE_IDLE`` with a beat in the input buffer are
+checked by own benches, in CI, each against the model with its pauses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target and runs
+     - Checks
+   * - ``bench-pause`` (``tb/vdec_pause_tb.sv``): ``pause`` on channels 0
+       and 3, ``pause_disable``, ``held_beat``
+     - A terminated 600-step CCSDS frame in 75 beats, then the first beat of
+       the next frame and no more beats for 20,000 cycles: the first
+       frame's 19 words equal the model's and the last leaves within 1,660
+       cycles of its last beat, ``FRAME_DONE`` is set and ``FRAMES_OUT``
+       counts 1. With ``ENABLE`` cleared after that beat and set again
+       later, the rest of the second frame follows and its words equal the
+       model's with the pause. ``held_beat``: channel 2's one-beat frames
+       fill its FIFO until its beat holds the bus, a one-beat frame of
+       channel 0 is taken behind it, and ``CHAN_STATUS`` of channel 0 must
+       not read idle with no open frame. A driver that waits for idle
+       before clearing ``ENABLE`` gets its word, ``FRAMES_IN`` counts it and
+       ``PROTOCOL`` stays clear.
+   * - ``bench-engine-pause`` (``tb/vdec_engine_pause_tb.sv``), 16 and 8
+       cells: ``pause``, ``stall``
+     - The engine alone: a terminated 300-step frame and four steps of the
+       next, then ``step_idle`` at 1. The first frame's words leave within
+       the bound (16 cells 1,660 cycles; 8 cells 799). With ``step_idle``
+       held at 0 for 4,000 cycles no word leaves, and they leave once it
+       rises.
+   * - ``bench-pause-cases``: the locked bench on ``pause_long``,
+       ``pause_block_end``, ``pause_lap_end``, ``pause_first_beat``,
+       ``pause_short_stop``, and with eight cells ``pause_eight_cell`` and
+       ``pause_eight_cell_block_end``
+     - Paused parts that end at steps 255, 256, 1023, 2047 and 2048, a
+       pause after one beat, stops that end after 6, 27 and 46 padding
+       steps, each bit-exact to the model and within the latency bound.
+   * - ``bench-pause-negative``
+     - Each check of the first two targets broken once on purpose, and seen
+       to fail.
+
+Every run of ``bench-pause`` and ``bench-engine-pause`` fails on the RTL of
+release 1.6 (commit ``f9e57ad``, with the engine's ``step_idle`` left
+unconnected): the first frame's words never leave, and ``ENGINE_IDLE`` reads
+1 at T+31 while the beat waits, after which the beat is discarded.
+
+``bench-slow-source`` runs ``pause_slow_source``, a second frame whose
+beats come at two thirds of the line rate and never leave the channel empty
+for 16 cycles. It is not paused, so the earlier frame's words wait for its
+stalls: the bench's latency check fails at 1,838 cycles for the earlier
+frame and 1,743 for the slow one, against 1,060. It is a listed miss and
+stays outside CI.
+
 Results
 -------
 
