@@ -529,15 +529,41 @@ bench-pause-cases:
 
 .PHONY: bench-pause-cases
 
-# a source slower than the line rate that never leaves its channel empty for
-# 16 cycles is not paused, so the earlier frame's words wait for its stalls
-# and miss the latency bound (1,838 cycles against 1,060). a listed miss,
-# outside CI
-bench-slow-source:
-	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/cases/slow_source --models $(MODELS) \
-	  --run "+test=standards_a +case=pause_slow_source"
+# Cases whose words are right but whose latency misses the bound by design:
+# the paused part ending one step above a block's first step, whose bits wait
+# for the 16 idle cycles before the pause (1,063 cycles), and a stop with no
+# complete frame waiting, which stalls its frame (2,547). The gate runs the
+# bench and passes when every word matches and only latency is reported.
+PAUSE_WORD_CASES := pause_merge_end pause_none_waiting
+BENCH_WORDS := python3 flow/bench_words.py
 
-.PHONY: bench-slow-source
+bench-pause-words:
+	@mkdir -p $(PAUSE_OUT)
+	@$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/words --models $(MODELS) \
+	  $(foreach name,$(PAUSE_WORD_CASES),--run "+test=standards_a +case=$(name)") > $(PAUSE_OUT)/words.log 2>&1 || true
+	@run=0; for name in $(PAUSE_WORD_CASES); do \
+	  $(BENCH_WORDS) --log $(PAUSE_OUT)/words/run$$run.log --case tests/cases/$$name || exit 1; run=$$((run + 1)); \
+	done
+
+# one expected word changed must fail the words check
+bench-pause-words-negative:
+	@rm -rf $(PAUSE_OUT)/words_negative && mkdir -p $(PAUSE_OUT)/words_negative
+	@cp -r tests/cases/pause_merge_end $(PAUSE_OUT)/words_negative/case
+	@python3 -c "import sys; p = sys.argv[1]; lines = open(p).read().split(chr(10)); i = next(k for k, l in enumerate(lines) if l and not l.startswith('//')); lines[i] = lines[i][:-1] + ('0' if lines[i][-1] != '0' else '1'); open(p, 'w').write(chr(10).join(lines))" \
+	  $(PAUSE_OUT)/words_negative/case/expect.hex
+	@$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/words_negative/run --models $(MODELS) \
+	  --run "+test=standards_a +case=../../$(PAUSE_OUT)/words_negative/case" > $(PAUSE_OUT)/words_negative.log 2>&1 || true
+	$(call expect_failure,$(BENCH_WORDS) --log $(PAUSE_OUT)/words_negative/run/run0.log --case $(PAUSE_OUT)/words_negative/case,a changed word)
+
+# The same cases held to the latency bound, with a source slower than the
+# line rate that never leaves its channel empty for 16 cycles and so is not
+# paused: the earlier frame's words wait for its stalls (1,838 cycles). Listed
+# misses, outside CI.
+bench-pause-latency:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/latency --models $(MODELS) \
+	  $(foreach name,pause_slow_source $(PAUSE_WORD_CASES),--run "+test=standards_a +case=$(name)")
+
+.PHONY: bench-pause-words bench-pause-words-negative bench-pause-latency
 
 signoff-bench-%:
 	signoff run -j $(THREADS) signoff/$*.toml --only lock,design,bench --out $(B)/signoff/$*.bench
@@ -637,6 +663,7 @@ TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vde
   signoff-coverage-vdec_engine signoff-coverage-vdec_top \
   signoff-mutants-vdec_engine signoff-mutants-vdec_top \
   bench bench-gates bench-pause bench-engine-pause bench-pause-negative bench-pause-cases \
+  bench-pause-words bench-pause-words-negative \
   synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
   signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative spare-used-negative \

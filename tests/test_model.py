@@ -26,6 +26,7 @@ CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "fram
 # pauses, so only their generation is checked
 PAUSE_CASE_FILES = {name: ("regs.hex", "beats.hex", "expect.hex") for name in (
     "pause_long", "pause_block_end", "pause_lap_end", "pause_first_beat", "pause_short_stop",
+    "pause_merge_end", "pause_none_waiting",
     "pause_eight_cell", "pause_eight_cell_block_end", "pause_slow_source")}
 PAUSE_CASE_FILES["pause_open_frame"] = ("regs.hex", "beats.hex", "words.hex")
 PAUSE_CASE_FILES["pause_held_beat"] = ("regs.hex", "beats.hex", "words.hex")

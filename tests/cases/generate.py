@@ -717,6 +717,20 @@ def stop_cases():
         2: dict(first=100, second=1500, beats=4, stall=60, pause=(32, 46), gaps=[(138, 184)], start=7),
     })
 
+    # The paused part ends one step above the first step of block 1, so the
+    # merge pointer of block 1 must keep the state that it brings down
+    # through the erased steps there, or the top of block 0 decodes from
+    # another state.
+    add("pause_merge_end", 29, 16, {
+        0: dict(first=220, second=900, beats=4, stall=1500, pause=32, gaps=[(258, 1280)]),
+    })
+
+    # A stop after the earlier frame's entry has been freed: no complete
+    # frame waits, so the open frame stalls and is not paused.
+    add("pause_none_waiting", 30, 16, {
+        0: dict(first=100, second=1500, beats=150, stall=1500, pause=1200, gaps=[]),
+    })
+
     # Eight cells: blocks of 128 steps, one step every two cycles. The 32
     # padding steps of the short stop on channel 2 were found in simulation.
     add("pause_eight_cell", 26, 8, {
