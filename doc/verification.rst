@@ -775,18 +775,32 @@ checked by own benches, in CI, each against the model with its pauses.
    * - ``bench-pause-negative``
      - Each check of the first two targets broken once on purpose, and seen
        to fail.
+   * - ``bench-pause-words``: the locked bench on ``pause_merge_end`` and
+       ``pause_none_waiting``
+     - Words bit-exact to the model, latency apart (below).
 
 Every run of ``bench-pause`` and ``bench-engine-pause`` fails on the RTL of
 release 1.6 (commit ``f9e57ad``, with the engine's ``step_idle`` left
 unconnected): the first frame's words never leave, and ``ENGINE_IDLE`` reads
 1 at T+31 while the beat waits, after which the beat is discarded.
 
-``bench-slow-source`` runs ``pause_slow_source``, a second frame whose
-beats come at two thirds of the line rate and never leave the channel empty
-for 16 cycles. It is not paused, so the earlier frame's words wait for its
-stalls: the bench's latency check fails at 1,838 cycles for the earlier
-frame and 1,743 for the slow one, against 1,060. It is a listed miss and
-stays outside CI.
+``bench-pause-words`` runs two cases whose words are right but whose
+latency misses the bound by design, and passes when every word matches the
+model and the bench reports nothing but latency (``flow/bench_words.py``;
+``bench-pause-words-negative`` changes one expected word and sees the check
+fail). ``pause_merge_end`` ends the paused part one step above the first step
+of block 1, where the merge pointer must keep the state that it brings down
+through the erased steps; its paused bits wait out the 16 idle cycles and
+leave after 1,063 cycles. ``pause_none_waiting`` stops a frame after the
+earlier frame's entry has been freed, where no pause may happen; the stalled
+frame's bits wait for its input and leave after 2,547 cycles.
+
+``bench-pause-latency`` holds those two cases and ``pause_slow_source`` to
+the bench's latency bound. ``pause_slow_source`` sends the second frame's
+beats at two thirds of the line rate without leaving the channel empty for
+16 cycles, so it is not paused and the earlier frame's words wait for its
+stalls (1,838 cycles for the earlier frame, 1,743 for the slow one). All
+three fail on latency. They are listed misses and stay outside CI.
 
 Results
 -------
