@@ -2,65 +2,65 @@ name,figure,value
 vdec_engine,bench_bits_per_cycle,4
 vdec_engine,bench_cycles,4381
 vdec_engine,bench_max_latency_cycles,1054
-vdec_engine,cell_area_um2,4824.78
+vdec_engine,cell_area_um2,4858.25
 vdec_engine,core_area_um2,14739.1
 vdec_engine,die_area_um2,15304.9
 vdec_engine,excepted_endpoints,0
 vdec_engine,exceptions,1
-vdec_engine,hold_slack_ns,0.009424
+vdec_engine,hold_slack_ns,0.010042
 vdec_engine,period_ns,1.111
-vdec_engine,power_mw,25.9432
-vdec_engine,setup_slack_ns,0.04739
-vdec_engine,synth_cells,30169
-vdec_engine,timed_endpoints,20346
-vdec_engine,wire_length_um,213813
+vdec_engine,power_mw,25.9809
+vdec_engine,setup_slack_ns,0.049958
+vdec_engine,synth_cells,30722
+vdec_engine,timed_endpoints,20554
+vdec_engine,wire_length_um,212013
 vdec_engine_1ghz,bench_bits_per_cycle,4
 vdec_engine_1ghz,bench_cycles,4381
 vdec_engine_1ghz,bench_max_latency_cycles,1054
-vdec_engine_1ghz,cell_area_um2,4756.75
+vdec_engine_1ghz,cell_area_um2,4791.66
 vdec_engine_1ghz,core_area_um2,14739.1
 vdec_engine_1ghz,die_area_um2,15304.9
 vdec_engine_1ghz,excepted_endpoints,0
 vdec_engine_1ghz,exceptions,1
-vdec_engine_1ghz,hold_slack_ns,0.00994
+vdec_engine_1ghz,hold_slack_ns,0.013255
 vdec_engine_1ghz,period_ns,1
-vdec_engine_1ghz,power_mw,28.8112
-vdec_engine_1ghz,setup_slack_ns,0.030506
-vdec_engine_1ghz,synth_cells,29190
-vdec_engine_1ghz,timed_endpoints,20346
-vdec_engine_1ghz,wire_length_um,217100
+vdec_engine_1ghz,power_mw,28.7064
+vdec_engine_1ghz,setup_slack_ns,0.029203
+vdec_engine_1ghz,synth_cells,29329
+vdec_engine_1ghz,timed_endpoints,20554
+vdec_engine_1ghz,wire_length_um,219750
 vdec_top,bench_bits_per_cycle,4
 vdec_top,bench_cycles,4381
 vdec_top,bench_max_latency_cycles,1054
-vdec_top,cell_area_um2,3333.31
+vdec_top,cell_area_um2,3369.74
 vdec_top,core_area_um2,74080.4
 vdec_top,die_area_um2,75353.2
-vdec_top,excepted_endpoints,1554
+vdec_top,excepted_endpoints,1606
 vdec_top,exceptions,9
-vdec_top,hold_slack_ns,0.008638
+vdec_top,hold_slack_ns,0.00844
 vdec_top,max_delays_ns,1.111
 vdec_top,period_ns,1.111
-vdec_top,power_mw,116.457
-vdec_top,setup_slack_ns,0.055113
-vdec_top,synth_cells,17273
-vdec_top,timed_endpoints,16555
-vdec_top,wire_length_um,260495
+vdec_top,power_mw,116.513
+vdec_top,setup_slack_ns,0.055014
+vdec_top,synth_cells,17682
+vdec_top,timed_endpoints,16667
+vdec_top,wire_length_um,264740
 vdec_top_1ghz,bench_bits_per_cycle,4
 vdec_top_1ghz,bench_cycles,4381
 vdec_top_1ghz,bench_max_latency_cycles,1054
-vdec_top_1ghz,cell_area_um2,3394.19
+vdec_top_1ghz,cell_area_um2,3396.27
 vdec_top_1ghz,core_area_um2,74080.4
 vdec_top_1ghz,die_area_um2,75353.2
-vdec_top_1ghz,excepted_endpoints,1554
+vdec_top_1ghz,excepted_endpoints,1606
 vdec_top_1ghz,exceptions,9
-vdec_top_1ghz,hold_slack_ns,0.010213
+vdec_top_1ghz,hold_slack_ns,0.008376
 vdec_top_1ghz,max_delays_ns,1
 vdec_top_1ghz,period_ns,1
-vdec_top_1ghz,power_mw,129.564
-vdec_top_1ghz,setup_slack_ns,0.030348
-vdec_top_1ghz,synth_cells,17320
-vdec_top_1ghz,timed_endpoints,16555
-vdec_top_1ghz,wire_length_um,269601
+vdec_top_1ghz,power_mw,129.132
+vdec_top_1ghz,setup_slack_ns,0.054308
+vdec_top_1ghz,synth_cells,17459
+vdec_top_1ghz,timed_endpoints,16667
+vdec_top_1ghz,wire_length_um,257332
 vdec_top_eco1,bench_bits_per_cycle,4
 vdec_top_eco1,bench_cycles,4381
 vdec_top_eco1,bench_max_latency_cycles,1054
