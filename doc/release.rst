@@ -1,6 +1,180 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 mends two defects of the function and two checks of release
+1.6, and implements and signs off both grades again, because the RTL
+changes. The design files of the release are those of commit ``69bee24``.
+
+* An engine pauses an open frame whose input has stopped while a complete
+  frame of its channel waits to be traced, so the complete frame's words
+  leave as if no frame had followed it (:doc:`specification`, Frames and
+  padding). In release 1.6 they waited without bound for the next frame's
+  beats, and a core reset lost them.
+* ``CHAN_STATUS.ENGINE_IDLE`` is 0 while a taken beat of the channel waits
+  in the input buffer, so the rule for register writes protects every frame
+  taken at the pins. A beat is judged when it reaches the head of the
+  buffer (:doc:`interface`, Symbol input and Requests that meet).
+* The engine levels' sign-off runs the twelve runs of ``design.json``: the
+  unterminated case and the second parts with core resets now run on the
+  routed engine netlists of both grades.
+* Both tops hold the ``fabric_clk`` data nets to the 150 ps transition limit
+  that stands in for a crosstalk analysis, as the ``core_clk`` nets already
+  were (:doc:`specification`, Nets over the engines).
+
+Both grades are signed off in release run 97: ``SIGNOFF PASS`` on
+``vdec_engine`` and ``vdec_top`` (900 MHz) and on ``vdec_engine_1ghz`` and
+``vdec_top_1ghz`` (1 GHz), with ``signoff/pending`` empty.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.7, both grades
+   * - Function and registers
+     - Those of release 1.6 with the two repairs above. ``REVISION`` still
+       reads 0x0000_0103, so software tells the releases apart by their
+       views and the manifest, not by the register.
+   * - Clock, throughput and latency
+     - 4 bits per cycle at 1.111 ns and at 1.000 ns. Latency at most 1,058
+       cycles by the specification's budget for input at the line rate,
+       1,054 cycles measured on the sustained workload.
+   * - Drop-in
+     - The top's LEF equals release 1.6's byte for byte (``vdec_top.lef``
+       ``20898a97...``), with the same pins, outline, layers, supply pins
+       and bump plan. The engine's LEF changes: it gains the input
+       ``step_idle`` and its pins are placed anew, the same in both grades.
+   * - Masks
+     - Every mask of every level is new: all four levels are placed and
+       routed again.
+   * - Views
+     - New GDS, netlist, Liberty and SPEF at three corners, and SDC for both
+       modes, of all four levels; the top's SDC adds the ``fabric_clk``
+       transition limit.
+
+Release run
+~~~~~~~~~~~
+
+Run 97 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``69bee24``. It built all four levels from the RTL to GDS,
+signed them off one at a time (each grade's engine before its top) and ran
+the own checks of each grade, in 74 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vdec_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   own checks PASS: flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check pin-table-check
+   SIGNOFF PASS vdec_engine_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vdec_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   own checks of the 1 GHz grade PASS
+
+The lock check had nothing to compare in the release checkout, which holds
+no locked copy beside it, and the record check wrote the figures to
+``runs/signoff.csv`` without comparing them. Both are judged by the release
+bars below.
+
+.. list-table:: Release run 97
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Drop, VDD / VSS
+     - Power (mW)
+     - Cells, synthesized / placed
+   * - ``vdec_engine``
+     - +50.0
+     - +10.0
+     - 0.141% / 0.164%
+     - 25.98
+     - 30,722 / 34,287
+   * - ``vdec_top``
+     - +55.0
+     - +8.4
+     - 0.992% / 1.275%
+     - 116.51 the block
+     - 17,682 / 24,188
+   * - ``vdec_engine_1ghz``
+     - +29.2
+     - +13.3
+     - 0.185% / 0.180%
+     - 28.71
+     - 29,329 / 33,203
+   * - ``vdec_top_1ghz``
+     - +54.3
+     - +8.4
+     - 1.096% / 1.411%
+     - 129.13 the block
+     - 17,459 / 24,176
+
+Flat timing reads +41.8 ps setup and +9.8 ps hold in functional mode at
+900 MHz (+369.5 and +9.8 ps in shift mode) and +36.4 and +8.3 ps at 1 GHz
+(+253.1 and +8.3 ps). The drop in all is 1.44% and 1.60% on sign-off's
+figures and 0.72% and 0.82% by the own check, the spares reach every cell
+within 16.04 and 27.46 um (900 MHz) and 16.01 and 27.68 um (1 GHz), and
+both pin tables match. The top's ``fabric_clk`` paths keep +181.9 ps of
+setup at the slow corner and +10.7 ps of hold at the fast corner at
+900 MHz, and +232.1 and +10.6 ps at 1 GHz; the sharpest transition on the
+five worst paths of each is 97.6 and 80.1 ps (sign-off's ``setup.rpt`` and
+``hold.rpt``), and sign-off's transition check finds no pin over its limit
+at either top, the worst at 138.9 and 124.8 ps against 150 ps.
+
+Coverage is 98.3% of lines and 98.1% of branches at the top and 96.4% and
+95.7% in the engine, and mutants 30 of 30 and 19 of 20 at the top and 28 of
+30 and 16 of 20 in the engine, in both grades. The engine's coverage fell
+from 99.0% and 98.2%, and six mutants of the pause survived sign-off's
+draw, because the locked runs never pause a frame. Each survivor was
+applied to a copy of the RTL and fails an own CI run
+(:doc:`verification`, Paused frames and held beats).
+
+Open items
+~~~~~~~~~~
+
+No item is open: ``signoff/pending`` is empty, and all four levels sign
+off. Misses and weaknesses:
+
+* Latency when a frame's input does not keep the line rate, three listed
+  misses outside CI (``make bench-pause-latency``). The bits of a frame
+  whose input stops wait out the 16 idle cycles before the pause (1,063
+  cycles in ``pause_merge_end``). A frame that stops with no complete frame
+  waiting stalls, and its taken bits wait for its input (2,547 cycles in
+  ``pause_none_waiting``). A source at two thirds of the line rate never
+  idles for 16 cycles, so it is not paused and the earlier frame's words
+  wait for its stalls (1,838 cycles in ``pause_slow_source``). The words
+  are bit-exact in all three.
+* A paused frame's bits near the pause are decoded as at an unterminated
+  end and start, so they can differ from those of the same frame sent
+  without a pause. A beat taken within about three cycles of the idle
+  count's end can still meet the pause.
+* Sign-off's coverage and mutants rest on the locked runs, which never
+  pause a frame; the pause is covered by own runs in CI only.
+* A channel with an empty FIFO takes beats back to back only for a few
+  beats and then one every four cycles while its FIFO writes, and the
+  interface gives no input rate for one channel.
+* ``REVISION`` reads 0x0000_0103 as in releases 1.3 to 1.6.
+* The FIFO SRAMs' clock branches of the 1 GHz top are set at the slow
+  corner alone. Placement seeds other than seed 1 were not run. The flow's
+  own timing reports keep their early-arrival reference for output budgets.
+* Vt, sizing and placement remedies were not run, because no path needed
+  them. The ECO own checks ``eco-masks-negative``, ``eco-wires-negative``
+  and ``eco-route-check-negative`` were not run, because they need the
+  build of release 1.3's fix.
+* The SRAM power rests on the kit's typical-only Liberty.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is rebuilt, both grades, by ``make signoff`` at ``69bee24``.
+Releases 1.6 and 1.5 are rebuilt together at ``f9e57ad``, and releases 1.0
+to 1.4 at their own commits as described below; none of those rebuilds was
+run for release 1.7.
+
 Release 1.6
 -----------
 
@@ -1065,3 +1239,221 @@ an estimate, and the drop analysis is static with ideal bumps.
 Later work must keep ``make signoff`` of this release working: the flow
 rebuilds every result from the committed files and the installed tools named
 in ``tools/README.rst``.
+
+Figures of releases 1.0 to 1.6
+------------------------------
+
+The table of targets and results as it stood for release 1.6, each figure
+from the run that the column names (:doc:`../runs/runs`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.6, 1 GHz grade, run 94
+     - Release 1.5, 900 MHz grade, runs 81 and 94
+     - Release 1.4, run 76
+     - Release 1.0, run 47
+     - Release 1.1, run 56
+     - Release 1.2, run 61
+     - Release 1.3, run 62
+   * - Core clock, SS 0.63 V 100 C
+     - 1.111 ns (1 GHz grade: 1.000 ns), setup slack >= 0
+     - +30.5 ps (engine), +30.3 ps (top) at 1.000 ns
+     - +47.4 ps (engine), +55.1 ps (top)
+     - +47.4 ps (engine), +51.2 ps (top); 65.1 and 78.6 ps spent against
+       release 1.2
+     - +65.1 ps (engine), +96.6 ps (top)
+     - +65.1 ps (engine), +92.8 ps (top)
+     - +112.5 ps (engine), +129.8 ps (top)
+     - +112.5 ps (engine), +130.4 ps (fixed top)
+   * - Hold, every corner
+     - >= 0
+     - +9.9 ps (engine), +10.2 ps (top, fast corner)
+     - +9.4 ps (engine), +8.6 ps (top, fast corner)
+     - +9.4 ps (engine), +5.4 ps (top, fast corner)
+     - +9.7 ps (engine), +12.3 ps (top, fast corner)
+     - +9.7 ps (engine), +12.3 ps (top)
+     - +16.7 ps (engine), +10.7 ps (top, fast corner)
+     - +16.7 ps (engine), +10.7 ps (fixed top, fast corner)
+   * - Throughput, sustained workload
+     - 4 bits per cycle
+     - 4.000 (4.0 Gbit/s)
+     - 4.000
+     - 4.000
+     - 4.000
+     - 4.000, also with channels 1 and 2 in byte order 1
+     - 4.000, as release 1.1
+     - 4.000
+   * - Latency, input pins to output pins
+     - <= 1,060 cycles
+     - 1,054 (1.054 us)
+     - 1,054
+     - 1,054
+     - 1,054 (16 cells); 812 in the eight-cell build (run 32)
+     - 1,054
+     - 1,054
+     - 1,054
+   * - Decoded bits
+     - bit-exact to the model, every standard
+     - the locked bench passes unchanged with ``core_clk`` at 1.0 ns, all
+       twelve runs
+     - the locked bench of release 1.3 passes unchanged, all twelve runs
+     - the locked bench of release 1.3 passes unchanged, all twelve runs
+     - every bench run passes
+     - every bench run passes, both byte orders
+     - every bench run passes, register writes under core resets of 0.5 ns to
+       2.5 us included
+     - every bench run passes, ``CORE_READY`` under core, fabric and nested
+       resets included
+   * - Flat timing, top with the four routed engines
+     - slack >= 0, both modes, slow and fast
+     - func setup +30.3 ps, hold +10.0 ps; shift +221.6 / +10.0 ps
+     - func setup +18.5 ps, hold +8.8 ps; shift +157.2 / +8.8 ps (run 81);
+       func setup +36.9 ps in run 94, with output budgets referred as sign-
+       off refers them
+     - func setup +39.3 ps, hold +8.0 ps; shift +279.6 / +8.0 ps
+     - func setup +75.0 ps, hold +10.5 ps; shift +358.9 / +10.5 ps
+     - func setup +75.8 ps, hold +10.5 ps; shift +358.1 / +10.5 ps
+     - func setup +90.5 ps, hold +10.8 ps; shift +767.3 / +10.8 ps
+     - func setup +90.5 ps, hold +10.8 ps; shift +730.3 / +10.8 ps
+   * - Power, sustained workload
+     - stated
+     - **28.81 mW each engine, 129.56 mW the block** (SRAMs at 1.78 and 1.56
+       mW)
+     - 25.94 mW each engine (the engine of 1.4), **116.46 mW the block**
+     - **25.94 mW each engine** (SRAMs 12.80 fixed and 5.45 Liberty, logic
+       and clock 7.69), **116.32 mW the block** (engines 103.77, FIFO SRAMs
+       5.60 fixed and 1.48 Liberty, the top's logic and clock 5.47); aims
+       30.9 and 139.6 mW met
+     - 41.43 mW each engine, 187.47 mW the block
+     - as release 1.0
+     - 41.14 mW each engine, 186.18 mW the block
+     - 41.14 mW each engine, 186.19 mW the block
+   * - Static IR drop
+     - 0.6% engine + 1.4% top (1 GHz grade: 0.4% + 1.6%), 2% in all
+     - engine 0.155% / 0.181%; top **1.100% / 1.414% by sign-off (passes)**;
+       in all 1.59% on sign-off's figures, 0.79% / 0.77% by the own check
+     - engine 0.16%; top **0.99% / 1.27% by sign-off (passes)**, 0.58% /
+       0.58% by the own check; in all 1.44% on sign-off's figures
+     - engine 0.16%; top 1.12% / 1.43% by sign-off (VSS **open**, ``tool:``),
+       0.67% by the own check; in all 1.60% on sign-off's figures, met
+     - engine 0.26% / 0.30%; top 1.79% / 2.29% by sign-off (**open**,
+       ``tool:``), 1.19% / 1.21% by the own check; in all 1.44% / 1.39% by
+       the own check, 2.04% / 2.59% by sign-off's figures (**open**)
+     - as release 1.0 (**open**)
+     - engine 0.26% / 0.30%; top 1.78% / 2.28% by sign-off (**open**,
+       ``tool:``), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by
+       the own check, 2.03% / 2.57% by sign-off's figures (**open**)
+     - as release 1.2: top 1.78% / 2.28% by sign-off (**open**, ``tool:``),
+       1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check
+       (**open** on sign-off's figures)
+   * - Transition of nets into and over the engines
+     - <= 150 ps (derived in the specification)
+     - 0 pins over
+     - 0 pins over
+     - 0 pins over
+     - 0 pins over
+     - 0 pins over
+     - 0 pins over (sign-off's electrical check)
+     - 0 pins over
+   * - SLVT share
+     - <= 28% of cells
+     - 2.7% (engine), 4.2% (top)
+     - 0.4% (engine), 2.1% (top)
+     - 0.4% (engine), 2.7% (top)
+     - 1.0% (engine), 11.4% (top)
+     - 1.0% (engine), 11.4% (top)
+     - 1.5% (engine), 5.5% (top)
+     - as release 1.2
+   * - Engine utilization
+     - 53%
+     - 52.3%, spares included
+     - 52.7%, the engine of 1.4
+     - 52.7%, spares included
+     - 52.5%
+     - the engine of 1.0
+     - 53.2%, spares included
+     - the engine of 1.2
+   * - Outline and pins
+     - frozen at RTL freeze
+     - those of release 1.5; both LEFs equal release 1.5's byte for byte
+       (hand-off check); every pin at its place in the grade's pin table (own
+       check ``pin-table-check``)
+     - unchanged; every pin at its place of release 1.0 (own check ``pin-
+       table-check``); the top's LEF is 1.4's byte for byte
+     - unchanged; every pin at its place of release 1.0 (own check ``pin-
+       table-check``)
+     - 405.648 x 185.760 um (2.18:1), channels 11.83 and 11.88 um; engine
+       178.254 x 85.860 um
+     - unchanged (sign-off frozen)
+     - unchanged; every pin at its place of release 1.0 (own check ``pin-
+       table-check``)
+     - unchanged (sign-off frozen: base layers, ports, pins, pin order,
+       outline)
+   * - Cells
+     - requirements' estimate 27,000 per engine, 13,000 top, 121,000 in all;
+       corrected plan 30,093, 17,150 and 137,522
+     - synthesized 29,190 and 17,320; placed 33,053 per engine, 23,726 top,
+       155,938 in all
+     - placed 33,880 per engine, **24,119 top (985 more than 1.4, of them 354
+       hold buffers at one FIFO SRAM)**, 159,639 in all
+     - synthesized 30,169 and 17,273; placed 33,880 per engine (2.3% fewer
+       than release 1.2), **23,134 top (6.8% fewer; aim 23,580)**, 158,654 in
+       all
+     - synthesized 30,093 and 17,150; placed 33,210 per engine (1.10 of the
+       plan), 24,678 top (1.44), 157,518 in all (1.15), within 1.5 times
+     - top synthesized 17,326, placed 24,806 (1.45), 157,646 in all (1.15)
+     - synthesized 30,093 and 17,443; placed 34,662 per engine (1.15), 24,823
+       top (1.45), 163,471 in all (1.19), spares included
+     - those of release 1.2; no cell added, removed, moved or resized
+   * - Spare cells
+     - every design cell within reach of a complete set (specification, Spare
+       cells)
+     - 60 sets per engine, 16.01 um (18 um allowed); 33 sets at the top,
+       27.62 um (28 um)
+     - 60 sets per engine, 15.98 um (18 um allowed); 33 sets at the top,
+       27.57 um (28 um)
+     - 60 sets per engine, worst cell 15.98 um from a set (18 um allowed); 33
+       sets at the top, 27.62 um (28 um)
+     - -
+     - -
+     - 60 sets per engine, worst cell 16.0 um from a set (18 um allowed); 33
+       sets at the top, 26.3 um (28 um)
+     - sets 25, 28 and 31 used; 1,734 cells near them 100.85 um from a free
+       set (101 um allowed), the rest 26.3 um (28 um)
+   * - ECO: cells added, moved, removed; nets rerouted
+     - 1.1: at most 160, 0, 0 and 500 nets; 1.3: 0, 0, 0, none resized, at
+       most 45 nets
+     - no ECO
+     - no ECO
+     - no ECO
+     - -
+     - 128, 0, 0; 275
+     - -
+     - 0, 0, 0 and none resized; 41 nets rerouted (at most 45), masks M1 to
+       M5 and V1 to V4
+   * - Coverage
+     - 90% of lines and branches
+     - 99.4% / 99.1% (top), 99.0% / 98.2% (engine)
+     - 99.4% / 99.1% (top), 99.0% / 98.2% (engine)
+     - 99.4% / 99.1% (top), 99.0% / 98.2% (engine)
+     - 99.8% / 99.5% (top), 99.5% / 98.8% (engine)
+     - 99.8% / 99.5% (ECO top)
+     - 99.8% / 99.5% (top), 99.5% / 98.8% (engine)
+     - 99.8% / 99.5% (fixed top)
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor
+       proved equivalent by sign-off)
+     - 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.4)
+     - 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor
+       proved equivalent by sign-off)
+     - 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor
+       proved equivalent by sign-off)
+     - 30 of 30, 20 of 20 (ECO top)
+     - 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.0); 42
+       mutants of the changed modules, the two real survivors killed by new
+       trials
+     - 30 of 30, 20 of 20 (fixed top)

@@ -802,6 +802,31 @@ beats at two thirds of the line rate without leaving the channel empty for
 stalls (1,838 cycles for the earlier frame, 1,743 for the slow one). All
 three fail on latency. They are listed misses and stay outside CI.
 
+Sign-off's mutants in release run 97 drew six mutants of the pause
+that the locked runs leave alive, the same draw in both grades. Each was
+applied to a copy of the RTL, all four engines at once, and run through the
+own targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Mutant
+     - Caught by
+   * - ``merge_last_hit`` with ``last_paused`` inverted (engine)
+     - ``bench-pause-words`` (``pause_merge_end``, word 8)
+   * - ``done_ends`` cleared to 2 (engine)
+     - ``bench-pause-words`` (``pause_none_waiting``, word 41)
+   * - ``done_ends`` cleared at every step (engine)
+     - ``bench-pause-words`` (``pause_none_waiting``, word 41)
+   * - ``paused`` cleared at every step (engine)
+     - ``bench-pause`` and ``bench-pause-cases``
+   * - ``dec_pause`` held at 0 (top, ``u_engine3``)
+     - ``bench-pause`` (channel 3)
+   * - ``dec_pause``'s value in the reset branch held at 0 (engine)
+     - Equivalent where it is the reset value itself, which is 0; read as
+       ``dec_pause`` held at 0, caught by ``bench-pause``
+
 Results
 -------
 

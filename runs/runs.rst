@@ -1080,3 +1080,25 @@ reached does not give.
      - -
      - 47 of 47 gates in 17 min 7 s
      - :doc:`speed_grade`
+   * - 97
+     - 69bee24
+     - all four
+     - release run of 1.7: make signoff from a clean checkout with --record, 74 minutes; vdec_engine, vdec_top, vdec_engine_1ghz and vdec_top_1ghz SIGNOFF PASS, own checks of both grades pass; then signoff run --release on each level and make handoff handoff-readback RUN=97
+     - +50.0, +55.0 (900 MHz); +29.2, +54.3 (1 GHz)
+     - 0
+     - +10.0, +8.4; +13.3, +8.4
+     - -
+     - 0
+     - 900 MHz: 25.98 and 116.51 mW, 34,287 and 24,188 placed cells; 1 GHz: 28.71 and 129.13 mW, 33,203 and 24,176
+     - :doc:`release_1_7`
+   * - 98
+     - 208b20a
+     - all
+     - clean-clone .ci/run beside run 97
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51 of 51 gates in 16 min 50 s
+     - :doc:`release_1_7`

@@ -1,140 +1,113 @@
 # Cordillera-VDEC
 
 Cordillera-VDEC is a programmable Viterbi decoder for the satellite and
-terrestrial modem SoC, in ASAP7, in two speed grades: 900 MHz and 1 GHz. Four engines each decode one
-channel of a rate 1/2 to 1/4 convolutional code with constraint length 5 to 7
-and any generators (CCSDS and DVB-S streams, IEEE 802.11 BCC, DAB at rate
-1/4) at one trellis step per cycle, so the block delivers 4 decoded bits per
-cycle, 3.6 Gbit/s at 900 MHz and 4.0 Gbit/s at 1 GHz. Soft symbols enter on a 64-bit stream at the west edge,
+terrestrial modem SoC, in ASAP7, in two speed grades: 900 MHz and 1 GHz.
+Four engines each decode one channel of a rate 1/2 to 1/4 convolutional code
+with constraint length 5 to 7 and any generators (CCSDS and DVB-S streams,
+IEEE 802.11 BCC, DAB at rate 1/4) at one trellis step per cycle, so the
+block delivers 4 decoded bits per cycle, 3.6 Gbit/s at 900 MHz and
+4.0 Gbit/s at 1 GHz. Soft symbols enter on a 64-bit stream at the west edge,
 decoded bits leave on a 32-bit stream at the east edge, and an AHB-Lite slave
 holds the configuration and microcode. Each engine is a hardened partition
 (`vdec_engine`, eight 128x64 SRAMs of survivor memory), placed four times in
 the top (`vdec_top`, four 256x32 FIFO SRAMs).
 
-![The routed top of the 1 GHz grade of release 1.6 with its four engines](runs/vdec_top_1ghz_routed.png)
+![The routed top of the 1 GHz grade of release 1.7 with its four engines](runs/vdec_top_1ghz_routed.png)
 
-Release 1.6 adds a 1 GHz speed grade of the block (4.0 Gbit/s), beside the
-900 MHz grade of release 1.5, as a drop-in for it: function, RTL, locked
-testbench, register map, `REVISION` (0x0000_0103), ports, pin places,
-outlines, floorplan, bump plan and power grid are those of release 1.5. The
-grade is built by the same flow from its own constraints and settings, in
-the sign-off levels `vdec_engine_1ghz` and `vdec_top_1ghz`, which build the
-modules `vdec_engine` and `vdec_top` under their own names. The
-specification gives its targets, paths and remedies in
-[doc/specification.rst](doc/specification.rst) (Release 1.6 1 GHz speed
-grade), and [runs/speed_grade.rst](runs/speed_grade.rst) records the grade
-from its first measurement to the release run.
+Release 1.7 mends two defects of the function and two checks, and
+implements and signs off both grades again. An engine now pauses an open
+frame whose input has stopped while a complete frame of its channel waits to
+be traced, so the complete frame's words leave
+([doc/specification.rst](doc/specification.rst), Frames and padding), and
+`CHAN_STATUS` no longer shows a channel idle while its beat waits in the
+input buffer ([doc/interface.rst](doc/interface.rst)). The engine levels'
+sign-off runs the testbench's twelve runs, and both tops hold the
+`fabric_clk` data nets to the 150 ps transition limit that stands in for a
+crosstalk analysis. The engine gains the input `step_idle`, so its pins and
+LEF change; the top's pins, outline, floorplan, bump plan, power grid,
+register map and `REVISION` (0x0000_0103) are those of release 1.6
+([doc/release.rst](doc/release.rst), Release 1.7).
 
-**Status of the 900 MHz grade: signed off, release 1.5 unchanged.**
-`vdec_engine` and `vdec_top` give `SIGNOFF PASS` in the release run of 1.6,
-and their layouts and views are those of release 1.5 byte for byte, so no
-mask of that grade changes.
-
-**Status of the 1 GHz grade: signed off, release 1.6.** `vdec_engine_1ghz`
-and `vdec_top_1ghz` give `SIGNOFF PASS` in the same release run, with
-`signoff/pending` empty, and the own checks of both grades pass. At
-1.000 ns sign-off reads +30.5 ps of setup in the engine and +30.3 ps at the
-top, with +9.9 and +10.2 ps of hold at the fast corner; the block draws
-129.56 mW on the workload. The grade closed without the fallback of a
-slower period, so no estimate of one is given. The 900 MHz grade's routed
-top is pictured in [runs/vdec_top_routed.png](runs/vdec_top_routed.png).
-
-After the release run, `signoff run --release` passed on both levels of the
-grade, the record check included, and `make handoff handoff-readback
-RUN=94` built the 48 views of the four levels, read them back in 18 of 18
-sessions, and found both LEFs of the grade equal to the 900 MHz grade's and
-the 24 views of the 900 MHz grade equal to release 1.5's byte for byte
-([doc/release.rst](doc/release.rst), Release 1.6).
-
-The figures of release 1.6 come from run 94, `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit `f9e57ad` (96
-minutes), which built all four levels from the RTL, signed them off one at
-a time and ran the own checks of each grade. Later commits change only
-documents, run records and the run record's `runs/signoff.csv`, which
-`make signoff` does not use.
-
-Release 1.5 (commit `797e76d`, run 81) widened the top's M8 power straps so
-that sign-off's static drop at the top passes, and signed off both levels.
-Release 1.4 (commit `e2b325f`, run 76) implemented both levels again for
-less power and fewer cells, with every SRAM clocked through its own clock
-gate and a recovery stage after routing. Releases 1.2 and 1.3 (a fix in
-metal only of the top of 1.2, sign-off level `vdec_top_eco2`) are built from
-commit `e6b6f3b`, and releases 1.0 and 1.1 from commit `4606ee6` with the
-locked limits of `vdec_top_eco2` added; their figures come from runs 61 and
-62, 56 and 47. The releases are described in
-[doc/release.rst](doc/release.rst).
+**Status: both grades signed off, release 1.7.** `vdec_engine` and
+`vdec_top` (900 MHz) and `vdec_engine_1ghz` and `vdec_top_1ghz` (1 GHz) give
+`SIGNOFF PASS` in release run 97, with `signoff/pending` empty, and the own
+checks of both grades pass. The figures below come from run 97, `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit
+`69bee24` (74 minutes), which built all four levels from the RTL, signed
+them off one at a time and ran the own checks of each grade. Later commits
+add own testbench cases and documents, which `make signoff` does not use,
+and the run record's `runs/signoff.csv`.
 
 ## Targets and results
 
 Each figure names the run that made it; the runs, their commits and records
-are in [runs/runs.rst](runs/runs.rst), the last ones in
-[runs/speed_grade.rst](runs/speed_grade.rst), [runs/grade_clock.rst](runs/grade_clock.rst), [runs/grade_own_checks.rst](runs/grade_own_checks.rst),
-[runs/upper_grid.rst](runs/upper_grid.rst), [runs/recovery.rst](runs/recovery.rst), [runs/top_census.rst](runs/top_census.rst),
-[runs/fix_1_3.rst](runs/fix_1_3.rst), [runs/respin.rst](runs/respin.rst),
-[runs/eco1.rst](runs/eco1.rst) and [runs/closure.rst](runs/closure.rst).
-Releases 1.0 and 1.1 share the engine, and so do releases 1.2 and 1.3, and releases 1.4 and 1.5. The 900 MHz grade of release 1.6 is release 1.5, built again in run 94 with the same layouts byte for byte and the same sign-off figures.
+are in [runs/runs.rst](runs/runs.rst), release 1.7's in
+[runs/release_1_7.rst](runs/release_1_7.rst). The figures of releases 1.0 to
+1.6 are in [doc/release.rst](doc/release.rst).
 
-| Target | Required | Release 1.6, 1 GHz grade, run 94 | Release 1.5, 900 MHz grade, runs 81 and 94 | Release 1.4, run 76 | Release 1.0, run 47 | Release 1.1, run 56 | Release 1.2, run 61 | Release 1.3, run 62 |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.111 ns (1 GHz grade: 1.000 ns), setup slack >= 0 | +30.5 ps (engine), +30.3 ps (top) at 1.000 ns | +47.4 ps (engine), +55.1 ps (top) | +47.4 ps (engine), +51.2 ps (top); 65.1 and 78.6 ps spent against release 1.2 | +65.1 ps (engine), +96.6 ps (top) | +65.1 ps (engine), +92.8 ps (top) | +112.5 ps (engine), +129.8 ps (top) | +112.5 ps (engine), +130.4 ps (fixed top) |
-| Hold, every corner | >= 0 | +9.9 ps (engine), +10.2 ps (top, fast corner) | +9.4 ps (engine), +8.6 ps (top, fast corner) | +9.4 ps (engine), +5.4 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top, fast corner) | +9.7 ps (engine), +12.3 ps (top) | +16.7 ps (engine), +10.7 ps (top, fast corner) | +16.7 ps (engine), +10.7 ps (fixed top, fast corner) |
-| Throughput, sustained workload | 4 bits per cycle | 4.000 (4.0 Gbit/s) | 4.000 | 4.000 | 4.000 | 4.000, also with channels 1 and 2 in byte order 1 | 4.000, as release 1.1 | 4.000 |
-| Latency, input pins to output pins | <= 1,060 cycles | 1,054 (1.054 us) | 1,054 | 1,054 | 1,054 (16 cells); 812 in the eight-cell build (run 32) | 1,054 | 1,054 | 1,054 |
-| Decoded bits | bit-exact to the model, every standard | the locked bench passes unchanged with `core_clk` at 1.0 ns, all twelve runs | the locked bench of release 1.3 passes unchanged, all twelve runs | the locked bench of release 1.3 passes unchanged, all twelve runs | every bench run passes | every bench run passes, both byte orders | every bench run passes, register writes under core resets of 0.5 ns to 2.5 us included | every bench run passes, `CORE_READY` under core, fabric and nested resets included |
-| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +30.3 ps, hold +10.0 ps; shift +221.6 / +10.0 ps | func setup +18.5 ps, hold +8.8 ps; shift +157.2 / +8.8 ps (run 81); func setup +36.9 ps in run 94, with output budgets referred as sign-off refers them | func setup +39.3 ps, hold +8.0 ps; shift +279.6 / +8.0 ps | func setup +75.0 ps, hold +10.5 ps; shift +358.9 / +10.5 ps | func setup +75.8 ps, hold +10.5 ps; shift +358.1 / +10.5 ps | func setup +90.5 ps, hold +10.8 ps; shift +767.3 / +10.8 ps | func setup +90.5 ps, hold +10.8 ps; shift +730.3 / +10.8 ps |
-| Power, sustained workload | stated | **28.81 mW each engine, 129.56 mW the block** (SRAMs at 1.78 and 1.56 mW) | 25.94 mW each engine (the engine of 1.4), **116.46 mW the block** | **25.94 mW each engine** (SRAMs 12.80 fixed and 5.45 Liberty, logic and clock 7.69), **116.32 mW the block** (engines 103.77, FIFO SRAMs 5.60 fixed and 1.48 Liberty, the top's logic and clock 5.47); aims 30.9 and 139.6 mW met | 41.43 mW each engine, 187.47 mW the block | as release 1.0 | 41.14 mW each engine, 186.18 mW the block | 41.14 mW each engine, 186.19 mW the block |
-| Static IR drop | 0.6% engine + 1.4% top (1 GHz grade: 0.4% + 1.6%), 2% in all | engine 0.155% / 0.181%; top **1.100% / 1.414% by sign-off (passes)**; in all 1.59% on sign-off's figures, 0.79% / 0.77% by the own check | engine 0.16%; top **0.99% / 1.27% by sign-off (passes)**, 0.58% / 0.58% by the own check; in all 1.44% on sign-off's figures | engine 0.16%; top 1.12% / 1.43% by sign-off (VSS **open**, `tool:`), 0.67% by the own check; in all 1.60% on sign-off's figures, met | engine 0.26% / 0.30%; top 1.79% / 2.29% by sign-off (**open**, `tool:`), 1.19% / 1.21% by the own check; in all 1.44% / 1.39% by the own check, 2.04% / 2.59% by sign-off's figures (**open**) | as release 1.0 (**open**) | engine 0.26% / 0.30%; top 1.78% / 2.28% by sign-off (**open**, `tool:`), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check, 2.03% / 2.57% by sign-off's figures (**open**) | as release 1.2: top 1.78% / 2.28% by sign-off (**open**, `tool:`), 1.19% / 1.22% by the own check; in all 1.44% / 1.38% by the own check (**open** on sign-off's figures) |
-| Transition of nets into and over the engines | <= 150 ps (derived in the specification) | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over | 0 pins over (sign-off's electrical check) | 0 pins over |
-| SLVT share | <= 28% of cells | 2.7% (engine), 4.2% (top) | 0.4% (engine), 2.1% (top) | 0.4% (engine), 2.7% (top) | 1.0% (engine), 11.4% (top) | 1.0% (engine), 11.4% (top) | 1.5% (engine), 5.5% (top) | as release 1.2 |
-| Engine utilization | 53% | 52.3%, spares included | 52.7%, the engine of 1.4 | 52.7%, spares included | 52.5% | the engine of 1.0 | 53.2%, spares included | the engine of 1.2 |
-| Outline and pins | frozen at RTL freeze | those of release 1.5; both LEFs equal release 1.5's byte for byte (hand-off check); every pin at its place in the grade's pin table (own check `pin-table-check`) | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`); the top's LEF is 1.4's byte for byte | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`) | 405.648 x 185.760 um (2.18:1), channels 11.83 and 11.88 um; engine 178.254 x 85.860 um | unchanged (sign-off frozen) | unchanged; every pin at its place of release 1.0 (own check `pin-table-check`) | unchanged (sign-off frozen: base layers, ports, pins, pin order, outline) |
-| Cells | requirements' estimate 27,000 per engine, 13,000 top, 121,000 in all; corrected plan 30,093, 17,150 and 137,522 | synthesized 29,190 and 17,320; placed 33,053 per engine, 23,726 top, 155,938 in all | placed 33,880 per engine, **24,119 top (985 more than 1.4, of them 354 hold buffers at one FIFO SRAM)**, 159,639 in all | synthesized 30,169 and 17,273; placed 33,880 per engine (2.3% fewer than release 1.2), **23,134 top (6.8% fewer; aim 23,580)**, 158,654 in all | synthesized 30,093 and 17,150; placed 33,210 per engine (1.10 of the plan), 24,678 top (1.44), 157,518 in all (1.15), within 1.5 times | top synthesized 17,326, placed 24,806 (1.45), 157,646 in all (1.15) | synthesized 30,093 and 17,443; placed 34,662 per engine (1.15), 24,823 top (1.45), 163,471 in all (1.19), spares included | those of release 1.2; no cell added, removed, moved or resized |
-| Spare cells | every design cell within reach of a complete set (specification, Spare cells) | 60 sets per engine, 16.01 um (18 um allowed); 33 sets at the top, 27.62 um (28 um) | 60 sets per engine, 15.98 um (18 um allowed); 33 sets at the top, 27.57 um (28 um) | 60 sets per engine, worst cell 15.98 um from a set (18 um allowed); 33 sets at the top, 27.62 um (28 um) |  |  | 60 sets per engine, worst cell 16.0 um from a set (18 um allowed); 33 sets at the top, 26.3 um (28 um) | sets 25, 28 and 31 used; 1,734 cells near them 100.85 um from a free set (101 um allowed), the rest 26.3 um (28 um) |
-| ECO: cells added, moved, removed; nets rerouted | 1.1: at most 160, 0, 0 and 500 nets; 1.3: 0, 0, 0, none resized, at most 45 nets | no ECO | no ECO | no ECO |  | 128, 0, 0; 275 |  | 0, 0, 0 and none resized; 41 nets rerouted (at most 45), masks M1 to M5 and V1 to V4 |
-| Coverage | 90% of lines and branches | 99.4% / 99.1% (top), 99.0% / 98.2% (engine) | 99.4% / 99.1% (top), 99.0% / 98.2% (engine) | 99.4% / 99.1% (top), 99.0% / 98.2% (engine) | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (ECO top) | 99.8% / 99.5% (top), 99.5% / 98.8% (engine) | 99.8% / 99.5% (fixed top) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.4) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, the survivor proved equivalent by sign-off) | 30 of 30, 20 of 20 (ECO top) | 30 of 30, 20 of 20 (top); 30 of 30, 19 of 20 (engine, as 1.0); 42 mutants of the changed modules, the two real survivors killed by new trials | 30 of 30, 20 of 20 (fixed top) |
+| Target | Required | 900 MHz grade, run 97 | 1 GHz grade, run 97 |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.111 ns (1 GHz grade: 1.000 ns), setup slack >= 0 | +50.0 ps (engine), +55.0 ps (top) | +29.2 ps (engine), +54.3 ps (top) |
+| Hold, every corner | >= 0 | +10.0 ps (engine), +8.4 ps (top), fast corner | +13.3 ps (engine), +8.4 ps (top), fast corner |
+| Throughput, sustained workload | 4 bits per cycle | 4.000 (3.6 Gbit/s) | 4.000 (4.0 Gbit/s) |
+| Latency, input pins to output pins | <= 1,060 cycles | 1,054 measured on the workload; 1,058 by the specification's budget | as the 900 MHz grade |
+| Decoded bits | bit-exact to the model, every standard | the locked testbench passes unchanged, all twelve runs, at both levels | the same with `core_clk` at 1.0 ns |
+| Flat timing, top with the four routed engines | slack >= 0, both modes, slow and fast | func setup +41.8 ps, hold +9.8 ps; shift +369.5 / +9.8 ps | func setup +36.4 ps, hold +8.3 ps; shift +253.1 / +8.3 ps |
+| Power, sustained workload | stated | 25.98 mW each engine, 116.51 mW the block | 28.71 mW each engine, 129.13 mW the block |
+| Static IR drop | 0.6% engine + 1.4% top (1 GHz grade: 0.4% + 1.6%), 2% in all | engine 0.141% / 0.164%, top 0.992% / 1.275% (VDD / VSS, sign-off); 1.44% in all; 0.72% / 0.70% by the own check | engine 0.185% / 0.180%, top 1.096% / 1.411%; 1.60% in all; 0.82% / 0.77% by the own check |
+| Transition of nets into and over the engines | <= 150 ps on the top's data nets of both clocks | 0 pins over, worst 138.9 ps; `fabric_clk` paths +181.9 ps setup and +10.7 ps hold, at most 97.6 ps on them | 0 pins over, worst 124.8 ps; `fabric_clk` paths +232.1 ps and +10.6 ps, at most 80.1 ps on them |
+| SLVT share | <= 28% of cells | 0.5% (engine), 1.4% (top) | 1.0% (engine), 3.7% (top) |
+| Engine utilization | 53% | 53.0%, spares included | 52.5% |
+| Outline and pins | frozen at RTL freeze | 405.648 x 185.760 um; every top pin at its place in the pin table (own check `pin-table-check`); the engine's pins placed anew for `step_idle` | the same, both LEFs equal to the 900 MHz grade's (hand-off check) |
+| Cells | corrected plan 30,093, 17,150 and 137,522 | synthesized 30,722 and 17,682; placed 34,287 per engine, 24,188 top, 161,336 in all | synthesized 29,329 and 17,459; placed 33,203 per engine, 24,176 top, 156,988 in all |
+| Spare cells | a complete set within 18 um (engine) and 28 um (top) of every design cell | 16.04 um and 27.46 um | 16.01 um and 27.68 um |
+| Coverage | 90% of lines and branches | 98.3% / 98.1% (top), 96.4% / 95.7% (engine) | as the 900 MHz grade |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (top); 28 of 30, 16 of 20 (engine); survivors listed below | as the 900 MHz grade |
 
 The cell plan is corrected in [doc/specification.rst](doc/specification.rst)
-(Size): with 16 trellis cells, the only setting that decodes 4 bits per
-cycle, the first synthesis of the frozen RTL gave 30,093 cells an engine and
-17,150 at the top. The locked ceilings of sign-off stand.
+(Size); the locked ceilings of sign-off stand.
 
 ## What is open
 
-Nothing stands in `signoff/pending`: all four levels sign off in run 94,
-`vdec_engine` and `vdec_top` (the 900 MHz grade) and `vdec_engine_1ghz` and
-`vdec_top_1ghz` (the 1 GHz grade).
-
-Weaknesses of release 1.6, listed with the rest in
+Nothing stands in `signoff/pending`: all four levels sign off in run 97.
+Misses and weaknesses of release 1.7, listed with the rest in
 [doc/release.rst](doc/release.rst):
 
-- The FIFO SRAMs' clock branches of the 1 GHz top are set at the slow
-  corner alone. At the fast corner they lead the registers by about 45 ps
-  where the slow corner's lead is about 130 ps, and 62 hold buffers remain
-  on the release's placement (seed 1), on the write data from FIFO control
-  ([runs/grade_clock.rst](runs/grade_clock.rst)).
-- On placement seed 3 of the 1 GHz top with the FIFO SRAMs on the timed tap,
-  the flow read -37.9 ps on the functional scan input `scan_in[14]` to
-  `u_engine3`; with the clock branches that seed read +35.3 ps. The release
-  uses seed 1.
-- The flow's own timing reports still refer output budgets to the early
-  arrival of their reference register, so they read about 38 ps below flat
-  timing and sign-off on the engines' functional scan outputs. Only flat
-  timing was changed to sign-off's reference.
-- The S2 path `u_engine2` `scan_out[3]` to `scan_out[11]` is not among
-  sign-off's reported paths on the grade's top; its slack there is known
-  only to be at least the worst output path's +98.3 ps (run 94).
-- The engine's seeds with the scan budget and no recovery stage were not
-  run; the recovery decision rests on seeds that ran with the stage in.
-- Vt, sizing, placement and RTL remedies were not run, because no path
-  needed them; releases 1.0 to 1.4 were not built again for release 1.6.
-- The ECO own checks `eco-masks-negative`, `eco-wires-negative` and
-  `eco-route-check-negative` were not run for release 1.6; they need the
-  build of release 1.3's fix.
-- The recovery stage of the 900 MHz grade spends setup down to its 40 ps
-  margin for less than 0.1 mW an engine, and the 900 MHz top keeps channel
-  3's FIFO SRAM at its leaf behind 354 hold buffers and its tie pairs about
-  240 um apart (release 1.5, unchanged).
+- Latency when a frame's input does not keep the line rate, three listed
+  misses outside CI (`make bench-pause-latency`): the bits of a frame whose
+  input stops wait out the 16 idle cycles before the pause (1,063 cycles in
+  `pause_merge_end`); a frame that stops with no complete frame waiting
+  stalls, and its taken bits wait for its input (2,547 in
+  `pause_none_waiting`); a source at two thirds of the line rate never idles
+  for 16 cycles, so the earlier frame's words wait for its stalls (1,838 in
+  `pause_slow_source`). Words are bit-exact in all three.
+- A paused frame's bits near the pause are decoded as at an unterminated end
+  and start, so they can differ from those of the same frame sent without a
+  pause. A beat taken within about three cycles of the idle count's end can
+  still meet the pause.
+- Sign-off's coverage and mutants use the locked runs, which never pause a
+  frame: coverage of the engine fell from 99.0% / 98.2% to 96.4% / 95.7%,
+  and six mutants of the pause survived its draw (five in the engine, one at
+  the top). Applied to a copy of the RTL, each fails an own CI run
+  (`bench-pause`, `bench-pause-words`), the one that holds `dec_pause`'s
+  reset value at 0 taken as `dec_pause` held at 0. The engine's other
+  survivor is the reversal-buffer mutant argued equivalent in
+  [doc/verification.rst](doc/verification.rst).
+- A channel whose FIFO is empty takes beats back to back only for a few
+  beats, then one every four cycles while its FIFO writes, and the interface
+  does not state a channel's input rate.
+- `REVISION` still reads 0x0000_0103, so software cannot tell release 1.7
+  from 1.6 by it; the views and the manifest tell them apart.
+- The FIFO SRAMs' clock branches of the 1 GHz top are set at the slow corner
+  alone; other placement seeds than seed 1 were not run for release 1.7, and
+  the flow's own timing reports keep their early-arrival reference for
+  output budgets, so they read below flat timing and sign-off on the
+  engines' functional scan outputs.
+- Vt, sizing and placement remedies were not run, because no path needed
+  them; releases 1.0 to 1.6 were not built again for release 1.7, and the
+  ECO own checks `eco-masks-negative`, `eco-wires-negative` and
+  `eco-route-check-negative` were not run, because they need the build of
+  release 1.3's fix.
 
 ## Building and testing
 
@@ -152,6 +125,8 @@ repository calls them through `tools/tools.mk`.
 | `make bench` | The twelve testbench runs in the simulator |
 | `make bench-gates` | The check of the SRAMs' and puncture programs' clock gates, bound into the twelve runs, and the gate bench |
 | `make bench-eight-cell` | The eight-cell build of the engines, outside sign-off |
+| `make bench-pause bench-engine-pause bench-pause-cases bench-pause-words` | The own runs of paused frames and of a beat held in the input buffer, on the top and on the engine alone in both builds (CI) |
+| `make bench-pause-latency` | The three pause cases that miss the latency bound, outside CI |
 | `make placed-engine placed-top` | Synthesis to detailed placement of each level (`PLACE_SEED=n` draws another placement) |
 | `make final-engine final-top` | Through routing, the recovery stage, fill and GDS |
 | `make signoff` | All four levels (both grades) from a clean checkout to GDS, the sign-off command on each level, one at a time, each grade's engine before its top, and the own checks of each grade (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); earlier releases are built at their own commits (doc/release.rst) |
