@@ -1102,3 +1102,14 @@ reached does not give.
      - -
      - 51 of 51 gates in 16 min 50 s
      - :doc:`release_1_7`
+   * - 99
+     - ffc1813
+     - all
+     - clean-clone .ci/run with the own pause cases and their words check, beside signoff run --release of run 97
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53 of 53 gates in 16 min 21 s
+     - :doc:`release_1_7`

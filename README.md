@@ -35,8 +35,9 @@ checks of both grades pass. The figures below come from run 97, `make
 signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit
 `69bee24` (74 minutes), which built all four levels from the RTL, signed
 them off one at a time and ran the own checks of each grade. Later commits
-add own testbench cases and documents, which `make signoff` does not use,
-and the run record's `runs/signoff.csv`.
+add own testbench cases with their check (`flow/bench_words.py`), documents,
+layout pictures and the run record's `runs/signoff.csv`, none of which
+`make signoff` uses.
 
 ## Targets and results
 
@@ -142,13 +143,14 @@ CI runs the function checks (sign-off's lock, design, bench, coverage and
 mutants, and the model's tests) once, on the RTL and locked testbench that
 both grades share, through the 900 MHz levels' configurations; the grade's
 design descriptions differ from them only in the clock period and the
-settings file. The early sign-off runs on every level, the grade's two
-included, and the grade's engine is synthesized and placed in CI as the
-900 MHz engine is. The bench at 1.0 ns, coverage and mutants of the grade's
-own configurations run in `make signoff` (run 94). A clean-clone `.ci/run`
-of commit `f9e57ad` passed 47 of 47 gates in 19 min 56 s, beside the
-release run (run 95), and one of commit `75bf17b`, which adds only
-documents and run records, in 17 min 7 s alone (run 96).
+settings file. It also runs the own benches of paused frames and held
+beats. The early sign-off runs on every level, the grade's two included,
+and the grade's engine is synthesized and placed in CI as the 900 MHz
+engine is. The bench at 1.0 ns, coverage and mutants of the grade's own
+configurations run in `make signoff` (run 97). A clean-clone `.ci/run` of
+commit `208b20a` passed 51 of 51 gates in 16 min 50 s beside the release
+run (run 98), and one of commit `ffc1813`, with the pause cases' words
+check, 53 of 53 in 16 min 21 s (run 99).
 
 The ECO stages of `flow/eco.mk` (a fix in metal only from patches in `eco/`,
 the method of release 1.3) stay for the next change and refuse to start
@@ -170,5 +172,5 @@ only when the contents of its inputs change.
 - [doc/integration.rst](doc/integration.rst) and
   [doc/kit_setup.rst](doc/kit_setup.rst): notes for chip integration and the
   kit set-up.
-- [doc/release.rst](doc/release.rst): releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, their views and open items.
+- [doc/release.rst](doc/release.rst): releases 1.7 to 1.0, their views, open items and the figures of earlier releases.
 - [runs/runs.rst](runs/runs.rst): the table of runs and their records.
