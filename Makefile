@@ -201,7 +201,7 @@ MODES := func shift
 HANDOFF := $(B)/handoff
 HANDOFF_WORK := $(B)/handoff_work
 HANDOFF_LEVELS := $(LEVELS)
-HANDOFF_RELEASE := 1.6
+HANDOFF_RELEASE := 1.7
 HANDOFF_UNCHANGED := vdec_engine=1.4 vdec_top=1.5
 handoff_cell = $(or $(HANDOFF_CELL_$(1)),$(call module,$(1)))
 # the level whose flow environment writes a level's SDC: its own, or for an
