@@ -74,8 +74,8 @@ the own checks of each grade, in 74 minutes.
    SIGNOFF PASS vdec_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
    own checks of the 1 GHz grade PASS
 
-The lock check had nothing to compare in the release checkout, which holds
-no locked copy beside it, and the record check wrote the figures to
+The lock check had nothing to compare in the release checkout, which then
+had no locked copy beside it, and the record check wrote the figures to
 ``runs/signoff.csv`` without comparing them. Both are judged by the release
 bars below.
 
@@ -132,6 +132,40 @@ from 99.0% and 98.2%, and six mutants of the pause survived sign-off's
 draw, because the locked runs never pause a frame. Each survivor was
 applied to a copy of the RTL and fails an own CI run
 (:doc:`verification`, Paused frames and held beats).
+
+After the release run, ``signoff run --release`` ran once on each level in
+the same checkout, with the ``runs/signoff.csv`` that the release run had
+just recorded, one at a time (16 to 25 minutes each on 8 threads). All four
+passed every release bar, the record check included. The locked copies
+were placed beside the checkout after the first two had run, and a
+lock-only run then passed on ``vdec_engine`` and ``vdec_top``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdec_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vdec_engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vdec_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  lock         3 of 3 items passed, 0 s      (vdec_engine and vdec_top, --only lock)
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff handoff-readback RUN=97`` in the same checkout built the 48
+views of the four levels and the four spare lists. The hand-off list found
+each LEF of the 1 GHz grade equal to the 900 MHz grade's byte for byte
+(``vdec_engine.lef`` ``295bf493...``, ``vdec_top.lef`` ``20898a97...``),
+and the top's LEF is release 1.6's byte for byte. The read-back
+(``runs/handoff_readback.txt``), run at ``69bee24`` with the recorded
+``runs/signoff.csv`` as the one changed file, passed all 18 sessions. The
+manifest (``runs/handoff_manifest.txt``) was written again by ``make
+handoff RUN=97`` in the same checkout at ``07d2129``, with a clean tree; no
+view was built again, and the views kept their 922,856,724 bytes.
+
+.. code-block:: text
+
+   vdec_engine LEF signal pins 149, netlist ports 149, same names and directions: match
+   readback PASS: 18 of 18 sessions
 
 Open items
 ~~~~~~~~~~

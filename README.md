@@ -39,6 +39,13 @@ add own testbench cases with their check (`flow/bench_words.py`), documents,
 layout pictures and the run record's `runs/signoff.csv`, none of which
 `make signoff` uses.
 
+After the release run, `signoff run --release` passed on all four levels,
+the record check included, and `make handoff handoff-readback RUN=97` built
+the 48 views of the four levels, read them back in 18 of 18 sessions, and
+found both LEFs of the 1 GHz grade equal to the 900 MHz grade's and the
+top's LEF equal to release 1.6's byte for byte
+([doc/release.rst](doc/release.rst), Release 1.7).
+
 ## Targets and results
 
 Each figure names the run that made it; the runs, their commits and records
