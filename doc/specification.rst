@@ -501,9 +501,9 @@ but not yet traced, because only further steps move the pointers. So the
 engine pauses an open frame when all of these hold in one cycle: no step is
 ready, ``step_idle`` is 1, and a complete frame (one whose last step has been
 taken) still has its entry. At the pause the steps taken so far end like an
-unterminated frame: the last of them is marked in a new kind of entry end,
-at which the pointers keep the state that they bring from above instead of
-loading state 0, and the engine takes at least six padding steps with every
+unterminated frame: the last of them is marked in the frame's entry as a
+paused end, at which the pointers keep the state that they bring from above
+instead of loading state 0, and the engine takes at least six padding steps with every
 value erased, so that a traceback through them reaches the best state of
 the paused part. It then pads as after a frame's last step, until the next
 step of the frame is ready or every entry is freed. The frame resumes with
@@ -528,7 +528,9 @@ its source went on.
 A frame whose beats come slower than its steps are taken, but never leave
 the channel empty for 16 cycles, is not paused. It stalls its engine in
 every cycle that has no step, and each stall delays an earlier frame's words
-by one cycle, as before the pause existed.
+by one cycle. The model (``schedule_steps`` with ``pauses``) takes each
+pause from the step after which the input stops and, for a stop that ends
+before every entry is free, the padding steps taken.
 
 Padding steps run through the trellis like other steps. Their decoded bits are
 dropped.
