@@ -1113,3 +1113,14 @@ reached does not give.
      - -
      - 53 of 53 gates in 16 min 21 s
      - :doc:`release_1_7`
+   * - 100
+     - 5fb8294
+     - all
+     - clean-clone .ci/run of the release's documents, manifest and read-back, alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53 of 53 gates in 16 min 19 s
+     - :doc:`release_1_7`

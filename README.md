@@ -157,7 +157,9 @@ engine is. The bench at 1.0 ns, coverage and mutants of the grade's own
 configurations run in `make signoff` (run 97). A clean-clone `.ci/run` of
 commit `208b20a` passed 51 of 51 gates in 16 min 50 s beside the release
 run (run 98), and one of commit `ffc1813`, with the pause cases' words
-check, 53 of 53 in 16 min 21 s (run 99).
+check, 53 of 53 in 16 min 21 s (run 99), and one of commit `5fb8294`, which
+adds documents, the manifest and the read-back, 53 of 53 in 16 min 19 s
+(run 100).
 
 The ECO stages of `flow/eco.mk` (a fix in metal only from patches in `eco/`,
 the method of release 1.3) stay for the next change and refuse to start
