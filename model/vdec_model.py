@@ -15,7 +15,6 @@ BLOCK_16_CELLS = 256
 BLOCK_8_CELLS = 128
 CHANNELS = 4
 MARK_ENTRIES = 16
-PAUSE_STEPS = 6
 VALUES_PER_BEAT = 16
 END_MARK = 0xFFFFFFFF
 
@@ -324,16 +323,14 @@ def mark_release(last, block=BLOCK_16_CELLS):
     return (last // block + 4) * block - 1
 
 
-def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MARK_ENTRIES, pauses=None):
+def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MARK_ENTRIES):
     # frames follow each other with no padding unless padding_before says
     # otherwise, or the mark store is full; after the last frame the engine
     # pads to the end of the block period in which the decode pointer traces
-    # its last step. pauses[i] lists where the input of frame i stops: a step
-    # count k, for a stop that lasts until every entry is free, or a pair
-    # (k, n) for a stop that ends after n padding steps (n >= PAUSE_STEPS)
+    # its last step. A stop of a frame's input takes no step, so it does not
+    # appear here.
     steps = []
     releases = []
-    complete = []
     for i, frame_steps in enumerate(frames):
         gap = padding_before[i] if padding_before else 0
         steps.extend(padding_step() for _ in range(gap))
@@ -342,36 +339,8 @@ def schedule_steps(frames, block=BLOCK_16_CELLS, padding_before=None, entries=MA
         while sum(release >= len(steps) for release in releases) >= entries:
             steps.append(padding_step())
 
-        stops = {}
-        for stop in (pauses or {}).get(i, []):
-            k, padding = (stop, None) if isinstance(stop, int) else stop
-            if padding is not None and padding < PAUSE_STEPS:
-                raise ValueError(f"frame {i}: a pause takes at least {PAUSE_STEPS} padding steps")
-            stops[k] = padding
-        start = 0
-        for end in sorted(k for k in stops if 0 < k < len(frame_steps)) + [len(frame_steps)]:
-            steps.extend(replace(step, frame=i) for step in frame_steps[start:end])
-            if end == len(frame_steps):
-                break
-            start = end
-
-            # the open frame pauses only while a complete frame waits
-            if not any(release >= len(steps) for release in complete):
-                continue
-            releases.append(mark_release(len(steps) - 1, block))
-            paused = len(steps)
-            for _ in range(PAUSE_STEPS):
-                steps.append(padding_step())
-            padding = stops[end]
-            while any(release >= len(steps) for release in releases) and (
-                    padding is None or len(steps) - paused < padding):
-                steps.append(padding_step())
-
-            # the rest takes a mark of its own, and keeps the metrics
-            while sum(release >= len(steps) for release in releases) >= entries:
-                steps.append(padding_step())
+        steps.extend(replace(step, frame=i) for step in frame_steps)
         releases.append(mark_release(len(steps) - 1, block))
-        complete.append(releases[-1])
     if not steps:
         return steps
     last = max(i for i, s in enumerate(steps) if s.last)
@@ -511,9 +480,8 @@ class EngineResult:
     words: list
 
 
-def run_engine(frames, labels, terminated, block=BLOCK_16_CELLS, channel=0, padding_before=None, byte_order=0,
-               pauses=None):
-    steps = schedule_steps(frames, block, padding_before, pauses=pauses)
+def run_engine(frames, labels, terminated, block=BLOCK_16_CELLS, channel=0, padding_before=None, byte_order=0):
+    steps = schedule_steps(frames, block, padding_before)
     records = run_trellis(steps, labels, terminated)
     bits, periods = decode_blocks(records, block)
     words = output_words(records, bits, channel, byte_order)
