@@ -33,6 +33,8 @@ class Channel:
     all_at_once: bool = False
     holds: dict = field(default_factory=dict)
     stalls: dict = field(default_factory=dict)
+    paces: dict = field(default_factory=dict)
+    noise: dict = field(default_factory=dict)
     byte_order: int = 0
     config: ChannelConfig = None
 
@@ -354,6 +356,9 @@ def channel_traffic(channel, rng):
     traffic = ChannelTraffic([], [], [], [], [])
     channel_steps = 0
     held = 0
+    factor = 1
+    paced = 0
+    previous = 0
     for number, bits in enumerate(channel.frames):
         held += channel.holds.get(number, 0)
         if channel.terminated:
@@ -362,7 +367,8 @@ def channel_traffic(channel, rng):
         if channel.terminated:
             assert state >> (7 - code.constraint_length) == 0
         sent = puncture(outputs, channel.program)
-        values = soft_values(sent, channel.sigma, rng)
+        amplitude, sigma = channel.noise.get(number, (6.0, channel.sigma))
+        values = soft_values(sent, sigma, rng, amplitude)
         traffic.sent.extend(sent)
         traffic.values.extend(values)
 
@@ -401,6 +407,16 @@ def channel_traffic(channel, rng):
             stall = channel.stalls.get(len(traffic.beats), 0)
             held += stall
             steps_before = channel_steps + held + value_step[b] + (LEAD if stall else 0)
+
+            # a pace stretches the time between beats by its factor from the
+            # beat it names on, and a factor of 0 offers the beats at once
+            if channel.paces:
+                factor = channel.paces.get(len(traffic.beats), factor)
+                paced += (factor - 1) * (channel_steps + value_step[b] - previous)
+                previous = channel_steps + value_step[b]
+                steps_before += round(paced)
+                if traffic.beats:
+                    steps_before = max(steps_before, traffic.beats[-1][0])
             traffic.beats.append((steps_before, Beat(0, 0, b == 0, last, len(chunk), data)))
 
         traffic.steps.append(frame_steps)
@@ -547,36 +563,6 @@ def same_words(a, b):
     return [encode_word(w) for w in a] == [encode_word(w) for w in b]
 
 
-def write_pause_open_frame(folder):
-    # A frame of 600 steps, then a frame of 300 steps whose input stops
-    # after its first beat (8 steps) until the engine has settled. Four
-    # values on both sides of the pause are received inverted, so that the
-    # pause changes bits before and after it and the words tell a paused
-    # frame from one that was not.
-    rng = random.Random(4701)
-    config = pause_config()
-    first = pause_values(rng, 594)
-    second = inverted_values(pause_values(rng, 294), (12, 13, 22, 24))
-    beats = pause_beats(first, 0, 0)
-    beats += pause_beats(second, 0, len(beats))
-    steps = [pause_frame_steps(first, 0, 0), pause_frame_steps(second, len(first) // VALUES_PER_BEAT, 1)]
-    assert [len(s) for s in steps] == [600, 300] and len(beats) == 75 + 38
-
-    result = run_engine(steps, config.labels, True, block_length(16), 0, pauses={1: [8]})
-    alone = run_engine(steps[:1], config.labels, True, block_length(16), 0)
-    assert same_words([w for w in result.words if w.frame == 0], alone.words) and len(alone.words) == 19
-    paused = [w for w in result.words if w.frame == 1 and w.first_step < 608]
-    assert [(w.count, w.last, w.beat) for w in paused] == [(8, False, 75)]
-    before, after = pause_changes_bits(steps, config.labels, block_length(16), 8, {1: [8]})
-    assert before and after
-
-    writes = register_writes(0, config) + [(channel_address(0, CHAN_CFG), chan_cfg_word(config))]
-    write_pause_folder(folder, writes, ("beats.hex", [b.encode() for b in beats] + [END_MARK << 96], 32),
-                       {"words.hex": result.words})
-    print(f"{folder.name}: {len(beats)} beats, {len(result.words)} words, "
-          f"{len(alone.words)} of the first frame, pause at step 608")
-
-
 def write_pause_engine(folder):
     # The engine alone: a frame of 300 steps and the first four steps of the
     # next, for the 16-cell and the 8-cell block. Two values of those four
@@ -614,7 +600,7 @@ def write_pause_engine(folder):
           f"{len(words['words_eight_cell.hex'])} words")
 
 
-def write_pause_held_beat(folder):
+def write_stop_held_beat(folder):
     # one-beat frames of 8 steps on channels 2 and 0
     rng = random.Random(4703)
     config = pause_config()
@@ -638,159 +624,116 @@ def write_pause_held_beat(folder):
 
 
 PAUSE_CASES = {
-    "pause_open_frame": write_pause_open_frame,
     "pause_engine": write_pause_engine,
-    "pause_held_beat": write_pause_held_beat,
+    "stop_held_beat": write_stop_held_beat,
 }
 
 
-# open frames that pause
-# In each channel a complete frame still holds its mark entry when the input
-# of the next frame stops, so the engine pauses that frame. The model takes
-# each stop as a step count k, for a stop that outlasts every entry, or as
-# (k, n), for a stop that ends after n padding steps.
+# stops of a frame's input
+# A complete frame is held to the latency bound while the next frame of its
+# channel comes slowly or stops. The frame that comes late keeps its own
+# early words behind its later steps, past the bound, so the beats after it
+# come at once: they fill the FIFO, the bus is held, and the bench exempts
+# the frames in flight then. The complete frame has left by that time.
+
+STOP_CYCLES = 3000
+STOP_WLAN_LEAD = 3
+BUS_START = 200
+BUS_LEAD_BEATS = 116
 
 
-def pause_gaps(result, frame):
-    # first padding step and resumed step of each pause of a frame
-    numbers = [r.number for r in result.records if r.step.frame == frame]
-    return [(a + 1, b) for a, b in zip(numbers, numbers[1:]) if b != a + 1]
+def beat_total(code, program, bits):
+    values = len(puncture(encode(bits, code)[0], program))
+    return -(-values // VALUES_PER_BEAT)
+
+
+def data_for_values(code, program, values):
+    # data bits of a terminated frame that carries exactly this many values
+    data = next(d for d in range(1, 8 * values)
+                if len(puncture(encode([0] * (d + code.constraint_length - 1), code)[0], program)) >= values)
+    assert len(puncture(encode([0] * (data + code.constraint_length - 1), code)[0], program)) == values
+    return data
 
 
 def stop_cases():
     half = codes.single_segment(codes.STREAM_PUNCTURING["1/2"])
+    seven_eighths = codes.single_segment(codes.STREAM_PUNCTURING["7/8"])
+    wlan = codes.wlan_program("3/4")
+    dab_first, _ = codes.pattern_from_vector(codes.dab_vector(1))
+    dab_light = codes.Program((codes.Segment(dab_first, 8, 0),))
+    quarter = codes.Program((codes.Segment(0xFFFFFFFF, 8, 0),))
     cases = []
 
-    def add(name, seed, cells, stops):
-        # Each stop gives the data bits of the complete frame and of the one
-        # that pauses, the beats of eight steps that it sends before its
-        # input stops, the stall in steps, the model's stop, and the pause
-        # and resume steps that the model must give.
+    # Slow next frame: a complete frame at the line rate, then at once the
+    # next frame with its beats at a fraction of the line rate, a beat every
+    # 23 or 13 cycles, so the channel is never empty for 16 cycles. A third
+    # frame follows at once.
+    def slow(name, seed, c, code, program, lengths, sigma, rate):
         rng = random.Random(seed)
-        channels = {}
-        for c, stop in stops.items():
-            stop_beat = -(-2 * stop["first"] // VALUES_PER_BEAT) + stop["beats"]
-            channels[c] = Channel(codes.CCSDS_HALF, half, False, stream(rng, stop["first"], stop["second"]),
-                                  stop.get("sigma", 3.0), start=stop.get("start", 0),
-                                  stalls={stop_beat: stop["stall"]})
-        pauses = {c: stop["pause"] for c, stop in stops.items()}
-        gaps = {c: stop["gaps"] for c, stop in stops.items()}
-        cases.append((Case(name, seed, channels, cells=cells, cycles_per_step=16 // cells), pauses, gaps))
+        frames = frames_of(rng, code, lengths)
+        first = beat_total(code, program, frames[0])
+        second = beat_total(code, program, frames[1])
+        cases.append(Case(name, seed, {c: Channel(code, program, True, frames, sigma,
+                                                  paces={first + 1: 1 / rate, first + second: 0})}))
 
-    # a frame of 106 steps, then 32 steps and a stop past every release
-    add("pause_long", 21, 16, {
-        0: dict(first=100, second=1500, beats=4, stall=1400, pause=32, gaps=[(138, 1024)]),
-    })
+    slow("stop_slow_dvbs", 41, 1, codes.DVBS, seven_eighths, (1024, 1100, 2100), 2.0, 0.60)
+    slow("stop_slow_ccsds", 42, 3, codes.CCSDS_HALF, half, (1020, 1100, 1300), 3.0, 0.61)
 
-    # The pause's first padding step is the last of a block period, the one
-    # that frees the earlier frame's entry, and the first of a period. A
-    # pause at a block boundary leaves the words of a quiet channel as they
-    # were, so channel 2 is noisier and its bits show the pause.
-    add("pause_block_end", 59, 16, {
-        0: dict(first=217, second=900, beats=4, stall=1500, pause=32, gaps=[(255, 1024)]),
-        1: dict(first=105, second=1500, beats=114, stall=1500, pause=912, gaps=[(1023, 1792)], start=3),
-        2: dict(first=218, second=900, beats=4, stall=1500, pause=32, gaps=[(256, 1024)], start=6, sigma=4.0),
-    })
+    # Next frame stops: its first beat follows the complete frame at once,
+    # and the rest comes 3,000 cycles later. The 802.11 frame follows a short
+    # one that puts the first steps of its blocks late in their beats.
+    def stop(name, seed, c, code, program, frames, sigma):
+        ahead = sum(beat_total(code, program, bits) for bits in frames[:-1])
+        cases.append(Case(name, seed, {c: Channel(code, program, True, frames, sigma,
+                                                  stalls={ahead + 1: STOP_CYCLES}, paces={ahead: 0})}))
 
-    # the paused part ends on step 2047, the last of the survivor memory
-    # map's period of 2,048 steps, and one step earlier
-    add("pause_lap_end", 93, 16, {
-        0: dict(first=2010, second=600, beats=4, stall=1500, pause=32, gaps=[(2048, 2816)], sigma=4.0),
-        3: dict(first=2009, second=600, beats=4, stall=1500, pause=32, gaps=[(2047, 2816)], start=3),
-    })
+    dvbs_data = data_for_values(codes.DVBS, seven_eighths, 2723)
+    rng = random.Random(43)
+    stop("stop_next_dvbs", 43, 0, codes.DVBS, seven_eighths, frames_of(rng, codes.DVBS, (dvbs_data, dvbs_data)), 2.0)
+    rng = random.Random(44)
+    stop("stop_next_wlan", 44, 2, codes.WLAN, wlan,
+         [wlan_frame(rng, n) for n in (STOP_WLAN_LEAD, 2300, 1900)], 2.4)
 
-    add("pause_first_beat", 24, 16, {
-        0: dict(first=100, second=900, beats=1, stall=1500, pause=8, gaps=[(114, 1024)]),
-    })
+    # Noisy stops: after a noise-free frame, a frame of weak and noisy values
+    # whose source stops after its 9th and 12th beats while the first frame
+    # is still in the engine, then a noise-free frame at once.
+    def noisy(name, seed, c, cells, lengths, amplitude, stops):
+        rng = random.Random(seed)
+        frames = frames_of(rng, codes.CCSDS_HALF, lengths)
+        first = beat_total(codes.CCSDS_HALF, half, frames[0])
+        second = beat_total(codes.CCSDS_HALF, half, frames[1])
+        cases.append(Case(name, seed, {c: Channel(
+            codes.CCSDS_HALF, half, True, frames, 0.0,
+            stalls={first + 9: stops[0], first + 12: stops[1]}, paces={first + second: 0},
+            noise={0: (6.0, 0.0), 1: (amplitude, 2.5), 2: (6.0, 0.0)})}, cells=cells, cycles_per_step=16 // cells))
 
-    # Stops that end before the entries are free. The stalled beat comes
-    # stall cycles late and without its lead of 3 cycles, so the engine goes
-    # stall + 3 cycles without a step. The idle count of 16 cycles starts
-    # with the last step and two flops follow it, so the pause is taken in
-    # the 17th of those cycles (the 18th in engines 2 and 3, behind the
-    # spine register). The pause then lasts stall - 13 or stall - 14 padding
-    # steps, and at least 6. Every channel starts 3 cycles or more late and
-    # alone on the bus, so its first beat keeps the lead too.
-    add("pause_short_stop", 25, 16, {
-        0: dict(first=100, second=1500, beats=4, stall=40, pause=(32, 27), gaps=[(138, 165)], start=3),
-        1: dict(first=100, second=1500, beats=4, stall=16, pause=(32, 6), gaps=[(138, 144)], start=5),
-        2: dict(first=100, second=1500, beats=4, stall=60, pause=(32, 46), gaps=[(138, 184)], start=7),
-    })
+    noisy("stop_noisy", 54, 1, 16, (600, 700, 1300), 3.5, (200, 300))
+    noisy("stop_noisy_eight_cell", 46, 2, 8, (600, 700, 1300), 3.5, (200, 300))
 
-    # The paused part ends one step above the first step of block 1, so the
-    # merge pointer of block 1 must keep the state that it brings down
-    # through the erased steps there, or the top of block 0 decodes from
-    # another state.
-    add("pause_merge_end", 29, 16, {
-        0: dict(first=220, second=900, beats=4, stall=1500, pause=32, gaps=[(258, 1280)]),
-    })
+    # Another channel holds the bus: channel a ends a frame at the line rate
+    # and sends the first beat of its next frame in the next cycle. Channel
+    # b runs at rate 1/4 with its FIFO kept about 116 beats ahead of its
+    # engine, and from that cycle on offers a beat in every cycle, so its
+    # FIFO fills within a few cycles and its waiting beat holds the bus. The
+    # rest of channel a's frame follows channel b's last beat.
+    def bus(name, seed, a, b, code, program, frames, sigma, held_steps):
+        ahead = beat_total(code, program, frames[0])
+        first = Channel(code, program, True, frames, sigma, stalls={ahead + 1: 1}, paces={ahead: 0})
+        traffic = channel_traffic(first, random.Random(seed * 16 + a))
+        steps = traffic.beats[ahead][0]
+        lead = 4 * BUS_LEAD_BEATS
+        first.start = BUS_START + (-(BUS_START + lead + steps)) % 4
+        burst = (first.start + lead + steps) // 4
+        rng = random.Random(seed + 1)
+        second = Channel(codes.DAB, quarter, True, frames_of(rng, codes.DAB, (4 * burst + held_steps,)), 3.0,
+                         start=-lead, paces={burst: 0})
+        cases.append(Case(name, seed, {a: first, b: second}))
 
-    # A stop after the earlier frame's entry has been freed: no complete
-    # frame waits, so the open frame stalls and is not paused.
-    add("pause_none_waiting", 30, 16, {
-        0: dict(first=100, second=1500, beats=150, stall=1500, pause=1200, gaps=[]),
-    })
-
-    # Eight cells: blocks of 128 steps, one step every two cycles. The 32
-    # padding steps of the short stop on channel 2 were found in simulation.
-    add("pause_eight_cell", 26, 8, {
-        0: dict(first=100, second=700, beats=4, stall=1500, pause=32, gaps=[(138, 640)]),
-        2: dict(first=100, second=700, beats=4, stall=36, pause=(32, 32), gaps=[(138, 170)], start=3),
-    })
-    add("pause_eight_cell_block_end", 27, 8, {
-        0: dict(first=90, second=700, beats=4, stall=1500, pause=32, gaps=[(128, 512)], sigma=4.0),
-        1: dict(first=89, second=700, beats=4, stall=1500, pause=32, gaps=[(127, 512)], start=3),
-    })
-
-    # A source that is slow but never idle for 16 cycles: beats 17 to 116,
-    # the second frame's 5th to 104th, come 8 cycles late each, so the
-    # engine stalls and never pauses.
-    rng = random.Random(28)
-    slow = Channel(codes.CCSDS_HALF, half, False, stream(rng, 100, 1500), 3.0,
-                   stalls={beat: 8 for beat in range(17, 117)})
-    cases.append((Case("pause_slow_source", 28, {0: slow}), {}, {0: []}))
+    rng = random.Random(47)
+    bus("stop_bus_wlan", 47, 0, 2, codes.WLAN, wlan, [wlan_frame(rng, n) for n in (2000, 1500)], 2.4, 1800)
+    rng = random.Random(48)
+    bus("stop_bus_dab", 48, 1, 3, codes.DAB, dab_light, frames_of(rng, codes.DAB, (2500, 1500)), 2.0, 1800)
     return cases
-
-
-def write_stop_case(case, pauses, gaps, folder):
-    traffic = {}
-    for c, channel in case.channels.items():
-        traffic[c] = channel_traffic(channel, random.Random(case.seed * 16 + c))
-    beats, index = order_beats(case, traffic)
-    block = block_length(case.cells)
-
-    writes = []
-    for c, channel in case.channels.items():
-        writes.extend(register_writes(c, channel.config))
-    for c, channel in case.channels.items():
-        writes.append((channel_address(c, CHAN_CFG), chan_cfg_word(channel.config)))
-
-    # expected words with the pauses, which must differ from those without
-    words = []
-    found = []
-    for c, channel in case.channels.items():
-        frames = traffic[c].steps
-        for frame_steps in frames:
-            for step in frame_steps:
-                step.beat = index[(c, step.beat)]
-        labels = channel.config.labels
-        stop = {1: [pauses[c]]} if c in pauses else None
-        result = run_engine(frames, labels, channel.terminated, block, c, pauses=stop)
-        plain = run_engine(frames, labels, channel.terminated, block, c)
-        assert pause_gaps(result, 1) == gaps[c], f"{case.name} channel {c}: pauses {pause_gaps(result, 1)}"
-        assert same_words(result.words, plain.words) == (not gaps[c]), f"{case.name} channel {c}: same words"
-        words.extend(result.words)
-        found.extend(f"{c}:{pause}-{resume}" for pause, resume in gaps[c])
-    words.sort(key=lambda w: (w.first_step // block, w.channel, w.first_step))
-
-    folder.mkdir(parents=True, exist_ok=True)
-    regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
-    beat_words = [b.encode() for b in beats] + [END_MARK << 96]
-    expect_words = [encode_word(w) for w in words] + [END_MARK << 96]
-    (folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
-    (folder / "beats.hex").write_text(f"{HEADER}\n{hex_lines(beat_words, 32)}\n")
-    (folder / "expect.hex").write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
-    print(f"{case.name}: {len(beats)} beats, {len(words)} words, pauses {' '.join(found) or 'none'}")
 
 
 def main():
@@ -798,9 +741,8 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default all)")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
     args = parser.parse_args()
-    cases = build_cases()
-    stops = stop_cases()
-    known = [c.name for c in cases] + list(PAUSE_CASES) + [case.name for case, _, _ in stops]
+    cases = build_cases() + stop_cases()
+    known = [c.name for c in cases] + list(PAUSE_CASES)
     for name in args.names:
         if name not in known:
             parser.error(f"unknown case {name}")
@@ -810,9 +752,6 @@ def main():
     for name, writer in PAUSE_CASES.items():
         if not args.names or name in args.names:
             writer(Path(args.out) / name)
-    for case, pauses, gaps in stops:
-        if not args.names or case.name in args.names:
-            write_stop_case(case, pauses, gaps, Path(args.out) / case.name)
 
 
 if __name__ == "__main__":
