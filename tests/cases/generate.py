@@ -638,8 +638,6 @@ PAUSE_CASES = {
 
 STOP_CYCLES = 3000
 STOP_WLAN_LEAD = 3
-BUS_START = 200
-BUS_LEAD_BEATS = 116
 
 
 def beat_total(code, program, bits):
@@ -711,28 +709,24 @@ def stop_cases():
     noisy("stop_noisy_eight_cell", 46, 2, 8, (600, 700, 1300), 3.5, (200, 300))
 
     # Another channel holds the bus: channel a ends a frame at the line rate
-    # and sends the first beat of its next frame in the next cycle. Channel
-    # b runs at rate 1/4 with its FIFO kept about 116 beats ahead of its
-    # engine, and from that cycle on offers a beat in every cycle, so its
-    # FIFO fills within a few cycles and its waiting beat holds the bus. The
-    # rest of channel a's frame follows channel b's last beat.
-    def bus(name, seed, a, b, code, program, frames, sigma, held_steps):
+    # and sends the first beat of its next frame in the next cycle. From then
+    # on channel b, at rate 1/4, offers a beat in every cycle. Its FIFO takes
+    # a beat only as fast as the single-port macro allows, so its waiting beat
+    # holds the bus within a few cycles, and for as long as its frame lasts.
+    # The rest of channel a's frame follows channel b's last beat.
+    def bus(name, seed, a, b, code, program, frames, sigma, held_data):
         ahead = beat_total(code, program, frames[0])
         first = Channel(code, program, True, frames, sigma, stalls={ahead + 1: 1}, paces={ahead: 0})
-        traffic = channel_traffic(first, random.Random(seed * 16 + a))
-        steps = traffic.beats[ahead][0]
-        lead = 4 * BUS_LEAD_BEATS
-        first.start = BUS_START + (-(BUS_START + lead + steps)) % 4
-        burst = (first.start + lead + steps) // 4
+        steps = channel_traffic(first, random.Random(seed * 16 + a)).beats[ahead][0]
         rng = random.Random(seed + 1)
-        second = Channel(codes.DAB, quarter, True, frames_of(rng, codes.DAB, (4 * burst + held_steps,)), 3.0,
-                         start=-lead, paces={burst: 0})
+        second = Channel(codes.DAB, quarter, True, frames_of(rng, codes.DAB, (held_data,)), 3.0,
+                         start=steps, paces={0: 0})
         cases.append(Case(name, seed, {a: first, b: second}))
 
     rng = random.Random(47)
-    bus("stop_bus_wlan", 47, 0, 2, codes.WLAN, wlan, [wlan_frame(rng, n) for n in (2000, 1500)], 2.4, 1800)
+    bus("stop_bus_wlan", 47, 0, 2, codes.WLAN, wlan, [wlan_frame(rng, n) for n in (2000, 1500)], 2.4, 2400)
     rng = random.Random(48)
-    bus("stop_bus_dab", 48, 1, 3, codes.DAB, dab_light, frames_of(rng, codes.DAB, (2500, 1500)), 2.0, 1800)
+    bus("stop_bus_dab", 48, 1, 3, codes.DAB, dab_light, frames_of(rng, codes.DAB, (2500, 1500)), 2.0, 2400)
     return cases
 
 
