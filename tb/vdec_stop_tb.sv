@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module vdec_pause_tb;
+module vdec_stop_tb;
   import vdec_tb_pkg::*;
 
   localparam real CORE_PERIOD = 1.111;
@@ -11,15 +11,14 @@ module vdec_pause_tb;
   localparam int MAX_OUT = 4096;
   localparam int MAX_CYCLES = 40000;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
-  localparam logic [31:0] CFG_ENABLED = 32'h0000_005F;
   localparam logic [31:0] CFG_DISABLED = 32'h0000_005E;
 
-  // open frame after a complete one
-  localparam int FIRST_FRAME_BEATS = 75;
-  localparam int FIRST_FRAME_WORDS = 19;
-  localparam int QUIET_CYCLES = 20000;
-  localparam int WORD_BOUND = 1660;
-  localparam int RESUME_LIMIT = 4000;
+  // a complete frame while another channel holds the bus
+  localparam int TRAFFIC_LIMIT = 30000;
+  localparam int TAIL_CYCLES = 300;
+  localparam int HOLD_START_LIMIT = 16;
+  localparam int HOLD_SPAN = 3 * BOUND_LATENCY / 2;
+  localparam int FREE_RUN_LIMIT = 16;
 
   // beat held behind another channel's full FIFO
   localparam int HELD_CHANNEL = 0;
@@ -67,10 +66,11 @@ module vdec_pause_tb;
   logic        irq;
   logic [18:0] scan_out;
 
-  string test_name = "pause";
+  string test_name = "bus_hold";
+  string case_name = "stop_bus_wlan";
   string break_name = "";
   string cases_dir = "tests/cases";
-  int channel = 0;
+  int bound = BOUND_LATENCY;
 
   initial forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
 
@@ -85,20 +85,30 @@ module vdec_pause_tb;
   always @(posedge fabric_clk)
     fabric_cycle <= fabric_cycle + 1;
 
+  // beats from the case source, or from the held_beat test's own driver
+  bit          from_source = 0;
+  logic        source_valid;
+  logic [63:0] source_data;
+  logic [1:0]  source_chan;
+  logic        source_first;
+  logic        source_last;
+  logic [4:0]  source_count;
+  logic        dec_ready;
+
   vdec_top dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .fabric_clk   (fabric_clk),
     .fabric_rst_n (fabric_rst_n),
-    .sym_valid    (sym_valid),
+    .sym_valid    (from_source ? source_valid : sym_valid),
     .sym_ready    (sym_ready),
-    .sym_data     (sym_data),
-    .sym_chan     (sym_chan),
-    .sym_first    (sym_first),
-    .sym_last     (sym_last),
-    .sym_count    (sym_count),
+    .sym_data     (from_source ? source_data : sym_data),
+    .sym_chan     (from_source ? source_chan : sym_chan),
+    .sym_first    (from_source ? source_first : sym_first),
+    .sym_last     (from_source ? source_last : sym_last),
+    .sym_count    (from_source ? source_count : sym_count),
     .dec_valid    (dec_valid),
-    .dec_ready    (1'b1),
+    .dec_ready    (dec_ready),
     .dec_data     (dec_data),
     .dec_chan     (dec_chan),
     .dec_last     (dec_last),
@@ -139,6 +149,29 @@ module vdec_pause_tb;
     .hrdata       (hrdata),
     .hreadyout    (hreadyout),
     .hresp        (hresp)
+  );
+
+  vdec_tb_source u_source (
+    .core_clk  (core_clk),
+    .cycle     (cycle),
+    .sym_ready (sym_ready),
+    .sym_valid (source_valid),
+    .sym_data  (source_data),
+    .sym_chan  (source_chan),
+    .sym_first (source_first),
+    .sym_last  (source_last),
+    .sym_count (source_count)
+  );
+
+  vdec_tb_sink u_sink (
+    .core_clk  (core_clk),
+    .cycle     (cycle),
+    .dec_valid (dec_valid),
+    .dec_ready (dec_ready),
+    .dec_data  (dec_data),
+    .dec_chan  (dec_chan),
+    .dec_last  (dec_last),
+    .dec_count (dec_count)
   );
 
   always @(posedge core_clk)
@@ -183,15 +216,9 @@ module vdec_pause_tb;
       fail($sformatf("%s: case files missing or empty (%0d beats, %0d words)", path, beat_total, expected_total));
   endtask
 
-  // the case programs channel 0, and another channel gets the same words
-  task automatic program_channel(int target);
-    logic [11:0] address;
-    for (int i = 0; reg_words[2 * i] !== END_MARK && 2 * i + 1 < MAX_REG_WORDS; i++) begin
-      address = reg_words[2 * i][11:0];
-      if (address[11:6] == 6'h04 || address[11:6] == 6'h20)
-        address = address + 12'(32'h40 * target);
-      u_ahb.write(address, reg_words[2 * i + 1]);
-    end
+  task automatic program_registers();
+    for (int i = 0; reg_words[2 * i] !== END_MARK && 2 * i + 1 < MAX_REG_WORDS; i++)
+      u_ahb.write(reg_words[2 * i][11:0], reg_words[2 * i + 1]);
   endtask
 
   task automatic power_on_reset();
@@ -308,104 +335,169 @@ module vdec_pause_tb;
       $display("%s: 0x%08h", what, data & mask);
   endtask
 
-  // a frame of 600 steps and the first beat of a frame of 300 steps, whose
-  // input then stops. with disabling set the channel is disabled after that
-  // beat and enabled again once the first frame has left, and the second
-  // frame is completed
-  task automatic open_frame(bit disabling);
-    int first_words;
-    int all_words;
-    int paused_words;
-    int bound;
-    int done_wait;
-    int last_word;
-    int counted_out;
-    logic [31:0] done_mask;
+  // channel a ends a frame at the line rate and sends the first beat of its
+  // next frame, and channel b's waiting beat then holds the bus. channel a
+  // is the case's channel with more than one frame
+  task automatic bus_hold();
+    string path;
+    logic [127:0] entry;
+    int frames [CHANNELS];
+    int lasts [CHANNELS];
+    int chan_a;
+    int chan_b;
+    int traffic_start;
+    int limit;
+    int next_beat;
+    int next_cycle;
+    int hold_first;
+    int hold_last;
+    int held_before;
+    int free_run;
+    int longest_free;
+    int word;
+    int beat;
+    int latency;
+    int worst;
+    int frame_words;
+    logic [31:0] done;
 
-    load_case("pause_open_frame");
     power_on_reset();
-    program_channel(channel);
-    $display("channel %0d programmed, CHAN_CFG 0x%03h", channel, CFG_ENABLED);
+    path = {cases_dir, "/", case_name, "/"};
+    for (int i = 0; i < MAX_REG_WORDS; i++)
+      reg_words[i] = END_MARK;
+    $readmemh({path, "regs.hex"}, reg_words);
+    if (reg_words[0] === END_MARK)
+      fail({path, "regs.hex: no register writes"});
+    u_source.load({path, "beats.hex"});
+    u_sink.load({path, "expect.hex"});
 
-    // paused part of the second frame: the words of its first beat
-    first_words = FIRST_FRAME_WORDS;
-    all_words = expected_total;
-    paused_words = 0;
-    while (first_words + paused_words < all_words && expected[first_words + paused_words][127:96] == FIRST_FRAME_BEATS)
-      paused_words++;
-    if (paused_words == 0 || expected[first_words - 1][72] !== 1'b1)
-      fail("case pause_open_frame: the first frame's words or the paused part are not where expected");
-    if (break_name == "word")
-      expected[disabling ? all_words - 1 : first_words - 1][0] ^= 1'b1;
-    bound = break_name == "bound" ? WORD_BOUND / 2 : WORD_BOUND;
-    counted_out = break_name == "frames_out" ? 2 : 1;
-    done_mask = 32'(1) << (break_name == "frame_done" ? (channel + 1) % CHANNELS : channel);
-
-    // beats 0 to 74, then the next frame's first beat, each offered until taken
-    @(negedge core_clk);
-    for (int i = 0; i <= FIRST_FRAME_BEATS; i++) begin
-      drive_beat(i, channel);
-      while (sym_ready !== 1'b1)
-        @(negedge core_clk);
-      beat_cycle[i] = cycle;
-      @(negedge core_clk);
+    // channels a and b, and the first beat of channel a's second frame
+    for (int c = 0; c < CHANNELS; c++) begin
+      frames[c] = 0;
+      lasts[c] = 0;
     end
-    sym_valid = 0;
-    $display("beats 0 to %0d taken in cycles %0d to %0d, the first frame's last in cycle %0d", FIRST_FRAME_BEATS,
-             beat_cycle[0], beat_cycle[FIRST_FRAME_BEATS], beat_cycle[FIRST_FRAME_BEATS - 1]);
-
-    if (disabling) begin
-      u_ahb.write(chan_reg(channel, CHAN_CFG), CFG_DISABLED);
-      $display("CHAN_CFG 0x%03h written at cycle %0d, the second frame open", CFG_DISABLED, cycle);
+    chan_a = -1;
+    chan_b = -1;
+    next_beat = -1;
+    for (int i = 0; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      if (entry[73]) begin
+        frames[entry[75:74]]++;
+        if (frames[entry[75:74]] == 2 && chan_a < 0) begin
+          chan_a = int'(entry[75:74]);
+          next_beat = i;
+        end
+      end
     end
-
-    while (cycle < beat_cycle[FIRST_FRAME_BEATS] + QUIET_CYCLES)
-      @(negedge core_clk);
-
-    // the first frame alone, and the words of the paused part
-    check_words(channel, 0, 0, first_words - 1, "first frame");
-    check_words(channel, first_words, first_words, first_words + paused_words - 1, "paused part of the second frame");
-    if (channel_words(channel) != first_words + paused_words)
-      fail($sformatf("%0d words of channel %0d left in %0d quiet cycles, expected %0d", channel_words(channel),
-                     channel, QUIET_CYCLES, first_words + paused_words));
-    if (channel_words(channel) != out_total)
-      fail($sformatf("%0d words of other channels", out_total - channel_words(channel)));
-    last_word = channel_word(channel, first_words - 1);
-    if (last_word < 0)
-      fail("latency: the first frame's last word did not leave");
-    else if (out_cycle[last_word] - beat_cycle[FIRST_FRAME_BEATS - 1] > bound)
-      fail($sformatf("latency: the first frame's last word left %0d cycles after its last beat, bound %0d",
-                     out_cycle[last_word] - beat_cycle[FIRST_FRAME_BEATS - 1], bound));
-    else
-      $display("latency: the first frame's last word left %0d cycles after its last beat, bound %0d",
-               out_cycle[last_word] - beat_cycle[FIRST_FRAME_BEATS - 1], bound);
-
-    check_register(ADDR_IRQ_STATUS, done_mask, done_mask | 32'(1) << (4 + channel), "IRQ_STATUS FRAME_DONE and PROTOCOL");
-    check_register(chan_reg(channel, FRAMES_OUT), counted_out, 32'hFFFF, "FRAMES_OUT");
-    check_register(chan_reg(channel, FRAMES_IN), 2, 32'hFFFF, "FRAMES_IN");
-    check_register(chan_reg(channel, CHAN_STATUS), STATUS_FRAME_OPEN, STATUS_FRAME_OPEN, "CHAN_STATUS FRAME_OPEN");
-    if (!disabling)
+    for (int i = 0; i < u_sink.total; i++)
+      if (u_sink.words[i][72])
+        lasts[u_sink.words[i][75:74]]++;
+    for (int c = 0; c < CHANNELS; c++)
+      if (frames[c] > 0 && c != chan_a)
+        chan_b = c;
+    if (chan_a < 0 || chan_b < 0) begin
+      fail($sformatf("%s: no channel with two frames beside another channel", case_name));
       return;
+    end
+    frame_words = 0;
+    while (frame_words < u_sink.expected[chan_a] && !u_sink.words[u_sink.order[chan_a][frame_words]][72])
+      frame_words++;
+    frame_words++;
+    if (break_name == "word")
+      u_sink.words[u_sink.order[chan_a][frame_words - 1]][0] ^= 1'b1;
+    $display("case %s: channel a is %0d (%0d words in its first frame), channel b is %0d", case_name, chan_a,
+             frame_words, chan_b);
 
-    // rest of the second frame
-    u_ahb.write(chan_reg(channel, CHAN_CFG), CFG_ENABLED);
-    $display("CHAN_CFG 0x%03h written at cycle %0d", CFG_ENABLED, cycle);
-    for (int i = FIRST_FRAME_BEATS + 1; i < beat_total; i++)
-      send_beat(i, channel);
-    $display("beats %0d to %0d taken in cycles %0d to %0d", FIRST_FRAME_BEATS + 1, beat_total - 1,
-             beat_cycle[FIRST_FRAME_BEATS + 1], beat_cycle[beat_total - 1]);
-    done_wait = cycle + RESUME_LIMIT;
-    while (channel_words(channel) < all_words && cycle < done_wait)
+    program_registers();
+    u_sink.armed = 1;
+
+    // traffic to the last word
+    from_source = 1;
+    @(negedge core_clk);
+    traffic_start = cycle + 1;
+    u_sink.start();
+    u_source.start(traffic_start);
+    limit = cycle + TRAFFIC_LIMIT;
+    while (!(u_source.done() && u_sink.all_received()) && cycle < limit)
       @(negedge core_clk);
-    repeat (64) @(negedge core_clk);
-    check_words(channel, first_words + paused_words, first_words + paused_words, all_words - 1,
-                "second frame after the pause");
-    if (channel_words(channel) != all_words)
-      fail($sformatf("%0d words of channel %0d in all, expected %0d", channel_words(channel), channel, all_words));
-    check_register(ADDR_IRQ_STATUS, 32'(1) << channel, 32'h11 << channel, "IRQ_STATUS FRAME_DONE and PROTOCOL");
-    check_register(chan_reg(channel, FRAMES_OUT), 2, 32'hFFFF, "FRAMES_OUT");
-    check_register(chan_reg(channel, FRAMES_IN), 2, 32'hFFFF, "FRAMES_IN");
-    check_register(chan_reg(channel, CHAN_STATUS), 0, STATUS_FRAME_OPEN, "CHAN_STATUS FRAME_OPEN");
+    repeat (TAIL_CYCLES) @(negedge core_clk);
+    for (int c = 0; c < CHANNELS; c++)
+      if (u_sink.got[c] != u_sink.expected[c])
+        fail($sformatf("channel %0d: %0d of %0d words left", c, u_sink.got[c], u_sink.expected[c]));
+    if (u_source.next != u_source.total) begin
+      fail($sformatf("%0d of %0d beats taken", u_source.next, u_source.total));
+      return;
+    end
+
+    // The bus must be held from within 16 cycles of channel a's next beat
+    // and never be free for 16 cycles in a row until channel b's traffic
+    // ends, so that channel a's frame waits behind the held bus alone.
+    next_cycle = u_source.accept_cycle[next_beat];
+    held_before = 0;
+    for (int t = traffic_start; t <= next_cycle; t++)
+      held_before += int'(u_source.held[t]);
+    hold_first = -1;
+    hold_last = -1;
+    for (int t = next_cycle + 1; t < cycle; t++)
+      if (u_source.held[t]) begin
+        if (hold_first < 0)
+          hold_first = t;
+        hold_last = t;
+      end
+    free_run = 0;
+    longest_free = 0;
+    for (int t = next_cycle + 1; t <= hold_last; t++) begin
+      free_run = u_source.held[t] ? 0 : free_run + 1;
+      if (free_run > longest_free)
+        longest_free = free_run;
+    end
+    $display("channel a's next beat taken in cycle %0d of the traffic, %0d cycles held before it", next_cycle -
+             traffic_start, held_before);
+    $display("bus held from T+%0d to T+%0d, never free for more than %0d cycles in a row", hold_first - next_cycle,
+             hold_last - next_cycle, longest_free);
+    if (held_before >= HOLD_START_LIMIT)
+      fail($sformatf("the bus was held for %0d cycles before channel a's next beat", held_before));
+    if (hold_first < 0 || hold_first - next_cycle > HOLD_START_LIMIT)
+      fail($sformatf("the bus was not held within %0d cycles of channel a's next beat", HOLD_START_LIMIT));
+    else if (hold_last - hold_first < (break_name == "hold" ? 2 * HOLD_SPAN : HOLD_SPAN))
+      fail($sformatf("the bus was held for a span of only %0d cycles", hold_last - hold_first));
+    if (longest_free >= FREE_RUN_LIMIT)
+      fail($sformatf("the bus was free for %0d cycles in a row while channel b held it", longest_free));
+
+    // latency of channel a's complete frame, word by word
+    worst = 0;
+    word = 0;
+    for (int k = 0; k < frame_words && k < u_sink.got[chan_a]; k++) begin
+      entry = u_sink.words[u_sink.order[chan_a][k]];
+      beat = int'(entry[127:96]);
+      latency = u_sink.word_cycle[chan_a][k] - u_source.accept_cycle[beat];
+      if (latency > worst) begin
+        worst = latency;
+        word = k;
+      end
+    end
+    if (worst > bound)
+      fail($sformatf("latency: word %0d of channel %0d's complete frame left %0d cycles after its beat, bound %0d",
+                     word, chan_a, worst, bound));
+    else
+      $display("latency: channel %0d's complete frame at most %0d cycles (word %0d), bound %0d", chan_a, worst, word,
+               bound);
+
+    // every frame ends complete
+    done = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (frames[c] == 0)
+        continue;
+      done[c] = 1'b1;
+      if (lasts[c] != frames[c])
+        fail($sformatf("%s: channel %0d has %0d frames but %0d last words", case_name, c, frames[c], lasts[c]));
+      check_register(chan_reg(c, FRAMES_IN), frames[c], 32'hFFFF, $sformatf("FRAMES_IN of channel %0d", c));
+      check_register(chan_reg(c, FRAMES_OUT), frames[c] + int'(break_name == "frames" && c == chan_a), 32'hFFFF,
+                     $sformatf("FRAMES_OUT of channel %0d", c));
+      check_register(chan_reg(c, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7,
+                     $sformatf("CHAN_STATUS of channel %0d", c));
+    end
+    check_register(ADDR_IRQ_STATUS, done, 32'hFF, "IRQ_STATUS FRAME_DONE and PROTOCOL");
   endtask
 
   // channel 2 sends one-beat frames until its FIFO holds the bus. the first
@@ -427,9 +519,9 @@ module vdec_pause_tb;
     int word;
     logic [31:0] status;
 
-    load_case("pause_held_beat");
+    load_case("stop_held_beat");
     power_on_reset();
-    program_channel(0);
+    program_registers();
 
     taken = 0;
     low_run = 0;
@@ -537,14 +629,16 @@ module vdec_pause_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("chan=%d", channel));
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("break=%s", break_name));
+    void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("cases=%s", cases_dir));
     if (break_name != "")
       $display("expectation broken on purpose: %s", break_name);
+    if (bound != BOUND_LATENCY)
+      $display("latency bound lowered on purpose to %0d cycles", bound);
     case (test_name)
-      "pause": open_frame(0);
-      "pause_disable": open_frame(1);
+      "bus_hold": bus_hold();
       "held_beat": held_beat();
       default: fail({"unknown test ", test_name});
     endcase
