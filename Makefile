@@ -466,15 +466,72 @@ bench-gates:
 	  --bench-file tb/vdec_gate_tb.sv --top vdec_gate_tb --run ""
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(B)/bench_gates/runs --models $(MODELS) $(GATE_CHECK)
 
-# paused frames, on the top and on the engine alone in both builds, outside
-# sign-off
-PAUSE_OUT := $(B)/tests_pause
-PAUSE_TOP := --bench-file tb/vdec_pause_tb.sv --top vdec_pause_tb
-PAUSE_ENGINE := --bench-file tb/vdec_engine_pause_tb.sv --top vdec_engine_pause_tb
+# stopped frames on the top, outside sign-off: a complete frame while
+# another channel holds the bus, which the sign-off bench exempts, and a beat
+# held in the input buffer
+STOP_OUT := $(B)/tests_stop
+STOP_TOP := --bench-file tb/vdec_stop_tb.sv --top vdec_stop_tb
 
-bench-pause:
-	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/top --models $(MODELS) $(PAUSE_TOP) \
-	  --run "+test=pause +chan=0" --run "+test=pause +chan=3" --run "+test=pause_disable +chan=0" --run "+test=held_beat"
+bench-stop:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_OUT)/top --models $(MODELS) $(STOP_TOP) \
+	  --run "+test=bus_hold +case=stop_bus_wlan" --run "+test=bus_hold +case=stop_bus_dab" --run "+test=held_beat"
+
+# slow, stopped and noisy next frames, in runs of the sign-off bench
+STOP_CASES := stop_slow_dvbs stop_slow_ccsds stop_next_dvbs stop_next_wlan stop_noisy
+
+bench-stop-cases:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_OUT)/cases --models $(MODELS) \
+	  $(foreach name,$(STOP_CASES),--run "+test=standards_a +case=$(name)")
+
+bench-stop-eight-cell:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_OUT)/eight_cell --models $(MODELS) \
+	  --define VDEC_EIGHT_CELL --run "+test=standards_a +case=stop_noisy_eight_cell"
+
+# a run with one expectation broken on purpose must fail, and print each of
+# the given lines: run name, bench arguments, lines
+define stop_negative
+@mkdir -p $(STOP_OUT)/negative
+@log=$(STOP_OUT)/negative/$(1)/run0.log; \
+if $(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_OUT)/negative/$(1) --models $(MODELS) $(2) \
+  > $(STOP_OUT)/negative/$(1).log 2>&1; then \
+  tail -n 3 $$log; echo "$@: $(1) was not caught"; exit 1; \
+fi; \
+for line in $(3); do \
+  if ! grep -q -- "$$line" $$log; then tail -n 5 $$log; echo "$@: $(1) failed without '$$line'"; exit 1; fi; \
+  grep -h -m 1 -- "$$line" $$log; \
+done; \
+echo "$@: $(1) was caught"
+endef
+
+# a copy of a case with the last digit of its first expected word changed
+define changed_case
+@rm -rf $(STOP_OUT)/negative/cases/$(1) && mkdir -p $(STOP_OUT)/negative/cases
+@cp -r tests/cases/$(1) $(STOP_OUT)/negative/cases/$(1)
+@python3 -c "import sys; p = sys.argv[1]; lines = open(p).read().split(chr(10)); i = next(k for k, l in enumerate(lines) if l and not l.startswith('//')); lines[i] = lines[i][:-1] + ('0' if lines[i][-1] != '0' else '1'); open(p, 'w').write(chr(10).join(lines))" \
+  $(STOP_OUT)/negative/cases/$(1)/expect.hex
+endef
+
+bench-stop-negative:
+	$(call stop_negative,bus_word,$(STOP_TOP) --run "+test=bus_hold +case=stop_bus_wlan +break=word",'ERROR.*channel 0 word 63: got data')
+	$(call stop_negative,bus_bound,$(STOP_TOP) --run "+test=bus_hold +case=stop_bus_wlan +bound=1000",'ERROR.*latency: word .* bound 1000')
+	$(call stop_negative,bus_hold,$(STOP_TOP) --run "+test=bus_hold +case=stop_bus_dab +break=hold",'ERROR.*held for a span of only')
+	$(call stop_negative,bus_frames,$(STOP_TOP) --run "+test=bus_hold +case=stop_bus_dab +break=frames",'ERROR.*FRAMES_OUT of channel 1: read')
+	$(call stop_negative,held_status,$(STOP_TOP) --run "+test=held_beat +break=status",'ERROR.*read ENGINE_IDLE 1')
+	$(call stop_negative,held_disable,$(STOP_TOP) --run "+test=held_beat +break=disable",'ERROR.*frame of channel 0: word 1 of 1 did not leave' \
+	  'ERROR.*FRAMES_IN of channel 0: read 0x00000000' 'ERROR.*FRAME_DONE and PROTOCOL of channels 0 and 2: read')
+	$(call stop_negative,held_word,$(STOP_TOP) --run "+test=held_beat +break=word",'ERROR.*frame of channel 0: word 1 is')
+	$(call stop_negative,held_early_beat,$(STOP_TOP) --run "+test=held_beat +break=early_beat",'ERROR.*the bus was held for only' \
+	  'ERROR.*left the input entries before CHAN_STATUS was read')
+	$(call changed_case,stop_next_dvbs)
+	$(call stop_negative,case_word,--run "+test=standards_a +case=stop_next_dvbs +cases=$(STOP_OUT)/negative/cases",'ERROR.*channel 0 word 0: got data')
+	$(call changed_case,stop_noisy_eight_cell)
+	$(call stop_negative,eight_cell_word,--define VDEC_EIGHT_CELL --run "+test=standards_a +case=stop_noisy_eight_cell +cases=$(STOP_OUT)/negative/cases",'ERROR.*channel 2 word 0: got data')
+
+.PHONY: bench-stop bench-stop-cases bench-stop-eight-cell bench-stop-negative
+
+# paused frames on the engine alone in both builds, outside sign-off
+PAUSE_OUT := $(B)/tests_pause
+PAUSE_ENGINE := --bench-file tb/vdec_engine_pause_tb.sv --top vdec_engine_pause_tb
 
 bench-engine-pause:
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/engine --models $(MODELS) $(PAUSE_ENGINE) \
@@ -499,71 +556,12 @@ echo "$@: $(2) was caught"
 endef
 
 bench-pause-negative:
-	$(call pause_negative,TOP,pause_word,--run "+test=pause +chan=0 +break=word",'ERROR.*first frame: word 19 is')
-	$(call pause_negative,TOP,pause_bound,--run "+test=pause +chan=0 +break=bound",'ERROR.*latency: .* bound 830')
-	$(call pause_negative,TOP,pause_frame_done,--run "+test=pause +chan=0 +break=frame_done",'ERROR.*IRQ_STATUS FRAME_DONE')
-	$(call pause_negative,TOP,pause_frames_out,--run "+test=pause +chan=0 +break=frames_out",'ERROR.*FRAMES_OUT: read')
-	$(call pause_negative,TOP,pause_disable_word,--run "+test=pause_disable +chan=0 +break=word",'ERROR.*second frame after the pause: word 10 is')
-	$(call pause_negative,TOP,held_status,--run "+test=held_beat +break=status",'ERROR.*read ENGINE_IDLE 1')
-	$(call pause_negative,TOP,held_disable,--run "+test=held_beat +break=disable",'ERROR.*frame of channel 0: word 1 of 1 did not leave' \
-	  'ERROR.*FRAMES_IN of channel 0: read 0x00000000' 'ERROR.*FRAME_DONE and PROTOCOL of channels 0 and 2: read')
-	$(call pause_negative,TOP,held_word,--run "+test=held_beat +break=word",'ERROR.*frame of channel 0: word 1 is')
-	$(call pause_negative,TOP,held_early_beat,--run "+test=held_beat +break=early_beat",'ERROR.*the bus was held for only' \
-	  'ERROR.*left the input entries before CHAN_STATUS was read')
 	$(call pause_negative,ENGINE,engine_word,--run "+test=pause +break=word",'ERROR.*word 10 is')
 	$(call pause_negative,ENGINE,engine_bound,--run "+test=pause +break=bound",'ERROR.*latency: .* bound 830')
 	$(call pause_negative,ENGINE,engine_eight_cell_bound,--define VDEC_EIGHT_CELL --run "+test=pause +break=bound",'ERROR.*latency: .* bound 399')
 	$(call pause_negative,ENGINE,engine_stall,--run "+test=stall +break=stall",'ERROR.*words left in the 4000 cycles of the stall')
 
-.PHONY: bench-pause bench-engine-pause bench-pause-negative
-
-# cases of open frames that pause, in runs of the sign-off bench
-PAUSE_CASES := pause_long pause_block_end pause_lap_end pause_first_beat pause_short_stop
-PAUSE_EIGHT_CELL_CASES := pause_eight_cell pause_eight_cell_block_end
-
-bench-pause-cases:
-	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/cases/full_rate --models $(MODELS) \
-	  $(foreach name,$(PAUSE_CASES),--run "+test=standards_a +case=$(name)")
-	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/cases/eight_cell --models $(MODELS) \
-	  --define VDEC_EIGHT_CELL $(foreach name,$(PAUSE_EIGHT_CELL_CASES),--run "+test=standards_a +case=$(name)")
-
-.PHONY: bench-pause-cases
-
-# Cases whose words are right but whose latency misses the bound by design:
-# the paused part ending one step above a block's first step, whose bits wait
-# for the 16 idle cycles before the pause (1,063 cycles), and a stop with no
-# complete frame waiting, which stalls its frame (2,547). The gate runs the
-# bench and passes when every word matches and only latency is reported.
-PAUSE_WORD_CASES := pause_merge_end pause_none_waiting
-BENCH_WORDS := python3 flow/bench_words.py
-
-bench-pause-words:
-	@mkdir -p $(PAUSE_OUT)
-	@$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/words --models $(MODELS) \
-	  $(foreach name,$(PAUSE_WORD_CASES),--run "+test=standards_a +case=$(name)") > $(PAUSE_OUT)/words.log 2>&1 || true
-	@run=0; for name in $(PAUSE_WORD_CASES); do \
-	  $(BENCH_WORDS) --log $(PAUSE_OUT)/words/run$$run.log --case tests/cases/$$name || exit 1; run=$$((run + 1)); \
-	done
-
-# one expected word changed must fail the words check
-bench-pause-words-negative:
-	@rm -rf $(PAUSE_OUT)/words_negative && mkdir -p $(PAUSE_OUT)/words_negative
-	@cp -r tests/cases/pause_merge_end $(PAUSE_OUT)/words_negative/case
-	@python3 -c "import sys; p = sys.argv[1]; lines = open(p).read().split(chr(10)); i = next(k for k, l in enumerate(lines) if l and not l.startswith('//')); lines[i] = lines[i][:-1] + ('0' if lines[i][-1] != '0' else '1'); open(p, 'w').write(chr(10).join(lines))" \
-	  $(PAUSE_OUT)/words_negative/case/expect.hex
-	@$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/words_negative/run --models $(MODELS) \
-	  --run "+test=standards_a +case=../../$(PAUSE_OUT)/words_negative/case" > $(PAUSE_OUT)/words_negative.log 2>&1 || true
-	$(call expect_failure,$(BENCH_WORDS) --log $(PAUSE_OUT)/words_negative/run/run0.log --case $(PAUSE_OUT)/words_negative/case,a changed word)
-
-# The same cases held to the latency bound, with a source slower than the
-# line rate that never leaves its channel empty for 16 cycles and so is not
-# paused: the earlier frame's words wait for its stalls (1,838 cycles). Listed
-# misses, outside CI.
-bench-pause-latency:
-	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/latency --models $(MODELS) \
-	  $(foreach name,pause_slow_source $(PAUSE_WORD_CASES),--run "+test=standards_a +case=$(name)")
-
-.PHONY: bench-pause-words bench-pause-words-negative bench-pause-latency
+.PHONY: bench-engine-pause bench-pause-negative
 
 signoff-bench-%:
 	signoff run -j $(THREADS) signoff/$*.toml --only lock,design,bench --out $(B)/signoff/$*.bench
@@ -662,8 +660,8 @@ FLOORPLAN_CHECK ?= flow/check_floorplan.py
 TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vdec_top \
   signoff-coverage-vdec_engine signoff-coverage-vdec_top \
   signoff-mutants-vdec_engine signoff-mutants-vdec_top \
-  bench bench-gates bench-pause bench-engine-pause bench-pause-negative bench-pause-cases \
-  bench-pause-words bench-pause-words-negative \
+  bench bench-gates bench-stop bench-stop-cases bench-stop-eight-cell bench-stop-negative \
+  bench-engine-pause bench-pause-negative \
   synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
   signoff-early-engine signoff-early-top floorplan-check spare-check-engine spare-check-negative spare-used-negative \
