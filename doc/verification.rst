@@ -731,12 +731,21 @@ position 13 while the other engines end blocks (R14).
 Verilator cannot build them, because it takes no ``defparam`` on an instance
 two levels down.
 
-Paused frames and held beats
-----------------------------
+Stopped frames and held beats
+-----------------------------
 
-The locked runs never pause a frame, so the pause (:doc:`specification`,
-Frames and padding) and ``ENGINE_IDLE`` with a beat in the input buffer are
-checked by own benches, in CI, each against the model with its pauses.
+A frame whose input stops or comes slower than its steps stalls its engine,
+and the complete frames before it must still leave within the latency bound
+(:doc:`specification`, Frames and padding). The cases below hold such a
+complete frame to the bound and compare every word with the model, which
+takes no stop, so a stop that changed a frame's decoded bits or its split
+into words fails on a word.
+
+The frame that comes late cannot meet the bound itself, because its early
+bits wait for its later steps. Each case therefore follows it at once with
+beats that fill the channel's FIFO, so that the bus is held and the
+sign-off bench exempts the frames in flight at that time (see What every
+case run checks). The complete frame under test has left by then.
 
 .. list-table::
    :header-rows: 1
@@ -744,88 +753,71 @@ checked by own benches, in CI, each against the model with its pauses.
 
    * - Target and runs
      - Checks
-   * - ``bench-pause`` (``tb/vdec_pause_tb.sv``): ``pause`` on channels 0
-       and 3, ``pause_disable``, ``held_beat``
-     - A terminated 600-step CCSDS frame in 75 beats, then the first beat of
-       the next frame and no more beats for 20,000 cycles: the first
-       frame's 19 words equal the model's and the last leaves within 1,660
-       cycles of its last beat, ``FRAME_DONE`` is set and ``FRAMES_OUT``
-       counts 1. With ``ENABLE`` cleared after that beat and set again
-       later, the rest of the second frame follows and its words equal the
-       model's with the pause. ``held_beat``: channel 2's one-beat frames
-       fill its FIFO until its beat holds the bus, a one-beat frame of
-       channel 0 is taken behind it, and ``CHAN_STATUS`` of channel 0 must
-       not read idle with no open frame. A driver that waits for idle
-       before clearing ``ENABLE`` gets its word, ``FRAMES_IN`` counts it and
-       ``PROTOCOL`` stays clear.
-   * - ``bench-engine-pause`` (``tb/vdec_engine_pause_tb.sv``), 16 and 8
-       cells: ``pause``, ``stall``
-     - The engine alone: a terminated 300-step frame and four steps of the
-       next, then ``step_idle`` at 1. The first frame's words leave within
-       the bound (16 cells 1,660 cycles; 8 cells 799). With ``step_idle``
-       held at 0 for 4,000 cycles no word leaves, and they leave once it
-       rises.
-   * - ``bench-pause-cases``: the locked bench on ``pause_long``,
-       ``pause_block_end``, ``pause_lap_end``, ``pause_first_beat``,
-       ``pause_short_stop``, and with eight cells ``pause_eight_cell`` and
-       ``pause_eight_cell_block_end``
-     - Paused parts that end at steps 255, 256, 1023, 2047 and 2048, a
-       pause after one beat, stops that end after 6, 27 and 46 padding
-       steps, each bit-exact to the model and within the latency bound.
-   * - ``bench-pause-negative``
-     - Each check of the first two targets broken once on purpose, and seen
-       to fail.
-   * - ``bench-pause-words``: the locked bench on ``pause_merge_end`` and
-       ``pause_none_waiting``
-     - Words bit-exact to the model, latency apart (below).
+   * - ``bench-stop-cases``: the locked bench with ``+test=standards_a`` on
+       ``stop_slow_dvbs``, ``stop_slow_ccsds``, ``stop_next_dvbs``,
+       ``stop_next_wlan`` and ``stop_noisy``
+     - A terminated frame at the line rate, then at once the next frame of
+       its channel. In the ``slow`` cases the next frame's beats come at 0.60
+       (DVB-S rate 7/8) or 0.61 (CCSDS rate 1/2) of the line rate and never
+       leave the channel empty for 16 cycles. In the ``next`` cases (DVB-S
+       rate 7/8 with 2,723 values, 802.11 rate 3/4 behind a short frame that
+       puts its block starts late in their beats) the next frame sends one
+       beat and the rest 3,000 cycles later. ``stop_noisy`` sends a
+       noise-free frame and then a frame of soft values at 7.5 plus or minus
+       3.5 with noise of sigma 2.5, whose source stops for 200 and 300
+       cycles after its 9th and 12th beats.
+   * - ``bench-stop-eight-cell``: the same on ``stop_noisy_eight_cell`` with
+       eight cells
+     - As ``stop_noisy``.
+   * - ``bench-stop`` (``tb/vdec_stop_tb.sv``): ``bus_hold`` on
+       ``stop_bus_wlan`` and ``stop_bus_dab``, ``held_beat``
+     - ``bus_hold``: channel a (802.11 rate 3/4, or DAB at PI 1) ends a
+       frame at the line rate and sends the first beat of its next frame in
+       the next cycle. Channel b, at rate 1/4, then offers a beat in every
+       cycle, and its waiting beat holds the bus for about 2,700 cycles.
+       The sign-off bench exempts every frame of this case, so this bench
+       holds each word of channel a's complete frame to 1,060 cycles from
+       its beat (``+bound=N`` lowers the bound). Every word equals the
+       model's, the bus is held from within 16 cycles of channel a's beat
+       and never free for 16 cycles until channel b's last beat, and every
+       frame ends complete in ``FRAMES_IN``, ``FRAMES_OUT``,
+       ``CHAN_STATUS`` and ``IRQ_STATUS``. ``held_beat``: channel 2's
+       one-beat frames fill its FIFO until its beat holds the bus, a
+       one-beat frame of channel 0 is taken behind it, and ``CHAN_STATUS``
+       of channel 0 must not read idle with no open frame. A driver that
+       waits for idle before clearing ``ENABLE`` gets its word,
+       ``FRAMES_IN`` counts it and ``PROTOCOL`` stays clear.
+   * - ``bench-stop-negative``
+     - Each check of ``bench-stop`` broken once on purpose (a changed word,
+       a bound of 1,000 cycles, a longer hold, one more frame, and the four
+       checks of ``held_beat``), and a changed expected word in a copy of
+       ``stop_next_dvbs`` and of ``stop_noisy_eight_cell``, each seen to
+       fail.
 
-Every run of ``bench-pause`` and ``bench-engine-pause`` fails on the RTL of
-release 1.6 (commit ``f9e57ad``, with the engine's ``step_idle`` left
-unconnected): the first frame's words never leave, and ``ENGINE_IDLE`` reads
-1 at T+31 while the beat waits, after which the beat is discarded.
-
-``bench-pause-words`` runs two cases whose words are right but whose
-latency misses the bound by design, and passes when every word matches the
-model and the bench reports nothing but latency (``flow/bench_words.py``;
-``bench-pause-words-negative`` changes one expected word and sees the check
-fail). ``pause_merge_end`` ends the paused part one step above the first step
-of block 1, where the merge pointer must keep the state that it brings down
-through the erased steps; its paused bits wait out the 16 idle cycles and
-leave after 1,063 cycles. ``pause_none_waiting`` stops a frame after the
-earlier frame's entry has been freed, where no pause may happen; the stalled
-frame's bits wait for its input and leave after 2,547 cycles.
-
-``bench-pause-latency`` holds those two cases and ``pause_slow_source`` to
-the bench's latency bound. ``pause_slow_source`` sends the second frame's
-beats at two thirds of the line rate without leaving the channel empty for
-16 cycles, so it is not paused and the earlier frame's words wait for its
-stalls (1,838 cycles for the earlier frame, 1,743 for the slow one). All
-three fail on latency. They are listed misses and stay outside CI.
-
-Sign-off's mutants in release run 97 drew six mutants of the pause
-that the locked runs leave alive, the same draw in both grades. Each was
-applied to a copy of the RTL, all four engines at once, and run through the
-own targets:
+All runs but ``held_beat`` fail on the RTL of release 1.7, whose engine
+pauses an open frame after 16 idle cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 30 70
 
-   * - Mutant
-     - Caught by
-   * - ``merge_last_hit`` with ``last_paused`` inverted (engine)
-     - ``bench-pause-words`` (``pause_merge_end``, word 8)
-   * - ``done_ends`` cleared to 2 (engine)
-     - ``bench-pause-words`` (``pause_none_waiting``, word 41)
-   * - ``done_ends`` cleared at every step (engine)
-     - ``bench-pause-words`` (``pause_none_waiting``, word 41)
-   * - ``paused`` cleared at every step (engine)
-     - ``bench-pause`` and ``bench-pause-cases``
-   * - ``dec_pause`` held at 0 (top, ``u_engine3``)
-     - ``bench-pause`` (channel 3)
-   * - ``dec_pause``'s value in the reset branch held at 0 (engine)
-     - Equivalent where it is the reset value itself, which is 0; read as
-       ``dec_pause`` held at 0, caught by ``bench-pause``
+   * - Case
+     - Release 1.7
+   * - ``stop_slow_dvbs``, ``stop_slow_ccsds``
+     - The complete frame's words wait for the slow frame's steps: 1,712
+       and 1,688 cycles.
+   * - ``stop_next_dvbs``, ``stop_next_wlan``
+     - 1,067 and 1,069 cycles, against 1,053 and 1,052 when the next frame
+       does not stop. The paused part of the next frame leaves as words of
+       its own.
+   * - ``stop_noisy``, ``stop_noisy_eight_cell``
+     - The pauses change 17 and 5 decoded bits of the noisy frame, and its
+       words split at the pauses.
+   * - ``stop_bus_wlan``, ``stop_bus_dab``
+     - Channel a's complete frame waits for the bus: 3,437 and 3,423 cycles.
+
+The cases were made so that the same traffic without the stops keeps every
+frame within 1,053 cycles (790 with eight cells) on that RTL.
 
 Results
 -------
