@@ -35,7 +35,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # drivers and loads
-set spine_inputs [get_ports {rst_n step_valid step_sym* step_erase* step_first step_last step_idle out_ready cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set spine_inputs [get_ports {rst_n step_valid step_sym* step_erase* step_first step_last out_ready cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set spine_outputs [get_ports {step_ready out_valid out_data* out_count* out_last cfg_rdata* stat_*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 $spine_outputs

@@ -10,7 +10,6 @@ module vdec_engine #(
   input  logic [3:0]  step_erase,
   input  logic        step_first,
   input  logic        step_last,
-  input  logic        step_idle,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -66,15 +65,6 @@ module vdec_engine #(
   logic                       take_step;
   logic                       take_padding;
   logic                       take;
-  logic [3:0][4:0]            done_ends;
-  logic [4:0]                 done_pending;
-  logic                       paused;
-  logic [2:0]                 pause_steps;
-  logic                       pause_short;
-  logic                       pause_start;
-  logic                       resume;
-  logic                       source_idle;
-  logic [1:0]                 last_block;
   logic [2:0]                 in_flight;
 
   logic                       cfg_valid_reg;
@@ -90,19 +80,24 @@ module vdec_engine #(
   logic [63:0]                dec_word;
   logic                       dec_first;
   logic                       dec_last;
-  logic                       dec_pause;
   logic                       dec_padding;
 
+  logic                       take_clear;
+  logic                       take_wait;
   logic                       merge_valid;
-  logic                       decode_valid;
   logic [63:0]                merge_word;
-  logic [63:0]                decode_word;
   logic                       merge_last;
+  logic                       merge_start;
+  logic                       merge_end;
+  logic                       merge_parity;
+  logic                       decode_valid;
+  logic [63:0]                decode_word;
   logic                       decode_first;
   logic                       decode_last;
-  logic                       decode_paused;
   logic                       decode_top_frame;
-  logic                       block_start;
+  logic                       decode_mute;
+  logic                       decode_start;
+  logic                       decode_parity;
   logic                       block_end;
   logic [BLOCK_BITS-1:0]      decode_offset;
   logic                       memory_busy;
@@ -127,14 +122,6 @@ module vdec_engine #(
   always_ff @(posedge core_clk) begin
     if (step_valid && step_ready) begin
       entry <= {step_sym, step_erase, step_first, step_last};
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      source_idle <= 1'b0;
-    end else begin
-      source_idle <= step_idle;
     end
   end
 
@@ -181,21 +168,13 @@ module vdec_engine #(
   assign starts_frame = head_first || !in_frame;
   assign admit = head_valid && (!starts_frame || !frames[4]);
 
-  // a new block period waits until the buffer it fills has emptied
-  assign step_allowed = !cadence_hold && !(period_first && buffer_busy[block[0]]);
-  assign take_step = step_allowed && admit && !pause_short;
+  // a new block waits until the decode pointer keeps up with it
+  assign step_allowed = !cadence_hold && !(period_first && !take_clear);
+  assign take_step = step_allowed && admit;
   // A first step waits while the mark store is full, and the engine pads
   // meanwhile, because only further steps let the decode pointer free marks.
-  // An open frame whose source has gone idle pauses while a complete frame
-  // waits to be traced: its steps so far end like an unterminated frame, six
-  // or more erased padding steps follow, and the frame resumes from equal
-  // metrics.
-  assign pause_start = step_allowed && in_frame && !head_valid && source_idle && done_pending != '0;
-  assign pause_short = paused && pause_steps != 3'd6;
-  assign take_padding = step_allowed && ((!admit && !in_frame && frames != '0) || pause_start || pause_short);
+  assign take_padding = step_allowed && !admit && !in_frame && frames != '0;
   assign take = take_step || take_padding;
-  assign resume = paused && !head_first;
-  assign last_block = period_first ? block - 2'd1 : block;
 
   // Frames whose last step lies in block b leave the count with the last
   // step of block period b+3, when the decode pointer has traced them.
@@ -214,8 +193,6 @@ module vdec_engine #(
       end
       if (take_step) begin
         in_frame <= !head_last;
-      end else if (pause_start) begin
-        in_frame <= 1'b0;
       end
       if (take_step && starts_frame) begin
         frames <= frames_after + 1'b1;
@@ -227,37 +204,6 @@ module vdec_engine #(
       end
       if (take_step && head_last) begin
         frame_ends[block] <= frame_ends[block] + 1'b1;
-      end
-      if (pause_start) begin
-        frame_ends[last_block] <= frame_ends[last_block] + 1'b1;
-      end
-    end
-  end
-
-  // complete frames not yet traced, and the pause
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      done_ends <= '0;
-      done_pending <= '0;
-      paused <= 1'b0;
-      pause_steps <= '0;
-    end else begin
-      if (take) begin
-        done_pending <= done_pending - (period_last ? done_ends[block + 2'd1] : 5'd0) + 5'(take_step && head_last);
-      end
-      if (take && period_last) begin
-        done_ends[block + 2'd1] <= '0;
-      end
-      if (take_step && head_last) begin
-        done_ends[block] <= done_ends[block] + 1'b1;
-      end
-      if (pause_start) begin
-        paused <= 1'b1;
-        pause_steps <= 3'd1;
-      end else if (take_step) begin
-        paused <= 1'b0;
-      end else if (pause_short && take_padding) begin
-        pause_steps <= pause_steps + 1'b1;
       end
     end
   end
@@ -273,6 +219,15 @@ module vdec_engine #(
     end
   end else begin : full_rate
     assign cadence_hold = 1'b0;
+  end
+
+  // an open frame waits for its next step
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      take_wait <= 1'b0;
+    end else begin
+      take_wait <= in_frame && !head_valid;
+    end
   end
 
   // steps between acceptance and the survivor memory
@@ -341,9 +296,7 @@ module vdec_engine #(
     .in_sym     (take_step ? head_sym : 16'd0),
     .in_erase   (take_step ? head_erase : 4'hf),
     .in_first   (take_step && starts_frame),
-    .in_resume  (take_step && resume),
     .in_last    (take_step && head_last),
-    .in_pause   (pause_start),
     .in_padding (take_padding),
     .terminated (terminated),
     .mcode_write(mcode_write),
@@ -354,7 +307,6 @@ module vdec_engine #(
     .dec_word   (dec_word),
     .dec_first  (dec_first),
     .dec_last   (dec_last),
-    .dec_pause  (dec_pause),
     .dec_padding(dec_padding)
   );
 
@@ -370,20 +322,27 @@ module vdec_engine #(
     .write_word      (dec_word),
     .write_first     (dec_first),
     .write_last      (dec_last),
-    .write_pause     (dec_pause),
     .write_padding   (dec_padding),
+    .take_block      (block),
+    .take_wait       (take_wait),
+    .take_clear      (take_clear),
     .merge_valid     (merge_valid),
-    .decode_valid    (decode_valid),
     .merge_word      (merge_word),
-    .decode_word     (decode_word),
     .merge_last      (merge_last),
+    .merge_start     (merge_start),
+    .merge_end       (merge_end),
+    .merge_parity    (merge_parity),
+    .decode_valid    (decode_valid),
+    .decode_word     (decode_word),
     .decode_first    (decode_first),
     .decode_last     (decode_last),
-    .decode_paused   (decode_paused),
     .decode_top_frame(decode_top_frame),
-    .block_start     (block_start),
+    .decode_mute     (decode_mute),
+    .decode_start    (decode_start),
+    .decode_parity   (decode_parity),
     .block_end       (block_end),
     .decode_offset   (decode_offset),
+    .buffer_busy     (buffer_busy),
     .busy            (memory_busy)
   );
 
@@ -391,15 +350,19 @@ module vdec_engine #(
     .core_clk        (core_clk),
     .rst_n           (reset_n),
     .merge_valid     (merge_valid),
-    .decode_valid    (decode_valid),
     .merge_word      (merge_word),
-    .decode_word     (decode_word),
     .merge_last      (merge_last),
+    .merge_start     (merge_start),
+    .merge_end       (merge_end),
+    .merge_parity    (merge_parity),
+    .decode_valid    (decode_valid),
+    .decode_word     (decode_word),
     .decode_first    (decode_first),
     .decode_last     (decode_last),
-    .decode_paused   (decode_paused),
     .decode_top_frame(decode_top_frame),
-    .block_start     (block_start),
+    .decode_mute     (decode_mute),
+    .decode_start    (decode_start),
+    .decode_parity   (decode_parity),
     .code            (code)
   );
 
@@ -428,7 +391,7 @@ module vdec_engine #(
     if (!reset_n) begin
       stat_idle <= 1'b1;
     end else begin
-      stat_idle <= !entry_valid && queue_count == 2'd0 && !in_frame && !paused && frames == '0 && in_flight == '0
+      stat_idle <= !entry_valid && queue_count == 2'd0 && !in_frame && frames == '0 && in_flight == '0
                    && !memory_busy && output_idle;
     end
   end

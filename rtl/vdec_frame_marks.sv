@@ -1,6 +1,5 @@
 module vdec_frame_marks #(
-  parameter int BLOCK_BITS = 8,
-  parameter int STEP_CYCLES = 1
+  parameter int BLOCK_BITS = 8
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
@@ -9,15 +8,16 @@ module vdec_frame_marks #(
   input  logic [10:0] write_step,
   input  logic        write_first,
   input  logic        write_last,
-  input  logic        write_pause,
   input  logic        write_padding,
+
+  input  logic        release_valid,
+  input  logic [10-BLOCK_BITS:0] release_block,
 
   input  logic [10:0] merge_step,
   input  logic [10:0] decode_step,
   output logic        merge_last,
   output logic        decode_first,
   output logic        decode_last,
-  output logic        decode_paused,
   output logic        decode_top_frame
 );
 
@@ -28,30 +28,17 @@ module vdec_frame_marks #(
   logic [ENTRIES-1:0]                entry_busy;
   logic [ENTRIES-1:0]                first_valid;
   logic [ENTRIES-1:0]                last_valid;
-  logic [ENTRIES-1:0]                last_paused;
   logic [ENTRIES-1:0][STEP_BITS-1:0] first_step;
   logic [ENTRIES-1:0][STEP_BITS-1:0] last_step;
   logic [3:0]                        open_entry;
   logic [3:0]                        free_entry;
   logic                              block_end;
-  logic [BLOCK_ID_BITS-1:0]          release_block;
   logic [3:0]                        top_frame;
   logic [ENTRIES-1:0]                merge_last_hit;
   logic [ENTRIES-1:0]                decode_first_hit;
   logic [ENTRIES-1:0]                decode_last_hit;
 
-  // The decode pointer reads the first step of its block on the write of
-  // the last step of the current block. Its marks are dropped on that write.
   assign block_end = &write_step[BLOCK_BITS-1:0];
-
-  // With two cycles per step the decode pointer traces block P-2, but the
-  // marks of block P-3 are still dropped at the end of period P, so that the
-  // step control counts frames in flight as at full rate.
-  if (STEP_CYCLES == 1) begin : lockstep_release
-    assign release_block = decode_step[STEP_BITS-1:BLOCK_BITS];
-  end else begin : sweep_release
-    assign release_block = write_step[STEP_BITS-1:BLOCK_BITS] - BLOCK_ID_BITS'(3);
-  end
 
   // lowest free entry
   always_comb begin
@@ -70,8 +57,9 @@ module vdec_frame_marks #(
       first_valid <= '0;
       last_valid <= '0;
       open_entry <= '0;
-    end else if (write_valid) begin
-      if (block_end) begin
+    end else begin
+      // marks of a block are dropped when its full decode has read them
+      if (release_valid) begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (last_valid[e] && last_step[e][STEP_BITS-1:BLOCK_BITS] == release_block) begin
             entry_busy[e] <= 1'b0;
@@ -82,28 +70,24 @@ module vdec_frame_marks #(
           end
         end
       end
-      if (write_first) begin
+      if (write_valid && write_first) begin
         entry_busy[free_entry] <= 1'b1;
         first_valid[free_entry] <= 1'b1;
         last_valid[free_entry] <= write_last;
         open_entry <= free_entry;
-      end else if (write_last || write_pause) begin
+      end else if (write_valid && write_last) begin
         last_valid[open_entry] <= 1'b1;
       end
     end
   end
 
-  // step numbers; a pause marks the step written before it
+  // step numbers
   always_ff @(posedge core_clk) begin
     if (write_valid && write_first) begin
       first_step[free_entry] <= write_step;
       last_step[free_entry] <= write_step;
-      last_paused[free_entry] <= 1'b0;
     end else if (write_valid && write_last) begin
       last_step[open_entry] <= write_step;
-    end else if (write_valid && write_pause) begin
-      last_step[open_entry] <= write_step - 1'b1;
-      last_paused[open_entry] <= 1'b1;
     end
   end
 
@@ -118,10 +102,10 @@ module vdec_frame_marks #(
 
   assign decode_top_frame = top_frame[decode_step[BLOCK_BITS+1:BLOCK_BITS]];
 
-  // lookups; the pointers load state 0 only at a frame's own last step
+  // lookups
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      merge_last_hit[e] = last_valid[e] && !last_paused[e] && last_step[e] == merge_step;
+      merge_last_hit[e] = last_valid[e] && last_step[e] == merge_step;
       decode_first_hit[e] = first_valid[e] && first_step[e] == decode_step;
       decode_last_hit[e] = last_valid[e] && last_step[e] == decode_step;
     end
@@ -130,7 +114,6 @@ module vdec_frame_marks #(
   assign merge_last = |merge_last_hit;
   assign decode_first = |decode_first_hit;
   assign decode_last = |decode_last_hit;
-  assign decode_paused = |(decode_last_hit & last_paused);
 
   // checked from the first reset on, since a netlist simulation starts from
   // random states; only the assertion reads this flag

@@ -10,213 +10,327 @@ module vdec_survivor_memory #(
   input  logic [63:0]           write_word,
   input  logic                  write_first,
   input  logic                  write_last,
-  input  logic                  write_pause,
   input  logic                  write_padding,
 
+  input  logic [1:0]            take_block,
+  input  logic                  take_wait,
+  output logic                  take_clear,
+
   output logic                  merge_valid,
-  output logic                  decode_valid,
   output logic [63:0]           merge_word,
-  output logic [63:0]           decode_word,
   output logic                  merge_last,
+  output logic                  merge_start,
+  output logic                  merge_end,
+  output logic                  merge_parity,
+
+  output logic                  decode_valid,
+  output logic [63:0]           decode_word,
   output logic                  decode_first,
   output logic                  decode_last,
-  output logic                  decode_paused,
   output logic                  decode_top_frame,
-  output logic                  block_start,
+  output logic                  decode_mute,
+  output logic                  decode_start,
+  output logic                  decode_parity,
   output logic                  block_end,
   output logic [BLOCK_BITS-1:0] decode_offset,
+
+  input  logic [1:0]            buffer_busy,
   output logic                  busy
 );
 
   localparam int STEP_BITS = 11;
   localparam int BLOCK_ID_BITS = STEP_BITS - BLOCK_BITS;
   localparam int ADDRESS_BITS = BLOCK_BITS - 1;
+  localparam logic [BLOCK_BITS-1:0] BLOCK_TOP = '1;
 
   logic [STEP_BITS-1:0]     write_step;
-  logic [STEP_BITS-1:0]     next_step;
-  logic [7:0]               macro_used;
-  logic [7:0]               macro_written;
-  logic [STEP_BITS-1:0]     merge_step;
-  logic [STEP_BITS-1:0]     decode_step;
-  logic [BLOCK_BITS-1:0]    offset;
-  logic [BLOCK_BITS-1:0]    read_offset;
+  logic [BLOCK_ID_BITS-1:0] write_block;
+  logic [BLOCK_BITS-1:0]    write_offset;
   logic [2:0]               write_macro;
-  logic [2:0]               merge_macro;
-  logic [2:0]               decode_macro;
   logic [6:0]               write_address;
-  logic [6:0]               read_address;
+  logic                     write_block_end;
+
+  logic [3:0]               frame_in_block;
+  logic                     end_in_block;
+  logic [BLOCK_BITS-1:0]    end_offset;
+  logic [STEP_BITS-1:0]     end_step;
+  logic                     end_fresh;
+
+  logic                     merge_active;
+  logic [BLOCK_ID_BITS-1:0] merge_next;
+  logic [BLOCK_BITS-1:0]    merge_offset;
+  logic [STEP_BITS-1:0]     merge_step;
+  logic [2:0]               merge_macro;
+  logic [BLOCK_ID_BITS-1:0] merge_target;
+  logic [BLOCK_ID_BITS-1:0] merge_lead;
+  logic                     merge_complete;
+  logic                     merge_open;
+  logic                     merge_go;
+  logic                     merge_skip;
+  logic                     merge_conflict;
+  logic                     merge_issue;
+  logic                     merge_done;
+  logic                     merge_first_read;
+
+  logic                     decode_active;
+  logic                     decode_partial;
+  logic [BLOCK_ID_BITS-1:0] decode_next;
+  logic [BLOCK_BITS-1:0]    decode_position;
+  logic [BLOCK_BITS-1:0]    decode_limit;
+  logic [STEP_BITS-1:0]     decode_limit_step;
+  logic [STEP_BITS-1:0]     decode_step;
+  logic [2:0]               decode_macro;
+  logic                     decode_first_read;
+  logic                     slot_mute;
+  logic                     decode_read;
+  logic                     decode_conflict;
+  logic                     decode_issue;
+  logic                     decode_done;
+  logic                     decode_free;
+  logic [BLOCK_ID_BITS-1:0] full_target;
+  logic [BLOCK_ID_BITS-1:0] full_lead;
+  logic                     full_ready;
+  logic                     partial_ready;
+  logic [1:0]               take_lead;
+  logic                     full_go;
+  logic                     full_skip;
+  logic                     partial_go;
+  logic                     fill_parity;
+  logic                     done_valid;
+  logic [BLOCK_BITS-1:0]    done_offset;
+
   logic [7:0]               macro_enable;
   logic [7:0]               macro_write;
   logic [7:0][6:0]          macro_address;
   logic [7:0][63:0]         macro_data;
+
   logic                     mark_merge_last;
   logic                     mark_decode_first;
   logic                     mark_decode_last;
-  logic                     mark_decode_paused;
   logic                     mark_top_frame;
-  logic                     read_issue;
-  logic                     read_start;
-  logic                     read_end;
-  logic [BLOCK_BITS-1:0]    read_step_offset;
 
-  logic                     issue_valid;
+  logic                     merge_issue_valid;
+  logic                     decode_issue_valid;
   logic                     word_clk;
   logic [2:0]               issue_merge_macro;
   logic [2:0]               issue_decode_macro;
   logic                     issue_merge_last;
+  logic                     issue_merge_start;
+  logic                     issue_merge_end;
+  logic                     issue_merge_parity;
   logic                     issue_decode_first;
   logic                     issue_decode_last;
-  logic                     issue_decode_paused;
   logic                     issue_top_frame;
-  logic                     issue_block_start;
+  logic                     issue_decode_mute;
+  logic                     issue_decode_start;
+  logic                     issue_decode_parity;
   logic                     issue_block_end;
   logic [BLOCK_BITS-1:0]    issue_offset;
-  logic                     read_valid;
 
   function automatic logic [2:0] macro_of(input logic [STEP_BITS-1:0] step);
     return {step[BLOCK_BITS+1:BLOCK_BITS], step[BLOCK_BITS-1] ^ step[BLOCK_BITS+2]};
   endfunction
 
-  // On each write the merge pointer reads one block back and the decode
-  // pointer three, at the mirror position counted from the block's end.
-  function automatic logic [STEP_BITS-1:0] read_step_of(input logic [STEP_BITS-1:0] step, input logic [1:0] blocks_back);
-    logic [BLOCK_ID_BITS-1:0] read_block;
-    logic [BLOCK_BITS-1:0]    read_position;
-    read_block = step[STEP_BITS-1:BLOCK_BITS] - BLOCK_ID_BITS'(blocks_back);
-    read_position = ~step[BLOCK_BITS-1:0];
-    return {read_block, read_position};
-  endfunction
+  // writes
+  assign write_block = write_step[STEP_BITS-1:BLOCK_BITS];
+  assign write_offset = write_step[BLOCK_BITS-1:0];
+  assign write_address = 7'(write_offset[ADDRESS_BITS-1:0]);
+  assign write_block_end = write_offset == BLOCK_TOP;
 
-  function automatic logic [7:0] macros_of(input logic [STEP_BITS-1:0] step);
-    logic [7:0] used;
-    used = '0;
-    used[macro_of(step)] = 1'b1;
-    used[macro_of(read_step_of(step, 2'd1))] = 1'b1;
-    used[macro_of(read_step_of(step, 2'd3))] = 1'b1;
-    return used;
-  endfunction
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_step <= '0;
+      write_macro <= macro_of('0);
+    end else if (write_valid) begin
+      write_step <= write_step + 1'b1;
+      write_macro <= macro_of(write_step + 1'b1);
+    end
+  end
 
-  function automatic logic [7:0] written_of(input logic [STEP_BITS-1:0] step);
-    logic [7:0] written;
-    written = '0;
-    written[macro_of(step)] = 1'b1;
-    return written;
-  endfunction
+  // Blocks that hold a frame step. A block of padding alone is neither
+  // merged nor decoded, so the pointers stop with the last frame's words.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      frame_in_block <= '0;
+    end else if (write_valid && write_offset == '0) begin
+      frame_in_block[write_block[1:0]] <= !write_padding;
+    end else if (write_valid && !write_padding) begin
+      frame_in_block[write_block[1:0]] <= 1'b1;
+    end
+  end
 
-  // With two cycles per step, write i of a block period issues reads 2i and
-  // 2i + 1, counted down from the last step of the block before.
-  function automatic logic [STEP_BITS-1:0] sweep_step_of(input logic [STEP_BITS-1:0] step, input logic second);
-    return {step[STEP_BITS-1:BLOCK_BITS], BLOCK_BITS'(0)} - STEP_BITS'({step[BLOCK_BITS-1:0], second}) - 1'b1;
-  endfunction
-
-  assign next_step = write_step + 1'b1;
-  assign offset = write_step[BLOCK_BITS-1:0];
-  assign read_offset = ~offset;
-  assign write_address = 7'(offset[ADDRESS_BITS-1:0]);
-
-  // Steps and macros of the next write and reads, kept in registers so that
-  // the macro pins and the mark lookups start from flops.
-  if (STEP_CYCLES == 1) begin : lockstep
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        write_step <= '0;
-        merge_step <= read_step_of('0, 2'd1);
-        decode_step <= read_step_of('0, 2'd3);
-        write_macro <= macro_of('0);
-        merge_macro <= macro_of(read_step_of('0, 2'd1));
-        decode_macro <= macro_of(read_step_of('0, 2'd3));
-        macro_used <= macros_of('0);
-        macro_written <= written_of('0);
-      end else if (write_valid) begin
-        write_step <= next_step;
-        merge_step <= read_step_of(next_step, 2'd1);
-        decode_step <= read_step_of(next_step, 2'd3);
-        write_macro <= macro_of(next_step);
-        merge_macro <= macro_of(read_step_of(next_step, 2'd1));
-        decode_macro <= macro_of(read_step_of(next_step, 2'd3));
-        macro_used <= macros_of(next_step);
-        macro_written <= written_of(next_step);
+  // Frame ends written. The last one in the block being written lets the
+  // merge pointer trace that block before it is complete, and the last one
+  // of all, until it is decoded, lets the decode pointer trace its block in
+  // part.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      end_in_block <= 1'b0;
+      end_fresh <= 1'b0;
+    end else begin
+      if (write_valid && write_block_end) begin
+        end_in_block <= 1'b0;
+      end else if (write_valid && write_last) begin
+        end_in_block <= 1'b1;
+      end
+      if (write_valid && write_last) begin
+        end_fresh <= 1'b1;
+      end else if (decode_done && decode_partial && decode_limit_step == end_step) begin
+        end_fresh <= 1'b0;
+      end else if (decode_done && !decode_partial && decode_next == end_step[STEP_BITS-1:BLOCK_BITS]) begin
+        end_fresh <= 1'b0;
       end
     end
+  end
 
-    assign read_address = 7'(read_offset[ADDRESS_BITS-1:0]);
-    assign read_issue = write_valid;
-    assign read_start = offset == '0;
-    assign read_end = &offset;
-    assign read_step_offset = read_offset;
-    assign merge_valid = read_valid;
-    assign decode_valid = read_valid;
-    assign busy = issue_valid || read_valid;
-
-    for (genvar m = 0; m < 8; m++) begin : bank_enable
-      assign macro_enable[m] = write_valid && macro_used[m];
+  always_ff @(posedge core_clk) begin
+    if (write_valid && write_last) begin
+      end_offset <= write_offset;
+      end_step <= write_step;
     end
-  end else begin : sweep
-    logic read_decode;
-    logic second_read;
-    logic issue_decode;
-    logic word_decode;
+  end
 
-    // One read pointer sweeps down two blocks in each block period, at one
-    // step per cycle: block P-1 from state 0 as the merge, then block P-2 on
-    // from the state reached as the decode, which saves a block period of
-    // latency.
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        second_read <= 1'b0;
-        write_step <= '0;
-        write_macro <= macro_of('0);
-        macro_written <= written_of('0);
-        decode_step <= sweep_step_of('0, 1'b0);
-        decode_macro <= macro_of(sweep_step_of('0, 1'b0));
-        read_decode <= 1'b0;
-      end else begin
-        second_read <= write_valid;
-        if (write_valid) begin
-          write_step <= next_step;
-          write_macro <= macro_of(next_step);
-          macro_written <= written_of(next_step);
-          decode_step <= sweep_step_of(write_step, 1'b1);
-          decode_macro <= macro_of(sweep_step_of(write_step, 1'b1));
-          read_decode <= write_step[BLOCK_BITS-1];
-        end else if (second_read) begin
-          decode_step <= sweep_step_of(write_step, 1'b0);
-          decode_macro <= macro_of(sweep_step_of(write_step, 1'b0));
-          read_decode <= write_step[BLOCK_BITS-1];
-        end
+  // Merge pointer. It traces each block from its last step, in state 0, once
+  // the block is complete, or from the last frame end written in it while it
+  // is still being written, since the pointer loads state 0 there anyway.
+  assign merge_step = {merge_next, merge_offset};
+  assign merge_macro = macro_of(merge_step);
+  assign merge_done = merge_issue && merge_offset == '0;
+  assign merge_target = merge_active ? merge_next + 1'b1 : merge_next;
+  assign merge_lead = write_block - merge_target;
+  assign merge_complete = (merge_lead != '0 && merge_lead < BLOCK_ID_BITS'(2 ** (BLOCK_ID_BITS - 1)))
+                          || (write_valid && write_block_end && merge_lead == '0);
+  assign merge_open = merge_lead == '0 && end_in_block;
+  assign merge_go = (!merge_active || merge_done) && (merge_complete || merge_open) && frame_in_block[2'(merge_target - 1'b1)];
+  assign merge_skip = (!merge_active || merge_done) && (merge_complete || merge_open) && !frame_in_block[2'(merge_target - 1'b1)];
+
+  // a step of the block being written shares its macro with the write
+  assign merge_conflict = write_valid && write_block == merge_next && write_macro == merge_macro;
+  assign merge_issue = merge_active && !merge_conflict;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      merge_active <= 1'b0;
+      merge_next <= '0;
+      merge_offset <= '0;
+      merge_first_read <= 1'b0;
+    end else begin
+      if (merge_skip) begin
+        merge_next <= merge_target + 1'b1;
+      end else if (merge_done) begin
+        merge_next <= merge_next + 1'b1;
+      end
+      if (merge_go) begin
+        merge_active <= 1'b1;
+        merge_offset <= merge_complete ? BLOCK_TOP : end_offset;
+        merge_first_read <= 1'b1;
+      end else if (merge_done) begin
+        merge_active <= 1'b0;
+      end else if (merge_issue) begin
+        merge_offset <= merge_offset - 1'b1;
+        merge_first_read <= 1'b0;
       end
     end
+  end
 
-    assign merge_step = decode_step;
-    assign merge_macro = decode_macro;
-    assign read_address = 7'(decode_step[ADDRESS_BITS-1:0]);
-    assign read_issue = write_valid || second_read;
-    assign read_start = &decode_step[BLOCK_BITS-1:0];
-    assign read_end = decode_step[BLOCK_BITS-1:0] == '0;
-    assign read_step_offset = decode_step[BLOCK_BITS-1:0];
+  // Decode pointer. A full decode of block b starts from the state in which
+  // the merge of block b+1 ended. While that merge has not started and an
+  // open frame waits for its input, the latest frame end in block b is
+  // decoded in part: the pointer walks the whole block, reads and codes only
+  // the steps at and below that end, and later the full decode mutes what it
+  // already gave. After a frame the engine pads instead, and the words leave
+  // on the normal schedule.
+  assign decode_step = {decode_next, decode_position};
+  assign decode_macro = macro_of(decode_step);
+  assign full_target = decode_active && !decode_partial ? decode_next + 1'b1 : decode_next;
+  assign full_lead = merge_next - full_target;
+  assign full_ready = (full_lead >= BLOCK_ID_BITS'(2) && full_lead < BLOCK_ID_BITS'(2 ** (BLOCK_ID_BITS - 1)))
+                      || (merge_done && full_lead == BLOCK_ID_BITS'(1));
+  assign decode_free = !decode_active || decode_done;
+  assign full_go = decode_free && full_ready && frame_in_block[2'(full_target)] && !buffer_busy[fill_parity];
+  assign full_skip = decode_free && full_ready && !frame_in_block[2'(full_target)];
 
-    always_ff @(posedge core_clk) begin
-      if (read_issue) begin
-        issue_decode <= read_decode;
+  // the merge of the next block has not started, so the full decode is at
+  // least a whole merge away
+  assign partial_ready = merge_next == decode_next + 1'b1 && !merge_active && !merge_go && !merge_skip;
+  assign partial_go = !decode_active && partial_ready && take_wait && !buffer_busy[fill_parity]
+                      && end_fresh && end_step[STEP_BITS-1:BLOCK_BITS] == decode_next;
+
+  assign slot_mute = (decode_partial && decode_position > decode_limit) || (done_valid && decode_position <= done_offset);
+  assign decode_read = !slot_mute;
+  assign decode_conflict = write_valid && decode_read && write_block == decode_next && write_macro == decode_macro;
+  assign decode_issue = decode_active && !decode_conflict;
+  assign decode_done = decode_issue && decode_position == '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      decode_active <= 1'b0;
+      decode_partial <= 1'b0;
+      decode_next <= '1;
+      decode_position <= '0;
+      decode_first_read <= 1'b0;
+      fill_parity <= 1'b0;
+      done_valid <= 1'b0;
+    end else begin
+      if (full_skip) begin
+        decode_next <= full_target + 1'b1;
+      end else if (decode_done && !decode_partial) begin
+        decode_next <= decode_next + 1'b1;
       end
-      if (issue_valid) begin
-        word_decode <= issue_decode;
+      if (decode_done && decode_partial) begin
+        done_valid <= 1'b1;
+        done_offset <= decode_limit;
+      end else if (decode_done) begin
+        done_valid <= 1'b0;
+      end
+      if (full_go || partial_go) begin
+        decode_active <= 1'b1;
+        decode_partial <= partial_go;
+        decode_position <= BLOCK_TOP;
+        decode_first_read <= 1'b1;
+        fill_parity <= !fill_parity;
+      end else if (decode_done) begin
+        decode_active <= 1'b0;
+      end else if (decode_issue) begin
+        decode_position <= decode_position - 1'b1;
+        decode_first_read <= 1'b0;
       end
     end
+  end
 
-    assign merge_valid = read_valid && !word_decode;
-    assign decode_valid = read_valid && word_decode;
-    assign busy = second_read || issue_valid || read_valid;
-
-    for (genvar m = 0; m < 8; m++) begin : bank_enable
-      assign macro_enable[m] = (write_valid && macro_written[m]) || (read_issue && decode_macro == 3'(m));
+  always_ff @(posedge core_clk) begin
+    if (partial_go) begin
+      decode_limit <= end_offset;
+      decode_limit_step <= end_step;
     end
+  end
+
+  // The step control may start block p only when the full decode of block
+  // p-3 has started, or can start now, so that the decode pointer is never
+  // behind the written steps: the macros of block p-4 are written again from
+  // block p on and its marks are freed for new frames.
+  assign take_lead = 2'(full_target) - (take_block - 2'd3);
+
+  if (STEP_CYCLES == 1) begin : write_gate_full
+    assign take_clear = take_lead == 2'd1 || take_lead == 2'd2
+                        || (take_lead == 2'd0 && !(decode_active && decode_partial)
+                            && !buffer_busy[fill_parity]);
+  end else begin : write_gate_half
+    assign take_clear = take_lead == 2'd1 || take_lead == 2'd2;
   end
 
   // macros
   for (genvar m = 0; m < 8; m++) begin : bank
-    assign macro_write[m] = write_valid && macro_written[m];
-    assign macro_address[m] = macro_written[m] ? write_address : read_address;
+    logic merge_here;
+    logic decode_here;
+
+    assign merge_here = merge_issue && merge_macro == 3'(m);
+    assign decode_here = decode_issue && decode_read && decode_macro == 3'(m);
+    assign macro_write[m] = write_valid && write_macro == 3'(m);
+    assign macro_enable[m] = macro_write[m] || merge_here || decode_here;
+    assign macro_address[m] = macro_write[m] ? write_address
+                              : merge_here ? 7'(merge_offset[ADDRESS_BITS-1:0])
+                              : 7'(decode_position[ADDRESS_BITS-1:0]);
 
     vdec_sram_128x64 u_sram (
       .clk        (core_clk),
@@ -231,8 +345,7 @@ module vdec_survivor_memory #(
 
   // frame marks beside the memory
   vdec_frame_marks #(
-    .BLOCK_BITS (BLOCK_BITS),
-    .STEP_CYCLES(STEP_CYCLES)
+    .BLOCK_BITS(BLOCK_BITS)
   ) u_frame_marks (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
@@ -240,71 +353,89 @@ module vdec_survivor_memory #(
     .write_step      (write_step),
     .write_first     (write_first),
     .write_last      (write_last),
-    .write_pause     (write_pause),
     .write_padding   (write_padding),
+    .release_valid   (decode_done && !decode_partial),
+    .release_block   (decode_next),
     .merge_step      (merge_step),
     .decode_step     (decode_step),
     .merge_last      (mark_merge_last),
     .decode_first    (mark_decode_first),
     .decode_last     (mark_decode_last),
-    .decode_paused   (mark_decode_paused),
     .decode_top_frame(mark_top_frame)
   );
 
   // read issued, macro output in the next cycle
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
+      merge_issue_valid <= 1'b0;
+      decode_issue_valid <= 1'b0;
     end else begin
-      issue_valid <= read_issue;
+      merge_issue_valid <= merge_issue;
+      decode_issue_valid <= decode_issue;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (read_issue) begin
+    if (merge_issue) begin
       issue_merge_macro <= merge_macro;
-      issue_decode_macro <= decode_macro;
       issue_merge_last <= mark_merge_last;
+      issue_merge_start <= merge_first_read;
+      issue_merge_end <= merge_offset == '0;
+      issue_merge_parity <= merge_next[0];
+    end
+    if (decode_issue) begin
+      issue_decode_macro <= decode_macro;
       issue_decode_first <= mark_decode_first;
       issue_decode_last <= mark_decode_last;
-      issue_decode_paused <= mark_decode_paused;
       issue_top_frame <= mark_top_frame;
-      issue_block_start <= read_start;
-      issue_block_end <= read_end;
-      issue_offset <= read_step_offset;
+      issue_decode_mute <= slot_mute;
+      issue_decode_start <= decode_first_read;
+      issue_decode_parity <= decode_next[0] ^ 1'b1;
+      issue_block_end <= decode_position == '0;
+      issue_offset <= decode_position;
     end
   end
 
   // bank select into the word registers
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
+      merge_valid <= 1'b0;
+      decode_valid <= 1'b0;
     end else begin
-      read_valid <= issue_valid;
+      merge_valid <= merge_issue_valid;
+      decode_valid <= decode_issue_valid;
     end
   end
 
   vdec_clock_gate u_word_gate (
     .clk        (core_clk),
-    .enable     (issue_valid),
+    .enable     (merge_issue_valid || decode_issue_valid),
     .test_enable(scan_en),
     .gated_clk  (word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    if (issue_valid) begin
+    if (merge_issue_valid) begin
       merge_word <= macro_data[issue_merge_macro];
-      decode_word <= macro_data[issue_decode_macro];
       merge_last <= issue_merge_last;
+      merge_start <= issue_merge_start;
+      merge_end <= issue_merge_end;
+      merge_parity <= issue_merge_parity;
+    end
+    if (decode_issue_valid) begin
+      decode_word <= macro_data[issue_decode_macro];
       decode_first <= issue_decode_first;
       decode_last <= issue_decode_last;
-      decode_paused <= issue_decode_paused;
       decode_top_frame <= issue_top_frame;
-      block_start <= issue_block_start;
+      decode_mute <= issue_decode_mute;
+      decode_start <= issue_decode_start;
+      decode_parity <= issue_decode_parity;
       block_end <= issue_block_end;
       decode_offset <= issue_offset;
     end
   end
+
+  assign busy = merge_active || decode_active || merge_issue_valid || decode_issue_valid || merge_valid || decode_valid;
 
   // hazards
   // The checks start at the first reset, since a netlist simulation starts
@@ -317,17 +448,26 @@ module vdec_survivor_memory #(
     end
   end
 
-  // Words written and not yet read by the decode pointer. Only the
+  // Frame steps written and not yet passed by the decode pointer. Only the
   // assertions read these flags, so synthesis removes them.
   logic [7:0][127:0] unread;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      unread <= '0;
+    end else begin
+      if (decode_issue && (!decode_partial || decode_position <= decode_limit)) begin
+        unread[decode_macro][decode_position[ADDRESS_BITS-1:0]] <= 1'b0;
+      end
+      if (write_valid && !write_padding) begin
+        unread[write_macro][write_address] <= 1'b1;
+      end
+    end
+  end
 
   // memory map in whole numbers, as the specification gives it
   localparam int MAP_BLOCK = 1 << BLOCK_BITS;
   localparam int MAP_STEPS = 1 << STEP_BITS;
-
-  function automatic int map_step(input int step);
-    return (step + 2 * MAP_STEPS) % MAP_STEPS;
-  endfunction
 
   function automatic int map_macro(input int step);
     return 2 * ((step / MAP_BLOCK) % 4) + (((step / (MAP_BLOCK / 2)) % 2) ^ ((step / (4 * MAP_BLOCK)) % 2));
@@ -341,69 +481,26 @@ module vdec_survivor_memory #(
     return 7'(step % (MAP_BLOCK / 2));
   endfunction
 
-  // Write i of block period P at step PB + i reads step PB - 1 - i - back
-  // with one read a write, or PB - 1 - 2i - back with two.
-  function automatic int map_read(input int write, input int back, input int reads);
-    return map_step(write - (write % MAP_BLOCK) * (reads + 1) - 1 - back);
-  endfunction
-
-  // Bank enables and addresses at the macro pins follow the map in every
-  // write, so a slip in the map that still decodes correctly is caught.
+  // bank enables and addresses at the macro pins follow the map
   write_map: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-    write_valid |-> macro_write == map_enable(int'(write_step))
+    write_valid |-> (macro_write == map_enable(int'(write_step)))
                     && macro_address[map_macro(int'(write_step))] == map_address(int'(write_step)));
 
-  if (STEP_CYCLES == 1) begin : lockstep_checks
-    read_map: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-      write_valid |-> macro_enable == (map_enable(int'(write_step))
-                                       | map_enable(map_read(int'(write_step), 0, 1))
-                                       | map_enable(map_read(int'(write_step), 2 * MAP_BLOCK, 1)))
-                      && macro_address[map_macro(map_read(int'(write_step), 0, 1))] == map_address(map_read(int'(write_step), 0, 1))
-                      && macro_address[map_macro(map_read(int'(write_step), 2 * MAP_BLOCK, 1))]
-                         == map_address(map_read(int'(write_step), 2 * MAP_BLOCK, 1)));
+  merge_map: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    merge_issue |-> (macro_enable & map_enable(int'(merge_step))) != '0
+                    && macro_address[map_macro(int'(merge_step))] == map_address(int'(merge_step)));
 
-    single_access: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-      write_valid |-> write_macro != merge_macro && write_macro != decode_macro && merge_macro != decode_macro);
+  decode_map: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    decode_issue && decode_read |-> (macro_enable & map_enable(int'(decode_step))) != '0
+                                    && macro_address[map_macro(int'(decode_step))] == map_address(int'(decode_step)));
 
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        unread <= '0;
-      end else if (write_valid) begin
-        unread[decode_macro][read_address] <= 1'b0;
-        unread[write_macro][write_address] <= 1'b1;
-      end
-    end
-  end else begin : sweep_checks
-    // the second read comes in the cycle after the write, when the step
-    // count has already moved on
-    read_map: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-      write_valid |-> macro_enable == (map_enable(int'(write_step)) | map_enable(map_read(int'(write_step), 0, 2)))
-                      && macro_address[map_macro(map_read(int'(write_step), 0, 2))] == map_address(map_read(int'(write_step), 0, 2)));
+  // one access to a macro in a cycle
+  single_access: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    merge_issue && decode_issue && decode_read |-> merge_macro != decode_macro);
 
-    second_read_map: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-      sweep.second_read |-> macro_enable == map_enable(map_read(map_step(int'(write_step) - 1), 1, 2))
-                            && macro_address[map_macro(map_read(map_step(int'(write_step) - 1), 1, 2))]
-                               == map_address(map_read(map_step(int'(write_step) - 1), 1, 2)));
-
-    write_spacing: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-      write_valid |=> !write_valid);
-
-    single_access: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
-      write_valid |-> write_macro != decode_macro);
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        unread <= '0;
-      end else begin
-        if (read_issue && sweep.read_decode) begin
-          unread[decode_macro][read_address] <= 1'b0;
-        end
-        if (write_valid) begin
-          unread[write_macro][write_address] <= 1'b1;
-        end
-      end
-    end
-  end
+  // the merge pointer traces only written steps of the block being written
+  merge_written: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
+    merge_issue && write_block == merge_next |-> merge_offset < write_offset);
 
   decode_before_write: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen)
     write_valid |-> !unread[write_macro][write_address]);

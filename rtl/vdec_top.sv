@@ -335,44 +335,6 @@ module vdec_top (
   assign path_idle[2] = depuncturer_idle[2] && !east_step_valid[2] && !beat_held[2];
   assign path_idle[3] = depuncturer_idle[3] && !east_step_valid[3] && !beat_held[3];
 
-  // A channel's source counts as idle after IDLE_CYCLES cycles in a row with
-  // the bus free and nothing of the channel taken or in flight. While a full
-  // FIFO holds the bus the count restarts, so head-of-line blocking never
-  // pauses a frame.
-  localparam int IDLE_CYCLES = 16;
-
-  logic [3:0][4:0] idle_count;
-  logic [3:0]      idle_clear;
-  logic [3:0]      source_idle;
-  logic [3:2]      east_source_idle;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      idle_clear[c] = !sym_ready || !path_idle[c] || !fifo_empty[c];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      idle_count <= '0;
-      source_idle <= '0;
-      east_source_idle <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (idle_clear[c]) begin
-          idle_count[c] <= '0;
-          source_idle[c] <= 1'b0;
-        end else begin
-          if (idle_count[c] != 5'(IDLE_CYCLES)) begin
-            idle_count[c] <= idle_count[c] + 1'b1;
-          end
-          source_idle[c] <= idle_count[c] >= 5'(IDLE_CYCLES - 1);
-        end
-      end
-      east_source_idle <= source_idle[3:2];
-    end
-  end
-
   // engines: 0 north-west, 1 south-west, 2 north-east, 3 south-east
   vdec_engine u_engine0 (
     .core_clk       (core_clk),
@@ -383,7 +345,6 @@ module vdec_top (
     .step_erase     (step_erase[0]),
     .step_first     (step_first[0]),
     .step_last      (step_last[0]),
-    .step_idle      (source_idle[0]),
     .out_valid      (west_out_valid[0]),
     .out_ready      (west_out_ready[0]),
     .out_data       (west_out_data[0]),
@@ -409,7 +370,6 @@ module vdec_top (
     .step_erase     (step_erase[1]),
     .step_first     (step_first[1]),
     .step_last      (step_last[1]),
-    .step_idle      (source_idle[1]),
     .out_valid      (west_out_valid[1]),
     .out_ready      (west_out_ready[1]),
     .out_data       (west_out_data[1]),
@@ -435,7 +395,6 @@ module vdec_top (
     .step_erase     (east_step_erase[2]),
     .step_first     (east_step_first[2]),
     .step_last      (east_step_last[2]),
-    .step_idle      (east_source_idle[2]),
     .out_valid      (word_valid[2]),
     .out_ready      (word_ready[2]),
     .out_data       (word_data[2]),
@@ -461,7 +420,6 @@ module vdec_top (
     .step_erase     (east_step_erase[3]),
     .step_first     (east_step_first[3]),
     .step_last      (east_step_last[3]),
-    .step_idle      (east_source_idle[3]),
     .out_valid      (word_valid[3]),
     .out_ready      (word_ready[3]),
     .out_data       (word_data[3]),

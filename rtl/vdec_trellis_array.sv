@@ -8,9 +8,7 @@ module vdec_trellis_array #(
   input  logic [15:0] in_sym,
   input  logic [3:0]  in_erase,
   input  logic        in_first,
-  input  logic        in_resume,
   input  logic        in_last,
-  input  logic        in_pause,
   input  logic        in_padding,
   input  logic        terminated,
   input  logic        mcode_write,
@@ -21,7 +19,6 @@ module vdec_trellis_array #(
   output logic [63:0] dec_word,
   output logic        dec_first,
   output logic        dec_last,
-  output logic        dec_pause,
   output logic        dec_padding
 );
 
@@ -32,15 +29,12 @@ module vdec_trellis_array #(
   logic [15:0][5:0]    metric;
   logic                bm_valid;
   logic                bm_first;
-  logic                bm_restart;
   logic                bm_last;
-  logic                bm_pause;
   logic                bm_padding;
   logic [PHASES-1:0]   select_enable;
   logic [PHASES-1:0]   acs_enable;
   logic                acs_first;
   logic                acs_last;
-  logic                acs_pause;
   logic                acs_padding;
   logic                step_done;
   logic [63:0][9:0]    next_metric;
@@ -62,17 +56,13 @@ module vdec_trellis_array #(
     if (!rst_n) begin
       bm_valid <= 1'b0;
       bm_first <= 1'b0;
-      bm_restart <= 1'b0;
       bm_last <= 1'b0;
-      bm_pause <= 1'b0;
       bm_padding <= 1'b0;
     end else begin
       bm_valid <= in_valid;
       if (in_valid) begin
         bm_first <= in_first;
-        bm_restart <= in_first && !in_resume;
         bm_last <= in_last;
-        bm_pause <= in_pause;
         bm_padding <= in_padding;
       end
     end
@@ -113,14 +103,12 @@ module vdec_trellis_array #(
       acs_enable <= '0;
       acs_first <= 1'b0;
       acs_last <= 1'b0;
-      acs_pause <= 1'b0;
       acs_padding <= 1'b0;
     end else begin
       acs_enable <= select_enable;
       if (bm_valid) begin
         acs_first <= bm_first;
         acs_last <= bm_last;
-        acs_pause <= bm_pause;
         acs_padding <= bm_padding;
       end
     end
@@ -134,13 +122,11 @@ module vdec_trellis_array #(
       dec_valid <= 1'b0;
       dec_first <= 1'b0;
       dec_last <= 1'b0;
-      dec_pause <= 1'b0;
       dec_padding <= 1'b0;
     end else begin
       dec_valid <= step_done;
       dec_first <= step_done & acs_first;
       dec_last <= step_done & acs_last;
-      dec_pause <= step_done & acs_pause;
       dec_padding <= step_done & acs_padding;
     end
   end
@@ -164,7 +150,7 @@ module vdec_trellis_array #(
       .label_low(label[LOW_STATE +: HALF]),
       .label_high(label[LOW_STATE+32 +: HALF]),
       .select_enable(select_enable),
-      .select_first(bm_restart),
+      .select_first(bm_first),
       .metric(metric),
       .acs_enable(acs_enable),
       .metric_in(next_metric[STATES*i +: STATES]),

@@ -128,7 +128,6 @@ place_pin -pin_name {step_erase[1]} -layer M5 -location {38.124 0.042} -pin_size
 place_pin -pin_name {step_erase[2]} -layer M5 -location {40.716 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {step_erase[3]} -layer M5 -location {42.732 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {step_first} -layer M5 -location {42.636 0.042} -pin_size {0.024 0.084}
-place_pin -pin_name {step_idle} -layer M5 -location {42.540 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {step_last} -layer M5 -location {42.444 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {step_ready} -layer M5 -location {42.348 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {step_sym[0]} -layer M5 -location {41.964 0.042} -pin_size {0.024 0.084}
