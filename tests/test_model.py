@@ -30,7 +30,7 @@ PAUSE_CASE_FILES = {name: ("regs.hex", "beats.hex", "expect.hex") for name in (
     "pause_eight_cell", "pause_eight_cell_block_end", "pause_slow_source")}
 PAUSE_CASE_FILES["pause_open_frame"] = ("regs.hex", "beats.hex", "words.hex")
 PAUSE_CASE_FILES["pause_held_beat"] = ("regs.hex", "beats.hex", "words.hex")
-PAUSE_CASE_FILES["pause_engine"] = ("regs.hex", "steps.hex", "words.hex", "words_eight_cell.hex")
+PAUSE_CASE_FILES["stop_engine"] = ("regs.hex", "steps.hex", "words.hex", "words_eight_cell.hex")
 
 
 def half_rate(name):

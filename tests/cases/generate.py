@@ -815,5 +815,74 @@ def main():
             write_stop_case(case, pauses, gaps, Path(args.out) / case.name)
 
 
+# the engine alone, whose steps stop
+# A noise-free terminated frame of 300 steps and a noisy one of 576 steps,
+# CCSDS rate 1/2, for the testbench tb/vdec_engine_stop_tb.sv, which stops
+# the second frame's steps where it chooses. A stop takes no step, so the
+# expected words are those of the two frames without stops. Each word
+# carries the line in steps.hex of its first step. With seed 18, ending the
+# second frame like an unterminated frame after its step 60, 64 or 87, as
+# the engine of release 1.7 did at a stop, changes bits before that step, so
+# the testbench stops it there.
+
+STOP_ENGINE_SEED = 18
+STOP_ENGINE_DATA = (294, 570)
+STOP_ENGINE_SIGMA = 2.5
+STOP_ENGINE_AMPLITUDE = 3.0
+
+
+def write_stop_engine(folder):
+    rng = random.Random(STOP_ENGINE_SEED)
+    code = codes.CCSDS_HALF
+    config = ChannelConfig(enable=True, terminated=True, constraint_length=code.constraint_length,
+                           outputs=code.outputs, program=codes.single_segment(codes.STREAM_PUNCTURING["1/2"]),
+                           labels=labels_from_code(code))
+
+    frames = []
+    for frame, (data, sigma, amplitude) in enumerate(((STOP_ENGINE_DATA[0], 0.0, 6.0),
+                                                      (STOP_ENGINE_DATA[1], STOP_ENGINE_SIGMA,
+                                                       STOP_ENGINE_AMPLITUDE))):
+        outputs, state = encode(terminated_frame(rng, code, data), code)
+        assert state == 0
+        values = soft_values(puncture(outputs, config.program), sigma, rng, amplitude)
+        frames.append(depuncture(values, config, None, frame))
+    sent = frames[0] + frames[1]
+    for line, step in enumerate(sent):
+        step.beat = line
+    assert [len(f) for f in frames] == [300, 576]
+
+    words = {}
+    for cells, name in ((16, "words.hex"), (8, "words_eight_cell.hex")):
+        block = block_length(cells)
+        result = run_engine(frames, config.labels, True, block, 0)
+        alone = run_engine(frames[:1], config.labels, True, block, 0)
+        assert [encode_word(w) for w in result.words if w.frame == 0] == [encode_word(w) for w in alone.words]
+        assert [(w.count, w.last) for w in alone.words[-1:]] == [(12, True)]
+        words[name] = result.words
+
+    def step_word(step):
+        values = sum(v << (4 * k) for k, v in enumerate(step.values))
+        erase = sum(e << k for k, e in enumerate(step.erase))
+        return values | erase << 16 | int(step.first) << 20 | int(step.last) << 21
+
+    # microcode words 0 to 15, then CHAN_CFG at 16
+    writes = [(w, word) for w, word in enumerate(microcode_words(config.labels))]
+    writes.append((16, chan_cfg_word(config)))
+
+    folder.mkdir(parents=True, exist_ok=True)
+    regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
+    (folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
+    step_words = [step_word(s) for s in sent] + [END_MARK]
+    (folder / "steps.hex").write_text(f"{HEADER}\n{hex_lines(step_words, 8)}\n")
+    for name, word_list in words.items():
+        expect_words = [encode_word(w) for w in word_list] + [END_MARK << 96]
+        (folder / name).write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
+    print(f"{folder.name}: {len(sent)} steps, {len(words['words.hex'])} and "
+          f"{len(words['words_eight_cell.hex'])} words")
+
+
+PAUSE_CASES["stop_engine"] = write_stop_engine
+
+
 if __name__ == "__main__":
     main()
