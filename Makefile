@@ -466,21 +466,13 @@ bench-gates:
 	  --bench-file tb/vdec_gate_tb.sv --top vdec_gate_tb --run ""
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(B)/bench_gates/runs --models $(MODELS) $(GATE_CHECK)
 
-# paused frames, on the top and on the engine alone in both builds, outside
-# sign-off
+# paused frames, on the top, outside sign-off
 PAUSE_OUT := $(B)/tests_pause
 PAUSE_TOP := --bench-file tb/vdec_pause_tb.sv --top vdec_pause_tb
-PAUSE_ENGINE := --bench-file tb/vdec_engine_pause_tb.sv --top vdec_engine_pause_tb
 
 bench-pause:
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/top --models $(MODELS) $(PAUSE_TOP) \
 	  --run "+test=pause +chan=0" --run "+test=pause +chan=3" --run "+test=pause_disable +chan=0" --run "+test=held_beat"
-
-bench-engine-pause:
-	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/engine --models $(MODELS) $(PAUSE_ENGINE) \
-	  --run "+test=pause" --run "+test=stall"
-	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(PAUSE_OUT)/engine_eight_cell --models $(MODELS) $(PAUSE_ENGINE) \
-	  --define VDEC_EIGHT_CELL --run "+test=pause" --run "+test=stall"
 
 # a run with one expectation broken on purpose (+break) must fail, and print
 # each of the given lines: bench, run name, bench arguments, lines
@@ -510,12 +502,49 @@ bench-pause-negative:
 	$(call pause_negative,TOP,held_word,--run "+test=held_beat +break=word",'ERROR.*frame of channel 0: word 1 is')
 	$(call pause_negative,TOP,held_early_beat,--run "+test=held_beat +break=early_beat",'ERROR.*the bus was held for only' \
 	  'ERROR.*left the input entries before CHAN_STATUS was read')
-	$(call pause_negative,ENGINE,engine_word,--run "+test=pause +break=word",'ERROR.*word 10 is')
-	$(call pause_negative,ENGINE,engine_bound,--run "+test=pause +break=bound",'ERROR.*latency: .* bound 830')
-	$(call pause_negative,ENGINE,engine_eight_cell_bound,--define VDEC_EIGHT_CELL --run "+test=pause +break=bound",'ERROR.*latency: .* bound 399')
-	$(call pause_negative,ENGINE,engine_stall,--run "+test=stall +break=stall",'ERROR.*words left in the 4000 cycles of the stall')
 
-.PHONY: bench-pause bench-engine-pause bench-pause-negative
+.PHONY: bench-pause bench-pause-negative
+
+# the engine alone in both builds, with stops in a frame's steps, outside
+# sign-off
+STOP_ENGINE_OUT := $(B)/tests_stop_engine
+STOP_ENGINE := --bench-file tb/vdec_engine_stop_tb.sv --top vdec_engine_stop_tb
+
+bench-engine-stop:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_ENGINE_OUT)/sixteen_cell --models $(MODELS) $(STOP_ENGINE) \
+	  --run "+test=stop_noisy" --run "+test=stall"
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_ENGINE_OUT)/eight_cell --models $(MODELS) $(STOP_ENGINE) \
+	  --define VDEC_EIGHT_CELL --run "+test=stop_noisy" --run "+test=stall"
+
+# a run with a bad input must fail and print each of the given lines: run
+# name, bench arguments, lines
+define stop_engine_negative
+@mkdir -p $(STOP_ENGINE_OUT)/negative
+@log=$(STOP_ENGINE_OUT)/negative/$(1)/run0.log; \
+if $(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_ENGINE_OUT)/negative/$(1) --models $(MODELS) $(STOP_ENGINE) $(2) \
+  > $(STOP_ENGINE_OUT)/negative/$(1).log 2>&1; then \
+  tail -n 3 $$log; echo "$@: $(1) was not caught"; exit 1; \
+fi; \
+for line in $(3); do \
+  if ! grep -q -- "$$line" $$log; then tail -n 5 $$log; echo "$@: $(1) failed without '$$line'"; exit 1; fi; \
+  grep -h -m 1 -- "$$line" $$log; \
+done; \
+echo "$@: $(1) was caught"
+endef
+
+bench-engine-stop-negative:
+	$(call stop_engine_negative,noisy_word,--run "+test=stop_noisy +break_word=23",'ERROR.*both frames: word 23 is')
+	$(call stop_engine_negative,eight_cell_noisy_word,--define VDEC_EIGHT_CELL --run "+test=stop_noisy +break_word=12", \
+	  'ERROR.*both frames: word 12 is')
+	$(call stop_engine_negative,stall_first_word,--run "+test=stall +break_word=10",'ERROR.*first frame alone: word 10 is' \
+	  'ERROR.*both frames: word 10 is')
+	$(call stop_engine_negative,stall_second_word,--run "+test=stall +break_word=29",'ERROR.*both frames: word 29 is')
+	$(call stop_engine_negative,stall_bound,--run "+test=stall +tighten=1100",'ERROR.*first frame: word 1 left .* bound' \
+	  'ERROR.*first frame: word 10 left .* bound')
+	$(call stop_engine_negative,eight_cell_stall_bound,--define VDEC_EIGHT_CELL --run "+test=stall +tighten=1100", \
+	  'ERROR.*first frame: word 10 left .* bound')
+
+.PHONY: bench-engine-stop bench-engine-stop-negative
 
 # cases of open frames that pause, in runs of the sign-off bench
 PAUSE_CASES := pause_long pause_block_end pause_lap_end pause_first_beat pause_short_stop
@@ -662,7 +691,7 @@ FLOORPLAN_CHECK ?= flow/check_floorplan.py
 TEST_GATES := kit kit-check-negative signoff-bench-vdec_engine signoff-bench-vdec_top \
   signoff-coverage-vdec_engine signoff-coverage-vdec_top \
   signoff-mutants-vdec_engine signoff-mutants-vdec_top \
-  bench bench-gates bench-pause bench-engine-pause bench-pause-negative bench-pause-cases \
+  bench bench-gates bench-pause bench-engine-stop bench-engine-stop-negative bench-pause-negative bench-pause-cases \
   bench-pause-words bench-pause-words-negative \
   synth-engine size-engine size-negative synth-top size-top $(CI_STAGE)-engine kit-check \
   check-stage-$(CI_STAGE) check-stage-negative equiv-engine-$(CI_STAGE) \
