@@ -758,13 +758,6 @@ checked by own benches, in CI, each against the model with its pauses.
        not read idle with no open frame. A driver that waits for idle
        before clearing ``ENABLE`` gets its word, ``FRAMES_IN`` counts it and
        ``PROTOCOL`` stays clear.
-   * - ``bench-engine-pause`` (``tb/vdec_engine_pause_tb.sv``), 16 and 8
-       cells: ``pause``, ``stall``
-     - The engine alone: a terminated 300-step frame and four steps of the
-       next, then ``step_idle`` at 1. The first frame's words leave within
-       the bound (16 cells 1,660 cycles; 8 cells 799). With ``step_idle``
-       held at 0 for 4,000 cycles no word leaves, and they leave once it
-       rises.
    * - ``bench-pause-cases``: the locked bench on ``pause_long``,
        ``pause_block_end``, ``pause_lap_end``, ``pause_first_beat``,
        ``pause_short_stop``, and with eight cells ``pause_eight_cell`` and
@@ -779,10 +772,10 @@ checked by own benches, in CI, each against the model with its pauses.
        ``pause_none_waiting``
      - Words bit-exact to the model, latency apart (below).
 
-Every run of ``bench-pause`` and ``bench-engine-pause`` fails on the RTL of
-release 1.6 (commit ``f9e57ad``, with the engine's ``step_idle`` left
-unconnected): the first frame's words never leave, and ``ENGINE_IDLE`` reads
-1 at T+31 while the beat waits, after which the beat is discarded.
+Every run of ``bench-pause`` fails on the RTL of release 1.6 (commit
+``f9e57ad``, with the engine's ``step_idle`` left unconnected): the first
+frame's words never leave, and ``ENGINE_IDLE`` reads 1 at T+31 while the beat
+waits, after which the beat is discarded.
 
 ``bench-pause-words`` runs two cases whose words are right but whose
 latency misses the bound by design, and passes when every word matches the
@@ -826,6 +819,61 @@ own targets:
    * - ``dec_pause``'s value in the reset branch held at 0 (engine)
      - Equivalent where it is the reset value itself, which is 0; read as
        ``dec_pause`` held at 0, caught by ``bench-pause``
+
+Engine alone with stopped steps
+-------------------------------
+
+``tb/vdec_engine_stop_tb.sv`` drives one ``vdec_engine`` on its step port,
+with 16 cells and, built with ``VDEC_EIGHT_CELL``, with eight. Each step is
+offered in the cycle that the engine can take it, except where the run stops
+the steps. The case ``tests/cases/stop_engine`` holds two terminated frames of
+the CCSDS rate 1/2 code, back to back: 300 steps without noise, then 576 steps
+whose soft values are 7.5 plus or minus 3 with Gaussian noise of deviation
+2.5. A stop takes no step, so the expected words of both builds are the
+model's words of the two frames without stops. ``make bench-engine-stop`` runs
+both tests in both builds (CI).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Checks
+   * - ``stop_noisy``
+     - The second frame's steps stop for 211 cycles after its 64th step and
+       for 317 cycles after its 87th, the first stop while words of the
+       first frame are still in the engine. Every word equals the model's
+       in data, count and last, and no further word leaves.
+   * - ``stall``
+     - First the first frame alone, whose word times are the reference.
+       Then, after a reset, the first frame, at once the second frame's
+       first 60 steps, and no step for 3,000 cycles. Every word of the first
+       frame must leave during the stall, each no more cycles after the
+       frame's last step than in the reference, and once the rest of the
+       second frame is taken all 29 words must equal the model's.
+
+The bound of ``stall`` is measured in the same run, not derived from the
+latency budget, so the engine is held to the timing of a frame that has
+nothing behind it. ``bench-engine-stop-negative`` changes one expected word
+(``+break_word=N``) of ``stop_noisy`` in both builds and of each frame of
+``stall``, and tightens the bound of ``stall`` by 1,100 cycles
+(``+tighten=1100``) in both builds. Each of these runs must fail with the
+lines that name the broken check.
+
+The seed of the case is chosen so that ending the second frame as an
+unterminated frame after its 60th, 64th or 87th step changes decoded bits,
+which the engine of release 1.7 did at a stop. On the RTL of commit
+``f8ed0d3`` a copy of the testbench that drives ``step_idle`` as the top does
+(1 after 16 cycles without a step) fails all four runs: in ``stop_noisy`` word
+12 reads 0x47912ec6 against 0x17912ec6 in both builds and the two frames leave
+as 31 words with 16 cells and 32 with eight, against 29, and in ``stall``
+every word of the first frame leaves 16 cycles later than in the reference (12
+with eight cells), for example word 10 after 1,007 cycles against 991. The
+testbench itself leaves ``step_idle`` unconnected. On that RTL its ``stall``
+run fails in both builds because no word of the first frame leaves during the
+stall, and ``stop_noisy`` passes with 16 cells, where the engine only stalls,
+and fails with eight, where ``step_ready`` becomes unknown after the first
+stop.
 
 Results
 -------

@@ -133,7 +133,8 @@ repository calls them through `tools/tools.mk`.
 | `make bench` | The twelve testbench runs in the simulator |
 | `make bench-gates` | The check of the SRAMs' and puncture programs' clock gates, bound into the twelve runs, and the gate bench |
 | `make bench-eight-cell` | The eight-cell build of the engines, outside sign-off |
-| `make bench-pause bench-engine-pause bench-pause-cases bench-pause-words` | The own runs of paused frames and of a beat held in the input buffer, on the top and on the engine alone in both builds (CI) |
+| `make bench-pause bench-pause-cases bench-pause-words` | The own runs of paused frames and of a beat held in the input buffer, on the top (CI) |
+| `make bench-engine-stop` | The engine alone in both builds, with a frame's steps stopped and stalled, against the model (CI) |
 | `make bench-pause-latency` | The three pause cases that miss the latency bound, outside CI |
 | `make placed-engine placed-top` | Synthesis to detailed placement of each level (`PLACE_SEED=n` draws another placement) |
 | `make final-engine final-top` | Through routing, the recovery stage, fill and GDS |
