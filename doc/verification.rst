@@ -819,6 +819,61 @@ pauses an open frame after 16 idle cycles:
 The cases were made so that the same traffic without the stops keeps every
 frame within 1,053 cycles (790 with eight cells) on that RTL.
 
+Engine alone with stopped steps
+-------------------------------
+
+``tb/vdec_engine_stop_tb.sv`` drives one ``vdec_engine`` on its step port,
+with 16 cells and, built with ``VDEC_EIGHT_CELL``, with eight. Each step is
+offered in the cycle that the engine can take it, except where the run stops
+the steps. The case ``tests/cases/stop_engine`` holds two terminated frames of
+the CCSDS rate 1/2 code, back to back: 300 steps without noise, then 576 steps
+whose soft values are 7.5 plus or minus 3 with Gaussian noise of deviation
+2.5. A stop takes no step, so the expected words of both builds are the
+model's words of the two frames without stops. ``make bench-engine-stop`` runs
+both tests in both builds (CI).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Checks
+   * - ``stop_noisy``
+     - The second frame's steps stop for 211 cycles after its 64th step and
+       for 317 cycles after its 87th, the first stop while words of the
+       first frame are still in the engine. Every word equals the model's
+       in data, count and last, and no further word leaves.
+   * - ``stall``
+     - First the first frame alone, whose word times are the reference.
+       Then, after a reset, the first frame, at once the second frame's
+       first 60 steps, and no step for 3,000 cycles. Every word of the first
+       frame must leave during the stall, each no more cycles after the
+       frame's last step than in the reference, and once the rest of the
+       second frame is taken all 29 words must equal the model's.
+
+The bound of ``stall`` is measured in the same run, not derived from the
+latency budget, so the engine is held to the timing of a frame that has
+nothing behind it. ``bench-engine-stop-negative`` changes one expected word
+(``+break_word=N``) of ``stop_noisy`` in both builds and of each frame of
+``stall``, and tightens the bound of ``stall`` by 1,100 cycles
+(``+tighten=1100``) in both builds. Each of these runs must fail with the
+lines that name the broken check.
+
+The seed of the case is chosen so that ending the second frame as an
+unterminated frame after its 60th, 64th or 87th step changes decoded bits,
+which the engine of release 1.7 did at a stop. On the RTL of commit
+``f8ed0d3`` a copy of the testbench that drives ``step_idle`` as the top does
+(1 after 16 cycles without a step) fails all four runs: in ``stop_noisy`` word
+12 reads 0x47912ec6 against 0x17912ec6 in both builds and the two frames leave
+as 31 words with 16 cells and 32 with eight, against 29, and in ``stall``
+every word of the first frame leaves 16 cycles later than in the reference (12
+with eight cells), for example word 10 after 1,007 cycles against 991. The
+testbench itself leaves ``step_idle`` unconnected. On that RTL its ``stall``
+run fails in both builds because no word of the first frame leaves during the
+stall, and ``stop_noisy`` passes with 16 cells, where the engine only stalls,
+and fails with eight, where ``step_ready`` becomes unknown after the first
+stop.
+
 Results
 -------
 

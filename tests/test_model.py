@@ -25,11 +25,11 @@ CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "fram
               "stop_noisy_eight_cell", "stop_bus_wlan", "stop_bus_dab")
 EIGHT_CELL_CASES = ("eight_cell", "stop_noisy_eight_cell")
 
-# cases for benches that pace the beats themselves, so only their generation
-# is checked
-PAUSE_CASE_FILES = {
+# cases for benches that pace the beats or steps themselves, so only their
+# generation is checked
+BENCH_CASE_FILES = {
     "stop_held_beat": ("regs.hex", "beats.hex", "words.hex"),
-    "pause_engine": ("regs.hex", "steps.hex", "words.hex", "words_eight_cell.hex"),
+    "stop_engine": ("regs.hex", "steps.hex", "words.hex", "words_eight_cell.hex"),
 }
 
 
@@ -457,7 +457,7 @@ def test_generator_is_repeatable():
             for file in ("regs.hex", "beats.hex", "expect.hex"):
                 fresh = (Path(scratch) / name / file).read_bytes()
                 assert fresh == (CASES / name / file).read_bytes(), f"{name}/{file}"
-        for name, files in PAUSE_CASE_FILES.items():
+        for name, files in BENCH_CASE_FILES.items():
             for file in files:
                 fresh = (Path(scratch) / name / file).read_bytes()
                 assert fresh == (CASES / name / file).read_bytes(), f"{name}/{file}"

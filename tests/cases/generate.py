@@ -497,42 +497,29 @@ def write_case(case, folder):
           f"last earliest {last_cycle}, raw errors {raw}, decoded errors {errors}")
 
 
-# paused frames
-# Each folder holds regs.hex, beats.hex (or steps.hex for the engine alone)
-# and words.hex, the expected words. The benches that read them choose the
-# timing of the beats themselves, so beats carry their index in place of an
-# earliest cycle, and words carry the index of their first step's beat.
+# a beat held in the input buffer
+# The folder holds regs.hex, beats.hex and words.hex, the expected words. The
+# bench that reads it chooses the timing of the beats itself, so beats carry
+# their index in place of an earliest cycle, and words carry the index of
+# their first step's beat.
 
-PAUSE_SIGMA = 2.6
-PAUSE_CODE = codes.CCSDS
-
-
-def pause_config():
-    return ChannelConfig(enable=True, terminated=True, constraint_length=PAUSE_CODE.constraint_length,
-                         outputs=PAUSE_CODE.outputs, program=codes.single_segment(codes.STREAM_PUNCTURING["1/2"]),
-                         labels=labels_from_code(PAUSE_CODE))
+HELD_SIGMA = 2.6
+HELD_CODE = codes.CCSDS
 
 
-def pause_values(rng, data):
-    outputs, state = encode(terminated_frame(rng, PAUSE_CODE, data), PAUSE_CODE)
+def held_config():
+    return ChannelConfig(enable=True, terminated=True, constraint_length=HELD_CODE.constraint_length,
+                         outputs=HELD_CODE.outputs, program=codes.single_segment(codes.STREAM_PUNCTURING["1/2"]),
+                         labels=labels_from_code(HELD_CODE))
+
+
+def held_values(rng, data):
+    outputs, state = encode(terminated_frame(rng, HELD_CODE, data), HELD_CODE)
     assert state == 0
-    return soft_values(puncture(outputs, pause_config().program), PAUSE_SIGMA, rng)
+    return soft_values(puncture(outputs, held_config().program), HELD_SIGMA, rng)
 
 
-def inverted_values(values, positions):
-    return [15 - v if i in positions else v for i, v in enumerate(values)]
-
-
-def pause_changes_bits(steps, labels, block, pause, pauses):
-    # steps of the paused frame whose bits differ from those of the same
-    # frame without the pause, before and after the pause
-    paused = frame_bits(run_engine(steps, labels, True, block, 0, pauses=pauses))[-1]
-    plain = frame_bits(run_engine(steps, labels, True, block, 0))[-1]
-    differ = [i for i, (a, b) in enumerate(zip(paused, plain)) if a != b]
-    return [i for i in differ if i < pause], [i for i in differ if i >= pause]
-
-
-def pause_beats(values, channel, first_index):
+def held_beats(values, channel, first_index):
     # a full last beat carries count 0, which the input takes as 16
     beats = []
     for b in range(0, len(values), VALUES_PER_BEAT):
@@ -543,12 +530,12 @@ def pause_beats(values, channel, first_index):
     return beats
 
 
-def pause_frame_steps(values, first_index, frame):
+def held_frame_steps(values, first_index, frame):
     origins = [first_index + i // VALUES_PER_BEAT for i in range(len(values))]
-    return depuncture(values, pause_config(), origins, frame)
+    return depuncture(values, held_config(), origins, frame)
 
 
-def write_pause_folder(folder, writes, records, words):
+def write_held_folder(folder, writes, records, words):
     folder.mkdir(parents=True, exist_ok=True)
     regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
     (folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
@@ -559,57 +546,16 @@ def write_pause_folder(folder, writes, records, words):
         (folder / name).write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
 
 
-def same_words(a, b):
-    return [encode_word(w) for w in a] == [encode_word(w) for w in b]
-
-
-def write_pause_engine(folder):
-    # The engine alone: a frame of 300 steps and the first four steps of the
-    # next, for the 16-cell and the 8-cell block. Two values of those four
-    # steps are received inverted, so that the paused part decodes unlike
-    # the same steps without the pause.
-    rng = random.Random(4702)
-    config = pause_config()
-    first = pause_values(rng, 294)
-    second = inverted_values(pause_values(rng, 294), (3, 5))
-    steps = [pause_frame_steps(first, 0, 0), pause_frame_steps(second, 0, 1)]
-    sent = steps[0] + steps[1][:4]
-
-    words = {}
-    for cells, name in ((16, "words.hex"), (8, "words_eight_cell.hex")):
-        block = block_length(cells)
-        result = run_engine(steps, config.labels, True, block, 0, pauses={1: [4]})
-        alone = run_engine(steps[:1], config.labels, True, block, 0)
-        kept = [w for w in result.words if w.frame == 0 or w.first_step < len(sent)]
-        assert same_words(kept[:-1], alone.words)
-        assert [(w.count, w.last, w.frame) for w in kept[-1:]] == [(4, False, 1)]
-        before, _ = pause_changes_bits(steps, config.labels, block, 4, {1: [4]})
-        assert before
-        words[name] = kept
-
-    def step_word(step):
-        values = sum(v << (4 * k) for k, v in enumerate(step.values))
-        erase = sum(e << k for k, e in enumerate(step.erase))
-        return values | erase << 16 | int(step.first) << 20 | int(step.last) << 21
-
-    # engine registers: microcode words 0 to 15, then CHAN_CFG at 16
-    writes = [(w, word) for w, word in enumerate(microcode_words(config.labels))]
-    writes.append((16, chan_cfg_word(config)))
-    write_pause_folder(folder, writes, ("steps.hex", [step_word(s) for s in sent] + [END_MARK], 8), words)
-    print(f"{folder.name}: {len(sent)} steps, {len(words['words.hex'])} and "
-          f"{len(words['words_eight_cell.hex'])} words")
-
-
 def write_stop_held_beat(folder):
     # one-beat frames of 8 steps on channels 2 and 0
     rng = random.Random(4703)
-    config = pause_config()
+    config = held_config()
     beats = []
     words = []
     for channel in (2, 0):
-        values = pause_values(rng, 2)
-        beats += pause_beats(values, channel, len(beats))
-        result = run_engine([pause_frame_steps(values, len(beats) - 1, 0)], config.labels, True,
+        values = held_values(rng, 2)
+        beats += held_beats(values, channel, len(beats))
+        result = run_engine([held_frame_steps(values, len(beats) - 1, 0)], config.labels, True,
                             block_length(16), channel)
         assert [(w.count, w.last) for w in result.words] == [(8, True)]
         words += result.words
@@ -618,13 +564,12 @@ def write_stop_held_beat(folder):
     for channel in (0, 2):
         writes += register_writes(channel, config)
         writes.append((channel_address(channel, CHAN_CFG), chan_cfg_word(config)))
-    write_pause_folder(folder, writes, ("beats.hex", [b.encode() for b in beats] + [END_MARK << 96], 32),
-                       {"words.hex": words})
+    write_held_folder(folder, writes, ("beats.hex", [b.encode() for b in beats] + [END_MARK << 96], 32),
+                      {"words.hex": words})
     print(f"{folder.name}: one-beat frames of channels 2 and 0")
 
 
-PAUSE_CASES = {
-    "pause_engine": write_pause_engine,
+BENCH_CASES = {
     "stop_held_beat": write_stop_held_beat,
 }
 
@@ -736,16 +681,85 @@ def main():
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
     args = parser.parse_args()
     cases = build_cases() + stop_cases()
-    known = [c.name for c in cases] + list(PAUSE_CASES)
+    known = [c.name for c in cases] + list(BENCH_CASES)
     for name in args.names:
         if name not in known:
             parser.error(f"unknown case {name}")
     for case in cases:
         if not args.names or case.name in args.names:
             write_case(case, Path(args.out) / case.name)
-    for name, writer in PAUSE_CASES.items():
+    for name, writer in BENCH_CASES.items():
         if not args.names or name in args.names:
             writer(Path(args.out) / name)
+
+
+# the engine alone, whose steps stop
+# A noise-free terminated frame of 300 steps and a noisy one of 576 steps,
+# CCSDS rate 1/2, for the testbench tb/vdec_engine_stop_tb.sv, which stops
+# the second frame's steps where it chooses. A stop takes no step, so the
+# expected words are those of the two frames without stops. Each word
+# carries the line in steps.hex of its first step. With seed 18, ending the
+# second frame like an unterminated frame after its step 60, 64 or 87, as
+# the engine of release 1.7 did at a stop, changes bits before that step, so
+# the testbench stops it there.
+
+STOP_ENGINE_SEED = 18
+STOP_ENGINE_DATA = (294, 570)
+STOP_ENGINE_SIGMA = 2.5
+STOP_ENGINE_AMPLITUDE = 3.0
+
+
+def write_stop_engine(folder):
+    rng = random.Random(STOP_ENGINE_SEED)
+    code = codes.CCSDS_HALF
+    config = ChannelConfig(enable=True, terminated=True, constraint_length=code.constraint_length,
+                           outputs=code.outputs, program=codes.single_segment(codes.STREAM_PUNCTURING["1/2"]),
+                           labels=labels_from_code(code))
+
+    frames = []
+    for frame, (data, sigma, amplitude) in enumerate(((STOP_ENGINE_DATA[0], 0.0, 6.0),
+                                                      (STOP_ENGINE_DATA[1], STOP_ENGINE_SIGMA,
+                                                       STOP_ENGINE_AMPLITUDE))):
+        outputs, state = encode(terminated_frame(rng, code, data), code)
+        assert state == 0
+        values = soft_values(puncture(outputs, config.program), sigma, rng, amplitude)
+        frames.append(depuncture(values, config, None, frame))
+    sent = frames[0] + frames[1]
+    for line, step in enumerate(sent):
+        step.beat = line
+    assert [len(f) for f in frames] == [300, 576]
+
+    words = {}
+    for cells, name in ((16, "words.hex"), (8, "words_eight_cell.hex")):
+        block = block_length(cells)
+        result = run_engine(frames, config.labels, True, block, 0)
+        alone = run_engine(frames[:1], config.labels, True, block, 0)
+        assert [encode_word(w) for w in result.words if w.frame == 0] == [encode_word(w) for w in alone.words]
+        assert [(w.count, w.last) for w in alone.words[-1:]] == [(12, True)]
+        words[name] = result.words
+
+    def step_word(step):
+        values = sum(v << (4 * k) for k, v in enumerate(step.values))
+        erase = sum(e << k for k, e in enumerate(step.erase))
+        return values | erase << 16 | int(step.first) << 20 | int(step.last) << 21
+
+    # microcode words 0 to 15, then CHAN_CFG at 16
+    writes = [(w, word) for w, word in enumerate(microcode_words(config.labels))]
+    writes.append((16, chan_cfg_word(config)))
+
+    folder.mkdir(parents=True, exist_ok=True)
+    regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
+    (folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
+    step_words = [step_word(s) for s in sent] + [END_MARK]
+    (folder / "steps.hex").write_text(f"{HEADER}\n{hex_lines(step_words, 8)}\n")
+    for name, word_list in words.items():
+        expect_words = [encode_word(w) for w in word_list] + [END_MARK << 96]
+        (folder / name).write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
+    print(f"{folder.name}: {len(sent)} steps, {len(words['words.hex'])} and "
+          f"{len(words['words_eight_cell.hex'])} words")
+
+
+BENCH_CASES["stop_engine"] = write_stop_engine
 
 
 if __name__ == "__main__":
