@@ -817,7 +817,11 @@ pauses an open frame after 16 idle cycles:
      - Channel a's complete frame waits for the bus: 3,437 and 3,423 cycles.
 
 The cases were made so that the same traffic without the stops keeps every
-frame within 1,053 cycles (790 with eight cells) on that RTL.
+frame within 1,053 cycles (790 with eight cells) on that RTL. On the RTL of
+commit ``d8e28d3``, whose read pointers no longer wait for writes, every run
+passes. In ``bus_hold`` channel a's complete frame leaves within 1,049 and
+1,042 cycles, and in ``stop_noisy`` the first frame is exempt as well, so
+that case checks words alone.
 
 Engine alone with stopped steps
 -------------------------------

@@ -133,9 +133,8 @@ repository calls them through `tools/tools.mk`.
 | `make bench` | The twelve testbench runs in the simulator |
 | `make bench-gates` | The check of the SRAMs' and puncture programs' clock gates, bound into the twelve runs, and the gate bench |
 | `make bench-eight-cell` | The eight-cell build of the engines, outside sign-off |
-| `make bench-pause bench-pause-cases bench-pause-words` | The own runs of paused frames and of a beat held in the input buffer, on the top (CI) |
+| `make bench-stop bench-stop-cases bench-stop-eight-cell` | The own runs of stopped and slow frames and of a beat held in the input buffer, on the top, and their negative runs in `bench-stop-negative` (CI) |
 | `make bench-engine-stop` | The engine alone in both builds, with a frame's steps stopped and stalled, against the model (CI) |
-| `make bench-pause-latency` | The three pause cases that miss the latency bound, outside CI |
 | `make placed-engine placed-top` | Synthesis to detailed placement of each level (`PLACE_SEED=n` draws another placement) |
 | `make final-engine final-top` | Through routing, the recovery stage, fill and GDS |
 | `make signoff` | All four levels (both grades) from a clean checkout to GDS, the sign-off command on each level, one at a time, each grade's engine before its top, and the own checks of each grade (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`); earlier releases are built at their own commits (doc/release.rst) |
@@ -151,7 +150,7 @@ CI runs the function checks (sign-off's lock, design, bench, coverage and
 mutants, and the model's tests) once, on the RTL and locked testbench that
 both grades share, through the 900 MHz levels' configurations; the grade's
 design descriptions differ from them only in the clock period and the
-settings file. It also runs the own benches of paused frames and held
+settings file. It also runs the own benches of stopped frames and held
 beats. The early sign-off runs on every level, the grade's two included,
 and the grade's engine is synthesized and placed in CI as the 900 MHz
 engine is. The bench at 1.0 ns, coverage and mutants of the grade's own
