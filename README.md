@@ -35,9 +35,8 @@ checks of both grades pass. The figures below come from run 97, `make
 signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit
 `69bee24` (74 minutes), which built all four levels from the RTL, signed
 them off one at a time and ran the own checks of each grade. Later commits
-add own testbench cases with their check (`flow/bench_words.py`), documents,
-layout pictures and the run record's `runs/signoff.csv`, none of which
-`make signoff` uses.
+add own testbench cases, documents, layout pictures and the run record's
+`runs/signoff.csv`, none of which `make signoff` uses.
 
 After the release run, `signoff run --release` passed on all four levels,
 the record check included, and `make handoff handoff-readback RUN=97` built
