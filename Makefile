@@ -529,6 +529,20 @@ bench-stop-negative:
 
 .PHONY: bench-stop bench-stop-cases bench-stop-eight-cell bench-stop-negative
 
+# Every word of the stop cases against the latency bound, the late frame's
+# own words included, which the sign-off bench exempts: they wait for their
+# frame's later steps. Outside CI, since it fails; the miss stands in
+# signoff/pending. The workload's run is the control that passes.
+BENCH_LATENCY := python3 flow/bench_latency.py
+
+bench-stop-latency:
+	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_OUT)/latency --models $(MODELS) \
+	  --run "+test=workload" $(foreach name,$(STOP_CASES),--run "+test=standards_a +case=$(name)")
+	$(BENCH_LATENCY) $(STOP_OUT)/latency/run0.log
+	$(BENCH_LATENCY) $(STOP_OUT)/latency/run[1-9].log
+
+.PHONY: bench-stop-latency
+
 # the engine alone in both builds, with stops in a frame's steps, outside
 # sign-off
 STOP_ENGINE_OUT := $(B)/tests_stop_engine

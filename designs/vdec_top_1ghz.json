@@ -84,7 +84,9 @@
       "+test=backpressure +case=standards_a +then=byte_order",
       "+test=resets +case=post_reset +then=byte_order_reset",
       "+test=ahb +then=bridge_resets",
-      "+test=noise"
+      "+test=noise",
+      "+test=standards_a +case=stop_next_dvbs",
+      "+test=standards_a +case=stop_noisy"
     ],
     "timescale": "1ns/1ps"
   },

@@ -478,17 +478,16 @@ Requests that meet
        depends on the cycle in which it is taken.
    * - A frame's input stops while an earlier frame of its channel waits in
        the engine
-     - Once the bus has been free for 16 cycles in a row with nothing of the
-       channel in flight, the engine pauses the open frame, and the earlier
-       frame's words leave as if no frame had followed it, about 20 cycles
-       later. Beats that come slower than the line rate without leaving the
-       channel empty for 16 cycles do not pause it, and every cycle without
-       a step then delays the earlier frame's words by one cycle.
-       The steps of the open frame taken before the pause leave as one run
-       of words without ``dec_last``. When its beats come again the frame
-       goes on, and its bits differ from those of an uninterrupted frame
-       only within a few constraint lengths of the pause. A frame whose
-       beats wait behind another channel's full FIFO is not paused.
+     - The earlier frame's words leave no later than if no frame had
+       followed it, whether the open frame's input stops, comes slower than
+       the line rate, or waits behind another channel's full FIFO. The open
+       frame stalls its engine in each cycle without a step and goes on when
+       its beats come, with the same bits and the same split into words as
+       at the line rate. A bit of the open frame needs the steps of the rest
+       of its block and of the next block after it (256 to 511 steps with 16
+       cells), or the frame's last step, before it can leave. While the
+       frame's input is stopped or slow its words wait for those steps, and
+       the latency bound is not met for them (a listed miss in the README).
    * - Core reset while a core register transfer is in flight, for a
        ``core_rst_n`` pulse of any length and at any phase of ``fabric_clk``
        (release 1.2)

@@ -86,15 +86,16 @@ takes, frames and padding alike. A block is B consecutive steps, B = 256 with
 in which block P is written.
 
 The survivor memory keeps the decision words of the last four blocks, 1,024
-steps, on eight single-port ``fakeram7_128x64`` macros (memory map below). In
-block period P three things happen, one memory access each per step:
+steps, on eight single-port ``fakeram7_128x64`` macros (memory map below).
+Three streams use it:
 
-* the writer writes the decision word of each step of block P as it comes;
-* the merge pointer traces block P-1 from its last step down to its first,
-  starting from state 0;
-* the decode pointer traces block P-3 from its last step down to its first,
-  starting from the state that the merge pointer reached at the end of block
-  period P-1 (the state before the first step of block P-2). Block P-2 waits.
+* the writer writes the decision word of each step as the trellis gives it;
+* the merge pointer traces each block from its last step down to its first,
+  starting from state 0, and keeps the state it reaches (the state before
+  the block's first step);
+* the decode pointer traces block b from its last step down to its first,
+  starting from the state that the merge of block b+1 reached, and gives the
+  decoded bits to the reversal buffer.
 
 A pointer that holds the state s_{t+1} after step t reads the decision word
 D_t and steps back to
@@ -106,13 +107,49 @@ a frame, a pointer replaces s_{t+1} by 0 before it uses D_t, so the last step
 of every frame decodes from state 0. This makes back-to-back frames
 independent: a frame's bits never depend on the steps after its last step.
 
-Each pointer reads in the same cycle as the writer writes, on a different
-macro. The macro output goes through an 8:1 bank select into a 64-bit register,
+Each pointer reads at most one step per cycle, and it runs whenever its next
+block is ready, whether or not a step is written in that cycle:
+
+* The merge of block b starts once block b is complete, or, while block b is
+  still being written, once a frame's last step has been written in it. It
+  then starts at the latest such step, because the pointer loads state 0
+  there anyway, and so reaches the same state as the merge of the whole
+  block.
+* The full decode of block b starts in the cycle after the last read of the
+  merge of block b+1, once the decode of block b-1 has ended and a reversal
+  buffer is free.
+* A block that holds no frame step is neither merged nor decoded, since its
+  merge would serve only the decode of a block of padding.
+
+At the line rate the writer leads, and the pointers keep the schedule of the
+plan: in block period P the merge pointer traces block P-1 and the decode
+pointer block P-3, one step in each cycle in which a step of block P is
+written. When the writer stalls inside a frame the pointers run on to the
+end of what is ready. So the decode of a block never waits for steps after
+the block above it, except for the merge that gives its start state.
+
+That merge needs the block above to be complete, or to hold a frame's last
+step. A frame whose last step t lies in block b, followed by a frame whose
+input stops, would therefore wait for steps of the next frame. While an open
+frame waits for its next step, a complete frame's last step t has not been
+decoded, and the merge of block b+1 has not started, the decode pointer
+decodes block b in part: it walks the whole block from its last step, reads
+and codes only the steps from t down, and gives the steps above t as absent.
+The full decode of block b later starts from the merge of block b+1 as
+usual, and gives the steps up to t as absent. Every step is thus decoded by
+the same traceback as without the stop, its bit is the same, and the frame's
+words are the same.
+
+The engine starts block p only once the full decode of block p-3 has
+started, or can start in that cycle (16 cells). So the decode of block p-4
+has ended before any step of block p, which is written into its pair, and
+the marks of the frames that end in block p-4 are free.
+
+The macro output goes through an 8:1 bank select into a 64-bit register,
 and the state loop picks the bit of the current state from that register in
 the next cycle. A read is issued two cycles before its word is used. The
-decode pointer issues its first read in the cycle after the merge pointer's
-last read of the period, and it starts from the merge pointer's state register
-in the cycle where it uses its first word.
+state in which a merge ends is kept for the decode of the block below, one
+register for each parity of the block number.
 
 From release 1.4 each macro is clocked through a clock gate of its own,
 inside the wrapper ``vdec_sram_128x64`` and opened by the macro's chip
@@ -180,20 +217,26 @@ through the four pairs, so the map repeats every 8B steps. The engine's
      - 896-959, 960-1023
      - 7, 6
 
-With 16 cells the memory serves three streams in step slots. Slot i of block
-period P (i = 0 to 255) is the cycle in which the decision word of step
-PB + i is written, and all three accesses of a slot are issued in that
-cycle, so a stall holds them together:
+At the line rate with 16 cells the three streams run in step slots. Slot i
+of block period P (i = 0 to 255) is the cycle in which the decision word of
+step PB + i is written, and the pointers' reads of the slot come in the same
+cycle:
 
 * the writer writes step PB + i at address i mod 128;
 * the merge pointer reads step PB - 1 - i, which lies in block P-1;
 * the decode pointer reads step (P-2)B - 1 - i, which lies in block P-3.
 
 The writer is 2i + 1 steps ahead of the merge pointer, and the merge pointer
-is exactly 2B = 512 steps ahead of the decode pointer. Both pointers therefore
-read the same address, 127 - (i mod 128), and share one read address. The
-three streams are in pairs P mod 4, (P-1) mod 4 and (P-3) mod 4, which differ
-in every slot, so each macro sees at most one access in any cycle.
+is exactly 2B = 512 steps ahead of the decode pointer, so both read address
+127 - (i mod 128). The three streams are in pairs P mod 4, (P-1) mod 4 and
+(P-3) mod 4, which differ in every slot, so each macro sees at most one
+access in any cycle. When the writer stalls the pointers run ahead of their
+slots, each with an address of its own.
+
+A pointer that traces the block being written, in a merge from a frame's
+last step or in a decode in part, reads steps that are already written but
+can meet the writer on one macro. It then waits for that cycle, because the
+macro has a single port and the write cannot wait in the trellis pipeline.
 
 .. list-table:: Macros in use, 16 cells
    :header-rows: 1
@@ -234,19 +277,19 @@ pointer left at slot 127 of period P, and the writer enters it at slot 0 of
 period P+1. The second half goes to the macro left at slot 255, entered at
 slot 128. In both cases the writer's first write to a macro comes 129 slots
 after the decode pointer's last read of it, and every word is read by the
-decode pointer 129 to 383 slots before it is written again. Because the
-reads of a slot are issued in the slot's own cycle, this order would hold
-with less distance. The 128 slots between them keep it for a read that is
-issued later than its slot, as the plan's read pipeline was (R5 in
-:doc:`design_review`).
+decode pointer 129 to 383 slots before it is written again. A pointer is
+never later than its slot, because the engine starts a block only when the
+decode three blocks below has started, so this order would hold with less
+distance. The 128 slots between them keep it for a read issued later than
+its slot, as the plan's read pipeline was (R5 in :doc:`design_review`).
 
-With eight cells the engine writes at most every other cycle, and the single
-read pointer reads in the cycle of each write and in the cycle after it (see
-Eight-cell build below). Write i of period P (step PB + i, i = 0 to 127)
-comes with the read of step PB - 1 - 2i, and the next cycle with the read of
-step PB - 2 - 2i. The writer is in pair P mod 4, and the reader in pair
-(P-1) mod 4 during the merge (writes 0 to 63) and in pair (P-2) mod 4 during
-the decode (writes 64 to 127).
+With eight cells the engine writes at most every other cycle. At the line
+rate the merge of block P-1 takes the first B cycles of period P and the
+decode of block P-2 the next B, one read in each cycle (see Eight-cell build
+below), so around write i of period P (step PB + i, i = 0 to 127) come the
+reads of steps PB - 1 - 2i and PB - 2 - 2i. The writer is in pair P mod 4,
+and the reads in pair (P-1) mod 4 during the merge (writes 0 to 63) and in
+pair (P-2) mod 4 during the decode (writes 64 to 127).
 
 .. list-table:: Macros in use, 8 cells: writer, reader
    :header-rows: 1
@@ -297,10 +340,10 @@ the decode (writes 64 to 127).
      - 6, 2
      - 6, 3
 
-A write and a read in one cycle always lie in different pairs. With a write
-in every other cycle, the writer's first write to a macro comes at least 321
-cycles after the last decode read of it, and so does every rewrite of a
-word. A stall only adds to these distances.
+At the line rate a write and a read in one cycle always lie in different
+pairs. With a write in every other cycle, the writer's first write to a
+macro comes at least 321 cycles after the last decode read of it, and so
+does every rewrite of a word. A stall only adds to these distances.
 
 The plan assumed four ``fakeram_256x64`` macros per engine, which the memory
 release withdrew. Their map was m(t) = (t / 256) mod 4 and a(t) = t mod 256:
@@ -315,7 +358,7 @@ of 65,536 bits and the decode latency are unchanged.
 Each rule of the map is checked in simulation by an assertion in
 ``vdec_survivor_memory``, which every bench run evaluates, and against the
 reference model (``survivor_location``, ``pointer_schedule`` and
-``sweep_schedule``) by a model test.
+``sweep_schedule``, the line-rate slots) by a model test.
 
 .. list-table:: Rules of the survivor memory and their checks
    :header-rows: 1
@@ -328,44 +371,37 @@ reference model (``survivor_location``, ``pointer_schedule`` and
      - ``write_map``
      - ``test_memory_map``; ``test_sixteen_cell_map_table`` and
        ``test_eight_cell_map_table`` (the tables above)
-   * - 16 cells: in slot i the macros of steps PB - 1 - i and
-       (P-2)B - 1 - i are read at address 127 - (i mod 128), and exactly
-       three macros are enabled
-     - ``read_map``
-     - ``test_sixteen_cell_streams_keep_their_distance``
-   * - 16 cells: the writer and both pointers use three different macros in
-       every slot
-     - ``single_access``
+   * - Each read of a step goes to macro m(t) at address a(t)
+     - ``merge_map``, ``decode_map``
+     - ``test_sixteen_cell_streams_keep_their_distance``,
+       ``test_sweep_memory_hazards``
+   * - The two pointers never read one macro in one cycle, and a read whose
+       word is used never meets a write
+     - ``single_access``, ``merge_map``, ``decode_map`` (the macro enabled
+       for a read is the read's own, and the write keeps the port)
      - ``test_pointer_schedule``
-   * - 16 cells: the first write to a macro comes 129 slots after the
-       decode pointer's last read of it
-     - ``write_map`` and ``read_map`` hold the RTL to the model's map and
-       schedule
-     - ``test_sixteen_cell_decode_read_leads_every_write``
-   * - 8 cells: writes are at least two cycles apart
-     - ``write_spacing``
+   * - A merge of the block being written reads only written steps
+     - ``merge_written``
      -
-   * - 8 cells: the reads of steps PB - 1 - 2i and PB - 2 - 2i go to their
-       macros and addresses, and a write and a read never meet on one macro
-     - ``read_map``, ``second_read_map``, ``single_access``
-     - ``test_sweep_memory_hazards``, ``test_eight_cell_map_table``
-   * - 8 cells: the first write to a macro, and every rewrite of a word,
-       comes at least 321 cycles after its last decode read
-     - ``write_map``, ``read_map`` and ``second_read_map`` hold the RTL to
-       the model
-     - ``test_eight_cell_decode_read_leads_every_write``
-   * - No word is written again before the decode pointer has read it (both
-       builds)
+   * - At the line rate the first write to a macro comes 129 slots (16
+       cells) or 321 cycles (8 cells) after the decode pointer's last read of
+       it
+     - ``write_map`` and the decode reads' maps hold the RTL to the model's
+       map
+     - ``test_sixteen_cell_decode_read_leads_every_write``,
+       ``test_eight_cell_decode_read_leads_every_write``
+   * - No frame step is written again before the decode pointer has passed
+       it (both builds)
      - ``decode_before_write``
      - ``test_pointer_schedule``, ``test_sweep_memory_hazards``
 
 The model tests are in ``tests/test_model.py``, ``tests/test_eight_cell.py``
 and ``tests/test_memory_map.py``. A map that keeps the rotation but not the
-alternating half still decodes bit-exact, because every read is issued in its
-slot's cycle. Only ``write_map`` and ``read_map`` (and ``second_read_map``
-with eight cells) and the model tests of the tables and distances tell it
-from the stated map. ``test_withdrawn_map_left_one_step`` gives the old
-map's distance of one slot.
+alternating half still decodes bit-exact at the line rate, because every read
+comes no later than its slot. Only ``write_map`` and the read maps and the
+model tests of the tables and distances tell it from the stated map.
+``test_withdrawn_map_left_one_step`` gives the old map's distance of one
+slot.
 
 Eight-cell build
 ~~~~~~~~~~~~~~~~
@@ -377,27 +413,24 @@ still 256 cycles. The memory map above applies with B = 128, so half of
 each macro is unused. Output slots stay 32 steps long, so a block with one
 frame leaves as four words.
 
-The traceback uses the second cycle of each step. Each write issues two
-reads, one in its own cycle and one in the next, and a single pointer reads
-one step per cycle down two blocks in each block period. Write i of period P
-is followed by the reads of steps PB - 1 - 2i and PB - 2 - 2i:
-
-* the first B reads of the period are the merge of block P-1, which starts
-  from state 0 at its last step;
-* the next B reads go on down block P-2 as its decode, from the state that
-  the merge reached, and their bits go to the reversal buffer.
+The pointers are those of the full-rate build and read one step per cycle
+each, so a block of 128 steps is merged or decoded in 128 cycles, half a
+block period. The merge of block P-1 takes the first half of period P. The
+decode of block P-2 starts from the state that merge reached and takes the
+second half, and its bits go to the reversal buffer. So block b is decoded
+in period b + 2 and not b + 3, which saves a block period of latency.
 
 The state rule at a frame's last step is the same as at full rate. Every
 block is still decoded from the merge of the block after it, so the decoded
 bits are those of the full-rate schedule with B = 128, and only their timing
-changes. The decode of block b ends with the read after the last write of
-period b + 2, and its words leave at the start of period b + 3. The macros
-that each write and read use are given under Memory map.
+changes. At the line rate the decode of block b ends with period b + 2, and
+its words leave at the start of period b + 3. The macros that each write and
+read use at the line rate are given under Memory map.
 
-The marks of a frame whose last step lies in block b are freed at the end of
-period b + 3, as at full rate, although its decode has ended a period
-earlier. The mark store and the padding of an idle engine therefore follow
-the same rules in both builds.
+A frame whose last step lies in block b keeps its entry in the engine's count
+of frames until the end of period b + 3, as at full rate, although its decode
+has ended a period earlier and its marks are free. The mark store and the
+padding of an idle engine therefore follow the same rules in both builds.
 
 Latency is three block periods (768 cycles) of buffering plus the pipeline
 and the waits of the full-rate budget, with two changes. The second select
@@ -477,60 +510,33 @@ Frames and padding
 A frame's first step (``step_first``) starts the path metrics afresh and a
 frame's last step (``step_last``) is marked for the pointers. The engine
 records each frame's first and last step numbers beside the survivor memory,
-one entry per frame, up to 16 frames in flight. An entry is freed when the
-engine takes the last step of the block period in which the decode pointer
-traces the frame's last step. A frame's first step waits for a free entry, and
-meanwhile the engine takes padding steps, which move the pointers on and free
-entries. Frames shorter than about 64 steps are therefore limited to 16 in
-four blocks. A step that belongs to no frame is padding.
+one entry per frame, up to 16 frames in flight. The engine counts a frame
+whose last step lies in block b until it takes the last step of block period
+b + 3, and the entry is freed when the full decode of block b has read it,
+which is never later. A frame's first step waits while 16 frames are
+counted, and meanwhile the engine takes padding steps, which move the count
+on. Frames shorter than about 64 steps are therefore limited to 16 in four
+blocks. A step that belongs to no frame is padding.
 
 When a frame's last step has been taken and the next step is not ready, the
 engine takes a padding step in every cycle, with all four values erased, until
-the next frame's first step is ready or until it has taken the last step of the
-block period in which the decode pointer traces the frame's last step. It then
-stops with its step number at a block boundary. So a frame that follows an
+the next frame's first step is ready or until it has taken the last step of
+block period b + 3, b being the block of the frame's last step. It then stops
+with its step number at a block boundary. So a frame that follows an
 idle engine starts on a block boundary, and a frame whose first step is ready
 when the previous frame ends follows it with no padding. A frame whose first
 step arrives while the engine pads starts at the next step. With the FIFO
 empty and the bus free, a beat's first step is in the engine's input register
-four cycles after the beat is taken, five for the east engines. Within a frame, a
-cycle without a ready step stalls the engine and takes no step.
+four cycles after the beat is taken, five for the east engines.
 
-A stall inside a frame would also hold back an earlier frame that is complete
-but not yet traced, because only further steps move the pointers. So the
-engine pauses an open frame when all of these hold in one cycle: no step is
-ready, ``step_idle`` is 1, and a complete frame (one whose last step has been
-taken) still has its entry. At the pause the steps taken so far end like an
-unterminated frame: the last of them is marked in the frame's entry as a
-paused end, at which the pointers keep the state that they bring from above
-instead of loading state 0, and the engine takes at least six padding steps with every
-value erased, so that a traceback through them reaches the best state of
-the paused part. It then pads as after a frame's last step, until the next
-step of the frame is ready or every entry is freed. The frame resumes with
-its next step, which takes an entry of its own but keeps the path metrics
-that the padding left, so that the rest of the frame is decoded as a stream
-that starts in an unknown state. The two parts leave as separate runs of
-words, the first ending without ``dec_last``. A frame's bits therefore
-differ from those of the same frame without a pause only near the pause.
-
-The top sets ``step_idle`` of an engine once, for 16 cycles in a row, the
-input bus has been free (``sym_ready`` at 1) and the channel has held nothing
-in the input entries, the FIFO, the depuncturer or the spine. A frame whose
-beats wait behind another channel's full FIFO is therefore not paused, so
-head-of-line blocking never splits a frame, and neither is a frame whose
-beats leave the channel empty for fewer than 16 cycles at a time. A frame
-whose input stops lets an earlier frame's last word leave about 20 cycles
-later than if no frame had followed it (the 16 cycles and the flops between
-the bus and the engine). A beat taken within about three cycles of the
-count's end can still meet the pause, and its frame is then split although
-its source went on.
-
-A frame whose beats come slower than its steps are taken, but never leave
-the channel empty for 16 cycles, is not paused. It stalls its engine in
-every cycle that has no step, and each stall delays an earlier frame's words
-by one cycle. The model (``schedule_steps`` with ``pauses``) takes each
-pause from the step after which the input stops and, for a stop that ends
-before every entry is free, the padding steps taken.
+Within a frame a stall takes no step, so a frame's steps stay consecutive
+whatever the pace of its beats, and its bits and its split into words are
+those of the same frame given at the line rate. An earlier frame that is
+complete does not wait for the stalled frame: the pointers run on without
+writes, and the decode in part (see Blocks and the survivor memory) gives
+its last block, so its words leave within the cycles they take when no frame
+follows it. This holds when the next frame's input stops, comes slower than
+the line rate, or waits behind another channel's full FIFO.
 
 Padding steps run through the trellis like other steps. Their decoded bits are
 dropped.
@@ -789,10 +795,6 @@ Engine ports
    * - ``step_first``, ``step_last``
      - in
      - First and last step of a frame.
-   * - ``step_idle``
-     - in
-     - The source has no step of the open frame and its input is idle, so a
-       waiting frame may pause (Frames and padding).
    * - ``out_valid``, ``out_ready``
      - out, in
      - Word handshake. ``out_valid`` comes from a flop.
@@ -813,7 +815,7 @@ Engine ports
        and addresses 17 to 31 read as 0.
    * - ``stat_idle``
      - out
-     - The engine holds no step of any frame and no paused frame. After a
+     - The engine holds no step of any frame. After a
        frame it rises a few cycles after both the engine has taken the last
        step of block period b + 3, b being the block of the frame's last
        step, and the frame's last word has left. At full rate the two
