@@ -16,9 +16,11 @@ Apart from the eight-cell build, the bench instantiates the design once as
 DPI and writes no file, so the same runs serve sign-off on the RTL, on both
 netlists and for mutants. Each engine is
 tested where it stands: the engine's own sign-off uses this bench with the
-instance ``dut.u_engine0`` and the twelve runs of ``design.json``, which
+instance ``dut.u_engine0`` and the fourteen runs of ``design.json``, which
 ``designs/vdec_engine.json`` and ``designs/vdec_engine_1ghz.json`` list in
-the same order, and all four copies see traffic in every run.
+the same order, and all four copies see traffic in every run. The first
+twelve are the locked bench's own; the last two run the own cases
+``stop_next_dvbs`` and ``stop_noisy`` (Stopped frames and held beats).
 
 Testbench structure
 -------------------
@@ -822,6 +824,16 @@ commit ``d8e28d3``, whose read pointers no longer wait for writes, every run
 passes. In ``bus_hold`` channel a's complete frame leaves within 1,049 and
 1,042 cycles, and in ``stop_noisy`` the first frame is exempt as well, so
 that case checks words alone.
+
+The late frames' own latency is held to the bound by ``make
+bench-stop-latency`` (outside CI), which runs the workload and the five
+cases of ``bench-stop-cases`` and reads each channel's largest latency from
+the bench's log, exempt frames included (``flow/bench_latency.py``). The
+workload passes with 1,054 cycles, and the cases fail with 1,652 to 3,976
+cycles, all on the late frames. That miss stands in ``signoff/pending``.
+``stop_next_dvbs`` and ``stop_noisy`` are also runs of every level's
+sign-off bench, so that its coverage and mutants see the pointers run ahead
+of the writes and the decode in part.
 
 Engine alone with stopped steps
 -------------------------------
