@@ -97,6 +97,7 @@ module vdec_engine #(
   logic                       decode_top_frame;
   logic                       decode_mute;
   logic                       decode_start;
+  logic                       decode_clear;
   logic                       decode_parity;
   logic                       block_end;
   logic [BLOCK_BITS-1:0]      decode_offset;
@@ -226,7 +227,7 @@ module vdec_engine #(
     if (!reset_n) begin
       take_wait <= 1'b0;
     end else begin
-      take_wait <= in_frame && !head_valid;
+      take_wait <= in_frame && !head_valid && !cadence_hold;
     end
   end
 
@@ -339,6 +340,7 @@ module vdec_engine #(
     .decode_top_frame(decode_top_frame),
     .decode_mute     (decode_mute),
     .decode_start    (decode_start),
+    .decode_clear    (decode_clear),
     .decode_parity   (decode_parity),
     .block_end       (block_end),
     .decode_offset   (decode_offset),
@@ -377,6 +379,7 @@ module vdec_engine #(
     .code          (code),
     .code_offset   (decode_offset),
     .code_block_end(block_end),
+    .code_clear    (decode_clear),
     .buffer_busy   (buffer_busy),
     .out_valid     (out_valid),
     .out_ready     (out_ready),

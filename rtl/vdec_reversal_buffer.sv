@@ -9,6 +9,7 @@ module vdec_reversal_buffer #(
   input  logic [1:0]            code,
   input  logic [BLOCK_BITS-1:0] code_offset,
   input  logic                  code_block_end,
+  input  logic                  code_clear,
   output logic [1:0]            buffer_busy,
 
   output logic                  out_valid,
@@ -69,22 +70,28 @@ module vdec_reversal_buffer #(
   for (genvar b = 0; b < 2; b++) begin : buffer
     for (genvar q = 0; q < SLOTS; q++) begin : slot_store
       logic             slot_write;
+      logic             slot_above;
       logic             slot_clk;
       logic [31:0][1:0] store;
 
       assign slot_write = code_valid && fill_select == b && code_offset[BLOCK_BITS-1:5] == q;
+      assign slot_above = code_valid && code_clear && fill_select == b && code_offset[BLOCK_BITS-1:5] < SLOT_BITS'(q);
 
       vdec_clock_gate u_gate (
         .clk        (core_clk),
-        .enable     (slot_write),
+        .enable     (slot_write || slot_above),
         .test_enable(scan_en),
         .gated_clk  (slot_clk)
       );
 
+      // a block decoded in part starts at a frame's last step and clears
+      // the codes above it, which the buffer's last block left
       always_ff @(posedge slot_clk) begin
         for (int i = 0; i < 32; i++) begin
           if (slot_write && code_offset[4:0] == 5'(i)) begin
             store[i] <= code;
+          end else if (slot_above || (slot_write && code_clear && code_offset[4:0] < 5'(i))) begin
+            store[i] <= 2'b00;
           end
         end
       end

@@ -30,6 +30,7 @@ module vdec_survivor_memory #(
   output logic                  decode_top_frame,
   output logic                  decode_mute,
   output logic                  decode_start,
+  output logic                  decode_clear,
   output logic                  decode_parity,
   output logic                  block_end,
   output logic [BLOCK_BITS-1:0] decode_offset,
@@ -55,6 +56,7 @@ module vdec_survivor_memory #(
   logic [BLOCK_BITS-1:0]    end_offset;
   logic [STEP_BITS-1:0]     end_step;
   logic                     end_fresh;
+  logic                     end_stalled;
 
   logic                     merge_active;
   logic [BLOCK_ID_BITS-1:0] merge_next;
@@ -123,6 +125,7 @@ module vdec_survivor_memory #(
   logic                     issue_top_frame;
   logic                     issue_decode_mute;
   logic                     issue_decode_start;
+  logic                     issue_decode_clear;
   logic                     issue_decode_parity;
   logic                     issue_block_end;
   logic [BLOCK_BITS-1:0]    issue_offset;
@@ -190,6 +193,19 @@ module vdec_survivor_memory #(
     end
   end
 
+  // An open frame has waited for a step since the last frame end was
+  // written. Its later steps then come late, and so would the merge that the
+  // full decode of the end's block needs.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      end_stalled <= 1'b0;
+    end else if (write_valid && write_last) begin
+      end_stalled <= 1'b0;
+    end else if (take_wait && end_fresh) begin
+      end_stalled <= 1'b1;
+    end
+  end
+
   // Merge pointer. It traces each block from its last step, in state 0, once
   // the block is complete, or from the last frame end written in it while it
   // is still being written, since the pointer loads state 0 there anyway.
@@ -234,10 +250,10 @@ module vdec_survivor_memory #(
   end
 
   // Decode pointer. A full decode of block b starts from the state in which
-  // the merge of block b+1 ended. While that merge has not started and an
-  // open frame waits for its input, the latest frame end in block b is
-  // decoded in part: the pointer walks the whole block, reads and codes only
-  // the steps at and below that end, and later the full decode mutes what it
+  // the merge of block b+1 ended. While that merge has not started, and an
+  // open frame has waited for a step since the latest frame end was written
+  // in block b, that block is decoded in part: from the frame end down, with
+  // the codes above it cleared, and later the full decode mutes what it
   // already gave. After a frame the engine pads instead, and the words leave
   // on the normal schedule.
   assign decode_step = {decode_next, decode_position};
@@ -253,10 +269,10 @@ module vdec_survivor_memory #(
   // the merge of the next block has not started, so the full decode is at
   // least a whole merge away
   assign partial_ready = merge_next == decode_next + 1'b1 && !merge_active && !merge_go && !merge_skip;
-  assign partial_go = !decode_active && partial_ready && take_wait && !buffer_busy[fill_parity]
+  assign partial_go = !decode_active && partial_ready && (take_wait || end_stalled) && !buffer_busy[fill_parity]
                       && end_fresh && end_step[STEP_BITS-1:BLOCK_BITS] == decode_next;
 
-  assign slot_mute = (decode_partial && decode_position > decode_limit) || (done_valid && decode_position <= done_offset);
+  assign slot_mute = done_valid && decode_position <= done_offset;
   assign decode_read = !slot_mute;
   assign decode_conflict = write_valid && decode_read && write_block == decode_next && write_macro == decode_macro;
   assign decode_issue = decode_active && !decode_conflict;
@@ -286,7 +302,7 @@ module vdec_survivor_memory #(
       if (full_go || partial_go) begin
         decode_active <= 1'b1;
         decode_partial <= partial_go;
-        decode_position <= BLOCK_TOP;
+        decode_position <= partial_go ? end_offset : BLOCK_TOP;
         decode_first_read <= 1'b1;
         fill_parity <= !fill_parity;
       end else if (decode_done) begin
@@ -390,6 +406,7 @@ module vdec_survivor_memory #(
       issue_top_frame <= mark_top_frame;
       issue_decode_mute <= slot_mute;
       issue_decode_start <= decode_first_read;
+      issue_decode_clear <= decode_first_read && decode_partial;
       issue_decode_parity <= decode_next[0] ^ 1'b1;
       issue_block_end <= decode_position == '0;
       issue_offset <= decode_position;
@@ -429,6 +446,7 @@ module vdec_survivor_memory #(
       decode_top_frame <= issue_top_frame;
       decode_mute <= issue_decode_mute;
       decode_start <= issue_decode_start;
+      decode_clear <= issue_decode_clear;
       decode_parity <= issue_decode_parity;
       block_end <= issue_block_end;
       decode_offset <= issue_offset;
@@ -456,7 +474,7 @@ module vdec_survivor_memory #(
     if (!rst_n) begin
       unread <= '0;
     end else begin
-      if (decode_issue && (!decode_partial || decode_position <= decode_limit)) begin
+      if (decode_issue) begin
         unread[decode_macro][decode_position[ADDRESS_BITS-1:0]] <= 1'b0;
       end
       if (write_valid && !write_padding) begin

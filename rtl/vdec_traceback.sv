@@ -61,7 +61,7 @@ module vdec_traceback (
   end
 
   // frame steps, walking down from the block's last step
-  assign frame_step = decode_start ? decode_top_frame : decode_last || frame_below;
+  assign frame_step = decode_last || (decode_start ? decode_top_frame : frame_below);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
