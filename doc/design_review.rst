@@ -910,3 +910,67 @@ in either input entry were worked through and hold.
        short stop and with a long one, each against the model.
      - ``bench-pause``, ``bench-engine-pause``, ``bench-pause-cases`` and
        their negative run, in CI
+
+Release 1.8
+-----------
+
+The read pointers that run ahead of the writes, and the decode in part of a
+block, were reviewed from the requirements, the plan, the specification's
+sections on the survivor memory and on frames, and the changed RTL, by
+working cases through them in simulation: 1,600 runs of random and corner
+timings against the model in both builds, with stops of 1 to 3,000 cycles
+placed at block offsets 0, 127 and 128 and one either side, frames of 7 to
+1,500 steps, up to 40 frames so that the mark store fills, ``out_ready``
+held high in 10 to 100% of cycles, unterminated frames, and step numbers
+that wrap several times. Decoded bits and words equalled the model's in
+every run, no macro met a write or the other pointer on a read whose word
+was used, no word was written again before its decode read, the mark store
+never overflowed, and blocks of padding alone never stopped the decode
+pointer. Two faults were found (rows W1 and W2), and a third limit follows
+from the decode itself (W3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A frame of 1,025 steps ends at offset 0 of block 4, and the next
+       frame stops after its first beat for 760 cycles. The decode pointer
+       becomes free only after the next frame has resumed, so the decode in
+       part, which needed an open frame waiting in that cycle, never starts,
+       and the full decode of block 4 waits for block 5: the complete frame
+       leaves 1,797 cycles after its beat. With the end at offset 191 and
+       stops of 520 to 576 cycles, 1,550 to 1,606.
+     - high
+     - The decode in part starts once an open frame has waited for a step
+       at any time since the latest frame end was written.
+     - ``bench-engine-stop`` (``resume``), the review's cases on the
+       locked bench
+   * - W2
+     - The same with stops of 640 to 704 cycles: the decode in part walked
+       the block from its top, so the resumed writer met its reads in the
+       half-block it was writing and delayed them, and the complete frame
+       left after 1,095 cycles at the top (1,093 against 1,032 at the
+       engine alone).
+     - high
+     - The decode in part starts at the frame end, and the reversal buffer
+       clears the codes above it in the same cycle, so its reads and their
+       stalls take at most as many cycles as the block holds below the
+       writer.
+     - ``bench-engine-stop`` (``resume``)
+   * - W3
+     - A frame whose own input stops or slows cannot meet the latency bound
+       for its own bits: decoded bit-exact to the model, a bit needs the
+       rest of its block and the next block of its frame, or the frame's
+       last step, which come late (3,976 cycles after a stop of 3,000
+       cycles, 2,527 at 0.60 of the line rate).
+     - high
+     - None in the design: the bits of a frame must not depend on the gaps
+       in its input (row R12). The miss is
+       listed in ``signoff/pending`` and the README.
+     - ``bench-stop-latency`` (outside CI, fails)
