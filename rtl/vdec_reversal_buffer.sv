@@ -9,7 +9,8 @@ module vdec_reversal_buffer #(
   input  logic [1:0]            code,
   input  logic [BLOCK_BITS-1:0] code_offset,
   input  logic                  code_block_end,
-  input  logic                  code_clear,
+  input  logic                  code_clear_above,
+  input  logic                  code_clear_below,
   output logic [1:0]            buffer_busy,
 
   output logic                  out_valid,
@@ -71,26 +72,30 @@ module vdec_reversal_buffer #(
     for (genvar q = 0; q < SLOTS; q++) begin : slot_store
       logic             slot_write;
       logic             slot_above;
+      logic             slot_below;
       logic             slot_clk;
       logic [31:0][1:0] store;
 
       assign slot_write = code_valid && fill_select == b && code_offset[BLOCK_BITS-1:5] == q;
-      assign slot_above = code_valid && code_clear && fill_select == b && code_offset[BLOCK_BITS-1:5] < SLOT_BITS'(q);
+      assign slot_above = code_valid && code_clear_above && fill_select == b && code_offset[BLOCK_BITS-1:5] < SLOT_BITS'(q);
+      assign slot_below = code_valid && code_clear_below && fill_select == b && code_offset[BLOCK_BITS-1:5] > SLOT_BITS'(q);
 
       vdec_clock_gate u_gate (
         .clk        (core_clk),
-        .enable     (slot_write || slot_above),
+        .enable     (slot_write || slot_above || slot_below),
         .test_enable(scan_en),
         .gated_clk  (slot_clk)
       );
 
-      // a block decoded in part starts at a frame's last step and clears
-      // the codes above it, which the buffer's last block left
+      // A decode in part starts at a frame's last step, and the full decode
+      // after it ends above the steps it gave. Each clears the codes that the
+      // buffer's last block left outside its own steps.
       always_ff @(posedge slot_clk) begin
         for (int i = 0; i < 32; i++) begin
           if (slot_write && code_offset[4:0] == 5'(i)) begin
             store[i] <= code;
-          end else if (slot_above || (slot_write && code_clear && code_offset[4:0] < 5'(i))) begin
+          end else if (slot_above || slot_below || (slot_write && code_clear_above && code_offset[4:0] < 5'(i))
+                       || (slot_write && code_clear_below && code_offset[4:0] > 5'(i))) begin
             store[i] <= 2'b00;
           end
         end

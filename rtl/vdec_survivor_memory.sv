@@ -30,7 +30,8 @@ module vdec_survivor_memory #(
   output logic                  decode_top_frame,
   output logic                  decode_mute,
   output logic                  decode_start,
-  output logic                  decode_clear,
+  output logic                  decode_clear_above,
+  output logic                  decode_clear_below,
   output logic                  decode_parity,
   output logic                  block_end,
   output logic [BLOCK_BITS-1:0] decode_offset,
@@ -54,9 +55,11 @@ module vdec_survivor_memory #(
   logic [3:0]               frame_in_block;
   logic                     end_in_block;
   logic [BLOCK_BITS-1:0]    end_offset;
-  logic [STEP_BITS-1:0]     end_step;
-  logic                     end_fresh;
-  logic                     end_stalled;
+  logic [3:0]               block_end_valid;
+  logic [3:0]               block_stalled;
+  logic [3:0][BLOCK_BITS-1:0] block_end_offset;
+  logic [BLOCK_BITS-1:0]    part_offset;
+  logic                     part_pending;
 
   logic                     merge_active;
   logic [BLOCK_ID_BITS-1:0] merge_next;
@@ -69,6 +72,7 @@ module vdec_survivor_memory #(
   logic                     merge_open;
   logic                     merge_go;
   logic                     merge_skip;
+  logic                     merge_allowed;
   logic                     merge_conflict;
   logic                     merge_issue;
   logic                     merge_done;
@@ -78,8 +82,11 @@ module vdec_survivor_memory #(
   logic                     decode_partial;
   logic [BLOCK_ID_BITS-1:0] decode_next;
   logic [BLOCK_BITS-1:0]    decode_position;
+  logic [BLOCK_BITS-1:0]    decode_end;
+  logic [BLOCK_BITS-1:0]    start_end;
+  logic                     next_done_valid;
+  logic [BLOCK_BITS-1:0]    next_done_offset;
   logic [BLOCK_BITS-1:0]    decode_limit;
-  logic [STEP_BITS-1:0]     decode_limit_step;
   logic [STEP_BITS-1:0]     decode_step;
   logic [2:0]               decode_macro;
   logic                     decode_first_read;
@@ -125,7 +132,8 @@ module vdec_survivor_memory #(
   logic                     issue_top_frame;
   logic                     issue_decode_mute;
   logic                     issue_decode_start;
-  logic                     issue_decode_clear;
+  logic                     issue_clear_above;
+  logic                     issue_clear_below;
   logic                     issue_decode_parity;
   logic                     issue_block_end;
   logic [BLOCK_BITS-1:0]    issue_offset;
@@ -163,46 +171,43 @@ module vdec_survivor_memory #(
   end
 
   // Frame ends written. The last one in the block being written lets the
-  // merge pointer trace that block before it is complete, and the last one
-  // of all, until it is decoded, lets the decode pointer trace its block in
-  // part.
+  // merge pointer trace that block before it is complete. The last one in
+  // each block, once an open frame has waited for a step after it, lets the
+  // decode pointer decode that block in part.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       end_in_block <= 1'b0;
-      end_fresh <= 1'b0;
-    end else begin
-      if (write_valid && write_block_end) begin
-        end_in_block <= 1'b0;
-      end else if (write_valid && write_last) begin
-        end_in_block <= 1'b1;
-      end
-      if (write_valid && write_last) begin
-        end_fresh <= 1'b1;
-      end else if (decode_done && decode_partial && decode_limit_step == end_step) begin
-        end_fresh <= 1'b0;
-      end else if (decode_done && !decode_partial && decode_next == end_step[STEP_BITS-1:BLOCK_BITS]) begin
-        end_fresh <= 1'b0;
-      end
+    end else if (write_valid && write_block_end) begin
+      end_in_block <= 1'b0;
+    end else if (write_valid && write_last) begin
+      end_in_block <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (write_valid && write_last) begin
       end_offset <= write_offset;
-      end_step <= write_step;
     end
   end
 
-  // An open frame has waited for a step since the last frame end was
-  // written. Its later steps then come late, and so would the merge that the
-  // full decode of the end's block needs.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      end_stalled <= 1'b0;
-    end else if (write_valid && write_last) begin
-      end_stalled <= 1'b0;
-    end else if (take_wait && end_fresh) begin
-      end_stalled <= 1'b1;
+      block_end_valid <= '0;
+      block_stalled <= '0;
+    end else begin
+      if (take_wait) begin
+        block_stalled <= block_stalled | block_end_valid;
+      end
+      if (write_valid && (write_offset == '0 || write_last)) begin
+        block_end_valid[write_block[1:0]] <= write_last;
+        block_stalled[write_block[1:0]] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_valid && write_last) begin
+      block_end_offset[write_block[1:0]] <= write_offset;
     end
   end
 
@@ -217,8 +222,15 @@ module vdec_survivor_memory #(
   assign merge_complete = (merge_lead != '0 && merge_lead < BLOCK_ID_BITS'(2 ** (BLOCK_ID_BITS - 1)))
                           || (write_valid && write_block_end && merge_lead == '0);
   assign merge_open = merge_lead == '0 && end_in_block;
-  assign merge_go = (!merge_active || merge_done) && (merge_complete || merge_open) && frame_in_block[2'(merge_target - 1'b1)];
-  assign merge_skip = (!merge_active || merge_done) && (merge_complete || merge_open) && !frame_in_block[2'(merge_target - 1'b1)];
+  // The merge of block m keeps its end state for the decode of block m-1,
+  // in one of two registers, so it waits until the decode of block m-3 has
+  // taken the state that it would overwrite. A skipped merge waits as well,
+  // so the merge pointer is never more than three blocks ahead.
+  assign merge_allowed = merge_target - full_target <= BLOCK_ID_BITS'(2);
+  assign merge_go = (!merge_active || merge_done) && (merge_complete || merge_open) && frame_in_block[2'(merge_target - 1'b1)]
+                    && merge_allowed;
+  assign merge_skip = (!merge_active || merge_done) && (merge_complete || merge_open) && !frame_in_block[2'(merge_target - 1'b1)]
+                      && merge_allowed;
 
   // a step of the block being written shares its macro with the write
   assign merge_conflict = write_valid && write_block == merge_next && write_macro == merge_macro;
@@ -250,12 +262,14 @@ module vdec_survivor_memory #(
   end
 
   // Decode pointer. A full decode of block b starts from the state in which
-  // the merge of block b+1 ended. While that merge has not started, and an
-  // open frame has waited for a step since the latest frame end was written
-  // in block b, that block is decoded in part: from the frame end down, with
-  // the codes above it cleared, and later the full decode mutes what it
-  // already gave. After a frame the engine pads instead, and the words leave
-  // on the normal schedule.
+  // the merge of block b+1 ended. While that merge has not ended, and an open
+  // frame has waited for a step since the latest frame end was written in
+  // block b, that block is decoded in part: from the frame end down, with the
+  // codes above it cleared. The full decode then ends above the steps already
+  // given and clears their codes, so the two together take no longer than
+  // one full decode, and the pointer is never later than without the part.
+  // After a frame the engine pads instead, and the words leave on the normal
+  // schedule.
   assign decode_step = {decode_next, decode_position};
   assign decode_macro = macro_of(decode_step);
   assign full_target = decode_active && !decode_partial ? decode_next + 1'b1 : decode_next;
@@ -266,17 +280,22 @@ module vdec_survivor_memory #(
   assign full_go = decode_free && full_ready && frame_in_block[2'(full_target)] && !buffer_busy[fill_parity];
   assign full_skip = decode_free && full_ready && !frame_in_block[2'(full_target)];
 
-  // the merge of the next block has not started, so the full decode is at
-  // least a whole merge away
-  assign partial_ready = merge_next == decode_next + 1'b1 && !merge_active && !merge_go && !merge_skip;
-  assign partial_go = !decode_active && partial_ready && (take_wait || end_stalled) && !buffer_busy[fill_parity]
-                      && end_fresh && end_step[STEP_BITS-1:BLOCK_BITS] == decode_next;
+  assign partial_ready = !full_ready;
+  assign part_offset = block_end_offset[2'(decode_next)];
+  assign part_pending = block_end_valid[2'(decode_next)] && block_stalled[2'(decode_next)]
+                        && (!done_valid || part_offset > done_offset);
+  assign partial_go = !decode_active && partial_ready && part_pending && !buffer_busy[fill_parity];
 
   assign slot_mute = done_valid && decode_position <= done_offset;
   assign decode_read = !slot_mute;
   assign decode_conflict = write_valid && decode_read && write_block == decode_next && write_macro == decode_macro;
   assign decode_issue = decode_active && !decode_conflict;
-  assign decode_done = decode_issue && decode_position == '0;
+  assign decode_done = decode_issue && decode_position == decode_end;
+
+  // where the next decode ends: above the steps a decode in part gave
+  assign next_done_valid = decode_done ? decode_partial : done_valid;
+  assign next_done_offset = decode_done && decode_partial ? decode_limit : done_offset;
+  assign start_end = !next_done_valid ? '0 : next_done_offset == BLOCK_TOP ? BLOCK_TOP : next_done_offset + 1'b1;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -302,7 +321,8 @@ module vdec_survivor_memory #(
       if (full_go || partial_go) begin
         decode_active <= 1'b1;
         decode_partial <= partial_go;
-        decode_position <= partial_go ? end_offset : BLOCK_TOP;
+        decode_position <= partial_go ? part_offset : BLOCK_TOP;
+        decode_end <= start_end;
         decode_first_read <= 1'b1;
         fill_parity <= !fill_parity;
       end else if (decode_done) begin
@@ -316,21 +336,19 @@ module vdec_survivor_memory #(
 
   always_ff @(posedge core_clk) begin
     if (partial_go) begin
-      decode_limit <= end_offset;
-      decode_limit_step <= end_step;
+      decode_limit <= part_offset;
     end
   end
 
-  // The step control may start block p only when the full decode of block
-  // p-3 has started, or can start now, so that the decode pointer is never
-  // behind the written steps: the macros of block p-4 are written again from
-  // block p on and its marks are freed for new frames.
+  // The step control may start block p only once the full decode of block
+  // p-4 ends within the three cycles before its first write, because block p
+  // is written into the macros of block p-4 and new frames take the marks
+  // that block p-4 frees.
   assign take_lead = 2'(full_target) - (take_block - 2'd3);
 
   if (STEP_CYCLES == 1) begin : write_gate_full
     assign take_clear = take_lead == 2'd1 || take_lead == 2'd2
-                        || (take_lead == 2'd0 && !(decode_active && decode_partial)
-                            && !buffer_busy[fill_parity]);
+                        || (take_lead == 2'd0 && (!decode_active || decode_partial || decode_position - decode_end < BLOCK_BITS'(3)));
   end else begin : write_gate_half
     assign take_clear = take_lead == 2'd1 || take_lead == 2'd2;
   end
@@ -406,9 +424,10 @@ module vdec_survivor_memory #(
       issue_top_frame <= mark_top_frame;
       issue_decode_mute <= slot_mute;
       issue_decode_start <= decode_first_read;
-      issue_decode_clear <= decode_first_read && decode_partial;
+      issue_clear_above <= decode_first_read && decode_partial;
+      issue_clear_below <= decode_position == decode_end && decode_end != '0;
       issue_decode_parity <= decode_next[0] ^ 1'b1;
-      issue_block_end <= decode_position == '0;
+      issue_block_end <= decode_position == decode_end;
       issue_offset <= decode_position;
     end
   end
@@ -446,7 +465,8 @@ module vdec_survivor_memory #(
       decode_top_frame <= issue_top_frame;
       decode_mute <= issue_decode_mute;
       decode_start <= issue_decode_start;
-      decode_clear <= issue_decode_clear;
+      decode_clear_above <= issue_clear_above;
+      decode_clear_below <= issue_clear_below;
       decode_parity <= issue_decode_parity;
       block_end <= issue_block_end;
       decode_offset <= issue_offset;
