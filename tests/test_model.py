@@ -30,6 +30,10 @@ EIGHT_CELL_CASES = ("eight_cell", "stop_noisy_eight_cell")
 BENCH_CASE_FILES = {
     "stop_held_beat": ("regs.hex", "beats.hex", "words.hex"),
     "stop_engine": ("regs.hex", "steps.hex", "words.hex", "words_eight_cell.hex"),
+    "stop_resume": tuple(f"{folder}/{file}" for folder, words in (("end_0", "words.hex"), ("end_191", "words.hex"),
+                                                                  ("eight_cell_end_0", "words_eight_cell.hex"),
+                                                                  ("eight_cell_end_95", "words_eight_cell.hex"))
+                         for file in ("regs.hex", "steps.hex", words)),
 }
 
 

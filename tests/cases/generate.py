@@ -762,5 +762,69 @@ def write_stop_engine(folder):
 BENCH_CASES["stop_engine"] = write_stop_engine
 
 
+# the engine alone, whose next frame resumes after a stop
+# For each build, a terminated frame that ends at offset 0 of block 4 and
+# one that ends in the second half of block 4 (offset 191 of 256, 95 of
+# 128), each followed by a frame of 600 steps, CCSDS rate 1/2 with noise,
+# for the test resume of tb/vdec_engine_stop_tb.sv. Each pair has a folder
+# of its own in the stop_engine format, with the words of its build only.
+
+STOP_RESUME_SEED = 19
+STOP_RESUME_NEXT = 600
+STOP_RESUME_ENDS = ((16, "end_0", 0), (16, "end_191", 191), (8, "eight_cell_end_0", 0), (8, "eight_cell_end_95", 95))
+STOP_RESUME_SIGMA = 2.5
+STOP_RESUME_AMPLITUDE = 3.0
+
+
+def engine_step_word(step):
+    values = sum(v << (4 * k) for k, v in enumerate(step.values))
+    erase = sum(e << k for k, e in enumerate(step.erase))
+    return values | erase << 16 | int(step.first) << 20 | int(step.last) << 21
+
+
+def write_stop_resume(folder):
+    code = codes.CCSDS_HALF
+    config = ChannelConfig(enable=True, terminated=True, constraint_length=code.constraint_length,
+                           outputs=code.outputs, program=codes.single_segment(codes.STREAM_PUNCTURING["1/2"]),
+                           labels=labels_from_code(code))
+    writes = [(w, word) for w, word in enumerate(microcode_words(config.labels))]
+    writes.append((16, chan_cfg_word(config)))
+    regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
+
+    for number, (cells, name, offset) in enumerate(STOP_RESUME_ENDS):
+        rng = random.Random(STOP_RESUME_SEED + number)
+        block = block_length(cells)
+        lengths = (4 * block + offset + 1, STOP_RESUME_NEXT)
+        frames = []
+        for frame, steps in enumerate(lengths):
+            outputs, state = encode(terminated_frame(rng, code, steps - code.constraint_length + 1), code)
+            assert state == 0
+            values = soft_values(puncture(outputs, config.program), STOP_RESUME_SIGMA, rng, STOP_RESUME_AMPLITUDE)
+            frames.append(depuncture(values, config, None, frame))
+        assert tuple(len(f) for f in frames) == lengths
+        sent = frames[0] + frames[1]
+        for line, step in enumerate(sent):
+            step.beat = line
+
+        result = run_engine(frames, config.labels, True, block, 0)
+        alone = run_engine(frames[:1], config.labels, True, block, 0)
+        assert [encode_word(w) for w in result.words if w.frame == 0] == [encode_word(w) for w in alone.words]
+        assert alone.words[-1].last
+
+        case_folder = folder / name
+        case_folder.mkdir(parents=True, exist_ok=True)
+        (case_folder / "regs.hex").write_text(f"{HEADER}\n{regs_text}\n")
+        step_words = [engine_step_word(s) for s in sent] + [END_MARK]
+        (case_folder / "steps.hex").write_text(f"{HEADER}\n{hex_lines(step_words, 8)}\n")
+        words_name = "words.hex" if cells == 16 else "words_eight_cell.hex"
+        expect_words = [encode_word(w) for w in result.words] + [END_MARK << 96]
+        (case_folder / words_name).write_text(f"{HEADER}\n{hex_lines(expect_words, 32)}\n")
+        print(f"{folder.name}/{name}: {len(sent)} steps, the first frame of {lengths[0]}, "
+              f"{len(result.words)} words, {len(alone.words)} of the first frame")
+
+
+BENCH_CASES["stop_resume"] = write_stop_resume
+
+
 if __name__ == "__main__":
     main()
