@@ -3,8 +3,8 @@
 module vdec_engine_stop_tb;
 
   localparam real CORE_PERIOD = 1.111;
-  localparam int MAX_STEPS = 1024;
-  localparam int MAX_EXPECTED = 64;
+  localparam int MAX_STEPS = 2048;
+  localparam int MAX_EXPECTED = 128;
   localparam int MAX_OUT = 256;
   localparam int MAX_CYCLES = 30000;
   localparam int CFG_WORDS = 17;
@@ -21,17 +21,28 @@ module vdec_engine_stop_tb;
   localparam int STALL_AFTER = 60;
   localparam int STALL_CYCLES = 3000;
 
+  // the next frame stops after its first beat, one beat being eight steps
+  // at rate 1/2
+  localparam int RESUME_AFTER = 8;
+  localparam int RESUME_STOPS = 4;
+  localparam int RESUME_CASES = 2;
+
 `ifdef VDEC_EIGHT_CELL
   localparam int CELLS = 8;
   localparam string WORDS_FILE = "words_eight_cell.hex";
+  localparam string RESUME_CASE [RESUME_CASES] = '{"eight_cell_end_0", "eight_cell_end_95"};
+  localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{150, 250, 280, 350};
 `else
   localparam int CELLS = 16;
   localparam string WORDS_FILE = "words.hex";
+  localparam string RESUME_CASE [RESUME_CASES] = '{"end_0", "end_191"};
+  localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{300, 550, 640, 690};
 `endif
 
   logic core_clk = 0;
   logic rst_n = 0;
   int cycle = 0;
+  int run_start = 0;
   int errors = 0;
 
   logic        step_valid = 0;
@@ -104,8 +115,8 @@ module vdec_engine_stop_tb;
   endtask
 
   always @(posedge core_clk)
-    if (cycle > MAX_CYCLES) begin
-      fail($sformatf("watchdog: run longer than %0d cycles", MAX_CYCLES));
+    if (cycle - run_start > MAX_CYCLES) begin
+      fail($sformatf("watchdog: engine run longer than %0d cycles", MAX_CYCLES));
       finish_run();
     end
 
@@ -118,9 +129,13 @@ module vdec_engine_stop_tb;
   int first_steps = 0;
   int first_words = 0;
 
-  task automatic load_case();
+  task automatic load_case(string name);
     string path;
-    path = {cases_dir, "/stop_engine/"};
+    path = {cases_dir, "/", name, "/"};
+    step_total = 0;
+    expected_total = 0;
+    first_steps = 0;
+    first_words = 0;
     for (int i = 0; i < 2 * CFG_WORDS + 2; i++)
       cfg_words[i] = END_MARK;
     for (int i = 0; i < MAX_STEPS; i++)
@@ -144,8 +159,8 @@ module vdec_engine_stop_tb;
     if (cfg_words[2 * CFG_WORDS - 2] !== 32'd16 || first_steps + STALL_AFTER >= step_total
         || first_words < 2 || first_words >= expected_total)
       fail($sformatf("%s: case files missing or short (%0d steps, %0d words)", path, step_total, expected_total));
-    $display("case: %0d steps in two frames, the first of %0d steps; %0d words, %0d of the first frame",
-             step_total, first_steps, expected_total, first_words);
+    $display("case %s: %0d steps in two frames, the first of %0d steps; %0d words, %0d of the first frame",
+             name, step_total, first_steps, expected_total, first_words);
 
     if (break_word > 0 && break_word <= expected_total) begin
       expected[break_word - 1][0] ^= 1'b1;
@@ -195,6 +210,7 @@ module vdec_engine_stop_tb;
   task automatic start_engine();
     rst_n = 0;
     repeat (8) @(negedge core_clk);
+    run_start = cycle;
     got_total = 0;
     rst_n = 1;
     repeat (8) @(negedge core_clk);
@@ -292,11 +308,11 @@ module vdec_engine_stop_tb;
     compare_words("both frames", expected_total);
   endtask
 
-  // the first frame alone, for the cycles at which its words leave, then
-  // with the second frame's first steps behind it and a long stall
-  task automatic stall();
-    int alone [MAX_EXPECTED];
-    int late;
+  // the first frame alone, for the cycles after its last step at which its
+  // words leave
+  int alone [MAX_EXPECTED];
+
+  task automatic first_frame_alone();
     int last_step;
 
     start_engine();
@@ -308,6 +324,27 @@ module vdec_engine_stop_tb;
       alone[k] = got_cycle[k] - last_step;
     if (got_total >= first_words)
       $display("first frame alone: its last word left %0d cycles after its last step", alone[first_words - 1]);
+  endtask
+
+  // every word of the first frame no later after its last step than alone
+  function automatic int late_words(string what, int last_step);
+    int late;
+    late = 0;
+    for (int k = 0; k < first_words && k < got_total; k++)
+      if (got_cycle[k] - last_step > alone[k] - tighten) begin
+        fail($sformatf("%s: word %0d left %0d cycles after the frame's last step, alone %0d, bound %0d", what,
+                       k + 1, got_cycle[k] - last_step, alone[k], alone[k] - tighten));
+        late++;
+      end
+    return late;
+  endfunction
+
+  // the first frame alone, then with the second frame's first steps behind
+  // it and a long stall
+  task automatic stall();
+    int last_step;
+
+    first_frame_alone();
 
     start_engine();
     send_steps(0, first_steps + STALL_AFTER);
@@ -318,14 +355,7 @@ module vdec_engine_stop_tb;
 
     if (got_total < first_words)
       fail($sformatf("first frame: %0d of %0d words left during the stall", got_total, first_words));
-    late = 0;
-    for (int k = 0; k < first_words && k < got_total; k++)
-      if (got_cycle[k] - last_step > alone[k] - tighten) begin
-        fail($sformatf("first frame: word %0d left %0d cycles after the frame's last step, alone %0d, bound %0d",
-                       k + 1, got_cycle[k] - last_step, alone[k], alone[k] - tighten));
-        late++;
-      end
-    if (got_total >= first_words && late == 0)
+    if (late_words("first frame", last_step) == 0 && got_total >= first_words)
       $display("first frame: every word left during the stall and no later than alone, the last %0d cycles after its last step",
                got_cycle[first_words - 1] - last_step);
 
@@ -334,15 +364,51 @@ module vdec_engine_stop_tb;
     compare_words("both frames", expected_total);
   endtask
 
+  // for each case the first frame alone, then for each stop the first frame
+  // and the second frame's first beat, the stop, and the rest of the second
+  // frame at once
+  task automatic resume();
+    int last_step;
+    string what;
+
+    for (int c = 0; c < RESUME_CASES; c++) begin
+      load_case({"stop_resume/", RESUME_CASE[c]});
+      first_frame_alone();
+
+      for (int s = 0; s < RESUME_STOPS; s++) begin
+        what = $sformatf("%s, stop %0d", RESUME_CASE[c], RESUME_STOP_CYCLES[s]);
+        start_engine();
+        send_steps(0, first_steps + RESUME_AFTER);
+        last_step = step_cycle[first_steps - 1];
+        stop_steps(RESUME_STOP_CYCLES[s]);
+        send_steps(first_steps + RESUME_AFTER, step_total);
+        wait_words(expected_total);
+
+        if (got_total < first_words)
+          fail($sformatf("%s: %0d of %0d words of the first frame left", what, got_total, first_words));
+        else if (late_words({what, ": first frame"}, last_step) == 0)
+          $display("%s: first frame no later than alone, its last word %0d cycles after its last step, alone %0d",
+                   what, got_cycle[first_words - 1] - last_step, alone[first_words - 1]);
+        compare_words({what, ": both frames"}, expected_total);
+      end
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("break_word=%d", break_word));
     void'($value$plusargs("tighten=%d", tighten));
-    load_case();
     case (test_name)
-      "stop_noisy": stop_noisy();
-      "stall": stall();
+      "stop_noisy": begin
+        load_case("stop_engine");
+        stop_noisy();
+      end
+      "stall": begin
+        load_case("stop_engine");
+        stall();
+      end
+      "resume": resume();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
