@@ -550,9 +550,9 @@ STOP_ENGINE := --bench-file tb/vdec_engine_stop_tb.sv --top vdec_engine_stop_tb
 
 bench-engine-stop:
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_ENGINE_OUT)/sixteen_cell --models $(MODELS) $(STOP_ENGINE) \
-	  --run "+test=stop_noisy" --run "+test=stall"
+	  --run "+test=stop_noisy" --run "+test=stall" --run "+test=resume"
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_ENGINE_OUT)/eight_cell --models $(MODELS) $(STOP_ENGINE) \
-	  --define VDEC_EIGHT_CELL --run "+test=stop_noisy" --run "+test=stall"
+	  --define VDEC_EIGHT_CELL --run "+test=stop_noisy" --run "+test=stall" --run "+test=resume"
 
 # a run with a bad input must fail and print each of the given lines: run
 # name, bench arguments, lines
@@ -581,6 +581,10 @@ bench-engine-stop-negative:
 	  'ERROR.*first frame: word 10 left .* bound')
 	$(call stop_engine_negative,eight_cell_stall_bound,--define VDEC_EIGHT_CELL --run "+test=stall +tighten=1100", \
 	  'ERROR.*first frame: word 10 left .* bound')
+	$(call stop_engine_negative,resume_bound,--run "+test=resume +tighten=1", \
+	  'ERROR.*end_0. stop 300: first frame: word 1 left 8 cycles .* bound 7')
+	$(call stop_engine_negative,eight_cell_resume_word,--define VDEC_EIGHT_CELL --run "+test=resume +break_word=30", \
+	  'ERROR.*eight_cell_end_95. stop 350: both frames: word 30 is')
 
 .PHONY: bench-engine-stop bench-engine-stop-negative
 
