@@ -393,6 +393,28 @@ def test_mark_release_waits_at_block_boundaries():
         assert firsts[16] <= lasts[31] < 1280 and firsts[32] == 2048
 
 
+def test_stop_next_complete_frames_cannot_become_exempt():
+    # Both cases run on channel 0, and their complete frames end in blocks of
+    # either parity. The late frame then runs at the line rate for well over
+    # 1,100 steps after its stop, so a complete frame that waited for the
+    # next block would leave before the burst and be held to the bound.
+    parities = set()
+    for name in ("stop_next_dvbs", "stop_next_wlan"):
+        results = decoded_case(name)
+        assert sorted(results) == [0]
+        lasts = [r.number for r in results[0].records if r.step.last]
+        parities.add((lasts[-2] // 256) % 2)
+
+        times = [b.earliest for b in read_beats(CASES / name / "beats.hex")]
+        late = max(i for i, b in enumerate(read_beats(CASES / name / "beats.hex")) if b.first)
+        assert times[late + 1] - times[late] >= 3000
+        burst = next(i for i in range(late + 2, len(times)) if times[i] == times[i - 1])
+        assert all(times[i] > times[i - 1] for i in range(late + 2, burst - 1))
+        assert times[burst] - times[late + 1] >= 1300
+        assert len(times) - burst >= 128
+    assert parities == {0, 1}
+
+
 def test_merger_turns_tie_after_channel_1():
     # The bus takes the beats in file order, one a cycle. Beat i of a rate 1/2
     # channel carries steps 8i to 8i + 7, so after its stall a tied channel

@@ -579,9 +579,13 @@ BENCH_CASES = {
 # channel comes slowly or stops. The frame that comes late keeps its own
 # early words behind its later steps, past the bound, so the beats after it
 # come at once: they fill the FIFO, the bus is held, and the bench exempts
-# the frames in flight then. The complete frame has left by that time.
+# the frames in flight then. Before that burst the late frame runs at the
+# line rate for STOP_PACED_STEPS steps, longer than a complete frame that
+# waited for the next block instead of its decode in part would take to
+# leave, so such a frame cannot become exempt and fails the bound.
 
 STOP_CYCLES = 3000
+STOP_PACED_STEPS = 1400
 STOP_WLAN_LEAD = 3
 
 
@@ -596,6 +600,13 @@ def data_for_values(code, program, values):
                 if len(puncture(encode([0] * (d + code.constraint_length - 1), code)[0], program)) >= values)
     assert len(puncture(encode([0] * (data + code.constraint_length - 1), code)[0], program)) == values
     return data
+
+
+def paced_beats(channel, first, steps):
+    # beats from the given one on that start within this many steps of it
+    beats = channel_traffic(channel, random.Random(0)).beats
+    start = beats[first][0]
+    return sum(1 for steps_before, _ in beats[first:] if steps_before - start < steps)
 
 
 def stop_cases():
@@ -623,19 +634,23 @@ def stop_cases():
     slow("stop_slow_ccsds", 42, 3, codes.CCSDS_HALF, half, (1020, 1100, 1300), 3.0, 0.61)
 
     # Next frame stops: its first beat follows the complete frame at once,
-    # and the rest comes 3,000 cycles later. The 802.11 frame follows a short
-    # one that puts the first steps of its blocks late in their beats.
+    # and the rest comes 3,000 cycles later, first at the line rate and then
+    # at once. The 802.11 frame follows a short one that puts the first
+    # steps of its blocks late in their beats.
     def stop(name, seed, c, code, program, frames, sigma):
         ahead = sum(beat_total(code, program, bits) for bits in frames[:-1])
-        cases.append(Case(name, seed, {c: Channel(code, program, True, frames, sigma,
-                                                  stalls={ahead + 1: STOP_CYCLES}, paces={ahead: 0})}))
+        channel = Channel(code, program, True, frames, sigma, stalls={ahead + 1: STOP_CYCLES},
+                          paces={ahead: 0, ahead + 1: 1})
+        channel.paces[ahead + 1 + paced_beats(channel, ahead + 1, STOP_PACED_STEPS)] = 0
+        cases.append(Case(name, seed, {c: channel}))
 
     dvbs_data = data_for_values(codes.DVBS, seven_eighths, 2723)
     rng = random.Random(43)
-    stop("stop_next_dvbs", 43, 0, codes.DVBS, seven_eighths, frames_of(rng, codes.DVBS, (dvbs_data, dvbs_data)), 2.0)
+    stop("stop_next_dvbs", 43, 0, codes.DVBS, seven_eighths,
+         frames_of(rng, codes.DVBS, (dvbs_data, dvbs_data + STOP_PACED_STEPS)), 2.0)
     rng = random.Random(44)
-    stop("stop_next_wlan", 44, 2, codes.WLAN, wlan,
-         [wlan_frame(rng, n) for n in (STOP_WLAN_LEAD, 2300, 1900)], 2.4)
+    stop("stop_next_wlan", 44, 0, codes.WLAN, wlan,
+         [wlan_frame(rng, n) for n in (STOP_WLAN_LEAD, 2120, 1900 + STOP_PACED_STEPS)], 2.4)
 
     # Noisy stops: after a noise-free frame, a frame of weak and noisy values
     # whose source stops after its 9th and 12th beats while the first frame
@@ -672,6 +687,7 @@ def stop_cases():
     bus("stop_bus_wlan", 47, 0, 2, codes.WLAN, wlan, [wlan_frame(rng, n) for n in (2000, 1500)], 2.4, 2400)
     rng = random.Random(48)
     bus("stop_bus_dab", 48, 1, 3, codes.DAB, dab_light, frames_of(rng, codes.DAB, (2500, 1500)), 2.0, 2400)
+
     return cases
 
 
