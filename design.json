@@ -86,7 +86,8 @@
       "+test=ahb +then=bridge_resets",
       "+test=noise",
       "+test=standards_a +case=stop_next_dvbs",
-      "+test=standards_a +case=stop_noisy"
+      "+test=standards_a +case=stop_noisy",
+      "+test=standards_a +case=stop_next_wlan"
     ],
     "timescale": "1ns/1ps"
   },
