@@ -467,14 +467,15 @@ bench-gates:
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(B)/bench_gates/runs --models $(MODELS) $(GATE_CHECK)
 
 # stopped frames on the top, outside sign-off: a complete frame while
-# another channel holds the bus, which the sign-off bench exempts, and a beat
-# held in the input buffer
+# another channel holds the bus, which the sign-off bench exempts, a beat
+# held in the input buffer, and the output held back after a stop
 STOP_OUT := $(B)/tests_stop
 STOP_TOP := --bench-file tb/vdec_stop_tb.sv --top vdec_stop_tb
 
 bench-stop:
 	$(SIM_RUN) --design $(BENCH_DESIGN) --out $(STOP_OUT)/top --models $(MODELS) $(STOP_TOP) \
-	  --run "+test=bus_hold +case=stop_bus_wlan" --run "+test=bus_hold +case=stop_bus_dab" --run "+test=held_beat"
+	  --run "+test=bus_hold +case=stop_bus_wlan" --run "+test=bus_hold +case=stop_bus_dab" --run "+test=held_beat" \
+	  --run "+test=backpressure_hold +case=stop_output_hold"
 
 # slow, stopped and noisy next frames, in runs of the sign-off bench
 STOP_CASES := stop_slow_dvbs stop_slow_ccsds stop_next_dvbs stop_next_wlan stop_noisy
@@ -522,6 +523,8 @@ bench-stop-negative:
 	$(call stop_negative,held_word,$(STOP_TOP) --run "+test=held_beat +break=word",'ERROR.*frame of channel 0: word 1 is')
 	$(call stop_negative,held_early_beat,$(STOP_TOP) --run "+test=held_beat +break=early_beat",'ERROR.*the bus was held for only' \
 	  'ERROR.*left the input entries before CHAN_STATUS was read')
+	$(call stop_negative,hold_word,$(STOP_TOP) --run "+test=backpressure_hold +case=stop_output_hold +break=word",'ERROR.*channel 0 word 120: got data')
+	$(call stop_negative,hold_fifo,$(STOP_TOP) --run "+test=backpressure_hold +case=stop_output_hold +break=fifo",'ERROR.*the engine stopped before step')
 	$(call changed_case,stop_next_dvbs)
 	$(call stop_negative,case_word,--run "+test=standards_a +case=stop_next_dvbs +cases=$(STOP_OUT)/negative/cases",'ERROR.*channel 0 word 0: got data')
 	$(call changed_case,stop_noisy_eight_cell)

@@ -20,6 +20,12 @@ module vdec_stop_tb;
   localparam int HOLD_SPAN = 3 * BOUND_LATENCY / 2;
   localparam int FREE_RUN_LIMIT = 16;
 
+  // output held back after a stop
+  localparam int OUTPUT_BLOCK = 256;
+  localparam int OUTPUT_FIFO_BEATS = 128;
+  localparam int OUTPUT_HOLD_BUS = 256;
+  localparam int LONG_HOLD = 16;
+
   // beat held behind another channel's full FIFO
   localparam int HELD_CHANNEL = 0;
   localparam int FULL_CHANNEL = 2;
@@ -500,6 +506,135 @@ module vdec_stop_tb;
     check_register(ADDR_IRQ_STATUS, done, 32'hFF, "IRQ_STATUS FRAME_DONE and PROTOCOL");
   endtask
 
+  // Channel 0 ends a frame in block b, and the first beat of its next frame
+  // stops until the decode pointer has reached block b. dec_ready falls
+  // once the last word of block b-3 has left, so the words of block b-2
+  // stay in their buffer. The next frame then comes at the line rate. The
+  // decode of block b-2 has ended, so the engine must take blocks b+1 and
+  // b+2 and stop only at block b+3, and the FIFO fills behind that step.
+  // dec_ready returns once the bus has been held for a while, and every
+  // word must then leave equal to the model.
+  task automatic backpressure_hold();
+    string path;
+    logic [127:0] entry;
+    int frames;
+    int steps;
+    int last_step;
+    int end_block;
+    int hold_after;
+    int stop_beat;
+    int stop_step;
+    int threshold;
+    int traffic_start;
+    int limit;
+    int hold_start;
+    int hold_end;
+    int run;
+    int held_beat;
+
+    power_on_reset();
+    path = {cases_dir, "/", case_name, "/"};
+    for (int i = 0; i < MAX_REG_WORDS; i++)
+      reg_words[i] = END_MARK;
+    $readmemh({path, "regs.hex"}, reg_words);
+    if (reg_words[0] === END_MARK)
+      fail({path, "regs.hex: no register writes"});
+    u_source.load({path, "beats.hex"});
+    u_sink.load({path, "expect.hex"});
+    frames = 0;
+    for (int i = 0; i < u_source.total; i++) begin
+      entry = u_source.beats[i];
+      if (entry[75:74] != 2'd0) begin
+        fail($sformatf("%s: beat %0d is not on channel 0", case_name, i));
+        return;
+      end
+      frames += int'(entry[73]);
+    end
+
+    // The frames follow each other with no padding, so the words' counts
+    // give the step numbers: the complete frame's last step, the last word
+    // of block b-3, and the beat of step B(b+3).
+    steps = 0;
+    last_step = -1;
+    hold_after = -1;
+    stop_beat = -1;
+    for (int k = 0; k < u_sink.expected[0]; k++) begin
+      entry = u_sink.words[u_sink.order[0][k]];
+      if (last_step >= 0 && steps == OUTPUT_BLOCK * (last_step / OUTPUT_BLOCK + 3))
+        stop_beat = int'(entry[127:96]);
+      steps += int'(entry[69:64]);
+      if (entry[72] && last_step < 0)
+        last_step = steps - 1;
+    end
+    end_block = last_step / OUTPUT_BLOCK;
+    if (last_step < 0 || frames != 2 || stop_beat < 0 || end_block < 3) begin
+      fail($sformatf("%s: needs two frames of channel 0, the first ending in block 3 or later", case_name));
+      return;
+    end
+    hold_after = -1;
+    steps = 0;
+    for (int k = 0; k < u_sink.expected[0] && steps < OUTPUT_BLOCK * (end_block - 2); k++) begin
+      steps += int'(u_sink.words[u_sink.order[0][k]][69:64]);
+      hold_after = k;
+    end
+    stop_step = OUTPUT_BLOCK * (end_block + 3);
+    threshold = stop_beat + OUTPUT_FIFO_BEATS * (break_name == "fifo" ? 2 : 1);
+    $display("case %s: first frame ends at step %0d in block %0d; dec_ready falls after word %0d", case_name,
+             last_step, end_block, hold_after);
+    if (break_name == "word")
+      u_sink.words[u_sink.order[0][u_sink.expected[0] - 4]][0] ^= 1'b1;
+
+    program_registers();
+    u_sink.armed = 1;
+    from_source = 1;
+    @(negedge core_clk);
+    traffic_start = cycle + 1;
+    u_sink.start();
+    u_source.start(traffic_start);
+
+    // dec_ready low from the last word of block b-3 until the bus has been
+    // held for OUTPUT_HOLD_BUS cycles in a row
+    limit = cycle + TRAFFIC_LIMIT;
+    while (u_sink.got[0] <= hold_after && cycle < limit)
+      @(negedge core_clk);
+    u_sink.hold_ready = 1;
+    hold_start = cycle;
+    run = 0;
+    held_beat = -1;
+    while (run < OUTPUT_HOLD_BUS && cycle < limit) begin
+      @(negedge core_clk);
+      run = u_source.held[cycle - 1] ? run + 1 : 0;
+      if (run == LONG_HOLD && held_beat < 0)
+        held_beat = u_source.next;
+    end
+    u_sink.hold_ready = 0;
+    hold_end = cycle;
+    $display("dec_ready 0 from T+%0d to T+%0d after %0d words; the bus first held for %0d cycles at beat %0d",
+             hold_start - traffic_start, hold_end - traffic_start, hold_after + 1, LONG_HOLD, held_beat);
+    if (run < OUTPUT_HOLD_BUS)
+      fail($sformatf("the bus was not held for %0d cycles in a row while dec_ready was 0", OUTPUT_HOLD_BUS));
+    else if (held_beat < threshold)
+      fail($sformatf("the bus held beat %0d, so the engine stopped before step %0d (beat %0d) with its output held back",
+                     held_beat, stop_step, stop_beat));
+    else
+      $display("the engine took every step up to step %0d (beat %0d) with its output held back", stop_step, stop_beat);
+
+    // every word after the release, and none beyond
+    limit = cycle + TRAFFIC_LIMIT;
+    while (!(u_source.done() && u_sink.all_received()) && cycle < limit)
+      @(negedge core_clk);
+    repeat (TAIL_CYCLES) @(negedge core_clk);
+    if (u_source.next != u_source.total)
+      fail($sformatf("%0d of %0d beats taken", u_source.next, u_source.total));
+    if (u_sink.got[0] != u_sink.expected[0])
+      fail($sformatf("channel 0: %0d of %0d words left", u_sink.got[0], u_sink.expected[0]));
+    else
+      $display("channel 0: %0d words taken, the last at T+%0d", u_sink.got[0], u_sink.last_taken_cycle - traffic_start);
+    check_register(chan_reg(0, FRAMES_IN), frames, 32'hFFFF, "FRAMES_IN of channel 0");
+    check_register(chan_reg(0, FRAMES_OUT), frames, 32'hFFFF, "FRAMES_OUT of channel 0");
+    check_register(chan_reg(0, CHAN_STATUS), STATUS_ENGINE_IDLE | STATUS_FIFO_EMPTY, 32'h7, "CHAN_STATUS of channel 0");
+  endtask
+
   // channel 2 sends one-beat frames until its FIFO holds the bus. the first
   // long hold tells how many beats the bus takes before it holds, so that in
   // the next burst the beat of channel 0 is the last one taken, into the
@@ -640,6 +775,7 @@ module vdec_stop_tb;
     case (test_name)
       "bus_hold": bus_hold();
       "held_beat": held_beat();
+      "backpressure_hold": backpressure_hold();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

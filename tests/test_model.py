@@ -22,7 +22,7 @@ CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "fram
               "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release", "merger_turns",
               "workload_mixed_order", "byte_order_lengths", "byte_order",
               "stop_slow_dvbs", "stop_slow_ccsds", "stop_next_dvbs", "stop_next_wlan", "stop_noisy",
-              "stop_noisy_eight_cell", "stop_bus_wlan", "stop_bus_dab")
+              "stop_noisy_eight_cell", "stop_bus_wlan", "stop_bus_dab", "stop_output_hold")
 EIGHT_CELL_CASES = ("eight_cell", "stop_noisy_eight_cell")
 
 # cases for benches that pace the beats or steps themselves, so only their

@@ -587,6 +587,7 @@ BENCH_CASES = {
 STOP_CYCLES = 3000
 STOP_PACED_STEPS = 1400
 STOP_WLAN_LEAD = 3
+OUTPUT_HOLD_STOP = 1200
 
 
 def beat_total(code, program, bits):
@@ -688,6 +689,16 @@ def stop_cases():
     rng = random.Random(48)
     bus("stop_bus_dab", 48, 1, 3, codes.DAB, dab_light, frames_of(rng, codes.DAB, (2500, 1500)), 2.0, 2400)
 
+    # Output held back after a stop: a complete frame at the line rate, then
+    # the first beat of the next frame and a stop long enough for the
+    # pointers to decode the blocks below the complete frame's last. The
+    # rest comes at the line rate while the bench holds dec_ready at 0.
+    rng = random.Random(49)
+    frames = frames_of(rng, codes.CCSDS_HALF, (1500, 2400))
+    ahead = beat_total(codes.CCSDS_HALF, half, frames[0])
+    cases.append(Case("stop_output_hold", 49, {0: Channel(codes.CCSDS_HALF, half, True, frames, 3.0,
+                                                          stalls={ahead + 1: OUTPUT_HOLD_STOP},
+                                                          paces={ahead: 0, ahead + 1: 1})}))
     return cases
 
 
