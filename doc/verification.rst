@@ -16,11 +16,12 @@ Apart from the eight-cell build, the bench instantiates the design once as
 DPI and writes no file, so the same runs serve sign-off on the RTL, on both
 netlists and for mutants. Each engine is
 tested where it stands: the engine's own sign-off uses this bench with the
-instance ``dut.u_engine0`` and the fourteen runs of ``design.json``, which
+instance ``dut.u_engine0`` and the fifteen runs of ``design.json``, which
 ``designs/vdec_engine.json`` and ``designs/vdec_engine_1ghz.json`` list in
 the same order, and all four copies see traffic in every run. The first
-twelve are the locked bench's own; the last two run the own cases
-``stop_next_dvbs`` and ``stop_noisy`` (Stopped frames and held beats).
+twelve are the locked bench's own; the last three run the own cases
+``stop_next_dvbs``, ``stop_noisy`` and ``stop_next_wlan`` (Stopped frames
+and held beats).
 
 Testbench structure
 -------------------
@@ -744,10 +745,18 @@ takes no stop, so a stop that changed a frame's decoded bits or its split
 into words fails on a word.
 
 The frame that comes late cannot meet the bound itself, because its early
-bits wait for its later steps. Each case therefore follows it at once with
-beats that fill the channel's FIFO, so that the bus is held and the
-sign-off bench exempts the frames in flight at that time (see What every
-case run checks). The complete frame under test has left by then.
+bits wait for its later steps. Each case therefore ends it with beats
+offered at once, which fill the channel's FIFO, so that the bus is held and
+the sign-off bench exempts the frames in flight at that time (see What
+every case run checks). The complete frame under test must have left
+before that burst even if its last block waited for the next block instead
+of its decode in part, or it would be exempt as well and its delay unseen.
+In the ``next`` cases the late frame therefore runs at the line rate for
+1,400 steps after its stop before the burst. A copy of the RTL without the
+decode in part lets the complete frame of ``stop_next_dvbs`` leave about
+950 cycles after the stop ends, and it then fails the bound with 4,047
+cycles. The slow parts of the ``slow`` cases last about 1,800 cycles, which
+is long enough already.
 
 .. list-table::
    :header-rows: 1
@@ -764,7 +773,10 @@ case run checks). The complete frame under test has left by then.
        leave the channel empty for 16 cycles. In the ``next`` cases (DVB-S
        rate 7/8 with 2,723 values, 802.11 rate 3/4 behind a short frame that
        puts its block starts late in their beats) the next frame sends one
-       beat and the rest 3,000 cycles later. ``stop_noisy`` sends a
+       beat and the rest 3,000 cycles later, its first 1,400 steps at the
+       line rate and the remainder at once. Both run on channel 0, and
+       their complete frames end in blocks 9 and 8, so that the decode in
+       part starts from an odd and from an even block. ``stop_noisy`` sends a
        noise-free frame and then a frame of soft values at 7.5 plus or minus
        3.5 with noise of sigma 2.5, whose source stops for 200 and 300
        cycles after its 9th and 12th beats.
@@ -772,7 +784,8 @@ case run checks). The complete frame under test has left by then.
        eight cells
      - As ``stop_noisy``.
    * - ``bench-stop`` (``tb/vdec_stop_tb.sv``): ``bus_hold`` on
-       ``stop_bus_wlan`` and ``stop_bus_dab``, ``held_beat``
+       ``stop_bus_wlan`` and ``stop_bus_dab``, ``held_beat``,
+       ``backpressure_hold`` on ``stop_output_hold``
      - ``bus_hold``: channel a (802.11 rate 3/4, or DAB at PI 1) ends a
        frame at the line rate and sends the first beat of its next frame in
        the next cycle. Channel b, at rate 1/4, then offers a beat in every
@@ -789,10 +802,22 @@ case run checks). The complete frame under test has left by then.
        of channel 0 must not read idle with no open frame. A driver that
        waits for idle before clearing ``ENABLE`` gets its word,
        ``FRAMES_IN`` counts it and ``PROTOCOL`` stays clear.
+       ``backpressure_hold``: channel 0 (CCSDS rate 1/2) ends a frame in
+       block b (here 5) and sends one beat of its next frame, whose rest comes
+       1,200 cycles later at the line rate. By then the decode pointer has
+       decoded block b-1. ``dec_ready`` falls once the last word of block
+       b-3 has left, so the words of block b-2 wait in their buffer, and
+       rises once the bus has been held for 256 cycles in a row. The engine
+       must take blocks b+1 and b+2 and stop at step 256(b+3), so the first
+       beat that waits 16 cycles in a row must lie at least 128 beats (the FIFO)
+       beyond the beat of that step. Every word equals the model's after
+       the release, and ``FRAMES_IN``, ``FRAMES_OUT`` and ``CHAN_STATUS``
+       read as for a finished case.
    * - ``bench-stop-negative``
      - Each check of ``bench-stop`` broken once on purpose (a changed word,
-       a bound of 1,000 cycles, a longer hold, one more frame, and the four
-       checks of ``held_beat``), and a changed expected word in a copy of
+       a bound of 1,000 cycles, a longer hold, one more frame, the four
+       checks of ``held_beat``, and in ``backpressure_hold`` a changed word
+       and a FIFO taken as 256 beats), and a changed expected word in a copy of
        ``stop_next_dvbs`` and of ``stop_noisy_eight_cell``, each seen to
        fail.
 
@@ -823,17 +848,63 @@ frame within 1,053 cycles (790 with eight cells) on that RTL. On the RTL of
 commit ``d8e28d3``, whose read pointers no longer wait for writes, every run
 passes. In ``bus_hold`` channel a's complete frame leaves within 1,049 and
 1,042 cycles, and in ``stop_noisy`` the first frame is exempt as well, so
-that case checks words alone.
+that case checks words alone. Its burst is kept early on purpose. With a
+late frame of 1,500 steps the first frame is held to the bound and takes
+1,541 cycles on the RTL of commit ``15ad62b``, because both stops end before
+the decode pointer reaches its last block (block 2), which then waits for
+block 3. The figures of release 1.7 above were taken before the ``next``
+cases got their stretch at the line rate and before ``stop_next_wlan``
+moved from channel 2 to channel 0 with a shorter complete frame.
 
 The late frames' own latency is held to the bound by ``make
 bench-stop-latency`` (outside CI), which runs the workload and the five
 cases of ``bench-stop-cases`` and reads each channel's largest latency from
 the bench's log, exempt frames included (``flow/bench_latency.py``). The
-workload passes with 1,054 cycles, and the cases fail with 1,652 to 3,976
+workload passes with 1,054 cycles, and the cases fail with 1,652 to 3,964
 cycles, all on the late frames. That miss stands in ``signoff/pending``.
-``stop_next_dvbs`` and ``stop_noisy`` are also runs of every level's
-sign-off bench, so that its coverage and mutants see the pointers run ahead
-of the writes and the decode in part.
+``stop_next_dvbs``, ``stop_noisy`` and ``stop_next_wlan`` are also runs of
+every level's sign-off bench, so that its coverage and mutants see the
+pointers run ahead of the writes and the decode in part.
+
+Three mutants of ``vdec_survivor_memory`` in ``u_engine0`` that sign-off's
+draw left alive are caught as follows. Each was applied to a copy of the RTL
+in which only ``u_engine0`` takes the changed module, and the runs were made
+in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Mutant
+     - Run that fails
+     - Line
+   * - ``write_last`` stuck at 0 where ``end_fresh`` is set, so no decode
+       in part
+     - ``stop_next_dvbs``, ``stop_next_wlan``, and ``bus_hold`` on
+       ``stop_bus_wlan``
+     - ``channel 0 frame 0: latency 4047 cycles, bound 1060``;
+       ``channel 0 frame 1: latency 4050 cycles, bound 1060``
+   * - bit 8 of ``end_step`` stuck at 1, so a frame that ends in an even
+       block is never decoded in part
+     - ``stop_next_wlan``
+     - ``channel 0 frame 1: latency 4050 cycles, bound 1060``
+       (``stop_next_dvbs`` passes, its frame ending in block 9)
+   * - bit 1 of ``take_lead`` stuck at 0, so a lead of 2 reads as 0 and the
+       engine stops at a block whose decode three below is already done
+     - ``backpressure_hold`` (``bench-stop``)
+     - ``the bus held beat 325, so the engine stopped before step 2048
+       (beat 256) with its output held back``
+
+A lead of 3 would read as 1 under the last mutant, but in none of the
+fifteen runs or those of ``bench-stop`` does a block start find a lead of 3.
+The engine starts a block with a lead of 0 only when the decode of the
+block three below can start at once, and that decode then starts within
+the block. Only the lead of 2 shows, as a stop
+of the engine two blocks early while its output is held back, which
+changes no word. ``backpressure_hold`` is outside the sign-off bench, so
+sign-off's draw still counts that mutant as a survivor. With every mutant
+the other runs of the fifteen pass. Each set of 19 runs (the sign-off list
+and ``bench-stop``) takes about 28 seconds on 4 threads.
 
 Engine alone with stopped steps
 -------------------------------
