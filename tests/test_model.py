@@ -22,7 +22,7 @@ CASE_NAMES = ("workload", "standards_a", "standards_b", "dab", "r1_worst", "fram
               "fifo_full", "post_reset", "eight_cell", "unterminated", "mark_release", "merger_turns",
               "workload_mixed_order", "byte_order_lengths", "byte_order",
               "stop_slow_dvbs", "stop_slow_ccsds", "stop_next_dvbs", "stop_next_wlan", "stop_noisy",
-              "stop_noisy_eight_cell", "stop_bus_wlan", "stop_bus_dab")
+              "stop_noisy_eight_cell", "stop_bus_wlan", "stop_bus_dab", "stop_output_hold")
 EIGHT_CELL_CASES = ("eight_cell", "stop_noisy_eight_cell")
 
 # cases for benches that pace the beats or steps themselves, so only their
@@ -395,6 +395,28 @@ def test_mark_release_waits_at_block_boundaries():
         assert len(firsts) == 33
         assert lasts[15] < 256 and firsts[16] == 1024
         assert firsts[16] <= lasts[31] < 1280 and firsts[32] == 2048
+
+
+def test_stop_next_complete_frames_cannot_become_exempt():
+    # Both cases run on channel 0, and their complete frames end in blocks of
+    # either parity. The late frame then runs at the line rate for well over
+    # 1,100 steps after its stop, so a complete frame that waited for the
+    # next block would leave before the burst and be held to the bound.
+    parities = set()
+    for name in ("stop_next_dvbs", "stop_next_wlan"):
+        results = decoded_case(name)
+        assert sorted(results) == [0]
+        lasts = [r.number for r in results[0].records if r.step.last]
+        parities.add((lasts[-2] // 256) % 2)
+
+        times = [b.earliest for b in read_beats(CASES / name / "beats.hex")]
+        late = max(i for i, b in enumerate(read_beats(CASES / name / "beats.hex")) if b.first)
+        assert times[late + 1] - times[late] >= 3000
+        burst = next(i for i in range(late + 2, len(times)) if times[i] == times[i - 1])
+        assert all(times[i] > times[i - 1] for i in range(late + 2, burst - 1))
+        assert times[burst] - times[late + 1] >= 1300
+        assert len(times) - burst >= 128
+    assert parities == {0, 1}
 
 
 def test_merger_turns_tie_after_channel_1():
