@@ -949,9 +949,10 @@ the three tests in both builds (CI).
 The cases of ``resume`` are terminated frames of the CCSDS rate 1/2 code with
 the noise of the second frame above. The first frame ends in block 4, at
 offset 0 or in the block's second half, and a frame of 600 steps follows it.
-The stops are chosen so that the second frame resumes before the decode
-pointer is free for block 4, or while a decode in part of block 4 reads the
-half block that the writer is in.
+The stops are chosen so that the second frame completes block 5 before the
+decode of block 3 ends, resumes before the decode pointer is free for block
+4, or resumes while a decode in part of block 4 reads the half block that
+the writer is in.
 
 .. list-table::
    :header-rows: 1
@@ -963,11 +964,11 @@ half block that the writer is in.
    * - 16 cells
      - 1,025 and 1,216
      - 0 and 191 of 256
-     - 300, 550, 640, 690
+     - 100, 300, 550, 640, 690
    * - 8 cells
      - 513 and 608
      - 0 and 95 of 128
-     - 150, 250, 280, 350
+     - 60, 150, 250, 280, 350
 
 The bounds of ``stall`` and ``resume`` are measured in the same run, not
 derived from the latency budget, so the engine is held to the timing of a
@@ -1011,15 +1012,16 @@ stays within the bound. On the RTL of commit ``c46faae`` the last word of
 the first frame leaves 788 to 837 cycles after its last step with 16 cells
 and 347 to 403 with eight.
 
-A stop shorter than about 260 cycles with 16 cells is not among the stops,
-because it fails on the RTL of commit ``c46faae``. The second frame then
-completes block 5 before the decode of block 3 ends, so the merge of block 5
-has started, no decode in part runs, and the full decode of block 4 waits
-for that merge. Every word of the first frame's last block leaves as many
-cycles later than alone as the stop was long (after frame end 0 and a stop
-of 100 cycles, word 33 at 1,132 against 1,032). A stop sweep of 0 to 1,400
-cycles in steps of 10 (16 cells) and 20 (eight cells) found no other late
-word.
+On the RTL of commit ``c46faae`` the stop of 100 cycles (16 cells) fails:
+the second frame completes block 5 before the decode of block 3 ends, the
+merge of block 5 has then started, no decode in part runs, and every word of
+the first frame's last block leaves as many cycles later than alone as the
+stop was long (after frame end 0, word 33 at 1,132 against 1,032); a sweep
+of stops from 10 to 250 cycles failed in the same way. On the RTL of commit
+``e23f5ab`` every run passes, with the first frame's last word 788 to 827
+cycles after its last step with 16 cells and 347 to 403 with eight. A copy
+of the testbench with stops of 0 to 1,400 cycles in steps of 10 passed in
+both builds at both frame ends on that RTL.
 
 Results
 -------

@@ -24,19 +24,19 @@ module vdec_engine_stop_tb;
   // the next frame stops after its first beat, one beat being eight steps
   // at rate 1/2
   localparam int RESUME_AFTER = 8;
-  localparam int RESUME_STOPS = 4;
+  localparam int RESUME_STOPS = 5;
   localparam int RESUME_CASES = 2;
 
 `ifdef VDEC_EIGHT_CELL
   localparam int CELLS = 8;
   localparam string WORDS_FILE = "words_eight_cell.hex";
   localparam string RESUME_CASE [RESUME_CASES] = '{"eight_cell_end_0", "eight_cell_end_95"};
-  localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{150, 250, 280, 350};
+  localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{60, 150, 250, 280, 350};
 `else
   localparam int CELLS = 16;
   localparam string WORDS_FILE = "words.hex";
   localparam string RESUME_CASE [RESUME_CASES] = '{"end_0", "end_191"};
-  localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{300, 550, 640, 690};
+  localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{100, 300, 550, 640, 690};
 `endif
 
   logic core_clk = 0;
