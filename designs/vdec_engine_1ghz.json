@@ -73,10 +73,7 @@
       "+test=backpressure +case=standards_a +then=byte_order",
       "+test=resets +case=post_reset +then=byte_order_reset",
       "+test=ahb +then=bridge_resets",
-      "+test=noise",
-      "+test=standards_a +case=stop_next_dvbs",
-      "+test=standards_a +case=stop_noisy",
-      "+test=standards_a +case=stop_next_wlan"
+      "+test=noise"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,12 +16,15 @@ Apart from the eight-cell build, the bench instantiates the design once as
 DPI and writes no file, so the same runs serve sign-off on the RTL, on both
 netlists and for mutants. Each engine is
 tested where it stands: the engine's own sign-off uses this bench with the
-instance ``dut.u_engine0`` and the fifteen runs of ``design.json``, which
+instance ``dut.u_engine0`` and the twelve runs of ``design.json``, which
 ``designs/vdec_engine.json`` and ``designs/vdec_engine_1ghz.json`` list in
-the same order, and all four copies see traffic in every run. The first
-twelve are the locked bench's own; the last three run the own cases
-``stop_next_dvbs``, ``stop_noisy`` and ``stop_next_wlan`` (Stopped frames
-and held beats).
+the same order, and all four copies see traffic in every run. Sign-off
+allows twelve runs of a bench, so its coverage and mutants also take own
+benches of each level (``[[extra_bench]]`` in the levels' configurations):
+``vdec_engine_stop_tb`` with ``stall`` and ``resume`` for the engine, and
+``vdec_stop_tb`` with ``bus_hold`` on ``stop_bus_wlan`` and
+``backpressure_hold`` for the top (Stopped frames and held beats, Engine
+alone with stopped steps). They are not part of a release run's bench.
 
 Testbench structure
 -------------------
@@ -862,49 +865,16 @@ cases of ``bench-stop-cases`` and reads each channel's largest latency from
 the bench's log, exempt frames included (``flow/bench_latency.py``). The
 workload passes with 1,054 cycles, and the cases fail with 1,652 to 3,964
 cycles, all on the late frames. That miss stands in ``signoff/pending``.
-``stop_next_dvbs``, ``stop_noisy`` and ``stop_next_wlan`` are also runs of
-every level's sign-off bench, so that its coverage and mutants see the
-pointers run ahead of the writes and the decode in part.
-
-Three mutants of ``vdec_survivor_memory`` in ``u_engine0`` that sign-off's
-draw left alive are caught as follows. Each was applied to a copy of the RTL
-in which only ``u_engine0`` takes the changed module, and the runs were made
-in the four-state simulator.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 24 40
-
-   * - Mutant
-     - Run that fails
-     - Line
-   * - ``write_last`` stuck at 0 where ``end_fresh`` is set, so no decode
-       in part
-     - ``stop_next_dvbs``, ``stop_next_wlan``, and ``bus_hold`` on
-       ``stop_bus_wlan``
-     - ``channel 0 frame 0: latency 4047 cycles, bound 1060``;
-       ``channel 0 frame 1: latency 4050 cycles, bound 1060``
-   * - bit 8 of ``end_step`` stuck at 1, so a frame that ends in an even
-       block is never decoded in part
-     - ``stop_next_wlan``
-     - ``channel 0 frame 1: latency 4050 cycles, bound 1060``
-       (``stop_next_dvbs`` passes, its frame ending in block 9)
-   * - bit 1 of ``take_lead`` stuck at 0, so a lead of 2 reads as 0 and the
-       engine stops at a block whose decode three below is already done
-     - ``backpressure_hold`` (``bench-stop``)
-     - ``the bus held beat 325, so the engine stopped before step 2048
-       (beat 256) with its output held back``
-
-A lead of 3 would read as 1 under the last mutant, but in none of the
-fifteen runs or those of ``bench-stop`` does a block start find a lead of 3.
-The engine starts a block with a lead of 0 only when the decode of the
-block three below can start at once, and that decode then starts within
-the block. Only the lead of 2 shows, as a stop
-of the engine two blocks early while its output is held back, which
-changes no word. ``backpressure_hold`` is outside the sign-off bench, so
-sign-off's draw still counts that mutant as a survivor. With every mutant
-the other runs of the fifteen pass. Each set of 19 runs (the sign-off list
-and ``bench-stop``) takes about 28 seconds on 4 threads.
+The runs ``stall`` and ``resume`` of the engine alone and ``bus_hold`` and
+``backpressure_hold`` of the top are sign-off's extra benches, so that its
+coverage and mutants see the pointers run ahead of the writes and the
+decode in part. ``stop_next_wlan`` has its complete frame on channel 0 in
+block 8 and ``stop_next_dvbs`` in block 9, so the blocks of both parities
+are decoded in part in ``u_engine0``. ``backpressure_hold`` holds
+``dec_ready`` at 0 once the last word of block b-3 has left, after a stop,
+and requires the engine to take blocks b+1 and b+2 before the bus is held
+(the first beat held 16 cycles in a row at least 128 beats past the beat
+of step 256(b+3)), and every word after it.
 
 Engine alone with stopped steps
 -------------------------------

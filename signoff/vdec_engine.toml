@@ -52,3 +52,11 @@ reason = "simulation model of the kit's SRAM macro, not design logic"
 module = "vdec_engine"
 text = ["cfg_addr_reg == 5'd16"]
 reason = "the top reads only microcode words from an engine and answers CHAN_CFG reads from its own register"
+
+# own benches beside the locked one, for coverage and mutants: the engine
+# alone with its steps stopped, which the locked runs never do
+[[extra_bench]]
+top = "vdec_engine_stop_tb"
+files = ["tb/vdec_engine_stop_tb.sv"]
+plusargs = ["+test=stall", "+test=resume"]
+timescale = "1ns/1ps"

@@ -219,3 +219,11 @@ VSS = [
   ["M9", 388.58, 117.0], ["M9", 388.58, 121.0], ["M9", 388.58, 125.0], ["M9", 388.58, 129.0], ["M9", 388.58, 133.0],
   ["M9", 388.58, 167.0], ["M9", 388.58, 171.0], ["M9", 388.58, 175.0], ["M9", 388.58, 179.0], ["M9", 388.58, 183.0],
 ]
+
+# own benches beside the locked one, for coverage and mutants: a complete
+# frame while another channel holds the bus, and the output held back
+[[extra_bench]]
+top = "vdec_stop_tb"
+files = ["tb/vdec_tb_pkg.sv", "tb/vdec_tb_ahb.sv", "tb/vdec_tb_source.sv", "tb/vdec_tb_sink.sv", "tb/vdec_stop_tb.sv"]
+plusargs = ["+test=bus_hold +case=stop_bus_wlan", "+test=backpressure_hold +case=stop_output_hold"]
+timescale = "1ns/1ps"

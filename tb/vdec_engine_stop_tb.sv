@@ -73,7 +73,12 @@ module vdec_engine_stop_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  // the sixteen-cell build keeps the default, so that sign-off can run it
+`ifdef VDEC_EIGHT_CELL
   vdec_engine #(.TRELLIS_CELLS(CELLS)) dut (
+`else
+  vdec_engine dut (
+`endif
     .core_clk   (core_clk),
     .rst_n      (rst_n),
     .step_valid (step_valid),
