@@ -130,20 +130,31 @@ the block above it, except for the merge that gives its start state.
 
 That merge needs the block above to be complete, or to hold a frame's last
 step. A frame whose last step t lies in block b, followed by a frame whose
-input stops, would therefore wait for steps of the next frame. While an open
-frame waits for its next step, a complete frame's last step t has not been
-decoded, and the merge of block b+1 has not started, the decode pointer
-decodes block b in part: it walks the whole block from its last step, reads
-and codes only the steps from t down, and gives the steps above t as absent.
-The full decode of block b later starts from the merge of block b+1 as
-usual, and gives the steps up to t as absent. Every step is thus decoded by
-the same traceback as without the stop, its bit is the same, and the frame's
-words are the same.
+input stops or slows, would therefore wait for steps of the next frame. The
+survivor memory keeps, for each of the four blocks in it, the last frame end
+written in the block and whether an open frame has waited for a step since.
+When the decode pointer is free for block b, the merge of block b+1 has not
+ended, and block b holds such an end t, the pointer decodes block b in part:
+it starts at t, in state 0, reads and codes the steps from t down, and the
+reversal buffer clears the codes above t. The full decode of block b later
+starts from the merge of block b+1 as usual and ends at step t+1, and the
+reversal buffer clears the codes up to t. Every step is thus decoded by the
+same traceback as without the stop, its bit is the same, and the frame's
+words are the same. The two decodes together take the 256 cycles of one
+full decode, and the part runs while the pointer would wait for the merge,
+so the decode pointer is never later than it would be without the part.
+After a frame's last step with no further input the engine pads, which
+is not a wait, so the words of a frame followed by padding leave on the
+schedule above.
 
-The engine starts block p only once the full decode of block p-3 has
-started, or can start in that cycle (16 cells). So the decode of block p-4
-has ended before any step of block p, which is written into its pair, and
-the marks of the frames that end in block p-4 are free.
+A merge of block m waits until the full decode of block m-3 has started,
+since the state it keeps for block m-1 replaces the one that decode starts
+from, and so the merge pointer is never more than three blocks ahead. The
+engine starts block p only once the full decode of block p-4 has ended, or
+ends within the three cycles before the first write of block p (16 cells;
+with eight cells, once the decode of block p-3 has started). Block p is
+written into the pair of block p-4, and new frames take the marks that the
+decode of block p-4 frees.
 
 The macro output goes through an 8:1 bank select into a 64-bit register,
 and the state loop picks the bit of the current state from that register in
@@ -277,11 +288,11 @@ pointer left at slot 127 of period P, and the writer enters it at slot 0 of
 period P+1. The second half goes to the macro left at slot 255, entered at
 slot 128. In both cases the writer's first write to a macro comes 129 slots
 after the decode pointer's last read of it, and every word is read by the
-decode pointer 129 to 383 slots before it is written again. A pointer is
-never later than its slot, because the engine starts a block only when the
-decode three blocks below has started, so this order would hold with less
-distance. The 128 slots between them keep it for a read issued later than
-its slot, as the plan's read pipeline was (R5 in :doc:`design_review`).
+decode pointer 129 to 383 slots before it is written again. The engine
+starts a block only when the decode four blocks below has ended, so this
+order holds however late the decode is. The 128 slots between them keep it
+at the line rate for a read issued later than its slot, as the plan's read
+pipeline was (R5 in :doc:`design_review`).
 
 With eight cells the engine writes at most every other cycle. At the line
 rate the merge of block P-1 takes the first B cycles of period P and the
