@@ -97,8 +97,6 @@ module vdec_engine #(
   logic                       decode_top_frame;
   logic                       decode_mute;
   logic                       decode_start;
-  logic                       decode_clear_above;
-  logic                       decode_clear_below;
   logic                       decode_parity;
   logic                       block_end;
   logic [BLOCK_BITS-1:0]      decode_offset;
@@ -341,8 +339,6 @@ module vdec_engine #(
     .decode_top_frame(decode_top_frame),
     .decode_mute     (decode_mute),
     .decode_start    (decode_start),
-    .decode_clear_above(decode_clear_above),
-    .decode_clear_below(decode_clear_below),
     .decode_parity   (decode_parity),
     .block_end       (block_end),
     .decode_offset   (decode_offset),
@@ -381,8 +377,7 @@ module vdec_engine #(
     .code          (code),
     .code_offset   (decode_offset),
     .code_block_end(block_end),
-    .code_clear_above(decode_clear_above),
-    .code_clear_below(decode_clear_below),
+    .code_start    (decode_start),
     .buffer_busy   (buffer_busy),
     .out_valid     (out_valid),
     .out_ready     (out_ready),

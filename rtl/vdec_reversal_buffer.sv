@@ -9,8 +9,7 @@ module vdec_reversal_buffer #(
   input  logic [1:0]            code,
   input  logic [BLOCK_BITS-1:0] code_offset,
   input  logic                  code_block_end,
-  input  logic                  code_clear_above,
-  input  logic                  code_clear_below,
+  input  logic                  code_start,
   output logic [1:0]            buffer_busy,
 
   output logic                  out_valid,
@@ -28,6 +27,14 @@ module vdec_reversal_buffer #(
   logic [1:0][SLOTS-1:0][31:0][1:0] codes;
   logic                             fill_select;
   logic                             block_done;
+  logic [BLOCK_BITS-1:0]            fill_top;
+  logic [1:0][BLOCK_BITS-1:0]       range_low;
+  logic [1:0][BLOCK_BITS-1:0]       range_high;
+  logic [SLOT_BITS-1:0]             low_slot;
+  logic [SLOT_BITS-1:0]             high_slot;
+  logic [4:0]                       low_position;
+  logic [4:0]                       high_position;
+  logic [31:0]                      in_range;
 
   logic                             emit_select;
   logic [SLOT_BITS-1:0]             slot;
@@ -71,37 +78,44 @@ module vdec_reversal_buffer #(
   for (genvar b = 0; b < 2; b++) begin : buffer
     for (genvar q = 0; q < SLOTS; q++) begin : slot_store
       logic             slot_write;
-      logic             slot_above;
-      logic             slot_below;
       logic             slot_clk;
       logic [31:0][1:0] store;
 
       assign slot_write = code_valid && fill_select == b && code_offset[BLOCK_BITS-1:5] == q;
-      assign slot_above = code_valid && code_clear_above && fill_select == b && code_offset[BLOCK_BITS-1:5] < SLOT_BITS'(q);
-      assign slot_below = code_valid && code_clear_below && fill_select == b && code_offset[BLOCK_BITS-1:5] > SLOT_BITS'(q);
 
       vdec_clock_gate u_gate (
         .clk        (core_clk),
-        .enable     (slot_write || slot_above || slot_below),
+        .enable     (slot_write),
         .test_enable(scan_en),
         .gated_clk  (slot_clk)
       );
 
-      // A decode in part starts at a frame's last step, and the full decode
-      // after it ends above the steps it gave. Each clears the codes that the
-      // buffer's last block left outside its own steps.
       always_ff @(posedge slot_clk) begin
         for (int i = 0; i < 32; i++) begin
           if (slot_write && code_offset[4:0] == 5'(i)) begin
             store[i] <= code;
-          end else if (slot_above || slot_below || (slot_write && code_clear_above && code_offset[4:0] < 5'(i))
-                       || (slot_write && code_clear_below && code_offset[4:0] > 5'(i))) begin
-            store[i] <= 2'b00;
           end
         end
       end
 
       assign codes[b][q] = store;
+    end
+  end
+
+  // Steps that each decode gave. A decode in part starts at a frame's last
+  // step, and the full decode after it ends above the steps the part gave,
+  // so the codes outside the range are the buffer's last block and are not
+  // read.
+  always_ff @(posedge core_clk) begin
+    if (code_valid && code_start) begin
+      fill_top <= code_offset;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (block_done) begin
+      range_low[fill_select] <= code_offset;
+      range_high[fill_select] <= code_start ? code_offset : fill_top;
     end
   end
 
@@ -142,9 +156,19 @@ module vdec_reversal_buffer #(
     end
   end
 
+  assign {low_slot, low_position} = range_low[emit_select];
+  assign {high_slot, high_position} = range_high[emit_select];
+
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      frame_step[i] = slot_codes[i] != 2'b00;
+      in_range[i] = (slot > low_slot || (slot == low_slot && 5'(i) >= low_position))
+                    && (slot < high_slot || (slot == high_slot && 5'(i) <= high_position));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      frame_step[i] = slot_codes[i] != 2'b00 && in_range[i];
       last_step[i] = slot_codes[i] == 2'b01;
       step_bit[i] = slot_codes[i] == 2'b11;
     end

@@ -30,8 +30,6 @@ module vdec_survivor_memory #(
   output logic                  decode_top_frame,
   output logic                  decode_mute,
   output logic                  decode_start,
-  output logic                  decode_clear_above,
-  output logic                  decode_clear_below,
   output logic                  decode_parity,
   output logic                  block_end,
   output logic [BLOCK_BITS-1:0] decode_offset,
@@ -132,8 +130,6 @@ module vdec_survivor_memory #(
   logic                     issue_top_frame;
   logic                     issue_decode_mute;
   logic                     issue_decode_start;
-  logic                     issue_clear_above;
-  logic                     issue_clear_below;
   logic                     issue_decode_parity;
   logic                     issue_block_end;
   logic [BLOCK_BITS-1:0]    issue_offset;
@@ -263,13 +259,13 @@ module vdec_survivor_memory #(
 
   // Decode pointer. A full decode of block b starts from the state in which
   // the merge of block b+1 ended. While that merge has not ended, and an open
-  // frame has waited for a step since the latest frame end was written in
-  // block b, that block is decoded in part: from the frame end down, with the
-  // codes above it cleared. The full decode then ends above the steps already
-  // given and clears their codes, so the two together take no longer than
-  // one full decode, and the pointer is never later than without the part.
-  // After a frame the engine pads instead, and the words leave on the normal
-  // schedule.
+  // frame has waited for a step since the last frame end written in block b,
+  // that block is decoded in part, from the frame end down. The full decode
+  // then ends above the steps already given, so the two together take no
+  // longer than one full decode, and the pointer is never later than without
+  // the part. The reversal buffer reads only the steps that each decode
+  // gave. After a frame the engine pads instead, and the words leave on the
+  // normal schedule.
   assign decode_step = {decode_next, decode_position};
   assign decode_macro = macro_of(decode_step);
   assign full_target = decode_active && !decode_partial ? decode_next + 1'b1 : decode_next;
@@ -424,8 +420,6 @@ module vdec_survivor_memory #(
       issue_top_frame <= mark_top_frame;
       issue_decode_mute <= slot_mute;
       issue_decode_start <= decode_first_read;
-      issue_clear_above <= decode_first_read && decode_partial;
-      issue_clear_below <= decode_position == decode_end && decode_end != '0;
       issue_decode_parity <= decode_next[0] ^ 1'b1;
       issue_block_end <= decode_position == decode_end;
       issue_offset <= decode_position;
@@ -465,8 +459,6 @@ module vdec_survivor_memory #(
       decode_top_frame <= issue_top_frame;
       decode_mute <= issue_decode_mute;
       decode_start <= issue_decode_start;
-      decode_clear_above <= issue_clear_above;
-      decode_clear_below <= issue_clear_below;
       decode_parity <= issue_decode_parity;
       block_end <= issue_block_end;
       decode_offset <= issue_offset;
