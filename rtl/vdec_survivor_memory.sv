@@ -56,6 +56,7 @@ module vdec_survivor_memory #(
   logic [3:0]               block_end_valid;
   logic [3:0]               block_stalled;
   logic [3:0][BLOCK_BITS-1:0] block_end_offset;
+  logic [3:0][BLOCK_BITS-1:0] block_stall_offset;
   logic [BLOCK_BITS-1:0]    part_offset;
   logic                     part_pending;
 
@@ -167,9 +168,10 @@ module vdec_survivor_memory #(
   end
 
   // Frame ends written. The last one in the block being written lets the
-  // merge pointer trace that block before it is complete. The last one in
-  // each block, once an open frame has waited for a step after it, lets the
-  // decode pointer decode that block in part.
+  // merge pointer trace that block before it is complete. In each block the
+  // last one after which an open frame has waited for a step lets the decode
+  // pointer decode that block in part. A frame end that no wait follows
+  // leaves on the normal schedule, as after padding.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       end_in_block <= 1'b0;
@@ -194,9 +196,11 @@ module vdec_survivor_memory #(
       if (take_wait) begin
         block_stalled <= block_stalled | block_end_valid;
       end
-      if (write_valid && (write_offset == '0 || write_last)) begin
+      if (write_valid && write_offset == '0) begin
         block_end_valid[write_block[1:0]] <= write_last;
         block_stalled[write_block[1:0]] <= 1'b0;
+      end else if (write_valid && write_last) begin
+        block_end_valid[write_block[1:0]] <= 1'b1;
       end
     end
   end
@@ -204,6 +208,11 @@ module vdec_survivor_memory #(
   always_ff @(posedge core_clk) begin
     if (write_valid && write_last) begin
       block_end_offset[write_block[1:0]] <= write_offset;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (take_wait && block_end_valid[b]) begin
+        block_stall_offset[b] <= block_end_offset[b];
+      end
     end
   end
 
@@ -277,7 +286,7 @@ module vdec_survivor_memory #(
   assign full_skip = decode_free && full_ready && !frame_in_block[2'(full_target)];
 
   assign partial_ready = !full_ready;
-  assign part_offset = block_end_offset[2'(decode_next)];
+  assign part_offset = block_stall_offset[2'(decode_next)];
   assign part_pending = block_end_valid[2'(decode_next)] && block_stalled[2'(decode_next)]
                         && (!done_valid || part_offset > done_offset);
   assign partial_go = !decode_active && partial_ready && part_pending && !buffer_busy[fill_parity];
