@@ -41,9 +41,9 @@ For the integrator
        reads 0x0000_0103, so software tells the releases apart by their
        views and the manifest, not by the register.
    * - Clock, throughput and latency
-     - 4 bits per cycle at 1.111 ns and at 1.000 ns. Latency at most 1,058
-       cycles by the specification's budget for input at the line rate,
-       1,054 cycles measured on the sustained workload.
+     - 4 bits per cycle at 1.111 ns and at 1.000 ns. Latency 1,054 cycles
+       measured on the sustained workload, at most 1,058 by the
+       specification's budget, and missed in the cases under Open items.
    * - Drop-in
      - The top's LEF equals release 1.6's byte for byte (``vdec_top.lef``
        ``20898a97...``), with the same pins, outline, layers, supply pins
@@ -170,8 +170,10 @@ view was built again, and the views kept their 922,856,724 bytes.
 Open items
 ~~~~~~~~~~
 
-No item is open: ``signoff/pending`` is empty, and all four levels sign
-off. Misses and weaknesses:
+``signoff/pending`` was empty and all four levels gave ``SIGNOFF PASS``, but
+the latency misses below, which the project measured, stood outside it, so
+the latency target was not met in those cases and the design was not signed
+off on it. Misses and weaknesses:
 
 * Latency when a frame's input does not keep the line rate, three listed
   misses outside CI (``make bench-pause-latency``). The bits of a frame

@@ -25,17 +25,18 @@ module vdec_engine_stop_tb;
   // at rate 1/2
   localparam int RESUME_AFTER = 8;
   localparam int RESUME_STOPS = 5;
-  localparam int RESUME_CASES = 2;
+  localparam int RESUME_CASES = 3;
+  localparam int RESUME_THIRD_STOP = 20;
 
 `ifdef VDEC_EIGHT_CELL
   localparam int CELLS = 8;
   localparam string WORDS_FILE = "words_eight_cell.hex";
-  localparam string RESUME_CASE [RESUME_CASES] = '{"eight_cell_end_0", "eight_cell_end_95"};
+  localparam string RESUME_CASE [RESUME_CASES] = '{"eight_cell_end_0", "eight_cell_end_95", "eight_cell_end_50_short"};
   localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{60, 150, 250, 280, 350};
 `else
   localparam int CELLS = 16;
   localparam string WORDS_FILE = "words.hex";
-  localparam string RESUME_CASE [RESUME_CASES] = '{"end_0", "end_191"};
+  localparam string RESUME_CASE [RESUME_CASES] = '{"end_0", "end_191", "end_100_short"};
   localparam int RESUME_STOP_CYCLES [RESUME_STOPS] = '{100, 300, 550, 640, 690};
 `endif
 
@@ -374,11 +375,16 @@ module vdec_engine_stop_tb;
   // frame at once
   task automatic resume();
     int last_step;
+    int second_steps;
     string what;
 
     for (int c = 0; c < RESUME_CASES; c++) begin
       load_case({"stop_resume/", RESUME_CASE[c]});
       first_frame_alone();
+      second_steps = first_steps;
+      while (second_steps < step_total && steps[second_steps][21] !== 1'b1)
+        second_steps++;
+      second_steps++;
 
       for (int s = 0; s < RESUME_STOPS; s++) begin
         what = $sformatf("%s, stop %0d", RESUME_CASE[c], RESUME_STOP_CYCLES[s]);
@@ -386,7 +392,15 @@ module vdec_engine_stop_tb;
         send_steps(0, first_steps + RESUME_AFTER);
         last_step = step_cycle[first_steps - 1];
         stop_steps(RESUME_STOP_CYCLES[s]);
-        send_steps(first_steps + RESUME_AFTER, step_total);
+
+        // a third frame waits after its first beat
+        if (second_steps < step_total) begin
+          send_steps(first_steps + RESUME_AFTER, second_steps + RESUME_AFTER);
+          stop_steps(RESUME_THIRD_STOP);
+          send_steps(second_steps + RESUME_AFTER, step_total);
+        end else begin
+          send_steps(first_steps + RESUME_AFTER, step_total);
+        end
         wait_words(expected_total);
 
         if (got_total < first_words)

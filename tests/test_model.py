@@ -32,7 +32,9 @@ BENCH_CASE_FILES = {
     "stop_engine": ("regs.hex", "steps.hex", "words.hex", "words_eight_cell.hex"),
     "stop_resume": tuple(f"{folder}/{file}" for folder, words in (("end_0", "words.hex"), ("end_191", "words.hex"),
                                                                   ("eight_cell_end_0", "words_eight_cell.hex"),
-                                                                  ("eight_cell_end_95", "words_eight_cell.hex"))
+                                                                  ("eight_cell_end_95", "words_eight_cell.hex"),
+                                                                  ("end_100_short", "words.hex"),
+                                                                  ("eight_cell_end_50_short", "words_eight_cell.hex"))
                          for file in ("regs.hex", "steps.hex", words)),
 }
 

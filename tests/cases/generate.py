@@ -797,8 +797,12 @@ BENCH_CASES["stop_engine"] = write_stop_engine
 # of its own in the stop_engine format, with the words of its build only.
 
 STOP_RESUME_SEED = 19
-STOP_RESUME_NEXT = 600
-STOP_RESUME_ENDS = ((16, "end_0", 0), (16, "end_191", 191), (8, "eight_cell_end_0", 0), (8, "eight_cell_end_95", 95))
+# cells, case, end offset of the first frame, steps of the frames after it;
+# the short second frames end in the same block while it is decoded in part,
+# and a third frame waits after its first beat
+STOP_RESUME_ENDS = ((16, "end_0", 0, (600,)), (16, "end_191", 191, (600,)), (8, "eight_cell_end_0", 0, (600,)),
+                    (8, "eight_cell_end_95", 95, (600,)), (16, "end_100_short", 100, (64, 64)),
+                    (8, "eight_cell_end_50_short", 50, (64, 64)))
 STOP_RESUME_SIGMA = 2.5
 STOP_RESUME_AMPLITUDE = 3.0
 
@@ -818,10 +822,10 @@ def write_stop_resume(folder):
     writes.append((16, chan_cfg_word(config)))
     regs_text = "\n".join(f"{a:08x} {d:08x}" for a, d in writes + [(END_MARK, 0)])
 
-    for number, (cells, name, offset) in enumerate(STOP_RESUME_ENDS):
+    for number, (cells, name, offset, next_steps) in enumerate(STOP_RESUME_ENDS):
         rng = random.Random(STOP_RESUME_SEED + number)
         block = block_length(cells)
-        lengths = (4 * block + offset + 1, STOP_RESUME_NEXT)
+        lengths = (4 * block + offset + 1,) + next_steps
         frames = []
         for frame, steps in enumerate(lengths):
             outputs, state = encode(terminated_frame(rng, code, steps - code.constraint_length + 1), code)
@@ -829,7 +833,7 @@ def write_stop_resume(folder):
             values = soft_values(puncture(outputs, config.program), STOP_RESUME_SIGMA, rng, STOP_RESUME_AMPLITUDE)
             frames.append(depuncture(values, config, None, frame))
         assert tuple(len(f) for f in frames) == lengths
-        sent = frames[0] + frames[1]
+        sent = [step for frame in frames for step in frame]
         for line, step in enumerate(sent):
             step.beat = line
 
