@@ -927,7 +927,9 @@ every run, no macro met a write or the other pointer on a read whose word
 was used, no word was written again before its decode read, the mark store
 never overflowed, and blocks of padding alone never stopped the decode
 pointer. Two faults were found (rows W1 and W2), and a third limit follows
-from the decode itself (W3).
+from the decode itself (W3). The own resume runs that cover W1 and W2, and
+a sweep of their stops, then found three more (W4 to W6) in the repaired
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -974,3 +976,35 @@ from the decode itself (W3).
        in its input (row R12). The miss is
        listed in ``signoff/pending`` and the README.
      - ``bench-stop-latency`` (outside CI, fails)
+   * - W4
+     - The next frame stops after its first beat for 10 to 250 cycles. It
+       completes the block above the frame end before the decode pointer is
+       free, the merge of that block has started, and the decode in part,
+       which waited for a merge not yet started, never runs: the complete
+       frame's last block leaves as many cycles late as the stop (1,132
+       against 1,032 at the engine alone after a stop of 100 cycles).
+     - high
+     - The decode in part runs whenever the full decode is not ready, and
+       the full decode after it ends above the steps the part gave, so the
+       two take the time of one full decode and delay nothing after them.
+     - ``bench-engine-stop`` (``resume``, stops of 60 and 100 cycles)
+   * - W5
+     - With the engine's start of a block relaxed to wait for the decode
+       four blocks down, the merge of a block of padding was skipped four
+       blocks ahead of the decode, which then read the merge as not yet
+       done, and both pointers stopped (the locked ``backpressure`` run's
+       watchdog).
+     - high
+     - A merge, skipped or not, waits until the decode of the block three
+       below has started.
+     - Locked bench run ``backpressure``
+   * - W6
+     - The next frame is short and ends in the same block after its stop,
+       with padding after it. Its frame end cleared the block's record of a
+       wait, so the first frame's block left on the normal schedule, as
+       late as the stop (1,032 cycles after its last step against 932).
+     - high
+     - Each block keeps the last frame end after which an open frame has
+       waited, and the decode in part goes down from it.
+     - ``bench-engine-stop`` (``resume`` on ``end_100_short`` and
+       ``eight_cell_end_50_short``)
