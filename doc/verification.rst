@@ -863,7 +863,7 @@ The late frames' own latency is held to the bound by ``make
 bench-stop-latency`` (outside CI), which runs the workload and the five
 cases of ``bench-stop-cases`` and reads each channel's largest latency from
 the bench's log, exempt frames included (``flow/bench_latency.py``). The
-workload passes with 1,054 cycles, and the cases fail with 1,652 to 3,964
+workload passes with 1,054 cycles, and the cases fail with 1,652 to 3,886
 cycles, all on the late frames. That miss stands in ``signoff/pending``.
 The runs ``stall`` and ``resume`` of the engine alone and ``bus_hold`` and
 ``backpressure_hold`` of the top are sign-off's extra benches, so that its
