@@ -969,7 +969,7 @@ RTL.
      - A frame whose own input stops or slows cannot meet the latency bound
        for its own bits: decoded bit-exact to the model, a bit needs the
        rest of its block and the next block of its frame, or the frame's
-       last step, which come late (3,976 cycles after a stop of 3,000
+       last step, which come late (3,886 cycles after a stop of 3,000
        cycles, 2,527 at 0.60 of the line rate).
      - high
      - None in the design: the bits of a frame must not depend on the gaps
