@@ -23,6 +23,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin
+# Each mode holds scan_en and scan_mode constant, so the timer gives their
+# nets no slew at all. Where the settings ask for it they are repaired once
+# more with the constants lifted, because sign-off judges their slew too.
+if {[info exists repair_scan_nets] && $repair_scan_nets} {
+  set scan_value [expr {[info exists ::env(VDEC_MODE)] && $::env(VDEC_MODE) eq "shift"}]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis $scan_value [get_ports {scan_en scan_mode}]
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

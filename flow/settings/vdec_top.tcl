@@ -152,6 +152,9 @@ set macro_hold_margin 25
 # no slew margin at the top, where even 3% had the repair on global routes
 # buffer 6,000 nets and lose over 100 ps on the configuration read-back
 set slew_margin 0
+# the scan enable tree of 2,000 and more flops is repaired with its constant
+# lifted: on extracted wires one of its inverters drove 13 loads at 327 ps
+set repair_scan_nets 1
 
 # routing
 set clock_min_layer M4
