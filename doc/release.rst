@@ -1,6 +1,185 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 mends two defects of the function of release 1.7 and
+implements and signs off both grades again, because the RTL changes. The
+design files of the release are those of commit ``2d56663``.
+
+* A complete frame no longer waits for the next frame of its channel. The
+  survivor memory's pointers trace each block as soon as it is ready, not
+  only as steps are written, and the block of a complete frame's last step
+  is decoded in part while the next frame waits for input
+  (:doc:`specification`, Blocks and the survivor memory). In release 1.7 the
+  frame waited while another channel's full FIFO held the bus (3,437 cycles
+  in ``stop_bus_wlan``), while the next frame came slower than the line rate
+  (1,712 in ``stop_slow_dvbs``), and for the 16 idle cycles before a pause
+  (1,067 in ``stop_next_dvbs``).
+* A frame's bits no longer depend on when its beats arrive. The pause of
+  release 1.7, which ended an open frame like an unterminated frame and
+  resumed it from equal metrics, is gone with the engine input
+  ``step_idle``; a frame whose input stops stalls its engine and goes on
+  with the same bits and words as at the line rate (17 bits of
+  ``stop_noisy`` changed in release 1.7).
+
+All four levels give ``SIGNOFF PASS`` in release run 103: ``vdec_engine``
+and ``vdec_top`` (900 MHz) and ``vdec_engine_1ghz`` and ``vdec_top_1ghz``
+(1 GHz). ``signoff/pending`` holds one row, the latency of a frame whose own
+input stops or slows (Open items), so the design is not signed off on the
+latency target.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.8, both grades
+   * - Function and registers
+     - Those of release 1.7 without the pause: a frame is decoded the same
+       whatever the pace of its beats, and a complete frame's words,
+       ``FRAME_DONE`` and ``FRAMES_OUT`` leave no later than if no frame
+       followed it. ``REVISION`` still reads 0x0000_0103.
+   * - Clock, throughput and latency
+     - 4 bits per cycle at 1.111 ns and at 1.000 ns. Latency 1,054 cycles
+       measured on the sustained workload, at most 1,058 by the
+       specification's budget, and within the bound for a complete frame
+       whatever follows it. The bound is missed for the own bits of a frame
+       whose input stops or slows (3,886 cycles after a stop of 3,000
+       cycles), which wait for its later steps (Open items).
+   * - Drop-in
+     - The top's pins, outline, layers, supply pins and bump plan are those
+       of release 1.7. The engine's LEF changes: it loses the input
+       ``step_idle`` and its pins are placed anew, the same in both grades.
+   * - Masks
+     - Every mask of every level is new: all four levels are synthesized,
+       placed and routed again.
+   * - Views
+     - New GDS, netlist, Liberty and SPEF at three corners, and SDC for both
+       modes, of all four levels.
+
+Release run
+~~~~~~~~~~~
+
+Run 103 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean
+checkout of ``2d56663``. It built all four levels from the RTL to GDS,
+signed them off one at a time (each grade's engine before its top) and ran
+the own checks of each grade, in 77 minutes. Run 102, the same at
+``cea4c47``, stopped at ``vdec_top``, whose scan-enable tree had 13 pins
+over the kit's 320 ps at the slow corner; the top's flow now repairs those
+nets with their constants lifted (:doc:`../runs/release_1_8`).
+
+.. code-block:: text
+
+   SIGNOFF PASS vdec_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vdec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks PASS: flat-timing scan-shift reset-check reset-structure check-targets ir-check spare-check pin-table-check
+   SIGNOFF PASS vdec_engine_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vdec_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks of the 1 GHz grade PASS
+
+The lock check compared the locked copies beside the checkout and passed at
+every level. The record check wrote the figures to ``runs/signoff.csv``
+without comparing them.
+
+.. list-table:: Release run 103
+   :header-rows: 1
+
+   * - Level
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Drop, VDD / VSS
+     - Power (mW)
+     - Cells, synthesized / placed
+   * - ``vdec_engine``
+     - +50.6
+     - +10.4
+     - 0.138% / 0.161%
+     - 25.50
+     - 31,589 / 35,156
+   * - ``vdec_top``
+     - +67.1
+     - +11.0
+     - 0.974% / 1.252%
+     - 114.72 the block
+     - 17,494 / 24,642
+   * - ``vdec_engine_1ghz``
+     - +13.3
+     - +9.6
+     - 0.155% / 0.177%
+     - 28.15
+     - 30,959 / 34,842
+   * - ``vdec_top_1ghz``
+     - +33.1
+     - +8.0
+     - 1.075% / 1.382%
+     - 126.76 the block
+     - 17,443 / 22,973
+
+Flat timing reads +39.7 ps setup and +10.3 ps hold in functional mode at
+900 MHz (+238.9 and +10.3 ps in shift mode) and +35.6 and +8.6 ps at 1 GHz
+(+264.5 and +8.6 ps). The drop in all is 1.41% and 1.56% on sign-off's
+figures and 0.70% and 0.77% by the own check, the spares reach every cell
+within 15.98 and 27.62 um (900 MHz) and 16.04 and 27.41 um (1 GHz), the
+engine fills 53.7% of its core in both grades, and both pin tables match.
+Sign-off's transition check finds no pin over its limit at any level, the
+worst at 124.4 and 122.4 ps on the tops' data nets against 150 ps.
+
+Coverage is 99.4% of lines and branches at the top and 99.2% in the
+engine, and mutants 30 of 30 and 19 of 20 at the top and 30 of 30 and 20 of
+20 in the engine, in both grades. The own benches of stopped frames count
+as sign-off's extra benches for both checks; the bars bind on the locked
+runs alone, which give the same figures. The top's survivor, in the control
+class, loads ``decode_limit`` of ``u_engine3`` in every cycle; the tops'
+own benches never write a frame end during a decode in part, and the
+engine's ``resume`` run with a short next frame catches it.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds one row, so the design is not signed off on the
+latency target although every level gives ``SIGNOFF PASS``:
+
+* ``bench-stop-latency``: a frame whose own input stops or slows misses the
+  latency bound for its own bits, 3,886 and 3,774 cycles after a stop of
+  3,000 cycles, 2,527 and 1,652 at 0.60 and 0.61 of the line rate, and
+  1,673 with two stops (run 101). Decoded bit-exact to the model, a bit
+  needs the later steps of its own frame, up to two blocks after it or the
+  frame's last step. A complete frame ahead of it meets the bound.
+
+Misses and weaknesses:
+
+* Sign-off's bench and its release bars use the twelve locked runs, which
+  never stop a frame. The own benches of stopped frames count for coverage
+  and mutants as sign-off's extra benches, not at a release, and the stop
+  cases of the locked bench run in CI only.
+* The own stop cases hold the bus after the late frame so that the locked
+  bench exempts it; ``make bench-stop-latency`` holds those frames to the
+  bound and fails, as listed above.
+* A channel with an empty FIFO takes beats back to back only for a few
+  beats and then one every four cycles while its FIFO writes, and the
+  interface gives no input rate for one channel.
+* ``REVISION`` reads 0x0000_0103 as in releases 1.3 to 1.7.
+* The FIFO SRAMs' clock branches of the 1 GHz top are set at the slow
+  corner alone. Placement seeds other than seed 1 were not run. The flow's
+  own timing reports keep their early-arrival reference for output budgets.
+* Vt, sizing and placement remedies were not run, because no path needed
+  them. The ECO own checks ``eco-masks-negative``, ``eco-wires-negative``
+  and ``eco-route-check-negative`` were not run, because they need the
+  build of release 1.3's fix.
+* The SRAM power rests on the kit's typical-only Liberty.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 is rebuilt, both grades, by ``make signoff`` at ``2d56663``.
+Release 1.7 is rebuilt at ``69bee24``, releases 1.6 and 1.5 together at
+``f9e57ad``, and releases 1.0 to 1.4 at their own commits as described
+below; none of those rebuilds was run for release 1.8.
+
 Release 1.7
 -----------
 

@@ -876,6 +876,16 @@ and requires the engine to take blocks b+1 and b+2 before the bus is held
 (the first beat held 16 cycles in a row at least 128 beats past the beat
 of step 256(b+3)), and every word after it.
 
+In release run 103 sign-off's mutant draw, with these extra benches, caught
+every mutant of the engine (30 of 30 and 20 of 20). At both tops one mutant
+of the control class survived: ``decode_limit`` of ``u_engine3`` loaded in
+every cycle and not only when a decode in part starts. It shows only when a
+frame end is written in a block while that block is decoded in part, which
+no run of the tops' benches does. Applied to a copy of the RTL it fails the
+engine's ``resume`` run on ``end_100_short`` with a stop of 640 cycles
+(word 37 reads 0x00f43120 against 0x075dcd22, and 39 words leave against
+42).
+
 Engine alone with stopped steps
 -------------------------------
 

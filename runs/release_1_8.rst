@@ -2,7 +2,7 @@ Release 1.8
 ===========
 
 Release 1.8 replaces the pause of release 1.7 and builds and signs off both
-grades again. The release run is run 102 (:doc:`runs`).
+grades again. The release run is run 103 (:doc:`runs`).
 
 A complete frame held by the next frame, and the pause's bits
 --------------------------------------------------------------
@@ -97,3 +97,85 @@ steps of its frame. Run 101 (``make bench-stop-latency`` at ``cea4c47``)
 measures 3,886 cycles after a stop of 3,000 and 2,527 at 0.60 of the line
 rate, while the workload measures 1,054. The miss stands in
 ``signoff/pending``.
+
+Release runs
+------------
+
+Run 102 (``make signoff`` at ``cea4c47``) signed off ``vdec_engine`` and
+``vdec_engine_1ghz`` and stopped at ``vdec_top``:
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 97 s
+          fail slew/func/SS: 13 pins over; worst rebuffer51850/A 0.327 ns (at most 0.32), rebuffer51849/A 0.327 ns (at most 0.32)
+
+All 13 pins were loads of one INVx1 in the scan-enable tree. Each mode's
+constraints hold ``scan_en`` and ``scan_mode`` constant, so the flow's timer
+gave their nets no slew and none of its repairs saw them; the net was not
+slow in release 1.7 only because its loads were placed closer. The top's
+route stage now repairs those nets once more with the constants lifted
+(``repair_scan_nets``), which resized one cell and added two buffers, and
+sign-off's electrical check on the rebuilt top passed with no pin over.
+
+Run 103 (``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at ``2d56663``,
+77 minutes) gives ``SIGNOFF PASS`` at all four levels and passes the own
+checks of both grades:
+
+.. list-table:: Release 1.7 (run 97) against 1.8 (run 103)
+   :header-rows: 1
+
+   * - Figure
+     - 1.7, 900 MHz
+     - 1.8, 900 MHz
+     - 1.7, 1 GHz
+     - 1.8, 1 GHz
+   * - Setup, engine / top (ps)
+     - +50.0 / +55.0
+     - +50.6 / +67.1
+     - +29.2 / +54.3
+     - +13.3 / +33.1
+   * - Hold, engine / top (ps)
+     - +10.0 / +8.4
+     - +10.4 / +11.0
+     - +13.3 / +8.4
+     - +9.6 / +8.0
+   * - Flat timing, func setup / hold (ps)
+     - +41.8 / +9.8
+     - +39.7 / +10.3
+     - +36.4 / +8.3
+     - +35.6 / +8.6
+   * - Power, engine / block (mW)
+     - 25.98 / 116.51
+     - 25.50 / 114.72
+     - 28.71 / 129.13
+     - 28.15 / 126.76
+   * - Drop in all, sign-off / own check
+     - 1.44% / 0.72%
+     - 1.41% / 0.70%
+     - 1.60% / 0.82%
+     - 1.56% / 0.77%
+   * - Cells, engine synthesized / placed
+     - 30,722 / 34,287
+     - 31,589 / 35,156
+     - 29,329 / 33,203
+     - 30,959 / 34,842
+   * - Engine utilization
+     - 53.0%
+     - 53.7%
+     - 52.5%
+     - 53.7%
+   * - Coverage, engine lines / branches
+     - 96.4% / 95.7%
+     - 99.2% / 99.2%
+     - as 900 MHz
+     - as 900 MHz
+
+The engine grew by about 870 cells, the pointers' own counters and the
+per-block records of frame ends, less the pause logic; its coverage rose
+with the own benches of stopped frames among sign-off's benches. A
+clean-clone ``.ci/run`` of ``2d56663`` passed 53 of 53 gates in 15 min 52 s
+beside the release run (run 104).
+
+Not run for this release: other placement seeds, ``signoff run --release``
+on the four levels, Vt, sizing or placement remedies, the ECO own checks
+that need release 1.3's build, and rebuilds of releases 1.0 to 1.7.

@@ -1124,3 +1124,47 @@ reached does not give.
      - -
      - 53 of 53 gates in 16 min 19 s
      - :doc:`release_1_7`
+   * - 101
+     - cea4c47
+     - vdec_top (RTL)
+     - make bench-stop-latency: the workload and the five stop cases on the locked bench, every word held to 1,060 cycles, exempt frames included; fails on the stopped and slow frames' own words, the miss listed in signoff/pending
+     - -
+     - -
+     - -
+     - -
+     - -
+     - workload 1,054 cycles; 3,886, 3,774, 2,527, 1,652 and 1,673 cycles on the late frames
+     - :doc:`release_1_8`
+   * - 102
+     - cea4c47
+     - all four
+     - release run of 1.8, make signoff from a clean checkout with --record, stopped after vdec_top failed: vdec_engine SIGNOFF PASS, vdec_top SIGNOFF FAIL on electrical (13 pins of the scan-enable tree over 320 ps at SS, worst 327 ps), vdec_engine_1ghz SIGNOFF PASS
+     - +50.6 (engine)
+     - 0
+     - +10.4 (engine)
+     - -
+     - 0
+     - engine 25.50 mW, 31,589 synthesized and 35,156 placed cells, 53.7%
+     - :doc:`release_1_8`
+   * - 103
+     - 2d56663
+     - all four
+     - release run of 1.8: make signoff from a clean checkout with --record, 77 minutes; vdec_engine, vdec_top, vdec_engine_1ghz and vdec_top_1ghz SIGNOFF PASS, own checks of both grades pass; then make handoff handoff-readback RUN=103
+     - +50.6, +67.1 (900 MHz); +13.3, +33.1 (1 GHz)
+     - 0
+     - +10.4, +11.0; +9.6, +8.0
+     - -
+     - 0
+     - 900 MHz: 25.50 and 114.72 mW, 35,156 and 24,642 placed cells; 1 GHz: 28.15 and 126.76 mW, 34,842 and 22,973
+     - :doc:`release_1_8`
+   * - 104
+     - 2d56663
+     - all
+     - clean-clone .ci/run beside release run 103
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53 of 53 gates in 15 min 52 s
+     - :doc:`release_1_8`

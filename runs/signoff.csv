@@ -2,65 +2,65 @@ name,figure,value
 vdec_engine,bench_bits_per_cycle,4
 vdec_engine,bench_cycles,4381
 vdec_engine,bench_max_latency_cycles,1054
-vdec_engine,cell_area_um2,4858.25
+vdec_engine,cell_area_um2,4966.31
 vdec_engine,core_area_um2,14739.1
 vdec_engine,die_area_um2,15304.9
 vdec_engine,excepted_endpoints,0
 vdec_engine,exceptions,1
-vdec_engine,hold_slack_ns,0.010042
+vdec_engine,hold_slack_ns,0.010404
 vdec_engine,period_ns,1.111
-vdec_engine,power_mw,25.9809
-vdec_engine,setup_slack_ns,0.049958
-vdec_engine,synth_cells,30722
-vdec_engine,timed_endpoints,20554
-vdec_engine,wire_length_um,212013
+vdec_engine,power_mw,25.5047
+vdec_engine,setup_slack_ns,0.050609
+vdec_engine,synth_cells,31589
+vdec_engine,timed_endpoints,20994
+vdec_engine,wire_length_um,213571
 vdec_engine_1ghz,bench_bits_per_cycle,4
 vdec_engine_1ghz,bench_cycles,4381
 vdec_engine_1ghz,bench_max_latency_cycles,1054
-vdec_engine_1ghz,cell_area_um2,4791.66
+vdec_engine_1ghz,cell_area_um2,4962.62
 vdec_engine_1ghz,core_area_um2,14739.1
 vdec_engine_1ghz,die_area_um2,15304.9
 vdec_engine_1ghz,excepted_endpoints,0
 vdec_engine_1ghz,exceptions,1
-vdec_engine_1ghz,hold_slack_ns,0.013255
+vdec_engine_1ghz,hold_slack_ns,0.009609
 vdec_engine_1ghz,period_ns,1
-vdec_engine_1ghz,power_mw,28.7064
-vdec_engine_1ghz,setup_slack_ns,0.029203
-vdec_engine_1ghz,synth_cells,29329
-vdec_engine_1ghz,timed_endpoints,20554
-vdec_engine_1ghz,wire_length_um,219750
+vdec_engine_1ghz,power_mw,28.1502
+vdec_engine_1ghz,setup_slack_ns,0.013287
+vdec_engine_1ghz,synth_cells,30959
+vdec_engine_1ghz,timed_endpoints,20994
+vdec_engine_1ghz,wire_length_um,228408
 vdec_top,bench_bits_per_cycle,4
 vdec_top,bench_cycles,4381
 vdec_top,bench_max_latency_cycles,1054
-vdec_top,cell_area_um2,3369.74
+vdec_top,cell_area_um2,3369.92
 vdec_top,core_area_um2,74080.4
 vdec_top,die_area_um2,75353.2
-vdec_top,excepted_endpoints,1606
+vdec_top,excepted_endpoints,1554
 vdec_top,exceptions,9
-vdec_top,hold_slack_ns,0.00844
+vdec_top,hold_slack_ns,0.011045
 vdec_top,max_delays_ns,1.111
 vdec_top,period_ns,1.111
-vdec_top,power_mw,116.513
-vdec_top,setup_slack_ns,0.055014
-vdec_top,synth_cells,17682
-vdec_top,timed_endpoints,16667
-vdec_top,wire_length_um,264740
+vdec_top,power_mw,114.721
+vdec_top,setup_slack_ns,0.067101
+vdec_top,synth_cells,17494
+vdec_top,timed_endpoints,16555
+vdec_top,wire_length_um,267534
 vdec_top_1ghz,bench_bits_per_cycle,4
 vdec_top_1ghz,bench_cycles,4381
 vdec_top_1ghz,bench_max_latency_cycles,1054
-vdec_top_1ghz,cell_area_um2,3396.27
+vdec_top_1ghz,cell_area_um2,3382.84
 vdec_top_1ghz,core_area_um2,74080.4
 vdec_top_1ghz,die_area_um2,75353.2
-vdec_top_1ghz,excepted_endpoints,1606
+vdec_top_1ghz,excepted_endpoints,1554
 vdec_top_1ghz,exceptions,9
-vdec_top_1ghz,hold_slack_ns,0.008376
+vdec_top_1ghz,hold_slack_ns,0.008024
 vdec_top_1ghz,max_delays_ns,1
 vdec_top_1ghz,period_ns,1
-vdec_top_1ghz,power_mw,129.132
-vdec_top_1ghz,setup_slack_ns,0.054308
-vdec_top_1ghz,synth_cells,17459
-vdec_top_1ghz,timed_endpoints,16667
-vdec_top_1ghz,wire_length_um,257332
+vdec_top_1ghz,power_mw,126.757
+vdec_top_1ghz,setup_slack_ns,0.033115
+vdec_top_1ghz,synth_cells,17443
+vdec_top_1ghz,timed_endpoints,16555
+vdec_top_1ghz,wire_length_um,263946
 vdec_top_eco1,bench_bits_per_cycle,4
 vdec_top_eco1,bench_cycles,4381
 vdec_top_eco1,bench_max_latency_cycles,1054
