@@ -310,7 +310,7 @@ Coverage is 98.3% of lines and 98.1% of branches at the top and 96.4% and
 from 99.0% and 98.2%, and six mutants of the pause survived sign-off's
 draw, because the locked runs never pause a frame. Each survivor was
 applied to a copy of the RTL and fails an own CI run
-(:doc:`verification`, Paused frames and held beats).
+(:doc:`verification` of release 1.7, Paused frames and held beats, since replaced by Stopped frames and held beats).
 
 After the release run, ``signoff run --release`` ran once on each level in
 the same checkout, with the ``runs/signoff.csv`` that the release run had
