@@ -137,6 +137,21 @@ class, loads ``decode_limit`` of ``u_engine3`` in every cycle; the tops'
 own benches never write a frame end during a decode in part, and the
 engine's ``resume`` run with a short next frame catches it.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff handoff-readback RUN=103`` in the release checkout built the
+48 views of the four levels and the four spare lists (927,892,083 bytes,
+14 minutes). The hand-off list found each LEF of the 1 GHz grade equal to
+the 900 MHz grade's byte for byte, and the read-back
+(``runs/handoff_readback.txt``) passed all 18 sessions. The manifest
+(``runs/handoff_manifest.txt``) was written again by ``make handoff
+RUN=103`` at ``7ee4b47`` with a clean tree; no view was built again.
+
+.. code-block:: text
+
+   readback PASS: 18 of 18 sessions
+
 Open items
 ~~~~~~~~~~
 

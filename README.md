@@ -42,6 +42,11 @@ off one at a time and ran the own checks of each grade. Later commits add
 documents, layout pictures and the run record's `runs/signoff.csv`, none of
 which `make signoff` uses.
 
+After the release run, `make handoff handoff-readback RUN=103` built the 48
+views of the four levels, read them back in 18 of 18 sessions, and found
+both LEFs of the 1 GHz grade equal to the 900 MHz grade's
+([doc/release.rst](doc/release.rst), Release 1.8).
+
 ## Targets and results
 
 Each figure names the run that made it; the runs, their commits and records
