@@ -51,9 +51,11 @@ For the integrator
        whose input stops or slows (3,886 cycles after a stop of 3,000
        cycles), which wait for its later steps (Open items).
    * - Drop-in
-     - The top's pins, outline, layers, supply pins and bump plan are those
-       of release 1.7. The engine's LEF changes: it loses the input
-       ``step_idle`` and its pins are placed anew, the same in both grades.
+     - The top's LEF equals release 1.7's byte for byte (``vdec_top.lef``
+       ``20898a97...``), with the same pins, outline, layers, supply pins
+       and bump plan. The engine's LEF changes: it loses the input
+       ``step_idle`` and its pins are placed anew, the same in both grades
+       (``vdec_engine.lef`` ``5eeb2067...``).
    * - Masks
      - Every mask of every level is new: all four levels are synthesized,
        placed and routed again.
